@@ -1,0 +1,21 @@
+// Two-flop synchronizer for a level from another clock domain.
+module plp_sync (
+  input  logic clk,
+  input  logic rst,       // synchronous, active high
+  input  logic async_in,
+  output logic sync_out
+);
+
+  logic stage1;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage1   <= 1'b0;
+      sync_out <= 1'b0;
+    end else begin
+      stage1   <= async_in;
+      sync_out <= stage1;
+    end
+  end
+
+endmodule
