@@ -1,0 +1,185 @@
+Boxer-PLP design review
+=======================
+
+The plan was reviewed before design work by reviewers who had only the
+customer's requirements and the plan. They worked concrete cases through it
+and recomputed its budgets, and reported only faults with a failing case.
+Rows 1 to 15 are that review. Rows 16 to 20 come from a second review of the
+plan, and each is settled in the interface specification (Boxer-PLP
+interface). Every row led to a change.
+
+The last column names the testbench run (``test=NAME``), the model run
+(``make model``, with its protocol model and its read-modify-write pipeline
+model) or the physical check that covers the row. None of them has run yet,
+so every entry is planned. Later changes to the architecture get the same
+review and add rows here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 38 20
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - ``pg_tready`` falls while a beat is on the pins. The column registers
+       are two registered hops away and reload at the next edge, so the beat
+       is lost.
+     - serious
+     - No ``pg_tready``. ``die_busy`` is the flow control, a beat already
+       picked still leaves, and the channel cluster takes up to six
+       (Latency and die busy).
+     - ``test=diebusy`` (planned)
+   * - 2
+     - Host XOR beats at full rate when hold-up rises. Draining them before
+       the first image puts the first beat 12 to 13 cycles after hold-up,
+       about 28 with a full FIFO.
+     - serious
+     - The first header starts right after the synchronizer, since it needs
+       no SRAM read. Only the payload of a slot with unwritten host beats
+       waits.
+     - ``test=workload``, ``test=host`` (planned)
+   * - 3
+     - A header picked one cycle after a payload beat reaches the egress mux
+       in the same cycle. A beat is lost at every image start and trailer.
+     - serious
+     - The insert path is delayed one stage to match the SRAM read, so every
+       beat kind reaches the mux three edges after its pick.
+     - ``test=workload`` (planned)
+   * - 4
+     - Only the last image is in flight while its trailer waits for the CRC,
+       so the program stream has empty cycles at the end of the flush.
+     - serious
+     - A CRC turnaround of five cycles, with a second image in flight to fill
+       it. The manifest's header and payload fill the last parity's wait, and
+       its CRC comes from the entries.
+     - ``test=workload`` (planned)
+   * - 5
+     - A replayed image with a corrupted payload is rebuilt unreported,
+       because the lane CRC sat after the egress FIFO, which replay beats
+       never pass.
+     - serious
+     - The lane CRC takes the replay data in a replay. The trailer word
+       reaches the top over ``hdr_lane``.
+     - ``test=replay`` (planned)
+   * - 6
+     - A seed that covers eight fragments, the manifest and one parity drops
+       that parity, because started fragments were subtracted twice.
+     - serious
+     - The uncommitted budget is the seed less the images started, the
+       fragments not yet started and the manifest.
+     - ``test=budget``, seed F + M + P1 (planned)
+   * - 7
+     - At one unit a beat a seed of 500 leaves −33, which an unsigned compare
+       reads as 16,777,183, so every parity starts and the manifest comes
+       late.
+     - serious
+     - The uncommitted budget is signed and 28 bits wide, a negative value
+       leaves no room, and a parity fits when its cost is at most the budget.
+     - ``test=budget``, seeds 0, F + M − 1, F + M, F + M + P1 (planned)
+   * - 8
+     - A ring reset at cycle 300 of a flush returns the costs to their reset
+       values, and the budget runs out before the manifest.
+     - serious
+     - The costs are copied into core registers at flush start. A ring write
+       or reset during a flush takes effect at the next flush.
+     - ``test=ring``, ``test=reset`` (planned)
+   * - 9
+     - The slices leave reset two edges after the top. The first host beat is
+       accepted while the column registers are still in reset, and zeros are
+       XORed into parity.
+     - serious
+     - The core reset reaches both levels through the same number of register
+       stages, and the tready outputs rise only when every slice is out of
+       reset.
+     - ``test=reset``, an access in the first cycle after each reset
+       (planned)
+   * - 10
+     - Host beats are accepted during replay, and a later hold-up either
+       loses them or flushes half-replayed slots over the valid images.
+     - serious
+     - The block leaves reset in the replay state with ``hw_tready`` low, and
+       only END_REPLAY ends it. After it every slot is valid or empty.
+     - ``test=replay``, ``make model`` protocol model (planned)
+   * - 11
+     - Firmware writes a slot descriptor while the core alone is in reset.
+       No reply returns, and the write is lost or applied after release.
+     - moderate
+     - The ring node sees a synchronized core reset, answers core-domain
+       requests with status 1 and discards their writes. Either reset clears
+       both halves of the crossing.
+     - ``test=ring``, ``test=reset`` (planned)
+   * - 12
+     - Location stitching puts ring-domain flops on a chain with core flops.
+       The hop is untimed in shift and can fail hold on the tester while a
+       zero-delay shift passes.
+     - moderate
+     - Top chain 71 holds the ring-domain flops alone.
+     - scan chain check (planned)
+   * - 13
+     - Replay at full rate with ``FIFO_DEPTH`` 4. The credit loop through a
+       slice status output is six cycles, so the stream runs at 4/6, and the
+       header round trip holds payload beats about four more cycles.
+     - serious
+     - The top counts every FIFO from its own accepts and commands, and each
+       slice decodes its own copy of the header. The loop is four cycles.
+     - ``test=workload`` and ``test=replay`` at depths 4 and 12 (planned)
+   * - 14
+     - A clock spine fed from the west pin puts slice 0's port registers
+       95 ps before the mean, 175 ps from slice 3's.
+     - serious
+     - A trunk to the middle of the die and a balanced tree to the four slice
+       pins and the east column root. Port registers lie within 25 ps of
+       their mean at SS and FF.
+     - clock skew check at SS and FF (planned)
+   * - 15
+     - The slice's drop run feeds its M5 straps along their length, and the
+       top's run draws slice current at its M6 vias. About 9 mV on the M5
+       between taps 40 um apart is seen by neither.
+     - serious
+     - The top's M6 and M7 straps have a fixed pitch, about 20 um over the
+       SRAM bands, and the slice's drop analysis is fed at their landing
+       points.
+     - drop analysis at slice and top level (planned)
+   * - 16
+     - A fragment payload read meets a host beat for another slot of the
+       same single-port fragment SRAM.
+     - serious
+     - A payload read waits until no accepted host beat for any slot in that
+       SRAM is unwritten (Order and scheduling).
+     - ``test=host``, ``make model`` read-modify-write model (planned)
+   * - 17
+     - Hold-up arrives in the middle of a host packet, and the half-updated
+       parity is flushed as good.
+     - serious
+     - The block tracks each slot's open packet and records its operation and
+       accepted-beat count in the slot's manifest entry (Host write stream,
+       Manifest).
+     - ``test=host``, ``make model`` protocol model (planned)
+   * - 18
+     - No operation empties a slot, so stale fragments are flushed and
+       reserve budget that a parity needed.
+     - moderate
+     - The release operation (code 3) empties one slot, in order with the
+       host beats.
+     - ``test=host``, ``test=budget`` (planned)
+   * - 19
+     - One lane's header copy is damaged and names another slot. That lane
+       overwrites a valid slot, which stays valid.
+     - serious
+     - On a header or CRC failure every slot named by any of the four copies
+       becomes empty and is reported in REPLAY_FAILED (Replay stream).
+     - ``test=replay``, ``make model`` protocol model (planned)
+   * - 20
+     - Hold-up during replay flushes a partial set, which replaces the good
+       images on flash.
+     - serious
+     - Hold-up aborts the replay, with every slot empty and the block still
+       in the replay state. After hold-up falls firmware restarts the replay,
+       and only its END_REPLAY enters the normal state (States).
+     - ``test=replay``, ``test=reset``, ``make model`` protocol model
+       (planned)
+
+Section names in the fix column are those of the interface specification.
