@@ -2,7 +2,7 @@
 package plp_pkg;
 
   // SIZES
-  localparam int FIFO_DEPTH    = 8;    // host and replay FIFO entries in each lane
+  localparam int FIFO_DEPTH    = 12;   // host and replay FIFO entries in each lane
   localparam int LANES         = 4;
   localparam int DIES          = 64;
   localparam int SLOTS         = 12;   // 8 fragment slots, then 4 parity slots
