@@ -286,7 +286,8 @@ A beat is accepted at a rising edge of ``clk`` at which ``hw_tvalid`` and
 
 XOR writes ``old ^ data`` into parity slot 8 + s at the row, load writes
 ``data``, park writes ``data`` into fragment slot 2s + f at the row. Release
-empties the named slot; its data is not written. Beats are applied in the
+empties the named slot when it is accepted; its data is not written, and it
+takes no FIFO entry or SRAM cycle. Beats are applied in the
 order accepted. Parity is read-modify-written in single-port SRAMs, so at most
 one beat is accepted in any two consecutive cycles; with ``hw_tvalid`` held
 high and room in the FIFOs the stream carries exactly one beat every two
@@ -295,7 +296,7 @@ cycles. Row bits above the slot's size are ignored (park uses bits 11:6).
 A host packet ends at a beat with ``hw_tlast`` high. For each slot the block
 tracks the open packet: the operation of its last accepted beat and the
 number of beats accepted since the slot's previous ``hw_tlast`` beat or
-release. A flush records an open packet in the slot's manifest entry, so that
+release (the count stops at 256). A flush records an open packet in the slot's manifest entry, so that
 firmware can tell which rows hold the interrupted update.
 
 ``hw_tready`` falls within three cycles of the rise of ``pm_holdup``. Every
@@ -375,9 +376,12 @@ Each cycle the scheduler picks at most one beat:
 
 A header is always ready. A payload beat is ready when no accepted host beat
 is still unwritten in its SRAM (for a fragment, in any of the four slots that
-share its SRAM). A trailer is ready five cycles after the pick of its image's
-last payload beat (the CRC turnaround); the manifest's trailer is ready after
-its last payload beat, because its CRC is computed from the entries.
+share its SRAM); an SRAM's count of unwritten beats falls one edge after the
+pick of the exec that writes it. A trailer is ready five cycles after the
+pick of its image's last payload beat (the CRC turnaround). The manifest's
+trailer is ready after its last payload beat once no other image is in
+flight, because its CRC is computed from the entries and it must be the last
+beat of the flush.
 
 With every die idle and no host beat pending, this leaves no empty cycle from
 the first header to the last trailer: a new image fills the trailer wait of
@@ -484,6 +488,14 @@ A passing image makes its slot valid. A failing image makes every slot that
 any of the four header copies names empty, and sets those slots' bits in
 REPLAY_FAILED (bit 15 if no copy names a slot). Payload beats past the count
 that a lane decoded are not written.
+
+END_REPLAY takes effect once every accepted replay beat is written. An image
+whose trailer has not arrived by then fails, so firmware sends END_REPLAY
+with ``rp_tvalid`` low after the last trailer. A beat left on ``rp_tdata``
+across an abort or a core reset is taken as the header of a new image; that
+image fails, and the stream up to the next ``rp_tlast`` belongs to it, so
+firmware reads REPLAY_FAILED after a replay and sends every failed image
+again.
 
 Register ring
 -------------
@@ -611,7 +623,10 @@ top's flops and the slices' flops through the same number of register stages.
 - Core reset alone: every slot becomes empty, the FIFOs are emptied, a flush
   or replay in progress is abandoned, and the block leaves reset in the
   replay state. ``hw_tready``, ``rp_tready``, ``pg_tvalid`` and the ``pm_``
-  outputs are low while the core is in reset. The ring registers keep their
+  outputs are low while the core is in reset. A die that held an unfinished
+  image gets no trailer; the channel cluster discards such an image and takes
+  the next header for that die as a new image (the round robin starts again
+  at die 0). The ring registers keep their
   values. While the ring node sees the core in reset, it answers core-domain
   requests with status 1 and discards their writes, and an open core-domain
   request is answered with status 1.
