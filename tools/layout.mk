@@ -1,0 +1,21 @@
+LAYOUT_TOOL    ?= laypnr
+LAYOUT_THREADS ?= 8
+LAYOUT_INPUTS  := tools/layout.mk
+
+# Run at the start of every stage. The repair then closes every end within
+# reach, not only up to the worst one: the flow times scan_en at the
+# functional period, where the top's scan_en ends cannot meet, and the repair
+# would stop at them.
+LAYOUT_SETTINGS := set_opt_config -close_reachable 1
+
+# The tree builder spends skew on timing unless bounded; registers on port
+# paths must lie within 25 ps of their mean.
+LAYOUT_CLOCK_OPTIONS := -max_skew 25
+
+# run_layout(block, stage, script, settings): one tool session for one stage,
+# with its own log, whose end is shown when the stage fails
+run_layout = mkdir -p $(BUILD_DIR)/$1/logs && \
+  env $($1_ENV) $4 RESULTS_DIR=$(BUILD_DIR)/$1 STAGE=$2 PLATFORM_DIR=$(PLATFORM_DIR) \
+  LAYOUT_SETTINGS='$(LAYOUT_SETTINGS)' CLOCK_TREE_OPTIONS='$(LAYOUT_CLOCK_OPTIONS)' \
+  $(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -no_splash -exit -log $(BUILD_DIR)/$1/logs/$2.log $3 \
+  > /dev/null || { tail -20 $(BUILD_DIR)/$1/logs/$2.log; exit 1; }
