@@ -1,0 +1,74 @@
+# Placed timing at the loaded corner, then the congestion and timing of a
+# trial global route that is not kept. Scan enable paths get a group of their
+# own, since the flow times them at the functional period and no sign-off
+# mode does.
+proc report_placed {} {
+  estimate_parasitics -placement
+  group_path -name scan_enable -from [get_ports scan_en]
+  report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+    -fields {slew cap fanout} -digits 1 > [report_file placed_setup.rpt]
+  report_checks -path_delay min -group_path_count 5 -digits 1 > [report_file placed_hold.rpt]
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > [report_file placed_electrical.rpt]
+
+  set summary [open [report_file placed_summary.txt] w]
+  report_groups $summary placed
+  puts $summary [format "setup_wns_ps %.1f" [ps [sta::worst_slack_cmd max]]]
+  puts $summary [format "setup_tns_ps %.1f" [ps [sta::total_negative_slack_cmd max]]]
+  puts $summary [format "hold_wns_ps %.1f" [ps [sta::worst_slack_cmd min]]]
+  puts $summary [format "setup_failing_endpoints %d" [setup_failures]]
+
+  set cells 0
+  set slvt 0
+  set cell_area 0.0
+  set macro_area 0.0
+  foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+      continue
+    }
+    set cell_area [expr {$cell_area + $area}]
+    if {[$master getType] eq "CORE_WELLTAP"} {
+      continue
+    }
+    incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  set core [[block] getCoreArea]
+  set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+  puts $summary [format "cells %d" $cells]
+  puts $summary [format "slvt_share_pct %.1f" [expr {100.0 * $slvt / $cells}]]
+  puts $summary [format "utilization_pct %.1f" [expr {100 * ($cell_area + $macro_area) / $core_area}]]
+
+  global_route -allow_congestion -verbose -congestion_iterations 30 \
+    -congestion_report_file [report_file placed_congestion.rpt]
+  estimate_parasitics -global_routing
+  report_groups $summary routed
+  puts $summary [format "routed_setup_wns_ps %.1f" [ps [sta::worst_slack_cmd max]]]
+  puts $summary [format "routed_setup_tns_ps %.1f" [ps [sta::total_negative_slack_cmd max]]]
+  report_checks -path_delay max -group_path_count 10 -sort_by_slack -digits 1 > [report_file routed_setup.rpt]
+  close $summary
+}
+
+proc setup_failures {} {
+  set count 0
+  foreach path [find_timing_paths -path_delay max -group_path_count 100000 -slack_max 0] {
+    incr count
+  }
+  return $count
+}
+
+proc ps {seconds} {
+  return [expr {$seconds * 1e12}]
+}
+
+# Worst setup path of each path group
+proc report_groups {summary stage} {
+  foreach path [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] {
+    puts $summary [format "%s_group_wns_ps %-16s %8.1f  %s -> %s" $stage [string map {" " _} [$path path_group]] \
+      [get_property $path slack] [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+}

@@ -1,0 +1,52 @@
+foreach script [glob [file dirname [info script]]/../common/*.tcl] {
+  source $script
+}
+
+set design plp_top
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "ss"}]
+set slice_master plp_slice
+set sram_master fakeram_256x64
+
+# KIT AND SLICE VIEWS
+# The slice's abstract and timing model are the placed slice's until it is
+# routed, so every figure of the top rests on estimates until then.
+read_kit $corner \
+  [list $::env(PLATFORM_DIR)/lef/$sram_master.lef $::env(SLICE_VIEWS)/$slice_master.lef] \
+  [list $::env(PLATFORM_DIR)/lib/NLDM/$sram_master.lib $::env(SLICE_VIEWS)/${slice_master}_$corner.lib]
+
+# FLOORPLAN
+set core_margin 0.54
+set west_strip 10.0                   ;# clock, reset and ring entry
+set south_strip 11                    ;# rows of port buffers under the slices
+set north_strip 15                    ;# rows of clock branches and scan port buffers
+set channel 10.0                      ;# repeaters between the slices
+set column_channel 12.0               ;# command and lane CRC registers at the column
+set column_pin_pitch 0.384            ;# stream controls and die busy under the column
+set column_margin 3.0
+set utilization 0.53                  ;# least for the east column, as in the slices
+set slice_halo 0.54
+set sram_halo 1.5
+set tap_distance 25
+set revision_b_share 0.10             ;# of the east column's free area
+set reset_cells {u_reset.u_*}         ;# reset synchronizers, in the west strip
+
+# POWER
+set rail_strap_pitch 10.8             ;# M5 over the top's own rows
+set mesh_pitch 20.0                   ;# M6 and M7 over the slices
+set m6_width 0.288
+set m7_width 0.544
+
+# ROUTING
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# SCAN
+set scan_skip {}
+set sync_first_stages {*sync*stage1*}
+set ring_chain 71                     ;# holds the ring_clk flops alone
+
+# PLACEMENT
+set place_density 0.60
+
+# CLOCK TREE
+set hold_margin 5.0

@@ -1,0 +1,20 @@
+# Run by openroad with QT_QPA_PLATFORM=offscreen. LEF_FILES lists the
+# technology LEF first; DEF_FILE is the layout, IMAGE_FILE the PNG and
+# IMAGE_LAYERS the routing layers drawn.
+foreach lef $::env(LEF_FILES) {
+  read_lef $lef
+}
+read_def $::env(DEF_FILE)
+
+# Cells, macros and pins; of the wiring only the supply straps on the layers named
+set options {}
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] in {ROUTING CUT} && [$layer getName] ni $::env(IMAGE_LAYERS)} {
+    lappend options -display_option [list "Layers/[$layer getName]" false]
+  }
+}
+lappend options -display_option {Nets/Signal false}
+lappend options -display_option {Nets/Clock false}
+lappend options -display_option {Misc/Instances/Names false}
+
+save_image -width $::env(IMAGE_WIDTH) {*}$options $::env(IMAGE_FILE)
