@@ -91,10 +91,14 @@ module plp_top_sched (
   for (genvar c = 0; c < 2; c++) begin : g_ready
     logic die_free;
     logic payload_ok;
+    logic trailer_ok;
 
+    // The manifest's header goes out at once; its payload waits for the staging registers, and its
+    // trailer for every other image, so that it is the last beat of the flush.
     assign die_free        = !(|(busy & context_die_onehot[c]));
-    assign payload_ok      = context_kind[c] == KIND_MANIFEST || clear_by_sram[context_sram[c]];
-    assign ready[c]        = active[c] && die_free && (payload_left[c] ? payload_ok : trailer_ready[c]);
+    assign payload_ok      = context_kind[c] == KIND_MANIFEST ? staging_done : clear_by_sram[context_sram[c]];
+    assign trailer_ok      = trailer_ready[c] && (context_kind[c] != KIND_MANIFEST || !active[!c]);
+    assign ready[c]        = active[c] && die_free && (payload_left[c] ? payload_ok : trailer_ok);
   end
 
   logic pick_older;
@@ -173,7 +177,7 @@ module plp_top_sched (
 
   assign enable       = flushing && !accept_pending;
   assign drop         = enable && candidate_parity && settled && !fits;
-  assign start        = enable && !beat_pick && die_found && !(active[0] && active[1]) && (candidate_fragment || (candidate_parity && settled && fits) || (candidate_manifest && staging_done));
+  assign start        = enable && !beat_pick && die_found && !(active[0] && active[1]) && (candidate_fragment || (candidate_parity && settled && fits) || candidate_manifest);
   assign start_parity = start && candidate_parity;
   assign new_context  = active[0];
 
