@@ -1,0 +1,2348 @@
+`timescale 1ns/1ps
+
+module plp_tb;
+
+  // CONSTANTS
+
+  localparam logic [15:0] MAGIC          = 16'h504C;
+  localparam int          MANIFEST_SLOT  = 12;
+  localparam int          PICK_TO_PIN    = 5;
+  localparam int          CRC_TURNAROUND = 5;
+  localparam int          SKID_BEATS     = 6;
+
+  // The interface gives no upper bound on how long an accepted host beat may stay unwritten.
+  // Within this many cycles of its acceptance, a payload of its SRAM may wait without a fault.
+  localparam int          PENDING_WINDOW = 40;
+
+  localparam logic [1:0]  OP_XOR     = 2'd0;
+  localparam logic [1:0]  OP_LOAD    = 2'd1;
+  localparam logic [1:0]  OP_PARK    = 2'd2;
+  localparam logic [1:0]  OP_RELEASE = 2'd3;
+
+  localparam int          STATUS_EMPTY   = 0;
+  localparam int          STATUS_WRITTEN = 1;
+  localparam int          STATUS_DROPPED = 2;
+
+  localparam logic [7:0]  REG_RING_ID       = 8'h00;
+  localparam logic [7:0]  REG_COST_FRAGMENT = 8'h01;
+  localparam logic [7:0]  REG_COST_PARITY   = 8'h02;
+  localparam logic [7:0]  REG_COST_MANIFEST = 8'h03;
+  localparam logic [7:0]  REG_RING_STATUS   = 8'h04;
+  localparam logic [7:0]  REG_CONTROL       = 8'h10;
+  localparam logic [7:0]  REG_STATE         = 8'h11;
+  localparam logic [7:0]  REG_SLOT_VALID    = 8'h12;
+  localparam logic [7:0]  REG_REPLAY_FAILED = 8'h13;
+  localparam logic [7:0]  REG_DROPPED       = 8'h14;
+  localparam logic [7:0]  REG_FLUSH_SEQ     = 8'h15;
+  localparam logic [7:0]  REG_LOG_POINTER   = 8'h16;
+  localparam logic [7:0]  REG_MAN_INDEX     = 8'h18;
+  localparam logic [7:0]  REG_MAN_COMMAND   = 8'h19;
+  localparam logic [7:0]  REG_MAN_DATA      = 8'h20;
+
+  localparam int          ST_RESET  = 0;
+  localparam int          ST_REPLAY = 1;
+  localparam int          ST_NORMAL = 2;
+  localparam int          ST_FLUSH  = 3;
+  localparam int          ST_DONE   = 4;
+
+  // CLOCKS AND RUN OPTIONS
+
+  real   period_ns = 1.25;
+  string test_name = "workload";
+  int    run_seed  = 1;
+  logic  clk       = 1'b0;
+  logic  ring_clk  = 1'b0;
+  int    cycle     = 0;         // rising clk edges so far
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // The ring clock is offset by 0.3 ns so that no ring edge meets a core edge.
+  initial begin
+    #0.3;
+    forever #5.0 ring_clk = ~ring_clk;
+  end
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // DEVICE UNDER TEST
+
+  logic         rst_n          = 1'b0;
+  logic         ring_rst_n     = 1'b0;
+  logic         scan_en        = 1'b0;
+  logic [71:0]  scan_in        = '0;
+  logic [71:0]  scan_out;
+  logic [511:0] hw_tdata       = '0;
+  logic [15:0]  hw_tuser       = '0;
+  logic         hw_tvalid      = 1'b0;
+  logic         hw_tlast       = 1'b0;
+  logic         hw_tready;
+  logic [511:0] pg_tdata;
+  logic [5:0]   pg_tdest;
+  logic [1:0]   pg_tuser;
+  logic         pg_tvalid;
+  logic         pg_tlast;
+  logic [511:0] rp_tdata       = '0;
+  logic         rp_tvalid      = 1'b0;
+  logic         rp_tlast       = 1'b0;
+  logic         rp_tready;
+  logic [63:0]  die_busy       = '0;
+  logic         pm_holdup      = 1'b0;
+  logic [23:0]  pm_budget      = '0;
+  logic         pm_flushing;
+  logic         pm_done;
+  logic         pm_short;
+  logic [23:0]  pm_remaining;
+  logic [15:0]  ring_in_data   = '0;
+  logic         ring_in_valid  = 1'b0;
+  logic [15:0]  ring_out_data;
+  logic         ring_out_valid;
+
+  plp_top dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .hw_tdata       (hw_tdata),
+    .hw_tuser       (hw_tuser),
+    .hw_tvalid      (hw_tvalid),
+    .hw_tlast       (hw_tlast),
+    .hw_tready      (hw_tready),
+    .pg_tdata       (pg_tdata),
+    .pg_tdest       (pg_tdest),
+    .pg_tuser       (pg_tuser),
+    .pg_tvalid      (pg_tvalid),
+    .pg_tlast       (pg_tlast),
+    .rp_tdata       (rp_tdata),
+    .rp_tvalid      (rp_tvalid),
+    .rp_tlast       (rp_tlast),
+    .rp_tready      (rp_tready),
+    .die_busy       (die_busy),
+    .pm_holdup      (pm_holdup),
+    .pm_budget      (pm_budget),
+    .pm_flushing    (pm_flushing),
+    .pm_done        (pm_done),
+    .pm_short       (pm_short),
+    .pm_remaining   (pm_remaining),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_data   (ring_in_data),
+    .ring_in_valid  (ring_in_valid),
+    .ring_out_data  (ring_out_data),
+    .ring_out_valid (ring_out_valid)
+  );
+
+  // FAILURES AND WATCHDOG
+
+  int fail_count = 0;
+  int fail_limit = 20;
+
+  function automatic void fail(input string message);
+    fail_count++;
+    $display("BENCH FAIL cycle %0d (%0.2f ns): %s", cycle, $realtime, message);
+    $error("%s", message);
+    if (fail_count >= fail_limit)
+      $fatal(1, "too many failures");
+  endfunction
+
+  function automatic void note(input string message);
+    $display("note cycle %0d: %s", cycle, message);
+  endfunction
+
+  initial begin
+    #(1500000.0);
+    fail("watchdog: the run did not finish within 1.5 ms");
+    $fatal(1, "watchdog");
+  end
+
+  // RANDOM NUMBERS
+
+  // Own generator, so that every simulator draws the same stream from the seed.
+  logic [63:0] random_state = 64'h9E3779B97F4A7C15;
+
+  function automatic logic [63:0] random64();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    return random_state;
+  endfunction
+
+  function automatic int random_below(input int limit);
+    return int'(random64() % 64'(limit));
+  endfunction
+
+  // Loops that call other functions carry Verilator's unroll_disable, because unrolled and inlined
+  // they make its C++ too large to compile quickly.
+  function automatic logic [511:0] random512();
+    logic [511:0] value;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 8; i++)
+      value[64*i +: 64] = random64();
+    return value;
+  endfunction
+
+  // CRC-32C
+
+  logic [31:0] crc_table [256];
+
+  function automatic logic [31:0] crc_byte(input logic [31:0] crc, input logic [7:0] data);
+    crc = crc ^ {24'd0, data};
+    for (int i = 0; i < 8; i++)
+      crc = crc[0] ? (crc >> 1) ^ 32'h82F63B78 : crc >> 1;
+    return crc;
+  endfunction
+
+  function automatic void crc_setup();
+    logic [31:0] crc;
+    string text;
+    for (int i = 0; i < 256; i++)
+      crc_table[i] = crc_byte(32'd0, 8'(i));
+    text = "123456789";
+    crc = 32'hFFFFFFFF;
+    for (int i = 0; i < text.len(); i++)
+      crc = crc_byte(crc, text[i]);
+    if ((crc ^ 32'hFFFFFFFF) != 32'hE3069283)
+      fail($sformatf("bench CRC-32C gives %h for the check string", crc ^ 32'hFFFFFFFF));
+  endfunction
+
+  // Beats are taken as 64 bytes from bits 7:0 up.
+  function automatic logic [31:0] crc_beat(input logic [31:0] crc, input logic [511:0] beat);
+    /*verilator unroll_disable*/
+    for (int b = 0; b < 64; b++)
+      crc = (crc >> 8) ^ crc_table[crc[7:0] ^ beat[8*b +: 8]];
+    return crc;
+  endfunction
+
+  // FORMATS
+
+  function automatic logic [63:0] header_word(input int slot, input int kind, input int beats,
+                                              input logic [15:0] sequence_number);
+    return {MAGIC, sequence_number, 15'd0, 9'(beats), 2'd0, 2'(kind), 4'(slot)};
+  endfunction
+
+  function automatic logic [63:0] trailer_word(input logic [31:0] crc, input logic [15:0] sequence_number);
+    return {MAGIC, sequence_number, crc};
+  endfunction
+
+  function automatic logic [511:0] spread(input logic [63:0] word);
+    return {8{word}};
+  endfunction
+
+  function automatic int slot_kind(input int slot);
+    return slot < 8 ? 0 : 1;
+  endfunction
+
+  function automatic int slot_beats(input int slot);
+    return slot < 8 ? 64 : 256;
+  endfunction
+
+  function automatic int slot_sram(input int slot);
+    return slot < 8 ? 4 + slot % 2 : slot - 8;
+  endfunction
+
+  function automatic logic [15:0] host_user(input logic [1:0] op, input int stripe, input int fragment,
+                                            input int target, input int row);
+    return {2'b00, 8'(row), 1'(target), 1'(fragment), 2'(stripe), op};
+  endfunction
+
+  function automatic int log_next(input int pointer);
+    return pointer == 255 ? 12 : pointer + 1;
+  endfunction
+
+  // REFERENCE STATE
+
+  int           state = ST_RESET;
+  bit           end_replay_pending = 0;
+  bit           checks_on = 0;
+  int           core_assert_edge = 0;
+  int           core_release_edge1 = -100;
+  int           flush_edge1 = -1;       // first edge at which pm_holdup was high in a flush
+
+  logic [511:0] slot_row   [12][256];
+  bit           slot_known [12][256];
+  bit           slot_valid [12];
+  logic [1:0]   open_op    [12];
+  int           open_count [12];
+  logic [63:0]  descriptor [12];
+  bit           descriptor_known [12];
+
+  int           cost_ring [3] = '{1, 1, 1};   // fragment, parity, manifest
+  logic [15:0]  flush_sequence = '0;
+  int           log_pointer = 12;
+  logic [15:0]  replay_failed = '0;
+  logic [15:0]  dropped_mask = '0;
+
+  function automatic logic [15:0] valid_mask();
+    logic [15:0] mask = '0;
+    for (int s = 0; s < 12; s++)
+      mask[s] = slot_valid[s];
+    return mask;
+  endfunction
+
+  function automatic void slot_empty(input int slot);
+    slot_valid[slot] = 0;
+    for (int r = 0; r < 256; r++)
+      slot_known[slot][r] = 0;
+  endfunction
+
+  // HOST WRITE DRIVER
+
+  typedef struct packed {
+    logic [511:0] data;
+    logic [15:0]  user;
+    logic         last;
+  } host_beat_t;
+
+  host_beat_t host_queue [$];
+  host_beat_t host_current;
+  bit         host_pin_valid = 0;       // hw_tvalid as driven for the coming edge
+  bit         host_ready_seen = 0;      // hw_tready as it will be sampled at the coming edge
+  bit         host_abort_request = 0;
+  bit         host_accepted_last = 0;
+  bit         host_valid_last = 0;
+  int         host_accept_count = 0;
+  int         host_accept_edge [6] = '{-1000, -1000, -1000, -1000, -1000, -1000};
+  bit         host_cadence_on = 0;
+
+  function automatic void host_apply(input host_beat_t beat, input int edge_number);
+    logic [1:0] op;
+    int stripe;
+    int fragment;
+    int row;
+    int target;
+    op = beat.user[1:0];
+    stripe = beat.user[3:2];
+    fragment = beat.user[4];
+    row = beat.user[13:6];
+    if (op == OP_RELEASE) begin
+      target = beat.user[5] ? 2 * stripe + fragment : 8 + stripe;
+      slot_empty(target);
+      open_count[target] = 0;
+      open_op[target] = op;
+    end else begin
+      if (op == OP_PARK) begin
+        target = 2 * stripe + fragment;
+        row = row % 64;
+        slot_row[target][row] = beat.data;
+        slot_known[target][row] = 1;
+      end else begin
+        target = 8 + stripe;
+        if (op == OP_LOAD) begin
+          slot_row[target][row] = beat.data;
+          slot_known[target][row] = 1;
+        end else begin
+          slot_row[target][row] = slot_row[target][row] ^ beat.data;
+        end
+      end
+      slot_valid[target] = 1;
+      open_op[target] = op;
+      if (beat.last)
+        open_count[target] = 0;
+      else
+        open_count[target]++;
+    end
+    host_accept_edge[slot_sram(target)] = edge_number;
+    host_accept_count++;
+  endfunction
+
+  function automatic void host_step(input int n);
+    bit accepted;
+    accepted = host_pin_valid && host_ready_seen;
+
+    // A beat taken while the reset is still reaching the flops is lost with the slots.
+    if (accepted && state == ST_RESET && n < core_assert_edge + 8)
+      accepted = 0;
+
+    // acceptance rules
+    if (accepted) begin
+      if (host_accepted_last)
+        fail("host beats accepted at two consecutive edges");
+      if (state == ST_FLUSH || state == ST_DONE) begin
+        if (n > flush_edge1 + 2)
+          fail($sformatf("host beat accepted at edge %0d after hold-up (edge 1 = %0d)", n, flush_edge1));
+      end else if (state != ST_NORMAL && !end_replay_pending) begin
+        fail("host beat accepted outside the normal state");
+      end
+      host_apply(host_current, n);
+    end
+
+    // one beat every two cycles while hw_tvalid is held
+    if (host_cadence_on && state == ST_NORMAL && !end_replay_pending && host_pin_valid && host_valid_last &&
+        !accepted && !host_accepted_last)
+      fail("hw_tvalid held high for two cycles without an accepted beat");
+    host_accepted_last = accepted;
+    host_valid_last = host_pin_valid;
+
+    // next beat
+    if (accepted || host_abort_request)
+      host_pin_valid = 0;
+    if (host_abort_request) begin
+      host_queue.delete();
+      host_abort_request = 0;
+    end
+    if (!host_pin_valid && host_queue.size() > 0) begin
+      host_current = host_queue.pop_front();
+      host_pin_valid = 1;
+    end
+    if (host_pin_valid) begin
+      hw_tdata = host_current.data;
+      hw_tuser = host_current.user;
+      hw_tlast = host_current.last;
+    end else begin
+      hw_tdata = random512();
+      hw_tuser = 16'(random64());
+      hw_tlast = random64() % 2 == 1;
+    end
+    hw_tvalid = host_pin_valid;
+    host_ready_seen = hw_tready === 1'b1;
+  endfunction
+
+  // Queues one beat with random data. Fields that the operation does not use are random too.
+  function automatic void host_push(input logic [1:0] op, input int stripe, input int fragment, input int target,
+                                    input int row, input bit last);
+    host_beat_t beat;
+    if (op == OP_XOR || op == OP_LOAD)
+      fragment = random_below(2);
+    if (op != OP_RELEASE)
+      target = random_below(2);
+    if (op == OP_PARK)
+      row = row % 64 + 64 * random_below(4);
+    if (op == OP_RELEASE)
+      row = random_below(256);
+    beat.user = host_user(op, stripe, fragment, target, row);
+    beat.data = random512();
+    beat.last = last;
+    host_queue.push_back(beat);
+  endfunction
+
+  // REPLAY DRIVER AND CHECKER MODEL
+
+  typedef struct packed {
+    logic [511:0] data;
+    logic         last;
+  } replay_beat_t;
+
+  replay_beat_t replay_queue [$];
+  replay_beat_t replay_current;
+  bit           replay_pin_valid = 0;
+  bit           replay_ready_seen = 0;
+  bit           replay_abort_request = 0;
+  bit           replay_accepted_last = 0;
+  bit           replay_valid_last = 0;
+  bit           replay_holdup = 0;      // hold-up raised in the replay state and not yet fallen
+  int           replay_holdup_edge1 = -1;
+  int           replay_index = 0;       // beats of the image in progress
+  logic [511:0] replay_header;
+  logic [511:0] replay_payload [260];
+  logic [31:0]  replay_crc;
+  int           replay_images = 0;      // images ended with rp_tlast
+  int           replay_accept_count = 0;
+
+  function automatic void replay_finish(input logic [511:0] trailer);
+    logic [63:0] copy [4];
+    logic [63:0] trailer_copy [4];
+    bit          header_ok;
+    bit          trailer_ok;
+    int          slot;
+    int          beats;
+    logic [15:0] named;
+    for (int i = 0; i < 4; i++) begin
+      copy[i] = replay_header[128*i +: 64];
+      trailer_copy[i] = trailer[128*i +: 64];
+    end
+    slot = copy[0][3:0];
+    beats = copy[0][16:8];
+    header_ok = copy[0] == copy[1] && copy[0] == copy[2] && copy[0] == copy[3] && copy[0][63:48] == MAGIC &&
+                slot <= 11 && copy[0][5:4] == 2'(slot_kind(slot)) && beats == slot_beats(slot);
+    trailer_ok = replay_index == beats + 2 && trailer_copy[0] == trailer_copy[1] &&
+                 trailer_copy[0] == trailer_copy[2] && trailer_copy[0] == trailer_copy[3] &&
+                 trailer_copy[0][63:48] == MAGIC && trailer_copy[0][47:32] == copy[0][47:32] &&
+                 trailer_copy[0][31:0] == (replay_crc ^ 32'hFFFFFFFF);
+    if (header_ok && trailer_ok) begin
+      for (int k = 0; k < beats; k++) begin
+        slot_row[slot][k] = replay_payload[k];
+        slot_known[slot][k] = 1;
+      end
+      slot_valid[slot] = 1;
+    end else begin
+      named = '0;
+      for (int i = 0; i < 4; i++)
+        if (copy[i][3:0] <= 11)
+          named[copy[i][3:0]] = 1;
+      for (int s = 0; s < 12; s++)
+        if (named[s])
+          slot_empty(s);
+      replay_failed = replay_failed | (named != 0 ? named : 16'h8000);
+    end
+    replay_index = 0;
+    replay_images++;
+  endfunction
+
+  function automatic void replay_apply(input replay_beat_t beat);
+    replay_accept_count++;
+    if (replay_holdup)
+      return;
+    replay_index++;
+    if (replay_index == 1) begin
+      replay_header = beat.data;
+      replay_crc = crc_beat(32'hFFFFFFFF, beat.data);
+    end else if (beat.last) begin
+      replay_finish(beat.data);
+    end else begin
+      if (replay_index - 2 < 260)
+        replay_payload[replay_index - 2] = beat.data;
+      replay_crc = crc_beat(replay_crc, beat.data);
+    end
+  endfunction
+
+  function automatic void replay_step(input int n);
+    bit accepted;
+    accepted = replay_pin_valid && replay_ready_seen;
+
+    if (accepted && state == ST_RESET && n < core_assert_edge + 8)
+      accepted = 0;
+
+    // acceptance rules
+    if (accepted) begin
+      if (state != ST_REPLAY)
+        fail("replay beat accepted outside the replay state");
+      else if (replay_holdup && n > replay_holdup_edge1 + 2)
+        fail($sformatf("replay beat accepted at edge %0d during hold-up (edge 1 = %0d)", n, replay_holdup_edge1));
+      replay_apply(replay_current);
+    end
+
+    // one beat a cycle while rp_tvalid is held
+    if (state == ST_REPLAY && !replay_holdup && replay_pin_valid && replay_valid_last && replay_accepted_last &&
+        !accepted)
+      fail("rp_tvalid held high and the replay stream missed a cycle");
+    replay_accepted_last = accepted;
+    replay_valid_last = replay_pin_valid;
+
+    // next beat
+    if (accepted || replay_abort_request)
+      replay_pin_valid = 0;
+    if (replay_abort_request) begin
+      replay_queue.delete();
+      replay_abort_request = 0;
+    end
+    if (!replay_pin_valid && replay_queue.size() > 0) begin
+      replay_current = replay_queue.pop_front();
+      replay_pin_valid = 1;
+    end
+    if (replay_pin_valid) begin
+      rp_tdata = replay_current.data;
+      rp_tlast = replay_current.last;
+    end else begin
+      rp_tdata = random512();
+      rp_tlast = random64() % 2 == 1;
+    end
+    rp_tvalid = replay_pin_valid;
+    replay_ready_seen = rp_tready === 1'b1;
+  endfunction
+
+  // DIE BUSY
+
+  logic [63:0] busy_next = '0;           // pattern the tests ask for
+  logic [63:0] busy_history [16] = '{default: '0};   // value sampled at edge e, at index e mod 16
+  int          busy_start [64] = '{default: -1};     // first edge of the current busy run
+  int          skid_count [64] = '{default: 0};
+  int          skid_max = 0;
+
+  function automatic void busy_step(input int n);
+    logic [63:0] now;
+    logic [63:0] previous;
+    now = busy_history[n & 15];
+    previous = busy_history[(n - 1) & 15];
+    for (int d = 0; d < 64; d++) begin
+      if (!now[d]) begin
+        busy_start[d] = -1;
+      end else if (!previous[d]) begin
+        busy_start[d] = n;
+        skid_count[d] = 0;
+      end
+    end
+    die_busy = busy_next;
+    busy_history[(n + 1) & 15] = busy_next;
+  endfunction
+
+  // FLUSH MODEL AND PROGRAM STREAM CHECKER
+
+  bit           flush_active = 0;       // hold-up taken in the normal state, until core reset
+  bit           flush_planned = 0;
+  bit           flush_finished = 0;     // last trailer launched
+  int           pick_start = 0;
+  int           flush_seed = 0;
+  int           flush_cost [3];
+  bit           expected_short = 0;
+  longint       expected_remaining = 0;
+  int           plan_count = 0;
+  int           plan_slot  [13];
+  int           plan_beats [13];
+  int           plan_die   [13];
+  int           slot_image [12];
+  int           entry_status [12];
+  int           next_image = 0;
+  int           flight_count = 0;
+  int           flight_image [2];
+  int           flight_picked [2];      // beats picked so far, header included
+  int           flight_last_payload [2];
+  logic [31:0]  flight_crc [2];
+  int           round_robin_last = 63;
+  bit           sram_read_seen [6];
+  int           first_launch = -1;
+  int           last_launch = -1;
+  int           launch_count = 0;
+  bit           flushing_seen = 0;
+  int           remaining_last = 0;
+  int           budget_value = 0;
+  int           pg_ignore_until = 0;
+  logic [511:0] capture [13][258];
+  bit           compare_capture = 0;
+
+  function automatic void flush_begin();
+    flush_active = 1;
+    flush_planned = 0;
+    flush_finished = 0;
+    pick_start = flush_edge1 + 3;
+    flush_seed = budget_value;
+    flush_cost = cost_ring;
+    next_image = 0;
+    flight_count = 0;
+    round_robin_last = 63;
+    first_launch = -1;
+    last_launch = -1;
+    launch_count = 0;
+    flushing_seen = 0;
+    remaining_last = 1 << 24;
+    for (int i = 0; i < 6; i++)
+      sram_read_seen[i] = 0;
+  endfunction
+
+  function automatic void flush_plan();
+    longint uncommitted;
+    longint spent;
+    int     fragments;
+    fragments = 0;
+    for (int s = 0; s < 8; s++)
+      if (slot_valid[s])
+        fragments++;
+    uncommitted = longint'(flush_seed) - longint'(fragments) * 66 * flush_cost[0] - 5 * longint'(flush_cost[2]);
+    expected_short = uncommitted < 0;
+    plan_count = 0;
+    dropped_mask = '0;
+    for (int s = 0; s < 12; s++) begin
+      slot_image[s] = -1;
+      if (!slot_valid[s]) begin
+        entry_status[s] = STATUS_EMPTY;
+      end else if (s < 8 || 258 * longint'(flush_cost[1]) <= uncommitted) begin
+        if (s >= 8)
+          uncommitted -= 258 * longint'(flush_cost[1]);
+        entry_status[s] = STATUS_WRITTEN;
+        slot_image[s] = plan_count;
+        plan_slot[plan_count] = s;
+        plan_beats[plan_count] = slot_beats(s);
+        plan_count++;
+      end else begin
+        entry_status[s] = STATUS_DROPPED;
+        dropped_mask[s] = 1;
+      end
+    end
+    plan_slot[plan_count] = MANIFEST_SLOT;
+    plan_beats[plan_count] = 3;
+    plan_count++;
+    spent = 0;
+    for (int i = 0; i < plan_count; i++)
+      spent += longint'(plan_beats[i] + 2) * flush_cost[plan_slot[i] == MANIFEST_SLOT ? 2 : slot_kind(plan_slot[i])];
+    expected_remaining = longint'(flush_seed) - spent;
+    if (expected_remaining < 0)
+      expected_remaining = 0;
+    flush_planned = 1;
+  endfunction
+
+  function automatic logic [127:0] expected_entry(input int slot);
+    logic [127:0] entry;
+    entry = '0;
+    entry[63:0] = descriptor[slot];
+    entry[67:64] = 4'(slot);
+    entry[69:68] = 2'(slot_kind(slot));
+    entry[71:70] = 2'(entry_status[slot]);
+    if (entry_status[slot] == STATUS_WRITTEN) begin
+      entry[77:72] = 6'(plan_die[slot_image[slot]]);
+      entry[86:78] = 9'(slot_beats(slot));
+    end
+    entry[87] = open_count[slot] != 0;
+    entry[89:88] = open_op[slot];
+    entry[98:90] = 9'(open_count[slot]);
+    entry[127:112] = flush_sequence;
+    return entry;
+  endfunction
+
+  // The operation field is only defined for an open packet.
+  function automatic logic [127:0] entry_mask(input int slot);
+    logic [127:0] mask;
+    mask = '1;
+    if (!descriptor_known[slot])
+      mask[63:0] = '0;
+    if (open_count[slot] == 0)
+      mask[89:88] = '0;
+    return mask;
+  endfunction
+
+  function automatic bit payload_may_wait(input int slot, input int pick);
+    int sram;
+    sram = slot_sram(slot);
+    return !sram_read_seen[sram] && pick < host_accept_edge[sram] + PENDING_WINDOW;
+  endfunction
+
+  function automatic bit die_owned(input int die);
+    for (int a = 0; a < flight_count; a++)
+      if (plan_die[flight_image[a]] == die)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic string beat_text(input int image, input int index);
+    return $sformatf("image %0d (slot %0d) beat %0d", image, plan_slot[image], index);
+  endfunction
+
+  function automatic void check_content(input int image, input int index, input logic [31:0] crc);
+    int           slot;
+    int           beats;
+    logic [511:0] expected;
+    logic [511:0] mask;
+    slot = plan_slot[image];
+    beats = plan_beats[image];
+    if (index == 0) begin
+      expected = spread(header_word(slot, slot == MANIFEST_SLOT ? 2 : slot_kind(slot), beats, flush_sequence));
+      mask = '1;
+    end else if (index <= beats) begin
+      if (slot == MANIFEST_SLOT) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          expected[128*lane +: 128] = expected_entry(4 * (index - 1) + lane);
+          mask[128*lane +: 128] = entry_mask(4 * (index - 1) + lane);
+        end
+      end else begin
+        expected = slot_row[slot][index - 1];
+        mask = slot_known[slot][index - 1] ? '1 : '0;
+      end
+    end else begin
+      expected = spread(trailer_word(crc, flush_sequence));
+      mask = '1;
+    end
+    if (((pg_tdata ^ expected) & mask) !== '0)
+      fail($sformatf("%s data differs at bits %h", beat_text(image, index), (pg_tdata ^ expected) & mask));
+    if (compare_capture && capture[slot][index] !== pg_tdata)
+      fail($sformatf("%s differs from the same beat of the first flush", beat_text(image, index)));
+    capture[slot][index] = pg_tdata;
+  endfunction
+
+  function automatic void flush_pick(input int n);
+    int          pick;
+    logic [63:0] busy;
+    bit          seen;
+    int          choice;
+    int          header_die;
+    int          image;
+    int          die;
+    int          ready;
+    int          index;
+    pick = n - PICK_TO_PIN;
+    busy = busy_history[(n - PICK_TO_PIN - 1) & 15];
+    seen = pg_tvalid === 1'b1;
+    choice = -1;
+    header_die = -1;
+
+    // images in flight, oldest first
+    for (int a = 0; a < flight_count; a++) begin
+      if (choice < 0) begin
+        image = flight_image[a];
+        if (flight_picked[a] > plan_beats[image])
+          ready = pick >= flight_last_payload[a] + (plan_slot[image] == MANIFEST_SLOT ? 1 : CRC_TURNAROUND);
+        else if (plan_slot[image] == MANIFEST_SLOT || !payload_may_wait(plan_slot[image], pick))
+          ready = 1;
+        else
+          ready = 2;
+        if (busy[plan_die[image]])
+          ready = 0;
+        if (ready == 1 || (ready == 2 && seen && pg_tdest == plan_die[image]))
+          choice = a;
+      end
+    end
+
+    // next image on the next idle die
+    if (choice < 0 && flight_count < 2 && next_image < plan_count) begin
+      for (int i = 1; i <= 64; i++) begin
+        die = (round_robin_last + i) % 64;
+        if (header_die < 0 && !busy[die] && !die_owned(die))
+          header_die = die;
+      end
+      if (header_die >= 0)
+        choice = 2;
+    end
+
+    if (choice < 0) begin
+      if (seen)
+        fail($sformatf("beat for die %0d launched at edge %0d, but no beat could be picked at edge %0d",
+                       pg_tdest, n, pick));
+      return;
+    end
+    if (!seen) begin
+      if (choice == 2)
+        fail($sformatf("no beat at edge %0d: the header of image %0d (slot %0d) on die %0d was due (pick %0d)",
+                       n, next_image, plan_slot[next_image], header_die, pick));
+      else
+        fail($sformatf("no beat at edge %0d: %s on die %0d was ready (pick %0d)", n,
+                       beat_text(flight_image[choice], flight_picked[choice]), plan_die[flight_image[choice]], pick));
+      return;
+    end
+    if ($isunknown({pg_tdest, pg_tuser, pg_tlast}))
+      fail("program stream control unknown");
+
+    if (choice == 2) begin
+      // header
+      image = next_image;
+      if (pg_tdest !== 6'(header_die) || pg_tuser !== 2'd1 || pg_tlast !== 1'b0) begin
+        fail($sformatf("expected the header of image %0d (slot %0d) on die %0d at edge %0d, saw die %0d kind %0d",
+                       image, plan_slot[image], header_die, n, pg_tdest, pg_tuser));
+        return;
+      end
+      plan_die[image] = header_die;
+      round_robin_last = header_die;
+      flight_image[flight_count] = image;
+      flight_picked[flight_count] = 1;
+      flight_crc[flight_count] = crc_beat(32'hFFFFFFFF, pg_tdata);
+      flight_count++;
+      next_image++;
+      check_content(image, 0, 32'd0);
+    end else begin
+      image = flight_image[choice];
+      index = flight_picked[choice];
+      die = plan_die[image];
+      if (pg_tdest !== 6'(die)) begin
+        fail($sformatf("expected %s on die %0d at edge %0d, saw die %0d", beat_text(image, index), die, n, pg_tdest));
+        return;
+      end
+      if (index <= plan_beats[image]) begin
+        // payload
+        if (pg_tuser !== 2'd0 || pg_tlast !== 1'b0)
+          fail($sformatf("%s: kind %0d last %0d, expected a payload beat", beat_text(image, index), pg_tuser, pg_tlast));
+        check_content(image, index, 32'd0);
+        flight_crc[choice] = crc_beat(flight_crc[choice], pg_tdata);
+        if (plan_slot[image] != MANIFEST_SLOT)
+          sram_read_seen[slot_sram(plan_slot[image])] = 1;
+        if (index == plan_beats[image])
+          flight_last_payload[choice] = pick;
+        flight_picked[choice]++;
+      end else begin
+        // trailer
+        if (pg_tuser !== 2'd2 || pg_tlast !== 1'b1)
+          fail($sformatf("%s: kind %0d last %0d, expected a trailer", beat_text(image, index), pg_tuser, pg_tlast));
+        check_content(image, index, flight_crc[choice] ^ 32'hFFFFFFFF);
+        if (choice == 0 && flight_count == 2) begin
+          flight_image[0] = flight_image[1];
+          flight_picked[0] = flight_picked[1];
+          flight_last_payload[0] = flight_last_payload[1];
+          flight_crc[0] = flight_crc[1];
+        end
+        flight_count--;
+        if (flight_count == 0 && next_image == plan_count)
+          flush_finished = 1;
+      end
+    end
+
+    // launch record and skid bound
+    die = pg_tdest;
+    if (first_launch < 0)
+      first_launch = n;
+    last_launch = n;
+    launch_count++;
+    if (busy_start[die] >= 0) begin
+      skid_count[die]++;
+      if (n - busy_start[die] + 1 > skid_max)
+        skid_max = n - busy_start[die] + 1;
+      if (n > busy_start[die] + SKID_BEATS - 1 || skid_count[die] > SKID_BEATS)
+        fail($sformatf("beat for die %0d launched at edge %0d, its busy bit sampled high since edge %0d",
+                       die, n, busy_start[die]));
+    end
+    if (!flush_finished && pm_flushing !== 1'b1)
+      fail("pm_flushing low while the flush is running");
+  endfunction
+
+  bit trace_beats = 0;
+
+  function automatic void program_step(input int n);
+    if (trace_beats && pg_tvalid === 1'b1)
+      $display("beat edge %0d die %0d kind %0d last %0d data %h", n, pg_tdest, pg_tuser, pg_tlast, pg_tdata[63:0]);
+    if (flush_active && !flush_finished && n - PICK_TO_PIN >= pick_start) begin
+      if (!flush_planned)
+        flush_plan();
+      flush_pick(n);
+    end else if (pg_tvalid !== 1'b0 && n >= pg_ignore_until && checks_on) begin
+      fail($sformatf("program beat at edge %0d outside a flush", n));
+    end
+  endfunction
+
+  // POWER MANAGER PINS AND STATE RULES
+
+  function automatic void power_step(input int n);
+    if (state == ST_FLUSH && flush_active) begin
+      if (pm_flushing === 1'b1)
+        flushing_seen = 1;
+      // The running budget only falls once beats leave.
+      if (first_launch >= 0 && pm_remaining > remaining_last)
+        fail($sformatf("pm_remaining rose from %0d to %0d", remaining_last, pm_remaining));
+      if (first_launch >= 0)
+        remaining_last = pm_remaining;
+      if (pm_done === 1'b1) begin
+        if (!flush_finished) begin
+          fail("pm_done high before the last beat of the flush left");
+        end else begin
+          if (!flushing_seen)
+            fail("pm_flushing never rose during the flush");
+          if (pm_flushing !== 1'b0)
+            fail("pm_flushing still high with pm_done");
+          if (longint'(pm_remaining) != expected_remaining)
+            fail($sformatf("pm_remaining %0d at the end of the flush, expected %0d", pm_remaining, expected_remaining));
+          if (pm_short !== expected_short)
+            fail($sformatf("pm_short %0d, expected %0d", pm_short, expected_short));
+          state = ST_DONE;
+        end
+      end
+    end else if (state == ST_DONE) begin
+      if (pm_done !== 1'b1)
+        fail("pm_done fell before core reset");
+      if (pm_flushing !== 1'b0)
+        fail("pm_flushing high in the done state");
+      if (pm_short !== expected_short)
+        fail("pm_short changed in the done state");
+    end
+
+    // pm_budget must hold until pm_flushing rises, and is not read after
+    if (flush_active && flushing_seen)
+      pm_budget = 24'(random64());
+    else
+      pm_budget = 24'(budget_value);
+  endfunction
+
+  function automatic void state_rules(input int n);
+    if ($isunknown({hw_tready, rp_tready, pg_tvalid, pm_flushing, pm_done, pm_short, pm_remaining}))
+      fail("a control output is unknown");
+    case (state)
+      ST_RESET: begin
+        if (n >= core_assert_edge + 8 &&
+            ({hw_tready, rp_tready, pg_tvalid, pm_flushing, pm_done, pm_short} !== 6'd0 || pm_remaining !== 24'd0))
+          fail("outputs not low during core reset");
+      end
+      ST_REPLAY: begin
+        if (!end_replay_pending && hw_tready !== 1'b0)
+          fail("hw_tready high in the replay state");
+        if ({pm_flushing, pm_done, pm_short} !== 3'd0)
+          fail("pm_ outputs high in the replay state");
+        if (replay_holdup && n >= replay_holdup_edge1 + 2 && rp_tready !== 1'b0)
+          fail("rp_tready high during hold-up in the replay state");
+        if (!replay_holdup && n == core_release_edge1 + 5 && rp_tready !== 1'b1)
+          fail("rp_tready not high six cycles after rst_n rose");
+      end
+      ST_NORMAL: begin
+        if (!end_replay_pending && rp_tready !== 1'b0)
+          fail("rp_tready high in the normal state");
+        if ({pm_flushing, pm_done, pm_short} !== 3'd0)
+          fail("pm_ outputs high in the normal state");
+      end
+      ST_FLUSH, ST_DONE: begin
+        if (n >= flush_edge1 + 2 && hw_tready !== 1'b0)
+          fail($sformatf("hw_tready high at edge %0d, hold-up edge 1 was %0d", n, flush_edge1));
+        if (rp_tready !== 1'b0)
+          fail("rp_tready high during or after a flush");
+      end
+      default: ;
+    endcase
+  endfunction
+
+  // CYCLE ENGINE
+
+  // Every pin is driven and every output sampled at the falling edge, half a cycle from the DUT's edges.
+  always @(negedge clk) begin
+    if (checks_on)
+      state_rules(cycle);
+    host_step(cycle);
+    replay_step(cycle);
+    busy_step(cycle);
+    program_step(cycle);
+    power_step(cycle);
+  end
+
+  // REGISTER RING
+
+  localparam int RING_ACCESS = 1;        // request and reply
+  localparam int RING_SEND   = 2;        // request only, the reply is collected later
+  localparam int RING_RAW    = 3;        // two flits, also during ring reset, with no request opened
+
+  int          ring_command = 0;
+  bit          ring_command_write;
+  logic [7:0]  ring_command_address;
+  logic [15:0] ring_command_data;
+  bit          ring_finished = 0;
+  logic [1:0]  ring_result_status;
+  logic [15:0] ring_result_data;
+  int          ring_phase = 0;
+  int          ring_waited = 0;
+  bit          ring_open = 0;
+  int          ring_reply_phase = 0;
+  bit          ring_reply_ready = 0;
+  logic [15:0] ring_reply_head;
+  logic [15:0] ring_reply_data;
+  int          ring_reset_edges = 0;
+  bit          ring_checks_on = 0;
+
+  function automatic void ring_finish();
+    ring_result_status = 2'd3;
+    ring_result_data = '0;
+    if (ring_command == RING_ACCESS) begin
+      if (!ring_reply_ready) begin
+        fail($sformatf("no ring reply for address %h", ring_command_address));
+      end else begin
+        ring_reply_ready = 0;
+        ring_result_status = ring_reply_head[15:14];
+        ring_result_data = ring_reply_data;
+        if (ring_reply_head[7:0] !== ring_command_address)
+          fail($sformatf("ring reply names address %h, request was %h", ring_reply_head[7:0], ring_command_address));
+        if ((ring_command_write || ring_result_status != 2'd0) && ring_result_data !== 16'd0)
+          fail($sformatf("ring reply to address %h: data %h, expected zero", ring_command_address, ring_result_data));
+      end
+    end
+    ring_command = 0;
+    ring_phase = 0;
+    ring_finished = 1;
+  endfunction
+
+  always @(negedge ring_clk) begin
+    // replies
+    if (!ring_rst_n) begin
+      ring_reset_edges++;
+      ring_open = 0;
+      ring_reply_phase = 0;
+      ring_reply_ready = 0;
+      if (ring_checks_on && ring_reset_edges >= 3 && ring_out_valid !== 1'b0)
+        fail("ring_out_valid not low during ring reset");
+    end else begin
+      ring_reset_edges = 0;
+      if (ring_checks_on && $isunknown(ring_out_valid))
+        fail("ring_out_valid unknown");
+      if (ring_out_valid === 1'b1 && $isunknown(ring_out_data))
+        fail("ring_out_data unknown in a reply");
+      if (ring_reply_phase == 1) begin
+        if (ring_out_valid !== 1'b1)
+          fail("reply flit 1 did not follow flit 0");
+        ring_reply_data = ring_out_data;
+        ring_reply_phase = 0;
+        ring_open = 0;
+        ring_reply_ready = 1;
+      end else if (ring_out_valid === 1'b1) begin
+        if (!ring_open)
+          fail($sformatf("ring reply %h without an open request", ring_out_data));
+        ring_reply_head = ring_out_data;
+        ring_reply_phase = 1;
+      end
+    end
+
+    // requests
+    if (!ring_rst_n && ring_command != 0 && ring_command != RING_RAW) begin
+      ring_in_valid = 1'b0;
+      ring_finish();
+    end else begin
+      case (ring_phase)
+        0: begin
+          if (ring_command != 0) begin
+            ring_in_valid = 1'b1;
+            ring_in_data = {ring_command_write, 7'd0, ring_command_address};
+            if (ring_command != RING_RAW) begin
+              ring_open = 1;
+              ring_reply_ready = 0;
+            end
+            ring_phase = 1;
+          end else begin
+            ring_in_valid = 1'b0;
+            ring_in_data = 16'(random64());
+          end
+        end
+        1: begin
+          ring_in_data = ring_command_data;
+          ring_waited = 0;
+          if (ring_command == RING_ACCESS)
+            ring_phase = 2;
+          else
+            ring_finish();
+        end
+        default: begin
+          ring_in_valid = 1'b0;
+          ring_in_data = 16'(random64());
+          ring_waited++;
+          if (ring_reply_ready || ring_waited > 400)
+            ring_finish();
+        end
+      endcase
+    end
+  end
+
+  task automatic ring_run(input int command, input bit write, input logic [7:0] address, input logic [15:0] data);
+    ring_command_write = write;
+    ring_command_address = address;
+    ring_command_data = data;
+    ring_finished = 0;
+    ring_command = command;
+    wait (ring_finished);
+  endtask
+
+  task automatic ring_access(input bit write, input logic [7:0] address, input logic [15:0] data,
+                             output logic [1:0] status, output logic [15:0] read_data);
+    ring_run(RING_ACCESS, write, address, data);
+    status = ring_result_status;
+    read_data = ring_result_data;
+  endtask
+
+  // Waits for the reply to a request sent with RING_SEND.
+  task automatic ring_collect(input logic [7:0] address, output logic [1:0] status, output logic [15:0] data);
+    for (int i = 0; i < 400 && !ring_reply_ready; i++)
+      @(negedge ring_clk);
+    status = 2'd3;
+    data = '0;
+    if (!ring_reply_ready) begin
+      fail($sformatf("no ring reply for address %h", address));
+    end else begin
+      ring_reply_ready = 0;
+      status = ring_reply_head[15:14];
+      data = ring_reply_data;
+      if (ring_reply_head[7:0] !== address)
+        fail($sformatf("ring reply names address %h, request was %h", ring_reply_head[7:0], address));
+    end
+  endtask
+
+  task automatic ring_write(input logic [7:0] address, input logic [15:0] data);
+    logic [1:0]  status;
+    logic [15:0] read_data;
+    ring_access(1, address, data, status, read_data);
+    if (status !== 2'd0)
+      fail($sformatf("ring write of %h: status %0d", address, status));
+  endtask
+
+  task automatic ring_read(input logic [7:0] address, output logic [15:0] data);
+    logic [1:0] status;
+    ring_access(0, address, 16'(random64()), status, data);
+    if (status !== 2'd0)
+      fail($sformatf("ring read of %h: status %0d", address, status));
+  endtask
+
+  task automatic ring_expect(input logic [7:0] address, input logic [15:0] expected, input string what);
+    logic [15:0] data;
+    ring_read(address, data);
+    if (data !== expected)
+      fail($sformatf("%s (register %h) reads %h, expected %h", what, address, data, expected));
+  endtask
+
+  task automatic ring_expect_status(input bit write, input logic [7:0] address, input logic [1:0] expected,
+                                    input string what);
+    logic [1:0]  status;
+    logic [15:0] data;
+    ring_access(write, address, 16'h00A5, status, data);
+    if (status !== expected)
+      fail($sformatf("%s: status %0d, expected %0d", what, status, expected));
+  endtask
+
+  // TEST STEPS
+
+  task automatic sync();
+    @(posedge clk);
+    #(period_ns / 4.0);
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count) sync();
+  endtask
+
+  function automatic void model_core_reset();
+    state = ST_RESET;
+    end_replay_pending = 0;
+    flush_active = 0;
+    flush_finished = 0;
+    flush_edge1 = -1;
+    compare_capture = 0;
+    replay_holdup = 0;
+    replay_index = 0;
+    /*verilator unroll_disable*/
+    for (int s = 0; s < 12; s++) begin
+      slot_empty(s);
+      open_count[s] = 0;
+      open_op[s] = OP_XOR;
+      descriptor_known[s] = 0;
+    end
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 6; i++)
+      host_accept_edge[i] = -1000;
+    flush_sequence = '0;
+    log_pointer = 12;
+    replay_failed = '0;
+    dropped_mask = '0;
+    host_cadence_on = 0;
+  endfunction
+
+  task automatic core_reset_begin();
+    sync();
+    rst_n = 1'b0;
+    pm_holdup = 1'b0;
+    core_assert_edge = cycle + 1;
+    pg_ignore_until = cycle + 9;
+    model_core_reset();
+  endtask
+
+  task automatic core_reset_end();
+    sync();
+    rst_n = 1'b1;
+    core_release_edge1 = cycle + 1;
+    state = ST_REPLAY;
+  endtask
+
+  task automatic ring_reset_begin();
+    @(negedge ring_clk);
+    #1;
+    ring_rst_n = 1'b0;
+    cost_ring = '{1, 1, 1};
+  endtask
+
+  task automatic ring_reset_end();
+    @(negedge ring_clk);
+    #1;
+    ring_rst_n = 1'b1;
+  endtask
+
+  // Waits until the ring node no longer sees the core in reset.
+  task automatic wait_core_visible();
+    logic [15:0] data;
+    data = 16'd1;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 40 && data[0] !== 1'b0; i++)
+      ring_read(REG_RING_STATUS, data);
+    if (data[0] !== 1'b0)
+      fail("RING_STATUS still shows the core in reset");
+  endtask
+
+  task automatic power_up();
+    model_core_reset();
+    core_assert_edge = 1;
+    pg_ignore_until = 9;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 16; i++)
+      busy_history[i] = '0;
+    /*verilator unroll_disable*/
+    for (int d = 0; d < 64; d++)
+      busy_start[d] = -1;
+    wait_cycles(12);
+    checks_on = 1;
+    repeat (2) @(negedge ring_clk);
+    ring_checks_on = 1;
+    ring_reset_end();
+    repeat (3) @(negedge ring_clk);
+    core_reset_end();
+    wait_cycles(8);
+    wait_core_visible();
+  endtask
+
+  task automatic end_replay();
+    end_replay_pending = 1;
+    ring_write(REG_CONTROL, 16'h0001);
+    if (state == ST_REPLAY)
+      state = ST_NORMAL;
+    end_replay_pending = 0;
+    host_cadence_on = 1;
+  endtask
+
+  task automatic set_costs(input int fragment, input int parity, input int manifest);
+    ring_write(REG_COST_FRAGMENT, 16'(fragment));
+    ring_write(REG_COST_PARITY, 16'(parity));
+    ring_write(REG_COST_MANIFEST, 16'(manifest));
+    cost_ring = '{fragment, parity, manifest};
+  endtask
+
+  task automatic set_flush_sequence(input logic [15:0] value);
+    ring_write(REG_FLUSH_SEQ, value);
+    flush_sequence = value;
+  endtask
+
+  task automatic set_log_pointer(input int value);
+    ring_write(REG_LOG_POINTER, 16'(value));
+    log_pointer = value;
+  endtask
+
+  // Writes the low half of entries 0 to 11. Words 1 to 3 are shared by all twelve.
+  task automatic write_descriptors(input bit again);
+    logic [47:0] common;
+    logic [15:0] own;
+    common = again ? descriptor[0][63:16] : 48'(random64());
+    /*verilator unroll_disable*/
+    for (int w = 1; w < 4; w++)
+      ring_write(REG_MAN_DATA + 8'(w), common[16*(w-1) +: 16]);
+    /*verilator unroll_disable*/
+    for (int s = 0; s < 12; s++) begin
+      own = again ? descriptor[s][15:0] : 16'(random64());
+      ring_write(REG_MAN_INDEX, 16'(s));
+      ring_write(REG_MAN_DATA, own);
+      ring_write(REG_MAN_COMMAND, 16'h0002);
+      descriptor[s] = {common, own};
+      descriptor_known[s] = 1;
+    end
+  endtask
+
+  task automatic read_entry(input int index, output logic [127:0] entry);
+    logic [15:0] data;
+    ring_write(REG_MAN_INDEX, 16'(index));
+    ring_write(REG_MAN_COMMAND, 16'h0001);
+    /*verilator unroll_disable*/
+    for (int w = 0; w < 8; w++) begin
+      ring_read(REG_MAN_DATA + 8'(w), data);
+      entry[16*w +: 16] = data;
+    end
+  endtask
+
+  task automatic host_wait_idle(input int limit);
+    int waited;
+    waited = 0;
+    while ((host_queue.size() > 0 || host_pin_valid) && waited < limit) begin
+      sync();
+      waited++;
+    end
+    if (host_queue.size() > 0 || host_pin_valid)
+      fail("host beats not accepted in time");
+    wait_cycles(PENDING_WINDOW);
+  endtask
+
+  task automatic host_abort();
+    host_abort_request = 1;
+    wait_cycles(2);
+  endtask
+
+  task automatic replay_wait_idle(input int limit);
+    int waited;
+    waited = 0;
+    while ((replay_queue.size() > 0 || replay_pin_valid) && waited < limit) begin
+      sync();
+      waited++;
+    end
+    if (replay_queue.size() > 0 || replay_pin_valid)
+      fail("replay beats not accepted in time");
+    wait_cycles(24);
+  endtask
+
+  task automatic replay_abort();
+    replay_abort_request = 1;
+    wait_cycles(2);
+  endtask
+
+  // Host packets that fill a slot: every row, one packet, closed by hw_tlast.
+  function automatic void fill_fragment(input int slot);
+    /*verilator unroll_disable*/
+    for (int r = 0; r < 64; r++)
+      host_push(OP_PARK, slot / 2, slot % 2, 0, r, r == 63);
+  endfunction
+
+  function automatic void fill_parity(input int slot);
+    /*verilator unroll_disable*/
+    for (int r = 0; r < 256; r++)
+      host_push(OP_LOAD, slot - 8, 0, 0, r, r == 255);
+  endfunction
+
+  function automatic void xor_rows(input int slot, input int count);
+    /*verilator unroll_disable*/
+    for (int i = 0; i < count; i++)
+      host_push(OP_XOR, slot - 8, 0, 0, random_below(256), i == count - 1);
+  endfunction
+
+  function automatic void fill_all();
+    /*verilator unroll_disable*/
+    for (int s = 0; s < 8; s++)
+      fill_fragment(s);
+    /*verilator unroll_disable*/
+    for (int s = 8; s < 12; s++)
+      fill_parity(s);
+  endfunction
+
+  task automatic holdup_rise();
+    sync();
+    pm_holdup = 1'b1;
+    if (state == ST_NORMAL) begin
+      flush_edge1 = cycle + 1;
+      state = ST_FLUSH;
+      flush_begin();
+    end else if (state == ST_REPLAY) begin
+      replay_holdup = 1;
+      replay_holdup_edge1 = cycle + 1;
+      replay_index = 0;
+      /*verilator unroll_disable*/
+      for (int s = 0; s < 12; s++)
+        slot_empty(s);
+    end
+  endtask
+
+  task automatic holdup_fall();
+    sync();
+    pm_holdup = 1'b0;
+    replay_holdup = 0;
+  endtask
+
+  task automatic flush_wait_done(input int limit);
+    int waited;
+    waited = 0;
+    while (state != ST_DONE && waited < limit) begin
+      sync();
+      waited++;
+    end
+    if (state != ST_DONE)
+      fail($sformatf("flush not done after %0d cycles (%0d beats seen)", limit, launch_count));
+  endtask
+
+  task automatic flush_check_registers();
+    ring_expect(REG_STATE, {12'd0, expected_short, pm_holdup, 2'd3}, "STATE after the flush");
+    ring_expect(REG_DROPPED, dropped_mask, "DROPPED");
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 12; k++)
+      log_pointer = log_next(log_pointer);
+    ring_expect(REG_LOG_POINTER, 16'(log_pointer), "LOG_POINTER after the flush");
+  endtask
+
+  task automatic run_flush(input int seed, input int limit);
+    budget_value = seed;
+    wait_cycles(2);
+    holdup_rise();
+    flush_wait_done(limit);
+    flush_check_registers();
+  endtask
+
+  // Checks that log entries written by the last flush match the manifest image.
+  task automatic check_log(input int first_pointer, input int count);
+    logic [127:0] entry;
+    logic [127:0] image_entry;
+    int           pointer;
+    pointer = first_pointer;
+    /*verilator unroll_disable*/
+    for (int k = 0; k < count; k++) begin
+      read_entry(pointer, entry);
+      image_entry = capture[MANIFEST_SLOT][1 + k / 4][128 * (k % 4) +: 128];
+      if (entry !== image_entry)
+        fail($sformatf("log entry %0d holds %h, the manifest image has %h for slot %0d", pointer, entry,
+                       image_entry, k));
+      pointer = log_next(pointer);
+    end
+  endtask
+
+  task automatic print_figures();
+    $display("FIGURE flush_cycles %0d", last_launch - flush_edge1 + 1);
+    $display("FIGURE holdup_cycles %0d", first_launch - flush_edge1 + 1);
+    $display("FIGURE flush_gap_cycles %0d", last_launch - first_launch + 1 - launch_count);
+  endtask
+
+  // REPLAY IMAGES
+
+  logic [511:0] image_buffer [264];
+  int           image_length = 0;
+
+  function automatic void image_seal(input logic [15:0] sequence_number);
+    logic [31:0] crc;
+    crc = 32'hFFFFFFFF;
+    /*verilator unroll_disable*/
+    for (int k = 0; k < image_length - 1; k++)
+      crc = crc_beat(crc, image_buffer[k]);
+    image_buffer[image_length - 1] = spread(trailer_word(crc ^ 32'hFFFFFFFF, sequence_number));
+  endfunction
+
+  function automatic void image_build(input int slot, input logic [15:0] sequence_number);
+    image_buffer[0] = spread(header_word(slot, slot_kind(slot), slot_beats(slot), sequence_number));
+    /*verilator unroll_disable*/
+    for (int k = 0; k < slot_beats(slot); k++)
+      image_buffer[1 + k] = random512();
+    image_length = slot_beats(slot) + 2;
+    image_seal(sequence_number);
+  endfunction
+
+  function automatic void image_from_capture(input int slot);
+    image_length = slot_beats(slot) + 2;
+    /*verilator unroll_disable*/
+    for (int k = 0; k < image_length; k++)
+      image_buffer[k] = capture[slot][k];
+  endfunction
+
+  function automatic void image_push();
+    replay_beat_t beat;
+    /*verilator unroll_disable*/
+    for (int k = 0; k < image_length; k++) begin
+      beat.data = image_buffer[k];
+      beat.last = k == image_length - 1;
+      replay_queue.push_back(beat);
+    end
+  endfunction
+
+  // TESTS
+
+  task automatic prepare_normal(input logic [15:0] sequence_number);
+    end_replay();
+    set_flush_sequence(sequence_number);
+    write_descriptors(0);
+  endtask
+
+  // Sustained flush of all twelve slots with every die idle.
+  task automatic test_workload();
+    power_up();
+    prepare_normal(16'h5A17);
+    fill_all();
+    /*verilator unroll_disable*/
+    for (int s = 8; s < 12; s++)
+      xor_rows(s, 16);
+    host_wait_idle(5000);
+    run_flush(24'hFFFFFF, 2500);
+
+    // flush_cycles counts the edges from the first edge at which pm_holdup is high (edge 1) to the
+    // edge that launches the last trailer, both included. holdup_cycles counts the same up to the
+    // first beat, and flush_gap_cycles the edges between the first and the last beat without pg_tvalid.
+    print_figures();
+    if (last_launch - flush_edge1 + 1 > 1700)
+      fail("flush_cycles over 1700");
+    if (first_launch - flush_edge1 + 1 > 10)
+      fail("holdup_cycles over 10");
+    if (last_launch - first_launch + 1 - launch_count != 0)
+      fail("empty cycles in the sustained flush");
+    if (plan_count != 13)
+      fail("not every slot was flushed");
+  endtask
+
+  // Short budgets: costs set once, core reset before each flush.
+  task automatic test_budget();
+    int fragment_cost;
+    int parity_cost;
+    int manifest_cost;
+    int all_fragments;
+    int manifest;
+    int parity;
+    int seeds [6];
+    logic [15:0] expected_dropped [6];
+    power_up();
+    set_costs(3, 2, 7);
+    fragment_cost = 3 * 66;
+    parity = 258 * 2;
+    manifest = 5 * 7;
+    all_fragments = 3 * fragment_cost;
+    seeds = '{0, all_fragments + manifest - 1, all_fragments + manifest, all_fragments + manifest + parity,
+              all_fragments + manifest + parity - 1, all_fragments + manifest + 3 * parity - 1};
+    expected_dropped = '{16'h0F00, 16'h0F00, 16'h0F00, 16'h0E00, 16'h0F00, 16'h0800};
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 6; i++) begin
+      if (i > 0) begin
+        core_reset_begin();
+        wait_cycles(20);
+        core_reset_end();
+        wait_cycles(8);
+        wait_core_visible();
+      end
+      ring_expect(REG_COST_FRAGMENT, 16'd3, "COST_FRAGMENT after core reset");
+      ring_expect(REG_COST_PARITY, 16'd2, "COST_PARITY after core reset");
+      ring_expect(REG_COST_MANIFEST, 16'd7, "COST_MANIFEST after core reset");
+      prepare_normal(16'(16'h0B00 + i));
+      fill_fragment(0);
+      fill_fragment(3);
+      fill_fragment(6);
+      if (i < 5) begin
+        fill_parity(8);
+        /*verilator unroll_disable*/
+        for (int s = 9; s < 12; s++)
+          host_push(OP_LOAD, s - 8, 0, 0, random_below(256), 1);
+      end else begin
+        // parity 8 stays empty, so slots 9 and 10 fit and 11 is dropped
+        fill_parity(9);
+        fill_parity(10);
+        host_push(OP_LOAD, 3, 0, 0, 7, 1);
+      end
+      host_wait_idle(4000);
+      run_flush(seeds[i], 2500);
+      note($sformatf("seed %0d: dropped %h short %0d remaining %0d", seeds[i], dropped_mask, expected_short,
+                     expected_remaining));
+      if (dropped_mask !== expected_dropped[i])
+        fail($sformatf("bench plan drops %h for seed %0d, expected %h", dropped_mask, seeds[i], expected_dropped[i]));
+      if (expected_short != (seeds[i] < all_fragments + manifest))
+        fail("bench plan disagrees on the short budget");
+      /*verilator unroll_disable*/
+      for (int s = 0; s < 8; s++)
+        if (slot_valid[s] && entry_status[s] != STATUS_WRITTEN)
+          fail("a fragment was not written");
+    end
+  endtask
+
+  // Host writes at full rate, an open packet at hold-up, parks pending in the SRAM of the first fragment.
+  task automatic test_host();
+    power_up();
+    prepare_normal(16'hC0DE);
+
+    // all four operations in one stream with tvalid held
+    /*verilator unroll_disable*/
+    for (int r = 0; r < 64; r++) begin
+      /*verilator unroll_disable*/
+      for (int s = 0; s < 8; s++)
+        host_push(OP_PARK, s / 2, s % 2, 0, r, r == 63);
+      if (r % 2 == 0) begin
+        /*verilator unroll_disable*/
+        for (int s = 8; s < 12; s++)
+          host_push(OP_LOAD, s - 8, 0, 0, r / 2, 0);
+      end
+    end
+    /*verilator unroll_disable*/
+    for (int r = 32; r < 256; r++) begin
+      /*verilator unroll_disable*/
+      for (int s = 8; s < 12; s++)
+        host_push(OP_LOAD, s - 8, 0, 0, r, r == 255);
+    end
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 80; i++) begin
+      host_push(OP_XOR, 0, 0, 0, random_below(256), i % 10 == 9);
+      host_push(OP_PARK, 1, 1, 0, random_below(64), i % 10 == 9);
+      host_push(OP_XOR, 2, 1, 1, random_below(256), i % 10 == 9);
+      host_push(OP_LOAD, 3, 0, 0, random_below(256), i % 10 == 9);
+    end
+    host_push(OP_RELEASE, 3, 1, 1, 0, 1);   // fragment slot 7
+    host_push(OP_RELEASE, 3, 0, 0, 0, 0);   // parity slot 11
+    host_push(OP_RELEASE, 1, 0, 1, 0, 0);   // fragment slot 2
+    fill_fragment(2);
+
+    // open packets of loads to parity 9 and parks to fragment 6, never closed by hw_tlast
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 24; i++) begin
+      host_push(OP_LOAD, 1, 0, 0, 100 + i, 0);
+      host_push(OP_PARK, 3, 0, 0, i, 0);
+    end
+    host_push(OP_XOR, 2, 0, 0, 5, 0);
+    host_push(OP_XOR, 2, 0, 0, 6, 0);
+    host_push(OP_XOR, 2, 0, 0, 7, 1);
+
+    // parks to fragment 6, which shares fragment SRAM 0 with slot 0, keep coming through hold-up
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 200; i++)
+      host_push(OP_PARK, 3, 0, 0, 24 + i % 40, 0);
+    while (host_queue.size() > 160)
+      sync();
+    budget_value = 24'hFFFFFF;
+    wait_cycles(3);
+    holdup_rise();
+    flush_wait_done(2500);
+    flush_check_registers();
+    host_abort();
+    if (!(open_count[9] == 24 && open_op[9] == OP_LOAD && open_count[6] > 24 && open_op[6] == OP_PARK))
+      fail($sformatf("bench open packet record: slot 9 %0d beats, slot 6 %0d beats", open_count[9], open_count[6]));
+    if (slot_valid[7] || slot_valid[11] || !slot_valid[2])
+      fail("bench release record");
+  endtask
+
+  // Round trip, then header and CRC faults and one damaged lane copy.
+  task automatic test_replay();
+    logic [15:0] sequence_number;
+    logic [63:0] damaged;
+    power_up();
+    sequence_number = 16'h7E57;
+    prepare_normal(sequence_number);
+    fill_all();
+    /*verilator unroll_disable*/
+    for (int s = 8; s < 12; s++)
+      xor_rows(s, 8);
+    host_wait_idle(5000);
+    run_flush(24'hFFFFFF, 2500);
+    holdup_fall();
+
+    // replay every image of the first flush, flush again and compare
+    core_reset_begin();
+    wait_cycles(16);
+    core_reset_end();
+    wait_cycles(8);
+    wait_core_visible();
+    /*verilator unroll_disable*/
+    for (int s = 0; s < 12; s++) begin
+      image_from_capture(s);
+      image_push();
+    end
+    replay_wait_idle(4000);
+    ring_expect(REG_SLOT_VALID, 16'h0FFF, "SLOT_VALID after the replay");
+    ring_expect(REG_REPLAY_FAILED, 16'h0000, "REPLAY_FAILED after the replay");
+    end_replay();
+    set_flush_sequence(sequence_number);
+    write_descriptors(1);
+    compare_capture = 1;
+    run_flush(24'hFFFFFF, 2500);
+    compare_capture = 0;
+    holdup_fall();
+
+    // faults
+    core_reset_begin();
+    wait_cycles(16);
+    core_reset_end();
+    wait_cycles(8);
+    wait_core_visible();
+    sequence_number = 16'h1D2E;
+    /*verilator unroll_disable*/
+    for (int s = 0; s < 8; s++) begin
+      image_build(s, sequence_number);
+      image_push();
+    end
+    image_build(10, sequence_number);
+    image_push();
+
+    // slot 13 in every copy names no slot (slot - 8 would be fragment SRAM 1)
+    image_build(0, sequence_number);
+    image_buffer[0] = spread(header_word(13, 0, 64, sequence_number));
+    image_seal(sequence_number);
+    image_push();
+
+    // payload bit flipped after the CRC
+    image_build(2, sequence_number);
+    image_buffer[40][300] = ~image_buffer[40][300];
+    image_push();
+
+    // bad magic
+    image_build(4, sequence_number);
+    damaged = header_word(4, 0, 64, sequence_number);
+    damaged[63:48] = 16'h504D;
+    image_buffer[0] = spread(damaged);
+    image_seal(sequence_number);
+    image_push();
+
+    // parity slot with the fragment kind
+    image_build(8, sequence_number);
+    image_buffer[0] = spread(header_word(8, 0, 256, sequence_number));
+    image_seal(sequence_number);
+    image_push();
+
+    // parity slot with a fragment's payload count, image of 256 beats
+    image_build(11, sequence_number);
+    image_buffer[0] = spread(header_word(11, 1, 64, sequence_number));
+    image_seal(sequence_number);
+    image_push();
+
+    // rp_tlast one beat early
+    image_build(9, sequence_number);
+    image_length = image_length - 1;
+    image_seal(sequence_number);
+    image_push();
+
+    // lane 2's header copy names fragment slot 6, so its beats past 64 must not be written
+    image_build(10, sequence_number);
+    damaged = header_word(6, 0, 64, sequence_number);
+    image_buffer[0][256 +: 128] = {damaged, damaged};
+    image_seal(sequence_number);
+    image_push();
+
+    // trailer CRC damaged in lane 1 only
+    image_build(3, sequence_number);
+    image_buffer[image_length - 1][128] = ~image_buffer[image_length - 1][128];
+    image_push();
+
+    // trailer sequence differs from the header's
+    image_build(5, sequence_number);
+    image_buffer[image_length - 1] = spread({MAGIC, sequence_number + 16'd1,
+                                             image_buffer[image_length - 1][31:0]});
+    image_push();
+
+    // rp_tlast one beat late
+    image_build(7, sequence_number);
+    image_buffer[image_length - 1] = random512();
+    image_length = image_length + 1;
+    image_seal(sequence_number);
+    image_push();
+
+    // good images again
+    image_build(2, sequence_number);
+    image_push();
+    image_build(11, sequence_number);
+    image_push();
+    replay_wait_idle(8000);
+
+    ring_expect(REG_SLOT_VALID, valid_mask(), "SLOT_VALID after faulty images");
+    ring_expect(REG_REPLAY_FAILED, replay_failed, "REPLAY_FAILED after faulty images");
+    if (valid_mask() !== 16'h0807 || replay_failed !== 16'h8FFC)
+      fail($sformatf("bench replay record: valid %h failed %h", valid_mask(), replay_failed));
+    ring_write(REG_REPLAY_FAILED, 16'h8014);
+    replay_failed = replay_failed & ~16'h8014;
+    ring_expect(REG_REPLAY_FAILED, replay_failed, "REPLAY_FAILED after write 1 to clear");
+    prepare_normal(16'h2F00);
+    run_flush(24'hFFFFFF, 2500);
+  endtask
+
+  // Hold-up in the replay state, mid-image and just after a trailer.
+  task automatic test_replay_holdup();
+    logic [15:0] sequence_number;
+    int          images;
+    power_up();
+    sequence_number = 16'h4444;
+
+    // three images, hold-up in the middle of the third
+    image_build(0, sequence_number);
+    image_push();
+    image_build(8, sequence_number);
+    image_push();
+    image_build(1, sequence_number);
+    image_push();
+    while (replay_accept_count < 66 + 258 + 20)
+      sync();
+    holdup_rise();
+    wait_cycles(30);
+    ring_expect(REG_SLOT_VALID, valid_mask(), "SLOT_VALID during hold-up in the replay state");
+    ring_expect(REG_STATE, 16'h0004, "STATE during hold-up in the replay state");
+    holdup_fall();
+    replay_abort();
+    wait_cycles(10);
+    ring_expect(REG_STATE, 16'h0000, "STATE after hold-up fell in the replay state");
+
+    // restart from the first image, hold-up right after a trailer
+    /*verilator unroll_disable*/
+    for (int s = 0; s < 12; s++) begin
+      if (s == 0 || s == 8 || s == 1) begin
+        image_build(s, sequence_number);
+        image_push();
+      end
+    end
+    images = replay_images;
+    while (replay_images < images + 2)
+      sync();
+    holdup_rise();
+    wait_cycles(30);
+    ring_expect(REG_SLOT_VALID, valid_mask(), "SLOT_VALID after hold-up at an image end");
+    holdup_fall();
+    replay_abort();
+    wait_cycles(10);
+
+    // full restart, then a flush
+    image_build(0, sequence_number);
+    image_push();
+    image_build(8, sequence_number);
+    image_push();
+    image_build(1, sequence_number);
+    image_push();
+    replay_wait_idle(2000);
+    ring_expect(REG_SLOT_VALID, 16'h0103, "SLOT_VALID after the restarted replay");
+    prepare_normal(16'h4445);
+    run_flush(24'hFFFFFF, 1000);
+  endtask
+
+  // Core reset alone in mid-traffic, ring accesses during it, first access after it.
+  task automatic test_core_reset();
+    logic [1:0]  status;
+    logic [15:0] data;
+    logic [15:0] valid_before;
+    int          base;
+    power_up();
+    set_costs(2, 3, 1);
+    prepare_normal(16'h0C01);
+    fill_fragment(0);
+    fill_fragment(1);
+    fill_parity(8);
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 300; i++)
+      host_push(OP_XOR, 0, 0, 0, random_below(256), i % 8 == 7);
+    while (host_queue.size() > 250)
+      sync();
+
+    // reset in the middle of the host stream, with tvalid held through it
+    core_reset_begin();
+    ring_expect_status(0, REG_STATE, 2'd1, "STATE read during core reset");
+    ring_expect_status(1, REG_LOG_POINTER, 2'd1, "LOG_POINTER write during core reset");
+    ring_expect_status(1, REG_CONTROL, 2'd1, "CONTROL write during core reset");
+    ring_expect(REG_RING_STATUS, 16'h0001, "RING_STATUS during core reset");
+    ring_expect(REG_RING_ID, 16'h504C, "RING_ID during core reset");
+    ring_expect(REG_COST_FRAGMENT, 16'd2, "COST_FRAGMENT during core reset");
+    ring_write(REG_COST_PARITY, 16'd5);
+    cost_ring[1] = 5;
+
+    // a replay image waits at the pins, so its header goes in at the first cycle rp_tready is high
+    image_build(3, 16'h0C02);
+    image_push();
+    wait_cycles(4);
+    core_reset_end();
+    replay_wait_idle(1000);
+    wait_core_visible();
+    ring_expect(REG_LOG_POINTER, 16'd12, "LOG_POINTER after a write during core reset");
+    ring_expect(REG_STATE, 16'h0000, "STATE after core reset");
+    ring_expect(REG_SLOT_VALID, 16'h0008, "SLOT_VALID after core reset and one image");
+    ring_expect(REG_COST_PARITY, 16'd5, "COST_PARITY after core reset");
+    host_abort();
+    prepare_normal(16'h0C03);
+    fill_parity(9);
+    host_wait_idle(2000);
+    run_flush(24'h00FFFF, 1200);
+    holdup_fall();
+
+    // reset in the middle of a flush
+    core_reset_begin();
+    wait_cycles(20);
+    core_reset_end();
+    wait_cycles(8);
+    wait_core_visible();
+    prepare_normal(16'h0C04);
+    fill_all();
+    host_wait_idle(5000);
+    budget_value = 24'hFFFFFF;
+    wait_cycles(2);
+    holdup_rise();
+    while (launch_count < 700)
+      sync();
+    core_reset_begin();
+    wait_cycles(30);
+    core_reset_end();
+    wait_cycles(8);
+    wait_core_visible();
+    ring_expect(REG_STATE, 16'h0000, "STATE after core reset in a flush");
+    ring_expect(REG_SLOT_VALID, 16'h0000, "SLOT_VALID after core reset in a flush");
+
+    // reset in the middle of a replay, with a core request open
+    base = replay_accept_count;
+    image_build(0, 16'h0C05);
+    image_push();
+    image_build(8, 16'h0C05);
+    image_push();
+    while (replay_accept_count < base + 66 + 100)
+      sync();
+    valid_before = valid_mask();
+    ring_run(RING_SEND, 0, REG_SLOT_VALID, 16'd0);
+    @(negedge ring_clk);
+    core_reset_begin();
+    replay_abort();
+    ring_collect(REG_SLOT_VALID, status, data);
+    if (!(status == 2'd1 && data == 16'd0) && !(status == 2'd0 && (data == valid_before || data == 16'd0)))
+      fail($sformatf("reply to the request open at core reset: status %0d data %h", status, data));
+    image_build(1, 16'h0C06);
+    image_push();
+    wait_cycles(10);
+    core_reset_end();
+    replay_wait_idle(1000);
+    wait_core_visible();
+    ring_expect(REG_SLOT_VALID, 16'h0002, "SLOT_VALID after core reset in a replay");
+    prepare_normal(16'h0C07);
+    run_flush(24'hFFFFFF, 1000);
+  endtask
+
+  // Ring reset alone in mid-traffic and in mid-flush.
+  task automatic test_ring_reset();
+    int          seed;
+    logic [1:0]  status;
+    logic [15:0] data;
+    power_up();
+    prepare_normal(16'h0D01);
+    set_costs(4, 6, 2);
+    /*verilator unroll_disable*/
+    for (int s = 0; s < 4; s++)
+      fill_fragment(s);
+    fill_parity(8);
+    fill_parity(9);
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 300; i++)
+      host_push(OP_XOR, i % 2, 0, 0, random_below(256), i % 6 == 5);
+    while (host_queue.size() > 250)
+      sync();
+
+    // a core request is open when the ring reset comes, so no reply may follow
+    ring_run(RING_SEND, 0, REG_STATE, 16'd0);
+    @(negedge ring_clk);
+    #1;
+    ring_rst_n = 1'b0;
+    cost_ring = '{1, 1, 1};
+    repeat (6) @(negedge ring_clk);
+
+    // flits at the first two edges after release are ignored, the request at the third is answered
+    #1;
+    ring_command_write = 1'b1;
+    ring_command_address = REG_COST_FRAGMENT;
+    ring_command_data = 16'h0055;
+    ring_finished = 0;
+    ring_command = RING_RAW;
+    @(negedge ring_clk);
+    #1;
+    ring_rst_n = 1'b1;
+    wait (ring_finished);
+    ring_access(0, REG_COST_FRAGMENT, 16'd0, status, data);
+    if (status !== 2'd0 || data !== 16'd1)
+      fail($sformatf("first request after ring reset: status %0d data %h, expected COST_FRAGMENT 1", status, data));
+    ring_expect(REG_COST_PARITY, 16'd1, "COST_PARITY after ring reset");
+    ring_expect(REG_COST_MANIFEST, 16'd1, "COST_MANIFEST after ring reset");
+    ring_expect(REG_RING_ID, 16'h504C, "RING_ID after ring reset");
+    ring_expect(REG_SLOT_VALID, valid_mask(), "SLOT_VALID after ring reset");
+    ring_expect(REG_FLUSH_SEQ, 16'h0D01, "FLUSH_SEQ after ring reset");
+    host_wait_idle(2000);
+
+    // ring write and ring reset during a flush act at the next flush
+    set_costs(4, 6, 2);
+    seed = 4 * 66 * 4 + 5 * 2 + 258 * 6 + 100;
+    budget_value = seed;
+    wait_cycles(2);
+    holdup_rise();
+    while (launch_count < 100)
+      sync();
+    ring_write(REG_COST_PARITY, 16'd9);
+    ring_reset_begin();
+    repeat (5) @(negedge ring_clk);
+    ring_reset_end();
+    repeat (3) @(negedge ring_clk);
+    flush_wait_done(2000);
+    flush_check_registers();
+    if (dropped_mask !== 16'h0200)
+      fail("bench plan for the flush with a ring reset");
+    ring_expect(REG_COST_PARITY, 16'd1, "COST_PARITY after ring reset in a flush");
+    holdup_fall();
+
+    core_reset_begin();
+    wait_cycles(16);
+    core_reset_end();
+    wait_cycles(8);
+    wait_core_visible();
+    prepare_normal(16'h0D02);
+    /*verilator unroll_disable*/
+    for (int s = 0; s < 4; s++)
+      fill_fragment(s);
+    fill_parity(8);
+    fill_parity(9);
+    host_wait_idle(3000);
+    run_flush(seed, 2000);
+    if (dropped_mask !== 16'h0000)
+      fail("bench plan for the flush after ring reset");
+  endtask
+
+  // Busy dies at the start, in mid-image, all at once, and at random.
+  task automatic test_die_busy();
+    int die;
+    power_up();
+    prepare_normal(16'h0E01);
+    fill_all();
+    host_wait_idle(5000);
+
+    // one idle die at the start, which the second image may not share, then five
+    busy_next = '1;
+    busy_next[7] = 0;
+    budget_value = 24'hFFFFFF;
+    wait_cycles(2);
+    holdup_rise();
+    wait_cycles(150);
+    busy_next[19] = 0;
+    busy_next[33] = 0;
+    busy_next[50] = 0;
+    busy_next[62] = 0;
+    while (launch_count < 400)
+      sync();
+
+    // the older image's die goes busy in mid-payload
+    busy_next = '0;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 2000 && !(flight_count > 0 && flight_picked[0] > 20 && flight_picked[0] < 40); i++)
+      sync();
+    die = plan_die[flight_image[0]];
+    busy_next[die] = 1;
+    wait_cycles(60);
+    busy_next[die] = 0;
+
+    // every die busy
+    wait_cycles(50);
+    busy_next = '1;
+    wait_cycles(25);
+    busy_next = '0;
+
+    // random busy bits, one die in four busy on average
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 200 && state == ST_FLUSH; i++) begin
+      if (i % 4 == 0) begin
+        busy_next = random64();
+        busy_next = busy_next & random64();
+      end
+      sync();
+    end
+    busy_next = '0;
+
+    // the last parity stalls alone, so the manifest starts beside it and may finish first
+    for (int i = 0; i < 3000 && !(flight_count == 1 && next_image == plan_count - 1 && flight_picked[0] > 100); i++)
+      sync();
+    if (!(flight_count == 1 && next_image == plan_count - 1))
+      fail("the last parity image was never seen alone in flight");
+    die = plan_die[flight_image[0]];
+    busy_next[die] = 1;
+    wait_cycles(40);
+    busy_next[die] = 0;
+    flush_wait_done(3000);
+    flush_check_registers();
+    $display("skid: at most %0d beats launched for a die after its busy bit was sampled high", skid_max);
+    if (skid_max == 0)
+      fail("no beat was launched for a busy die, so the skid bound was not exercised");
+  endtask
+
+  // Register reset values, access rules, log wrap, ring access to the manifest during a flush.
+  task automatic test_registers();
+    logic [15:0]  data;
+    logic [127:0] entry;
+    logic [127:0] pattern;
+    power_up();
+    ring_expect(REG_RING_ID, 16'h504C, "RING_ID");
+    ring_expect(REG_COST_FRAGMENT, 16'd1, "COST_FRAGMENT reset value");
+    ring_expect(REG_COST_PARITY, 16'd1, "COST_PARITY reset value");
+    ring_expect(REG_COST_MANIFEST, 16'd1, "COST_MANIFEST reset value");
+    ring_expect(REG_RING_STATUS, 16'd0, "RING_STATUS");
+    ring_expect(REG_STATE, 16'd0, "STATE reset value");
+    ring_expect(REG_SLOT_VALID, 16'd0, "SLOT_VALID reset value");
+    ring_expect(REG_REPLAY_FAILED, 16'd0, "REPLAY_FAILED reset value");
+    ring_expect(REG_DROPPED, 16'd0, "DROPPED reset value");
+    ring_expect(REG_FLUSH_SEQ, 16'd0, "FLUSH_SEQ reset value");
+    ring_expect(REG_LOG_POINTER, 16'd12, "LOG_POINTER reset value");
+    ring_expect(REG_MAN_INDEX, 16'd0, "MAN_INDEX reset value");
+    /*verilator unroll_disable*/
+    for (int w = 0; w < 8; w++)
+      ring_expect(REG_MAN_DATA + 8'(w), 16'd0, "MAN_DATA reset value");
+    ring_expect_status(0, 8'h05, 2'd2, "read of unmapped 05");
+    ring_expect_status(1, 8'h17, 2'd2, "write of unmapped 17");
+    ring_expect_status(0, 8'h28, 2'd2, "read of unmapped 28");
+    ring_expect_status(1, 8'hFF, 2'd2, "write of unmapped FF");
+
+    // read and write
+    set_costs(16'hFFFF, 16'h1234, 16'h0001);
+    ring_expect(REG_COST_FRAGMENT, 16'hFFFF, "COST_FRAGMENT");
+    ring_expect(REG_COST_PARITY, 16'h1234, "COST_PARITY");
+    set_costs(1, 1, 1);
+    ring_write(REG_MAN_INDEX, 16'd200);
+    ring_expect(REG_MAN_INDEX, 16'd200, "MAN_INDEX");
+    pattern[63:0] = random64();
+    pattern[127:64] = random64();
+    /*verilator unroll_disable*/
+    for (int w = 0; w < 8; w++)
+      ring_write(REG_MAN_DATA + 8'(w), pattern[16*w +: 16]);
+    ring_write(REG_MAN_COMMAND, 16'h0002);
+    /*verilator unroll_disable*/
+    for (int w = 0; w < 8; w++)
+      ring_write(REG_MAN_DATA + 8'(w), 16'd0);
+    read_entry(200, entry);
+    if (entry !== pattern)
+      fail($sformatf("manifest entry 200 reads %h, written %h", entry, pattern));
+
+    // STATE shows the synchronized hold-up
+    holdup_rise();
+    wait_cycles(8);
+    ring_expect(REG_STATE, 16'h0004, "STATE with hold-up in the replay state");
+    holdup_fall();
+    wait_cycles(8);
+
+    // a flush that wraps the log
+    prepare_normal(16'hA5A5);
+    ring_expect(REG_STATE, 16'h0001, "STATE in the normal state");
+    ring_write(REG_CONTROL, 16'h0001);
+    ring_expect(REG_STATE, 16'h0001, "STATE after END_REPLAY in the normal state");
+    set_log_pointer(250);
+    fill_fragment(5);
+    fill_parity(10);
+    host_wait_idle(2000);
+    budget_value = 24'hFFFFFF;
+    wait_cycles(2);
+    holdup_rise();
+    while (launch_count < 10)
+      sync();
+    ring_expect(REG_STATE, 16'h0006, "STATE in a flush");
+    read_entry(5, entry);
+    if (entry[63:0] !== descriptor[5])
+      fail("entry 5 read over the ring during a flush");
+    holdup_fall();
+    flush_wait_done(1000);
+    flush_check_registers();
+    check_log(250, 12);
+    ring_expect(REG_SLOT_VALID, 16'h0420, "SLOT_VALID after the flush");
+
+    // a flush with no valid slot is the manifest alone
+    core_reset_begin();
+    wait_cycles(16);
+    core_reset_end();
+    wait_cycles(8);
+    wait_core_visible();
+    ring_expect(REG_LOG_POINTER, 16'd12, "LOG_POINTER after core reset");
+    prepare_normal(16'h0001);
+    run_flush(24'd0, 200);
+    check_log(12, 12);
+  endtask
+
+  // Random traffic, costs, budget and busy dies.
+  task automatic test_random();
+    bit          valid_gen [12];
+    int          open_gen [12];
+    int          slot;
+    int          choice;
+    int          costs [3];
+    int          fragments;
+    int          seed;
+    int          log_start;
+    bit          last;
+    logic [15:0] data;
+    logic [127:0] entry;
+    power_up();
+    choice = random_below(3);
+    costs[0] = choice == 0 ? 1000 + random_below(30000) : 1 + random_below(4);
+    costs[1] = choice == 0 ? 1000 + random_below(30000) : 1 + random_below(4);
+    costs[2] = choice == 0 ? 1 + random_below(65535) : 1 + random_below(4);
+    set_costs(costs[0], costs[1], costs[2]);
+    prepare_normal(16'(random64()));
+    log_start = 12 + random_below(244);
+    set_log_pointer(log_start);
+
+    // fill
+    /*verilator unroll_disable*/
+    for (int s = 0; s < 12; s++) begin
+      valid_gen[s] = random_below(5) != 0;
+      open_gen[s] = 0;
+      if (valid_gen[s]) begin
+        if (s < 8)
+          fill_fragment(s);
+        else
+          fill_parity(s);
+      end
+    end
+
+    // random operations on valid slots, releases and refills
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 400; i++) begin
+      choice = random_below(100);
+      slot = random_below(12);
+      if (choice < 85 && !valid_gen[slot]) begin
+        if (slot < 8)
+          fill_fragment(slot);
+        else
+          fill_parity(slot);
+        valid_gen[slot] = 1;
+        open_gen[slot] = 0;
+      end else if (choice < 85) begin
+        last = random_below(4) == 0 || open_gen[slot] >= 200;
+        if (slot < 8)
+          host_push(OP_PARK, slot / 2, slot % 2, 0, random_below(64), last);
+        else
+          host_push(choice < 50 ? OP_XOR : OP_LOAD, slot - 8, 0, 0, random_below(256), last);
+        open_gen[slot] = last ? 0 : open_gen[slot] + 1;
+      end else if (choice < 90) begin
+        host_push(OP_RELEASE, slot < 8 ? slot / 2 : slot - 8, slot % 2, slot < 8, 0, random_below(2));
+        valid_gen[slot] = 0;
+        open_gen[slot] = 0;
+      end
+    end
+    fragments = 0;
+    /*verilator unroll_disable*/
+    for (int s = 0; s < 8; s++)
+      if (valid_gen[s])
+        fragments++;
+
+    // tail of data beats into valid slots, running into hold-up
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 120; i++) begin
+      slot = random_below(12);
+      if (valid_gen[slot]) begin
+        last = random_below(3) == 0 || open_gen[slot] >= 200;
+        if (slot < 8)
+          host_push(OP_PARK, slot / 2, slot % 2, 0, random_below(64), last);
+        else
+          host_push(OP_XOR, slot - 8, 0, 0, random_below(256), last);
+        open_gen[slot] = last ? 0 : open_gen[slot] + 1;
+      end
+    end
+    while (host_queue.size() > 60)
+      sync();
+
+    // seed near a boundary
+    seed = fragments * 66 * costs[0] + 5 * costs[2];
+    case (random_below(6))
+      0: seed = 0;
+      1: seed = seed - 1;
+      2: seed = seed;
+      3: seed = seed + random_below(3) * 258 * costs[1];
+      4: seed = seed + 258 * costs[1] - 1;
+      default: seed = 24'hFFFFFF;
+    endcase
+    if (seed < 0)
+      seed = 0;
+    if (seed > 24'hFFFFFF)
+      seed = 24'hFFFFFF;
+    budget_value = seed;
+    note($sformatf("costs %0d %0d %0d, %0d fragments, seed %0d", costs[0], costs[1], costs[2], fragments, seed));
+    wait_cycles(2);
+    fork
+      begin
+        /*verilator unroll_disable*/
+        for (int i = 0; i < 3000 && state != ST_DONE; i++) begin
+          if (i % 8 == 0)
+            busy_next = random_below(3) == 0 ? random64() : '0;
+          if (i % 8 == 0 && busy_next != 0) begin
+            busy_next = busy_next & random64();
+            busy_next = busy_next & random64();
+          end
+          sync();
+        end
+        busy_next = '0;
+      end
+      begin
+        holdup_rise();
+        if (random_below(2) == 0) begin
+          wait_cycles(100 + random_below(400));
+          holdup_fall();
+        end
+        wait_cycles(20);
+        ring_read(REG_STATE, data);
+        if (data[15:2] !== {12'd0, expected_short, pm_holdup} || data[1] !== 1'b1)
+          fail($sformatf("STATE reads %h in a flush", data));
+        slot = random_below(12);
+        read_entry(slot, entry);
+        if (entry[63:0] !== descriptor[slot])
+          fail($sformatf("entry %0d read over the ring during a flush", slot));
+        flush_wait_done(6000);
+      end
+    join
+    busy_next = '0;
+    flush_check_registers();
+    host_abort();
+    check_log(log_start, 4);
+  endtask
+
+  // MAIN
+
+  function automatic bit selected(input string name);
+    string chosen;
+    chosen = "workload";
+    void'($value$plusargs("test=%s", chosen));
+    return chosen == name;
+  endfunction
+
+  task automatic finish_run();
+    wait_cycles(20);
+    if (fail_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d failures", fail_count);
+      $fatal(1, "bench failed");
+    end
+    $finish(0);
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", run_seed));
+    random_state = random_state ^ (64'(run_seed) * 64'hD1B54A32D192ED03);
+    trace_beats = $test$plusargs("trace");
+    void'($value$plusargs("fail_limit=%d", fail_limit));
+    crc_setup();
+    if (!(selected("workload") || selected("budget") || selected("host") || selected("replay") ||
+          selected("replay_holdup") || selected("core_reset") || selected("ring_reset") || selected("die_busy") ||
+          selected("registers") || selected("random")))
+      fail($sformatf("unknown test %s", test_name));
+  end
+
+  // Each test has a process of its own, which keeps the simulator's generated code in pieces it compiles quickly.
+  initial if (selected("workload")) begin test_workload(); finish_run(); end
+  initial if (selected("budget")) begin test_budget(); finish_run(); end
+  initial if (selected("host")) begin test_host(); finish_run(); end
+  initial if (selected("replay")) begin test_replay(); finish_run(); end
+  initial if (selected("replay_holdup")) begin test_replay_holdup(); finish_run(); end
+  initial if (selected("core_reset")) begin test_core_reset(); finish_run(); end
+  initial if (selected("ring_reset")) begin test_ring_reset(); finish_run(); end
+  initial if (selected("die_busy")) begin test_die_busy(); finish_run(); end
+  initial if (selected("registers")) begin test_registers(); finish_run(); end
+  initial if (selected("random")) begin test_random(); finish_run(); end
+
+endmodule
