@@ -251,7 +251,9 @@ States
      - low
 
 The done state is left only by a core reset. A fall of ``pm_holdup`` during
-a flush does not stop it.
+a flush does not stop it. Firmware writes the twelve descriptors after
+power-up, since the manifest SRAMs are not reset and an unwritten descriptor
+holds whatever the SRAM holds.
 
 Hold-up in the replay state aborts the replay: the replay FIFOs and the image
 in progress are dropped, every slot becomes empty, and ``rp_tready`` stays low
@@ -383,10 +385,19 @@ trailer is ready after its last payload beat once no other image is in
 flight, because its CRC is computed from the entries and it must be the last
 beat of the flush.
 
-With every die idle and no host beat pending, this leaves no empty cycle from
-the first header to the last trailer: a new image fills the trailer wait of
-the one before, and the manifest's header and payload fill the wait of the
-last parity trailer.
+The manifest's payload beat b waits until the entries of slots 4b to 4b + 3
+are staged in the slices (see Manifest). Each slot is decided in slot order:
+a started image at the pick of its header, an empty or dropped slot with the
+decision of the slot before it (slot 0 at flush start). A slot's entry is
+staged at most four cycles after the later of its decision and the staging
+of the entry before it.
+
+With every slot valid and fitting, every die idle and no host beat pending,
+this leaves no empty cycle from the first header to the last trailer: a new
+image fills the trailer wait of the one before, and the manifest's header and
+payload fill the wait of the last parity trailer. Empty or dropped slots at
+the end of the order can leave empty cycles before the manifest payload,
+bounded by the staging rule above.
 
 Latency and die busy
 ~~~~~~~~~~~~~~~~~~~~
@@ -395,7 +406,9 @@ From a pick (edge P) the beat leaves on the pins at edge P + 5. The hold-up
 path is: synchronizer (edges 1 and 2, counting from the first edge at which
 ``pm_holdup`` is high), flush start (edge 3, ``pm_budget`` sampled), first
 pick (edge 4), pins (edge 9). So the first beat is launched 9 edges after
-hold-up, 10 if the asynchronous edge is missed, against the bound of 10.
+hold-up, 10 if the asynchronous edge is missed, against the bound of 10. A host
+beat accepted at edges 1 to 3 does not delay the first pick, and is taken
+into the first decisions.
 
 ``die_busy`` is sampled by an input register. If ``die_busy[d]`` is first high
 at edge E, no beat for die d is picked from edge E + 1 on, and the beats
