@@ -1,5 +1,5 @@
 SIM_DIR   := build/sim
-SIM_RUNS  := workload budget host replay replay_holdup core_reset ring_reset die_busy registers random1 random2
+SIM_RUNS  := workload budget host replay replay_holdup core_reset ring_reset die_busy registers random1 random2 counterexamples
 SIM_ARGS_random1 := +test=random +seed=1
 SIM_ARGS_random2 := +test=random +seed=2
 SIM_SOURCES := $(wildcard rtl/*.sv rtl/*/*.sv sim/*.sv tb/*.sv)
