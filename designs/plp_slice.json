@@ -45,7 +45,8 @@
       "+test=die_busy",
       "+test=registers",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=counterexamples"
     ],
     "timescale": "1ns/1ps"
   },

@@ -9,6 +9,8 @@ module plp_tb;
   localparam int          PICK_TO_PIN    = 5;
   localparam int          CRC_TURNAROUND = 5;
   localparam int          SKID_BEATS     = 6;
+  localparam int          STAGING_CYCLES = 4;
+  localparam int          OPEN_COUNT_MAX = 256;
 
   // The interface gives no upper bound on how long an accepted host beat may stay unwritten.
   // Within this many cycles of its acceptance, a payload of its SRAM may wait without a fault.
@@ -307,6 +309,8 @@ module plp_tb;
   int         host_accept_count = 0;
   int         host_accept_edge [6] = '{-1000, -1000, -1000, -1000, -1000, -1000};
   bit         host_cadence_on = 0;
+  int         host_last_accept_edge = -1000;
+  logic [15:0] host_last_accept_user = '0;
 
   function automatic void host_apply(input host_beat_t beat, input int edge_number);
     logic [1:0] op;
@@ -342,10 +346,12 @@ module plp_tb;
       open_op[target] = op;
       if (beat.last)
         open_count[target] = 0;
-      else
+      else if (open_count[target] < OPEN_COUNT_MAX)
         open_count[target]++;
+      host_accept_edge[slot_sram(target)] = edge_number;
     end
-    host_accept_edge[slot_sram(target)] = edge_number;
+    host_last_accept_edge = edge_number;
+    host_last_accept_user = beat.user;
     host_accept_count++;
   endfunction
 
@@ -442,6 +448,22 @@ module plp_tb;
   int           replay_images = 0;      // images ended with rp_tlast
   int           replay_accept_count = 0;
 
+  // A failing image empties every slot that one of its four header copies names.
+  function automatic void replay_fail();
+    logic [3:0]  named_slot;
+    logic [15:0] named;
+    named = '0;
+    for (int i = 0; i < 4; i++) begin
+      named_slot = replay_header[128*i +: 4];
+      if (named_slot <= 11)
+        named[named_slot] = 1;
+    end
+    for (int s = 0; s < 12; s++)
+      if (named[s])
+        slot_empty(s);
+    replay_failed = replay_failed | (named != 0 ? named : 16'h8000);
+  endfunction
+
   function automatic void replay_finish(input logic [511:0] trailer);
     logic [63:0] copy [4];
     logic [63:0] trailer_copy [4];
@@ -449,7 +471,6 @@ module plp_tb;
     bit          trailer_ok;
     int          slot;
     int          beats;
-    logic [15:0] named;
     for (int i = 0; i < 4; i++) begin
       copy[i] = replay_header[128*i +: 64];
       trailer_copy[i] = trailer[128*i +: 64];
@@ -469,14 +490,7 @@ module plp_tb;
       end
       slot_valid[slot] = 1;
     end else begin
-      named = '0;
-      for (int i = 0; i < 4; i++)
-        if (copy[i][3:0] <= 11)
-          named[copy[i][3:0]] = 1;
-      for (int s = 0; s < 12; s++)
-        if (named[s])
-          slot_empty(s);
-      replay_failed = replay_failed | (named != 0 ? named : 16'h8000);
+      replay_fail();
     end
     replay_index = 0;
     replay_images++;
@@ -602,6 +616,16 @@ module plp_tb;
   int           pg_ignore_until = 0;
   logic [511:0] capture [13][258];
   bit           compare_capture = 0;
+  int           image_header_pick [13];
+  int           image_header_launch [13];
+  int           image_payload_launch [13];   // last payload beat
+  int           image_trailer_launch [13];
+
+  // channel cluster: an image without a trailer is dropped only after a core reset
+  bit           channel_open [64];
+  bit           channel_stale [64];
+  int           channel_drops = 0;
+  int           channel_drop_die = -1;
 
   function automatic void flush_begin();
     flush_active = 1;
@@ -620,6 +644,12 @@ module plp_tb;
     remaining_last = 1 << 24;
     for (int i = 0; i < 6; i++)
       sram_read_seen[i] = 0;
+    for (int i = 0; i < 13; i++) begin
+      image_header_pick[i] = -1;
+      image_header_launch[i] = -1;
+      image_payload_launch[i] = -1;
+      image_trailer_launch[i] = -1;
+    end
   endfunction
 
   function automatic void flush_plan();
@@ -698,6 +728,21 @@ module plp_tb;
     return !sram_read_seen[sram] && pick < host_accept_edge[sram] + PENDING_WINDOW;
   endfunction
 
+  // Latest edge at which the entry of the slot may be staged. A started slot is decided at the pick of its
+  // header, an empty or dropped one with the slot before it, slot 0 at flush start.
+  function automatic int staging_bound(input int last_slot);
+    int decided;
+    int staged;
+    decided = pick_start - 1;
+    staged = decided;
+    for (int s = 0; s <= last_slot; s++) begin
+      if (slot_image[s] >= 0)
+        decided = image_header_pick[slot_image[s]];
+      staged = (decided > staged ? decided : staged) + STAGING_CYCLES;
+    end
+    return staged;
+  endfunction
+
   function automatic bit die_owned(input int die);
     for (int a = 0; a < flight_count; a++)
       if (plan_die[flight_image[a]] == die)
@@ -760,9 +805,13 @@ module plp_tb;
     for (int a = 0; a < flight_count; a++) begin
       if (choice < 0) begin
         image = flight_image[a];
-        if (flight_picked[a] > plan_beats[image])
-          ready = pick >= flight_last_payload[a] + (plan_slot[image] == MANIFEST_SLOT ? 1 : CRC_TURNAROUND);
-        else if (plan_slot[image] == MANIFEST_SLOT || !payload_may_wait(plan_slot[image], pick))
+        if (flight_picked[a] > plan_beats[image] && plan_slot[image] == MANIFEST_SLOT)
+          ready = pick >= flight_last_payload[a] + 1 && flight_count == 1;
+        else if (flight_picked[a] > plan_beats[image])
+          ready = pick >= flight_last_payload[a] + CRC_TURNAROUND;
+        else if (plan_slot[image] == MANIFEST_SLOT)
+          ready = pick > staging_bound(4 * flight_picked[a] - 1) ? 1 : 2;
+        else if (!payload_may_wait(plan_slot[image], pick))
           ready = 1;
         else
           ready = 2;
@@ -811,6 +860,8 @@ module plp_tb;
         return;
       end
       plan_die[image] = header_die;
+      image_header_pick[image] = pick;
+      image_header_launch[image] = n;
       round_robin_last = header_die;
       flight_image[flight_count] = image;
       flight_picked[flight_count] = 1;
@@ -834,14 +885,17 @@ module plp_tb;
         flight_crc[choice] = crc_beat(flight_crc[choice], pg_tdata);
         if (plan_slot[image] != MANIFEST_SLOT)
           sram_read_seen[slot_sram(plan_slot[image])] = 1;
-        if (index == plan_beats[image])
+        if (index == plan_beats[image]) begin
           flight_last_payload[choice] = pick;
+          image_payload_launch[image] = n;
+        end
         flight_picked[choice]++;
       end else begin
         // trailer
         if (pg_tuser !== 2'd2 || pg_tlast !== 1'b1)
           fail($sformatf("%s: kind %0d last %0d, expected a trailer", beat_text(image, index), pg_tuser, pg_tlast));
         check_content(image, index, flight_crc[choice] ^ 32'hFFFFFFFF);
+        image_trailer_launch[image] = n;
         if (choice == 0 && flight_count == 2) begin
           flight_image[0] = flight_image[1];
           flight_picked[0] = flight_picked[1];
@@ -856,6 +910,7 @@ module plp_tb;
 
     // launch record and skid bound
     die = pg_tdest;
+    channel_beat(die, pg_tuser);
     if (first_launch < 0)
       first_launch = n;
     last_launch = n;
@@ -870,6 +925,25 @@ module plp_tb;
     end
     if (!flush_finished && pm_flushing !== 1'b1)
       fail("pm_flushing low while the flush is running");
+  endfunction
+
+  function automatic void channel_beat(input int die, input logic [1:0] kind);
+    if (kind == 2'd1) begin
+      if (channel_open[die] && channel_stale[die]) begin
+        channel_drops++;
+        channel_drop_die = die;
+        note($sformatf("channel drops the unfinished image of die %0d", die));
+      end else if (channel_open[die]) begin
+        fail($sformatf("header for die %0d, which holds an unfinished image", die));
+      end
+      channel_open[die] = 1;
+      channel_stale[die] = 0;
+    end else begin
+      if (!channel_open[die] || channel_stale[die])
+        fail($sformatf("beat of kind %0d for die %0d, which has no image open", kind, die));
+      if (kind == 2'd2)
+        channel_open[die] = 0;
+    end
   endfunction
 
   bit trace_beats = 0;
@@ -1178,7 +1252,6 @@ module plp_tb;
       slot_empty(s);
       open_count[s] = 0;
       open_op[s] = OP_XOR;
-      descriptor_known[s] = 0;
     end
     /*verilator unroll_disable*/
     for (int i = 0; i < 6; i++)
@@ -1197,6 +1270,9 @@ module plp_tb;
     core_assert_edge = cycle + 1;
     pg_ignore_until = cycle + 9;
     model_core_reset();
+    /*verilator unroll_disable*/
+    for (int d = 0; d < 64; d++)
+      channel_stale[d] = channel_open[d];
   endtask
 
   task automatic core_reset_end();
@@ -1232,6 +1308,14 @@ module plp_tb;
 
   task automatic power_up();
     model_core_reset();
+    /*verilator unroll_disable*/
+    for (int s = 0; s < 12; s++)
+      descriptor_known[s] = 0;
+    /*verilator unroll_disable*/
+    for (int d = 0; d < 64; d++) begin
+      channel_open[d] = 0;
+      channel_stale[d] = 0;
+    end
     core_assert_edge = 1;
     pg_ignore_until = 9;
     /*verilator unroll_disable*/
@@ -1251,9 +1335,14 @@ module plp_tb;
     wait_core_visible();
   endtask
 
+  // END_REPLAY fails an image whose trailer has not arrived.
   task automatic end_replay();
     end_replay_pending = 1;
     ring_write(REG_CONTROL, 16'h0001);
+    if (state == ST_REPLAY && !replay_holdup && replay_index > 0) begin
+      replay_fail();
+      replay_index = 0;
+    end
     if (state == ST_REPLAY)
       state = ST_NORMAL;
     end_replay_pending = 0;
@@ -1622,6 +1711,11 @@ module plp_tb;
     host_push(OP_XOR, 2, 0, 0, 6, 0);
     host_push(OP_XOR, 2, 0, 0, 7, 1);
 
+    // an open packet longer than the count, which stops at 256
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 260; i++)
+      host_push(OP_XOR, 2, 0, 0, random_below(256), 0);
+
     // parks to fragment 6, which shares fragment SRAM 0 with slot 0, keep coming through hold-up
     /*verilator unroll_disable*/
     for (int i = 0; i < 200; i++)
@@ -1634,8 +1728,10 @@ module plp_tb;
     flush_wait_done(2500);
     flush_check_registers();
     host_abort();
-    if (!(open_count[9] == 24 && open_op[9] == OP_LOAD && open_count[6] > 24 && open_op[6] == OP_PARK))
-      fail($sformatf("bench open packet record: slot 9 %0d beats, slot 6 %0d beats", open_count[9], open_count[6]));
+    if (!(open_count[9] == 24 && open_op[9] == OP_LOAD && open_count[6] > 24 && open_op[6] == OP_PARK &&
+          open_count[10] == 256))
+      fail($sformatf("bench open packet record: slot 9 %0d beats, slot 6 %0d beats, slot 10 %0d beats", open_count[9],
+                     open_count[6], open_count[10]));
     if (slot_valid[7] || slot_valid[11] || !slot_valid[2])
       fail("bench release record");
   endtask
@@ -1747,6 +1843,11 @@ module plp_tb;
                                              image_buffer[image_length - 1][31:0]});
     image_push();
 
+    // bad trailer magic
+    image_build(1, sequence_number);
+    image_buffer[image_length - 1] = spread({16'h504D, sequence_number, image_buffer[image_length - 1][31:0]});
+    image_push();
+
     // rp_tlast one beat late
     image_build(7, sequence_number);
     image_buffer[image_length - 1] = random512();
@@ -1763,7 +1864,7 @@ module plp_tb;
 
     ring_expect(REG_SLOT_VALID, valid_mask(), "SLOT_VALID after faulty images");
     ring_expect(REG_REPLAY_FAILED, replay_failed, "REPLAY_FAILED after faulty images");
-    if (valid_mask() !== 16'h0807 || replay_failed !== 16'h8FFC)
+    if (valid_mask() !== 16'h0805 || replay_failed !== 16'h8FFE)
       fail($sformatf("bench replay record: valid %h failed %h", valid_mask(), replay_failed));
     ring_write(REG_REPLAY_FAILED, 16'h8014);
     replay_failed = replay_failed & ~16'h8014;
@@ -1874,6 +1975,19 @@ module plp_tb;
     host_wait_idle(2000);
     run_flush(24'h00FFFF, 1200);
     holdup_fall();
+
+    // reset while a core request is crossing to the core
+    valid_before = valid_mask();
+    ring_run(RING_SEND, 0, REG_SLOT_VALID, 16'd0);
+    core_reset_begin();
+    ring_collect(REG_SLOT_VALID, status, data);
+    if (!(status == 2'd1 && data == 16'd0) && !(status == 2'd0 && (data == valid_before || data == 16'd0)))
+      fail($sformatf("reply to the request crossing at core reset: status %0d data %h", status, data));
+    wait_cycles(20);
+    core_reset_end();
+    wait_cycles(8);
+    wait_core_visible();
+    end_replay();
 
     // reset in the middle of a flush
     core_reset_begin();
@@ -2076,6 +2190,8 @@ module plp_tb;
 
   // Register reset values, access rules, log wrap, ring access to the manifest during a flush.
   task automatic test_registers();
+    logic [7:0]   read_only [5] = '{REG_RING_ID, REG_RING_STATUS, REG_STATE, REG_SLOT_VALID, REG_DROPPED};
+    logic [1:0]   status;
     logic [15:0]  data;
     logic [127:0] entry;
     logic [127:0] pattern;
@@ -2099,6 +2215,32 @@ module plp_tb;
     ring_expect_status(1, 8'h17, 2'd2, "write of unmapped 17");
     ring_expect_status(0, 8'h28, 2'd2, "read of unmapped 28");
     ring_expect_status(1, 8'hFF, 2'd2, "write of unmapped FF");
+    /*verilator unroll_disable*/
+    for (int a = 5; a < 256; a++)
+      if (!(a >= 8'h10 && a <= 8'h16) && a != 8'h18 && a != 8'h19 && !(a >= 8'h20 && a <= 8'h27) && a % 3 != 0)
+        ring_expect_status(a % 2, 8'(a), 2'd2, $sformatf("access to unmapped %h", a));
+
+    // Writes to read-only registers change nothing, whatever their status.
+    /*verilator unroll_disable*/
+    foreach (read_only[i]) begin
+      ring_access(1, read_only[i], 16'h5A5A, status, data);
+      if (status !== 2'd0 && status !== 2'd2)
+        fail($sformatf("write of read-only %h: status %0d", read_only[i], status));
+    end
+    ring_expect(REG_RING_ID, 16'h504C, "RING_ID after a write");
+    ring_expect(REG_RING_STATUS, 16'd0, "RING_STATUS after a write");
+    ring_expect(REG_STATE, 16'd0, "STATE after a write");
+    ring_expect(REG_SLOT_VALID, 16'd0, "SLOT_VALID after a write");
+    ring_expect(REG_DROPPED, 16'd0, "DROPPED after a write");
+
+    // reads of the write-only registers
+    ring_access(0, REG_CONTROL, 16'd0, status, data);
+    if (status !== 2'd0 && status !== 2'd2)
+      fail($sformatf("read of CONTROL: status %0d", status));
+    ring_access(0, REG_MAN_COMMAND, 16'd0, status, data);
+    if (status !== 2'd0 && status !== 2'd2)
+      fail($sformatf("read of MAN_COMMAND: status %0d", status));
+    ring_expect(REG_STATE, 16'd0, "STATE after a read of CONTROL");
 
     // read and write
     set_costs(16'hFFFF, 16'h1234, 16'h0001);
@@ -2300,6 +2442,280 @@ module plp_tb;
     check_log(log_start, 4);
   endtask
 
+  // PROTOCOL MODEL CASES
+
+  task automatic core_reset_pulse();
+    core_reset_begin();
+    wait_cycles(16);
+    core_reset_end();
+    wait_cycles(8);
+    wait_core_visible();
+  endtask
+
+  // Queues the first beats of the image in the buffer, with no rp_tlast.
+  function automatic void image_push_open(input int beats);
+    replay_beat_t beat;
+    /*verilator unroll_disable*/
+    for (int k = 0; k < beats; k++) begin
+      beat.data = image_buffer[k];
+      beat.last = 0;
+      replay_queue.push_back(beat);
+    end
+  endfunction
+
+  // Lines the hold-up up with the host stream, so that its beat at edge 3 is the last one accepted. The
+  // phase is the number of extra cycles after a beat is accepted.
+  task automatic holdup_after_beat(input int phase);
+    while (host_last_accept_edge != cycle - 1)
+      sync();
+    wait_cycles(phase);
+    holdup_rise();
+  endtask
+
+  // Case 8, stale replay beat. A payload beat held on rp_tdata across the abort is the header of a failing
+  // image that runs to the next rp_tlast. Its lane 0 copy names slot 5, the others no slot.
+  task automatic case_stale_replay_beat(input logic [15:0] sequence_number);
+    logic [63:0] named;
+    logic [63:0] unnamed;
+    named = header_word(5, 0, 64, sequence_number);
+    unnamed = header_word(15, 0, 64, sequence_number);
+    image_build(0, sequence_number);
+    image_push();
+    image_build(8, sequence_number);
+    /*verilator unroll_disable*/
+    for (int k = 10; k < 60; k++) begin
+      image_buffer[k][127:0] = {named, named};
+      image_buffer[k][511:128] = {6{unnamed}};
+    end
+    image_seal(sequence_number);
+    image_push();
+    while (replay_accept_count < 66 + 20)
+      sync();
+    holdup_rise();
+    wait_cycles(4);
+    replay_queue.delete();
+    wait_cycles(26);
+    if (!replay_pin_valid)
+      fail("case stale replay beat: no beat left on rp_tdata");
+    ring_expect(REG_SLOT_VALID, 16'h0000, "case stale replay beat: SLOT_VALID after the abort");
+    holdup_fall();
+
+    // restarted replay, whose first image goes into the failing one
+    image_build(0, sequence_number);
+    image_push();
+    image_build(8, sequence_number);
+    image_push();
+    image_build(1, sequence_number);
+    image_push();
+    replay_wait_idle(2000);
+    ring_expect(REG_SLOT_VALID, 16'h0102, "case stale replay beat: SLOT_VALID after the restart");
+    ring_expect(REG_REPLAY_FAILED, 16'h0020, "case stale replay beat: REPLAY_FAILED after the restart");
+    ring_write(REG_REPLAY_FAILED, 16'hFFFF);
+    replay_failed = '0;
+  endtask
+
+  // Case 6, a damaged copy that names a valid slot. Lanes 0 and 1 name slot 8, lanes 2 and 3 slot 0.
+  task automatic case_damaged_copy(input logic [15:0] sequence_number);
+    logic [63:0] other;
+    image_build(0, sequence_number);
+    image_push();
+    image_build(8, sequence_number);
+    other = header_word(0, 0, 64, sequence_number);
+    image_buffer[0][511:256] = {4{other}};
+    image_seal(sequence_number);
+    image_push();
+    replay_wait_idle(2000);
+    ring_expect(REG_SLOT_VALID, 16'h0002, "case damaged copy: SLOT_VALID");
+    ring_expect(REG_REPLAY_FAILED, 16'h0101, "case damaged copy: REPLAY_FAILED");
+    ring_write(REG_REPLAY_FAILED, 16'h0101);
+    replay_failed = '0;
+  endtask
+
+  // Case 4, replay write meets a host write. END_REPLAY follows the last trailer at once, and an XOR beat
+  // for the same slot waits on the pins for the first hw_tready.
+  task automatic case_replay_then_host(input logic [15:0] sequence_number);
+    int images;
+    int accepted;
+    image_build(9, sequence_number);
+    image_push();
+    host_push(OP_XOR, 1, 0, 0, 255, 1);
+    images = replay_images;
+    while (replay_images == images)
+      sync();
+    accepted = host_accept_count;
+    end_replay();
+    host_wait_idle(200);
+    if (host_accept_count != accepted + 1 || host_last_accept_user[1:0] != OP_XOR)
+      fail("case replay then host: the XOR beat was not accepted");
+    set_flush_sequence(sequence_number);
+    write_descriptors(0);
+    run_flush(24'hFFFFFF, 1500);
+    if (!slot_valid[9] || slot_image[9] < 0)
+      fail("case replay then host: parity 9 not flushed");
+  endtask
+
+  // Case 5, END_REPLAY with an image open. Image B's copies name slots 2, 2, 3 and 3.
+  task automatic case_end_replay_open(input logic [15:0] sequence_number);
+    logic [63:0] other;
+    image_build(2, sequence_number);
+    image_push();
+    image_build(3, sequence_number);
+    image_push();
+    image_build(2, sequence_number);
+    other = header_word(3, 0, 64, sequence_number);
+    image_buffer[0][511:256] = {4{other}};
+    image_push_open(4);
+    replay_wait_idle(2000);
+    ring_expect(REG_SLOT_VALID, 16'h000C, "case END_REPLAY open: SLOT_VALID before END_REPLAY");
+    end_replay();
+    ring_expect(REG_STATE, 16'h0001, "case END_REPLAY open: STATE");
+    ring_expect(REG_SLOT_VALID, 16'h0000, "case END_REPLAY open: SLOT_VALID");
+    ring_expect(REG_REPLAY_FAILED, 16'h000C, "case END_REPLAY open: REPLAY_FAILED");
+    ring_write(REG_REPLAY_FAILED, 16'h000C);
+    replay_failed = '0;
+  endtask
+
+  // Case 2, payload read before the exec's write. XOR beats to parity 10 at full rate, the last one
+  // accepted at edge 3; the header still leaves at edge 9.
+  task automatic case_late_xor(input logic [15:0] sequence_number, output bit done);
+    done = 0;
+    /*verilator unroll_disable*/
+    for (int attempt = 0; attempt < 3 && !done; attempt++) begin
+      if (attempt > 0) begin
+        core_reset_pulse();
+        end_replay();
+      end
+      set_flush_sequence(sequence_number + 16'(attempt));
+      fill_parity(10);
+      xor_rows(10, 400);
+      while (host_queue.size() > 300)
+        sync();
+      ring_expect(REG_SLOT_VALID, 16'h0400, "case late XOR: SLOT_VALID before hold-up");
+      budget_value = 24'hFFFFFF;
+      holdup_after_beat(attempt % 2 == 0 ? 1 : 0);
+      flush_wait_done(1500);
+      flush_check_registers();
+      host_abort();
+      if (host_last_accept_edge == flush_edge1 + 2 && host_last_accept_user[1:0] == OP_XOR) begin
+        done = 1;
+        if (first_launch != flush_edge1 + 8)
+          fail($sformatf("case late XOR: header launched at edge %0d, expected 9", first_launch - flush_edge1 + 1));
+      end else begin
+        note($sformatf("case late XOR: last beat at edge %0d, trying again", host_last_accept_edge - flush_edge1 + 1));
+      end
+    end
+    if (!done)
+      fail("case late XOR: no XOR beat was accepted at edge 3");
+  endtask
+
+  // Case 3, payload read with a host beat in flight. One open park beat to row 17 of slot 0 at edge 3.
+  task automatic case_late_park(input logic [15:0] sequence_number);
+    bit           done;
+    logic [127:0] entry;
+    done = 0;
+    /*verilator unroll_disable*/
+    for (int attempt = 0; attempt < 3 && !done; attempt++) begin
+      core_reset_pulse();
+      end_replay();
+      set_flush_sequence(sequence_number + 16'(attempt));
+      fill_fragment(0);
+      host_wait_idle(400);
+      budget_value = 24'hFFFFFF;
+      wait_cycles(2 + attempt);
+      holdup_rise();
+      wait_cycles(2);
+      host_push(OP_PARK, 0, 0, 0, 17, 0);
+      flush_wait_done(1500);
+      flush_check_registers();
+      host_abort();
+      if (host_last_accept_edge == flush_edge1 + 2) begin
+        done = 1;
+        entry = capture[MANIFEST_SLOT][1][127:0];
+        if (entry[87] !== 1'b1 || entry[89:88] !== OP_PARK || entry[98:90] !== 9'd1)
+          fail($sformatf("case late park: entry of slot 0 records open %0d op %0d count %0d", entry[87],
+                         entry[89:88], entry[98:90]));
+      end else begin
+        note("case late park: the beat was not accepted at edge 3, trying again");
+      end
+    end
+    if (!done)
+      fail("case late park: no park beat was accepted at edge 3");
+  endtask
+
+  // Case 1, manifest before the last parity trailer. Die 0 goes busy while payload beat 250 of parity 11
+  // is on the pins and stays busy for 24 cycles.
+  task automatic case_manifest_last(input logic [15:0] sequence_number);
+    int parity;
+    int manifest;
+    core_reset_pulse();
+    end_replay();
+    set_flush_sequence(sequence_number);
+    fill_parity(11);
+    host_wait_idle(1000);
+    budget_value = 24'hFFFFFF;
+    wait_cycles(2);
+    holdup_rise();
+    while (first_launch < 0)
+      sync();
+    while (cycle < first_launch + 250)
+      sync();
+    busy_next[0] = 1;
+    wait_cycles(24);
+    busy_next[0] = 0;
+    flush_wait_done(1000);
+    flush_check_registers();
+    parity = slot_image[11];
+    manifest = plan_count - 1;
+    if (plan_die[parity] != 0 || plan_die[manifest] != 1)
+      fail("case manifest last: parity and manifest not on dies 0 and 1");
+    if (image_payload_launch[manifest] > image_trailer_launch[parity])
+      fail("case manifest last: the manifest payload did not leave during the stall");
+    if (image_trailer_launch[parity] < first_launch + 251 + 24)
+      fail("case manifest last: the parity trailer left while die 0 was busy");
+    if (image_trailer_launch[manifest] != last_launch || image_trailer_launch[manifest] <= image_trailer_launch[parity])
+      fail("case manifest last: the manifest trailer is not the last beat");
+  endtask
+
+  // Case 7, core reset in mid-image. Die 0 keeps an unfinished fragment image, and the next flush's first
+  // header goes to die 0 as a new image.
+  task automatic case_reset_mid_image(input logic [15:0] sequence_number);
+    int drops;
+    core_reset_pulse();
+    end_replay();
+    set_flush_sequence(sequence_number);
+    fill_fragment(0);
+    host_wait_idle(400);
+    budget_value = 24'hFFFFFF;
+    wait_cycles(2);
+    holdup_rise();
+    while (launch_count < 5)
+      sync();
+    core_reset_pulse();
+    drops = channel_drops;
+    end_replay();
+    host_push(OP_PARK, 0, 0, 0, 3, 1);
+    host_wait_idle(100);
+    run_flush(24'hFFFFFF, 500);
+    if (channel_drops != drops + 1 || channel_drop_die != 0 || plan_die[0] != 0)
+      fail("case reset mid-image: the first header after the reset did not restart die 0");
+  endtask
+
+  task automatic test_counterexamples();
+    bit done;
+    power_up();
+    case_stale_replay_beat(16'h3801);
+    case_damaged_copy(16'h3806);
+    case_replay_then_host(16'h3804);
+    core_reset_pulse();
+    case_end_replay_open(16'h3805);
+    core_reset_pulse();
+    end_replay();
+    case_late_xor(16'h3802, done);
+    case_late_park(16'h3803);
+    case_manifest_last(16'h3810);
+    case_reset_mid_image(16'h3807);
+  endtask
+
   // MAIN
 
   function automatic bit selected(input string name);
@@ -2329,7 +2745,7 @@ module plp_tb;
     crc_setup();
     if (!(selected("workload") || selected("budget") || selected("host") || selected("replay") ||
           selected("replay_holdup") || selected("core_reset") || selected("ring_reset") || selected("die_busy") ||
-          selected("registers") || selected("random")))
+          selected("registers") || selected("random") || selected("counterexamples")))
       fail($sformatf("unknown test %s", test_name));
   end
 
@@ -2344,5 +2760,6 @@ module plp_tb;
   initial if (selected("die_busy")) begin test_die_busy(); finish_run(); end
   initial if (selected("registers")) begin test_registers(); finish_run(); end
   initial if (selected("random")) begin test_random(); finish_run(); end
+  initial if (selected("counterexamples")) begin test_counterexamples(); finish_run(); end
 
 endmodule

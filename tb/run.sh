@@ -15,6 +15,7 @@ runs=(
   "+test=registers"
   "+test=random +seed=1"
   "+test=random +seed=2"
+  "+test=counterexamples"
 )
 
 if [ "${1:-}" = "-h" ] || [ "${1:-}" = "--help" ]; then
