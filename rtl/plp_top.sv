@@ -101,6 +101,7 @@ module plp_top (
   logic [3:0]   dropped;
   logic [7:0]   log_pointer;
   logic         end_replay;
+  logic         replay_end;
   logic [15:0]  failed_clear;
   logic [15:0]  flush_seq;
   logic         log_pointer_write;
@@ -165,7 +166,7 @@ module plp_top (
     .pm_holdup    (pm_holdup),
     .pm_flushing  (pm_flushing),
     .pm_done      (pm_done),
-    .end_replay   (end_replay),
+    .replay_end   (replay_end),
     .flush_end    (flush_end),
     .host_set     (host_set),
     .host_clear   (host_clear),
@@ -180,16 +181,18 @@ module plp_top (
   );
 
   // HOST INGRESS
+  logic             host_enable;
   logic             host_push;
   logic             host_exec;
   logic [1:0]       host_exec_op;
   logic [2:0]       host_exec_sram;
   logic [7:0]       host_exec_row;
-  logic             accept_pending;
   logic [5:0]       sram_clear;
   logic [11:0]      open_packet;
   logic [11:0][1:0] open_op;
   logic [11:0][8:0] open_beats;
+  logic             fragment_added;
+  logic             fragment_removed;
 
   plp_top_host u_host (
     .clk            (clk),
@@ -198,16 +201,18 @@ module plp_top (
     .hw_tuser       (hw_tuser),
     .hw_tlast       (hw_tlast),
     .hw_tready      (hw_tready),
-    .accept_enable  (state == 2'd1 && !holdup),
+    .accept_enable  (host_enable),
     .push           (host_push),
     .exec           (host_exec),
     .exec_op        (host_exec_op),
     .exec_sram      (host_exec_sram),
     .exec_row       (host_exec_row),
-    .accept_pending (accept_pending),
     .slot_set       (host_set),
     .slot_clear     (host_clear),
     .sram_clear     (sram_clear),
+    .fragment_valid (slot_valid[FRAG_SLOTS-1:0]),
+    .fragment_added (fragment_added),
+    .fragment_removed (fragment_removed),
     .open_packet    (open_packet),
     .open_op        (open_op),
     .open_beats     (open_beats)
@@ -231,6 +236,8 @@ module plp_top (
     .replay_state  (state == 2'd0),
     .holdup        (holdup),
     .abort         (replay_abort),
+    .end_replay    (end_replay),
+    .replay_end    (replay_end),
     .push          (replay_push),
     .push_kind     (replay_push_kind),
     .hdr_lane      (hdr_lane),
@@ -262,8 +269,9 @@ module plp_top (
     .cost_load     (cost_load),
     .flush_start   (flush_start),
     .flushing      (flushing),
-    .slot_change   (accept_pending || replay_abort || (|replay_set) || (|replay_clear)),
     .fragment_valid (slot_valid[FRAG_SLOTS-1:0]),
+    .fragment_added (fragment_added),
+    .fragment_removed (fragment_removed),
     .start_parity  (start_parity),
     .fits          (fits),
     .settled       (settled),
@@ -272,7 +280,7 @@ module plp_top (
   );
 
   // SCHEDULER
-  logic              staging_done;
+  logic [1:0]        staged_beats;
   logic              pick;
   logic [1:0]        pick_beat;
   logic [1:0]        pick_kind;
@@ -282,7 +290,10 @@ module plp_top (
   logic [2:0]        pick_sram;
   logic [7:0]        pick_row;
   logic              pick_end;
-  logic [3:0]        decided_below;
+  logic [11:0]       decided;
+  logic              record;
+  logic [3:0]        record_slot;
+  logic [5:0]        record_die;
   logic [11:0][1:0]  slot_status;
   logic [11:0][5:0]  slot_die;
 
@@ -292,12 +303,11 @@ module plp_top (
     .die_busy       (die_busy),
     .flush_start    (flush_start),
     .flushing       (flushing),
-    .accept_pending (accept_pending),
     .slot_valid     (slot_valid),
     .sram_clear     (sram_clear),
     .fits           (fits),
     .settled        (settled),
-    .staging_done   (staging_done),
+    .staged_beats   (staged_beats),
     .pick           (pick),
     .pick_beat      (pick_beat),
     .pick_kind      (pick_kind),
@@ -308,9 +318,12 @@ module plp_top (
     .pick_row       (pick_row),
     .pick_end       (pick_end),
     .start_parity   (start_parity),
-    .decided_below  (decided_below),
+    .decided        (decided),
     .slot_status    (slot_status),
     .slot_die       (slot_die),
+    .record         (record),
+    .record_slot    (record_slot),
+    .record_die     (record_die),
     .dropped        (dropped)
   );
 
@@ -329,12 +342,16 @@ module plp_top (
     .rst               (core_rst),
     .scan_en           (scan_en),
     .flush_start       (flush_start),
-    .enable            (flushing && !accept_pending),
+    .prefetch          (state == 2'd1),
+    .enable            (flushing),
     .flush_seq         (flush_seq),
     .seq               (seq),
-    .decided_below     (decided_below),
+    .decided           (decided),
     .slot_status       (slot_status),
     .slot_die          (slot_die),
+    .record            (record),
+    .record_slot       (record_slot),
+    .record_die        (record_die),
     .open_packet       (open_packet),
     .open_op           (open_op),
     .open_beats        (open_beats),
@@ -344,7 +361,7 @@ module plp_top (
     .stage_half        (stage_half),
     .stage_word        (stage_word),
     .stage_grant       (stage_grant),
-    .staging_done      (staging_done),
+    .staged_beats      (staged_beats),
     .manifest_crc      (manifest_crc),
     .log_pointer_write (log_pointer_write),
     .log_pointer_value (log_pointer_value),
@@ -397,6 +414,10 @@ module plp_top (
   logic [1:0]  cmd_stage_index;
   logic        cmd_stage_half;
   logic [63:0] ins_data;
+
+  // The slices' column registers turn to the host words one edge after the command register, so
+  // hw_tready waits for that edge after the replay state ends.
+  assign host_enable = state == 2'd1 && !holdup && !cmd_replay;
 
   plp_top_cmd u_cmd (
     .clk              (clk),

@@ -19,11 +19,13 @@ module plp_top_host #(
   output logic [2:0]  exec_sram,
   output logic [7:0]  exec_row,
 
-  // slot and SRAM state
-  output logic        accept_pending,    // a beat in the input register whose slot effects land at the next edge
+  // slot and SRAM state, from the accept itself
   output logic [11:0] slot_set,
   output logic [11:0] slot_clear,
   output logic [5:0]  sram_clear,        // no accepted beat still unwritten in the SRAM
+  input  logic [7:0]  fragment_valid,
+  output logic        fragment_added,    // the accept makes an empty fragment slot valid
+  output logic        fragment_removed,  // the accept empties a valid fragment slot
 
   // open packets, frozen once accepts stop
   output logic [11:0]      open_packet,
@@ -37,61 +39,71 @@ module plp_top_host #(
   localparam int COUNT_WIDTH = (FIFO_DEPTH > 7) ? 4 : 3;
   localparam int INDEX_WIDTH = (FIFO_DEPTH > 8) ? 4 : (FIFO_DEPTH > 4) ? 3 : 2;
 
-  // INPUT REGISTERS
-  logic        accepted;
-  logic        accepted_write;   // accepted, and not a release
-  logic [13:0] user;
-  logic        last;
-  logic        reserved_unused;
+  // ACCEPT DECODE
+  // Slot validity and the open packets change at the accept edge itself, decoded from the pins,
+  // so that a beat accepted just before hold-up is already in the first decisions of the flush.
+  logic       accept;
+  logic [1:0] accept_op;
+  logic       accept_release;
+  logic       accept_parity;
+  logic [3:0] accept_slot;
+  logic       reserved_unused;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      accepted       <= 1'b0;
-      accepted_write <= 1'b0;
-    end else begin
-      accepted       <= hw_tvalid && hw_tready;
-      accepted_write <= hw_tvalid && hw_tready && (hw_tuser[1:0] == OP_XOR || hw_tuser[1:0] == OP_LOAD || hw_tuser[1:0] == OP_PARK);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    user <= hw_tuser[13:0];
-    last <= hw_tlast;
-  end
+  assign accept         = hw_tvalid && hw_tready;
+  assign accept_op      = hw_tuser[1:0];
+  assign accept_release = accept_op == OP_RELEASE;
+  assign accept_parity  = (accept_op[1] == 1'b0) || (accept_release && !hw_tuser[5]);
+  assign accept_slot    = accept_parity ? {2'b10, hw_tuser[3:2]} : {1'b0, hw_tuser[3:2], hw_tuser[4]};
 
   // Bits 15:14 are reserved and ignored.
   assign reserved_unused = ^hw_tuser[15:14];
 
-  assign accept_pending = accepted;
+  // The budget takes the fragment count change straight from the pins, without the slot decode.
+  logic fragment_was_valid;
+
+  assign fragment_was_valid = fragment_valid[{hw_tuser[3:2], hw_tuser[4]}];
+  assign fragment_added     = accept && accept_op == OP_PARK && !fragment_was_valid;
+  assign fragment_removed   = accept && accept_release && hw_tuser[5] && fragment_was_valid;
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot_update
+    assign slot_set[s]   = accept && !accept_release && accept_slot == 4'(s);
+    assign slot_clear[s] = accept && accept_release && accept_slot == 4'(s);
+  end
+
+  // INPUT REGISTERS
+  logic        accepted_write;   // accepted, and not a release
+  logic [4:0]  user;
+  logic [7:0]  row;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      accepted_write <= 1'b0;
+    end else begin
+      accepted_write <= accept && (accept_op == OP_XOR || accept_op == OP_LOAD || accept_op == OP_PARK);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    user <= hw_tuser[4:0];
+    row  <= hw_tuser[13:6];
+  end
 
   // BEAT DECODE
   logic [1:0] op;
   logic [1:0] stripe;
   logic       fragment;
-  logic       release_fragment;
-  logic [7:0] row;
-  logic       is_release;
   logic       is_parity;
-  logic [3:0] slot;
   logic [2:0] sram;
   logic [7:0] sram_row;
 
   assign op               = user[1:0];
   assign stripe           = user[3:2];
   assign fragment         = user[4];
-  assign release_fragment = user[5];
-  assign row              = user[13:6];
 
-  assign is_release = op == OP_RELEASE;
-  assign is_parity  = (op[1] == 1'b0) || (is_release && !release_fragment);   // XOR or load, or a parity release
-  assign slot       = is_parity ? {2'b10, stripe} : {1'b0, stripe, fragment};
+  // Releases take no FIFO entry, so only XOR, load and park reach this decode.
+  assign is_parity  = op[1] == 1'b0;
   assign sram       = is_parity ? {1'b0, stripe} : {2'b10, fragment};
   assign sram_row   = is_parity ? row : {stripe, row[5:0]};   // park takes row bits 5:0
-
-  for (genvar s = 0; s < SLOTS; s++) begin : g_slot_update
-    assign slot_set[s]   = accepted && !is_release && slot == 4'(s);
-    assign slot_clear[s] = accepted && is_release && slot == 4'(s);
-  end
 
   assign push = accepted_write;
 
@@ -185,9 +197,9 @@ module plp_top_host #(
       if (rst) begin
         open_op[s]    <= 2'd0;
         open_beats[s] <= 9'd0;
-      end else if (accepted && slot == 4'(s)) begin
-        open_op[s] <= op;
-        if (is_release || last) begin
+      end else if (accept && accept_slot == 4'(s)) begin
+        open_op[s] <= accept_op;
+        if (accept_release || hw_tlast) begin
           open_beats[s] <= 9'd0;
         end else if (open_beats[s] != 9'd256) begin
           open_beats[s] <= open_beats[s] + 1'b1;

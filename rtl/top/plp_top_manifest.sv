@@ -5,14 +5,18 @@ module plp_top_manifest (
   input  logic              scan_en,
 
   input  logic              flush_start,
-  input  logic              enable,           // flushing, slot state settled
+  input  logic              prefetch,         // normal state: the descriptor of slot 0 may be read and staged
+  input  logic              enable,           // flushing
   input  logic [15:0]       flush_seq,        // register value, taken at flush start
   output logic [15:0]       seq,              // sequence of the running flush
 
   // slot decisions and host state
-  input  logic [3:0]        decided_below,
+  input  logic [11:0]       decided,
   input  logic [11:0][1:0]  slot_status,
   input  logic [11:0][5:0]  slot_die,
+  input  logic              record,
+  input  logic [3:0]        record_slot,
+  input  logic [5:0]        record_die,
   input  logic [11:0]       open_packet,
   input  logic [11:0][1:0]  open_op,
   input  logic [11:0][8:0]  open_beats,
@@ -24,7 +28,7 @@ module plp_top_manifest (
   output logic              stage_half,
   output logic [63:0]       stage_word,
   input  logic              stage_grant,
-  output logic              staging_done,
+  output logic [1:0]        staged_beats,
   output logic [31:0]       manifest_crc,
 
   // log pointer
@@ -57,44 +61,127 @@ module plp_top_manifest (
     end
   end
 
-  // ENTRY SEQUENCER
-  logic [3:0] entry_slot;      // next slot whose entry is formed
-  logic       reading;         // descriptor read issued at the last edge, entry formed now
-  logic       read_now;
-  logic [1:0] halves;          // staging halves still to write, bit h for half h
-  logic       ring_grant;
-  logic       ring_active;
+  // ENTRY PIPELINE
+  // Each slot's descriptor is read into the descriptor register and its low half staged before the
+  // slot is decided. At the decision the entry register takes the whole entry, which then stages its
+  // high half, goes to the log and folds into the CRC. The staging writes and the SRAM cycles both
+  // allow one entry every two cycles.
+  logic [3:0]   fetch_slot;      // next descriptor to read
+  logic         fetching;        // a descriptor read was issued at the last edge
+  logic         held;            // descriptor register valid
+  logic [3:0]   held_slot;
+  logic [63:0]  held_descriptor;
+  logic         low_staged;
+  logic         formed;          // entry register valid
+  logic [3:0]   entry_slot;
+  logic [127:0] entry;
+  logic         high_staged;
+  logic         logged;
+  logic         folded;
 
-  // The decided bound is registered here, to keep the slot search off the SRAM inputs.
-  logic [3:0] decided_bound;
+  logic         read_now;
+  logic         log_now;
+  logic         fold_now;
+  logic         high_grant;
+  logic         low_grant;
+  logic         entry_free;
+  logic         take_entry;
+  logic         ring_grant;
+  logic         ring_active;
+  logic         ring_write_grant;
+  logic [63:0]  read_data_low;
+  logic [63:0]  read_data_high;
+  logic         held_decided;
 
-  always_ff @(posedge clk) begin
-    if (rst || flush_start) begin
-      decided_bound <= 4'd0;
-    end else if (enable) begin
-      decided_bound <= decided_below;
-    end
-  end
-
-  assign read_now = enable && entry_slot < decided_bound && !reading && halves == 2'b00;
-
-  always_ff @(posedge clk) begin
-    if (rst || flush_start) begin
-      entry_slot <= 4'd0;
-      reading    <= 1'b0;
-    end else begin
-      reading <= read_now;
-      if (reading) begin
-        entry_slot <= entry_slot + 1'b1;
+  always_comb begin
+    held_decided = 1'b0;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (held_slot == 4'(s)) begin
+        held_decided = decided[s];
       end
     end
   end
 
-  assign staging_done = entry_slot == 4'(SLOTS) && !reading && halves == 2'b00;
+  assign log_now    = formed && !logged;
+  assign fold_now   = formed && !folded;
+  assign high_grant = stage_grant && formed && !high_staged;
+  assign low_grant  = stage_grant && !(formed && !high_staged);
+  assign entry_free = !formed || ((high_staged || high_grant) && (logged || log_now));
+  assign take_entry = enable && held && (low_staged || low_grant) && held_decided && entry_free;
+
+  // Outside a flush only slot 0 is read, and the ring comes first.
+  assign read_now = (enable || (prefetch && fetch_slot == 4'd0 && !man_request)) && fetch_slot < 4'(SLOTS) && !fetching && !log_now && (!held || take_entry);
+
+  // A ring write outside a flush may change a descriptor already read, so the read is repeated.
+  assign ring_write_grant = ring_grant && man_write && !enable;
+
+  always_ff @(posedge clk) begin
+    if (rst || ring_write_grant) begin
+      fetch_slot <= 4'd0;
+      fetching   <= 1'b0;
+      held       <= 1'b0;
+      low_staged <= 1'b0;
+    end else begin
+      fetching <= read_now;
+      if (read_now) begin
+        fetch_slot <= fetch_slot + 1'b1;
+      end
+      if (fetching) begin
+        held       <= 1'b1;
+        low_staged <= 1'b0;
+      end else if (take_entry) begin
+        held <= 1'b0;
+      end else if (low_grant) begin
+        low_staged <= 1'b1;
+      end
+    end
+  end
+
+  // The flush start keeps a descriptor of slot 0 that was read and staged in the normal state.
+  always_ff @(posedge clk) begin
+    if (fetching) begin
+      held_slot       <= fetch_slot - 1'b1;
+      held_descriptor <= read_data_low;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || flush_start) begin
+      formed      <= 1'b0;
+      high_staged <= 1'b0;
+      logged      <= 1'b0;
+      folded      <= 1'b0;
+    end else if (take_entry) begin
+      formed      <= 1'b1;
+      high_staged <= 1'b0;
+      logged      <= 1'b0;
+      folded      <= 1'b0;
+    end else begin
+      if (entry_free) begin
+        formed <= 1'b0;
+      end
+      if (high_grant) begin
+        high_staged <= 1'b1;
+      end
+      if (log_now) begin
+        logged <= 1'b1;
+      end
+      if (fold_now) begin
+        folded <= 1'b1;
+      end
+    end
+  end
+
+  // Entries are staged in slot order, so a payload beat is ready once its fourth entry is.
+  always_ff @(posedge clk) begin
+    if (rst || flush_start) begin
+      staged_beats <= 2'd0;
+    end else if (high_grant && entry_slot[1:0] == 2'd3) begin
+      staged_beats <= entry_slot[3:2] + 1'b1;
+    end
+  end
 
   // ENTRY FORMATION
-  logic [63:0]  descriptor;
-  logic [63:0]  high_read;
   logic [63:0]  entry_high;
   logic [1:0]   status;
   logic [5:0]   die;
@@ -111,7 +198,7 @@ module plp_top_manifest (
     operation  = 2'd0;
     beats_open = 9'd0;
     for (int s = 0; s < SLOTS; s++) begin
-      if (entry_slot == 4'(s)) begin
+      if (held_slot == 4'(s)) begin
         status     = slot_status[s];
         die        = slot_die[s];
         is_open    = open_packet[s];
@@ -119,14 +206,17 @@ module plp_top_manifest (
         beats_open = open_beats[s];
       end
     end
+    if (record && record_slot == held_slot) begin
+      die = record_die;
+    end
   end
 
   assign written   = status == STATUS_WRITTEN;
-  assign is_parity = entry_slot[3];
+  assign is_parity = held_slot[3];
 
   always_comb begin
     entry_high         = 64'd0;
-    entry_high[3:0]    = entry_slot;
+    entry_high[3:0]    = held_slot;
     entry_high[5:4]    = is_parity ? KIND_PARITY : KIND_FRAGMENT;
     entry_high[7:6]    = status;
     entry_high[13:8]   = written ? die : 6'd0;
@@ -137,19 +227,34 @@ module plp_top_manifest (
     entry_high[63:48]  = seq;
   end
 
+  // The entry is registered before the log write and the CRC fold, to keep the slot muxes off both.
+  logic entry_clk;
+
+  plp_icg u_entry_icg (
+    .clk       (clk),
+    .enable    (take_entry),
+    .scan_en   (scan_en),
+    .gated_clk (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
+    entry      <= {entry_high, held_descriptor};
+    entry_slot <= held_slot;
+  end
+
   // LOG POINTER
   always_ff @(posedge clk) begin
     if (rst) begin
       log_pointer <= 8'd12;
     end else if (log_pointer_write) begin
       log_pointer <= log_pointer_value;
-    end else if (reading) begin
+    end else if (log_now) begin
       log_pointer <= (log_pointer == 8'd255) ? 8'd12 : log_pointer + 1'b1;
     end
   end
 
   // SRAMS
-  // The flush reads a descriptor and then writes the log entry; the ring takes cycles it leaves free.
+  // The flush reads descriptors and writes log entries; the ring takes the cycles it leaves free.
   logic        low_enable;
   logic        low_write;
   logic [7:0]  low_address;
@@ -159,17 +264,17 @@ module plp_top_manifest (
   logic [7:0]  high_address;
   logic [63:0] high_write_data;
 
-  assign ring_grant = man_request && !ring_active && !read_now && !reading;
+  assign ring_grant = man_request && !ring_active && !read_now && !log_now;
 
   always_comb begin
-    low_enable      = read_now || reading || ring_grant;
-    low_write       = reading || (ring_grant && man_write);
-    low_address     = reading ? log_pointer : (read_now ? {4'd0, entry_slot} : man_index);
-    low_write_data  = reading ? descriptor : man_data[63:0];
-    high_enable     = reading || ring_grant;
-    high_write      = reading || (ring_grant && man_write);
-    high_address    = reading ? log_pointer : man_index;
-    high_write_data = reading ? entry_high : man_data[127:64];
+    low_enable      = read_now || log_now || ring_grant;
+    low_write       = log_now || (ring_grant && man_write);
+    low_address     = log_now ? log_pointer : (read_now ? {4'd0, fetch_slot} : man_index);
+    low_write_data  = log_now ? entry[63:0] : man_data[63:0];
+    high_enable     = log_now || ring_grant;
+    high_write      = log_now || (ring_grant && man_write);
+    high_address    = log_now ? log_pointer : man_index;
+    high_write_data = log_now ? entry[127:64] : man_data[127:64];
   end
 
   plp_sram_256x64 u_low (
@@ -178,7 +283,7 @@ module plp_top_manifest (
     .write      (low_write),
     .address    (low_address),
     .write_data (low_write_data),
-    .read_data  (descriptor)
+    .read_data  (read_data_low)
   );
 
   plp_sram_256x64 u_high (
@@ -187,7 +292,7 @@ module plp_top_manifest (
     .write      (high_write),
     .address    (high_address),
     .write_data (high_write_data),
-    .read_data  (high_read)
+    .read_data  (read_data_high)
   );
 
   always_ff @(posedge clk) begin
@@ -199,63 +304,49 @@ module plp_top_manifest (
   end
 
   assign man_done      = ring_active;
-  assign man_read_data = {high_read, descriptor};
+  assign man_read_data = {read_data_high, read_data_low};
 
-  // STAGING BUFFER
-  logic         buffer_clk;
-  logic [127:0] buffer;
-  logic [3:0]   buffer_slot;
-
-  plp_icg u_buffer_icg (
-    .clk       (clk),
-    .enable    (reading),
-    .scan_en   (scan_en),
-    .gated_clk (buffer_clk)
-  );
-
-  always_ff @(posedge buffer_clk) begin
-    buffer      <= {entry_high, descriptor};
-    buffer_slot <= entry_slot;
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst || flush_start) begin
-      halves <= 2'b00;
-    end else if (reading) begin
-      halves <= 2'b11;
-    end else if (stage_grant) begin
-      if (halves[0]) begin
-        halves[0] <= 1'b0;
-      end else begin
-        halves[1] <= 1'b0;
-      end
-    end
-  end
-
-  // Staging entry k of slice i holds slot 4k + i.
-  assign stage_request = halves != 2'b00;
-  assign stage_half    = !halves[0];
-  assign stage_word    = halves[0] ? buffer[63:0] : buffer[127:64];
-  assign stage_slice   = buffer_slot[1:0];
-  assign stage_index   = buffer_slot[3:2];
+  // STAGING WRITES
+  // Staging entry k of slice i holds slot 4k + i. The high half of the formed entry goes first.
+  assign stage_request = (formed && !high_staged) || (held && !low_staged);
+  assign stage_half    = formed && !high_staged;
+  assign stage_word    = stage_half ? entry[127:64] : held_descriptor;
+  assign stage_slice   = stage_half ? entry_slot[1:0] : held_slot[1:0];
+  assign stage_index   = stage_half ? entry_slot[3:2] : held_slot[3:2];
 
   // MANIFEST CRC
   // Starts from the manifest header beat, whose only variable field is the sequence, then takes the
   // entries in slot order as they are formed.
+  // The header's lane contribution follows FLUSH_SEQ a cycle behind, and the state is loaded from
+  // it one edge after flush start, before the first entry can fold.
   logic [63:0]  header_word;
   logic [31:0]  header_lane;
   logic [31:0]  header_state;
   logic [31:0]  crc_state;
+  logic         crc_start;
 
   assign header_word  = {MAGIC, flush_seq, 15'd0, 9'(MAN_BEATS), 2'd0, KIND_MANIFEST, MANIFEST_SLOT};
-  assign header_lane  = apply128(DATA_128, {header_word, header_word});
   assign header_state = INIT_512 ^ apply32(ADVANCE_384, header_lane) ^ apply32(ADVANCE_256, header_lane) ^ apply32(ADVANCE_128, header_lane) ^ header_lane;
 
   always_ff @(posedge clk) begin
-    if (flush_start) begin
+    if (!enable) begin
+      header_lane <= apply128(DATA_128, {header_word, header_word});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      crc_start <= 1'b0;
+    end else begin
+      crc_start <= flush_start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (crc_start) begin
       crc_state <= header_state;
-    end else if (reading) begin
-      crc_state <= apply32(ADVANCE_128, crc_state) ^ apply128(DATA_128, {entry_high, descriptor});
+    end else if (fold_now) begin
+      crc_state <= apply32(ADVANCE_128, crc_state) ^ apply128(DATA_128, entry);
     end
   end
 

@@ -11,6 +11,8 @@ module plp_top_replay (
   input  logic        replay_state,
   input  logic        holdup,
   input  logic        abort,
+  input  logic        end_replay,        // ring command
+  output logic        replay_end,        // the command takes effect, every accepted beat written
 
   // commands for the command register
   output logic        push,
@@ -50,11 +52,13 @@ module plp_top_replay (
   end
 
   // The slices' replay FIFOs drain one entry a cycle and never fill, so room is not counted.
+  logic end_pending;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       rp_tready <= 1'b0;
     end else begin
-      rp_tready <= replay_state && !holdup && !abort;
+      rp_tready <= replay_state && !holdup && !abort && !end_replay && !end_pending;
     end
   end
 
@@ -167,6 +171,34 @@ module plp_top_replay (
   assign fold      = stage_valid[4] && stage_kind[4] != BEAT_TRAILER && !abort;
   assign fold_init = stage_kind[4] == BEAT_HEADER;
 
+  // IMAGE OPEN
+  // Set at a header that is not also a trailer, so END_REPLAY can fail an image cut short.
+  logic image_open;
+
+  always_ff @(posedge clk) begin
+    if (rst || abort || replay_end || at_trailer) begin
+      image_open <= 1'b0;
+    end else if (at_header) begin
+      image_open <= 1'b1;
+    end
+  end
+
+  // END OF REPLAY
+  // END_REPLAY waits until the last accepted beat has left the fourth delay stage, by which edge its
+  // lanes have written it and its checks have landed.
+  logic drained;
+
+  assign drained    = !accepted && stage_valid == '0;
+  assign replay_end = end_pending && drained;
+
+  always_ff @(posedge clk) begin
+    if (rst || abort || replay_end) begin
+      end_pending <= 1'b0;
+    end else if (end_replay && replay_state && !holdup) begin
+      end_pending <= 1'b1;
+    end
+  end
+
   // TRAILER CHECK
   // A one-beat image is both header and trailer and always fails, with its own copies naming the slots.
   logic        trailer_good;
@@ -177,6 +209,10 @@ module plp_top_replay (
   assign image_pass   = at_trailer && stage_kind[4] == BEAT_TRAILER && image_good && trailer_good && !abort;
   assign fail_names   = (stage_kind[4] == BEAT_HEADER) ? names : image_names;
 
+  logic cut_short;   // END_REPLAY with an image open
+
+  assign cut_short = replay_end && image_open;
+
   always_comb begin
     slot_set   = 12'd0;
     slot_clear = 12'd0;
@@ -184,15 +220,21 @@ module plp_top_replay (
       slot_set[image_slot] = 1'b1;
     end else if (at_trailer && !abort) begin
       slot_clear = fail_names;
+    end else if (cut_short) begin
+      slot_clear = image_names;
     end
   end
 
   // FAILED SLOTS
+  logic no_slot_named;
+
+  assign no_slot_named = ((at_trailer && !image_pass && !abort) || cut_short) && slot_clear == 12'd0;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       replay_failed <= 16'd0;
     end else begin
-      replay_failed <= (replay_failed & ~failed_clear) | {at_trailer && !image_pass && !abort && fail_names == 12'd0, 3'd0, slot_clear};
+      replay_failed <= (replay_failed & ~failed_clear) | {no_slot_named, 3'd0, slot_clear};
     end
   end
 

@@ -7,12 +7,11 @@ module plp_top_sched (
 
   input  logic        flush_start,
   input  logic        flushing,
-  input  logic        accept_pending,    // slot state still changing, no decision this cycle
   input  logic [11:0] slot_valid,
   input  logic [5:0]  sram_clear,
   input  logic        fits,
   input  logic        settled,
-  input  logic        staging_done,
+  input  logic [1:0]  staged_beats,      // manifest payload beats whose four entries are staged
 
   // pick, for the command register
   output logic        pick,
@@ -27,9 +26,12 @@ module plp_top_sched (
   output logic        start_parity,
 
   // decisions, for the manifest entries
-  output logic [3:0]        decided_below,   // every slot below this one is decided
+  output logic [11:0]       decided,         // bit s: slots 0 to s are decided
   output logic [11:0][1:0]  slot_status,
   output logic [11:0][5:0]  slot_die,
+  output logic              record,          // the die of record_slot is in record_die, not yet in slot_die
+  output logic [3:0]        record_slot,
+  output logic [5:0]        record_die,
   output logic [3:0]        dropped
 );
 
@@ -96,7 +98,7 @@ module plp_top_sched (
     // The manifest's header goes out at once; its payload waits for the staging registers, and its
     // trailer for every other image, so that it is the last beat of the flush.
     assign die_free        = !(|(busy & context_die_onehot[c]));
-    assign payload_ok      = context_kind[c] == KIND_MANIFEST ? staging_done : clear_by_sram[context_sram[c]];
+    assign payload_ok      = context_kind[c] == KIND_MANIFEST ? context_row[c][1:0] < staged_beats : clear_by_sram[context_sram[c]];
     assign trailer_ok      = trailer_ready[c] && (context_kind[c] != KIND_MANIFEST || !active[!c]);
     assign ready[c]        = active[c] && die_free && (payload_left[c] ? payload_ok : trailer_ok);
   end
@@ -112,7 +114,7 @@ module plp_top_sched (
   assign chosen       = pick_older ? older : !older;
 
   // NEXT IMAGE IN SLOT ORDER
-  logic [11:0] decided;
+  logic [11:0] taken;          // started or dropped
   logic        manifest_started;
   logic [11:0] open_slots;
   logic [11:0] candidate_onehot;
@@ -122,7 +124,7 @@ module plp_top_sched (
   logic        candidate_parity;
   logic        candidate_manifest;
 
-  assign open_slots       = slot_valid & ~decided;
+  assign open_slots       = slot_valid & ~taken;
   assign candidate_onehot = open_slots & (~open_slots + 12'd1);
   assign candidate_found  = |open_slots;
 
@@ -138,7 +140,11 @@ module plp_top_sched (
   assign candidate_fragment = candidate_found && !candidate[3];
   assign candidate_parity   = candidate_found && candidate[3];
   assign candidate_manifest = !candidate_found && !manifest_started;
-  assign decided_below      = candidate;
+
+  // An empty slot is decided with the slot before it, so slot s is decided once no slot up to s is open.
+  for (genvar s = 0; s < SLOTS; s++) begin : g_decided
+    assign decided[s] = !(|open_slots[s:0]);
+  end
 
   // DIE ROUND ROBIN
   logic [5:0]  last_die;
@@ -170,14 +176,12 @@ module plp_top_sched (
 
   // DECISIONS
   // The budget compare feeds only the start and the drop, beside the die search.
-  logic enable;
   logic start;
   logic drop;
   logic new_context;
 
-  assign enable       = flushing && !accept_pending;
-  assign drop         = enable && candidate_parity && settled && !fits;
-  assign start        = enable && !beat_pick && die_found && !(active[0] && active[1]) && (candidate_fragment || (candidate_parity && settled && fits) || candidate_manifest);
+  assign drop         = flushing && candidate_parity && settled && !fits;
+  assign start        = flushing && !beat_pick && die_found && !(active[0] && active[1]) && (candidate_fragment || (candidate_parity && settled && fits) || candidate_manifest);
   assign start_parity = start && candidate_parity;
   assign new_context  = active[0];
 
@@ -309,13 +313,13 @@ module plp_top_sched (
   // DECISION RECORDS
   always_ff @(posedge clk) begin
     if (rst || flush_start) begin
-      decided          <= 12'd0;
+      taken            <= 12'd0;
       manifest_started <= 1'b0;
       dropped          <= 4'd0;
       slot_status      <= {SLOTS{STATUS_EMPTY}};
     end else begin
       if (start || drop) begin
-        decided <= decided | candidate_onehot;
+        taken <= taken | candidate_onehot;
       end
       if (start && !candidate_found) begin
         manifest_started <= 1'b1;
@@ -329,12 +333,8 @@ module plp_top_sched (
     end
   end
 
-  // The die is recorded a cycle late, off the pick path. An entry is formed two cycles after its
-  // slot is decided at the earliest.
-  logic       record;
-  logic [3:0] record_slot;
-  logic [5:0] record_die;
-
+  // The die is recorded a cycle late, off the pick path. The manifest takes it from the record
+  // registers in that cycle.
   always_ff @(posedge clk) begin
     if (rst) begin
       record <= 1'b0;

@@ -7,7 +7,7 @@ module plp_top_state (
   output logic        pm_flushing,
   output logic        pm_done,
 
-  input  logic        end_replay,
+  input  logic        replay_end,        // END_REPLAY takes effect
   input  logic        flush_end,         // the last beat of the flush is on the pins
 
   input  logic [11:0] host_set,
@@ -51,7 +51,7 @@ module plp_top_state (
     end else begin
       case (state)
         STATE_REPLAY: begin
-          if (end_replay && !replay_abort && !holdup) begin
+          if (replay_end && !replay_abort && !holdup) begin
             state <= STATE_NORMAL;
           end
         end
