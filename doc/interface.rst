@@ -502,8 +502,10 @@ any of the four header copies names empty, and sets those slots' bits in
 REPLAY_FAILED (bit 15 if no copy names a slot). Payload beats past the count
 that a lane decoded are not written.
 
-END_REPLAY takes effect once every accepted replay beat is written. An image
-whose trailer has not arrived by then fails, so firmware sends END_REPLAY
+END_REPLAY takes effect once every accepted replay beat is written, with
+``rp_tready`` low meanwhile, and ``hw_tready`` rises after the slices'
+columns have switched to the host words. An image whose trailer has not
+arrived by then fails, so firmware sends END_REPLAY
 with ``rp_tvalid`` low after the last trailer. A beat left on ``rp_tdata``
 across an abort or a core reset is taken as the header of a new image; that
 image fails, and the stream up to the next ``rp_tlast`` belongs to it, so
@@ -673,7 +675,7 @@ Where requests meet
    * - hold-up in the replay state
      - replay aborted, every slot empty, nothing flushed (see States)
    * - ring write of a cost and a flush start
-     - the flush uses the copy that the core holds at its start; the order is free
+     - the flush uses the copy that the core holds at its start; the order is free, and a copy that changed in the six cycles before the start holds the first parity decision until its image costs are summed
    * - two images ready in one cycle
      - the older image's beat is picked
    * - ``die_busy`` and a beat already picked
