@@ -169,7 +169,11 @@ module plp_top_regs (
     if (rst) begin
       data_next = 128'd0;
     end else if (data_write_word) begin
-      data_next[16*cross_address[2:0] +: 16] = cross_write_data;
+      for (int word = 0; word < 8; word++) begin
+        if (cross_address[2:0] == 3'(word)) begin
+          data_next[16*word +: 16] = cross_write_data;
+        end
+      end
     end else begin
       data_next = man_read_data;
     end
@@ -200,8 +204,10 @@ module plp_top_regs (
       8'h16:   read_value = {8'd0, log_pointer};
       8'h18:   read_value = {8'd0, man_index};
       default: begin
-        if (cross_address[7:3] == 5'b00100) begin
-          read_value = man_data[16*cross_address[2:0] +: 16];
+        for (int word = 0; word < 8; word++) begin
+          if (cross_address == 8'h20 + 8'(word)) begin
+            read_value = man_data[16*word +: 16];
+          end
         end
       end
     endcase
