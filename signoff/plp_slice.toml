@@ -2,7 +2,7 @@ include = "signoff/plp_slice.limits.toml"
 design = "designs/plp_slice.json"
 
 [vars]
-layout = "build/layout/plp_slice"
+layout = "build/plp_slice"
 
 [files]
 synth = "build/synth/plp_slice/synth.v"
@@ -71,6 +71,11 @@ output_pct = [0, 40]
 [[macro]]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.sv"]
+
+# The manifest SRAMs belong to the top, whose RTL the slice's bench runs.
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
 
 # SCAN
 [[inserted]]
