@@ -10,9 +10,11 @@ interface). Every row led to a change.
 
 The last column names the testbench run (``test=NAME``), the model run
 (``make model``, with its protocol model and its read-modify-write pipeline
-model) or the physical check that covers the row. None of them has run yet,
-so every entry is planned. Later changes to the architecture get the same
-review and add rows here.
+model) or the physical check that covers the row. Every testbench run named
+passes on the RTL and is part of CI's function check; the models pass under
+``make model``. Rows whose check is marked planned have no run yet. Rows 21
+onwards were found later, by the models, the testbench and sign-off, and get
+the same treatment.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +33,7 @@ review and add rows here.
      - No ``pg_tready``. ``die_busy`` is the flow control, a beat already
        picked still leaves, and the channel cluster takes up to six
        (Latency and die busy).
-     - ``test=diebusy`` (planned)
+     - ``test=die_busy``
    * - 2
      - Host XOR beats at full rate when hold-up rises. Draining them before
        the first image puts the first beat 12 to 13 cycles after hold-up,
@@ -40,14 +42,14 @@ review and add rows here.
      - The first header starts right after the synchronizer, since it needs
        no SRAM read. Only the payload of a slot with unwritten host beats
        waits.
-     - ``test=workload``, ``test=host`` (planned)
+     - ``test=workload``, ``test=host``
    * - 3
      - A header picked one cycle after a payload beat reaches the egress mux
        in the same cycle. A beat is lost at every image start and trailer.
      - serious
      - The insert path is delayed one stage to match the SRAM read, so every
        beat kind reaches the mux three edges after its pick.
-     - ``test=workload`` (planned)
+     - ``test=workload``
    * - 4
      - Only the last image is in flight while its trailer waits for the CRC,
        so the program stream has empty cycles at the end of the flush.
@@ -55,7 +57,7 @@ review and add rows here.
      - A CRC turnaround of five cycles, with a second image in flight to fill
        it. The manifest's header and payload fill the last parity's wait, and
        its CRC comes from the entries.
-     - ``test=workload`` (planned)
+     - ``test=workload``
    * - 5
      - A replayed image with a corrupted payload is rebuilt unreported,
        because the lane CRC sat after the egress FIFO, which replay beats
@@ -63,14 +65,14 @@ review and add rows here.
      - serious
      - The lane CRC takes the replay data in a replay. The trailer word
        reaches the top over ``hdr_lane``.
-     - ``test=replay`` (planned)
+     - ``test=replay``
    * - 6
      - A seed that covers eight fragments, the manifest and one parity drops
        that parity, because started fragments were subtracted twice.
      - serious
      - The uncommitted budget is the seed less the images started, the
        fragments not yet started and the manifest.
-     - ``test=budget``, seed F + M + P1 (planned)
+     - ``test=budget``, seed F + M + P1
    * - 7
      - At one unit a beat a seed of 500 leaves −33, which an unsigned compare
        reads as 16,777,183, so every parity starts and the manifest comes
@@ -78,14 +80,14 @@ review and add rows here.
      - serious
      - The uncommitted budget is signed and 28 bits wide, a negative value
        leaves no room, and a parity fits when its cost is at most the budget.
-     - ``test=budget``, seeds 0, F + M − 1, F + M, F + M + P1 (planned)
+     - ``test=budget``, seeds 0, F + M − 1, F + M, F + M + P1
    * - 8
      - A ring reset at cycle 300 of a flush returns the costs to their reset
        values, and the budget runs out before the manifest.
      - serious
      - The costs are copied into core registers at flush start. A ring write
        or reset during a flush takes effect at the next flush.
-     - ``test=ring``, ``test=reset`` (planned)
+     - ``test=ring_reset``, ``test=core_reset``
    * - 9
      - The slices leave reset two edges after the top. The first host beat is
        accepted while the column registers are still in reset, and zeros are
@@ -94,15 +96,15 @@ review and add rows here.
      - The core reset reaches both levels through the same number of register
        stages, and the tready outputs rise only when every slice is out of
        reset.
-     - ``test=reset``, an access in the first cycle after each reset
-       (planned)
+     - ``test=core_reset``, ``test=ring_reset``, an access in the first
+       cycle after each reset
    * - 10
      - Host beats are accepted during replay, and a later hold-up either
        loses them or flushes half-replayed slots over the valid images.
      - serious
      - The block leaves reset in the replay state with ``hw_tready`` low, and
        only END_REPLAY ends it. After it every slot is valid or empty.
-     - ``test=replay``, ``make model`` protocol model (planned)
+     - ``test=replay``, ``test=replay_holdup``, ``make model`` protocol model
    * - 11
      - Firmware writes a slot descriptor while the core alone is in reset.
        No reply returns, and the write is lost or applied after release.
@@ -110,7 +112,7 @@ review and add rows here.
      - The ring node sees a synchronized core reset, answers core-domain
        requests with status 1 and discards their writes. Either reset clears
        both halves of the crossing.
-     - ``test=ring``, ``test=reset`` (planned)
+     - ``test=ring_reset``, ``test=core_reset``
    * - 12
      - Location stitching puts ring-domain flops on a chain with core flops.
        The hop is untimed in shift and can fail hold on the tester while a
@@ -149,7 +151,7 @@ review and add rows here.
      - serious
      - A payload read waits until no accepted host beat for any slot in that
        SRAM is unwritten (Order and scheduling).
-     - ``test=host``, ``make model`` read-modify-write model (planned)
+     - ``test=host``, ``test=counterexamples``, ``make model`` read-modify-write model
    * - 17
      - Hold-up arrives in the middle of a host packet, and the half-updated
        parity is flushed as good.
@@ -157,21 +159,21 @@ review and add rows here.
      - The block tracks each slot's open packet and records its operation and
        accepted-beat count in the slot's manifest entry (Host write stream,
        Manifest).
-     - ``test=host``, ``make model`` protocol model (planned)
+     - ``test=host``, ``make model`` protocol model
    * - 18
      - No operation empties a slot, so stale fragments are flushed and
        reserve budget that a parity needed.
      - moderate
      - The release operation (code 3) empties one slot, in order with the
        host beats.
-     - ``test=host``, ``test=budget`` (planned)
+     - ``test=host``, ``test=budget``
    * - 19
      - One lane's header copy is damaged and names another slot. That lane
        overwrites a valid slot, which stays valid.
      - serious
      - On a header or CRC failure every slot named by any of the four copies
        becomes empty and is reported in REPLAY_FAILED (Replay stream).
-     - ``test=replay``, ``make model`` protocol model (planned)
+     - ``test=replay``, ``test=replay_holdup``, ``make model`` protocol model
    * - 20
      - Hold-up during replay flushes a partial set, which replaces the good
        images on flash.
@@ -179,7 +181,76 @@ review and add rows here.
      - Hold-up aborts the replay, with every slot empty and the block still
        in the replay state. After hold-up falls firmware restarts the replay,
        and only its END_REPLAY enters the normal state (States).
-     - ``test=replay``, ``test=reset``, ``make model`` protocol model
-       (planned)
+     - ``test=replay_holdup``, ``test=counterexamples``, ``make model``
+       protocol model
+
+   * - 21
+     - A flush with no valid slot put its first beat on the pins 58 cycles
+       after hold-up, because the manifest header waited for all twelve
+       entries.
+     - serious
+     - The manifest header starts at once; only its payload waits for the
+       staged entries (Order and scheduling).
+     - ``test=registers`` (flush with no valid slot)
+   * - 22
+     - The last parity's die is busy while the manifest runs beside it, and
+       the manifest trailer leaves before the parity trailer.
+     - serious
+     - The manifest trailer is ready only once no other image is in flight,
+       so it is the last beat of a flush.
+     - ``test=counterexamples``, ``test=die_busy``
+   * - 23
+     - A host beat accepted at hold-up edge 3 delayed the first header by one
+       edge, which with a missed asynchronous edge breaks the bound of 10.
+     - serious
+     - Slot state is updated at the accept edge from the host pins, so the
+       first pick stays at edge 4.
+     - ``test=host``
+   * - 24
+     - END_REPLAY arrives with an image open. The lanes have written part of
+       it, and its slot stays valid.
+     - serious
+     - END_REPLAY takes effect once every accepted replay beat is written, and
+       fails an image whose trailer has not arrived (Replay stream).
+     - ``test=counterexamples``
+   * - 25
+     - The first host beat after END_REPLAY is written with the replay word,
+       because ``hw_tready`` rose before the slices' columns switched to the
+       host words.
+     - serious
+     - ``hw_tready`` rises only after the command register has switched the
+       columns.
+     - ``test=counterexamples``
+   * - 26
+     - Empty or dropped slots at the end of the order left about four empty
+       cycles for each entry before the manifest payload.
+     - moderate
+     - Entries are staged one every two cycles, and each manifest payload beat
+       waits only for its own four entries, within a stated bound.
+     - ``test=registers``, ``test=random``
+   * - 27
+     - A payload read picked one edge after the pick of an exec on the same
+       SRAM meets the exec's write.
+     - serious
+     - An SRAM's count of unwritten beats falls one edge after the exec's
+       pick.
+     - ``test=counterexamples``, ``make model`` read-modify-write model
+   * - 28
+     - The replay FIFO never holds more than one entry and the host FIFO no
+       more than two, since nothing stalls their drain. ``FIFO_DEPTH`` moves
+       the slice's size and not its throughput.
+     - moderate
+     - None. The plan keeps both FIFOs at ``FIFO_DEPTH`` within the accepted
+       4 to 12, and the depth was set by the sizing rule. A smaller replay
+       FIFO is an architecture change that needs this review.
+     - throughput at depths 4 and 12 (planned)
+   * - 29
+     - Sign-off's RTL reader sized the scaled word index of the MAN_DATA
+       registers to its three bits, so only word 0 was written there, and the
+       mutant runs' unmutated bench failed.
+     - moderate
+     - The word is selected by a loop of constant slices, which every reader
+       takes alike.
+     - sign-off mutants (unmutated bench)
 
 Section names in the fix column are those of the interface specification.
