@@ -202,8 +202,13 @@ module plp_top_cmd (
     end
   end
 
+  // The die is zero between beats, because an unused image context holds no known die after reset.
+  logic [5:0] launched_die;
+
+  assign launched_die = picked ? picked_die : 6'd0;
+
   always_ff @(posedge clk) begin
-    stage_die     <= {stage_die[4:1], picked_die};
+    stage_die     <= {stage_die[4:1], launched_die};
     stage_user    <= {stage_user[4:1], picked_user};
     stage_init    <= {stage_init[4:1], picked_beat == BEAT_HEADER};
     stage_context <= {stage_context[4:1], picked_context};
