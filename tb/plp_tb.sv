@@ -471,6 +471,7 @@ module plp_tb;
     bit          trailer_ok;
     int          slot;
     int          beats;
+    int          written;
     for (int i = 0; i < 4; i++) begin
       copy[i] = replay_header[128*i +: 64];
       trailer_copy[i] = trailer[128*i +: 64];
@@ -491,6 +492,18 @@ module plp_tb;
       slot_valid[slot] = 1;
     end else begin
       replay_fail();
+
+      // Equal copies name one slot, and every lane writes the image's payload into that slot up to the
+      // count, but never past the slot's last row. Those rows are known while the slot stays empty.
+      if (copy[0] == copy[1] && copy[0] == copy[2] && copy[0] == copy[3] && slot <= 11) begin
+        written = beats < slot_beats(slot) ? beats : slot_beats(slot);
+        if (written > replay_index - 2)
+          written = replay_index - 2;
+        for (int k = 0; k < written; k++) begin
+          slot_row[slot][k] = replay_payload[k];
+          slot_known[slot][k] = 1;
+        end
+      end
     end
     replay_index = 0;
     replay_images++;
@@ -1615,6 +1628,7 @@ module plp_tb;
     int parity;
     int seeds [6];
     logic [15:0] expected_dropped [6];
+    bit          done;
     power_up();
     set_costs(3, 2, 7);
     fragment_cost = 3 * 66;
@@ -1664,6 +1678,38 @@ module plp_tb;
         if (slot_valid[s] && entry_status[s] != STATUS_WRITTEN)
           fail("a fragment was not written");
     end
+
+    // park to empty fragment slot 0 at edge 3 beside valid slot 4
+    // The first decisions count that fragment, so a seed one short of two fragments, the manifest and
+    // one parity drops parity 8.
+    done = 0;
+    /*verilator unroll_disable*/
+    for (int attempt = 0; attempt < 3 && !done; attempt++) begin
+      core_reset_pulse();
+      end_replay();
+      set_flush_sequence(16'(16'h0B10 + attempt));
+      fill_fragment(4);
+      fill_parity(8);
+      host_wait_idle(4000);
+      budget_value = 2 * fragment_cost + manifest + parity - 1;
+      wait_cycles(2 + attempt);
+      holdup_rise();
+      wait_cycles(2);
+      host_push(OP_PARK, 0, 0, 0, 5, 1);
+      flush_wait_done(1500);
+      flush_check_registers();
+      host_abort();
+      if (host_last_accept_edge == flush_edge1 + 2) begin
+        done = 1;
+        if (dropped_mask !== 16'h0100 || entry_status[0] != STATUS_WRITTEN)
+          fail($sformatf("bench plan for the park at edge 3: dropped %h, slot 0 status %0d", dropped_mask,
+                         entry_status[0]));
+      end else begin
+        note("budget: the park was not accepted at edge 3, trying again");
+      end
+    end
+    if (!done)
+      fail("budget: no park beat was accepted at edge 3");
   endtask
 
   // Host writes at full rate, an open packet at hold-up, parks pending in the SRAM of the first fragment.
@@ -1855,21 +1901,44 @@ module plp_tb;
     image_seal(sequence_number);
     image_push();
 
-    // good images again
+    // good images again, slot 5 with new rows
     image_build(2, sequence_number);
     image_push();
     image_build(11, sequence_number);
+    image_push();
+    image_build(5, sequence_number);
+    image_push();
+
+    // fragment slot 6 with a parity's count and 256 payload beats; slots 0 and 2 share its SRAM
+    image_build(11, sequence_number);
+    image_buffer[0] = spread(header_word(6, 0, 256, sequence_number));
+    image_seal(sequence_number);
+    image_push();
+
+    // parity slot 9 with a count of 258 and as many payload beats; rows 0 and 1 keep beats 0 and 1
+    image_build(9, sequence_number);
+    image_buffer[0] = spread(header_word(9, 1, 258, sequence_number));
+    image_buffer[257] = random512();
+    image_buffer[258] = random512();
+    image_length = 260;
+    image_seal(sequence_number);
     image_push();
     replay_wait_idle(8000);
 
     ring_expect(REG_SLOT_VALID, valid_mask(), "SLOT_VALID after faulty images");
     ring_expect(REG_REPLAY_FAILED, replay_failed, "REPLAY_FAILED after faulty images");
-    if (valid_mask() !== 16'h0805 || replay_failed !== 16'h8FFE)
+    if (valid_mask() !== 16'h0825 || replay_failed !== 16'h8FFE)
       fail($sformatf("bench replay record: valid %h failed %h", valid_mask(), replay_failed));
     ring_write(REG_REPLAY_FAILED, 16'h8014);
     replay_failed = replay_failed & ~16'h8014;
     ring_expect(REG_REPLAY_FAILED, replay_failed, "REPLAY_FAILED after write 1 to clear");
     prepare_normal(16'h2F00);
+
+    // one XOR beat makes parity 9 valid, so the rows of its failed image are flushed
+    host_push(OP_XOR, 1, 0, 0, 100, 1);
+    host_wait_idle(100);
+    if (!slot_known[9][0] || !slot_known[9][255])
+      fail("bench replay record: rows of the failed parity 9 image are not known");
     run_flush(24'hFFFFFF, 2500);
   endtask
 
@@ -2186,6 +2255,25 @@ module plp_tb;
     $display("skid: at most %0d beats launched for a die after its busy bit was sampled high", skid_max);
     if (skid_max == 0)
       fail("no beat was launched for a busy die, so the skid bound was not exercised");
+
+    // fragment 0 alone, its die busy from edge 4
+    // The manifest header goes out at edge 5 as the second image, and its payload waits for the staging.
+    core_reset_pulse();
+    end_replay();
+    set_flush_sequence(16'h0E02);
+    fill_fragment(0);
+    host_wait_idle(400);
+    budget_value = 24'hFFFFFF;
+    wait_cycles(2);
+    holdup_rise();
+    wait_cycles(3);
+    busy_next[0] = 1;
+    wait_cycles(30);
+    busy_next[0] = 0;
+    flush_wait_done(1000);
+    flush_check_registers();
+    if (plan_die[0] != 0 || image_header_pick[plan_count - 1] != pick_start + 1)
+      fail("die busy: the manifest header was not picked at edge 5 beside the stalled fragment");
   endtask
 
   // Register reset values, access rules, log wrap, ring access to the manifest during a flush.
