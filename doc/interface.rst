@@ -500,7 +500,9 @@ slot that its copy names, so no beat waits for the top. The top checks:
 A passing image makes its slot valid. A failing image makes every slot that
 any of the four header copies names empty, and sets those slots' bits in
 REPLAY_FAILED (bit 15 if no copy names a slot). Payload beats past the count
-that a lane decoded are not written.
+that a lane decoded are not written, and a count larger than the slot stops
+at the slot's last row, so a damaged count never reaches a neighbouring
+slot.
 
 END_REPLAY takes effect once every accepted replay beat is written, with
 ``rp_tready`` low meanwhile, and ``hw_tready`` rises after the slices'
