@@ -3,9 +3,9 @@ LAYOUT_THREADS ?= 8
 LAYOUT_INPUTS  := tools/layout.mk
 
 # Run at the start of every stage. The repair then closes every end within
-# reach, not only up to the worst one: the flow times scan_en at the
-# functional period, where the top's scan_en ends cannot meet, and the repair
-# would stop at them.
+# reach, not only up to the worst one: the top's longest wires over the
+# slices can stay out of reach until routing, and the repair would stop at
+# them.
 LAYOUT_SETTINGS := set_opt_config -close_reachable 1
 
 # The tree builder spends skew on timing unless bounded; registers on port
