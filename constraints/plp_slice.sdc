@@ -30,6 +30,13 @@ if {$mode eq "func"} {
 } elseif {$mode eq "shift"} {
   # Shift mode: scan_en is held high while the chains load and unload.
   set_case_analysis 1 [get_ports scan_en]
+} else {
+  # The flow leaves scan_en free for hold repair of the shift paths, but no
+  # mode times it at the core period: func holds it low, and it only changes
+  # between shift cycles of 10 ns, which are eight core cycles. Its hold check
+  # stays at the launching edge.
+  set_multicycle_path -setup 8 -from [get_ports scan_en]
+  set_multicycle_path -hold 7 -from [get_ports scan_en]
 }
 
 # PORT DRIVERS AND LOADS

@@ -31,6 +31,17 @@ if {$mode eq "func"} {
 } elseif {$mode eq "shift"} {
   # Shift mode: scan_en is held high while the chains load and unload.
   set_case_analysis 1 [get_ports scan_en]
+} else {
+  # The flow leaves scan_en free for hold repair of the shift paths, but no
+  # mode times it at the core period: func holds it low, and it only changes
+  # between shift cycles of 10 ns, which are eight core cycles. Its hold check
+  # stays at the launching edge.
+  set_multicycle_path -setup 8 -from [get_ports scan_en]
+  set_multicycle_path -hold 7 -from [get_ports scan_en]
+  # Into the ring_clk flops the crossing's 1.25 ns bound further down would
+  # still apply, since it names the clocks. This bound names the port and
+  # takes precedence, with the same shift cycle.
+  set_max_delay 10000 -from [get_ports scan_en] -to [get_clocks ring_clk]
 }
 
 # PORT DRIVERS AND LOADS
