@@ -1,7 +1,7 @@
 BUILD_DIR    ?= build
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
-.PHONY: all floorplan place views clock pictures check-floorplan FORCE
+.PHONY: all floorplan place views clock slice top pictures pictures-routed check-floorplan ci-place FORCE
 all: place
 
 include $(wildcard tools/*.mk)
@@ -55,39 +55,86 @@ $(call layout_step,$1,5_detail,flow/$1/place.tcl,$(BUILD_DIR)/$1/4_stitch.odb,$(
 $(call layout_step,$1,6_placed,flow/$1/place.tcl,$(BUILD_DIR)/$1/5_detail.odb,$(BUILD_DIR)/$1/6_placed.odb)
 $(call layout_step,$1,report,flow/$1/place.tcl,$(BUILD_DIR)/$1/6_placed.odb,$(BUILD_DIR)/$1/reports/placed_summary.txt)
 $(call layout_step,$1,7_clock,flow/$1/clock.tcl,$(BUILD_DIR)/$1/6_placed.odb,$(BUILD_DIR)/$1/7_clock.odb)
+$(call layout_step,$1,8_groute,flow/$1/route.tcl,$(BUILD_DIR)/$1/7_clock.odb,$(BUILD_DIR)/$1/8_groute.odb)
+$(call layout_step,$1,9_route,flow/$1/route.tcl,$(BUILD_DIR)/$1/8_groute.odb,$(BUILD_DIR)/$1/9_route.odb)
+$(call layout_step,$1,10_eco,flow/$1/eco.tcl,$(BUILD_DIR)/$1/9_route.odb,$(BUILD_DIR)/$1/10_eco.odb)
+$(call layout_step,$1,final,flow/$1/route.tcl,$(BUILD_DIR)/$1/10_eco.odb,$(BUILD_DIR)/$1/final.odb)
 endef
 
 $(eval $(call layout_stages,plp_slice))
 $(eval $(call layout_stages,plp_top))
 
-# Each database is written with its DEF
+# Each database is written with its DEF, and the slice's stitched, placed
+# and final ones with a netlist. The final stage also writes the SPEF.
 %.def: %.odb ;
+$(SLICE)/4_stitch.v $(SLICE)/6_placed.v: $(SLICE)/%.v: $(SLICE)/%.odb ;
+%/final.v %/final.spef: %/final.odb ;
+%/9_route.spef: %/9_route.odb ;
 
 # SLICE VIEWS FOR THE TOP
-$(eval $(call layout_step,plp_slice,abstract,flow/plp_slice/views.tcl,$(SLICE)/6_placed.odb,$(SLICE)/views/plp_slice.lef))
-$(foreach corner,ss tt ff,$(eval $(call layout_step,plp_slice,lib_$(corner),flow/plp_slice/views.tcl,$(SLICE)/6_placed.odb,$(SLICE)/views/plp_slice_$(corner).lib,CORNER=$(corner) TIMING_VIEWS=1)))
+# From the routed slice with its extracted parasitics. VIEWS_FROM=6_placed
+# gives estimates from the placement, for a top that starts early.
+VIEWS_FROM ?= final
+VIEWS_INPUTS = $(SLICE)/$(VIEWS_FROM).odb $(if $(filter final,$(VIEWS_FROM)),$(SLICE)/final.spef)
+$(eval $(call layout_step,plp_slice,abstract,flow/plp_slice/views.tcl,$(VIEWS_INPUTS),$(SLICE)/views/plp_slice.lef,VIEWS_FROM=$(VIEWS_FROM)))
+$(foreach corner,ss tt ff,$(eval $(call layout_step,plp_slice,lib_$(corner),flow/plp_slice/views.tcl,$(VIEWS_INPUTS),$(SLICE)/views/plp_slice_$(corner).lib,VIEWS_FROM=$(VIEWS_FROM) CORNER=$(corner) TIMING_VIEWS=1)))
+
+# GDS
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+
+# KLayout streams the final DEF with the kit's cell layouts merged in. Its
+# technology file gets the LEF paths at run time, and the SRAMs, which the
+# kit draws as abstracts alone, stay empty cells.
+KIT_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# gds(block, extra LEFs, extra GDS)
+define gds
+$(BUILD_DIR)/$1/final.gds: $(BUILD_DIR)/$1/final.def $2 $3
+	mkdir -p $(BUILD_DIR)/$1/gds
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(BUILD_DIR)/$1/gds/klayout.lyt --reference-dir $(BUILD_DIR)/$1 --lef-files $(KIT_LEFS) $2 \
+	  > $(BUILD_DIR)/$1/logs/gds.log 2>&1
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$1 -rd in_def=$$< -rd in_files="$(KIT_GDS) $3" \
+	  -rd seal_file= -rd layer_map= -rd tech_file=$(BUILD_DIR)/$1/gds/klayout.lyt -rd out_file=$$@ \
+	  -r $(FLOW_HOME)/util/def2stream.py >> $(BUILD_DIR)/$1/logs/gds.log 2>&1 || { tail -20 $(BUILD_DIR)/$1/logs/gds.log; exit 1; }
+endef
+
+$(eval $(call gds,plp_slice,,))
+$(eval $(call gds,plp_top,$(SLICE)/views/plp_slice.lef,$(SLICE)/final.gds))
 
 floorplan: $(SLICE)/1_floorplan.odb $(TOP)/1_floorplan.odb
 views: $(SLICE_VIEWS)
 place: $(SLICE)/reports/placed_summary.txt $(TOP)/reports/placed_summary.txt
 clock: $(SLICE)/7_clock.odb $(TOP)/7_clock.odb
+slice: $(SLICE)/final.gds $(SLICE)/final.v $(SLICE)/final.spef $(SLICE_VIEWS)
+top: $(TOP)/final.gds $(TOP)/final.v $(TOP)/final.spef
+
+# CI FLOW CHECK
+# The slice from synthesis through global placement and scan stitch. Every
+# stage stops on constraints that match nothing, and the stages also stop on
+# illegal macros, open supply pins and unconstrained endpoints. The stitched
+# netlist is then proved equal to the RTL.
+ci-place: $(SLICE)/4_stitch.v
+	$(MAKE) equiv-placed SLICE_PLACED_NETLIST=$(SLICE)/4_stitch.v
 
 # PICTURES
-# The open layout viewer draws each placed level for the documents.
-KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-  $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+# The open layout viewer draws each level for the documents.
 
-# picture(block, layers, width, extra LEFs)
+# picture(block, layers, width, extra LEFs, database, name, settings)
 define picture
-doc/$1_placed.png: $(BUILD_DIR)/$1/6_placed.def scripts/layout_picture.tcl $4
-	LEF_FILES="$(KIT_LEFS) $4" DEF_FILE=$$< IMAGE_FILE=$$@ IMAGE_LAYERS="$2" IMAGE_WIDTH=$3 \
-	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl > $(BUILD_DIR)/$1/logs/picture.log 2>&1
+doc/$1_$6.png: $(BUILD_DIR)/$1/$5.def scripts/layout_picture.tcl $4
+	LEF_FILES="$(KIT_LEFS) $4" DEF_FILE=$$< IMAGE_FILE=$$@ IMAGE_LAYERS="$2" IMAGE_WIDTH=$3 $7 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl > $(BUILD_DIR)/$1/logs/picture_$6.log 2>&1
 endef
 
-$(eval $(call picture,plp_slice,M5,700,))
-$(eval $(call picture,plp_top,M7,1200,$(SLICE)/views/plp_slice.lef))
+$(eval $(call picture,plp_slice,M5,700,,6_placed,placed))
+$(eval $(call picture,plp_top,M7,1200,$(SLICE)/views/plp_slice.lef,6_placed,placed))
+$(eval $(call picture,plp_slice,M4 M5,500,,final,routed,IMAGE_SIGNALS=1))
+$(eval $(call picture,plp_top,M6 M7,1000,$(SLICE)/views/plp_slice.lef,final,routed,IMAGE_SIGNALS=1))
 pictures: doc/plp_slice_placed.png doc/plp_top_placed.png
+pictures-routed: doc/plp_slice_routed.png doc/plp_top_routed.png
 
 # FLOORPLAN AND SCAN CHECK
 check-floorplan: $(SLICE)/6_placed.def $(TOP)/6_placed.def

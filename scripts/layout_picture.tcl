@@ -6,15 +6,18 @@ foreach lef $::env(LEF_FILES) {
 }
 read_def $::env(DEF_FILE)
 
-# Cells, macros and pins; of the wiring only the supply straps on the layers named
+# Cells, macros and pins, and the wiring on the layers named: the supply
+# straps alone, or all wires where IMAGE_SIGNALS is set
 set options {}
 foreach layer [[ord::get_db_tech] getLayers] {
   if {[$layer getType] in {ROUTING CUT} && [$layer getName] ni $::env(IMAGE_LAYERS)} {
     lappend options -display_option [list "Layers/[$layer getName]" false]
   }
 }
-lappend options -display_option {Nets/Signal false}
-lappend options -display_option {Nets/Clock false}
+if {![info exists ::env(IMAGE_SIGNALS)]} {
+  lappend options -display_option {Nets/Signal false}
+  lappend options -display_option {Nets/Clock false}
+}
 lappend options -display_option {Misc/Instances/Names false}
 
 save_image -width $::env(IMAGE_WIDTH) {*}$options $::env(IMAGE_FILE)

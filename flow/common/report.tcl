@@ -1,7 +1,7 @@
 # Placed timing at the loaded corner, then the congestion and timing of a
 # trial global route that is not kept. Scan enable paths get a group of their
-# own, since the flow times them at the functional period and no sign-off
-# mode does.
+# own, since the flow gives them the shift cycle and they would hide the
+# functional paths in the totals.
 proc report_placed {} {
   estimate_parasitics -placement
   group_path -name scan_enable -from [get_ports scan_en]
@@ -71,4 +71,35 @@ proc report_groups {summary stage} {
     puts $summary [format "%s_group_wns_ps %-16s %8.1f  %s -> %s" $stage [string map {" " _} [$path path_group]] \
       [get_property $path slack] [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
   }
+}
+
+# Setup and hold at the loaded corner after a stage, in the log and in a
+# summary of its own
+proc report_timing_summary {stage} {
+  set summary [open [report_file ${stage}_summary.txt] w]
+  report_groups $summary $stage
+  puts $summary [format "setup_wns_ps %.1f" [ps [sta::worst_slack_cmd max]]]
+  puts $summary [format "setup_tns_ps %.1f" [ps [sta::total_negative_slack_cmd max]]]
+  puts $summary [format "hold_wns_ps %.1f" [ps [sta::worst_slack_cmd min]]]
+  puts $summary [format "hold_tns_ps %.1f" [ps [sta::total_negative_slack_cmd min]]]
+  puts $summary [format "setup_failing_endpoints %d" [setup_failures]]
+  close $summary
+  report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 1 \
+    > [report_file ${stage}_setup.rpt]
+  report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 1 > [report_file ${stage}_hold.rpt]
+  puts "timing after $stage:\n[string trim [read_file [report_file ${stage}_summary.txt]]]"
+}
+
+proc read_file {path} {
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  return $text
+}
+
+proc route_violations {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  return [regexp -all {violation type:} [read_file $report]]
 }

@@ -134,7 +134,7 @@ proc remove_dangling {net} {
   }
   odb::dbNet_destroy $net
   foreach driver $drivers {
-    if {![regexp {^(BUF|TIE|INV)} [[$driver getMaster] getName]]} {
+    if {![regexp {^(BUF|HB|TIE|INV)} [[$driver getMaster] getName]]} {
       continue
     }
     set inputs {}
@@ -179,4 +179,118 @@ proc matches_any {name patterns} {
     }
   }
   return 0
+}
+
+# SCAN CHAIN ORDER BY CLOCK LEAF
+# Once the tree stands, each chain keeps its flops but visits them leaf by
+# leaf: the flops of one leaf net follow each other, and the leaves come in
+# the order in which the chain first met them. Neighbours on far branches of
+# the tree would otherwise need hold cells at FF, where the tree's derates
+# spread them by tens of picoseconds.
+proc order_chains_by_clock_leaf {scan_ins scan_outs sync_patterns} {
+  foreach scan_in $scan_ins scan_out $scan_outs {
+    set sink [chain_sink $scan_out]
+    set flops [chain_flops [port_net $scan_in] $sink]
+    set first_seen {}
+    foreach flop $flops {
+      set leaf [[$flop findITerm CLK] getNet]
+      if {![dict exists $first_seen $leaf]} {
+        dict set first_seen $leaf [dict size $first_seen]
+      }
+    }
+    set keyed {}
+    set index 0
+    foreach flop $flops {
+      lappend keyed [list $flop [dict get $first_seen [[$flop findITerm CLK] getNet]] $index]
+      incr index
+    }
+    set order {}
+    foreach entry [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {
+      lappend order [lindex $entry 0]
+    }
+    set order [move_end_off_synchronizers $order $sync_patterns]
+    reconnect_chain $order [chain_source [port_net $scan_in]] $sink
+    puts "scan: chain $scan_in visits [llength $order] flops on [dict size $first_seen] clock leaves"
+  }
+}
+
+# The pin that the last flop of a chain drives: the port, or the input of
+# the buffer that repair put on it
+proc chain_sink {scan_out} {
+  set port [[block] findBTerm $scan_out]
+  foreach iterm [[$port getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      if {[regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+        return [$driver findITerm A]
+      }
+    }
+  }
+  return $port
+}
+
+# The net that feeds the first flop, behind a port buffer if there is one
+proc chain_source {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      return [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
+  return $net
+}
+
+# Flops of a chain in their present order, through the buffers and inverters
+# that repair put on the way
+proc chain_flops {net sink} {
+  set flops {}
+  while {1} {
+    set flop [next_scan_flop $net]
+    if {$flop eq ""} {
+      break
+    }
+    lappend flops $flop
+    set net [[$flop findITerm QN] getNet]
+  }
+  return $flops
+}
+
+proc next_scan_flop {net} {
+  set nets [list $net]
+  while {$nets ne {}} {
+    set nets [lassign $nets current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+        return $inst
+      }
+      if {[regexp {^(BUF|HB|INV)} $master]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return ""
+}
+
+proc reconnect_chain {order source sink} {
+  set previous $source
+  set old_nets {}
+  foreach flop $order {
+    set scan_in [$flop findITerm SI]
+    lappend old_nets [$scan_in getNet]
+    $scan_in disconnect
+    $scan_in connect $previous
+    set previous [[$flop findITerm QN] getNet]
+  }
+  lappend old_nets [$sink getNet]
+  $sink disconnect
+  $sink connect $previous
+  foreach net [lsort -unique $old_nets] {
+    if {$net ne "NULL" && $net ne $previous && $net ne $source} {
+      remove_dangling $net
+    }
+  }
 }

@@ -5,11 +5,21 @@ proc open_stage {name} {
 }
 
 proc read_constraints {} {
-  read_sdc $::env(SDC_FILE)
+  read_checked_sdc $::env(SDC_FILE)
   source $::env(PLATFORM_DIR)/setRC.tcl
   bar_cells
   if {[info exists ::env(LAYOUT_SETTINGS)]} {
     eval $::env(LAYOUT_SETTINGS)
+  }
+}
+
+# The timer only warns about a name that matches nothing, and a constraint
+# on it then silently does nothing. Such a warning stops the flow.
+proc read_checked_sdc {file} {
+  tee -variable messages [list read_sdc $file]
+  set unmatched [regexp -all -inline -line {^\[WARNING STA-\d+\] .*(?:not found|does nothing).*$} $messages]
+  if {$unmatched ne {}} {
+    error "constraints in $file match nothing:\n[join $unmatched \n]"
   }
 }
 
@@ -20,16 +30,110 @@ proc save_stage {name} {
 }
 
 # Stops the flow on what later stages would carry along unseen: an endpoint
-# without constraints, a cell or macro off its site, a supply net in pieces.
+# without constraints, an illegal macro, a supply pin left open.
 proc check_design {} {
-  set report [report_file unconstrained.rpt]
-  check_setup -unconstrained_endpoints > $report
-  if {[file size $report] > 0} {
-    error "unconstrained endpoints, listed in $report"
-  }
+  check_constrained
+  check_macros
+  check_supply_pins
+}
+
+# Legal rows and supply nets in one piece, once the cells are legalized
+proc check_legal {} {
   check_placement
   foreach net {VDD VSS} {
     check_power_grid -net $net
+  }
+}
+
+proc check_constrained {} {
+  set report [report_file unconstrained.rpt]
+  check_setup -verbose -unconstrained_endpoints > $report
+  if {[file size $report] > 0} {
+    error "unconstrained endpoints, listed in $report"
+  }
+}
+
+# Every macro lies inside the core, overlaps no other macro, and has each
+# signal pin on a routing track of the pin's layer.
+proc check_macros {} {
+  set core [[block] getCoreArea]
+  set macros {}
+  foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+  set faults {}
+  for {set i 0} {$i < [llength $macros]} {incr i} {
+    set inst [lindex $macros $i]
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {![$inst isPlaced]} {
+      lappend faults "$name is not placed"
+      continue
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend faults "$name reaches outside the core"
+    }
+    foreach other [lrange $macros [expr {$i + 1}] end] {
+      set other_box [$other getBBox]
+      if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+          [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        lappend faults "$name overlaps [$other getName]"
+      }
+    }
+    set off_track [pins_off_track $inst]
+    if {$off_track > 0} {
+      lappend faults "$name has $off_track signal pins off the routing tracks"
+    }
+  }
+  if {$faults ne {}} {
+    error "illegal macros:\n[join $faults \n]"
+  }
+  puts "macros: [llength $macros] inside the core, apart and on the tracks"
+}
+
+proc pins_off_track {inst} {
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND} || [$mterm getMPins] eq {}} {
+      continue
+    }
+    set layer [[lindex [[lindex [$mterm getMPins] 0] getGeometry] 0] getTechLayer]
+    set grid [[block] findTrackGrid $layer]
+    set box [$iterm getBBox]
+    if {[$layer getDirection] eq "VERTICAL"} {
+      set tracks [$grid getGridX]
+      set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+    } else {
+      set tracks [$grid getGridY]
+      set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {[lsearch -exact -integer -sorted $tracks $centre] < 0} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Every supply pin of every instance is on a supply net of its own kind
+proc check_supply_pins {} {
+  set faults {}
+  foreach inst [[block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set kind [[$iterm getMTerm] getSigType]
+      if {$kind ni {POWER GROUND}} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne $kind} {
+        lappend faults "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {$faults ne {}} {
+    error "[llength $faults] supply pins are not on a supply net of their kind, such as:\n[join [lrange $faults 0 9] \n]"
   }
 }
 
@@ -127,8 +231,10 @@ proc with_feeding_logic {members} {
   return [dict keys $members]
 }
 
-# Joins each macro clock pin to the leaf net of the register tree whose
-# driver stands nearest to it
+# Joins each macro clock pin to the register tree, on the net that feeds the
+# leaf buffer nearest to it. The SRAM's clock then comes one buffer ahead of
+# the flops, which its read path, the longest in a slice, needs more than its
+# write path does.
 proc hang_on_register_tree {pins} {
   set leaves {}
   foreach net [[block] getNets] {
@@ -136,8 +242,9 @@ proc hang_on_register_tree {pins} {
       continue
     }
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-        lappend leaves [list $net {*}[[$iterm getInst] getLocation]]
+      set driver [$iterm getInst]
+      if {[$iterm isOutputSignal] && [string match BUF* [[$driver getMaster] getName]]} {
+        lappend leaves [list [[$driver findITerm A] getNet] {*}[$driver getLocation]]
       }
     }
   }

@@ -18,20 +18,23 @@ foreach sram [macros_of $sram_master] {
 # Clock wires are estimated on M5, where they run; the default value is that
 # of thin M2 and over twice the resistance.
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  {*}$::env(CLOCK_TREE_OPTIONS)
+clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_cells {*}$::env(CLOCK_TREE_OPTIONS)
 hang_on_register_tree $sram_clocks
+
+# SCAN ORDER
+order_chains_by_clock_leaf [port_bits scan_in] [port_bits scan_out] $sync_first_stages
 
 # TIMING WITH THE TREE
 # The constraints count port budgets from the mean clock arrival, which they
 # read again once the tree is built.
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+read_checked_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin $hold_buffer_percent
 detailed_placement
 check_placement
+report_timing_summary clock
+report_clock_skew -digits 1 > [report_file clock_skew.rpt]
 save_stage 7_clock

@@ -1,14 +1,18 @@
 source [file dirname [info script]]/setup.tcl
 
-# A repair round on the routed slice, timed with the parasitics that sign-off
-# extracted (ECO_SPEF) rather than with estimates. Cells that stay are locked
-# around the legalization, so only new and resized cells move.
-open_stage 8_route
-set_routing_layers -signal $signal_layers -clock $clock_layers
+# A repair round on the routed slice, timed with extracted parasitics
+# (ECO_SPEF, by default the route's own) rather than with estimates. Cells
+# that stay are locked around the legalization, so only new and resized cells
+# move.
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+open_stage 9_route
 set_propagated_clock [all_clocks]
-read_spef $::env(ECO_SPEF)
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set parasitics [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : "$::env(RESULTS_DIR)/9_route.spef"}]
+foreach corner $corners {
+  read_spef -corner $corner $parasitics
+}
+report_timing_summary eco_before_repair
 
 remove_fillers
 set standing {}
@@ -18,8 +22,9 @@ foreach inst [[block] getInsts] {
   }
 }
 global_route -start_incremental
+repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin $hold_buffer_percent
 foreach inst $standing {
   $inst setPlacementStatus LOCKED
 }
@@ -28,8 +33,8 @@ foreach inst $standing {
   $inst setPlacementStatus PLACED
 }
 global_route -end_incremental
-detailed_route
-filler_placement {FILLER* DECAP*}
+detailed_route -output_drc [report_file eco_drc.rpt] -verbose 1
+filler_placement $fill_cells
 global_connect
-check_placement
-save_stage 9_eco
+check_legal
+save_stage 10_eco

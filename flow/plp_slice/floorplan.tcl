@@ -120,4 +120,6 @@ place_edge_pins $north_west north M5 $edge_margin [expr {$die_middle - 1.0}]
 place_edge_pins clk north M5 [expr {$die_middle - 0.5}] [expr {$die_middle + 0.5}]
 place_edge_pins $north_east north M5 [expr {$die_middle + 1.0}] [expr {$die_width - $edge_margin}]
 
+check_macros
+check_supply_pins
 save_stage 1_floorplan

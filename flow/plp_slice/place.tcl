@@ -10,19 +10,49 @@ switch $::env(STAGE) {
   3_global {
     open_stage 2_scan
     set_routing_layers -signal $signal_layers -clock $clock_layers
+
+    # The write data and the egress mux serve all six SRAMs, so every
+    # corridor also carries wires between the north and south bands, which
+    # cannot cross the SRAMs on M2 to M4. At full density the router could
+    # not close the middle corridor's mouths, and then the south band under
+    # the middle pair, where the cells pushed out of the corridor gathered.
+    # Global placement holds each corridor and its mouths, and the south band
+    # under the middle pair, to a lower density. The limits go once the cells
+    # stand, because legalization takes them for hard blockages.
+    set srams [macros_of $sram_master]
+    set corridor_limits {}
+    for {set pair 0} {$pair < 3} {incr pair} {
+      set west [[lindex $srams [expr {2 * $pair}]] getBBox]
+      set east [[lindex $srams [expr {2 * $pair + 1}]] getBBox]
+      lappend corridor_limits [create_blockage -max_density $corridor_density -region [list \
+        [microns [$west xMax]] [expr {[microns [$west yMin]] - $corridor_mouth}] \
+        [microns [$east xMin]] [expr {[microns [$west yMax]] + $corridor_mouth}]]]
+    }
+    set core [[block] getCoreArea]
+    set west [[lindex $srams 2] getBBox]
+    set east [[lindex $srams 3] getBBox]
+    lappend corridor_limits [create_blockage -max_density $corridor_density -region [list \
+      [microns [$west xMin]] [microns [$core yMin]] \
+      [microns [$east xMax]] [expr {[microns [$west yMin]] - $corridor_mouth}]]]
     global_placement -timing_driven -routability_driven -density $place_density
+    foreach limit $corridor_limits {
+      odb::dbBlockage_destroy $limit
+    }
     save_stage 3_global
   }
 
   4_stitch {
     open_stage 3_global
     stitch_scan_chains [scan_flops] [port_bits scan_in] [port_bits scan_out] $sync_first_stages
+    check_design
     save_stage 4_stitch
+    write_verilog -remove_cells {TAPCELL*} $::env(RESULTS_DIR)/4_stitch.v
   }
 
   5_detail {
     open_stage 4_stitch
     detailed_placement
+    check_legal
     check_design
     save_stage 5_detail
   }
@@ -37,6 +67,7 @@ switch $::env(STAGE) {
     detailed_placement
     check_placement
     save_stage 6_placed
+    write_verilog -remove_cells {TAPCELL*} $::env(RESULTS_DIR)/6_placed.v
   }
 
   report {

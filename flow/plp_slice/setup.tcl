@@ -4,10 +4,17 @@ foreach script [glob [file dirname [info script]]/../common/*.tcl] {
 
 set design plp_slice
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "ss"}]
+
+# From the clock tree on, setup and hold are repaired and reported at SS and
+# FF together, since a repair at one corner can break hold at the other.
+set corners [list $corner]
+if {$::env(STAGE) in {7_clock 8_groute 9_route 10_eco final}} {
+  set corners {ss ff}
+}
 set sram_master fakeram_256x128
 
 # KIT
-read_kit $corner \
+read_kit $corners \
   [list $::env(PLATFORM_DIR)/lef/$sram_master.lef] \
   [list $::env(PLATFORM_DIR)/lib/NLDM/$sram_master.lib]
 
@@ -29,13 +36,25 @@ set strap_offset 1.5
 # ROUTING
 set signal_layers M2-M5
 set clock_layers M4-M5
+set bottom_layer M2
+set top_layer M5
+set layer_adjustment 0.2              ;# global route capacity held back for pin access
+set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+set physical_cells {TAPCELL* FILLER*}
 
 # SCAN
 set scan_skip {}                      ;# instance patterns that stay unscanned
 set sync_first_stages {*sync*stage1*}
 
 # PLACEMENT
-set place_density 0.60
+set place_density 0.40
+set corridor_density 45               ;# percent, in the corridors and their mouths
+set corridor_mouth 6.0                ;# reach of that limit beyond the SRAM band
 
 # CLOCK TREE
+# SLVT buffers keep the tree's insertion, and with it the 5% derates between
+# its branches, low: with LVT it reached about 400 ps at SS.
+set clock_root_cell BUFx12_ASAP7_75t_SL
+set clock_cells {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set hold_margin 5.0                   ;# flat timing reads hold inside a block 4 to 6 ps worse
+set hold_buffer_percent 40            ;# mostly port inputs, whose budgets start at 0

@@ -207,4 +207,6 @@ place_edge_pins [lreverse $west] west M4 [expr {$clock_y - 0.48 * ([llength $wes
 set east [ports_of {pm_holdup pm_budget pm_flushing pm_done pm_short pm_remaining}]
 place_edge_pins $east east M4 [expr {$core_margin + 2.0}] [expr {$die_height - $core_margin - 2.0}]
 
+check_macros
+check_supply_pins
 save_stage 1_floorplan

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/repeaters.tcl
 
 switch $::env(STAGE) {
   2_scan {
@@ -41,12 +42,21 @@ switch $::env(STAGE) {
     }
     stitch_scan_chains $core_flops $core_ins $core_outs $sync_first_stages
     stitch_scan_chains $ring_flops [list "scan_in\[$ring_chain\]"] [list "scan_out\[$ring_chain\]"] $sync_first_stages
+    check_design
     save_stage 4_stitch
   }
 
   5_detail {
+    # The fences only steer global placement. Legalization treats them as
+    # closed to every other cell, so the buffers that repair adds for the
+    # east column's loads stood outside it, crowding the strips and the
+    # channel at its edge. They go before legalization.
     open_stage 4_stitch
+    foreach region [[block] getRegions] {
+      odb::dbRegion_destroy $region
+    }
     detailed_placement
+    check_legal
     check_design
     save_stage 5_detail
   }
@@ -54,6 +64,54 @@ switch $::env(STAGE) {
   6_placed {
     open_stage 5_detail
     set_routing_layers -signal $signal_layers -clock $clock_layers
+
+    # CHANNEL REPEATERS
+    # The buffers that synthesis and placement left go first, so that every
+    # long net runs from its real driver to its real loads. The long nets,
+    # with their repeaters, are then kept from repair,
+    # which would put its buffers into the north strip. A crossbar word
+    # between the column and the lane of one slice crosses no channel and
+    # stays unbuffered.
+    set slices [macros_of $slice_master]
+    set column_edge [expr {[microns [[[lindex $slices end] getBBox] xMax]] + $column_channel}]
+    set centres [channel_centres $slices $column_edge]
+    set slice_box [[lindex $slices 0] getBBox]
+    set span [list [expr {[microns [$slice_box yMin]] + 1.0}] [expr {[microns [$slice_box yMax]] - 1.0}]]
+    remove_buffers
+    set long [long_nets $slices]
+    set repeaters {}
+    foreach net $long {
+      lappend repeaters {*}[repeat_in_channels $net $centres $span $repeater_cell]
+    }
+    puts "repeaters: [llength $repeaters] on [llength $long] nets, in the channels at x = [lmap centre $centres {format %.1f $centre}] um"
+
+    # Most repeaters serve north pins and crowd the top of their channel, so
+    # the north strip over each channel is closed while they are legalized.
+    # They then stay where they are, and the blockages go, because the
+    # strip's end caps lie under them.
+    set core [[block] getCoreArea]
+    set closed {}
+    foreach centre $centres {
+      lappend closed [create_blockage -region [list [expr {$centre - $channel / 2}] [lindex $span 1] \
+        [expr {$centre + $channel / 2}] [microns [$core yMax]]]]
+    }
+    detailed_placement
+    foreach blockage $closed {
+      odb::dbBlockage_destroy $blockage
+    }
+    foreach repeater $repeaters {
+      $repeater setPlacementStatus FIRM
+    }
+    foreach repeater $repeaters {
+      set_dont_touch [get_cells [$repeater getName]]
+      foreach pin {A Y} {
+        set_dont_touch [get_nets [[[$repeater findITerm $pin] getNet] getName]]
+      }
+    }
+    foreach net [long_nets $slices] {
+      set_dont_touch [get_nets [$net getName]]
+    }
+
     estimate_parasitics -placement
     buffer_ports
     repair_design

@@ -4,15 +4,22 @@ foreach script [glob [file dirname [info script]]/../common/*.tcl] {
 
 set design plp_top
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "ss"}]
+
+# From the clock tree on, setup and hold are repaired and reported at SS and
+# FF together, each with the slice's timing model of its own corner.
+set corners [list $corner]
+if {$::env(STAGE) in {7_clock 8_groute 9_route 10_eco final}} {
+  set corners {ss ff}
+}
 set slice_master plp_slice
 set sram_master fakeram_256x64
 
 # KIT AND SLICE VIEWS
 # The slice's abstract and timing model are the placed slice's until it is
 # routed, so every figure of the top rests on estimates until then.
-read_kit $corner \
+read_kit $corners \
   [list $::env(PLATFORM_DIR)/lef/$sram_master.lef $::env(SLICE_VIEWS)/$slice_master.lef] \
-  [list $::env(PLATFORM_DIR)/lib/NLDM/$sram_master.lib $::env(SLICE_VIEWS)/${slice_master}_$corner.lib]
+  [list $::env(PLATFORM_DIR)/lib/NLDM/$sram_master.lib $::env(SLICE_VIEWS)/${slice_master}_@CORNER@.lib]
 
 # FLOORPLAN
 set core_margin 0.54
@@ -39,6 +46,12 @@ set m7_width 0.544
 # ROUTING
 set signal_layers M2-M7
 set clock_layers M4-M7
+set bottom_layer M2
+set top_layer M7
+set layer_adjustment 0.2              ;# global route capacity held back for pin access
+set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+set physical_cells {TAPCELL* FILLER*}
+set repeater_cell BUFx4_ASAP7_75t_L   ;# one in each channel that a long net crosses
 
 # SCAN
 set scan_skip {}
@@ -49,4 +62,9 @@ set ring_chain 71                     ;# holds the ring_clk flops alone
 set place_density 0.60
 
 # CLOCK TREE
+set trunk_cell BUFx12_ASAP7_75t_L
+set branch_cell BUFx12_ASAP7_75t_L
+set trunk_step 90.0                   ;# between trunk buffers, on M6 and M7
+set branch_step 90.0
 set hold_margin 5.0
+set hold_buffer_percent 40
