@@ -5,6 +5,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 all: place
 
 include $(wildcard tools/*.mk)
+include model/model.mk
 
 # DESIGN INPUTS
 # The netlists and constraints come from synthesis; a run on other inputs
@@ -141,3 +142,12 @@ check-floorplan: $(SLICE)/6_placed.def $(TOP)/6_placed.def
 	python3 scripts/check_floorplan.py $(BUILD_DIR) --slice-netlist $(plp_slice_NETLIST)
 
 FORCE:
+
+# CHECKS OF EVERY LANDING
+# CI places the slice alone, so the floorplan check reads its legalized placement.
+.PHONY: ci check-floorplan-ci
+check-floorplan-ci: $(SLICE)/5_detail.def
+	python3 scripts/check_floorplan.py $(BUILD_DIR) --levels plp_slice --stage 5_detail --slice-netlist $(plp_slice_NETLIST)
+
+ci:
+	scripts/ci.sh

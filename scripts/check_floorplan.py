@@ -384,16 +384,20 @@ def main():
     parser.add_argument("--stage", default="6_placed", help="database stage whose DEF is checked")
     parser.add_argument("--slice-netlist", default="build/synth/plp_slice/synth.v")
     parser.add_argument("--interface", default="doc/interface.rst")
+    parser.add_argument("--levels", default="plp_slice,plp_top", help="levels to check, with commas between them")
     args = parser.parse_args()
+    levels = args.levels.split(",")
 
     platform = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/lef"
     build = Path(args.build)
     report = Report()
     try:
-        sizes = read_lef_sizes([platform / f"asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("L", "R", "SL")]
-                               + [platform / "fakeram_256x128.lef", platform / "fakeram_256x64.lef",
-                                  build / "plp_slice/views/plp_slice.lef"])
-        for level in ("plp_slice", "plp_top"):
+        lefs = [platform / f"asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("L", "R", "SL")]
+        lefs += [platform / "fakeram_256x128.lef", platform / "fakeram_256x64.lef"]
+        if "plp_top" in levels:
+            lefs.append(build / "plp_slice/views/plp_slice.lef")
+        sizes = read_lef_sizes(lefs)
+        for level in levels:
             design = read_def(build / level / f"{args.stage}.def")
             settings = read_settings(f"flow/{level}/setup.tcl")
             check_layers(report, level, design, settings)
