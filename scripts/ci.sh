@@ -46,12 +46,14 @@ step function-slice signoff_step $out/function-slice signoff/plp_slice.toml --on
 # SLICE THROUGH GLOBAL PLACEMENT, WITH THE EQUIVALENCE OF ITS NETLIST
 step place-slice make ci-place
 
-# EARLY SIGN-OFF OF EVERY LEVEL
-step early-slice signoff_step $out/early-slice signoff/plp_slice.toml --early build/plp_slice/5_detail.def --out $out/early-slice
-step early-top signoff_step $out/early-top signoff/plp_top.toml --early build/synth/plp_top/synth.v --out $out/early-top
-
 # FLOORPLAN AND SCAN TARGETS, ON THE LEGALIZED PLACEMENT
 step floorplan make check-floorplan-ci
+
+# EARLY SIGN-OFF OF EVERY LEVEL
+# The slice is judged on its legalized placement, the top on its synthesized netlist.
+step synth-top make synth-top
+step early-slice signoff_step $out/early-slice signoff/plp_slice.toml --early build/plp_slice/5_detail.def --out $out/early-slice
+step early-top signoff_step $out/early-top signoff/plp_top.toml --early build/synth/plp_top/synth.v --out $out/early-top
 
 echo "$passed passed, $failed failed"
 if [ $failed -ne 0 ]; then
