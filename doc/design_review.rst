@@ -119,7 +119,7 @@ the same treatment.
        zero-delay shift passes.
      - moderate
      - Top chain 71 holds the ring-domain flops alone.
-     - scan chain check (planned)
+     - ``make check-scan`` (chain 71 holds the 184 ring-domain flops alone; runs/scan-shift.rst)
    * - 13
      - Replay at full rate with ``FIFO_DEPTH`` 4. The credit loop through a
        slice status output is six cycles, so the stream runs at 4/6, and the
@@ -127,7 +127,7 @@ the same treatment.
      - serious
      - The top counts every FIFO from its own accepts and commands, and each
        slice decodes its own copy of the header. The loop is four cycles.
-     - ``test=workload`` and ``test=replay`` at depths 4 and 12 (planned)
+     - ``scripts/check_depths.sh``, all runs at depths 4 and 12 (runs/depths.rst)
    * - 14
      - A clock spine fed from the west pin puts slice 0's port registers
        95 ps before the mean, 175 ps from slice 3's.
@@ -135,7 +135,7 @@ the same treatment.
      - A trunk to the middle of the die and a balanced tree to the four slice
        pins and the east column root. Port registers lie within 25 ps of
        their mean at SS and FF.
-     - clock skew check at SS and FF (planned)
+     - ``make check-flat`` port-register spread at SS and FF; fails flat at 59 ps (runs/flat-timing.rst), pending
    * - 15
      - The slice's drop run feeds its M5 straps along their length, and the
        top's run draws slice current at its M6 vias. About 9 mV on the M5
@@ -243,7 +243,7 @@ the same treatment.
      - None. The plan keeps both FIFOs at ``FIFO_DEPTH`` within the accepted
        4 to 12, and the depth was set by the sizing rule. A smaller replay
        FIFO is an architecture change that needs this review.
-     - throughput at depths 4 and 12 (planned)
+     - throughput at depths 4 and 12 (``scripts/check_depths.sh``)
    * - 29
      - Sign-off's RTL reader sized the scaled word index of the MAN_DATA
        registers to its three bits, so only word 0 was written there, and the

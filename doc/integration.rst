@@ -1,8 +1,9 @@
 Boxer-PLP integration notes
 ===========================
 
-Boxer-PLP (``plp_top``) is a hard block of about 761.8 x 140.2 um in revision A
-and 759.1 x 140.2 um in revision B (*estimates* from the plan, Floorplan). It
+Boxer-PLP (``plp_top``) is a hard block of 730.512 x 133.65 um in revision A
+(the plan, Floorplan, Die). Revision B is planned at 726.768 x 133.65 um and
+has not been built. The block
 holds four copies of one hardened lane slice (``plp_slice``) and 26 SRAMs, and
 routes on M1 to M7. The three 512-bit streams and ``die_busy`` are on the
 south edge, the power manager on the east edge, clocks, resets and the ring on
@@ -12,44 +13,60 @@ ports is given in the interface specification (Boxer-PLP interface).
 Hand-off views
 --------------
 
+The layout flow builds the views below from a clean checkout (``make slice``
+and ``make top``). None of them is signed off.
+
 .. list-table::
    :header-rows: 1
-   :widths: 26 22 52
+   :widths: 22 16 40 22
 
    * - view
      - level
      - contents
-   * - GDS
-     - ``plp_top``, ``plp_top_b``
-     - both revisions, each with the slice GDS merged in
+     - state
    * - GDS
      - ``plp_slice``
-     - the one slice layout placed in both revisions
+     - the one slice layout, placed four times. The SRAMs are empty cells,
+       because the kit draws them as abstracts alone.
+     - built, not signed off
    * - abstract LEF
-     - ``plp_slice``, ``plp_top``, ``plp_top_b``
-     - outline, pins, obstructions, M5 supply straps of the slice and M7
-       supply straps of the top
+     - ``plp_slice``
+     - outline, pins, M5 supply straps, M1 to M5 closed over the whole slice
+     - built, not signed off
    * - Liberty timing models
      - ``plp_slice``
-     - SS (0.63 V, 100 C) and FF, ``func`` and ``shift`` arcs, with the
-       slice's clock insertion delay
-   * - netlists
-     - ``plp_slice``, ``plp_top``, ``plp_top_b``
-     - Verilog after routing, slices as instances in the top
-   * - SPEF
-     - ``plp_slice``, ``plp_top``, ``plp_top_b``
-     - extracted at the SS and FF corners
+     - one per corner (SS, TT, FF), from the routed slice with its
+       extracted parasitics
+     - built, not signed off
+   * - netlist, SPEF
+     - ``plp_slice``
+     - Verilog after routing, parasitics extracted from the final layout
+     - built, not signed off
+   * - GDS
+     - ``plp_top``
+     - revision A with the slice GDS merged in
+     - routed, not signed off
+   * - netlist, SPEF
+     - ``plp_top``
+     - Verilog after routing with the slices as instances, extracted
+       parasitics
+     - routed, not signed off
    * - SDC
      - each level
-     - one file per mode (``func``, ``shift``), arranged by clock and
-       interface
+     - one constraints file a level, arranged by clock and interface, which
+       selects the mode (``func`` or ``shift``)
+     - written
    * - pin order
      - ``plp_top``
      - the team's pin order, as given in the interface specification (Pin
-       order), with the pin pitches of the plan (Floorplan, Pins)
+       order), at the positions of the plan (Floorplan, Die pins)
+     - built in revision A
+   * - all views
+     - ``plp_top_b``
+     - revision B
+     - not built
 
-The Makefile will build every view from a clean checkout. None of them has
-been built yet.
+The top has no abstract or timing model of its own yet.
 
 Program stream and die busy
 ---------------------------
@@ -72,8 +89,9 @@ Power manager
 - With every die idle, the first program beat leaves at most 10 cycles after
   ``pm_holdup`` rises.
   With every die idle and no host beat pending, the flush of all twelve slots
-  and the manifest ends within 1,700 cycles (2.125 us), about 1,575 cycles
-  by the plan's count. Busy dies make it longer with no fixed bound.
+  and the manifest ends within 1,700 cycles (2.125 us). The testbench's
+  workload run takes 1,573 cycles with a beat in every cycle (Testbench,
+  Figures). Busy dies make it longer with no fixed bound.
 - The hold-up guarantee must keep ``clk`` running and the supply within its
   range until ``pm_done`` rises. The block starts a parity image only when
   the seed covers it, but it always writes the fragments and the manifest, so
@@ -95,7 +113,8 @@ Clocks and resets
    * - ``clk``
      - 1.25 ns
      - 10 ns
-     - west edge, feeds a trunk to the middle of the die
+     - west edge at the height of the north strip, feeds a trunk to the
+       middle of the die
    * - ``ring_clk``
      - 10 ns
      - 10 ns
@@ -121,21 +140,24 @@ Supply
 ------
 
 The block takes VDD and VSS on its M7 straps, which run the full height at a
-fixed pitch (about 20 um). The chip's grid must connect to every M7 strap. The
-block's static drop limit, 2% per rail (0.8% in the slice and 1.2% at the
-top), is counted from the M7 straps, so drop above M7 belongs to the chip. The
-block draws about 139 mW, or about 199 mA at 0.7 V (*estimate*, the plan,
-Power).
+20 um pitch. The chip's grid must connect to every M7 strap. The block's
+static drop limit, 2% per rail (0.8% in the slice and 1.2% at the top), is
+counted from the M7 straps, so drop above M7 belongs to the chip. The block
+draws about 147 mW, or about 210 mA at 0.7 V (*estimate*, the plan, Power).
+No power or drop analysis has run.
 
 Revision B
 ----------
 
-Revision B cedes a full-height strip of about 2.7 um (*estimate*) at the east
-edge to the power manager. Its RTL, logic and slice GDS are those of
-revision A.
+Revision B cedes a full-height strip at the east edge to the power manager.
+Revision A's floorplan sets it at 3.744 um, from the east column's area less
+its SRAMs, and the width is still to be settled from the placed column (the
+plan, Revision B). Its RTL, logic and slice GDS are those of revision A.
+Revision B has not been built.
 
 - Every south, west and north pin keeps its position and layer. All south and
-  north pins already lie west of the strip in revision A.
+  north pins already lie west of the strip in revision A, the last south pin
+  at about 721.0 um against the strip's edge at 726.768 um.
 - The ``pm_`` pins on the east edge move with the edge and may slide along
   it, in the same order and on the same layer.
 - The M7 straps inside the strip are removed.
@@ -143,8 +165,14 @@ revision A.
 What is not delivered yet
 -------------------------
 
-The layout is not signed off, at either level or in either revision, and no
-hand-off view exists yet. The sizes, pin positions, power and timing figures
-on this page are estimates from the plan and will change with the first
-synthesis and layout. The testbench, the reference model and the physical
-checks that cover the design review are planned and have not run.
+Neither level is signed off. The slice is routed to its GDS and views, and
+sign-off's slack, electrical and clock checks pass on it, while DRC, LVS, the
+power grid and IR drop have not run (Slice from placement to GDS). The top is
+routed with no route violations. Its slack and clock checks pass and its
+electrical check fails on eight pins over the slew limit at SS, all on channel
+repeater chains. DRC, LVS, the power grid, IR drop and flat timing across the
+levels have not run at the top (Top repeaters in the channels and scripted
+clock trunk). Revision B has not been built. The sizes and pin positions on
+this page are those of the routed revision A, and the power figures are
+estimates. The testbench's twelve runs pass on the RTL (Testbench), and the
+scan shift simulation through every chain has not run.

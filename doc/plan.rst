@@ -15,9 +15,10 @@ interface), and the targets in the customer's requirements (Boxer-PLP
 requirements, Targets) and in the specification's limits for the slice and
 the top.
 
-Figures marked *estimate* rest on cell counts, cell sizes or layer data and
-are replaced by the synthesized and routed figures as they come. No figure on
-this page comes from a run.
+This page started as the plan, written before the design was built, and now
+describes the design as built. The derivations are kept. A figure that comes
+from a run names its run record, and a figure marked *estimate* still rests on
+cell counts, cell sizes or layer data alone. Neither level is signed off.
 
 Levels, clocks and modes
 ------------------------
@@ -34,7 +35,7 @@ Levels, clocks and modes
      - lane i of every slot, the pin column for word j = i of the three
        streams, six 256x128 SRAMs
    * - ``plp_top``
-     - the die (revision A), ``plp_top_b`` (revision B)
+     - the die (revision A), ``plp_top_b`` (revision B, not built)
      - the four slices, the east column logic, two 256x64 manifest SRAMs,
        the ring node in the west strip
 
@@ -64,7 +65,8 @@ two-flop reset synchronizers in their own domains. ASAP7's scan flops have no
 asynchronous reset, so every other flop resets synchronously. The top
 registers the synchronized core reset and sends it to the slices as an
 ordinary registered input, with the same number of register stages as its own
-flops see, so that both levels leave reset at the same edge.
+flops see, so that both levels leave reset at the same edge. No control output
+is unknown after reset in the four-state check (Four-state reset check).
 
 Block diagram
 -------------
@@ -85,16 +87,15 @@ Lane (SRAM band and north band of the slice):
 
 - the ``xi_lane`` register and a second lane register, where the push command
   meets the word
-- the host FIFO and the replay FIFO (``FIFO_DEPTH``, default 8, accepted 4 to
-  12)
+- the host FIFO and the replay FIFO (``FIFO_DEPTH`` entries, set to 12)
 - the replay header decode, which reads the lane's own copy of the header
 - three facing SRAM pairs (parity stripes 0 and 1, parity stripes 2 and 3,
-  fragment SRAMs 0 and 1), each pair with its read-modify-write datapath in
-  the corridor between them
+  fragment SRAMs 0 and 1) with the read-modify-write logic in the corridors
+  between them, and the write data register and egress mux, which serve all
+  six SRAMs
 - the insert delay stage and the three manifest staging entries
-- the egress mux (SRAM data, header or trailer word, staging entry) and the
-  ``xe_lane`` register
-- the lane CRC (``crc_lane``) and the header port (``hdr_lane``)
+- the ``xe_lane`` register, the lane CRC (``crc_lane``) and the header port
+  (``hdr_lane``)
 
 Top (east column unless noted):
 
@@ -170,7 +171,9 @@ every die idle:
 That is 9 cycles, and 10 when the rising edge of ``pm_holdup`` just misses
 edge 1. The bound is 10, so this path has no cycle to spare, and no stage may
 be added to it. The first beat is a header, which needs no SRAM read, so host
-beats still in flight do not delay it.
+beats still in flight do not delay it. The workload run measures 9 cycles
+(``holdup_cycles``, Testbench, Figures) at FIFO depths 4 and 12 (Throughput
+at FIFO depths 4 and 12). The missed edge is counted, not measured.
 
 Full flush
 ~~~~~~~~~~
@@ -179,7 +182,9 @@ With eight fragments, four parities and the manifest, the flush is
 8 x 66 + 4 x 258 + 5 = 528 + 1,032 + 5 = 1,565 beats. With a beat every cycle
 the last beat leaves at edge 9 + 1,564 = 1,573, or 1,574 with the late
 asynchronous edge. Against the bound of 1,700 cycles that leaves 126 cycles
-(7%).
+(7%). The workload run measures 1,573 cycles with no empty cycle between the
+first and the last beat (``flush_cycles`` and ``flush_gap_cycles``,
+Testbench, Figures), at both FIFO depths.
 
 A trailer can be picked five cycles after its image's last payload beat (the
 CRC turnaround). The last payload beat's lane contributions leave the slices
@@ -189,10 +194,10 @@ the command register, which takes the trailer word at P + 6, so the trailer is
 picked at P + 5. The scheduler keeps a second image in flight, and every
 fragment or parity image has at least 66 beats, so the younger image fills
 those four empty picks. The manifest's header and three payload beats fill the
-last parity's four, and the manifest trailer follows at once because its CRC
-comes from the entries. The program stream therefore carries a beat every
-cycle from the first header to the last trailer when no die is busy and no
-host beat is pending.
+last parity's four, and the manifest trailer, whose CRC comes from the
+entries, follows once no other image is in flight. The program stream therefore
+carries a beat every cycle from the first header to the last trailer when no
+die is busy and no host beat is pending.
 
 Die busy
 ~~~~~~~~
@@ -228,16 +233,45 @@ and enters the FIFO at K + 3.
      - four credits out at one beat a cycle, and the registered
        ``rp_tready`` decided at t covers beats t − 2 to t + 1, which is
        exactly four, so the stream keeps one beat a cycle
-   * - replay header
-     - none. Every lane carries the header word and each slice decodes its
-       own copy.
-     - no beat waits for the top
 
-Depth 4 is therefore the smallest depth at full throughput (a depth of 3
-would lose a quarter of the replay rate), and depths up to 12 change only the
-area. Each FIFO entry is 128 flops, so the two FIFOs at depth 8 hold 2,048 of
-the slice's flops, and each step of four entries moves about 1,024 flops
-(about 370 um\ :sup:`2` of scan flops, *estimate*).
+Every lane carries the replay header word and each slice decodes its own
+copy, so no replay beat waits for the top. By these loops depth 4 is the
+smallest depth at full throughput (a depth of 3 would lose a quarter of the
+replay rate).
+
+FIFO depth
+~~~~~~~~~~
+
+Nothing stalls the drain of either FIFO, so the replay FIFO never holds more
+than one entry and the host FIFO no more than two (Boxer-PLP design review,
+row 28). The credits above bound the top's count, not the occupancy. The depth
+therefore moves the slice's size and not its throughput. The testbench's
+twelve runs pass at depths 4 and 12 with the same workload figures, and the
+check fails at depth 2 (Throughput at FIFO depths 4 and 12).
+
+.. list-table::
+   :header-rows: 1
+
+   * - depth
+     - logic cells
+     - registers
+     - cell area (um\ :sup:`2`)
+   * - 4
+     - 6,639
+     - 2,601
+     - 1,218
+   * - 8 (planned)
+     - 8,361
+     - 3,673
+     - 1,613
+   * - 12 (set)
+     - 10,004
+     - 4,745
+     - 1,997
+
+The figures are those of the slice's synthesis (Slice synthesis at FIFO
+depths 4 to 12, Results). Each entry adds about 270 registers (a 128-bit
+entry in each FIFO with its control bits) and about 420 logic cells.
 
 Pick and debit
 ~~~~~~~~~~~~~~
@@ -245,7 +279,36 @@ Pick and debit
 Every pick needs the last debit, so pick and debit close in one cycle. Only an
 image start compares against the uncommitted budget and subtracts from it,
 while the round robin over 64 dies runs beside it. The loop is a 28-bit
-compare and subtract followed by a select, which fits well inside 1.25 ns.
+compare and subtract followed by a select. At synthesis the top's latest path
+ran from the scheduler's active image register through the round-robin search
+into the die field of the command register, with 2 ps to spare (Slice
+synthesis at FIFO depths 4 to 12, Findings). After routing the top meets
+1.25 ns with +41.3 ps at SS (Top repeaters in the channels and scripted clock
+trunk, Results).
+
+Size
+----
+
+The requirements estimate about 26,000 cells a slice and 16,000 for the top
+(Boxer-PLP requirements, Size). No accepted FIFO depth reaches that. The
+slice synthesizes to 6,639 logic cells at depth 4 and 10,004 at depth 12, and
+the top to 11,071 with the slices as black boxes, logic cells counted as
+sign-off counts them with buffers, ties and SRAMs left out (Slice synthesis
+at FIFO depths 4 to 12, Results). The top's figure was taken at depth 8 from
+RTL not yet committed, before the fixes that the testbench led to, and no
+later count of the top is recorded. The plan's estimate of about 22,300 cells besides the flops was
+wrong, because the slice's datapath maps to registers, multiplexers and the
+lane CRC with few other cells.
+
+``FIFO_DEPTH`` was set to 12, the accepted depth nearest the planned slice
+size. The synthesis record had argued for keeping 8, since throughput is the
+same. No logic was added to approach the estimate. The specification's limits
+still carry the planned 52,000 cells for the slice and 32,000 for the top.
+
+After scan and placement the routed slice counts 12,256 cells with 4,745 scan
+flops, and hold repair adds 2,738 HB delay cells (Slice from placement to GDS,
+Results). The placed top counts 18,895 cells with its channel repeaters (Top
+repeaters in the channels and scripted clock trunk, Results).
 
 Floorplan
 ---------
@@ -253,13 +316,16 @@ Floorplan
 The outline is a wide rectangle. The four slices stand in a row along the
 south edge, a channel between each pair, with the top's logic and SRAMs in a
 full-height east column. Thin strips under, over and west of the slices hold
-the port buffers, the clock branches and the ring node.
+the port buffers, the clock trunk and branches, and the ring node. The
+floorplan scripts compute every size below from the netlist and the kit's
+views when they run.
 
 Slice outline
 ~~~~~~~~~~~~~
 
-The slice's core holds its cells and SRAMs at 53% utilization, with the
-height at 0.8 of the width.
+The slice's core holds its synthesized cells and its SRAMs at 53%
+utilization, with the height at 0.8 of the width. The width is rounded down to
+eight sites (0.432 um) and the height to rows (0.27 um).
 
 .. list-table::
    :header-rows: 1
@@ -267,50 +333,137 @@ height at 0.8 of the width.
 
    * - item
      - arithmetic
-     - um\ :sup:`2`
+     - value
    * - six 256x128 SRAMs (16.72 x 84 um)
      - 6 x 1,404.5
-     - 8,427
-   * - scan flops (about 3,700, *estimate*)
-     - 3,700 x 0.36 (SDFHx1)
-     - 1,349
-   * - other cells (about 22,300, *estimate*)
-     - 22,300 x 0.08
-     - 1,784
+     - 8,426.9 um\ :sup:`2`
+   * - synthesized cells at depth 12
+     -
+     - 1,997.4 um\ :sup:`2`
    * - cells and SRAMs
      -
-     - 11,560
+     - 10,424.3 um\ :sup:`2`
    * - core at 53%
-     - 11,560 / 0.53
-     - 21,810
-   * - core width and height
-     - (21,810 / 0.8)\ :sup:`1/2` = 165.1, then 21,810 / 165.1
-     - 165.1 x 132.1 um
+     - 10,424.3 / 0.53
+     - 19,668.5 um\ :sup:`2`
+   * - core width
+     - (19,668.5 / 0.8)\ :sup:`1/2` = 156.80, down to 362 x 0.432
+     - 156.384 um
+   * - core height
+     - 19,668.5 / 156.384 = 125.77, down to 465 rows
+     - 125.55 um
    * - slice outline, 0.54 um margin on each side
      -
-     - 166.2 x 133.2 um
+     - 157.464 x 126.63 um
 
-The cell area (about 3,130 um\ :sup:`2` for 26,000 cells, 0.12 um\ :sup:`2`
-a cell) is an estimate. The floorplan takes the synthesized area instead, so
-the outline follows the netlist. Taps, placed afterwards at most 25 um apart,
-add about 100 um\ :sup:`2` (*estimate*), half a point of utilization.
+The core is 53.1% full at the floorplan. The synthesized area is that of the
+netlist before the scan swap, taps and hold cells, and the routed slice
+stands at 58.4% after its last repair round (Slice from placement to GDS,
+Results). The plan's first estimate was 166.2 x 133.2 um from 26,000 cells.
 
-Inside the slice:
+SRAM band
+~~~~~~~~~
 
-- The six SRAMs stand MY and R0 in a band across the middle, in three facing
-  pairs whose pin edges face a 12 um corridor that holds the pair's
-  read-modify-write datapath. A pair is 16.72 + 12 + 16.72 = 45.44 um wide,
-  so the three take 136.3 um and leave four equal gaps of
-  (165.1 − 136.3) / 4 = 7.2 um, at both sides and between pairs. Each SRAM
-  has a 1.5 um placement halo.
-- The pairs are parity stripes 0 and 1, parity stripes 2 and 3, and the
-  fragment SRAMs, west to east.
-- The band starts 12 um above the core's south edge. The column registers
-  fill that column band, under their pins, and the lane logic fills the
-  132.1 − 12 − 84 = 36.1 um over it, under the north pins.
+The six SRAMs stand in a band across the slice, MY and R0 in turn, in three
+facing pairs whose pin edges face a 12 um corridor. The pairs are parity
+stripes 0 and 1, parity stripes 2 and 3, and the fragment SRAMs, west to
+east. Each SRAM has a 1.5 um halo.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - arithmetic
+     - um
+   * - pair
+     - 16.72 + 12 + 16.72
+     - 45.44
+   * - band, pairs only their halos apart
+     - 3 x 45.44 + 2 x 3
+     - 142.32
+   * - gap at each side of the band
+     - (156.384 − 142.32) / 2
+     - 7.03
+   * - band bottom above the core's south edge (column band)
+     - 16, on the 0.048 um grid
+     - 15.97
+   * - band top
+     - 16.512 + 84 from the slice's south edge
+     - 100.51
+   * - north band
+     - 126.09 − 100.51
+     - 25.58
+
+The plan spread the pairs with four equal gaps of 7.2 um. As built the pairs
+stand back to back, because rows between two pairs would be cut off from both
+corridors, and the spare width goes to the edges. The column band grew from
+12 to 16 um to hold the column registers together with the host and replay
+words that cross to them.
+
+The write data register and the egress mux serve all six SRAMs, so every
+corridor also carries wires between the north and south bands, which cannot
+cross the SRAMs on M2 to M4. The first routes left up to 895 violations at the
+mouths of the middle corridor (Slice from placement to GDS, Runs). Global
+placement now runs at a density of 0.40 and holds each corridor, 6 um beyond
+the band at both mouths, and the south band under the middle pair to 45%. The
+limits are removed before legalization.
+
+Slice pins
+~~~~~~~~~~
+
+All slice pins are on M5, spread evenly over the M5 tracks that the supply
+straps leave free, from 1 um inside each corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 22 24
+
+   * - edge
+     - pins, west to east
+     - from (um)
+     - to (um)
+   * - south
+     - ``hw_word[0..127]``
+     - 1.02
+     - 32.03
+   * - south
+     - for each bit: ``xi_col``, ``pg_word``, ``xe_col``
+     - 32.27
+     - 125.20
+   * - south
+     - ``rp_word[0..127]``
+     - 125.44
+     - 156.44
+   * - north
+     - ``xi_lane``, ``xe_lane``
+     - 1.02
+     - 77.44
+   * - north
+     - ``clk``
+     - 78.73
+     -
+   * - north
+     - commands, ``rst_n``, ``scan_en``, ``ins_data``, ``crc_lane``,
+       ``hdr_lane``
+     - 79.74
+     - 145.79
+   * - north
+     - ``scan_in`` and ``scan_out``, chain by chain
+     - 146.08
+     - 156.44
+
+The south edge holds 640 pins at about 0.243 um and the north edge 489. The
+plan put the crossbar column ports after the stream words. As built they are
+interleaved bit by bit with the program words, so the column register of a
+bit sits between its host and replay pins and next to its crossbar pins. The
+positions are those of the routed slice of the run in Slice from placement
+to GDS.
 
 Strips, channels and the east column
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's positions snap to 0.432 um, where sites and M5 tracks are in step,
+so every slice's M5 pins land on the top's M5 tracks.
 
 .. list-table::
    :header-rows: 1
@@ -321,50 +474,65 @@ Strips, channels and the east column
      - derivation
    * - south strip
      - 2.97 um (11 rows)
-     - 384 stream port buffers and 256 first crossbar repeaters per slice,
-       BUFx4 at 0.378 um, 640 x 0.378 = 242 um of row, about two rows under
-       each slice. The rest is landing room for the wires that turn up from
-       the slice's south pins.
+     - port buffers and the first crossbar repeaters, landing room for the
+       wires that turn up from the slices' south pins
    * - north strip
      - 4.05 um (15 rows)
-     - clock branch buffers and 144 scan port buffers, under the M6 and M7
-       clock branches, with landing room for the 489 north pins of each slice
+     - clock trunk and branches, scan port buffers, landing room for the 489
+       north pins of each slice
    * - west strip
-     - 10 um
-     - ring node (about 200 flops and 800 other cells, about 140 um\ :sup:`2`,
-       *estimate*), reset synchronizers, clock root. At about 10% density it
-       keeps the ring domain apart from the core.
+     - 10.368 um
+     - 10 um rounded up. Ring node, reset synchronizers and the logic that
+       feeds only them, fenced there during global placement.
    * - channels between slices
-     - 10 um
-     - one repeater for each M6 wire that crosses, at most about 980 (see
-       below), about 100 um\ :sup:`2` of BUFx4, about 3 um of
-       width at the density that their via stacks allow. The rest is for hold
-       buffers and ECO cells.
+     - 10.152 um
+     - slice pitch of 157.464 + 10 um, rounded up to 167.616 um
    * - channel at the east column
-     - 12 um
-     - the 800 command and lane CRC wires of all four slices, registered at
-       the column's side
+     - 11.88 um
+     - 12 um rounded down. The command and lane CRC registers stand at the
+       column's side.
    * - east column
-     - 45 um
-     - width from its south pins, below
+     - 47.952 um
+     - from the top's cell area, below
 
 The wires crossing the channel between slices k and k + 1 are the crossbar
 words between a column on one side and a lane on the other,
 2 x 2 x 32 x (k + 1)(3 − k) (384, 512 and 384), and the commands and lane
 CRCs of slices 0 to k, about 200 each (38 command bits, 64 insert bits,
 32 CRC bits and 64 header bits). The totals are about 584, 912 and 984, and
-800 at the east column.
+800 at the east column, 3,280 channel crossings in all.
 
-The east column holds the top's logic and the two manifest SRAMs
-(16.72 x 42 um each). The SRAMs stand MY, one above the other, at its north
-end against its west side, with their pins facing the logic to the east. Its
-width comes from the 96 south pins under it (32 stream controls and 64
-``die_busy``) at 0.384 um, which span 95 x 0.384 = 36.5 um, starting 2 um
-from its west edge, plus the revision B strip and a margin. Of the top's
-16,000 cells, about 6,000 are repeaters, port buffers and the ring node
-outside the column, so the column holds about 10,000 cells (about
-1,100 um\ :sup:`2`, *estimate*) and 1,404 um\ :sup:`2` of SRAM in
-45 x 140.2 = 6,309 um\ :sup:`2`, about 40% used.
+The east column must hold the 96 south pins under it (32 stream controls and
+64 ``die_busy``) at 0.384 um from 2 um inside its west edge, with a 3 um
+margin and the revision B strip, and the top's cells and SRAMs at the slices'
+53%. The cells decide it, where the plan had taken the pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 40 16
+
+   * - item
+     - arithmetic
+     - um
+   * - pin span
+     - 2 + 95 x 0.384 + 3
+     - 41.48
+   * - width for the pins and a tenth of the free area
+     - (41.48 − 0.1 x 1,404.5 / 133.65) / 0.9
+     - 44.92
+   * - width for cells and SRAMs at 53%
+     - (1,961.8 + 1,404.5) / 0.53 / 133.65
+     - 47.52
+   * - column width, rounded up to 0.432 um
+     - 111 x 0.432
+     - 47.952
+
+The top's cell area of 1,961.8 um\ :sup:`2` is the synthesized netlist's, from
+the floorplan's outline report in the run of Top repeaters in the channels and
+scripted clock trunk. It includes the ring node's cells, which stand in the
+west strip. The two manifest SRAMs (16.72 x 42 um) stand MY, one above the
+other, at the column's north end against its west side (lower edges at
+44.59 and 89.57 um), with their pins facing the logic to the east.
 
 Die
 ~~~
@@ -376,46 +544,42 @@ Die
      - arithmetic
      - um
    * - width (revision A)
-     - 10 + 4 x 166.2 + 3 x 10 + 12 + 45
-     - 761.8
+     - 10.368 + 3 x 167.616 + 157.464 + 11.88 + 47.952
+     - 730.512
    * - height
-     - 2.97 + 133.2 + 4.05
-     - 140.2
-   * - width (revision B)
-     - 761.8 − 2.7
-     - 759.1
+     - 2.97 + 126.63 + 4.05
+     - 133.65
+   * - width (revision B, not built)
+     - 730.512 − 3.744
+     - 726.768
 
-These follow the slice estimate. Each further 10% of slice cell area
-(313 um\ :sup:`2`) makes the slice core about 2.2 um wider and 1.8 um
-taller, and the die about 9 um wider.
+The slices' lower left corners are at x = 10.368, 177.984, 345.6 and
+513.216 um, all at y = 2.97 um, as placed in the run of Top repeaters in the
+channels and scripted clock trunk. The plan's first estimate was
+761.8 x 140.2 um.
 
-Pins
-~~~~
+Die pins
+~~~~~~~~
 
-- Slice south edge: 640 pins on M5, spread evenly over the M5 tracks that
-  the supply straps leave free, from 1 um inside each corner. The stream
-  words come first, in the die's order (``hw_word``, ``pg_word``,
-  ``rp_word``), then ``xi_col`` and ``xe_col``. The pitch is
-  164.2 / 639 = 0.26 um, so the stream pins take the west 99 um.
-- Die south edge, over slice j: the 384 stream pins of column j on M5,
-  straight over the slice's stream pins, at the same 0.26 um.
-- Die south edge, under the east column: the stream controls, then
-  ``die_busy[0..63]``, on M5 at 0.384 um, ending 38.5 um into the column and
-  3.8 um short of the revision B strip.
-- Slice north edge: 489 pins on M5, with ``clk`` at the middle, the lane
-  crossbar ports west of it and the commands, insert bus, ``crc_lane``,
-  ``hdr_lane``, reset and scan ports east of it, spread evenly on each
-  side.
-- Die north edge: ``scan_in`` and ``scan_out`` chain by chain, the 32 of
-  slice i over slice i and the top's 16 over the east column, west of the
-  strip.
-- East edge: the 52 ``pm_`` pins on M4 at 0.384 um, in the order of the
-  interface specification (Pin order).
-- West edge: ``clk``, ``rst_n``, ``scan_en`` and the ``ring_`` pins on M4,
-  with ``clk`` in line with the north strip, where the clock trunk runs.
+- South edge, over slice j: the 384 stream pins of column j on M5, each
+  straight over the slice pin it feeds. Die bit 128l + 32j + k sits over bit
+  32l + k of the slice's word bus. The host and replay words are at about
+  0.243 um, and the program words, between which the slice's crossbar pins
+  lie, at about 0.73 um.
+- South edge, under the east column: the stream controls, then
+  ``die_busy[0..63]``, on M5 at 0.384 um from 684.56 um to about 721.0 um.
+  The floorplan stops with an error if a south pin reaches within 1 um of the
+  revision B strip, which starts at 726.768 um.
+- North edge: ``scan_in`` and ``scan_out`` chain by chain on M5, the 32 of
+  slice i straight over its own scan pins and the top's 16 over the east
+  column from 684.56 um.
+- East edge: the 52 ``pm_`` pins on M4, spread from south to north.
+- West edge: ``clk`` on M4 at the height of the north strip's middle
+  (131.6 um), where the trunk runs, and ``rst_n``, ``scan_en`` and the
+  ``ring_`` pins below it.
 
 The order of every pin group is given in the interface specification (Pin
-order). Every south and north pin lies west of the revision B strip.
+order).
 
 Timing between the levels
 -------------------------
@@ -426,10 +590,10 @@ mean clock arrival at the port registers, and the spread of those registers
 about their mean (25 ps, see Clocking) is checked apart from the budgets.
 
 Between a die pin and a slice pin the top adds a south-strip buffer and about
-3 um of wire, about 40 ps at SS, so a slice port on a die pin gets the top's
-budget plus 40 ps. A slice port that meets another slice or the east column
-has a full cycle between registers, of which each slice keeps 400 ps between
-its register and its pin.
+3 um of wire, about 40 ps at SS (*estimate*), so a slice port on a die pin
+gets the top's budget plus 40 ps. A slice port that meets another slice or the
+east column has a full cycle between registers, of which each slice keeps
+400 ps between its register and its pin. The slice's constraints give:
 
 .. list-table::
    :header-rows: 1
@@ -464,16 +628,23 @@ its register and its pin.
      - 40% of the period
      -
 
-``die_busy`` (500 ps), the stream controls and the ``pm_`` pins (600 ps) end
-at registers in the east column and are not slice ports.
+Every minimum delay is 0. In ``shift`` every port takes 40% of the 10 ns
+period. ``die_busy`` (500 ps), the stream controls and the ``pm_`` pins
+(600 ps) end at registers in the east column and are not slice ports.
+
+The layout flow reads the constraints in a mode of its own, with ``scan_en``
+free so that the shift paths get hold repair. There alone the paths from
+``scan_en`` take eight core cycles for setup (the 10 ns shift cycle), because
+at 1.25 ns they set the top's placed WNS to −127.1 ps (Scan enable in the
+flow's own mode). The sign-off modes never read that exception.
 
 The crossbar leaves 450 ps between the pins of two slices. The worst word
-leaves the column at the south edge of slice 0, turns up about 140 um on M7
-and runs about 550 um across on M6 to the north edge of slice 3, about 690 um
-in all, with repeaters only in the south strip and the channels. Repeated M6
-and M7 at SS take about 0.4 ps/um (*estimate*, from the layers' 11.9 to
-12.5 ohm/um and 0.15 to 0.18 fF/um with a buffer every slice pitch of
-176 um), so:
+leaves the column at the south edge of slice 0, turns up about 140 um and runs
+about 550 um across to the north edge of slice 3, about 690 um in all, with
+repeaters only in the south strip and the channels (the plan's lengths, from
+the first outline). Repeated M6 and M7 at SS take about 0.4 ps/um
+(*estimate*, from the layers' 11.9 to 12.5 ohm/um and 0.15 to 0.18 fF/um with
+a buffer every slice pitch), so:
 
 .. list-table::
    :header-rows: 1
@@ -494,20 +665,61 @@ column and slice 0 and are registered at both ends. Outside the slice they
 have 850 ps, of which the top's register and its fan-out to four slices take
 about 120 ps and the wire about 260 ps (*estimate*), leaving about 400 ps.
 
+The routed top meets these paths with the slices' timing models, with
++41.3 ps setup and +10.6 ps hold on extracted wire (Top repeaters in the
+channels and scripted clock trunk, Results). Flat timing across the levels has
+not been run.
+
+Repeaters
+~~~~~~~~~
+
+The top has only M6 and M7 over the slices and no rows there. Every net on a
+slice's crossbar, command, insert, lane CRC, header or reset pin, and every
+net between the west strip and the east column, gets one BUFx4 in each channel
+between its driver and its farthest load, at a height on the line between
+them. The repeaters and their nets are kept from repair, which had put them
+into the north strip and missed by about 550 ps. A crossbar word between the
+column and the lane of one slice crosses no channel and stays unbuffered.
+
+The flow placed 3,107 repeaters on 1,698 nets in the channels at x = 172.9,
+340.5, 508.1 and 676.7 um, near the 3,280 crossings counted above. At the
+column's channel 79 of them were legalized into the north strip and 10 into
+the south strip. After routing, 398 repeaters whose loads saw more than 80% of
+the 320 ps slew limit grew to BUFx12f, and 108 BUFx12f stand beside the
+registers or slice pins whose wire to the first channel was that slow. Eight
+pins at SS are still over the limit, all on repeater chains (Top repeaters in
+the channels and scripted clock trunk, Repeaters, Route and Open and
+unchecked).
+
 Clocking
 --------
 
-A trunk runs from the ``clk`` pin on the west edge along the north strip to
-the middle of the die (about 380 um). From there a balanced tree, with
-branches of equal length and buffer count, feeds the four slice clock pins
-(middle of each slice's north edge) and the east column's root. The longest
-branch, to the column root, is about 360 um, and the shorter branches are
-lengthened to it in the north strip and the channels. The trunk and branches
-run on M6 and M7 with a double-width rule.
+At the top a trunk runs from the ``clk`` pin on the west edge along the middle
+of the north strip to the middle of the die, x = 365.3 um, with 5 BUFx12 at
+most 90 um apart. From its end six branches of equal length and buffer count
+(414.8 um, 5 BUFx12 each) feed the four slice clock pins, the centre of the
+east column's registers and the centre of the west strip's registers. A
+shorter branch first runs away from its end along the north strip and comes
+back. Trunk and branches carry a double width and spacing rule. The plan had
+estimated a trunk of about 380 um and a longest branch of about 360 um.
 
-Registers on port paths at both levels lie within 25 ps of their mean, at SS
-and at FF. With about 0.32 ps/um of branch (the design review, row 14), the
-budget splits as:
+The tree builder works only below the column and west branch ends, behind the
+clock gates and on ``ring_clk``, bounded to 25 ps of skew. It did not balance
+the gated trees against the column's own and left the gated registers up to
+240 ps late, so each clock gate takes its clock at the column branch's end.
+
+In the slice the tree is built of SLVT buffers, which cut its insertion from
+402 to 419 ps with LVT to 266 to 283 ps. Each SRAM clock pin joins the net of
+the leaf buffer nearest it, one buffer ahead of the flops, because the SRAM's
+240 ps read starts the SRAM to lane CRC path and clocks hung on the leaf nets
+came 56 ps after the capturing flops (Slice from placement to GDS, Runs). The
+manifest SRAMs at the top joined a branch net and are clocked about 290 ps
+ahead of the column's registers. Timing meets with it, but they should hang
+on the column tree.
+
+Registers on port paths at both levels must lie within 25 ps of their mean,
+at SS and at FF. The plan split that budget as follows (*estimate*, with about
+0.32 ps/um of branch from the design review, row 14):
 
 .. list-table::
    :header-rows: 1
@@ -523,11 +735,28 @@ budget splits as:
    * - east column tree matched to the slices' insertion delay
      - ±7 ps
 
-The top's tree is balanced to the slices' insertion delay from their timing
-models. The SRAM clock pins hang on the register tree, not on a macro tree of
-their own, because the SRAM read is a full-cycle path into the lane's
-registers and any latency difference between the trees would come straight
-off it.
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - latency at SS
+     - port skew
+     - clock slew
+     - record
+   * - slice
+     - 271 ps
+     - 13.5 ps
+     - 35.9 ps
+     - Slice from placement to GDS, Results
+   * - top
+     - 707 ps
+     - 7.8 ps
+     - 26.4 ps
+     - Top repeaters in the channels and scripted clock trunk, Route
+
+Both levels pass sign-off's clock checks there. The top is timed with the
+slices' timing models, so the spread across the levels is not yet checked
+flat.
 
 Power
 -----
@@ -535,13 +764,19 @@ Power
 - Slice: M1 and M2 rails and M5 strap pairs (0.12 um wide, 0.072 um apart)
   at a 5.4 um pitch. The M5 straps cross the SRAMs' M4 supply rails. The
   slice's supply pins are its M5 straps.
-- Top: M6 and M7 straps at a fixed pitch over the slices, about 20 um over
-  the SRAM bands and 40 um over the logic bands. The supply enters on M7.
-  Most M6 and M7 tracks stay free for the crossbar, commands and lane CRCs.
+- Top: M1 and M2 rails and M5 straps at 10.8 um in the strips, channels and
+  east column, and no top M5 over the slices, where the pins reach them. An
+  M6 and M7 mesh at a 20 um pitch covers the whole die and lands on the
+  slices' M5 straps. The plan's sparser 40 um over the logic bands was not
+  used. The supply enters on the M7 straps.
 - The static drop is split as 0.8% in the slice and 1.2% at the top, 2% per
   rail in all. At 0.7 V that is 5.6 mV and 8.4 mV.
-- The slice's drop analysis is fed at the points where the top's M6 straps
-  land on its M5 straps, so the slice's share includes the M5 between them.
+- The slice's drop analysis is to be fed at the points where the top's M6
+  straps land on its M5 straps, so the slice's share includes the M5 between
+  them.
+
+No power, grid or drop analysis has run at either level. Every figure below is
+the plan's.
 
 .. list-table::
    :header-rows: 1
@@ -557,29 +792,30 @@ Power
      - 2.5 mW / 0.7 V
      - 3.6 mA
    * - slice logic (*estimate*)
-     - 3,700 flops and their load at 800 MHz
-     - 8 mW
+     - 8 mW for 3,700 flops, scaled to 4,745
+     - 10 mW
    * - slice
-     - 6 x 4 + 8
-     - 32 mW
+     - 6 x 4 + 10
+     - 34 mW
    * - top logic (*estimate*)
      -
      - 6 mW
    * - die (*estimate*)
-     - 4 x 32 + 2 x 2.5 + 6
-     - 139 mW, 199 mA
+     - 4 x 34 + 2 x 2.5 + 6
+     - 147 mW, 210 mA
    * - M5 between M6 landings over an SRAM (*estimate*)
      - 9 mV at 40 um (the design review, row 15) x (20 / 40)\ :sup:`2`
      - 2.3 mV
    * - M5 between landings over logic (*estimate*)
-     - 9 mV x 0.21 (current density 0.6 against 2.85 uW/um\ :sup:`2`), 40 um
-     - 1.9 mV
+     - 9 mV x 0.21 (current density 0.6 against 2.85 uW/um\ :sup:`2`)
+       x (20 / 40)\ :sup:`2`
+     - 0.5 mV
    * - top mesh at 20 um (*estimate*)
      - 8.4 mV x (20 / 29)\ :sup:`2`
      - 4.0 mV
 
-The logic power is replaced by the figure from the workload run's activity
-once it exists.
+The logic power is to be replaced by the figure from the workload run's
+activity.
 
 DFT
 ---
@@ -591,38 +827,42 @@ Full scan, with chains stitched by location:
 
    * - level
      - chains
-     - flops a chain (*estimate*)
+     - flops a chain
      - clock
    * - slice
      - 16
-     - about 230 (3,700 / 16)
+     - about 297 (4,745 / 16)
      - ``clk``
    * - top, chains 64 to 70
      - 7
-     - about 330 (2,300 / 7)
+     - about 330 (2,300 / 7, *estimate*)
      - ``clk``
    * - top, chain 71
      - 1
-     - about 200, the ring node alone
+     - the ring node alone
      - ``ring_clk``
 
 Chain 71 holds every ring-domain flop and nothing else, since the two clocks
 are asynchronous in shift too. Every ICG takes ``scan_en`` as its test enable.
-The only unscanned flops are the four of the two reset synchronizers. The
-longest chain sets a load of about 330 shifts, 3.3 us at 100 MHz.
+The only unscanned flops are the four of the two reset synchronizers. After
+the clock tree each slice chain keeps its flops but visits them leaf net by
+leaf net, which cut hold repair from 4,225 cells to 1,855 in that run (Slice
+from placement to GDS, Runs). The top's chains keep their placement order.
+The scan shift simulation through every chain has not run.
 
 Revision B
 ----------
 
-Revision B cedes a full-height strip at the east edge, worth a tenth of the
-top column's free area in revision A (its area less its SRAMs and placed
-cells). With the estimate above that is
-(6,309 − 1,404 − 1,100) / 10 = 381 um\ :sup:`2`, so the strip is
-381 / 140.2 = 2.7 um wide. The final width is taken from revision A's placed
-column.
+Revision B cedes a full-height strip at the east edge worth a tenth of the top
+column's free area in revision A. The floorplan takes the column's area less
+its two SRAMs, 0.1 x (47.952 x 133.65 − 1,404.5) / 133.65 = 3.744 um. The plan
+defined the free area as the column's area less its SRAMs and its placed
+cells, which gives a narrower strip, so the width must still be settled from
+revision A's placed column.
 
-It is built from revision A's routed database, with the same RTL and the
-same slice GDS. The column's logic is placed again in 42.3 um, at about 42%,
-and the M7 straps in the strip are removed. Every south, west and north pin
-keeps its position and layer. The ``pm_`` pins move with the east edge and
-may slide along it, in order.
+It is to be built from revision A's routed database, with the same RTL and
+the same slice GDS. The column's logic is placed again in
+47.952 − 3.744 = 44.208 um and the M7 straps in the strip are removed. Every
+south, west and north pin keeps its position and layer. The ``pm_`` pins move
+with the east edge and may slide along it, in order. Revision B has not been
+built.
