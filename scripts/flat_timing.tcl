@@ -177,7 +177,8 @@ dict for {clock entries} $arrivals {
     puts $skew_report [format "  %-10s %5d registers, mean %+6.1f ps, from %+6.1f to %+6.1f ps" $level [llength $values] \
       [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
   }
-  foreach entry [lrange $ranked 0 19] {
+  set ordered [lsort -real -index 1 $offsets]
+  foreach entry [concat [lrange $ordered 0 9] [lrange $ordered end-9 end]] {
     puts $skew_report [format "  %+7.1f ps  %s" [lindex $entry 1] [lindex $entry 0]]
   }
 }
