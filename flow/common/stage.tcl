@@ -235,16 +235,22 @@ proc with_feeding_logic {members} {
 # leaf buffer nearest to it. The SRAM's clock then comes one buffer ahead of
 # the flops, which its read path, the longest in a slice, needs more than its
 # write path does.
+# Only buffers that the clock reaches through buffers alone are candidates: a
+# net behind a clock gate stops while the gate is off, and the SRAM would
+# then miss its reads and writes.
 proc hang_on_register_tree {pins} {
+  set free_nets [list [[block] findNet clk]]
   set leaves {}
-  foreach net [[block] getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-      continue
-    }
+  for {set index 0} {$index < [llength $free_nets]} {incr index} {
+    set net [lindex $free_nets $index]
     foreach iterm [$net getITerms] {
       set driver [$iterm getInst]
-      if {[$iterm isOutputSignal] && [string match BUF* [[$driver getMaster] getName]]} {
-        lappend leaves [list [[$driver findITerm A] getNet] {*}[$driver getLocation]]
+      if {[$iterm isInputSignal] && [string match BUF* [[$driver getMaster] getName]]} {
+        lappend leaves [list $net {*}[$driver getLocation]]
+        set output [[$driver findITerm Y] getNet]
+        if {$output ne "NULL" && [lsearch -exact $free_nets $output] < 0} {
+          lappend free_nets $output
+        }
       }
     }
   }
