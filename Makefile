@@ -53,7 +53,7 @@ $(call layout_step,$1,2_scan,flow/$1/place.tcl,$(BUILD_DIR)/$1/1_floorplan.odb,$
 $(call layout_step,$1,3_global,flow/$1/place.tcl,$(BUILD_DIR)/$1/2_scan.odb,$(BUILD_DIR)/$1/3_global.odb)
 $(call layout_step,$1,4_stitch,flow/$1/place.tcl,$(BUILD_DIR)/$1/3_global.odb,$(BUILD_DIR)/$1/4_stitch.odb)
 $(call layout_step,$1,5_detail,flow/$1/place.tcl,$(BUILD_DIR)/$1/4_stitch.odb,$(BUILD_DIR)/$1/5_detail.odb)
-$(call layout_step,$1,6_placed,flow/$1/place.tcl,$(BUILD_DIR)/$1/5_detail.odb,$(BUILD_DIR)/$1/6_placed.odb)
+$(call layout_step,$1,6_placed,flow/$1/place.tcl,$(BUILD_DIR)/$1/5_detail.odb $(wildcard flow/$1/repeaters.tcl),$(BUILD_DIR)/$1/6_placed.odb)
 $(call layout_step,$1,report,flow/$1/place.tcl,$(BUILD_DIR)/$1/6_placed.odb,$(BUILD_DIR)/$1/reports/placed_summary.txt)
 $(call layout_step,$1,7_clock,flow/$1/clock.tcl,$(BUILD_DIR)/$1/6_placed.odb,$(BUILD_DIR)/$1/7_clock.odb)
 $(call layout_step,$1,8_groute,flow/$1/route.tcl,$(BUILD_DIR)/$1/7_clock.odb,$(BUILD_DIR)/$1/8_groute.odb)
@@ -151,3 +151,20 @@ check-floorplan-ci: $(SLICE)/5_detail.def
 
 ci:
 	scripts/ci.sh
+
+# SIGN-OFF
+# Both levels from synthesis to GDS, the whole sign-off run of each and the
+# own checks of the routed layouts (scripts/signoff.sh).
+.PHONY: signoff check-layout
+check-layout: $(SLICE)/final.def $(TOP)/final.def
+	python3 scripts/check_floorplan.py $(BUILD_DIR) --stage final --slice-netlist $(plp_slice_NETLIST)
+
+signoff: slice top
+	scripts/signoff.sh
+
+# SLICE FEED POINTS
+# The slice's drop is judged with its supply fed where the top's M6 mesh
+# lands on its M5 pins. The generated file is committed.
+feed-points: $(TOP)/final.def $(SLICE)/views/plp_slice.lef scripts/feed_points.py
+	python3 scripts/feed_points.py $(TOP)/final.def --slice-lef $(SLICE)/views/plp_slice.lef -o signoff/plp_slice.feed.toml
+.PHONY: feed-points

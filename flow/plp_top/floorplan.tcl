@@ -141,11 +141,15 @@ foreach region $rail_regions {
     -offset [expr {$from + 1.0 - $core_margin}] -number_of_straps $count
 }
 
-# The M6 mesh starts with a pair in the middle of the south strip, and one
-# more pair runs along the middle of the north strip.
+# One M6 pair runs along the middle of each strip. The mesh over the slices
+# starts just inside their south edge: from a pair in the south strip, the
+# slice's rows along that edge were fed over 18 um of its M5 straps alone,
+# and its drop was 0.96% against 0.8%.
 set m6_pair [expr {2 * $m6_width + 0.096}]
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing 0.096 -pitch $mesh_pitch \
-  -offset [expr {($slice_y - $m6_pair) / 2 - $core_margin}]
+  -offset [expr {($slice_y - $m6_pair) / 2 - $core_margin}] -number_of_straps 1
+add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing 0.096 -pitch $mesh_pitch \
+  -offset [expr {$slice_y + $mesh_start - $core_margin}]
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing 0.096 -pitch $mesh_pitch \
   -offset [expr {($slice_y + $slice_height + $die_height - $m6_pair) / 2 - $core_margin}] -number_of_straps 1
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing 0.096 -pitch $mesh_pitch -offset 2.0

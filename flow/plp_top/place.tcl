@@ -79,9 +79,10 @@ switch $::env(STAGE) {
     set span [list [expr {[microns [$slice_box yMin]] + 1.0}] [expr {[microns [$slice_box yMax]] - 1.0}]]
     remove_buffers
     set long [long_nets $slices]
+    set lanes [assign_lanes $long $span]
     set repeaters {}
     foreach net $long {
-      lappend repeaters {*}[repeat_in_channels $net $centres $span $repeater_cell]
+      lappend repeaters {*}[repeat_in_channels $net $centres $span $repeater_cell $lanes $column_channel]
     }
     puts "repeaters: [llength $repeaters] on [llength $long] nets, in the channels at x = [lmap centre $centres {format %.1f $centre}] um"
 
