@@ -1,4 +1,4 @@
-include = "signoff/plp_slice.limits.toml"
+include = ["signoff/plp_slice.limits.toml", "signoff/plp_slice.feed.toml"]
 design = "designs/plp_slice.json"
 
 [vars]
