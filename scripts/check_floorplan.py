@@ -12,6 +12,7 @@ TOP_CHAINS = range(64, 72)
 MAX_CHANNEL_UM = 12.0
 CORRIDOR_TOLERANCE_UM = 0.1
 UTILIZATION_TOLERANCE = 0.01
+MAX_SLVT_SHARE = 0.32
 
 
 # READERS
@@ -59,6 +60,8 @@ def read_def(path):
     special = re.search(r"^SPECIALNETS.*?^END SPECIALNETS", text, re.S | re.M)
     if special:
         design["special_layers"] = set(re.findall(r"(?:ROUTED|NEW) (M\d+)", special.group(0)))
+    nets = re.search(r"^NETS \d+ ;.*?^END NETS", text, re.S | re.M)
+    design["wire_layers"] = set(re.findall(r"(?:ROUTED|NEW) (M\d+)", nets.group(0))) if nets else set()
     return design
 
 
@@ -160,10 +163,19 @@ def check_layers(report, level, design, settings):
                  f"signal layers {settings['signal_layers']}, clock layers {settings['clock_layers']}")
     signal = {pin["layer"] for pin in design["pins"].values() if pin["use"] not in ("POWER", "GROUND")}
     supply = {pin["layer"] for pin in design["pins"].values() if pin["use"] in ("POWER", "GROUND")}
-    used = {int(layer[1:]) for layer in signal | design["special_layers"] if layer}
+    used = {int(layer[1:]) for layer in signal | design["special_layers"] | design["wire_layers"] if layer}
     report.check(max(used) <= TOP_LAYER[level], f"{level} layers in use",
-                 f"pins on {sorted(signal)}, supply wires up to M{max(used)}")
+                 f"pins on {sorted(signal)}, wires up to M{max(used)}")
     report.check(supply == {f"M{TOP_LAYER[level]}"}, f"{level} supply pins", f"on {sorted(supply)}")
+
+
+def check_slvt(report, level, design):
+    cells = [master for master, *_ in design["components"].values()
+             if re.search(r"_ASAP7_75t_(L|R|SL)$", master) and not re.match(r"(TAPCELL|FILLER|DECAP)", master)]
+    slvt = sum(1 for master in cells if master.endswith("_SL"))
+    share = slvt / len(cells) if cells else 1.0
+    report.check(bool(cells) and share <= MAX_SLVT_SHARE, f"{level} SLVT share",
+                 f"{slvt} of {len(cells)} cells, {100 * share:.1f}% (at most {100 * MAX_SLVT_SHARE:.0f}%)")
 
 
 def check_keep_outs(report, level, design, sizes, sram_master, halo):
@@ -401,6 +413,7 @@ def main():
             design = read_def(build / level / f"{args.stage}.def")
             settings = read_settings(f"flow/{level}/setup.tcl")
             check_layers(report, level, design, settings)
+            check_slvt(report, level, design)
             check_keep_outs(report, level, design, sizes, settings["sram_master"], float(settings["sram_halo"]))
             if level == "plp_slice":
                 check_slice_floorplan(report, design, sizes, settings, args.slice_netlist)

@@ -1,0 +1,53 @@
+#!/bin/bash
+# Whole sign-off of every level on the routed layouts, and the own checks that the command does not make.
+set -u
+cd "$(dirname "$0")/.."
+
+jobs=${SIGNOFF_JOBS:-8}
+out=build/signoff-logs
+mkdir -p $out
+passed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "=== $name"
+  if "$@" > $out/$name.log 2>&1; then
+    passed=$((passed + 1))
+    echo "    passed in $((SECONDS - start)) s"
+  else
+    failures+=("$name")
+    echo "    FAILED in $((SECONDS - start)) s, last lines of $out/$name.log:"
+    tail -n 15 $out/$name.log | sed 's/^/    /'
+  fi
+}
+
+# Only SIGNOFF PASS passes here, although OPEN exits 0: a level with
+# pending misses is not signed off.
+signoff_level() {
+  signoff run signoff/$1.toml -j $jobs > $out/$1.out 2>&1
+  local status=$?
+  cat $out/$1.out
+  [ $status -eq 0 ] && tail -n 1 $out/$1.out | grep -q '^SIGNOFF PASS'
+}
+
+# SIGN-OFF, ONE LEVEL AT A TIME
+# The top's run reads the slice's views and asks for a passed run of the
+# slice on the same GDS, so the slice goes first.
+step signoff-slice signoff_level plp_slice
+step signoff-top signoff_level plp_top
+
+# OWN CHECKS ON THE ROUTED LAYOUTS
+step layout make check-layout
+step scan make check-scan
+step flat make check-flat
+step reset-x make check-reset-x
+step depths scripts/check_depths.sh
+
+echo "$passed passed, ${#failures[@]} failed"
+if [ ${#failures[@]} -ne 0 ]; then
+  echo "failed: ${failures[*]}"
+  exit 1
+fi
