@@ -17,7 +17,7 @@ plp_top_SDC       ?= $(TOP_SYNTH_SDC)
 
 SLICE       := $(BUILD_DIR)/plp_slice
 TOP         := $(BUILD_DIR)/plp_top
-SLICE_VIEWS := $(SLICE)/views/plp_slice.lef $(foreach corner,ss tt ff,$(SLICE)/views/plp_slice_$(corner).lib)
+SLICE_VIEWS := $(SLICE)/views/plp_slice.lef $(foreach corner,ss tt ff,$(SLICE)/views/plp_slice_$(corner).lib $(SLICE)/views/plp_slice_$(corner).insertion)
 
 plp_slice_ENV = NETLIST=$(plp_slice_NETLIST) SDC_FILE=$(plp_slice_SDC)
 plp_top_ENV   = NETLIST=$(plp_top_NETLIST) SDC_FILE=$(plp_top_SDC) SLICE_VIEWS=$(SLICE)/views
@@ -70,6 +70,7 @@ $(eval $(call layout_stages,plp_top))
 %.def: %.odb ;
 $(SLICE)/4_stitch.v $(SLICE)/6_placed.v: $(SLICE)/%.v: $(SLICE)/%.odb ;
 %/final.v %/final.spef: %/final.odb ;
+$(SLICE)/views/plp_slice_%.insertion: $(SLICE)/views/plp_slice_%.lib ;
 %/9_route.spef: %/9_route.odb ;
 
 # SLICE VIEWS FOR THE TOP

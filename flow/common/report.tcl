@@ -103,3 +103,44 @@ proc route_violations {report} {
   }
   return [regexp -all {violation type:} [read_file $report]]
 }
+
+# PORT REGISTERS
+# Clock pins of the registers on the given clock that an input reaches, or
+# that reach an output, through logic alone. Ports matching skip (clocks,
+# scan, asynchronous inputs) bound no register's budget.
+proc port_register_clock_pins {clock skip} {
+  set inputs [lmap port [all_inputs] { expr {[matches_any [get_full_name $port] $skip] ? [continue] : $port} }]
+  set outputs [lmap port [all_outputs] { expr {[matches_any [get_full_name $port] $skip] ? [continue] : $port} }]
+  set clock_pins {}
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    if {[string match *_ASAP7_75t_* [get_property [$pin instance] ref_name]]} {
+      dict set clock_pins [get_full_name [$pin instance]] $pin
+    }
+  }
+  set ends {}
+  if {$inputs ne {}} {
+    lappend ends {*}[get_fanout -from $inputs -endpoints_only]
+  }
+  if {$outputs ne {}} {
+    lappend ends {*}[get_fanin -to $outputs -startpoints_only]
+  }
+  set found {}
+  foreach pin $ends {
+    set register [get_full_name [$pin instance]]
+    if {[dict exists $clock_pins $register]} {
+      dict set found $register [dict get $clock_pins $register]
+    }
+  }
+  return [dict values $found]
+}
+
+# Mean late clock arrival at the pins in ps. With several corners loaded
+# the late arrival is the slowest corner's, while the early one would be the
+# fastest corner's, so the two are never mixed here.
+proc mean_clock_arrival_ps {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / max(1, [llength $pins])}]
+}

@@ -21,4 +21,13 @@ if {$::env(STAGE) eq "abstract"} {
     estimate_parasitics -placement
   }
   write_timing_model -library_name ${design}_$corner $::env(RESULTS_DIR)/views/${design}_$corner.lib
+
+  # The timing model hides how long after the clock pin the port registers
+  # are clocked. The top's tree needs that insertion to clock its own port
+  # registers with them, so it goes beside the model.
+  set unbudgeted_ports {clk scan_en rst_n scan_in* scan_out*}
+  set insertion [mean_clock_arrival_ps [port_register_clock_pins clk $unbudgeted_ports]]
+  set channel [open $::env(RESULTS_DIR)/views/${design}_$corner.insertion w]
+  puts $channel [format %.1f $insertion]
+  close $channel
 }
