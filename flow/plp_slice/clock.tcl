@@ -21,6 +21,45 @@ set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_cells {*}$::env(CLOCK_TREE_OPTIONS)
 hang_on_register_tree $sram_clocks
 
+# SRAM CLOCK BUFFERS
+# An SRAM clock pin loads a net as much as forty flops do. Hung on a net that
+# feeds leaf buffers, it slowed that net's driver and clocked every register
+# below it about 15 ps late at SS. Each SRAM therefore gets a buffer of its
+# own, fed from the net two buffers further up and placed beside the buffer
+# that it bypasses, so the SRAM still comes about one buffer ahead of the
+# flops that take its read data.
+foreach pin $sram_clocks {
+  set feed [$pin getNet]
+  set bypassed {}
+  foreach level {1 2} {
+    set output [$feed getFirstOutput]
+    if {$output eq "NULL"} {
+      break
+    }
+    set bypassed [$output getInst]
+    set feed [[$bypassed findITerm A] getNet]
+  }
+  if {$bypassed eq {}} {
+    continue
+  }
+  $pin disconnect
+  $pin connect $feed
+  lassign [$bypassed getLocation] x y
+  insert_buffer -buffer_cell $sram_clock_cell -load_pins [get_pins [[$pin getInst] getName]/clk] \
+    -location [list [microns $x] [microns $y]] -buffer_name sram_clock -net_name sram_clock
+}
+
+# SOUTH-EAST COLUMN BRANCH
+# The builder drives the branch over the south-east column from a BUFx4 that
+# feeds two leaf drivers some 20 um apart, and the column and insert-word
+# registers below it came 8 to 14 ps after the mean of the port registers at
+# SS. That buffer, two levels above the insert word's leaf, is sized up.
+set branch [[[block] findInst {insert_word[55]$_DFF_P_}] findITerm CLK]
+foreach level {1 2 3} {
+  set branch [[[[$branch getNet] getFirstOutput] getInst] findITerm A]
+}
+[$branch getInst] swapMaster [[ord::get_db] findMaster $column_branch_cell]
+
 # SCAN ORDER
 order_chains_by_clock_leaf [port_bits scan_in] [port_bits scan_out] $sync_first_stages
 

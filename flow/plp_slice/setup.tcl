@@ -56,5 +56,7 @@ set corridor_mouth 6.0                ;# reach of that limit beyond the SRAM ban
 # its branches, low: with LVT it reached about 400 ps at SS.
 set clock_root_cell BUFx12_ASAP7_75t_SL
 set clock_cells {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set sram_clock_cell BUFx8_ASAP7_75t_SL
+set column_branch_cell BUFx8_ASAP7_75t_SL
 set hold_margin 5.0                   ;# flat timing reads hold inside a block 4 to 6 ps worse
 set hold_buffer_percent 40            ;# mostly port inputs, whose budgets start at 0
