@@ -21,6 +21,65 @@ foreach inst [[block] getInsts] {
     lappend standing $inst
   }
 }
+# CLOCK BALANCE
+# The branches have equal length but not equal delay once routed, and the
+# slices' port registers are clocked their insertion (from the slice's views)
+# after the slice clock pins, which the column's own tree does not match.
+# Each early branch end therefore gets buffers, one at a time, until it lies
+# within half a buffer of its target: the latest slice clock pin for the
+# slices, and that pin plus the slice's insertion for the column's and the
+# west strip's port registers. The arrivals are the slow corner's late ones
+# on the extracted wires. Estimates at the tree put the slice pins 100 ps early and
+# over-delayed the column, so the balance waits for the route.
+proc delay_branch {net pins target cell prefix} {
+  set driver [lindex [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+  set location [lmap value [[$driver getInst] getLocation] { microns $value }]
+  set step 10.0
+  for {set count 0} {$count < 12} {incr count} {
+    set arrival [mean_clock_arrival_ps $pins]
+    if {$target - $arrival < $step / 2} {
+      break
+    }
+    insert_buffer -buffer_cell $cell -net [$net getName] -location $location \
+      -buffer_name ${prefix}_delay -net_name ${prefix}_delay_net
+    set step [expr {max(1.0, [mean_clock_arrival_ps $pins] - $arrival)}]
+  }
+  puts [format "eco: clock balance %s, %d buffers, arrival %.1f ps against %.1f" $prefix $count \
+    [mean_clock_arrival_ps $pins] $target]
+}
+
+set slices [macros_of $slice_master]
+set slice_insertion [string trim [read_file $::env(SLICE_VIEWS)/${slice_master}_ss.insertion]]
+set slice_pins [lmap slice $slices { get_pins [$slice getName]/clk }]
+set slice_target [tcl::mathfunc::max {*}[lmap pin $slice_pins { mean_clock_arrival_ps [list $pin] }]]
+foreach slice $slices {
+  delay_branch [[$slice findITerm clk] getNet] [list [get_pins [$slice getName]/clk]] $slice_target \
+    $branch_cell clock_[$slice getName]
+}
+
+set west_edge [microns [[[lindex $slices 0] getBBox] xMin]]
+set port_pins [port_register_clock_pins clk $unbudgeted_ports]
+foreach name {column west} {
+  set end_net {}
+  set end_index -1
+  foreach net [[block] getNets] {
+    if {[regexp "^clock_${name}_net_(\\d+)\$" [$net getName] -> index] && $index > $end_index} {
+      set end_net $net
+      set end_index $index
+    }
+  }
+  set side_pins {}
+  foreach pin $port_pins {
+    lassign [[[block] findInst [get_full_name [$pin instance]]] getLocation] x y
+    if {($name eq "west") == ([microns $x] < $west_edge)} {
+      lappend side_pins $pin
+    }
+  }
+  if {$end_net ne {} && $side_pins ne {}} {
+    delay_branch $end_net $side_pins [expr {$slice_target + $slice_insertion}] $branch_cell clock_$name
+  }
+}
+
 # REPEATER SIZES
 # Repair on extracted wire would buffer thousands of nets here and crowd the
 # route, so a channel repeater whose loads see more than 80% of the slew

@@ -141,6 +141,12 @@ foreach region $rail_regions {
     -offset [expr {$from + 1.0 - $core_margin}] -number_of_straps $count
 }
 
+# The strips under and over the slices have no M5, which their pins need,
+# and their rails alone dropped 10% to 16% between the channels. M3 straps
+# carry them to the strips' M6 pairs, and pdngen cuts them where the slices
+# close M3.
+add_pdn_stripe -grid core -layer M3 -width 0.09 -spacing 0.072 -pitch $rail_strap_pitch -offset 0.5
+
 # One M6 pair runs along the middle of each strip. The mesh over the slices
 # starts just inside their south edge: from a pair in the south strip, the
 # slice's rows along that edge were fed over 18 um of its M5 straps alone,
@@ -154,6 +160,8 @@ add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing 0.096 -pitch $mesh
   -offset [expr {($slice_y + $slice_height + $die_height - $m6_pair) / 2 - $core_margin}] -number_of_straps 1
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing 0.096 -pitch $mesh_pitch -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M3}
+add_pdn_connect -grid core -layers {M3 M6}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}

@@ -13,6 +13,7 @@ if {$::env(STAGE) in {7_clock 8_groute 9_route 10_eco final}} {
 }
 set slice_master plp_slice
 set sram_master fakeram_256x64
+set unbudgeted_ports {clk ring_clk scan_en rst_n ring_rst_n pm_holdup scan_in* scan_out*}
 
 # KIT AND SLICE VIEWS
 # The slice's abstract and timing model are the placed slice's until it is
