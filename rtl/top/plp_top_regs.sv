@@ -151,7 +151,9 @@ module plp_top_regs (
   end
 
   always_ff @(posedge clk) begin
-    log_pointer_value <= cross_write_data[7:0];
+    if (take_write && cross_address == 8'h16) begin
+      log_pointer_value <= cross_write_data[7:0];
+    end
   end
 
   // MANIFEST DATA
