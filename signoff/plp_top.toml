@@ -60,6 +60,12 @@ from = ["u_ring.cross_load", "u_ring.cross_write", "u_ring.cross_address", "u_ri
         "u_ring.cost_fragment", "u_ring.cost_parity", "u_ring.cost_manifest", "u_regs.cross_read_data"]
 reason = "held steady from before the request rises until the acknowledge is seen, and taken only behind the synchronized handshake"
 
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["hw_tuser[14]", "hw_tuser[15]"]
+reason = "reserved bits of the host stream's user field, which the host keeps at zero"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
