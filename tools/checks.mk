@@ -42,3 +42,19 @@ check-scan: $(SCAN_SLICE) $(SCAN_TOP) scripts/check_scan.py
 	python3 scripts/check_scan.py --work $(SCAN_DIR) --slice $(SCAN_SLICE) --top $(SCAN_TOP) \
 	  --cells $(PLATFORM_DIR)/verilog/stdcell --srams sim/fakeram_256x128.sv sim/fakeram_256x64.sv \
 	  --simulator 'timeout 1800 poppy sim --threads 4 -nospecify --timescale 1ns/1ps'
+
+# SLICE PORT-REGISTER SKEW
+# The routed slice alone, one timing session for each corner.
+SLICE_SKEW_DIR ?= build/checks/slice_skew
+
+.PHONY: check-slice-skew
+check-slice-skew: $(BUILD_DIR)/plp_slice/final.odb $(BUILD_DIR)/plp_slice/final.spef scripts/slice_port_skew.tcl
+	mkdir -p $(SLICE_SKEW_DIR)
+	@failed=0; \
+	for corner in ss ff; do \
+	  log=$(SLICE_SKEW_DIR)/$$corner.log; \
+	  env PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$$corner LAYOUT=$(BUILD_DIR)/plp_slice PORT_SKEW_LIMIT=25 \
+	    timeout 600 laypnr -threads 4 -no_splash -exit scripts/slice_port_skew.tcl > $$log 2>&1 || failed=1; \
+	  grep -E '^PORT SKEW (PASS|FAIL)' $$log || { echo "PORT SKEW FAIL $$corner: no verdict, see $$log"; failed=1; }; \
+	done; \
+	exit $$failed
