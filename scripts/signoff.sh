@@ -42,6 +42,7 @@ step signoff-top signoff_level plp_top
 # OWN CHECKS ON THE ROUTED LAYOUTS
 step layout make check-layout
 step scan make check-scan
+step slice-skew make check-slice-skew
 step flat make check-flat
 step reset-x make check-reset-x
 step depths scripts/check_depths.sh
