@@ -91,20 +91,27 @@ KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 # kit draws as abstracts alone, stay empty cells.
 KIT_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-# gds(block, extra LEFs, extra GDS)
+# A hardened block's GDS goes in afterwards, in place of its empty abstract:
+# streamed together with the kit's, every kit cell that both use was drawn
+# twice, and the block no longer matched its own GDS.
+
+# gds(block, extra LEFs, hardened block's GDS, its cell)
 define gds
-$(BUILD_DIR)/$1/final.gds: $(BUILD_DIR)/$1/final.def $2 $3
+$(BUILD_DIR)/$1/final.gds: $(BUILD_DIR)/$1/final.def $2 $3 scripts/merge_gds.py
 	mkdir -p $(BUILD_DIR)/$1/gds
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(BUILD_DIR)/$1/gds/klayout.lyt --reference-dir $(BUILD_DIR)/$1 --lef-files $(KIT_LEFS) $2 \
 	  > $(BUILD_DIR)/$1/logs/gds.log 2>&1
-	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$1 -rd in_def=$$< -rd in_files="$(KIT_GDS) $3" \
-	  -rd seal_file= -rd layer_map= -rd tech_file=$(BUILD_DIR)/$1/gds/klayout.lyt -rd out_file=$$@ \
+	GDS_ALLOW_EMPTY='fakeram.*$(if $4,|$4)' klayout -zz -rd design_name=$1 -rd in_def=$$< -rd in_files="$(KIT_GDS)" \
+	  -rd seal_file= -rd layer_map= -rd tech_file=$(BUILD_DIR)/$1/gds/klayout.lyt \
+	  -rd out_file=$(if $3,$(BUILD_DIR)/$1/gds/without_blocks.gds,$$@) \
 	  -r $(FLOW_HOME)/util/def2stream.py >> $(BUILD_DIR)/$1/logs/gds.log 2>&1 || { tail -20 $(BUILD_DIR)/$1/logs/gds.log; exit 1; }
+	$(if $3,python3 scripts/merge_gds.py $(BUILD_DIR)/$1/gds/without_blocks.gds $3 --cell $4 -o $$@ \
+	  >> $(BUILD_DIR)/$1/logs/gds.log 2>&1 || { tail -5 $(BUILD_DIR)/$1/logs/gds.log; exit 1; })
 endef
 
-$(eval $(call gds,plp_slice,,))
-$(eval $(call gds,plp_top,$(SLICE)/views/plp_slice.lef,$(SLICE)/final.gds))
+$(eval $(call gds,plp_slice,,,))
+$(eval $(call gds,plp_top,$(SLICE)/views/plp_slice.lef,$(SLICE)/final.gds,plp_slice))
 
 floorplan: $(SLICE)/1_floorplan.odb $(TOP)/1_floorplan.odb
 views: $(SLICE_VIEWS)
