@@ -116,8 +116,8 @@ tapcell -distance $tap_distance \
   -halo_width_x $slice_halo -halo_width_y $slice_halo
 
 # POWER GRID
-# M1 and M2 rails in the strips, channels and east column, fed by M5 straps
-# there. Over the slices the top has M6 and M7 alone: an M6 and M7 mesh at a
+# M1 and M2 rails in the strips, channels and east column, fed by M3 and M5
+# straps there. Over the slices the top has M6 and M7 alone: an M6 and M7 mesh at a
 # fixed pitch lands on the slices' M5 straps, and the supply pins are on M7.
 # M5 stays out of the x range of the slices, where the south and north pins
 # reach the slices on M5.
@@ -150,11 +150,13 @@ add_pdn_stripe -grid core -layer M3 -width 0.09 -spacing 0.072 -pitch $rail_stra
 # One M6 pair runs along the middle of each strip. The mesh over the slices
 # starts just inside their south edge: from a pair in the south strip, the
 # slice's rows along that edge were fed over 18 um of its M5 straps alone,
-# and its drop was 0.96% against 0.8%.
+# and its drop was 0.96% against 0.8%. The M6 mesh has half the M7 pitch:
+# at 20 um the channels' repeaters, fed over 10 um of M3 and M5, dropped
+# 2.3% against the top's 1.2%.
 set m6_pair [expr {2 * $m6_width + 0.096}]
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing 0.096 -pitch $mesh_pitch \
   -offset [expr {($slice_y - $m6_pair) / 2 - $core_margin}] -number_of_straps 1
-add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing 0.096 -pitch $mesh_pitch \
+add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing 0.096 -pitch $m6_pitch \
   -offset [expr {$slice_y + $mesh_start - $core_margin}]
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing 0.096 -pitch $mesh_pitch \
   -offset [expr {($slice_y + $slice_height + $die_height - $m6_pair) / 2 - $core_margin}] -number_of_straps 1

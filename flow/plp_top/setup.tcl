@@ -39,8 +39,9 @@ set revision_b_share 0.10             ;# of the east column's free area
 set reset_cells {u_reset.u_*}         ;# reset synchronizers, in the west strip
 
 # POWER
-set rail_strap_pitch 10.8             ;# M5 over the top's own rows
-set mesh_pitch 20.0                   ;# M6 and M7 over the slices
+set rail_strap_pitch 5.4              ;# M3 and M5 over the top's own rows
+set mesh_pitch 20.0                   ;# M7 over the whole die
+set m6_pitch 10.0                     ;# M6 over the slices
 set mesh_start 1.5                    ;# first M6 pair above the slices' south edge
 set m6_width 0.288
 set m7_width 0.544
