@@ -40,8 +40,8 @@ signoff_step() {
 step reference python3 -m pytest -q tests
 
 # FUNCTION
-step function-top signoff_step $out/function-top signoff/plp_top.toml --only lock,design,bench,mutants --out $out/signoff-top
-step function-slice signoff_step $out/function-slice signoff/plp_slice.toml --only lock,design,bench,mutants --out $out/signoff-slice
+step function-top signoff_step $out/function-top signoff/plp_top.toml --only lock,design,bench,coverage,mutants --out $out/signoff-top
+step function-slice signoff_step $out/function-slice signoff/plp_slice.toml --only lock,design,bench,coverage,mutants --out $out/signoff-slice
 
 # SLICE THROUGH GLOBAL PLACEMENT, WITH THE EQUIVALENCE OF ITS NETLIST
 step place-slice make ci-place
