@@ -1,0 +1,16 @@
+name,figure,value
+plp_slice,bench_flush_cycles,1573
+plp_slice,bench_flush_gap_cycles,0
+plp_slice,bench_holdup_cycles,9
+plp_slice,cell_area_um2,2866.5
+plp_slice,core_area_um2,19634
+plp_slice,die_area_um2,19939.7
+plp_slice,excepted_endpoints,0
+plp_slice,exceptions,2
+plp_slice,hold_slack_ns,0.009825
+plp_slice,period_ns,1.25
+plp_slice,power_mw,42.1942
+plp_slice,setup_slack_ns,0.103361
+plp_slice,synth_cells,10021
+plp_slice,timed_endpoints,21694
+plp_slice,wire_length_um,293981
