@@ -176,3 +176,11 @@ signoff: slice top
 feed-points: $(TOP)/final.def $(SLICE)/views/plp_slice.lef scripts/feed_points.py
 	python3 scripts/feed_points.py $(TOP)/final.def --slice-lef $(SLICE)/views/plp_slice.lef -o signoff/plp_slice.feed.toml
 .PHONY: feed-points
+
+# TOP'S OWN CELLS' DROP
+# Stands in for sign-off's drop figure of the top, which draws each slice's
+# power along one row of its pins (signoff/pending). It reads the per-pin
+# voltages of the last whole sign-off run of the top.
+.PHONY: check-top-drop
+check-top-drop: $(TOP)/final.def scripts/top_cell_drop.py
+	python3 scripts/top_cell_drop.py build/signoff/plp_top/ir --def $(TOP)/final.def

@@ -38,6 +38,7 @@ signoff_level() {
 # slice on the same GDS, so the slice goes first.
 step signoff-slice signoff_level plp_slice
 step signoff-top signoff_level plp_top
+step top-drop make check-top-drop
 
 # OWN CHECKS ON THE ROUTED LAYOUTS
 step layout make check-layout
