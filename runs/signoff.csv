@@ -14,3 +14,19 @@ plp_slice,setup_slack_ns,0.103361
 plp_slice,synth_cells,10021
 plp_slice,timed_endpoints,21694
 plp_slice,wire_length_um,293981
+plp_top,bench_flush_cycles,1573
+plp_top,bench_flush_gap_cycles,0
+plp_top,bench_holdup_cycles,9
+plp_top,cell_area_um2,3239.03
+plp_top,core_area_um2,96643.5
+plp_top,die_area_um2,97575.2
+plp_top,excepted_endpoints,1108
+plp_top,exceptions,8
+plp_top,hold_slack_ns,0.010206
+plp_top,max_delays_ns,1.25
+plp_top,period_ns,1.25
+plp_top,power_mw,185.188
+plp_top,setup_slack_ns,0.074408
+plp_top,synth_cells,13055
+plp_top,timed_endpoints,18444
+plp_top,wire_length_um,860150
