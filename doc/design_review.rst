@@ -135,7 +135,10 @@ the same treatment.
      - A trunk to the middle of the die and a balanced tree to the four slice
        pins and the east column root. Port registers lie within 25 ps of
        their mean at SS and FF.
-     - ``make check-flat`` port-register spread at SS and FF; fails flat at 59 ps (runs/flat-timing.rst), pending
+     - ``make check-flat`` port-register spread at SS and FF (17.1 and
+       14.3 ps flat), ``make check-slice-skew`` (7.4 and 6.7 ps in the
+       slice), sign-off clocks at both levels (runs/layout-top-lanes.rst,
+       runs/slice-port-skew.rst)
    * - 15
      - The slice's drop run feeds its M5 straps along their length, and the
        top's run draws slice current at its M6 vias. About 9 mV on the M5
@@ -144,7 +147,9 @@ the same treatment.
      - The top's M6 and M7 straps have a fixed pitch, about 20 um over the
        SRAM bands, and the slice's drop analysis is fed at their landing
        points.
-     - drop analysis at slice and top level (planned)
+     - sign-off ir of the slice fed at the landing points
+       (``signoff/plp_slice.feed.toml``, 0.47% against 0.8%) and of the top
+       (runs/signoff-top.rst)
    * - 16
      - A fragment payload read meets a host beat for another slot of the
        same single-port fragment SRAM.
@@ -252,5 +257,41 @@ the same treatment.
      - The word is selected by a loop of constant slices, which every reader
        takes alike.
      - sign-off mutants (unmutated bench)
+   * - 30
+     - With the channel repeaters on the line from driver to load, most long
+       nets start near the north pins, and the router takes each stretch
+       over a slice down to a free M6 track and back, which made a third of
+       them 1.2 to 2 times their length and 19 pins too slow at SS.
+     - serious
+     - Each long net keeps one lane height in every channel, spread over the
+       slices' height.
+     - sign-off electrical of the top (runs/layout-top-lanes.rst)
+   * - 31
+     - The strips under and over the slices have no M5, so their rails were
+       fed from the channels alone, and the top dropped 10% to 16%.
+     - serious
+     - M3 straps join the strips' rails to the strips' M6 pairs.
+     - sign-off ir of the top (runs/layout-top-lanes.rst)
+   * - 32
+     - The log pointer register sampled the ring's write data every core
+       cycle, outside the handshake that holds it steady.
+     - moderate
+     - It takes the data only on its own qualified write.
+     - sign-off crossings of the top, ``test=registers``
+   * - 33
+     - Each SRAM clock pin, hung on a leaf net after the tree, loads it like
+       forty flops and clocks the registers below it about 15 ps late.
+     - moderate
+     - Each SRAM clock pin gets a buffer of its own two levels up the tree.
+     - ``make check-slice-skew`` (runs/slice-port-skew.rst)
+   * - 34
+     - Sign-off's drop analysis of the top draws each slice's power along one
+       row of its pins, so it reads 3.45% at the slices and cannot show the
+       top's real drop at the landing points.
+     - moderate
+     - None in the design. Listed as a fault of the analysis; the top's own
+       cells are judged from the same run instead.
+     - ``make check-top-drop`` (runs/signoff-top.rst); the drop at the
+       landing points with the slices' real spread is not measured
 
 Section names in the fix column are those of the interface specification.

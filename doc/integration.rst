@@ -14,7 +14,9 @@ Hand-off views
 --------------
 
 The layout flow builds the views below from a clean checkout (``make slice``
-and ``make top``). None of them is signed off.
+and ``make top``). The slice's views come from a layout that passes its whole
+sign-off. The top's pass every check of its whole run but the drop check
+(What is not delivered yet).
 
 .. list-table::
    :header-rows: 1
@@ -28,29 +30,30 @@ and ``make top``). None of them is signed off.
      - ``plp_slice``
      - the one slice layout, placed four times. The SRAMs are empty cells,
        because the kit draws them as abstracts alone.
-     - built, not signed off
+     - signed off
    * - abstract LEF
      - ``plp_slice``
      - outline, pins, M5 supply straps, M1 to M5 closed over the whole slice
-     - built, not signed off
+     - signed off
    * - Liberty timing models
      - ``plp_slice``
-     - one per corner (SS, TT, FF), from the routed slice with its
-       extracted parasitics
-     - built, not signed off
+     - one per corner (SS, TT, FF), each written in a session of its own
+       from the routed slice with its extracted parasitics, with the port
+       registers' mean clock insertion beside it (``plp_slice_CORNER.insertion``)
+     - signed off
    * - netlist, SPEF
      - ``plp_slice``
      - Verilog after routing, parasitics extracted from the final layout
-     - built, not signed off
+     - signed off
    * - GDS
      - ``plp_top``
      - revision A with the slice GDS merged in
-     - routed, not signed off
+     - all checks but the drop pass
    * - netlist, SPEF
      - ``plp_top``
      - Verilog after routing with the slices as instances, extracted
        parasitics
-     - routed, not signed off
+     - all checks but the drop pass
    * - SDC
      - each level
      - one constraints file a level, arranged by clock and interface, which
@@ -142,9 +145,9 @@ Supply
 The block takes VDD and VSS on its M7 straps, which run the full height at a
 20 um pitch. The chip's grid must connect to every M7 strap. The block's
 static drop limit, 2% per rail (0.8% in the slice and 1.2% at the top), is
-counted from the M7 straps, so drop above M7 belongs to the chip. The block
-draws about 147 mW, or about 210 mA at 0.7 V (*estimate*, the plan, Power).
-No power or drop analysis has run.
+counted from the M7 straps, so drop above M7 belongs to the chip. On the
+workload the block draws 185.2 mW, about 265 mA at 0.7 V, of which the four
+slices take 42.2 mW each (Top sign-off, runs).
 
 Revision B
 ----------
@@ -165,14 +168,11 @@ Revision B has not been built.
 What is not delivered yet
 -------------------------
 
-Neither level is signed off. The slice is routed to its GDS and views, and
-sign-off's slack, electrical and clock checks pass on it, while DRC, LVS, the
-power grid and IR drop have not run (Slice from placement to GDS). The top is
-routed with no route violations. Its slack and clock checks pass and its
-electrical check fails on eight pins over the slew limit at SS, all on channel
-repeater chains. DRC, LVS, the power grid, IR drop and flat timing across the
-levels have not run at the top (Top repeaters in the channels and scripted
-clock trunk). Revision B has not been built. The sizes and pin positions on
-this page are those of the routed revision A, and the power figures are
-estimates. The testbench's twelve runs pass on the RTL (Testbench), and the
-scan shift simulation through every chain has not run.
+The slice is signed off (Slice sign-off, runs). The top passes every check
+of its whole run but the static drop. That analysis draws each slice's power
+along one row of the slice's pins, which loads one M6 strap pair with the
+whole slice and reads 3.45% (VDD) and 3.66% (VSS) against 1.2%. The top's own
+cells read 1.07% and 1.01% in the same run, and the drop with the slices'
+power spread over their landing points has not been measured (Top sign-off,
+runs). Revision B has not been built. The sizes and pin positions on this
+page are those of the routed revision A.

@@ -18,7 +18,14 @@ the top.
 This page started as the plan, written before the design was built, and now
 describes the design as built. The derivations are kept. A figure that comes
 from a run names its run record, and a figure marked *estimate* still rests on
-cell counts, cell sizes or layer data alone. Neither level is signed off.
+cell counts, cell sizes or layer data alone. The slice passes its whole sign-off. The top
+passes all but its drop check, whose analysis draws each slice's power along
+one row of its pins (Top sign-off, runs), and revision B is not built.
+
+The RTL is frozen at commit ``2d68834``, the last change that a sign-off
+report called for (the log pointer's qualified capture). A later RTL change
+needs a reason from a report, a review or a failing test, written in its
+commit.
 
 Levels, clocks and modes
 ------------------------
@@ -709,13 +716,26 @@ the gated trees against the column's own and left the gated registers up to
 240 ps late, so each clock gate takes its clock at the column branch's end.
 
 In the slice the tree is built of SLVT buffers, which cut its insertion from
-402 to 419 ps with LVT to 266 to 283 ps. Each SRAM clock pin joins the net of
-the leaf buffer nearest it, one buffer ahead of the flops, because the SRAM's
-240 ps read starts the SRAM to lane CRC path and clocks hung on the leaf nets
-came 56 ps after the capturing flops (Slice from placement to GDS, Runs). The
-manifest SRAMs at the top joined a branch net and are clocked about 290 ps
-ahead of the column's registers. Timing meets with it, but they should hang
-on the column tree.
+402 to 419 ps with LVT to 266 to 283 ps. Each SRAM clock pin gets a BUFx8 of
+its own, fed from the net two buffers above the leaf nearest it, so that the
+SRAM is clocked about one buffer ahead of the flops that take its read data.
+Hung directly on a leaf net, an SRAM pin loaded it like forty flops and
+clocked the registers below it about 15 ps late (Slice port-register skew,
+runs). The manifest SRAMs at the top joined a branch net and are clocked
+about 290 ps ahead of the column's registers. Timing meets with it, but they
+should hang on the column tree.
+
+The branches are of equal length but not of equal delay once routed, and the
+slices' port registers are clocked their insertion after the slice clock
+pins. The slice's views carry that insertion beside each timing model (the
+port registers' mean late clock arrival behind the pin: 270.1 ps at SS,
+173.2 ps at FF). In the repair round on the routed top, each early slice
+branch gets buffers until it lies within half a buffer of the latest slice
+pin, and the column's branch until its port registers lie within half a
+buffer of that pin plus the insertion (Top: repeater lanes, strip supply and
+clock balance, runs). Balanced at the tree on estimated wires, the slice pins
+came 100 ps later once routed and the column 70 ps late, so the balance
+waits for the route.
 
 Registers on port paths at both levels must lie within 25 ps of their mean,
 at SS and at FF. The plan split that budget as follows (*estimate*, with about
@@ -735,28 +755,26 @@ at SS and at FF. The plan split that budget as follows (*estimate*, with about
    * - east column tree matched to the slices' insertion delay
      - ±7 ps
 
+Measured on the routed layouts of both levels:
+
 .. list-table::
    :header-rows: 1
 
-   * - level
-     - latency at SS
-     - port skew
-     - clock slew
-     - record
-   * - slice
-     - 271 ps
-     - 13.5 ps
-     - 35.9 ps
-     - Slice from placement to GDS, Results
-   * - top
-     - 707 ps
-     - 7.8 ps
-     - 26.4 ps
-     - Top repeaters in the channels and scripted clock trunk, Route
+   * - figure
+     - SS
+     - FF
+     - check
+   * - slice port registers about their mean
+     - 7.4 ps
+     - 6.7 ps
+     - ``make check-slice-skew``
+   * - port registers about their mean, flat across the levels
+     - 21.0 ps
+     - 13.1 ps
+     - ``make check-flat``
 
-Both levels pass sign-off's clock checks there. The top is timed with the
-slices' timing models, so the spread across the levels is not yet checked
-flat.
+Sign-off's clock checks pass at both levels, each with its own registers
+(runs/signoff-slice.rst, runs/signoff-top.rst).
 
 Power
 -----
@@ -764,19 +782,26 @@ Power
 - Slice: M1 and M2 rails and M5 strap pairs (0.12 um wide, 0.072 um apart)
   at a 5.4 um pitch. The M5 straps cross the SRAMs' M4 supply rails. The
   slice's supply pins are its M5 straps.
-- Top: M1 and M2 rails and M5 straps at 10.8 um in the strips, channels and
-  east column, and no top M5 over the slices, where the pins reach them. An
-  M6 and M7 mesh at a 20 um pitch covers the whole die and lands on the
-  slices' M5 straps. The plan's sparser 40 um over the logic bands was not
-  used. The supply enters on the M7 straps.
+- Top: M1 and M2 rails, with M3 and M5 straps at 5.4 um in the channels and
+  the east column. The strips under and over the slices have no M5, where
+  the pins reach the slices, so their rails rise on the M3 straps to an M6
+  pair along each strip. Over the slices an M6 mesh at 10 um, starting just
+  inside their south edge, lands on the slices' M5 straps, and M7 straps at
+  20 um cover the whole die and carry the supply pins. The plan's 20 um over
+  the SRAM bands and 40 um over the logic proved too sparse (Top: repeater
+  lanes, strip supply and clock balance, runs).
 - The static drop is split as 0.8% in the slice and 1.2% at the top, 2% per
   rail in all. At 0.7 V that is 5.6 mV and 8.4 mV.
-- The slice's drop analysis is to be fed at the points where the top's M6
-  straps land on its M5 straps, so the slice's share includes the M5 between
-  them.
+- The slice's drop analysis is fed at the points where the top's M6 straps
+  land on its M5 straps (377 a rail, generated from the top's layout into
+  the slice's sign-off configuration), so the slice's share includes the M5
+  between them.
 
-No power, grid or drop analysis has run at either level. Every figure below is
-the plan's.
+Sign-off measured, on the workload's activity: the slice at 42.2 mW and
+0.53% of drop, the top at 185.2 mW with the slices, 3.45% as the
+analysis draws the slices and 1.07% over the top's own cells. The top's analysis draws
+each slice's power at one point of its M5 pins near its centre, which is
+harsher than the slice's real spread. The plan's figures follow.
 
 .. list-table::
    :header-rows: 1
@@ -848,7 +873,8 @@ The only unscanned flops are the four of the two reset synchronizers. After
 the clock tree each slice chain keeps its flops but visits them leaf net by
 leaf net, which cut hold repair from 4,225 cells to 1,855 in that run (Slice
 from placement to GDS, Runs). The top's chains keep their placement order.
-The scan shift simulation through every chain has not run.
+Every chain of both levels shifts its pattern in the scan shift simulation
+(``make check-scan``, Scan shift through every chain, runs).
 
 Revision B
 ----------

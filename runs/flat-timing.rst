@@ -139,6 +139,59 @@ more insertion at SS (35 at FF), or the slice branches as much less, and the
 slice's own port registers, the chain ends included, need a tighter spread.
 That work belongs to the layout, and this check will show when it holds.
 
+Rerun after the clock balance
+-----------------------------
+
+The slice's SRAM clock buffers (runs/slice-port-skew.rst) and the top's
+branch balance on the routed wires (runs/layout-top-lanes.rst) took both
+causes away. Rerun on the layouts that ``make top`` built from commit
+``f805348``, every session passes::
+
+   FLAT TIMING PASS func_ss
+   FLAT TIMING PASS func_ff
+   FLAT TIMING PASS shift_ss
+   FLAT TIMING PASS shift_ff
+
+   clk: 1482 port registers, mean 708.2 ps, farthest 21.0 ps from it
+     top          330 registers, mean  -10.5 ps, from  -12.9 to  +11.8 ps
+     u_slice0     288 registers, mean  +12.2 ps, from   +7.3 to  +21.0 ps
+     u_slice1     288 registers, mean   -3.2 ps, from   -8.1 to   +5.6 ps
+     u_slice2     288 registers, mean   +1.5 ps, from   -3.4 to  +10.3 ps
+     u_slice3     288 registers, mean   +1.6 ps, from   -3.3 to  +10.4 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup WNS (ps)
+     - hold WNS (ps)
+     - port skew, ``clk`` (ps)
+     - port skew, ``ring_clk`` (ps)
+   * - func, SS
+     - +56.4
+     - +31.5
+     - 21.0
+     - 1.1
+   * - func, FF
+     - +306.4
+     - +4.3
+     - 13.1
+     - 0.9
+   * - shift, SS
+     - +195.3
+     - +31.5
+     - 21.0
+     - 1.1
+   * - shift, FF
+     - +631.7
+     - +4.3
+     - 13.1
+     - 0.9
+
+Slice 0 lies 12 ps after the others because its branch took one balance
+buffer where it was 9.6 ps short, and the buffer gave about 15 ps. The flat
+hold at FF has 4.3 ps left, on the ``pg_tdest`` outputs.
+
 Seen failure
 ------------
 

@@ -115,3 +115,14 @@ Not checked
   runs/flat-timing.rst) and in sign-off.
 - Fault coverage and pattern generation.
 - The SRAMs, which have no scan and no bypass.
+
+Rerun on the final layouts
+--------------------------
+
+On the layouts that ``make top`` built from commit ``f805348``, with the
+slice's SRAM clock buffers and the top's balance buffers in, the check
+passes with the same chains::
+
+   plp_top:    71     184         188  ring_clk  u_ring.cross_write_data[11]$_DFFE_PP_  pass
+   plp_top: 72 chains, 21948 flops, lengths 184 to 398, every chain delivers its pattern
+   SCAN SHIFT PASS
