@@ -290,8 +290,7 @@ compare and subtract followed by a select. At synthesis the top's latest path
 ran from the scheduler's active image register through the round-robin search
 into the die field of the command register, with 2 ps to spare (Slice
 synthesis at FIFO depths 4 to 12, Findings). After routing the top meets
-1.25 ns with +41.3 ps at SS (Top repeaters in the channels and scripted clock
-trunk, Results).
+1.25 ns with +74.4 ps at SS (Top sign-off, runs).
 
 Size
 ----
@@ -673,9 +672,9 @@ have 850 ps, of which the top's register and its fan-out to four slices take
 about 120 ps and the wire about 260 ps (*estimate*), leaving about 400 ps.
 
 The routed top meets these paths with the slices' timing models, with
-+41.3 ps setup and +10.6 ps hold on extracted wire (Top repeaters in the
-channels and scripted clock trunk, Results). Flat timing across the levels has
-not been run.
++74.4 ps setup and +10.2 ps hold at sign-off (Top sign-off, runs). Timed flat
+across the levels with each slice's own parasitics, they meet with +56.4 ps
+setup at SS and +4.3 ps hold at FF (Flat timing across the hierarchy, runs).
 
 Repeaters
 ~~~~~~~~~
@@ -683,20 +682,23 @@ Repeaters
 The top has only M6 and M7 over the slices and no rows there. Every net on a
 slice's crossbar, command, insert, lane CRC, header or reset pin, and every
 net between the west strip and the east column, gets one BUFx4 in each channel
-between its driver and its farthest load, at a height on the line between
-them. The repeaters and their nets are kept from repair, which had put them
-into the north strip and missed by about 550 ps. A crossbar word between the
-column and the lane of one slice crosses no channel and stays unbuffered.
+between its driver and its farthest load. A load that placement put into a
+strip just short of a channel centre is served from that channel. The
+repeaters and their nets are kept from repair, which had put them into the
+north strip and missed by about 550 ps. A crossbar word between the column
+and the lane of one slice crosses no channel and stays unbuffered.
 
-The flow placed 3,107 repeaters on 1,698 nets in the channels at x = 172.9,
-340.5, 508.1 and 676.7 um, near the 3,280 crossings counted above. At the
-column's channel 79 of them were legalized into the north strip and 10 into
-the south strip. After routing, 398 repeaters whose loads saw more than 80% of
-the 320 ps slew limit grew to BUFx12f, and 108 BUFx12f stand beside the
-registers or slice pins whose wire to the first channel was that slow. Eight
-pins at SS are still over the limit, all on repeater chains (Top repeaters in
-the channels and scripted clock trunk, Repeaters, Route and Open and
-unchecked).
+Each net keeps one height, its lane, in every channel, so that each stretch
+over a slice runs straight on M6. The lanes fill the slices' height evenly,
+nets to north pins in the upper part. With the height on the line from
+driver to load, a third of the long wires ran 1.2 to 2 times their length
+down to a free track and back, and 19 pins were too slow at SS (Top:
+repeater lanes, strip supply and clock balance, runs). The flow places 3,358
+repeaters on 1,698 nets in the channels at x = 172.9, 340.5, 508.1 and
+676.7 um. After routing, the repeaters whose loads see more than 80% of the
+320 ps slew limit grow to BUFx12f, and a BUFx12f stands beside each register
+or slice pin whose wire to the first channel is that slow. Sign-off finds no
+pin over the limit.
 
 Clocking
 --------
