@@ -105,7 +105,7 @@ Other targets:
 | `make place` | both levels through placement, a database a stage |
 | `make slice` | the slice to GDS, with its views for the top |
 | `make top` | the top to GDS with the slice merged |
-| `make signoff` | both levels from a clean checkout to GDS, the whole sign-off of each, and every own check (scripts/signoff.sh) |
+| `make signoff` | both levels from a clean checkout to GDS, the whole sign-off of each, and every own check (scripts/signoff.sh); 30 minutes on 8 threads, and it fails until every level gives SIGNOFF PASS (runs/make-signoff.rst) |
 | `make feed-points` | the slice's supply feed points from the top's layout (signoff/plp_slice.feed.toml) |
 | `make model` | the two Murphi models (needs the Debian package rumur; not in CI) |
 | `tb/run.sh [TEST]` | the testbench in Verilator |
