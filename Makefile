@@ -161,13 +161,13 @@ ci:
 	scripts/ci.sh
 
 # SIGN-OFF
-# Both levels from synthesis to GDS, the whole sign-off run of each and the
-# own checks of the routed layouts (scripts/signoff.sh).
+# Both levels and revision B from synthesis to GDS, the whole sign-off run of
+# each and the own checks of the routed layouts (scripts/signoff.sh).
 .PHONY: signoff check-layout
 check-layout: $(SLICE)/final.def $(TOP)/final.def
 	python3 scripts/check_floorplan.py $(BUILD_DIR) --stage final --slice-netlist $(plp_slice_NETLIST)
 
-signoff: slice top
+signoff: slice top top-b
 	scripts/signoff.sh
 
 # SLICE FEED POINTS
@@ -181,6 +181,36 @@ feed-points: $(TOP)/final.def $(SLICE)/views/plp_slice.lef scripts/feed_points.p
 # Stands in for sign-off's drop figure of the top, which draws each slice's
 # power along one row of its pins (signoff/pending). It reads the per-pin
 # voltages of the last whole sign-off run of the top.
+# DROP_LEVEL names the configuration: plp_top, or plp_top_b for revision B.
+DROP_LEVEL ?= plp_top
+
 .PHONY: check-top-drop
-check-top-drop: $(TOP)/final.def scripts/top_cell_drop.py
-	python3 scripts/top_cell_drop.py build/signoff/plp_top/ir --def $(TOP)/final.def
+check-top-drop: $(BUILD_DIR)/$(DROP_LEVEL)/final.def scripts/top_cell_drop.py
+	python3 scripts/top_cell_drop.py build/signoff/$(DROP_LEVEL)/ir --def $(BUILD_DIR)/$(DROP_LEVEL)/final.def
+
+# REVISION B
+# The top with its east strip ceded, made from revision A's routed database
+# by an ECO stage and the top's own final stage.
+TOP_B := $(BUILD_DIR)/plp_top_b
+plp_top_b_ENV    = $(plp_top_ENV) START_DB=$(TOP)/final.odb
+plp_top_b_INPUTS = $(plp_top_INPUTS)
+
+$(eval $(call layout_step,plp_top_b,10_eco,flow/plp_top_b/narrow.tcl,$(TOP)/final.odb,$(TOP_B)/10_eco.odb))
+$(eval $(call layout_step,plp_top_b,final,flow/plp_top/route.tcl,$(TOP_B)/10_eco.odb,$(TOP_B)/final.odb))
+
+# As the gds macro does for the top, except that the GDS's top cell keeps
+# the module's name, which the DEF carries.
+$(TOP_B)/final.gds: $(TOP_B)/final.def $(SLICE)/views/plp_slice.lef $(SLICE)/final.gds scripts/merge_gds.py
+	mkdir -p $(TOP_B)/gds
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(TOP_B)/gds/klayout.lyt --reference-dir $(TOP_B) --lef-files $(KIT_LEFS) $(SLICE)/views/plp_slice.lef \
+	  > $(TOP_B)/logs/gds.log 2>&1
+	GDS_ALLOW_EMPTY='fakeram.*|plp_slice' klayout -zz -rd design_name=plp_top -rd in_def=$< -rd in_files="$(KIT_GDS)" \
+	  -rd seal_file= -rd layer_map= -rd tech_file=$(TOP_B)/gds/klayout.lyt \
+	  -rd out_file=$(TOP_B)/gds/without_blocks.gds \
+	  -r $(FLOW_HOME)/util/def2stream.py >> $(TOP_B)/logs/gds.log 2>&1 || { tail -20 $(TOP_B)/logs/gds.log; exit 1; }
+	python3 scripts/merge_gds.py $(TOP_B)/gds/without_blocks.gds $(SLICE)/final.gds --cell plp_slice -o $@ \
+	  >> $(TOP_B)/logs/gds.log 2>&1 || { tail -5 $(TOP_B)/logs/gds.log; exit 1; }
+
+.PHONY: top-b
+top-b: $(TOP_B)/final.gds $(TOP_B)/final.v $(TOP_B)/final.spef

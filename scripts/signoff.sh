@@ -34,11 +34,14 @@ signoff_level() {
 }
 
 # SIGN-OFF, ONE LEVEL AT A TIME
-# The top's run reads the slice's views and asks for a passed run of the
-# slice on the same GDS, so the slice goes first.
+# The top's runs read the slice's views and ask for a passed run of the
+# slice on the same GDS, so the slice goes first. Revision B follows
+# revision A, whose layout its frozen table compares against.
 step signoff-slice signoff_level plp_slice
 step signoff-top signoff_level plp_top
 step top-drop make check-top-drop
+step signoff-top-b signoff_level plp_top_b
+step top-b-drop make check-top-drop DROP_LEVEL=plp_top_b
 
 # OWN CHECKS ON THE ROUTED LAYOUTS
 step layout make check-layout
