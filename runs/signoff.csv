@@ -30,3 +30,19 @@ plp_top,setup_slack_ns,0.074408
 plp_top,synth_cells,13055
 plp_top,timed_endpoints,18444
 plp_top,wire_length_um,860150
+plp_top_b,bench_flush_cycles,1573
+plp_top_b,bench_flush_gap_cycles,0
+plp_top_b,bench_holdup_cycles,9
+plp_top_b,cell_area_um2,3239.03
+plp_top_b,core_area_um2,96149.6
+plp_top_b,die_area_um2,97077.2
+plp_top_b,excepted_endpoints,1108
+plp_top_b,exceptions,8
+plp_top_b,hold_slack_ns,0.009799
+plp_top_b,max_delays_ns,1.25
+plp_top_b,period_ns,1.25
+plp_top_b,power_mw,185.198
+plp_top_b,setup_slack_ns,0.074412
+plp_top_b,synth_cells,13055
+plp_top_b,timed_endpoints,18444
+plp_top_b,wire_length_um,861074
