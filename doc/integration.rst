@@ -1,9 +1,8 @@
 Boxer-PLP integration notes
 ===========================
 
-Boxer-PLP (``plp_top``) is a hard block of 730.512 x 133.65 um in revision A
-(the plan, Floorplan, Die). Revision B is planned at 726.768 x 133.65 um and
-has not been built. The block
+Boxer-PLP (``plp_top``) is a hard block of 730.080 x 133.65 um in revision A
+and 726.354 x 133.65 um in revision B (the plan, Floorplan, Die). The block
 holds four copies of one hardened lane slice (``plp_slice``) and 26 SRAMs, and
 routes on M1 to M7. The three 512-bit streams and ``die_busy`` are on the
 south edge, the power manager on the east edge, clocks, resets and the ring on
@@ -152,18 +151,18 @@ slices take 42.2 mW each (Top sign-off, runs).
 Revision B
 ----------
 
-Revision B cedes a full-height strip at the east edge to the power manager.
-Revision A's floorplan sets it at 3.744 um, from the east column's area less
-its SRAMs, and the width is still to be settled from the placed column (the
-plan, Revision B). Its RTL, logic and slice GDS are those of revision A.
-Revision B has not been built.
+Revision B cedes a full-height strip of 3.726 um at the east edge to the power
+manager (the plan, Revision B). Its RTL, logic and slice GDS are those of
+revision A, and it is built from revision A's routed database
+(``make top-b``).
 
 - Every south, west and north pin keeps its position and layer. All south and
-  north pins already lie west of the strip in revision A, the last south pin
-  at about 721.0 um against the strip's edge at 726.768 um.
-- The ``pm_`` pins on the east edge move with the edge and may slide along
-  it, in the same order and on the same layer.
-- The M7 straps inside the strip are removed.
+  north pins lie west of the strip, the last south pin at about 721.0 um
+  against the new edge at 726.354 um.
+- The ``pm_`` pins on the east edge move with the edge, on M4, at their
+  revision A heights and in their order.
+- No M7 strap lay in the strip, so the chip's grid meets the same M7 straps
+  in both revisions.
 
 What is not delivered yet
 -------------------------
@@ -174,5 +173,6 @@ along one row of the slice's pins, which loads one M6 strap pair with the
 whole slice and reads 3.45% (VDD) and 3.66% (VSS) against 1.2%. The top's own
 cells read 1.07% and 1.01% in the same run, and the drop with the slices'
 power spread over their landing points has not been measured (Top sign-off,
-runs). Revision B has not been built. The sizes and pin positions on this
-page are those of the routed revision A.
+runs). Revision B passes the same checks as revision A and has the same drop
+figure and cause (Revision B, runs). The sizes and pin positions on this page
+are those of the routed layouts.

@@ -498,7 +498,7 @@ so every slice's M5 pins land on the top's M5 tracks.
      - 12 um rounded down. The command and lane CRC registers stand at the
        column's side.
    * - east column
-     - 47.952 um
+     - 47.52 um
      - from the top's cell area, below
 
 The wires crossing the channel between slices k and k + 1 are the crossbar
@@ -527,15 +527,15 @@ margin and the revision B strip, and the top's cells and SRAMs at the slices'
      - (41.48 − 0.1 x 1,404.5 / 133.65) / 0.9
      - 44.92
    * - width for cells and SRAMs at 53%
-     - (1,961.8 + 1,404.5) / 0.53 / 133.65
-     - 47.52
+     - (1,959.4 + 1,404.5) / 0.53 / 133.65
+     - 47.49
    * - column width, rounded up to 0.432 um
-     - 111 x 0.432
-     - 47.952
+     - 110 x 0.432
+     - 47.52
 
-The top's cell area of 1,961.8 um\ :sup:`2` is the synthesized netlist's, from
-the floorplan's outline report in the run of Top repeaters in the channels and
-scripted clock trunk. It includes the ring node's cells, which stand in the
+The top's cell area of 1,959.4 um\ :sup:`2` is the synthesized netlist's at
+the frozen RTL, from the floorplan's outline report of the layout that the
+sign-off runs read. It includes the ring node's cells, which stand in the
 west strip. The two manifest SRAMs (16.72 x 42 um) stand MY, one above the
 other, at the column's north end against its west side (lower edges at
 44.59 and 89.57 um), with their pins facing the logic to the east.
@@ -550,14 +550,14 @@ Die
      - arithmetic
      - um
    * - width (revision A)
-     - 10.368 + 3 x 167.616 + 157.464 + 11.88 + 47.952
-     - 730.512
+     - 10.368 + 3 x 167.616 + 157.464 + 11.88 + 47.52
+     - 730.080
    * - height
      - 2.97 + 126.63 + 4.05
      - 133.65
-   * - width (revision B, not built)
-     - 730.512 − 3.744
-     - 726.768
+   * - width (revision B)
+     - 730.080 − 69 x 0.054
+     - 726.354
 
 The slices' lower left corners are at x = 10.368, 177.984, 345.6 and
 513.216 um, all at y = 2.97 um, as placed in the run of Top repeaters in the
@@ -575,7 +575,7 @@ Die pins
 - South edge, under the east column: the stream controls, then
   ``die_busy[0..63]``, on M5 at 0.384 um from 684.56 um to about 721.0 um.
   The floorplan stops with an error if a south pin reaches within 1 um of the
-  revision B strip, which starts at 726.768 um.
+  revision B strip, which starts at 726.354 um.
 - North edge: ``scan_in`` and ``scan_out`` chain by chain on M5, the 32 of
   slice i straight over its own scan pins and the top's 16 over the east
   column from 684.56 um.
@@ -882,15 +882,19 @@ Revision B
 ----------
 
 Revision B cedes a full-height strip at the east edge worth a tenth of the top
-column's free area in revision A. The floorplan takes the column's area less
-its two SRAMs, 0.1 x (47.952 x 133.65 − 1,404.5) / 133.65 = 3.744 um. The plan
-defined the free area as the column's area less its SRAMs and its placed
-cells, which gives a narrower strip, so the width must still be settled from
-revision A's placed column.
+column's free area in revision A. We take the free area as the column's area
+less its two SRAMs: 0.1 x (47.52 x 133.65 − 1,404.5) / 133.65 = 3.701 um,
+rounded up to 69 sites of 0.054 um, 3.726 um. Read as the column less its
+SRAMs and its placed cells, the share would be 2.428 um, so the strip cedes
+at least a tenth under either reading.
 
-It is to be built from revision A's routed database, with the same RTL and
-the same slice GDS. The column's logic is placed again in
-47.952 − 3.744 = 44.208 um and the M7 straps in the strip are removed. Every
-south, west and north pin keeps its position and layer. The ``pm_`` pins move
-with the east edge and may slide along it, in order. Revision B has not been
-built.
+Revision B is made from revision A's routed database, with the same RTL and
+the same slice GDS (``make top-b``, Revision B, runs). The die and core lose
+the strip, the rows end at the new core edge with new end caps, the rails,
+the M6 straps and the one M5 strap in the strip are cut back, and the
+1,349 cells that reached into the strip are placed again just west of it
+with every other cell held. The 52 ``pm_`` pins move onto the new east edge
+on M4, at their old heights and in their order. Every south, west and north
+pin keeps its position and layer, and no M7 strap lay in the strip. The
+sign-off configuration ``plp_top_b`` holds the logic, the pins and their
+order to revision A's layout, with the ``pm_`` pins excepted.

@@ -51,7 +51,7 @@ Excerpts of the report::
    * - cells at synthesis, top alone / all levels
      - 13,055 / 53,061
    * - die
-     - 730.512 x 133.65 um
+     - 730.080 x 133.65 um
 
 The drop
 --------

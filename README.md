@@ -16,7 +16,9 @@ the manifest with its two 256x64 SRAMs and the register ring node.
 PASS, runs/signoff-slice.rst). The top, revision A, passes 28 of the 29
 checks of its whole run, and its drop check fails because the analysis draws
 each slice's power along one row of its pins (listed with 'tool:' in
-signoff/pending, runs/signoff-top.rst). Revision B is not built.
+signoff/pending, runs/signoff-top.rst). Revision B, made from revision A's
+routed layout, gives SIGNOFF OPEN with that same drop as its one open check
+(runs/revision-b.rst).
 
 RTL freeze: the RTL is frozen at commit `2d68834`. A later RTL change needs a
 reason from a report, a review or a failing test, written in its commit.
@@ -49,6 +51,7 @@ are kept in runs/signoff.csv.
 | port registers about their mean | 25 ps at SS and FF | slice 7.4 / 6.7 ps, flat 21.0 / 13.1 ps | `make check-slice-skew`, `make check-flat` |
 | static drop | 0.8% slice, 1.2% top | 0.53% slice (fed where the top's M6 lands), 3.45% top as sign-off draws the slices (a 'tool:' row), 1.07% over the top's own cells (`make check-top-drop`) | sign-off ir |
 | DRC, LVS | clean | pass at both levels (the deck runs on a sample of windows) | sign-off drc, lvs |
+| revision B strip | a tenth of the column's free area | 3.726 um, die 730.080 to 726.354 um | runs/revision-b.rst |
 | scan | 16 chains a slice, 8 at the top, chain 71 ring-only | all 72 shift their patterns | `make check-scan`, runs/scan-shift.rst |
 | no unknown control output after reset | none | none | `make check-reset-x`, runs/reset-x.rst |
 
@@ -68,6 +71,9 @@ Closed:
 - The slice's whole sign-off: SIGNOFF PASS on the layout of `f805348`.
 - The top's whole sign-off but its drop check: timing, clocks, electrical,
   crossings, equivalence, gate-level bench, power, DRC, LVS and levels pass.
+- Revision B (`make top-b`, configuration `plp_top_b`): 726.354 um wide, the
+  `pm_` pins on the new edge, logic, pins and pin order held to revision A by
+  the frozen table; its whole sign-off passes all but the same drop check.
 - Own checks, each seen to fail once on a bad input: floorplan, layout and
   scan targets (`make check-layout`), scan shift (`make check-scan`), flat
   timing and port-register skew (`make check-flat`, `make
@@ -82,7 +88,7 @@ Open (each miss with its figure is in signoff/pending):
   its pins and reads 3.45% (VDD) and 3.66% (VSS) against 1.2%. The top's own
   cells read 1.07% and 1.01% in the same run, and the drop with the slices'
   power spread as it really is has not been measured.
-- Revision B is not built.
+- Revision B's drop check, for the same reason as revision A's.
 - Two of the specification's locked limits misstate the requirements: the
   planned cells are twice the requirements' estimates, and the flush bound
   admits 1,700 cycles where the requirements say under 1,700. Both are listed
@@ -108,7 +114,8 @@ Other targets:
 | `make place` | both levels through placement, a database a stage |
 | `make slice` | the slice to GDS, with its views for the top |
 | `make top` | the top to GDS with the slice merged |
-| `make signoff` | both levels from a clean checkout to GDS, the whole sign-off of each, and every own check (scripts/signoff.sh); 30 minutes on 8 threads, and it fails until every level gives SIGNOFF PASS (runs/make-signoff.rst) |
+| `make top-b` | revision B from revision A's routed layout, to GDS |
+| `make signoff` | both levels and revision B from a clean checkout to GDS, the whole sign-off of each, and every own check (scripts/signoff.sh); 30 minutes on 8 threads before revision B joined it, which adds about 17 (runs/make-signoff.rst, runs/revision-b.rst); it fails until every level gives SIGNOFF PASS |
 | `make feed-points` | the slice's supply feed points from the top's layout (signoff/plp_slice.feed.toml) |
 | `make model` | the two Murphi models (needs the Debian package rumur; not in CI) |
 | `tb/run.sh [TEST]` | the testbench in Verilator |
