@@ -1,6 +1,8 @@
 kind = "block"
 kit = "asap7"
-cells = 52000
+# Planned cells: twice the logic cells of the frozen RTL's synthesis (10,004
+# at FIFO depth 12), since synthesis settings alone move the count by half.
+cells = 20000
 
 [[timing.clock]]
 name = ["clk"]
@@ -23,3 +25,8 @@ ir_drop_pct = 0.8
 [routing]
 top_layer = "M5"
 top_supply_layer = "M5"
+
+# Outline at 53% utilization of the frozen netlist's cells and SRAMs
+[[goal]]
+figure = "die_area_um2"
+max = 19940

@@ -1,6 +1,8 @@
 kind = "block"
 kit = "asap7"
-cells = 32000
+# Planned cells: about twice the top's synthesized cells at RTL freeze
+# (13,055), since synthesis settings alone move the count by half.
+cells = 26000
 
 [[timing.clock]]
 name = ["clk"]
@@ -84,7 +86,7 @@ top_supply_layer = "M7"
 
 [[goal]]
 figure = "bench_flush_cycles"
-max = 1700
+max = 1699
 
 [[goal]]
 figure = "bench_holdup_cycles"
@@ -93,3 +95,9 @@ max = 10
 [[goal]]
 figure = "bench_flush_gap_cycles"
 max = 0
+
+# Revision A: four slices, three channels of at most 12 um, the strips and
+# the east column
+[[goal]]
+figure = "die_area_um2"
+max = 97576

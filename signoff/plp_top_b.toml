@@ -1,4 +1,4 @@
-include = "signoff/plp_top.limits.toml"
+include = "signoff/plp_top_b.limits.toml"
 name = "plp_top_b"
 design = "designs/plp_top.json"
 
