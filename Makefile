@@ -19,11 +19,16 @@ SLICE       := $(BUILD_DIR)/plp_slice
 TOP         := $(BUILD_DIR)/plp_top
 SLICE_VIEWS := $(SLICE)/views/plp_slice.lef $(foreach corner,ss tt ff,$(SLICE)/views/plp_slice_$(corner).lib $(SLICE)/views/plp_slice_$(corner).insertion)
 
-plp_slice_ENV = NETLIST=$(plp_slice_NETLIST) SDC_FILE=$(plp_slice_SDC)
+plp_slice_ENV = NETLIST=$(plp_slice_NETLIST) SDC_FILE=$(plp_slice_SDC) LANDINGS=$(SLICE_LANDINGS)
 plp_top_ENV   = NETLIST=$(plp_top_NETLIST) SDC_FILE=$(plp_top_SDC) SLICE_VIEWS=$(SLICE)/views
+
+# Where the top's M6 mesh lands on the slice's M5 straps: the slice's supply
+# pin shapes (generated from the top's routed layout by make feed-points)
+SLICE_LANDINGS := signoff/plp_slice.feed.toml
 
 # Inputs of every stage of a level besides its own
 plp_slice_INPUTS = $(wildcard flow/common/*.tcl) flow/plp_slice/setup.tcl $(LAYOUT_INPUTS) $(plp_slice_SDC)
+plp_slice_FLOORPLAN_INPUTS = $(SLICE_LANDINGS)
 plp_top_INPUTS   = $(wildcard flow/common/*.tcl) flow/plp_top/setup.tcl $(LAYOUT_INPUTS) $(plp_top_SDC) $(SLICE_VIEWS)
 
 # STAGES
@@ -48,7 +53,7 @@ endef
 # detailed placement and repair, each from the database of the one before,
 # and the placed report
 define layout_stages
-$(call layout_step,$1,1_floorplan,flow/$1/floorplan.tcl,$($1_NETLIST) $($1_SDC),$(BUILD_DIR)/$1/1_floorplan.odb)
+$(call layout_step,$1,1_floorplan,flow/$1/floorplan.tcl,$($1_NETLIST) $($1_SDC) $($1_FLOORPLAN_INPUTS),$(BUILD_DIR)/$1/1_floorplan.odb)
 $(call layout_step,$1,2_scan,flow/$1/place.tcl,$(BUILD_DIR)/$1/1_floorplan.odb,$(BUILD_DIR)/$1/2_scan.odb)
 $(call layout_step,$1,3_global,flow/$1/place.tcl,$(BUILD_DIR)/$1/2_scan.odb,$(BUILD_DIR)/$1/3_global.odb)
 $(call layout_step,$1,4_stitch,flow/$1/place.tcl,$(BUILD_DIR)/$1/3_global.odb,$(BUILD_DIR)/$1/4_stitch.odb)

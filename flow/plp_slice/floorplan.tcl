@@ -71,7 +71,7 @@ tapcell -distance $tap_distance \
 
 # POWER GRID
 # M1 and M2 rails under M5 straps. The straps run over the SRAMs and meet
-# their M4 supply rails there; the slice's supply pins are the M5 straps.
+# their M4 supply rails there.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -87,6 +87,48 @@ define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_master \
   -halo [list $sram_halo $sram_halo $sram_halo $sram_halo]
 add_pdn_connect -grid sram -layers {M4 M5}
 pdngen
+
+# SUPPLY PINS
+# The top reaches the M5 straps only where its M6 mesh crosses them, at the
+# points that its routed layout gives (LANDINGS). Each supply pin shape is
+# one such landing, so the abstract states where the top connects, and the
+# top's drop analysis draws the slice's current there, not along the straps.
+set landings [read_file $::env(LANDINGS)]
+set m5 [[[block] getTech] findLayer M5]
+foreach net_name {VDD VSS} {
+  if {![regexp -line "^sources\\.$net_name = (.*)$" $landings -> entries]} {
+    error "no landings of $net_name in $::env(LANDINGS)"
+  }
+  set points [regexp -all -inline {\["M5", ([0-9.]+), ([0-9.]+)\]} $entries]
+  set bterm [[block] findBTerm $net_name]
+  set straps {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    odb::dbBPin_destroy $bpin
+  }
+  foreach {match x y} $points {
+    set x0 [dbu [expr {$x - $strap_width / 2}]]
+    set y0 [dbu [expr {$y - $landing_height / 2}]]
+    set x1 [dbu [expr {$x + $strap_width / 2}]]
+    set y1 [dbu [expr {$y + $landing_height / 2}]]
+    set on_strap 0
+    foreach strap $straps {
+      lassign $strap sx0 sy0 sx1 sy1
+      if {$x0 >= $sx0 && $x1 <= $sx1 && $y0 >= $sy0 && $y1 <= $sy1} {
+        set on_strap 1
+      }
+    }
+    if {!$on_strap} {
+      error "landing of $net_name at ($x, $y) is off its M5 straps"
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $m5 $x0 $y0 $x1 $y1
+    $bpin setPlacementStatus FIRM
+  }
+  puts "$net_name: [expr {[llength $points] / 3}] pin shapes at the top's landings on [llength $straps] straps"
+}
 
 # PINS
 # South: the stream words in the order of the die pins above them, with the

@@ -32,6 +32,7 @@ set strap_width 0.12
 set strap_spacing 0.072
 set strap_pitch 5.4
 set strap_offset 1.5
+set landing_height 0.288              ;# the top's M6 straps, which land on ours
 
 # ROUTING
 set signal_layers M2-M5
