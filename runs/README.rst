@@ -1,0 +1,692 @@
+Runs
+====
+
+This folder holds a short record (.rst) of every run that decided something
+in the synthesis, layout, checks or sign-off of the slice and of both
+revisions of the top. The table below has a row for each such run, failed
+and dropped ones included, in the order in which the runs were made, and
+each row points to the record that describes it. runs/signoff.csv is the
+sign-off command's own record of its whole runs, with one line a figure for
+each level that it judged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow (edges)
+     - DRC (router / deck)
+     - area (um\ :sup:`2` or %)
+     - verdict or outcome
+     - record
+   * - synthesis, depths 4 to 12
+     - plp_slice
+     - 7475ee7
+     - synthesis
+     - 0 to +28 (est.)
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - 1,218 to 1,997 (cells)
+     - no depth near 26,000 cells, depth 8 recommended
+     - runs/synthesis.rst
+   * - throughput, depths 4 and 12
+     - plp_top
+     - 022263e
+     - RTL simulation
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - pass, 12 of 12 runs at each depth
+     - runs/depths.rst
+   * - reset X, first
+     - plp_top
+     - not recorded
+     - RTL simulation
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - failed: ``pg_tdest`` unknown after reset
+     - runs/reset-x.rst
+   * - reset X, after fix
+     - plp_top
+     - dac5efe
+     - RTL simulation
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - RESET X PASS
+     - runs/reset-x.rst
+   * - slice placed, ``scan_en`` at 1.25 ns
+     - plp_slice
+     - 1b549c4
+     - placement
+     - +122.3
+     - not recorded
+     - +17.2
+     - not recorded
+     - not recorded
+     - not recorded
+     - met, ``scan_en`` paths timed at the core period
+     - runs/layout-scan-enable.rst
+   * - top placed, ``scan_en`` at 1.25 ns
+     - plp_top
+     - 1b549c4
+     - placement
+     - −127.1 (``scan_en``), −0.8 functional
+     - −42,620.9
+     - +29.2
+     - 845 (trial)
+     - not recorded
+     - not recorded
+     - failed: ``scan_en`` paths, trial route −549 ps
+     - runs/layout-scan-enable.rst, runs/layout-top-channels.rst
+   * - slice placed, ``scan_en`` multicycle
+     - plp_slice
+     - 1b549c4 + changes
+     - placement
+     - +88.4
+     - not recorded
+     - +17.1
+     - not recorded
+     - not recorded
+     - not recorded
+     - chosen, trial route −61.4 ps
+     - runs/layout-scan-enable.rst
+   * - top placed, ``scan_en`` multicycle
+     - plp_top
+     - 1b549c4 + changes
+     - placement
+     - +67.5
+     - 0
+     - +30.6
+     - some (trial), not counted
+     - not recorded
+     - not recorded
+     - chosen, trial route about −955 ps
+     - runs/layout-scan-enable.rst
+   * - CI placement
+     - plp_slice
+     - 1b549c4 + changes
+     - placement
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - pass, stitched netlist equal to the RTL
+     - runs/layout-ci-place.rst
+   * - slice route 1
+     - plp_slice
+     - 1b549c4 + changes
+     - detailed route
+     - −20.0 (GR)
+     - not recorded
+     - not recorded
+     - not recorded
+     - 895 / not run
+     - not recorded
+     - failed: violations at the corridor mouths
+     - runs/layout-slice-route.rst
+   * - slice route 2
+     - plp_slice
+     - 1b549c4 + changes
+     - global route
+     - not recorded
+     - not recorded
+     - not recorded
+     - 7
+     - not recorded
+     - not recorded
+     - failed: overflow under the middle corridor
+     - runs/layout-slice-route.rst
+   * - slice route 3
+     - plp_slice
+     - 1b549c4 + changes
+     - clock tree
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - failed: hold repair stopped at 7,170 buffers
+     - runs/layout-slice-route.rst
+   * - slice route 4
+     - plp_slice
+     - 1b549c4 + changes
+     - detailed route
+     - −213.2
+     - not recorded
+     - +5.2
+     - not recorded
+     - 0 / not run
+     - not recorded
+     - failed: setup after extraction
+     - runs/layout-slice-route.rst
+   * - slice route 5
+     - plp_slice
+     - 1b549c4 + changes
+     - detailed route
+     - −102.7 (GR)
+     - not recorded
+     - not recorded
+     - not recorded
+     - 65 / not run
+     - not recorded
+     - failed: shorts, extraction refused
+     - runs/layout-slice-route.rst
+   * - slice route 6
+     - plp_slice
+     - 1b549c4 + changes
+     - sign-off (groups)
+     - +97.2
+     - not recorded
+     - +12.6
+     - not recorded
+     - 0 / not run
+     - 58.4%
+     - chosen, slack, electrical and clocks PASS
+     - runs/layout-slice-route.rst
+   * - top, stock clock tree
+     - plp_top
+     - 1b549c4 + changes
+     - clock tree
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - dropped: 230 ps skew
+     - runs/layout-top-channels.rst
+   * - top repeaters, try 1
+     - plp_top
+     - 1b549c4 + changes
+     - placement
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - dropped: repair put 1,990 buffers back in the north strip
+     - runs/layout-top-channels.rst
+   * - top repeaters, try 2
+     - plp_top
+     - 1b549c4 + changes
+     - placement
+     - −238 (west strip to column)
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - failed: synthesis buffers left on those nets
+     - runs/layout-top-channels.rst
+   * - top, gated trees
+     - plp_top
+     - 1b549c4 + changes
+     - clock tree
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - failed: gated registers up to 240 ps late
+     - runs/layout-top-channels.rst
+   * - top, first detailed route
+     - plp_top
+     - 1b549c4 + changes
+     - detailed route
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - 69 / not run
+     - not recorded
+     - failed: crowded south strip, fences kept
+     - runs/layout-top-channels.rst
+   * - top, ``scan_en`` to ring flops
+     - plp_top
+     - 1b549c4 + changes
+     - not recorded
+     - −38.9 (``scan_en`` to ring flops)
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - failed: timed at 1.25 ns
+     - runs/layout-top-channels.rst
+   * - top, slew repair on global route
+     - plp_top
+     - 1b549c4 + changes
+     - global route
+     - not recorded
+     - not recorded
+     - not recorded
+     - a fifth of the die
+     - not recorded
+     - not recorded
+     - dropped: 17,317 buffers
+     - runs/layout-top-channels.rst
+   * - top, first repair on extraction
+     - plp_top
+     - 1b549c4 + changes
+     - sign-off (groups)
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0 / not run
+     - not recorded
+     - failed: 91 pins over the slew limit
+     - runs/layout-top-channels.rst
+   * - top, repeaters open to repair
+     - plp_top
+     - 1b549c4 + changes
+     - detailed route
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - 5,055 / not run
+     - not recorded
+     - dropped: 4,534 buffers
+     - runs/layout-top-channels.rst
+   * - top, grown repeaters
+     - plp_top
+     - 1b549c4 + changes
+     - sign-off (groups)
+     - +40.7
+     - not recorded
+     - +10.2
+     - 0 (trial 83)
+     - 0 / not run
+     - not recorded
+     - kept, slack and clocks PASS, electrical FAIL (8 pins over slew)
+     - runs/layout-top-channels.rst
+   * - scan shift, first
+     - both
+     - 168ae6e
+     - final
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - SCAN SHIFT PASS
+     - runs/scan-shift.rst
+   * - flat timing, first
+     - flat
+     - 168ae6e
+     - final
+     - −29.3
+     - not recorded
+     - −22.6
+     - not recorded
+     - not recorded
+     - not recorded
+     - failed: setup, hold, port skew 59.1 ps
+     - runs/flat-timing.rst
+   * - scan shift, slice rerouted
+     - both
+     - 168ae6e (top), slice not recorded
+     - final
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - SCAN SHIFT PASS
+     - runs/scan-shift.rst
+   * - flat timing, slice rerouted
+     - flat
+     - 168ae6e (top), slice not recorded
+     - final
+     - −37.5
+     - not recorded
+     - −27.7
+     - not recorded
+     - not recorded
+     - not recorded
+     - failed: setup, hold, port skew 59.9 ps
+     - runs/flat-timing.rst
+   * - top, first whole sign-off
+     - plp_top
+     - not recorded
+     - sign-off
+     - +21.8 flow (GR +7.6)
+     - not recorded
+     - +10.4 flow
+     - not recorded
+     - not recorded
+     - not recorded
+     - failed: slew (19 pins), drop
+     - runs/layout-top-lanes.rst
+   * - top, repeater lanes
+     - plp_top
+     - not recorded
+     - final
+     - +70.5 (GR +54.0)
+     - not recorded
+     - +10.5
+     - not recorded
+     - not recorded
+     - not recorded
+     - kept, 4 pins over slew in the flow
+     - runs/layout-top-lanes.rst
+   * - top, lanes and reach
+     - both
+     - not recorded
+     - sign-off
+     - +74.5 flow, flat −7.7
+     - not recorded
+     - +10.4 flow, flat −15.8
+     - not recorded
+     - not recorded
+     - not recorded
+     - kept, slew clean at sign-off, flat skew 54.6 ps, slice drop 0.96%
+     - runs/layout-top-lanes.rst
+   * - top sign-off on ``7a3fa0f``
+     - plp_top
+     - 7a3fa0f
+     - sign-off
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - failed: structure, crossings, ir (10.2% / 15.9%), levels
+     - runs/signoff-top.rst
+   * - slice skew, committed scripts
+     - plp_slice
+     - not recorded
+     - final
+     - +78.1
+     - not recorded
+     - +12.4
+     - not recorded
+     - not recorded
+     - not recorded
+     - failed: port registers 22.7 ps from their mean
+     - runs/slice-port-skew.rst
+   * - slice skew, SRAM clock pins off
+     - plp_slice
+     - not recorded
+     - clock tree
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - cause confirmed, spread −21.4/+35.1 to −4.8/+10.3 ps
+     - runs/slice-port-skew.rst
+   * - slice skew, SRAM buffer one level up
+     - plp_slice
+     - not recorded
+     - final
+     - +35.0
+     - not recorded
+     - +13.0
+     - not recorded
+     - not recorded
+     - not recorded
+     - dropped: SRAMs clocked with the flops
+     - runs/slice-port-skew.rst
+   * - slice skew, SRAM buffer two levels up
+     - plp_slice
+     - not recorded
+     - final
+     - +38.1
+     - not recorded
+     - +12.6
+     - not recorded
+     - not recorded
+     - not recorded
+     - failed: 13.7 ps from the mean
+     - runs/slice-port-skew.rst
+   * - slice skew, south-east branch
+     - plp_slice
+     - not recorded
+     - sign-off (groups)
+     - +103.4
+     - not recorded
+     - +9.8
+     - not recorded
+     - not recorded
+     - not recorded
+     - chosen, 7.4 ps, slack, electrical and clocks PASS
+     - runs/slice-port-skew.rst
+   * - top, balance at the tree
+     - plp_top
+     - not recorded
+     - detailed route
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - dropped: slice pins 100 ps early, column 70 ps late
+     - runs/layout-top-lanes.rst
+   * - top, grid and clock balance
+     - both
+     - not recorded
+     - final
+     - +62.5, flat +46.1
+     - not recorded
+     - +7.9, flat +2.8
+     - not recorded
+     - not recorded
+     - not recorded
+     - kept, flat skew 17.1 ps, slice drop 0.47%
+     - runs/layout-top-lanes.rst
+   * - flat timing, final
+     - flat
+     - f805348
+     - final
+     - +56.4
+     - not recorded
+     - +4.3
+     - not recorded
+     - not recorded
+     - not recorded
+     - FLAT TIMING PASS, port skew 21.0 ps
+     - runs/flat-timing.rst
+   * - slice sign-off
+     - plp_slice
+     - f805348
+     - sign-off
+     - +103.4
+     - not recorded
+     - +9.8
+     - not recorded
+     - not recorded / pass
+     - 19,939.7 (die)
+     - SIGNOFF PASS
+     - runs/signoff-slice.rst, runs/signoff.csv
+   * - top sign-off
+     - plp_top
+     - f805348
+     - sign-off
+     - +74.4
+     - not recorded
+     - +10.2
+     - not recorded
+     - 0 / pass
+     - 97,575.2 (die), 87.5%
+     - SIGNOFF FAIL: ir 3.45% / 3.66%, a fault of the analysis
+     - runs/signoff-top.rst, runs/signoff.csv, runs/revision-b.rst
+   * - top cell drop
+     - plp_top
+     - f805348
+     - sign-off
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - TOP CELL DROP PASS, 1.07% / 1.01%
+     - runs/signoff-top.rst
+   * - layout checks, routed
+     - both
+     - f805348
+     - final
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - pass, SLVT 9.1% / 3.7%
+     - runs/layout-checks-routed.rst
+   * - scan shift, final
+     - both
+     - f805348
+     - final
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - SCAN SHIFT PASS
+     - runs/scan-shift.rst
+   * - make signoff, clean clone
+     - both
+     - 5f6289b
+     - sign-off
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - failed: top SIGNOFF OPEN on ir, slice and own checks pass
+     - runs/make-signoff.rst
+   * - revision B, ECO
+     - plp_top_b
+     - f805348 (A), ECO not recorded
+     - final
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0 / not run
+     - not recorded
+     - strip 3.726 um, no repair needed
+     - runs/revision-b.rst
+   * - revision B, frozen without exception
+     - plp_top_b
+     - f805348 (A), ECO not recorded
+     - sign-off (groups)
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - failed as intended: 52 ``pm_`` pin changes
+     - runs/revision-b.rst
+   * - revision B, layout groups
+     - plp_top_b
+     - f805348 (A), ECO not recorded
+     - sign-off (groups)
+     - +74.4
+     - not recorded
+     - +9.8
+     - not recorded
+     - 0 / not run
+     - 96,149.6 (core), 88.0%
+     - SIGNOFF PARTIAL, 7 groups pass
+     - runs/revision-b.rst
+   * - revision B, deck groups
+     - plp_top_b
+     - f805348 (A), ECO not recorded
+     - sign-off (groups)
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0 / 76,326 (stock rules, not judged)
+     - not recorded
+     - failed: ir 3.45% / 3.66%, lvs and drc pass
+     - runs/revision-b.rst
+   * - revision B sign-off
+     - plp_top_b
+     - f805348 (A and slice)
+     - sign-off
+     - +74.4
+     - not recorded
+     - +9.8
+     - not recorded
+     - not recorded / pass
+     - 97,077.2 (die)
+     - SIGNOFF OPEN: ir
+     - runs/revision-b.rst, runs/signoff.csv
+   * - revision B cell drop
+     - plp_top_b
+     - f805348 (A and slice)
+     - sign-off
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - pass, 1.07% / 1.01%
+     - runs/revision-b.rst
+
+Reading the table:
+
+- WNS is setup at SS, and hold is the worst hold that the record gives (at
+  FF wherever it names a corner). Where sign-off ran, the figures are its
+  own. Otherwise they come from the flow's report on extracted wire. "GR"
+  marks a global route, "trial" the trial route of the placed stage,
+  "flow" the flow's report beside a sign-off run, "flat" the flat check
+  across the hierarchy and "est." the synthesis estimate.
+- A commit followed by "+ changes" is the base that the record names, with
+  the record's own flow and constraint changes on top before they were
+  committed.
+- DRC gives the router's violations and then the deck's verdict or its
+  markers. "not run" means that the deck was not part of the run.
+- "not recorded" means that the record has no such figure. Runs on the RTL
+  have no layout figures.
+- Runs on inputs broken by hand, made to see a check fail once, have no row
+  of their own. The record of each check lists them.
+- The three rows that point to runs/signoff.csv take setup, hold and die
+  area from it. Its other lines (bench figures, cells, power, wire length,
+  endpoints and exceptions) belong to the same three runs.
+
+Adding a run
+------------
+
+A run that decides something gets its record here and its row at the foot
+of the table, in the same commit. The row names the commit that was built,
+takes every figure from the record and says "not recorded" for the rest. A
+whole sign-off run with ``--record`` renews that level's lines in
+runs/signoff.csv, and its row points to that file as well.
