@@ -17,6 +17,7 @@ plp_top_SDC       ?= $(TOP_SYNTH_SDC)
 
 SLICE       := $(BUILD_DIR)/plp_slice
 TOP         := $(BUILD_DIR)/plp_top
+TOP_B       := $(BUILD_DIR)/plp_top_b
 SLICE_VIEWS := $(SLICE)/views/plp_slice.lef $(foreach corner,ss tt ff,$(SLICE)/views/plp_slice_$(corner).lib $(SLICE)/views/plp_slice_$(corner).insertion)
 
 plp_slice_ENV = NETLIST=$(plp_slice_NETLIST) SDC_FILE=$(plp_slice_SDC) LANDINGS=$(SLICE_LANDINGS)
@@ -169,8 +170,12 @@ ci:
 # Both levels and revision B from synthesis to GDS, the whole sign-off run of
 # each and the own checks of the routed layouts (scripts/signoff.sh).
 .PHONY: signoff check-layout
-check-layout: $(SLICE)/final.def $(TOP)/final.def
-	python3 scripts/check_floorplan.py $(BUILD_DIR) --stage final --slice-netlist $(plp_slice_NETLIST)
+
+# TOP_LEVEL=plp_top_b checks revision B, whose strip is measured on revision A.
+TOP_LEVEL ?= plp_top
+
+check-layout: $(SLICE)/final.def $(TOP)/final.def $(BUILD_DIR)/$(TOP_LEVEL)/final.def
+	python3 scripts/check_floorplan.py $(BUILD_DIR) --stage final --levels plp_slice,$(TOP_LEVEL) --slice-netlist $(plp_slice_NETLIST)
 
 signoff: slice top top-b
 	scripts/signoff.sh
@@ -181,6 +186,12 @@ signoff: slice top top-b
 feed-points: $(TOP)/final.def $(SLICE)/views/plp_slice.lef scripts/feed_points.py
 	python3 scripts/feed_points.py $(TOP)/final.def --slice-lef $(SLICE)/views/plp_slice.lef -o signoff/plp_slice.feed.toml
 .PHONY: feed-points
+
+# The top's mesh must land on every slice of both revisions exactly at the
+# slice's supply pin shapes, which the slice's floorplan took from that file.
+.PHONY: check-landings
+check-landings: $(SLICE)/views/plp_slice.lef $(TOP)/final.def $(TOP_B)/final.def scripts/check_landings.py
+	python3 scripts/check_landings.py --slice-lef $(SLICE)/views/plp_slice.lef --top-def $(TOP)/final.def --top-def $(TOP_B)/final.def
 
 # TOP'S OWN CELLS' DROP
 # Stands in for sign-off's drop figure of the top, which draws each slice's
@@ -196,7 +207,6 @@ check-top-drop: $(BUILD_DIR)/$(DROP_LEVEL)/final.def scripts/top_cell_drop.py
 # REVISION B
 # The top with its east strip ceded, made from revision A's routed database
 # by an ECO stage and the top's own final stage.
-TOP_B := $(BUILD_DIR)/plp_top_b
 plp_top_b_ENV    = $(plp_top_ENV) START_DB=$(TOP)/final.odb
 plp_top_b_INPUTS = $(plp_top_INPUTS)
 

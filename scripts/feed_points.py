@@ -13,32 +13,27 @@ HEADER = """\
 """
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("top_def")
-    parser.add_argument("--instance", default="u_slice0")
-    parser.add_argument("--slice-lef", required=True, help="the slice's abstract, for its size")
-    parser.add_argument("--via", default="via5_6_")
-    parser.add_argument("-o", "--output", required=True)
-    args = parser.parse_args()
-
-    size = re.search(r"^\s*SIZE (\S+) BY (\S+) ;", Path(args.slice_lef).read_text(), re.M)
+def slice_size(lef_path):
+    size = re.search(r"^\s*SIZE (\S+) BY (\S+) ;", Path(lef_path).read_text(), re.M)
     if not size:
-        sys.exit(f"no SIZE in {args.slice_lef}")
-    width, height = float(size.group(1)), float(size.group(2))
+        sys.exit(f"no SIZE in {lef_path}")
+    return float(size.group(1)), float(size.group(2))
 
-    text = Path(args.top_def).read_text()
+
+def landings(def_path, instance, width, height, via_prefix="via5_6_"):
+    """Via points of each supply net inside one slice instance, in the slice's coordinates."""
+    text = Path(def_path).read_text()
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-    place = re.search(rf"^\s*- {re.escape(args.instance)} \S+ \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+)", text, re.M)
+    place = re.search(rf"^\s*- {re.escape(instance)} \S+ \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+)", text, re.M)
     if not place:
-        sys.exit(f"{args.instance} is not placed in {args.top_def}")
+        sys.exit(f"{instance} is not placed in {def_path}")
     if place.group(3) != "N":
-        sys.exit(f"{args.instance} has orientation {place.group(3)}; only N is handled")
+        sys.exit(f"{instance} has orientation {place.group(3)}; only N is handled")
     origin_x, origin_y = int(place.group(1)) / units, int(place.group(2)) / units
 
     special = re.search(r"^SPECIALNETS.*?^END SPECIALNETS", text, re.S | re.M)
     if not special:
-        sys.exit("no SPECIALNETS section")
+        sys.exit(f"no SPECIALNETS section in {def_path}")
     points = {}
     net = None
     for line in special.group(0).splitlines():
@@ -46,12 +41,24 @@ def main():
         if start:
             net = start.group(1)
         via = re.search(r"\( (-?\d+) (-?\d+) \) (\S+)", line)
-        if net and via and via.group(3).startswith(args.via):
+        if net and via and via.group(3).startswith(via_prefix):
             x = int(via.group(1)) / units - origin_x
             y = int(via.group(2)) / units - origin_y
             if 0 < x < width and 0 < y < height:
                 points.setdefault(net, set()).add((round(x, 3), round(y, 3)))
+    return points
 
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("top_def")
+    parser.add_argument("--instance", default="u_slice0")
+    parser.add_argument("--slice-lef", required=True, help="the slice's abstract, for its size")
+    parser.add_argument("-o", "--output", required=True)
+    args = parser.parse_args()
+
+    width, height = slice_size(args.slice_lef)
+    points = landings(args.top_def, args.instance, width, height)
     if set(points) != {"VDD", "VSS"}:
         sys.exit(f"feed points found on {sorted(points)}, expected VDD and VSS")
     lines = [HEADER, "[power]"]
