@@ -1,11 +1,18 @@
+# REVISIONS
+# TOP_LEVEL=plp_top_b runs the top's checks on revision B, with results in
+# folders of its own (suffix _b).
+TOP_LEVEL ?= plp_top
+LEVEL_SUFFIX := $(patsubst plp_top%,%,$(TOP_LEVEL))
+
 # FLAT TIMING
 # Both routed netlists, linked with the slice's parasitics under each copy's
 # path and timed with the top's constraints, in one session for each mode
 # and corner. Every session runs, and any failure fails the target.
-FLAT_DIR      ?= build/checks/flat
-FLAT_SDC      ?= constraints/plp_top.sdc
-FLAT_SESSIONS := func_ss func_ff shift_ss shift_ff
-FLAT_INPUTS   := $(foreach file,final.v final.spef,$(BUILD_DIR)/plp_slice/$(file) $(BUILD_DIR)/plp_top/$(file))
+FLAT_DIR        ?= $(BUILD_DIR)/checks/flat$(LEVEL_SUFFIX)
+FLAT_SDC        ?= constraints/plp_top.sdc
+FLAT_SESSIONS   := func_ss func_ff shift_ss shift_ff
+FLAT_SKEW_LIMIT ?= 25
+FLAT_INPUTS     := $(foreach file,final.v final.spef,$(BUILD_DIR)/plp_slice/$(file) $(BUILD_DIR)/$(TOP_LEVEL)/$(file))
 
 .PHONY: check-flat
 check-flat: $(FLAT_INPUTS) scripts/flat_timing.tcl $(FLAT_SDC)
@@ -15,8 +22,8 @@ check-flat: $(FLAT_INPUTS) scripts/flat_timing.tcl $(FLAT_SDC)
 	  log=$(FLAT_DIR)/$$session.log; \
 	  env PLATFORM_DIR=$(PLATFORM_DIR) SIGNOFF_MODE=$${session%_*} CORNER=$${session#*_} \
 	    SLICE_NETLIST=$(BUILD_DIR)/plp_slice/final.v SLICE_SPEF=$(BUILD_DIR)/plp_slice/final.spef \
-	    TOP_NETLIST=$(BUILD_DIR)/plp_top/final.v TOP_SPEF=$(BUILD_DIR)/plp_top/final.spef \
-	    SDC_FILE=$(FLAT_SDC) REPORT_DIR=$(FLAT_DIR) PORT_SKEW_LIMIT=25 \
+	    TOP_NETLIST=$(BUILD_DIR)/$(TOP_LEVEL)/final.v TOP_SPEF=$(BUILD_DIR)/$(TOP_LEVEL)/final.spef \
+	    SDC_FILE=$(FLAT_SDC) REPORT_DIR=$(FLAT_DIR) PORT_SKEW_LIMIT=$(FLAT_SKEW_LIMIT) \
 	    timeout 1200 laypnr -threads 4 -no_splash -exit scripts/flat_timing.tcl > $$log 2>&1; \
 	  code=$$?; \
 	  verdict=$$(grep -E '^FLAT TIMING (PASS|FAIL)' $$log); \
@@ -33,13 +40,13 @@ check-flat: $(FLAT_INPUTS) scripts/flat_timing.tcl $(FLAT_SDC)
 # SCAN SHIFT
 # The routed netlists of both levels, simulated in four states with the
 # kit's cell models and the SRAM models of the testbench.
-SCAN_DIR   ?= build/scan
+SCAN_DIR   ?= $(BUILD_DIR)/scan$(LEVEL_SUFFIX)
 SCAN_SLICE ?= $(BUILD_DIR)/plp_slice/final.v
-SCAN_TOP   ?= $(BUILD_DIR)/plp_top/final.v
+SCAN_TOP   ?= $(BUILD_DIR)/$(TOP_LEVEL)/final.v
 
 .PHONY: check-scan
 check-scan: $(SCAN_SLICE) $(SCAN_TOP) scripts/check_scan.py
-	python3 scripts/check_scan.py --work $(SCAN_DIR) --slice $(SCAN_SLICE) --top $(SCAN_TOP) \
+	python3 scripts/check_scan.py --work $(SCAN_DIR) --slice $(SCAN_SLICE) --top $(SCAN_TOP) --top-level $(TOP_LEVEL) \
 	  --cells $(PLATFORM_DIR)/verilog/stdcell --srams sim/fakeram_256x128.sv sim/fakeram_256x64.sv \
 	  --simulator 'timeout 1800 poppy sim --threads 4 -nospecify --timescale 1ns/1ps'
 
