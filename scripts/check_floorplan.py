@@ -6,7 +6,10 @@ import re
 import sys
 from pathlib import Path
 
-TOP_LAYER = {"plp_slice": 5, "plp_top": 7}
+TOP_LAYER = {"plp_slice": 5, "plp_top": 7, "plp_top_b": 7}
+SETTINGS = {"plp_slice": "flow/plp_slice/setup.tcl", "plp_top": "flow/plp_top/setup.tcl",
+            "plp_top_b": "flow/plp_top/setup.tcl"}
+REVISION_A = {"plp_top_b": "plp_top"}      # the layout whose strip a revision cedes
 SLICE_CHAINS = 16
 TOP_CHAINS = range(64, 72)
 MAX_CHANNEL_UM = 12.0
@@ -28,7 +31,7 @@ def read_def(path):
 
     for row in re.finditer(r"^ROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY 1 STEP (\d+) 0", text, re.M):
         x, y, count, step = (int(v) for v in row.groups())
-        design["rows"].append((x / units, y / units, (x + count * step) / units))
+        design["rows"].append((x / units, y / units, (x + count * step) / units, step / units))
 
     for entry in section(text, "COMPONENTS"):
         fields = re.match(r"-\s+(\S+)\s+(\S+).*?\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", entry, re.S)
@@ -273,7 +276,39 @@ def top_pin_order():
     return {"south": south, "north": north, "east": east, "west": west}
 
 
-def check_top_floorplan(report, design, sizes, settings):
+def east_column(design, sizes, settings):
+    srams = [name for name, comp in design["components"].items() if comp[0] == "fakeram_256x64"]
+    column_x = min(design["components"][name][1] for name in srams) - float(settings["sram_halo"])
+    sram_area = sum(sizes["fakeram_256x64"][0] * sizes["fakeram_256x64"][1] for _ in srams)
+    return column_x, sram_area
+
+
+def planned_strip(design, sizes, settings):
+    x0, y0, x1, y1 = design["die"]
+    column_x, sram_area = east_column(design, sizes, settings)
+    return float(settings["revision_b_share"]) * ((x1 - column_x) * (y1 - y0) - sram_area) / (y1 - y0)
+
+
+def check_strip(report, level, design, reference, sizes, settings):
+    strip = planned_strip(reference, sizes, settings)
+    site = min(row[3] for row in reference["rows"])
+    ceded = reference["die"][2] - design["die"][2]
+    column_x, _ = east_column(design, sizes, settings)
+    column_a, _ = east_column(reference, sizes, settings)
+    faults = []
+    if design["die"][:2] != reference["die"][:2] or design["die"][3] != reference["die"][3]:
+        faults.append(f"die {design['die']} against revision A's {reference['die']} beyond the east edge")
+    if not strip - 1e-3 <= ceded < strip + site - 1e-3:
+        faults.append(f"{ceded:.3f} um ceded, not {strip:.3f} um rounded up to whole {site} um sites")
+    if abs(column_x - column_a) > 1e-3:
+        faults.append(f"east column starts at {column_x:.3f} um, in revision A at {column_a:.3f} um")
+    report.check(not faults, f"{level} strip",
+                 "; ".join(faults) or f"die {reference['die'][2]:.3f} to {design['die'][2]:.3f} um, {ceded:.3f} um "
+                 f"({round(ceded / site)} sites) ceded for a tenth of revision A's column, {strip:.3f} um, "
+                 f"east column {design['die'][2] - column_x:.3f} um")
+
+
+def check_top_floorplan(report, level, design, sizes, settings, reference):
     slices = sorted((name for name, comp in design["components"].items() if comp[0] == "plp_slice"),
                     key=lambda name: design["components"][name][1])
     srams = [name for name, comp in design["components"].items() if comp[0] == "fakeram_256x64"]
@@ -281,20 +316,23 @@ def check_top_floorplan(report, design, sizes, settings):
     report.check(len(slices) == 4 and len(srams) == 2
                  and all(orientations[name] == "N" for name in slices)
                  and all(orientations[name] == "FN" for name in srams),
-                 "plp_top macro orientation", ", ".join(f"{name} {orient}" for name, orient in orientations.items()))
+                 f"{level} macro orientation", ", ".join(f"{name} {orient}" for name, orient in orientations.items()))
 
-    halo = float(settings["sram_halo"])
-    column_x = min(design["components"][name][1] for name in srams) - halo
+    column_x, _ = east_column(design, sizes, settings)
     edges = [bbox(design, sizes, name) for name in slices]
     channels = [edges[i + 1][0] - edges[i][2] for i in range(len(edges) - 1)] + [column_x - edges[-1][2]]
-    report.check(all(0 < width <= MAX_CHANNEL_UM + 0.06 for width in channels), "plp_top channels",
+    report.check(all(0 < width <= MAX_CHANNEL_UM + 0.06 for width in channels), f"{level} channels",
                  ", ".join(f"{width:.3f}" for width in channels) + f" um (at most {MAX_CHANNEL_UM})")
 
-    x0, y0, x1, y1 = design["die"]
-    sram_area = sum(sizes["fakeram_256x64"][0] * sizes["fakeram_256x64"][1] for _ in srams)
-    strip = float(settings["revision_b_share"]) * ((x1 - column_x) * (y1 - y0) - sram_area) / (y1 - y0)
+    # The strip is measured on revision A's layout, so a narrowed revision
+    # keeps its south and north pins west of the edge that A planned for it.
+    strip = planned_strip(reference or design, sizes, settings)
+    boundary = (reference or design)["die"][2] - strip
+    if reference:
+        check_strip(report, level, design, reference, sizes, settings)
     expected = top_pin_order()
     faults = []
+    easternmost = 0.0
     for edge, wanted in expected.items():
         found = [pin for pin in design["pins"] if side(design, pin) == edge and design["pins"][pin]["use"] not in ("POWER", "GROUND")]
         order = edge_order(design, found, edge)
@@ -306,11 +344,13 @@ def check_top_floorplan(report, design, sizes, settings):
             first = next(i for i, (found_pin, wanted_pin) in enumerate(zip(order, wanted)) if found_pin != wanted_pin)
             faults.append(f"{edge} edge out of order at pin {first}: {order[first]} where {wanted[first]} belongs")
         if edge in ("south", "north"):
-            beyond = [pin for pin in order if design["pins"][pin]["x"] > x1 - strip]
+            beyond = [pin for pin in order if design["pins"][pin]["x"] > boundary]
+            easternmost = max([easternmost] + [design["pins"][pin]["x"] for pin in order])
             if beyond:
                 faults.append(f"{len(beyond)} {edge} pins in the revision B strip, first {beyond[0]}")
-    report.check(not faults, "plp_top pin sides and order",
-                 "; ".join(faults) or f"as the pin order table, west of a {strip:.2f} um revision B strip")
+    report.check(not faults, f"{level} pin sides and order",
+                 "; ".join(faults) or f"as the pin order table, east edge at {design['die'][2]:.3f} um, "
+                 f"south and north pins up to {easternmost:.3f} um, west of {boundary:.3f} um")
 
 
 def check_scan(report, level, design, settings):
@@ -374,7 +414,7 @@ def check_scan(report, level, design, settings):
             net = drivers.get((nexts[0], "QN"))
         if flops and any(fnmatch.fnmatch(flops[-1], pattern) for pattern in sync):
             faults.append(f"chain {chain} ends on {flops[-1]}")
-        if flops and level == "plp_top":
+        if flops and level != "plp_slice":
             domains = {clock_source(flop) for flop in flops}
             if (chain == int(settings["ring_chain"])) != (domains == {"ring_clk"}):
                 faults.append(f"chain {chain} holds flops of {sorted(str(d) for d in domains)}")
@@ -392,11 +432,12 @@ def check_scan(report, level, design, settings):
 
 def main():
     parser = argparse.ArgumentParser(description="Checks the placed layouts against the floorplan and scan targets.")
-    parser.add_argument("build", help="folder with plp_slice/ and plp_top/, as the layout flow leaves them")
+    parser.add_argument("build", help="folder with plp_slice/, plp_top/ and plp_top_b/, as the layout flow leaves them")
     parser.add_argument("--stage", default="6_placed", help="database stage whose DEF is checked")
     parser.add_argument("--slice-netlist", default="build/synth/plp_slice/synth.v")
     parser.add_argument("--interface", default="doc/interface.rst")
-    parser.add_argument("--levels", default="plp_slice,plp_top", help="levels to check, with commas between them")
+    parser.add_argument("--levels", default="plp_slice,plp_top",
+                        help="levels to check, with commas between them (plp_top_b is read beside plp_top)")
     args = parser.parse_args()
     levels = args.levels.split(",")
 
@@ -406,12 +447,12 @@ def main():
     try:
         lefs = [platform / f"asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("L", "R", "SL")]
         lefs += [platform / "fakeram_256x128.lef", platform / "fakeram_256x64.lef"]
-        if "plp_top" in levels:
+        if any(level != "plp_slice" for level in levels):
             lefs.append(build / "plp_slice/views/plp_slice.lef")
         sizes = read_lef_sizes(lefs)
         for level in levels:
             design = read_def(build / level / f"{args.stage}.def")
-            settings = read_settings(f"flow/{level}/setup.tcl")
+            settings = read_settings(SETTINGS[level])
             check_layers(report, level, design, settings)
             check_slvt(report, level, design)
             check_keep_outs(report, level, design, sizes, settings["sram_master"], float(settings["sram_halo"]))
@@ -419,7 +460,8 @@ def main():
                 check_slice_floorplan(report, design, sizes, settings, args.slice_netlist)
                 check_slice_pins(report, design, args.interface)
             else:
-                check_top_floorplan(report, design, sizes, settings)
+                reference = read_def(build / REVISION_A[level] / f"{args.stage}.def") if level in REVISION_A else None
+                check_top_floorplan(report, level, design, sizes, settings, reference)
             check_scan(report, level, design, settings)
     except (OSError, KeyError, ValueError, AttributeError) as error:
         report.check(False, "inputs", f"{type(error).__name__}: {error}")

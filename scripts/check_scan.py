@@ -338,7 +338,7 @@ def write_testbench(path, module, chains, phases):
 
 
 # CHECK OF ONE LEVEL
-def check_level(args, level, netlists, work):
+def check_level(args, level, label, netlists, work):
     work.mkdir(parents=True, exist_ok=True)
     modules = {}
     copies = []
@@ -347,7 +347,7 @@ def check_level(args, level, netlists, work):
         shutil.copyfile(netlist, copy)
         copies.append(copy)
         digest = hashlib.sha256(copy.read_bytes()).hexdigest()[:12]
-        print(f"{level}: netlist {netlist} (sha256 {digest})")
+        print(f"{label}: netlist {netlist} (sha256 {digest})")
         modules.update(read_netlist(copy))
     submodules = {name: module for name, module in modules.items() if name != level}
     connectivity = {name: Connectivity(module, modules) for name, module in modules.items()}
@@ -458,6 +458,7 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--slice", required=True)
     parser.add_argument("--top")
+    parser.add_argument("--top-level", default=TOP_MODULE, help="name of the top's layout in the report (plp_top or plp_top_b)")
     parser.add_argument("--cells", required=True)
     parser.add_argument("--srams", nargs="+", required=True)
     parser.add_argument("--simulator", required=True)
@@ -466,24 +467,24 @@ def main():
     args = parser.parse_args()
 
     work = Path(args.work)
-    levels = [(SLICE_MODULE, [args.slice], SLICE_CHAINS, [])]
+    levels = [(SLICE_MODULE, SLICE_MODULE, [args.slice], SLICE_CHAINS, [])]
     if args.top:
-        levels.append((TOP_MODULE, [args.slice, args.top], TOP_CHAINS, [RING_CHAIN]))
+        levels.append((TOP_MODULE, args.top_level, [args.slice, args.top], TOP_CHAINS, [RING_CHAIN]))
 
     failed = False
-    for level, netlists, count, ring in levels:
+    for module, name, netlists, count, ring in levels:
         try:
-            failures, chains, verdicts = check_level(args, level, netlists, work / level)
+            failures, chains, verdicts = check_level(args, module, name, netlists, work / name)
         except (ChainError, OSError, ValueError, IndexError, KeyError) as error:
             failures, chains, verdicts = [f"netlist not read: {error}"], {}, {}
-        report(level, chains, verdicts, count, ring)
+        report(name, chains, verdicts, count, ring)
         for failure in failures:
-            print(f"{level}: FAIL {failure}")
+            print(f"{name}: FAIL {failure}")
         if failures:
             failed = True
         else:
             lengths = [len(flops) for flops, _ in chains.values()]
-            print(f"{level}: {count} chains, {sum(lengths)} flops, lengths {min(lengths)} to {max(lengths)}, every chain delivers its pattern")
+            print(f"{name}: {count} chains, {sum(lengths)} flops, lengths {min(lengths)} to {max(lengths)}, every chain delivers its pattern")
 
     print("SCAN SHIFT FAIL" if failed else "SCAN SHIFT PASS")
     return 1 if failed else 0

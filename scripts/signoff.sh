@@ -51,6 +51,11 @@ step flat make check-flat
 step reset-x make check-reset-x
 step depths scripts/check_depths.sh
 
+# Revision B, its strip measured on revision A's layout
+step layout-b make check-layout TOP_LEVEL=plp_top_b
+step scan-b make check-scan TOP_LEVEL=plp_top_b
+step flat-b make check-flat TOP_LEVEL=plp_top_b
+
 echo "$passed passed, ${#failures[@]} failed"
 if [ ${#failures[@]} -ne 0 ]; then
   echo "failed: ${failures[*]}"
