@@ -161,6 +161,14 @@ add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing 0.096 -pitch $m6_p
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing 0.096 -pitch $mesh_pitch \
   -offset [expr {($slice_y + $slice_height + $die_height - $m6_pair) / 2 - $core_margin}] -number_of_straps 1
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing 0.096 -pitch $mesh_pitch -offset 2.0
+
+# The manifest SRAMs drew their power at 9 um of M6 from the nearest M7 and
+# through one M5 strap in five: at 1.19% against 1.2% they had no margin.
+# The east column gets M7 at half the pitch, which puts a pair over each
+# SRAM, and the SRAMs get their own M5 and M6 straps below.
+set column_m7 [expr {ceil(($column_edge - $core_margin - 2.0 - $mesh_pitch / 2) / $mesh_pitch) * $mesh_pitch + 2.0 + $mesh_pitch / 2}]
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing 0.096 -pitch $mesh_pitch -offset $column_m7 \
+  -number_of_straps [expr {int(($die_width - 2 * $core_margin - $column_m7 - 2.0) / $mesh_pitch) + 1}]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M3}
 add_pdn_connect -grid core -layers {M3 M6}
@@ -171,7 +179,11 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 define_pdn_grid -name slice -voltage_domains CORE -macro -cells $slice_master
 add_pdn_connect -grid slice -layers {M5 M6}
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_master
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch $sram_strap_pitch -offset 0.2
+add_pdn_stripe -grid sram -layer M6 -width $m6_width -spacing 0.096 -pitch $sram_m6_pitch -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
+add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch {0.34 0.08}
 pdngen
 
 # PINS

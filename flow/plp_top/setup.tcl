@@ -45,6 +45,8 @@ set m6_pitch 10.0                     ;# M6 over the slices
 set mesh_start 1.5                    ;# first M6 pair above the slices' south edge
 set m6_width 0.288
 set m7_width 0.544
+set sram_strap_pitch 1.08              ;# M5 over the manifest SRAMs
+set sram_m6_pitch 5.0                 ;# M6 over the manifest SRAMs
 
 # ROUTING
 set signal_layers M2-M7
