@@ -164,11 +164,13 @@ add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing 0.096 -pitch $mesh
 
 # The manifest SRAMs drew their power at 9 um of M6 from the nearest M7 and
 # through one M5 strap in five: at 1.19% against 1.2% they had no margin.
-# The east column gets M7 at half the pitch, which puts a pair over each
-# SRAM, and the SRAMs get their own M5 and M6 straps below.
-set column_m7 [expr {ceil(($column_edge - $core_margin - 2.0 - $mesh_pitch / 2) / $mesh_pitch) * $mesh_pitch + 2.0 + $mesh_pitch / 2}]
-add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing 0.096 -pitch $mesh_pitch -offset $column_m7 \
-  -number_of_straps [expr {int(($die_width - 2 * $core_margin - $column_m7 - 2.0) / $mesh_pitch) + 1}]
+# An M7 pair runs over the middle of the SRAMs, and they get their own M5
+# and M6 straps below. A pair at that pitch over the whole column also took
+# the column channel's M7, where the lane wires come down to the repeaters,
+# and one of them was routed round over the north strip on M4 (slew 0.333 ns).
+set sram_box [[lindex $srams 0] getBBox]
+set sram_m7 [expr {([microns [$sram_box xMin]] + [microns [$sram_box xMax]]) / 2 - $core_margin - $m7_width - 0.048}]
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing 0.096 -pitch $mesh_pitch -offset $sram_m7 -number_of_straps 1
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M3}
 add_pdn_connect -grid core -layers {M3 M6}

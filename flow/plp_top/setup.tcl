@@ -72,4 +72,5 @@ set branch_cell BUFx12_ASAP7_75t_L
 set trunk_step 90.0                   ;# between trunk buffers, on M6 and M7
 set branch_step 90.0
 set hold_margin 5.0
+set eco_hold_margin 20.0              ;# long hold chains on port inputs, timed on estimates, read up to 18 ps worse at sign-off
 set hold_buffer_percent 40
