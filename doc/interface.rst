@@ -309,7 +309,9 @@ Program stream
 --------------
 
 ``pg_tvalid`` is high for each beat, with the beat's die on ``pg_tdest`` and
-its kind on ``pg_tuser``. There is no ready signal. An image is a header beat,
+its kind on ``pg_tuser``. Between beats, while ``pg_tvalid`` is low,
+``pg_tdata``, ``pg_tdest``, ``pg_tuser`` and ``pg_tlast`` are held low. There
+is no ready signal. An image is a header beat,
 its payload beats, and a trailer beat with ``pg_tlast`` high. Beats of
 different images may interleave; those of one image leave in order and go to
 one die.

@@ -11,6 +11,8 @@ module plp_tb;
   localparam int          SKID_BEATS     = 6;
   localparam int          STAGING_CYCLES = 4;
   localparam int          OPEN_COUNT_MAX = 256;
+  localparam int          FLUSH_CYCLES_MAX = 1699;   // under 1,700
+  localparam int          HOLDUP_CYCLES_MAX = 10;
 
   // The interface gives no upper bound on how long an accepted host beat may stay unwritten.
   // Within this many cycles of its acceptance, a payload of its SRAM may wait without a fault.
@@ -971,6 +973,9 @@ module plp_tb;
     end else if (pg_tvalid !== 1'b0 && n >= pg_ignore_until && checks_on) begin
       fail($sformatf("program beat at edge %0d outside a flush", n));
     end
+    if (pg_tvalid === 1'b0 && n >= pg_ignore_until && checks_on
+        && {pg_tdata, pg_tdest, pg_tuser, pg_tlast} !== '0)
+      fail($sformatf("program stream not low between beats at edge %0d", n));
   endfunction
 
   // POWER MANAGER PINS AND STATE RULES
@@ -1608,10 +1613,10 @@ module plp_tb;
     // edge that launches the last trailer, both included. holdup_cycles counts the same up to the
     // first beat, and flush_gap_cycles the edges between the first and the last beat without pg_tvalid.
     print_figures();
-    if (last_launch - flush_edge1 + 1 > 1700)
-      fail("flush_cycles over 1700");
-    if (first_launch - flush_edge1 + 1 > 10)
-      fail("holdup_cycles over 10");
+    if (last_launch - flush_edge1 + 1 > FLUSH_CYCLES_MAX)
+      fail($sformatf("flush_cycles over %0d", FLUSH_CYCLES_MAX));
+    if (first_launch - flush_edge1 + 1 > HOLDUP_CYCLES_MAX)
+      fail($sformatf("holdup_cycles over %0d", HOLDUP_CYCLES_MAX));
     if (last_launch - first_launch + 1 - launch_count != 0)
       fail("empty cycles in the sustained flush");
     if (plan_count != 13)

@@ -2,7 +2,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-build=build/tb
+build=${TB_BUILD:-build/tb}
 runs=(
   "+test=workload"
   "+test=budget"
@@ -19,7 +19,7 @@ runs=(
 )
 
 if [ "${1:-}" = "-h" ] || [ "${1:-}" = "--help" ]; then
-  echo "usage: tb/run.sh [TEST [PLUSARGS...]]   (no TEST runs every test)"
+  echo "usage: tb/run.sh [TEST [PLUSARGS...]]   (no TEST runs every test; TB_BUILD sets the build folder, default build/tb)"
   exit 0
 fi
 
