@@ -148,7 +148,8 @@ $(eval $(call picture,plp_slice,M5,700,,6_placed,placed))
 $(eval $(call picture,plp_top,M7,1200,$(SLICE)/views/plp_slice.lef,6_placed,placed))
 $(eval $(call picture,plp_slice,M4 M5,500,,final,routed,IMAGE_SIGNALS=1))
 $(eval $(call picture,plp_top,M6 M7,1000,$(SLICE)/views/plp_slice.lef,final,routed,IMAGE_SIGNALS=1))
-pictures: doc/plp_slice_placed.png doc/plp_top_placed.png
+$(eval $(call picture,plp_top,M6 M7,1200,$(SLICE)/views/plp_slice.lef,final,floorplan))
+pictures: doc/plp_slice_placed.png doc/plp_top_placed.png doc/plp_top_floorplan.png
 pictures-routed: doc/plp_slice_routed.png doc/plp_top_routed.png
 
 # FLOORPLAN AND SCAN CHECK
@@ -181,8 +182,9 @@ signoff: slice top top-b
 	scripts/signoff.sh
 
 # SLICE FEED POINTS
-# The slice's drop is judged with its supply fed where the top's M6 mesh
-# lands on its M5 pins. The generated file is committed.
+# Where the top's M6 mesh lands on the slice's M5 straps. The slice's supply
+# pin shapes are cut there, and its drop is judged fed there. The generated
+# file is committed.
 feed-points: $(TOP)/final.def $(SLICE)/views/plp_slice.lef scripts/feed_points.py
 	python3 scripts/feed_points.py $(TOP)/final.def --slice-lef $(SLICE)/views/plp_slice.lef -o signoff/plp_slice.feed.toml
 .PHONY: feed-points
@@ -192,17 +194,6 @@ feed-points: $(TOP)/final.def $(SLICE)/views/plp_slice.lef scripts/feed_points.p
 .PHONY: check-landings
 check-landings: $(SLICE)/views/plp_slice.lef $(TOP)/final.def $(TOP_B)/final.def scripts/check_landings.py
 	python3 scripts/check_landings.py --slice-lef $(SLICE)/views/plp_slice.lef --top-def $(TOP)/final.def --top-def $(TOP_B)/final.def
-
-# TOP'S OWN CELLS' DROP
-# Stands in for sign-off's drop figure of the top, which draws each slice's
-# power along one row of its pins (signoff/pending). It reads the per-pin
-# voltages of the last whole sign-off run of the top.
-# DROP_LEVEL names the configuration: plp_top, or plp_top_b for revision B.
-DROP_LEVEL ?= plp_top
-
-.PHONY: check-top-drop
-check-top-drop: $(BUILD_DIR)/$(DROP_LEVEL)/final.def scripts/top_cell_drop.py
-	python3 scripts/top_cell_drop.py build/signoff/$(DROP_LEVEL)/ir --def $(BUILD_DIR)/$(DROP_LEVEL)/final.def
 
 # REVISION B
 # The top with its east strip ceded, made from revision A's routed database
@@ -229,3 +220,6 @@ $(TOP_B)/final.gds: $(TOP_B)/final.def $(SLICE)/views/plp_slice.lef $(SLICE)/fin
 
 .PHONY: top-b
 top-b: $(TOP_B)/final.gds $(TOP_B)/final.v $(TOP_B)/final.spef
+
+# HAND-OFF
+include flow/handoff.mk
