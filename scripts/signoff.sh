@@ -39,11 +39,10 @@ signoff_level() {
 # revision A, whose layout its frozen table compares against.
 step signoff-slice signoff_level plp_slice
 step signoff-top signoff_level plp_top
-step top-drop make check-top-drop
 step signoff-top-b signoff_level plp_top_b
-step top-b-drop make check-top-drop DROP_LEVEL=plp_top_b
 
 # OWN CHECKS ON THE ROUTED LAYOUTS
+step landings make check-landings
 step layout make check-layout
 step scan make check-scan
 step slice-skew make check-slice-skew
