@@ -144,12 +144,13 @@ the same treatment.
        top's run draws slice current at its M6 vias. About 9 mV on the M5
        between taps 40 um apart is seen by neither.
      - serious
-     - The top's M6 and M7 straps have a fixed pitch, about 20 um over the
-       SRAM bands, and the slice's drop analysis is fed at their landing
-       points.
-     - sign-off ir of the slice fed at the landing points
-       (``signoff/plp_slice.feed.toml``, 0.47% against 0.8%) and of the top
-       (runs/signoff-top.rst)
+     - The top's M6 and M7 straps have a fixed pitch, 10 um for M6 over the
+       slices, and the slice's supply pins and its drop feed are their
+       landing points (row 35). Each level is held to its share of the 2%
+       (0.8% slice, 1.2% top), so the two drops add to at most 2%.
+     - sign-off ir of the slice fed at the landing points (0.53% against
+       0.8%) and of both revisions of the top with each slice's current
+       drawn at its landings (runs/top-drop.rst)
    * - 16
      - A fragment payload read meets a host beat for another slot of the
        same single-port fragment SRAM.
@@ -289,9 +290,50 @@ the same treatment.
        row of its pins, so it reads 3.45% at the slices and cannot show the
        top's real drop at the landing points.
      - moderate
-     - None in the design. Listed as a fault of the analysis; the top's own
-       cells are judged from the same run instead.
-     - ``make check-top-drop`` (runs/signoff-top.rst); the drop at the
-       landing points with the slices' real spread is not measured
+     - The analysis draws a block's current at its supply pin shapes, and
+       the slice's abstract declared each M5 strap as one full-height pin.
+       The pins are now the landings (row 35).
+     - sign-off ir of the top, 3.45% before and 0.51% after
+       (runs/top-drop.rst)
+   * - 35
+     - The slice's abstract declares every M5 strap as a supply pin along its
+       whole height, though the top connects only where its M6 mesh lands,
+       so the abstract does not state where the two levels meet.
+     - moderate
+     - The slice's supply pins are the 377 landings a rail (0.12 x 0.288 um
+       each), taken from the top's routed layout, and the slice's floorplan
+       stops on a landing off its straps.
+     - ``make check-landings`` (every landing on a pin and every pin landed
+       on, in all four slices of both revisions); sign-off lvs and macros of
+       both levels (runs/top-drop.rst)
+   * - 36
+     - With the slices' current drawn at their landings, the manifest SRAMs
+       drew theirs through 9 um of M6 from the nearest M7 and through one M5
+       strap in five, and read 1.19% against the top's 1.2%.
+     - moderate
+     - An M7 pair over the middle of the SRAMs, and M5 straps at 1.08 um and
+       M6 straps at 5 um over each SRAM.
+     - sign-off ir of the top, the SRAMs at 2.1 mV (runs/top-drop.rst)
+   * - 37
+     - The ECO's reroute took a lane wire round over the north strip, and its
+       hold cells drove channel repeaters 50 um away, so two repeater inputs
+       broke the 0.32 ns slew limit (0.333 and 0.379 ns). Its long hold chains
+       on port inputs, timed on estimates, read up to 18 ps worse at sign-off.
+     - moderate
+     - The extra M7 pair stays over the SRAMs and out of the column channel,
+       a hold cell that drives a channel repeater over 20 um away gets a
+       buffer beside it, and the ECO's hold repair takes a 20 ps margin.
+     - sign-off electrical and slack of both revisions (runs/top-drop.rst)
+   * - 38
+     - Four mutants survive the testbench: slice 1 (host FIFO write enable),
+       slice 11 (header port bit 37), slice 101 (``beat`` stuck at 1) and top
+       110 (the clear of ``end_pending``).
+     - minor
+     - Slice 101 drives stale data on ``pg_tdata`` between beats. The
+       interface now states that the program stream is low between beats,
+       and the testbench checks it. The other three cannot be seen at the
+       ports, or only in a race with the ring crossing that the interface
+       leaves open, and are listed as misses with the argument.
+     - sign-off mutants; the testbench notes (Testbench, Mutants)
 
 Section names in the fix column are those of the interface specification.
