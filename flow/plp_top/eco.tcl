@@ -43,6 +43,20 @@ proc delay_branch {net pins target cell prefix} {
     insert_buffer -buffer_cell $cell -net [$net getName] -location $location \
       -buffer_name ${prefix}_delay -net_name ${prefix}_delay_net
     set step [expr {max(1.0, [mean_clock_arrival_ps $pins] - $arrival)}]
+
+    # A buffer that lands further past the target than the branch was short
+    # of it comes out again: one had put slice 1 17 ps late, and the flat
+    # port-register skew at 29 ps.
+    if {[mean_clock_arrival_ps $pins] - $target > $target - $arrival} {
+      set newest [lmap iterm [$net getITerms] {
+        expr {[$iterm isOutputSignal] && [string match ${prefix}_delay* [[$iterm getInst] getName]] ? [[$iterm getInst] getName] : [continue]}
+      }]
+      if {[llength $newest] != 1} {
+        error "expected one new buffer on [$net getName], found [llength $newest]"
+      }
+      remove_buffers $newest
+      break
+    }
   }
   puts [format "eco: clock balance %s, %d buffers, arrival %.1f ps against %.1f" $prefix $count \
     [mean_clock_arrival_ps $pins] $target]
@@ -53,8 +67,10 @@ set slice_insertion [string trim [read_file $::env(SLICE_VIEWS)/${slice_master}_
 set slice_pins [lmap slice $slices { get_pins [$slice getName]/clk }]
 set slice_target [tcl::mathfunc::max {*}[lmap pin $slice_pins { mean_clock_arrival_ps [list $pin] }]]
 foreach slice $slices {
-  delay_branch [[$slice findITerm clk] getNet] [list [get_pins [$slice getName]/clk]] $slice_target \
-    $branch_cell clock_[$slice getName]
+  foreach cell [list $branch_cell $fine_branch_cell] {
+    delay_branch [[$slice findITerm clk] getNet] [list [get_pins [$slice getName]/clk]] $slice_target \
+      $cell clock_[$slice getName]
+  }
 }
 
 set west_edge [microns [[[lindex $slices 0] getBBox] xMin]]
@@ -76,7 +92,9 @@ foreach name {column west} {
     }
   }
   if {$end_net ne {} && $side_pins ne {}} {
-    delay_branch $end_net $side_pins [expr {$slice_target + $slice_insertion}] $branch_cell clock_$name
+    foreach cell [list $branch_cell $fine_branch_cell] {
+      delay_branch $end_net $side_pins [expr {$slice_target + $slice_insertion}] $cell clock_$name
+    }
   }
 }
 

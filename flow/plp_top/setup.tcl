@@ -69,6 +69,7 @@ set place_density 0.60
 # CLOCK TREE
 set trunk_cell BUFx12_ASAP7_75t_L
 set branch_cell BUFx12_ASAP7_75t_L
+set fine_branch_cell BUFx12_ASAP7_75t_SL ;# about two thirds of the step, for what is left
 set trunk_step 90.0                   ;# between trunk buffers, on M6 and M7
 set branch_step 90.0
 set hold_margin 5.0
