@@ -12,63 +12,112 @@ ports is given in the interface specification (Boxer-PLP interface).
 Hand-off views
 --------------
 
-The layout flow builds the views below from a clean checkout (``make slice``
-and ``make top``). The slice's views come from a layout that passes its whole
-sign-off. The top's pass every check of its whole run but the drop check
-(What is not delivered yet).
+The block is handed over as three sets of views, one for the slice and one
+for each revision of the top, built from the routed layouts. Each set lies in
+a folder of its own under ``build/handoff/`` (``plp_slice``, ``plp_top`` and
+``plp_top_b``), and none of them is committed. The cell is ``plp_top`` in both
+revisions, and ``LEVEL`` below stands for the folder's name.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 16 40 22
+   :widths: 20 26 14 20 20
 
    * - view
-     - level
-     - contents
-     - state
-   * - GDS
+     - files
      - ``plp_slice``
-     - the one slice layout, placed four times. The SRAMs are empty cells,
-       because the kit draws them as abstracts alone.
+     - ``plp_top`` (A)
+     - ``plp_top_b`` (B)
+   * - GDS, with the slice merged into the top
+     - ``LEVEL.gds``
+     - signed off
+     - signed off
      - signed off
    * - abstract LEF
-     - ``plp_slice``
-     - outline, pins, M5 supply straps, M1 to M5 closed over the whole slice
+     - ``LEVEL.lef``
      - signed off
-   * - Liberty timing models
-     - ``plp_slice``
-     - one per corner (SS, TT, FF), each written in a session of its own
-       from the routed slice with its extracted parasitics, with the port
-       registers' mean clock insertion beside it (``plp_slice_CORNER.insertion``)
      - signed off
-   * - netlist, SPEF
-     - ``plp_slice``
-     - Verilog after routing, parasitics extracted from the final layout
      - signed off
-   * - GDS
-     - ``plp_top``
-     - revision A with the slice GDS merged in
-     - all checks but the drop pass
-   * - netlist, SPEF
-     - ``plp_top``
-     - Verilog after routing with the slices as instances, extracted
-       parasitics
-     - all checks but the drop pass
-   * - SDC
-     - each level
-     - one constraints file a level, arranged by clock and interface, which
-       selects the mode (``func`` or ``shift``)
-     - written
-   * - pin order
-     - ``plp_top``
-     - the team's pin order, as given in the interface specification (Pin
-       order), at the positions of the plan (Floorplan, Die pins)
-     - built in revision A
-   * - all views
-     - ``plp_top_b``
-     - revision B
+   * - Liberty timing models at SS, TT and FF
+     - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
+     - signed off
+     - estimate
+     - estimate
+   * - port registers' mean clock insertion in ps, per corner
+     - ``plp_slice_ss.insertion`` and so on
+     - signed off
      - not built
+     - not built
+   * - routed netlist
+     - ``LEVEL.v``
+     - signed off
+     - signed off
+     - signed off
+   * - extracted parasitics
+     - ``LEVEL.spef``
+     - signed off
+     - signed off
+     - signed off
+   * - constraints of each mode
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - not built
+     - signed off
+     - signed off
+   * - pin order
+     - ``pin_order.txt``
+     - not built
+     - signed off
+     - signed off, checked against A
+   * - list of the files
+     - ``contents.txt``
+     - written
+     - written
+     - written
 
-The top has no abstract or timing model of its own yet.
+The states mean the following:
+
+- Signed off: the level's layout gave SIGNOFF PASS in its whole sign-off
+  run (Release 1.0, runs).
+- Estimate: the top's timing models come from a signed-off layout, but they
+  rest on two models. The stream data ports, ``scan_en`` and the slices'
+  scan ports are timed through the slice's Liberty model. The minimum period
+  covers the top's inner paths, those of the manifest SRAMs among them, whose
+  Liberty is typical only and is derated by 10% either way.
+
+Every timing model is written in a tool session of its own with one corner
+loaded, so that no corner's delays reach another corner's model. It comes
+from the routed database with its extracted parasitics and from constraints
+without a driving cell on the ports, because the model writer would count the
+clock port's driver into every arc. The top's models, like the slice's, use
+the constraints without a mode (``clk`` at 1.25 ns, ``scan_en`` free). The
+model writer leaves out path exceptions that name an end, which here are the
+bounds between ``clk`` and ``ring_clk`` and the bound from ``scan_en`` into
+the ``ring_clk`` registers. Sign-off times SS and FF only, so the TT models
+are not checked by it.
+
+The kit has one extraction rule set, so each level has one SPEF, which serves
+every corner. Each SDC file holds the constraints of one mode as the timer
+read them on the routed layout at SS, with the mode named as the sign-off
+configuration names it (``func`` holds ``scan_en`` low, ``shift`` holds it
+high and runs both clocks at 10 ns). The port budgets count from the register
+nearest the mean clock arrival, which each file names.
+
+The pin order table gives each signal pin with its edge, layer and position
+(the pin's centre in um, west to east or south to north) and its index along
+the edge from 0 in the same direction. It is generated from the final DEF.
+Revision B's table is written only if its south, west and north rows equal
+revision A's and its east pins are in revision A's order, and ``make
+handoff`` fails otherwise.
+
+We build the views after a whole sign-off run::
+
+   make signoff
+   make handoff
+
+``make handoff`` rebuilds a layout first if one of its inputs has changed,
+and the views then no longer come from the layout that was signed off. Each
+folder's ``contents.txt`` therefore gives the commit that built the views,
+marked when the work tree held changes, with the size and SHA-256 sum of
+every file.
 
 Program stream and die busy
 ---------------------------
@@ -142,11 +191,13 @@ Supply
 ------
 
 The block takes VDD and VSS on its M7 straps, which run the full height at a
-20 um pitch. The chip's grid must connect to every M7 strap. The block's
-static drop limit, 2% per rail (0.8% in the slice and 1.2% at the top), is
-counted from the M7 straps, so drop above M7 belongs to the chip. On the
-workload the block draws 185.2 mW, about 265 mA at 0.7 V, of which the four
-slices take 42.2 mW each (Top sign-off, runs).
+20 um pitch, with one more pair over the manifest SRAMs. The chip's grid must
+connect to every M7 strap. The block's static drop limit, 2% per rail (0.8%
+in the slice and 1.2% at the top), is counted from the M7 straps, so drop
+above M7 belongs to the chip. On the workload the block draws 185.1 mW, about
+265 mA at 0.7 V, of which the four slices take 42.2 mW each. The drop is
+0.53% in the slice and 0.52% at the top (The drop between the levels,
+runs).
 
 Revision B
 ----------
@@ -167,12 +218,18 @@ revision A, and it is built from revision A's routed database
 What is not delivered yet
 -------------------------
 
-The slice is signed off (Slice sign-off, runs). The top passes every check
-of its whole run but the static drop. That analysis draws each slice's power
-along one row of the slice's pins, which loads one M6 strap pair with the
-whole slice and reads 3.45% (VDD) and 3.66% (VSS) against 1.2%. The top's own
-cells read 1.07% and 1.01% in the same run, and the drop with the slices'
-power spread over their landing points has not been measured (Top sign-off,
-runs). Revision B passes the same checks as revision A and has the same drop
-figure and cause (Revision B, runs). The sizes and pin positions on this page
-are those of the routed layouts.
+Every level gives SIGNOFF PASS, and nothing is listed as pending. The
+following were not checked, and are listed so that the chip can judge them:
+
+- DRC ran on the sign-off command's sample of windows (about a fifth of
+  each die), not on the whole die.
+- The top's Liberty models and the top's timing through the manifest SRAMs
+  are estimates (Hand-off views).
+- The drop at the top draws each slice's current at the 377 pin shapes a
+  rail of its abstract, in proportions of the analysis's own, and the top is
+  fed over the whole length of its M7 straps.
+- Three mutants of the RTL survive the testbench, two that no port shows and
+  one that shows only in a race that the interface leaves open (the
+  testbench notes, Mutants).
+
+The sizes and pin positions on this page are those of the routed layouts.

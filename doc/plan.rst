@@ -18,9 +18,13 @@ the top.
 This page started as the plan, written before the design was built, and now
 describes the design as built. The derivations are kept. A figure that comes
 from a run names its run record, and a figure marked *estimate* still rests on
-cell counts, cell sizes or layer data alone. The slice passes its whole sign-off. The top
-passes all but its drop check, whose analysis draws each slice's power along
-one row of its pins (Top sign-off, runs), and revision B is not built.
+cell counts, cell sizes or layer data alone. The slice and both revisions of
+the top pass their whole sign-off (The drop between the levels, runs). Some
+figures rest on views rather than on the layout itself, and are marked
+*estimate* where they are stated: paths through the manifest and payload
+SRAMs are timed on the kit's typical-only SRAM models, the top is timed on
+the slice's Liberty models, and the top's drop draws each slice's current at
+the pin shapes of its abstract.
 
 The RTL is frozen at commit ``2d68834``, the last change that a sign-off
 report called for (the log pointer's qualified capture). A later RTL change
@@ -42,7 +46,8 @@ Levels, clocks and modes
      - lane i of every slot, the pin column for word j = i of the three
        streams, six 256x128 SRAMs
    * - ``plp_top``
-     - the die (revision A), ``plp_top_b`` (revision B, not built)
+     - the die (revision A), ``plp_top_b`` (revision B, made from revision
+       A's routed layout)
      - the four slices, the east column logic, two 256x64 manifest SRAMs,
        the ring node in the west strip
 
@@ -783,7 +788,10 @@ Power
 
 - Slice: M1 and M2 rails and M5 strap pairs (0.12 um wide, 0.072 um apart)
   at a 5.4 um pitch. The M5 straps cross the SRAMs' M4 supply rails. The
-  slice's supply pins are its M5 straps.
+  slice's supply pins are the points where the top's M6 lands on its M5
+  straps, 377 shapes of 0.12 x 0.288 um a rail, generated from the top's
+  routed layout (``make feed-points``) and checked against both revisions
+  (``make check-landings``).
 - Top: M1 and M2 rails, with M3 and M5 straps at 5.4 um in the channels and
   the east column. The strips under and over the slices have no M5, where
   the pins reach the slices, so their rails rise on the M3 straps to an M6
@@ -791,7 +799,10 @@ Power
   inside their south edge, lands on the slices' M5 straps, and M7 straps at
   20 um cover the whole die and carry the supply pins. The plan's 20 um over
   the SRAM bands and 40 um over the logic proved too sparse (Top: repeater
-  lanes, strip supply and clock balance, runs).
+  lanes, strip supply and clock balance, runs). The manifest SRAMs get an M7
+  pair over their middle and their own M5 straps at 1.08 um and M6 straps at
+  5 um, since fed from the column's grid alone they read 1.19% (The drop
+  between the levels, runs).
 - The static drop is split as 0.8% in the slice and 1.2% at the top, 2% per
   rail in all. At 0.7 V that is 5.6 mV and 8.4 mV.
 - The slice's drop analysis is fed at the points where the top's M6 straps
@@ -800,10 +811,12 @@ Power
   between them.
 
 Sign-off measured, on the workload's activity: the slice at 42.2 mW and
-0.53% of drop, the top at 185.2 mW with the slices, 3.45% as the
-analysis draws the slices and 1.07% over the top's own cells. The top's analysis draws
-each slice's power at one point of its M5 pins near its centre, which is
-harsher than the slice's real spread. The plan's figures follow.
+0.53% of drop at its landings, the top at 185.1 mW with the slices and 0.51%
+of drop (VDD, 0.52% on VSS), at a channel repeater between slices 0 and 1.
+The top's figure is an *estimate* in one respect: the analysis draws each
+slice's current at its 377 pin shapes a rail, in proportions of its own, not
+as the slice's cells draw it. The two levels' drops add to under 1.1%
+against the 2% of the requirements. The plan's figures follow.
 
 .. list-table::
    :header-rows: 1

@@ -10,50 +10,47 @@ cycle, and at power-up it takes the images back on a replay stream and
 rebuilds the stripes. The top adds the scheduler, the budget, the CRC fold,
 the manifest with its two 256x64 SRAMs and the register ring node.
 
-![Top level, routed (revision A): M6 and M7](doc/plp_top_routed.png)
+![Revision A floorplan: four slices with the channels between them, the east column with the two manifest SRAMs, the strips, and the M6 and M7 supply grid](doc/plp_top_floorplan.png)
 
-**Status: not signed off.** The slice passes its whole sign-off (SIGNOFF
-PASS, runs/signoff-slice.rst). The top, revision A, passes 28 of the 29
-checks of its whole run, and its drop check fails because the analysis draws
-each slice's power along one row of its pins (listed with 'tool:' in
-signoff/pending, runs/signoff-top.rst). Revision B, made from revision A's
-routed layout, gives SIGNOFF OPEN with that same drop as its one open check
-(runs/revision-b.rst).
+**Status: SIGNOFF PASS at every level, release run pending.** The slice
+(layout of `c7559c8`) and both revisions of the top (layout of `ca616cb`)
+gave SIGNOFF PASS in their whole sign-off runs (runs/top-drop.rst). Commit
+`1e3190e` then changed the top's clock balance, and the release run has not
+been made yet. Nothing is listed in signoff/pending.
 
 RTL freeze: the RTL is frozen at commit `2d68834`. A later RTL change needs a
 reason from a report, a review or a failing test, written in its commit.
 
 ## Targets and results
 
-Figures come from the runs named in the last column. The layouts of both
-levels were built by `make top` from commit `f805348`, and the sign-off runs
-and own checks read those layouts. "Bench" is the self-checking testbench
-(twelve runs), "sign-off" the installed `signoff` command, whose main figures
-are kept in runs/signoff.csv.
+Figures come from the whole sign-off runs in runs/top-drop.rst (slice on
+the layout of `c7559c8`, top on that of `ca616cb`) and, for flat timing and
+skew, from the own checks on the layout of `1e3190e`. "Bench" is the self-checking testbench (twelve runs),
+"sign-off" the installed `signoff` command, whose main figures are kept in
+runs/signoff.csv.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| flush of the full state | under 1,700 cycles | 1,573 cycles | sign-off bench, `test=workload` |
+| flush of the full state | under 1,700 cycles (at most 1,699) | 1,573 cycles | sign-off bench, `test=workload` |
 | hold-up to first program beat | at most 10 cycles | 9 cycles | same |
 | empty cycles in a sustained flush | 0 | 0 | same |
 | short budget drops only parity | seeds 0, F+M−1, F+M, F+M+P | as specified | sign-off bench, `test=budget` |
-| throughput at FIFO depth 4 and 12 | unchanged | unchanged, 12 of 12 runs at each | `scripts/check_depths.sh`, runs/depths.rst |
+| throughput at FIFO depth 4 and 12 | unchanged | unchanged, 12 of 12 runs at each | `scripts/check_depths.sh` |
 | coverage | 90% lines and branches | passes at both levels | sign-off coverage |
 | mutants | 26 of 30, 14 of 20 control | passes at both levels | sign-off mutants |
-| slice cells | about 26,000 (requirements' estimate) | 10,021 at synthesis | sign-off size, runs/synthesis.rst |
-| top cells | about 16,000 (requirements' estimate) | 13,055 at synthesis | sign-off size |
-| slice utilization | 53% | 53.1% of the synthesized area | `make check-layout` |
+| planned cells | at most 20,000 slice, 26,000 top | 10,021 and 13,055 at synthesis | sign-off size |
+| die area | at most 19,940, 97,576 (A) and 97,080 (B) um² | 19,939.7, 97,575.2 and 97,077.2 um² | sign-off goals |
 | channels | at most 12 um | 10.15 and 11.84 um | `make check-layout` |
 | SLVT share | at most 32% of cells | 9.1% slice, 3.7% top | `make check-layout` |
-| slice setup at SS, hold at FF | ≥ 0 | +103.4 ps, +9.8 ps | sign-off slack, runs/signoff-slice.rst |
-| top setup at SS, hold at FF | ≥ 0 | +74.4 ps, +10.2 ps | sign-off slack, runs/signoff-top.rst |
-| flat setup at SS, hold at FF | ≥ 0 | +56.4 ps, +4.3 ps | `make check-flat`, runs/flat-timing.rst |
-| port registers about their mean | 25 ps at SS and FF | slice 7.4 / 6.7 ps, flat 21.0 / 13.1 ps | `make check-slice-skew`, `make check-flat` |
-| static drop | 0.8% slice, 1.2% top | 0.53% slice (fed where the top's M6 lands), 3.45% top as sign-off draws the slices (a 'tool:' row), 1.07% over the top's own cells (`make check-top-drop`) | sign-off ir |
-| DRC, LVS | clean | pass at both levels (the deck runs on a sample of windows) | sign-off drc, lvs |
-| revision B strip | a tenth of the column's free area | 3.726 um, die 730.080 to 726.354 um | runs/revision-b.rst |
-| scan | 16 chains a slice, 8 at the top, chain 71 ring-only | all 72 shift their patterns | `make check-scan`, runs/scan-shift.rst |
-| no unknown control output after reset | none | none | `make check-reset-x`, runs/reset-x.rst |
+| slice setup at SS, hold at FF | ≥ 0 | +83.2 ps, +12.6 ps | sign-off slack |
+| top setup at SS, hold at FF (A, B) | ≥ 0 | +71.5 / +66.5 ps, +4.0 / +3.9 ps | sign-off slack |
+| flat setup at SS, hold at FF (A, B) | ≥ 0 | +43.3 ps, +11.6 ps (A) | `make check-flat` |
+| port registers about their mean | 25 ps at SS and FF | flat 19.7 / 14.3 ps (A) | `make check-slice-skew`, `make check-flat` |
+| static drop | 0.8% slice, 1.2% top, 2% in all | 0.53% slice at its landings, 0.51% / 0.52% top (VDD / VSS), under 1.1% in all | sign-off ir |
+| DRC, LVS | clean | pass at all levels (the deck runs on a sample of windows) | sign-off drc, lvs |
+| revision B strip | a tenth of the column's free area | 3.726 um, die 730.080 to 726.354 um, south, west and north pins unchanged | sign-off frozen, `make check-layout` |
+| scan | 16 chains a slice, 8 at the top, chain 71 ring-only | all 72 shift their patterns in both revisions | `make check-scan` |
+| no unknown control output after reset | none | none | `make check-reset-x` |
 
 ## What is closed and open
 
@@ -67,34 +64,32 @@ Closed:
   passing in Verilator and in the four-state simulator; coverage and mutants
   in CI.
 - Constraints for both levels and modes, sign-off configurations, the layout
-  flow of both levels to GDS with the slice's views, and `make signoff`.
-- The slice's whole sign-off: SIGNOFF PASS on the layout of `f805348`.
-- The top's whole sign-off but its drop check: timing, clocks, electrical,
-  crossings, equivalence, gate-level bench, power, DRC, LVS and levels pass.
-- Revision B (`make top-b`, configuration `plp_top_b`): 726.354 um wide, the
-  `pm_` pins on the new edge, logic, pins and pin order held to revision A by
-  the frozen table; its whole sign-off passes all but the same drop check.
-- Own checks, each seen to fail once on a bad input: floorplan, layout and
-  scan targets (`make check-layout`), scan shift (`make check-scan`), flat
-  timing and port-register skew (`make check-flat`, `make
-  check-slice-skew`), four-state reset (`make check-reset-x`), throughput at
-  depths 4 and 12 (`scripts/check_depths.sh`), and the drop over the top's
-  own cells (`make check-top-drop`), which stands in for the top's drop
-  figure.
+  flow of both levels to GDS, revision B as an ECO on revision A's routed
+  layout, `make signoff` and `make handoff`.
+- Whole sign-off: SIGNOFF PASS for `plp_slice`, `plp_top` and `plp_top_b`.
+  The top's drop is judged with each slice's current drawn at its 377
+  landings a rail, the slice's supply pins (runs/top-drop.rst).
+- Own checks, each seen to fail once on a bad input: the landings of the
+  top's mesh on the slices (`make check-landings`), floorplan and layout
+  (`make check-layout`), scan shift (`make check-scan`), flat timing and
+  port-register skew (`make check-flat`, `make check-slice-skew`), each for
+  both revisions where it applies, four-state reset (`make check-reset-x`)
+  and throughput at depths 4 and 12 (`scripts/check_depths.sh`).
+- Hand-off views of the slice and both revisions (`make handoff`, doc/integration.rst).
 
-Open (each miss with its figure is in signoff/pending):
+Open, none of them a pending row:
 
-- The top's drop check. Sign-off draws each slice's 42.2 mW along one row of
-  its pins and reads 3.45% (VDD) and 3.66% (VSS) against 1.2%. The top's own
-  cells read 1.07% and 1.01% in the same run, and the drop with the slices'
-  power spread as it really is has not been measured.
-- Revision B's drop check, for the same reason as revision A's.
-- Two of the specification's locked limits misstate the requirements: the
-  planned cells are twice the requirements' estimates, and the flush bound
-  admits 1,700 cycles where the requirements say under 1,700. Both are listed
-  in signoff/pending. The flush takes 1,573 cycles, and the cell counts
-  (10,021 and 13,055) lie well under both figures.
-- Surviving mutants that no port shows (tb/README.rst lists them).
+- DRC runs on the sign-off command's sample of windows, about a fifth of
+  each die.
+- The top's timing through the manifest SRAMs and the top's Liberty models
+  are estimates, since the SRAMs have typical timing only and the top is
+  timed on the slice's models.
+- Three mutants survive the testbench; tb/README.rst (Mutants) gives the
+  argument for each.
+
+## Release 1.0
+
+Not made yet: it is a clean clone of the release commit, with an empty build folder, through `make signoff` and `make handoff` on 8 threads.
 
 ## Building and testing
 
@@ -115,15 +110,17 @@ Other targets:
 | `make slice` | the slice to GDS, with its views for the top |
 | `make top` | the top to GDS with the slice merged |
 | `make top-b` | revision B from revision A's routed layout, to GDS |
-| `make signoff` | both levels and revision B from a clean checkout to GDS, the whole sign-off of each, and every own check (scripts/signoff.sh); 30 minutes on 8 threads before revision B joined it, which adds about 17 (runs/make-signoff.rst, runs/revision-b.rst); it fails until every level gives SIGNOFF PASS |
-| `make feed-points` | the slice's supply feed points from the top's layout (signoff/plp_slice.feed.toml) |
+| `make signoff` | both levels and revision B from a clean checkout to GDS, the whole sign-off of each and every own check (scripts/signoff.sh); it fails unless every level gives SIGNOFF PASS |
+| `make handoff` | the hand-off views of every level under build/handoff/ |
+| `make feed-points` | the slice's landings from the top's layout (signoff/plp_slice.feed.toml) |
 | `make model` | the two Murphi models (needs the Debian package rumur; not in CI) |
 | `tb/run.sh [TEST]` | the testbench in Verilator |
 | `make sim` | the testbench in the four-state simulator |
-| `make check-layout`, `check-scan`, `check-flat`, `check-slice-skew`, `check-reset-x`, `scripts/check_depths.sh` | own checks |
+| `make check-landings`, `check-layout`, `check-scan`, `check-flat`, `check-slice-skew`, `check-reset-x`, `scripts/check_depths.sh` | own checks; `TOP_LEVEL=plp_top_b` runs the layout, scan and flat checks on revision B |
 
 Results go to build/, which may be a link to a folder elsewhere. A layout
-stage runs again when the content of one of its inputs changes.
+stage runs again when the content of one of its inputs changes. Layout runs
+use 8 threads (`LAYOUT_THREADS`), and repeat exactly at a fixed count.
 
 Tools needed: the installed `signoff` command (the project's sign-off), the
 synthesis, layout, simulation and equivalence tools named in tools/README.rst
@@ -140,10 +137,10 @@ Python 3.11 with pytest, and the ASAP7 platform of OpenROAD-flow-scripts
 | tb/ | the top-level testbench |
 | model/ | Murphi models and the Python reference model |
 | constraints/ | SDC of both levels, by clock and interface |
-| flow/ | layout scripts per level and stage |
-| signoff/ | sign-off configurations, the specification's locked limits, the slice's feed points, pending misses |
+| flow/ | layout scripts per level and stage, and the hand-off views |
+| signoff/ | sign-off configurations, the specification's locked limits, the slice's landings, pending misses |
 | designs/ | design descriptions for sign-off |
 | doc/ | specification, interface, review, integration notes, layout pictures |
-| runs/ | run records, with excerpts of the sign-off reports |
+| runs/ | run records and the table of runs (runs/README.rst), with excerpts of the sign-off reports |
 | scripts/, tests/ | own checks and their inputs |
 | tools/ | everything specific to the four project tools |
