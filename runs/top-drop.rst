@@ -141,3 +141,22 @@ its whole M7 straps, which stands for the chip grid above. The hold slack of
 both revisions is 4 ps at FF, where flat timing has read up to 6 ps worse
 inside a block (runs/flat-timing.rst). DRC ran on the command's sample of
 windows (208 of 1,036 for A, 205 of 1,022 for B).
+
+After the drop runs
+-------------------
+
+Two more ECO changes followed on the same floorplan, each judged with
+``--only electrical,slack`` and the flat timing check, and then by the
+release run (runs/release-1.0.rst):
+
+- ``1e3190e``: the flat port-register skew at SS read 29.0 ps against 25 ps
+  on ``ca616cb``'s layout, with slice 1's branch buffer landing 17 ps past its
+  target. A branch buffer that lands further past the target than the branch
+  was short now comes out again, and an SLVT buffer takes what is left. The
+  flat skew fell to 19.7 ps at SS and 14.3 ps at FF, with flat hold at FF
+  +11.6 ps.
+- The next commit: on that layout a hold cell in the north strip drove
+  another in the column channel 59 um away (``hold18929/A`` at 0.346 ns).
+  The buffer rule of ``ca616cb`` now takes every hold cell whose farthest
+  load is over 20 um away (25 cells), and electrical and slack pass on both
+  revisions.

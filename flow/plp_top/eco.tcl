@@ -160,10 +160,9 @@ repair_hold $eco_hold_margin $hold_buffer_percent
 # HOLD CELLS ON LONG WIRES
 # Hold repair puts its delay cells where there is room. On the lane wires
 # into the column channel that is the north strip, about 50 um from the
-# repeater that the weak cell then drives (0.38 ns of slew at sign-off), so
-# such a cell gets a buffer beside it. Hold cells on other wires keep their
-# slow edges, which their delay was chosen with.
-set hold_reach 20.0                   ;# um from a hold cell to the farthest channel repeater it drives
+# repeater or hold cell that the weak cell then drives (0.38 ns of slew at
+# sign-off), so such a cell gets a buffer beside it.
+set hold_reach 20.0                   ;# um from a hold cell to its farthest load
 set hold_driven 0
 foreach inst [[block] getInsts] {
   if {![string match HB*xp67_ASAP7* [[$inst getMaster] getName]] || [$inst getPlacementStatus] eq "FIRM"} {
@@ -174,7 +173,7 @@ foreach inst [[block] getInsts] {
   lassign [$output getAvgXY] found x y
   set reach 0.0
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [string match channel_repeater* [[$iterm getInst] getName]]} {
+    if {[$iterm isInputSignal]} {
       lassign [$iterm getAvgXY] found load_x load_y
       set reach [expr {max($reach, [microns [expr {abs($load_x - $x) + abs($load_y - $y)}]])}]
     }
