@@ -14,9 +14,9 @@ the manifest with its two 256x64 SRAMs and the register ring node.
 
 **Status: SIGNOFF PASS at every level, release run pending.** The slice
 (layout of `c7559c8`) and both revisions of the top (layout of `ca616cb`)
-gave SIGNOFF PASS in their whole sign-off runs (runs/top-drop.rst). Commit
-`1e3190e` then changed the top's clock balance, and the release run has not
-been made yet. Nothing is listed in signoff/pending.
+gave SIGNOFF PASS in their whole sign-off runs (runs/top-drop.rst). Commits
+`1e3190e` and `ce7ef78` then changed the top's ECO (clock balance and hold
+cells), and the release run has not been made yet. Nothing is listed in signoff/pending.
 
 RTL freeze: the RTL is frozen at commit `2d68834`. A later RTL change needs a
 reason from a report, a review or a failing test, written in its commit.
@@ -25,7 +25,7 @@ reason from a report, a review or a failing test, written in its commit.
 
 Figures come from the whole sign-off runs in runs/top-drop.rst (slice on
 the layout of `c7559c8`, top on that of `ca616cb`) and, for flat timing and
-skew, from the own checks on the layout of `1e3190e`. "Bench" is the self-checking testbench (twelve runs),
+skew, from the own checks on the layout of `ce7ef78`. "Bench" is the self-checking testbench (twelve runs),
 "sign-off" the installed `signoff` command, whose main figures are kept in
 runs/signoff.csv.
 
@@ -44,8 +44,8 @@ runs/signoff.csv.
 | SLVT share | at most 32% of cells | 9.1% slice, 3.7% top | `make check-layout` |
 | slice setup at SS, hold at FF | ≥ 0 | +83.2 ps, +12.6 ps | sign-off slack |
 | top setup at SS, hold at FF (A, B) | ≥ 0 | +71.5 / +66.5 ps, +4.0 / +3.9 ps | sign-off slack |
-| flat setup at SS, hold at FF (A, B) | ≥ 0 | +43.3 ps, +11.6 ps (A) | `make check-flat` |
-| port registers about their mean | 25 ps at SS and FF | flat 19.7 / 14.3 ps (A) | `make check-slice-skew`, `make check-flat` |
+| flat setup at SS, hold at FF (A, B) | ≥ 0 | +43.2 ps, +11.4 ps (A) | `make check-flat` |
+| port registers about their mean | 25 ps at SS and FF | flat 19.6 / 14.2 ps (A) | `make check-slice-skew`, `make check-flat` |
 | static drop | 0.8% slice, 1.2% top, 2% in all | 0.53% slice at its landings, 0.51% / 0.52% top (VDD / VSS), under 1.1% in all | sign-off ir |
 | DRC, LVS | clean | pass at all levels (the deck runs on a sample of windows) | sign-off drc, lvs |
 | revision B strip | a tenth of the column's free area | 3.726 um, die 730.080 to 726.354 um, south, west and north pins unchanged | sign-off frozen, `make check-layout` |
