@@ -660,6 +660,126 @@ each level that it judged.
      - not recorded
      - pass, 1.07% / 1.01%
      - runs/revision-b.rst
+   * - slice, pins at the landings
+     - plp_slice
+     - c7559c8
+     - sign-off
+     - +83.2
+     - not recorded
+     - +12.6
+     - not recorded
+     - not recorded / pass
+     - 19,939.7 (die)
+     - SIGNOFF PASS
+     - runs/top-drop.rst
+   * - top drop, slices without power
+     - plp_top
+     - c7559c8
+     - sign-off (power, ir)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - discarded: slices drawn with no power (16.3 mW in all)
+     - runs/top-drop.rst
+   * - top drop at the landings
+     - plp_top
+     - c7559c8
+     - sign-off (power, ir)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - pass, 1.19% / 1.18% at the manifest SRAMs
+     - runs/top-drop.rst
+   * - manifest SRAM feed
+     - plp_top
+     - 13ad7a5
+     - sign-off
+     - +83.7
+     - not recorded
+     - +10.1
+     - not recorded
+     - not recorded / pass
+     - 97,575 (die)
+     - SIGNOFF FAIL: electrical (0.333 ns), ir 0.51% / 0.53%
+     - runs/top-drop.rst
+   * - M7 off the column channel
+     - plp_top
+     - 13ad7a5 + changes
+     - sign-off (electrical, slack)
+     - not recorded
+     - not recorded
+     - -7.9
+     - not recorded
+     - not run
+     - not recorded
+     - failed: slew 0.379 ns, hold at the ports
+     - runs/top-drop.rst
+   * - ECO hold cells and margin, A
+     - plp_top
+     - ca616cb
+     - sign-off
+     - +71.5
+     - not recorded
+     - +4.0
+     - not recorded
+     - not recorded / pass
+     - 97,575.2 (die)
+     - SIGNOFF PASS
+     - runs/top-drop.rst, runs/signoff.csv
+   * - ECO hold cells and margin, B
+     - plp_top_b
+     - ca616cb
+     - sign-off
+     - +66.5
+     - not recorded
+     - +3.9
+     - not recorded
+     - not recorded / pass
+     - 97,077.2 (die)
+     - SIGNOFF PASS
+     - runs/top-drop.rst, runs/signoff.csv
+   * - flat timing on ca616cb
+     - flat
+     - ca616cb
+     - flat
+     - +54.2 (flat)
+     - not recorded
+     - +7.1 (flat)
+     - not recorded
+     - not run
+     - not recorded
+     - failed: port skew 29.0 ps at SS
+     - runs/top-drop.rst
+   * - clock balance undo
+     - plp_top
+     - 1e3190e
+     - sign-off (electrical, slack, clocks, power, ir, routing)
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not run
+     - not recorded
+     - failed: slew 0.346 ns at a hold cell; flat skew 19.7 ps
+     - runs/top-drop.rst
+   * - every long hold cell buffered
+     - plp_top, plp_top_b
+     - ce7ef78
+     - sign-off (electrical, slack)
+     - +43.2 (flat)
+     - not recorded
+     - +11.4 (flat)
+     - not recorded
+     - not run
+     - not recorded
+     - pass
+     - runs/top-drop.rst
 
 Reading the table:
 
