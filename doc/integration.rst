@@ -194,7 +194,7 @@ The block takes VDD and VSS on its M7 straps, which run the full height at a
 20 um pitch, with one more pair over the manifest SRAMs. The chip's grid must
 connect to every M7 strap. The block's static drop limit, 2% per rail (0.8%
 in the slice and 1.2% at the top), is counted from the M7 straps, so drop
-above M7 belongs to the chip. On the workload the block draws 185.1 mW, about
+above M7 belongs to the chip. On the workload the block draws 185.0 mW, about
 265 mA at 0.7 V, of which the four slices take 42.2 mW each. The drop is
 0.53% in the slice and 0.52% at the top (The drop between the levels,
 runs).

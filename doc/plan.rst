@@ -295,7 +295,7 @@ compare and subtract followed by a select. At synthesis the top's latest path
 ran from the scheduler's active image register through the round-robin search
 into the die field of the command register, with 2 ps to spare (Slice
 synthesis at FIFO depths 4 to 12, Findings). After routing the top meets
-1.25 ns with +74.4 ps at SS (Top sign-off, runs).
+1.25 ns with +53.4 ps at SS (Release 1.0, runs).
 
 Size
 ----
@@ -677,9 +677,9 @@ have 850 ps, of which the top's register and its fan-out to four slices take
 about 120 ps and the wire about 260 ps (*estimate*), leaving about 400 ps.
 
 The routed top meets these paths with the slices' timing models, with
-+74.4 ps setup and +10.2 ps hold at sign-off (Top sign-off, runs). Timed flat
-across the levels with each slice's own parasitics, they meet with +56.4 ps
-setup at SS and +4.3 ps hold at FF (Flat timing across the hierarchy, runs).
++53.4 ps setup and +2.6 ps hold at sign-off (Release 1.0, runs). Timed flat
+across the levels with each slice's own parasitics, they meet with +43.2 ps
+setup at SS and +11.4 ps hold at FF (revision B: +43.4 ps and +12.5 ps).
 
 Repeaters
 ~~~~~~~~~
@@ -772,16 +772,17 @@ Measured on the routed layouts of both levels:
      - FF
      - check
    * - slice port registers about their mean
-     - 7.4 ps
-     - 6.7 ps
+     - 7.3 ps
+     - 6.6 ps
      - ``make check-slice-skew``
    * - port registers about their mean, flat across the levels
-     - 21.0 ps
-     - 13.1 ps
+     - 19.6 ps
+     - 14.2 ps
      - ``make check-flat``
 
-Sign-off's clock checks pass at both levels, each with its own registers
-(runs/signoff-slice.rst, runs/signoff-top.rst).
+These are the release run's figures for revision A (revision B: 18.4 ps
+and 13.0 ps flat). Sign-off's clock checks pass at every level, each with its
+own registers (Release 1.0, runs).
 
 Power
 -----
@@ -811,7 +812,7 @@ Power
   between them.
 
 Sign-off measured, on the workload's activity: the slice at 42.2 mW and
-0.53% of drop at its landings, the top at 185.1 mW with the slices and 0.51%
+0.53% of drop at its landings, the top at 185.0 mW with the slices and 0.51%
 of drop (VDD, 0.52% on VSS), at a channel repeater between slices 0 and 1.
 The top's figure is an *estimate* in one respect: the analysis draws each
 slice's current at its 377 pin shapes a rail, in proportions of its own, not

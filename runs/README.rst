@@ -780,6 +780,54 @@ each level that it judged.
      - not recorded
      - pass
      - runs/top-drop.rst
+   * - release 1.0, slice
+     - plp_slice
+     - e9c938e
+     - sign-off
+     - +83.2
+     - not recorded
+     - +12.6
+     - not recorded
+     - not recorded / pass
+     - 19,939.7 (die)
+     - SIGNOFF PASS
+     - runs/release-1.0.rst
+   * - release 1.0, revision A
+     - plp_top
+     - e9c938e
+     - sign-off
+     - +53.4
+     - not recorded
+     - +2.6
+     - not recorded
+     - not recorded / pass
+     - 97,575.2 (die)
+     - SIGNOFF PASS
+     - runs/release-1.0.rst, runs/signoff.csv
+   * - release 1.0, revision B
+     - plp_top_b
+     - e9c938e
+     - sign-off
+     - +54.0
+     - not recorded
+     - +2.7
+     - not recorded
+     - not recorded / pass
+     - 97,077.2 (die)
+     - SIGNOFF PASS
+     - runs/release-1.0.rst, runs/signoff.csv
+   * - release 1.0, own checks
+     - flat/both
+     - e9c938e
+     - sign-off
+     - +43.2 / +43.4 (flat)
+     - not recorded
+     - +11.4 / +12.5 (flat)
+     - not recorded
+     - not run
+     - not recorded
+     - 13 of 13 pass
+     - runs/release-1.0.rst
 
 Reading the table:
 
@@ -798,9 +846,11 @@ Reading the table:
   have no layout figures.
 - Runs on inputs broken by hand, made to see a check fail once, have no row
   of their own. The record of each check lists them.
-- The three rows that point to runs/signoff.csv take setup, hold and die
-  area from it. Its other lines (bench figures, cells, power, wire length,
-  endpoints and exceptions) belong to the same three runs.
+- Rows that point to runs/signoff.csv are whole runs whose figures were
+  recorded there. The file holds the last recorded run of each level: the
+  slice's run on ``c7559c8`` and the release run's layouts of the two
+  revisions (renewed with ``--record`` on the checks that give setup, hold,
+  power, cell area and wire length).
 
 Adding a run
 ------------

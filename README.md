@@ -12,20 +12,19 @@ the manifest with its two 256x64 SRAMs and the register ring node.
 
 ![Revision A floorplan: four slices with the channels between them, the east column with the two manifest SRAMs, the strips, and the M6 and M7 supply grid](doc/plp_top_floorplan.png)
 
-**Status: SIGNOFF PASS at every level, release run pending.** The slice
-(layout of `c7559c8`) and both revisions of the top (layout of `ca616cb`)
-gave SIGNOFF PASS in their whole sign-off runs (runs/top-drop.rst). Commits
-`1e3190e` and `ce7ef78` then changed the top's ECO (clock balance and hold
-cells), and the release run has not been made yet. Nothing is listed in signoff/pending.
+**Status: signed off, release 1.0.** In a clean clone of commit `e9c938e`,
+`make signoff` gave SIGNOFF PASS for the slice and both revisions of the top,
+and every own check passed (runs/release-1.0.rst). Nothing is listed in
+signoff/pending.
 
 RTL freeze: the RTL is frozen at commit `2d68834`. A later RTL change needs a
 reason from a report, a review or a failing test, written in its commit.
 
 ## Targets and results
 
-Figures come from the whole sign-off runs in runs/top-drop.rst (slice on
-the layout of `c7559c8`, top on that of `ca616cb`) and, for flat timing and
-skew, from the own checks on the layout of `ce7ef78`. "Bench" is the self-checking testbench (twelve runs),
+Figures come from the release 1.0 run (runs/release-1.0.rst): a clean
+clone of commit `e9c938e` with an empty build folder, through `make signoff`
+and `make handoff`. "Bench" is the self-checking testbench (twelve runs),
 "sign-off" the installed `signoff` command, whose main figures are kept in
 runs/signoff.csv.
 
@@ -41,12 +40,12 @@ runs/signoff.csv.
 | planned cells | at most 20,000 slice, 26,000 top | 10,021 and 13,055 at synthesis | sign-off size |
 | die area | at most 19,940, 97,576 (A) and 97,080 (B) um² | 19,939.7, 97,575.2 and 97,077.2 um² | sign-off goals |
 | channels | at most 12 um | 10.15 and 11.84 um | `make check-layout` |
-| SLVT share | at most 32% of cells | 9.1% slice, 3.7% top | `make check-layout` |
+| SLVT share | at most 32% of cells | 7.3% slice, 3.4% top (A and B) | `make check-layout` |
 | slice setup at SS, hold at FF | ≥ 0 | +83.2 ps, +12.6 ps | sign-off slack |
-| top setup at SS, hold at FF (A, B) | ≥ 0 | +71.5 / +66.5 ps, +4.0 / +3.9 ps | sign-off slack |
-| flat setup at SS, hold at FF (A, B) | ≥ 0 | +43.2 ps, +11.4 ps (A) | `make check-flat` |
-| port registers about their mean | 25 ps at SS and FF | flat 19.6 / 14.2 ps (A) | `make check-slice-skew`, `make check-flat` |
-| static drop | 0.8% slice, 1.2% top, 2% in all | 0.53% slice at its landings, 0.51% / 0.52% top (VDD / VSS), under 1.1% in all | sign-off ir |
+| top setup at SS, hold at FF (A, B) | ≥ 0 | +53.4 / +54.0 ps, +2.6 / +2.7 ps | sign-off slack |
+| flat setup at SS, hold at FF (A, B) | ≥ 0 | +43.2 / +43.4 ps, +11.4 / +12.5 ps | `make check-flat` |
+| port registers about their mean | 25 ps at SS and FF | slice 7.3 / 6.6 ps, flat 19.6 / 14.2 ps (A) and 18.4 / 13.0 ps (B) | `make check-slice-skew`, `make check-flat` |
+| static drop | 0.8% slice, 1.2% top, 2% in all | 0.53% slice at its landings, 0.51% / 0.52% top (VDD / VSS, A and B), under 1.1% in all | sign-off ir |
 | DRC, LVS | clean | pass at all levels (the deck runs on a sample of windows) | sign-off drc, lvs |
 | revision B strip | a tenth of the column's free area | 3.726 um, die 730.080 to 726.354 um, south, west and north pins unchanged | sign-off frozen, `make check-layout` |
 | scan | 16 chains a slice, 8 at the top, chain 71 ring-only | all 72 shift their patterns in both revisions | `make check-scan` |
@@ -89,7 +88,19 @@ Open, none of them a pending row:
 
 ## Release 1.0
 
-Not made yet: it is a clean clone of the release commit, with an empty build folder, through `make signoff` and `make handoff` on 8 threads.
+Release 1.0 is commit `e9c938e`. From a clean clone with an empty build
+folder, `make signoff` took 42 minutes on 8 threads and `make handoff` 26
+seconds (runs/release-1.0.rst).
+
+- Signed off: `plp_slice`, `plp_top` (revision A) and `plp_top_b`
+  (revision B), each SIGNOFF PASS, and all 13 own checks.
+- Open: no pending row. The items under Open above are unchecked or
+  estimated, not failed.
+- Hand-off: run `make signoff`, then `make handoff`, from a clean checkout.
+  build/handoff/ then holds one folder a level (GDS, abstract LEF, Liberty
+  at SS, TT and FF, netlist, SPEF, SDC of each mode, the pin order, and a
+  list of the files with their checksums and the commit). The integration
+  notes give the state of each view.
 
 ## Building and testing
 
