@@ -20,17 +20,36 @@ TOP         := $(BUILD_DIR)/plp_top
 TOP_B       := $(BUILD_DIR)/plp_top_b
 SLICE_VIEWS := $(SLICE)/views/plp_slice.lef $(foreach corner,ss tt ff,$(SLICE)/views/plp_slice_$(corner).lib $(SLICE)/views/plp_slice_$(corner).insertion)
 
-plp_slice_ENV = NETLIST=$(plp_slice_NETLIST) SDC_FILE=$(plp_slice_SDC) LANDINGS=$(SLICE_LANDINGS)
-plp_top_ENV   = NETLIST=$(plp_top_NETLIST) SDC_FILE=$(plp_top_SDC) SLICE_VIEWS=$(SLICE)/views
+plp_slice_ENV = NETLIST=$(plp_slice_NETLIST) SDC_FILE=$(plp_slice_SDC) LANDINGS=$(SLICE_LANDINGS) KIT_LIBERTY=$(KIT_LIBERTY)
+plp_top_ENV   = NETLIST=$(plp_top_NETLIST) SDC_FILE=$(plp_top_SDC) SLICE_VIEWS=$(SLICE)/views KIT_LIBERTY=$(KIT_LIBERTY)
+
+# CELL LIBRARY COPIES
+# The kit's sequential Liberty gives the clock gates' clock arc a condition
+# on their enables. The timer then passes no clock edge through the gates,
+# leaves the gated registers out of the mean clock arrival that port budgets
+# count from, and picks another reference register than sign-off, which
+# times the gates without the condition: the slice's output ports read setup
+# 33 ps worse in the flow than at sign-off. The flow and its checks read
+# copies without the condition, made at run time under the build folder.
+KIT_LIBERTY  := $(BUILD_DIR)/kit
+KIT_SEQ_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach corner,SS TT FF,$(KIT_LIBERTY)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+$(KIT_LIBERTY)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
+	mkdir -p $(@D)
+	grep -q '^\s*when : "(ENA) + (!ENA \* SE)";' $< || { echo "$<: no clock gate condition found"; exit 1; }
+	sed 's/^\(\s*\)when : "(ENA) + (!ENA \* SE)";/\1/' $< > $@.new
+	! grep -q 'when : "(ENA) + (!ENA' $@.new || { echo "$@: a condition is left"; exit 1; }
+	mv $@.new $@
 
 # Where the top's M6 mesh lands on the slice's M5 straps: the slice's supply
 # pin shapes (generated from the top's routed layout by make feed-points)
 SLICE_LANDINGS := signoff/plp_slice.feed.toml
 
 # Inputs of every stage of a level besides its own
-plp_slice_INPUTS = $(wildcard flow/common/*.tcl) flow/plp_slice/setup.tcl $(LAYOUT_INPUTS) $(plp_slice_SDC)
+plp_slice_INPUTS = $(wildcard flow/common/*.tcl) flow/plp_slice/setup.tcl $(LAYOUT_INPUTS) $(plp_slice_SDC) \
+  $(KIT_SEQ_LIBS)
 plp_slice_FLOORPLAN_INPUTS = $(SLICE_LANDINGS)
-plp_top_INPUTS   = $(wildcard flow/common/*.tcl) flow/plp_top/setup.tcl $(LAYOUT_INPUTS) $(plp_top_SDC) $(SLICE_VIEWS)
+plp_top_INPUTS   = $(wildcard flow/common/*.tcl) flow/plp_top/setup.tcl $(LAYOUT_INPUTS) $(plp_top_SDC) $(SLICE_VIEWS) \
+  $(KIT_SEQ_LIBS)
 
 # STAGES
 # A step runs again only when the content of one of its inputs changed: each
@@ -64,7 +83,7 @@ $(call layout_step,$1,report,flow/$1/place.tcl,$(BUILD_DIR)/$1/6_placed.odb,$(BU
 $(call layout_step,$1,7_clock,flow/$1/clock.tcl,$(BUILD_DIR)/$1/6_placed.odb,$(BUILD_DIR)/$1/7_clock.odb)
 $(call layout_step,$1,8_groute,flow/$1/route.tcl,$(BUILD_DIR)/$1/7_clock.odb,$(BUILD_DIR)/$1/8_groute.odb)
 $(call layout_step,$1,9_route,flow/$1/route.tcl,$(BUILD_DIR)/$1/8_groute.odb,$(BUILD_DIR)/$1/9_route.odb)
-$(call layout_step,$1,10_eco,flow/$1/eco.tcl,$(BUILD_DIR)/$1/9_route.odb,$(BUILD_DIR)/$1/10_eco.odb)
+$(call layout_step,$1,10_eco,flow/$1/eco.tcl,$(BUILD_DIR)/$1/9_route.odb $(BUILD_DIR)/$1/9_route.spef,$(BUILD_DIR)/$1/10_eco.odb)
 $(call layout_step,$1,final,flow/$1/route.tcl,$(BUILD_DIR)/$1/10_eco.odb,$(BUILD_DIR)/$1/final.odb)
 endef
 
@@ -72,12 +91,36 @@ $(eval $(call layout_stages,plp_slice))
 $(eval $(call layout_stages,plp_top))
 
 # Each database is written with its DEF, and the slice's stitched, placed
-# and final ones with a netlist. The final stage also writes the SPEF.
+# and final ones with a netlist.
 %.def: %.odb ;
 $(SLICE)/4_stitch.v $(SLICE)/6_placed.v: $(SLICE)/%.v: $(SLICE)/%.odb ;
-%/final.v %/final.spef: %/final.odb ;
+%/final.v: %/final.odb ;
 $(SLICE)/views/plp_slice_%.insertion: $(SLICE)/views/plp_slice_%.lib ;
-%/9_route.spef: %/9_route.odb ;
+
+# PARASITICS
+# The routed layout and the final one are extracted from their DEF by the
+# open layout tool's extractor with the kit's via resistances, as sign-off
+# extracts (scripts/extract.tcl). The date line is blanked, so that the same
+# layout always gives the same file.
+plp_slice_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+plp_top_LEFS   := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(SLICE)/views/plp_slice.lef
+plp_top_b_LEFS := $(plp_top_LEFS)
+
+# extraction(block, database)
+define extraction
+$(BUILD_DIR)/$1/stamps/extract_$2.sum: $(BUILD_DIR)/$1/$2.def $($1_LEFS) scripts/extract.tcl FORCE
+	$$(stamp_inputs)
+
+$(BUILD_DIR)/$1/$2.spef: $(BUILD_DIR)/$1/stamps/extract_$2.sum
+	mkdir -p $(BUILD_DIR)/$1/logs
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(BUILD_DIR)/$1/$2.def MACRO_LEFS="$($1_LEFS)" SPEF_FILE=$$@.new \
+	  openroad -threads $(LAYOUT_THREADS) -no_splash -exit scripts/extract.tcl > $(BUILD_DIR)/$1/logs/extract_$2.log 2>&1 \
+	  || { tail -20 $(BUILD_DIR)/$1/logs/extract_$2.log; exit 1; }
+	sed -i '1,5s/^\*DATE ".*"$$$$/*DATE ""/' $$@.new
+	mv $$@.new $$@
+endef
+$(foreach block,plp_slice plp_top,$(foreach db,9_route final,$(eval $(call extraction,$(block),$(db)))))
+$(eval $(call extraction,plp_top_b,final))
 
 # SLICE VIEWS FOR THE TOP
 # From the routed slice with its extracted parasitics. VIEWS_FROM=6_placed
@@ -180,6 +223,38 @@ check-layout: $(SLICE)/final.def $(TOP)/final.def $(BUILD_DIR)/$(TOP_LEVEL)/fina
 
 signoff: slice top top-b
 	scripts/signoff.sh
+
+# HOLD-CELL ACCOUNT
+# The delay cells of each level by repairing stage and class of end, from the
+# records that each hold repair writes (scripts/hold_account.py)
+.PHONY: hold-account
+hold-account: $(SLICE)/final.def $(TOP)/final.def scripts/hold_account.py
+	mkdir -p $(BUILD_DIR)/checks
+	python3 scripts/hold_account.py $(BUILD_DIR) > $(BUILD_DIR)/checks/hold_account.rst
+	grep -E '^(plp_|whole)' $(BUILD_DIR)/checks/hold_account.rst
+
+# CORRELATION
+# The ECO stage, the last that repairs, against sign-off's timing of the same
+# layout: for hold at FF and setup at SS, sign-off's worst 100 ends of each
+# level, end by end (scripts/correlate.py). A difference over 3 ps fails
+# unless a named cause in flow/correlation.toml covers it; one that lets hold
+# read better must lie within the stage's hold margin. Needs sign-off's slack
+# check of each level in SIGNOFF_OUT/LEVEL.
+SIGNOFF_OUT     ?= build/signoff
+CORRELATION_DIR ?= $(BUILD_DIR)/checks/correlation
+
+.PHONY: correlate
+correlate: scripts/correlate.py flow/correlation.toml
+	mkdir -p $(CORRELATION_DIR)
+	@failed=0; \
+	for level in plp_slice plp_top; do \
+	  margin=$$(sed -n 's/^set hold_margin_eco \([0-9.]*\).*/\1/p' flow/$$level/setup.tcl); \
+	  python3 scripts/correlate.py --stage $(BUILD_DIR)/$$level/reports/eco_endpoints.tsv \
+	    --signoff $(SIGNOFF_OUT)/$$level --level $$level --causes flow/correlation.toml --hold-margin "$$margin" \
+	    > $(CORRELATION_DIR)/$$level.txt 2>&1 || failed=1; \
+	  grep -v '^hold\s\|^setup\s' $(CORRELATION_DIR)/$$level.txt; \
+	done; \
+	exit $$failed
 
 # SLICE FEED POINTS
 # Where the top's M6 mesh lands on the slice's M5 straps. The slice's supply

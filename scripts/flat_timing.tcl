@@ -79,6 +79,17 @@ foreach {delay key} {max register_setup_wns_ps min register_hold_wns_ps} {
   dict set figures $key [format %.1f [tcl::mathfunc::min {*}$slacks]]
 }
 
+# END SLACKS
+# The worst hold slack of every end at FF, or setup slack at SS, for holding
+# the flat timing inside the slices against the slice's own
+# (scripts/flat_vs_block.py)
+set ends_file [open $report_dir/$name.ends.tsv w]
+foreach path [find_timing_paths -path_delay [expr {$corner eq "ff" ? "min" : "max"}] \
+    -group_path_count 10000000 -endpoint_path_count 1] {
+  puts $ends_file [format "%.3f\t%s" [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+}
+close $ends_file
+
 # PORT REGISTERS
 # The clock ports, the scan enable (held by case analysis in both modes) and
 # the asynchronous inputs, which enter synchronizers, bound no register's

@@ -28,12 +28,26 @@ proc read_kit {corners macro_lefs macro_libs} {
       foreach group {INVBUF_%s_%s_nldm_220122 SIMPLE_%s_%s_nldm_211120 AO_%s_%s_nldm_211120 OA_%s_%s_nldm_211120} {
         read_liberty {*}$by_corner $platform/lib/NLDM/asap7sc7p5t_[format $group $vt $tag].lib.gz
       }
-      read_liberty {*}$by_corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+      read_liberty {*}$by_corner [sequential_liberty $vt $tag]
     }
     foreach lib [string map [list @CORNER@ $corner] $macro_libs] {
       read_liberty {*}$by_corner $lib
     }
   }
+}
+
+# The sequential cells' Liberty: the copy without the clock gates' enable
+# condition on their clock arc (KIT_LIBERTY, made by the Makefile), so that
+# the timer passes the clock through the gates as sign-off does.
+proc sequential_liberty {vt tag} {
+  if {![info exists ::env(KIT_LIBERTY)]} {
+    error "KIT_LIBERTY names no folder of the sequential cells' Liberty copies"
+  }
+  set path $::env(KIT_LIBERTY)/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+  if {![file exists $path]} {
+    error "$path is missing"
+  }
+  return $path
 }
 
 # Cells that neither repair nor placement may add. Clock gates stay free,
@@ -44,9 +58,109 @@ proc bar_cells {} {
 }
 
 # Hold repair alone may use the delay cells, which need far fewer cells than
-# buffers where a path lacks 15 ps or more at FF.
+# buffers where a path lacks 15 ps or more at FF. The router's own options for
+# hold repair come from the flow's settings (HOLD_REPAIR_OPTIONS).
+#
+# Every call writes reports/hold_STAGE.tsv, which scripts/hold_account.py
+# tables: the ends under the margin before the repair, with their slack and
+# startpoint, and each delay cell that the repair put in or sized, with the
+# pin that it drives at the end of its chain.
 proc repair_hold {margin buffer_percent} {
+  set before [delay_cells]
+  set ends [hold_ends_under $margin]
   unset_dont_use {HB*xp67_ASAP7*}
-  repair_timing -hold -hold_margin $margin -max_buffer_percent $buffer_percent
+  set options [expr {[info exists ::env(HOLD_REPAIR_OPTIONS)] ? $::env(HOLD_REPAIR_OPTIONS) : {}}]
+  repair_timing -hold -hold_margin $margin -max_buffer_percent $buffer_percent {*}$options
   set_dont_use {HB*xp67_ASAP7*}
+  write_hold_record $::env(STAGE) $margin $before $ends
+}
+
+# Instances whose master is a delay cell, name to master
+proc delay_cells {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match HB*xp67_ASAP7* $master]} {
+      dict set found [$inst getName] $master
+    }
+  }
+  return $found
+}
+
+# {endpoint startpoint start_kind end_kind slack_ps} of every end whose
+# worst hold slack over the loaded corners is under the margin
+proc hold_ends_under {margin} {
+  set worst {}
+  foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000000 -endpoint_path_count 1] {
+    set end [get_property $path endpoint]
+    set name [get_full_name $end]
+    set slack [get_property $path slack]
+    if {[dict exists $worst $name] && [lindex [dict get $worst $name] end] <= $slack} {
+      continue
+    }
+    set start [get_property $path startpoint]
+    dict set worst $name [list $name [get_full_name $start] [pin_kind $start] [pin_kind $end] $slack]
+  }
+  return [dict values $worst]
+}
+
+# port, macro (a pin of an SRAM or a hardened block) or cell
+proc pin_kind {pin} {
+  if {[$pin is_top_level_port]} {
+    return port
+  }
+  if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+    return macro
+  }
+  return cell
+}
+
+proc write_hold_record {stage margin before ends} {
+  set channel [open [report_file hold_$stage.tsv] w]
+  puts $channel "margin_ps\t$margin"
+  foreach end $ends {
+    lassign $end name start start_kind end_kind slack
+    puts $channel [format "end\t%s\t%s\t%s\t%s\t%.2f" $name $start $start_kind $end_kind $slack]
+  }
+  dict for {name master} [delay_cells] {
+    if {[dict exists $before $name]} {
+      continue
+    }
+    set inst [[ord::get_db_block] findInst $name]
+    set how [expr {[string match hold* $name] ? "added" : "sized"}]
+    puts $channel "cell\t$name\t$master\t$how\t[chain_end $inst]"
+  }
+  close $channel
+}
+
+# The pin at the end of a chain of delay cells: the first load that is no
+# delay cell, or the first one found where the chain forks
+proc chain_end {inst} {
+  for {set depth 0} {$depth < 100} {incr depth} {
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} {
+      return -
+    }
+    set next {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[string match HB*xp67_ASAP7* [[$load getMaster] getName]]} {
+        set next $load
+        continue
+      }
+      # The database escapes brackets in names, the timer does not
+      return [string map {\\ {}} "[$load getName]/[[$iterm getMTerm] getName]"]
+    }
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    if {$next eq {}} {
+      return -
+    }
+    set inst $next
+  }
+  return -
 }

@@ -144,3 +144,25 @@ proc mean_clock_arrival_ps {pins} {
   }
   return [expr {$sum / max(1, [llength $pins])}]
 }
+
+# ENDPOINT SLACKS
+# The worst hold slack at FF and setup slack at SS of every end, as the stage
+# times them, for scripts/correlate.py to hold against sign-off's.
+proc write_endpoint_slacks {name} {
+  set channel [open [report_file $name] w]
+  set corners $::corners
+  foreach {delay corner} {min ff max ss} {
+    set scope {}
+    if {[llength $corners] > 1} {
+      if {$corner ni $corners} {
+        continue
+      }
+      set scope [list -corner $corner]
+    }
+    foreach path [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 {*}$scope] {
+      puts $channel [format "%s\t%s\t%.3f\t%s\t%s" $delay $corner [get_property $path slack] \
+        [get_full_name [get_property $path endpoint]] [get_full_name [get_property $path startpoint]]]
+    }
+  }
+  close $channel
+}

@@ -13,6 +13,17 @@ proc read_constraints {} {
   }
 }
 
+# Port budgets count from the register nearest the mean clock arrival, which
+# the constraints pick from the timing at hand. Read before the parasitics,
+# they picked it on unloaded wires: on release 1.0's top that was a register
+# clocked 18 ps later than sign-off's pick, and every hold check on an input
+# port read 18 ps better than at sign-off. A stage therefore reads them again
+# once its parasitics are in place, in the order of sign-off's sessions.
+proc constraints_on_wires {} {
+  read_checked_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+}
+
 # The timer only warns about a name that matches nothing, and a constraint
 # on it then silently does nothing. Such a warning stops the flow.
 proc read_checked_sdc {file} {

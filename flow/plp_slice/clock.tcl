@@ -67,11 +67,11 @@ order_chains_by_clock_leaf [port_bits scan_in] [port_bits scan_out] $sync_first_
 # The constraints count port budgets from the mean clock arrival, which they
 # read again once the tree is built.
 set ::clock_tree_built 1
-read_checked_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+constraints_on_wires
 repair_timing -setup
-repair_hold $hold_margin $hold_buffer_percent
+repair_hold $hold_margin_clock $hold_buffer_percent
 detailed_placement
 check_placement
 report_timing_summary clock

@@ -12,6 +12,7 @@ set parasitics [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : "$::env
 foreach corner $corners {
   read_spef -corner $corner $parasitics
 }
+constraints_on_wires
 report_timing_summary eco_before_repair
 
 remove_fillers
@@ -24,7 +25,8 @@ foreach inst [[block] getInsts] {
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_hold $hold_margin $hold_buffer_percent
+repair_hold $hold_margin_eco $hold_buffer_percent
+write_endpoint_slacks eco_endpoints.tsv
 foreach inst $standing {
   $inst setPlacementStatus LOCKED
 }

@@ -59,5 +59,11 @@ set clock_root_cell BUFx12_ASAP7_75t_SL
 set clock_cells {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set sram_clock_cell BUFx8_ASAP7_75t_SL
 set column_branch_cell BUFx8_ASAP7_75t_SL
-set hold_margin 5.0                   ;# flat timing reads hold inside a block 4 to 6 ps worse
+# HOLD MARGINS (ps), one for each stage that repairs hold. The stages before
+# the ECO time estimates and repair only what misses; the ECO, timed on the
+# route's extraction, keeps the margin that flat timing needs inside the
+# block, which reads hold there 4 to 6 ps worse than alone.
+set hold_margin_clock 0.0
+set hold_margin_groute 0.0
+set hold_margin_eco 5.0
 set hold_buffer_percent 40            ;# mostly port inputs, whose budgets start at 0

@@ -20,6 +20,7 @@ if {$::env(STAGE) eq "abstract"} {
   } else {
     estimate_parasitics -placement
   }
+  constraints_on_wires
   write_timing_model -library_name ${design}_$corner $::env(RESULTS_DIR)/views/${design}_$corner.lib
 
   # The timing model hides how long after the clock pin the port registers

@@ -219,12 +219,12 @@ foreach net [[block] getNets] {
   }
 }
 set ::clock_tree_built 1
-read_checked_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+constraints_on_wires
 report_clock_skew -digits 1 > [report_file clock_skew_before_repair.rpt]
 repair_timing -setup
-repair_hold $hold_margin $hold_buffer_percent
+repair_hold $hold_margin_clock $hold_buffer_percent
 detailed_placement
 check_placement
 report_timing_summary clock

@@ -12,6 +12,7 @@ set parasitics [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : "$::env
 foreach corner $corners {
   read_spef -corner $corner $parasitics
 }
+constraints_on_wires
 report_timing_summary eco_before_repair
 
 remove_fillers
@@ -153,9 +154,35 @@ foreach repeater [[block] getInsts] {
 }
 puts "eco: $driven drivers of slow first segments buffered"
 
+# A slice pin at the end of a slow last segment gets a large buffer beside
+# it. On the extracted wires three crossbar pins of one slice saw 0.33 ns
+# behind a grown repeater, whose wire alone took 108 ps.
+set landed 0
+foreach slice $slices {
+  foreach iterm [$slice getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin [get_pins "[$slice getName]/[[$iterm getMTerm] getName]"]
+    set slew [expr {max([get_property $pin actual_rise_transition_max], [get_property $pin actual_fall_transition_max])}]
+    if {$slew > 0.8 * $slew_limit} {
+      # The channel nets are kept from repair, and stay so
+      set net [$iterm getNet]
+      set kept [$net isDoNotTouch]
+      $net setDoNotTouch 0
+      lassign [$iterm getAvgXY] found x y
+      insert_buffer -buffer_cell $large_repeater_cell -load_pins $pin -location [list [microns $x] [microns $y]] \
+        -buffer_name pin_driver -net_name pin_driver_net
+      $net setDoNotTouch $kept
+      incr landed
+    }
+  }
+}
+puts "eco: $landed slice pins at the end of slow wires buffered"
+
 global_route -start_incremental
 repair_timing -setup
-repair_hold $eco_hold_margin $hold_buffer_percent
+repair_hold $hold_margin_eco $hold_buffer_percent
 
 # HOLD CELLS ON LONG WIRES
 # Hold repair puts its delay cells where there is room. On the lane wires
@@ -185,6 +212,7 @@ foreach inst [[block] getInsts] {
   }
 }
 puts "eco: $hold_driven hold cells on wires over $hold_reach um buffered"
+write_endpoint_slacks eco_endpoints.tsv
 
 foreach inst $standing {
   $inst setPlacementStatus LOCKED

@@ -14,13 +14,14 @@ switch $::env(STAGE) {
 
     # REPAIR ON GLOBAL ROUTES
     estimate_parasitics -global_routing
+    constraints_on_wires
     report_timing_summary groute_before_repair
     # Slew and load were repaired at placement. On global routes the repair
     # of the top's limits put 17,000 buffers on 15,600 nets, and the route
     # then overflowed on a fifth of the die, so only timing is repaired here.
     global_route -start_incremental
     repair_timing -setup
-    repair_hold $hold_margin $hold_buffer_percent
+    repair_hold $hold_margin_groute $hold_buffer_percent
     detailed_placement
     check_placement
     global_route -end_incremental -congestion_report_file [report_file groute_congestion_repaired.rpt]
@@ -46,31 +47,14 @@ switch $::env(STAGE) {
     global_connect
     check_legal
     save_stage 9_route
-
-    # Parasitics for the repair round that follows
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    write_spef $::env(RESULTS_DIR)/9_route.spef
   }
 
   final {
-    # The database and DEF are written before extraction, which drops the
-    # router's patches.
+    # The parasitics are extracted from the DEF afterwards
+    # (scripts/extract.tcl), and the final timing is read by make correlate.
     open_stage 10_eco
     set_propagated_clock [all_clocks]
     save_stage final
     write_verilog -remove_cells $physical_cells $::env(RESULTS_DIR)/final.v
-
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    write_spef $::env(RESULTS_DIR)/final.spef
-    foreach corner $corners {
-      read_spef -corner $corner $::env(RESULTS_DIR)/final.spef
-    }
-    report_timing_summary final
-    report_checks -path_delay max -group_path_count 10 -sort_by_slack -digits 1 > [report_file final_setup.rpt]
-    report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 1 > [report_file final_hold.rpt]
-    report_clock_skew -digits 1 > [report_file final_skew.rpt]
-    report_check_types -max_slew -max_capacitance -max_fanout -violators > [report_file final_electrical.rpt]
   }
 }

@@ -72,6 +72,9 @@ set branch_cell BUFx12_ASAP7_75t_L
 set fine_branch_cell BUFx12_ASAP7_75t_SL ;# about two thirds of the step, for what is left
 set trunk_step 90.0                   ;# between trunk buffers, on M6 and M7
 set branch_step 90.0
-set hold_margin 5.0
-set eco_hold_margin 20.0              ;# long hold chains on port inputs, timed on estimates, read up to 18 ps worse at sign-off
+# HOLD MARGINS (ps), one for each stage that repairs hold. The stages before
+# the ECO time estimates and repair only what misses.
+set hold_margin_clock 0.0
+set hold_margin_groute 0.0
+set hold_margin_eco 5.0
 set hold_buffer_percent 40
