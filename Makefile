@@ -44,9 +44,20 @@ $(KIT_LIBERTY)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
 # pin shapes (generated from the top's routed layout by make feed-points)
 SLICE_LANDINGS := signoff/plp_slice.feed.toml
 
+# SLICE HOLD BUDGETS
+# The slice pins that the top drives from registers take a minimum input
+# delay from the top's routed layout (make slice-budgets, in tools/checks.mk;
+# the generated constraints/plp_slice.budgets.tcl and
+# signoff/plp_slice.budgets.toml are committed). The budgets only move hold
+# repair between the levels: the top's repair and sign-off time each slice
+# pin against the hold arcs of the slice's timing model, which carry the
+# budget, and flat timing checks both. The margin keeps the top from
+# repairing where its next layout moves a little.
+SLICE_BUDGET_MARGIN := 10
+
 # Inputs of every stage of a level besides its own
 plp_slice_INPUTS = $(wildcard flow/common/*.tcl) flow/plp_slice/setup.tcl $(LAYOUT_INPUTS) $(plp_slice_SDC) \
-  $(KIT_SEQ_LIBS)
+  $(KIT_SEQ_LIBS) constraints/plp_slice.budgets.tcl
 plp_slice_FLOORPLAN_INPUTS = $(SLICE_LANDINGS)
 plp_top_INPUTS   = $(wildcard flow/common/*.tcl) flow/plp_top/setup.tcl $(LAYOUT_INPUTS) $(plp_top_SDC) $(SLICE_VIEWS) \
   $(KIT_SEQ_LIBS)

@@ -1,4 +1,4 @@
-include = ["signoff/plp_slice.limits.toml", "signoff/plp_slice.feed.toml"]
+include = ["signoff/plp_slice.limits.toml", "signoff/plp_slice.feed.toml", "signoff/plp_slice.budgets.toml"]
 design = "designs/plp_slice.json"
 
 [vars]
@@ -41,10 +41,9 @@ name = ["pg_word*"]
 modes = ["func"]
 output_ns = [0.0, 0.48]
 
-[[timing.port]]
-name = ["xi_lane*", "xe_col*", "cmd_*", "ins_data*", "rst_n"]
-modes = ["func"]
-input_ns = [0.0, 0.85]
+# The pins that the top drives from registers (the crossbar, commands, insert
+# bus and core reset) have hold budgets from the top's layout; their entries
+# are generated with the budgets (signoff/plp_slice.budgets.toml).
 
 [[timing.port]]
 name = ["xi_col*", "xe_lane*", "crc_lane*", "hdr_lane*"]
@@ -58,7 +57,7 @@ input_pct = [0, 40]
 output_pct = [0, 40]
 
 [[timing.port]]
-name = ["hw_word*", "rp_word*", "xi_lane*", "xe_col*", "cmd_*", "ins_data*", "rst_n"]
+name = ["hw_word*", "rp_word*"]
 modes = ["shift"]
 input_pct = [0, 40]
 
