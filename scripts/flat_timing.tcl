@@ -36,6 +36,7 @@ foreach slice $slices {
 # constraints measure once they know the tree stands.
 set ::clock_tree_built 1
 read_checked_sdc $::env(SDC_FILE)
+timer_settings
 set_propagated_clock [all_clocks]
 
 # Drivers with no parasitics are allowed only where they drive no net, such

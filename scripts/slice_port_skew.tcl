@@ -15,6 +15,7 @@ read_kit $corner [list $::env(PLATFORM_DIR)/lef/$sram.lef] [list $::env(PLATFORM
 read_db $layout/final.odb
 set ::clock_tree_built 1
 read_checked_sdc $sdc
+timer_settings
 set_propagated_clock [all_clocks]
 read_spef $layout/final.spef
 

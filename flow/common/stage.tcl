@@ -8,6 +8,12 @@ proc read_constraints {} {
   read_checked_sdc $::env(SDC_FILE)
   source $::env(PLATFORM_DIR)/setRC.tcl
   bar_cells
+  timer_settings
+}
+
+# The router's own settings (LAYOUT_SETTINGS, from the flow's make include),
+# which the timing checks read too, so that they time as the stages do
+proc timer_settings {} {
   if {[info exists ::env(LAYOUT_SETTINGS)]} {
     eval $::env(LAYOUT_SETTINGS)
   }

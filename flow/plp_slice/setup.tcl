@@ -60,10 +60,12 @@ set clock_cells {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set sram_clock_cell BUFx8_ASAP7_75t_SL
 set column_branch_cell BUFx8_ASAP7_75t_SL
 # HOLD MARGINS (ps), one for each stage that repairs hold. The stages before
-# the ECO time estimates and repair only what misses; the ECO, timed on the
-# route's extraction, keeps the margin that flat timing needs inside the
-# block, which reads hold there 4 to 6 ps worse than alone.
+# the ECO time estimates and repair only what misses, since the ECO repairs
+# on the route's extraction. Measured on the layouts of this flow
+# (runs/hold-correlation.rst), the ECO read every one of sign-off's worst
+# 100 hold ends within 0.2 ps of sign-off, and flat timing read no end inside
+# a slice more than 0.2 ps worse than the slice alone; 1 ps covers both.
 set hold_margin_clock 0.0
 set hold_margin_groute 0.0
-set hold_margin_eco 5.0
+set hold_margin_eco 1.0
 set hold_buffer_percent 40            ;# mostly port inputs, whose budgets start at 0

@@ -73,7 +73,12 @@ set fine_branch_cell BUFx12_ASAP7_75t_SL ;# about two thirds of the step, for wh
 set trunk_step 90.0                   ;# between trunk buffers, on M6 and M7
 set branch_step 90.0
 # HOLD MARGINS (ps), one for each stage that repairs hold. The stages before
-# the ECO time estimates and repair only what misses.
+# the ECO time estimates and repair only what misses, since the ECO repairs
+# on the route's extraction. Measured on the layouts of this flow
+# (runs/hold-correlation.rst), the ECO read sign-off's worst 100 hold ends up
+# to 4.3 ps better than sign-off (the clock balance and the ECO's own route
+# change what it timed), and flat timing read no end of the top more than
+# 0.8 ps worse than the top's sign-off; 5 ps covers the first.
 set hold_margin_clock 0.0
 set hold_margin_groute 0.0
 set hold_margin_eco 5.0
