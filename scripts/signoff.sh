@@ -50,6 +50,9 @@ step flat make check-flat
 step reset-x make check-reset-x
 step depths scripts/check_depths.sh
 
+# The ECO stage's timing against sign-off's, on the runs above
+step correlation make correlate
+
 # Revision B, its strip measured on revision A's layout
 step layout-b make check-layout TOP_LEVEL=plp_top_b
 step scan-b make check-scan TOP_LEVEL=plp_top_b
