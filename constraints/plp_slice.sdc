@@ -95,21 +95,22 @@ set_input_delay {*}$core -min 0 $command_in
 set_output_delay {*}$core -max [core_budget 850] $lane_out
 set_output_delay {*}$core -min 0 $lane_out
 
-# HOLD BUDGETS
-# The pins that the top drives from its own registers, or from the other
-# slices' registers, through the lanes, have a minimum input delay from the
-# top's routed layout at FF: the least arrival over the four slices and both
-# revisions, less a margin (make slice-budgets, scripts/slice_budgets.py).
-# The arrival does not change with the mode, so both modes take it. Pins fed
-# from the block's ports keep 0, as the top's port budgets require.
-source constraints/plp_slice.budgets.tcl
-foreach {pin budget} $hold_budgets {
-  set_input_delay {*}$core -min $budget [get_ports $pin]
-}
-
 # SCAN
 set scan_in [get_ports {scan_en scan_in*}]
 set_input_delay {*}$core -max [expr {0.4 * $core_period}] $scan_in
 set_input_delay {*}$core -min 0 $scan_in
 set_output_delay {*}$core -max [expr {0.4 * $core_period}] [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
+
+# HOLD BUDGETS
+# The pins that the top drives from its own registers, or from the other
+# slices' registers, through the lanes, have a minimum input delay from the
+# top's routed layout at FF: the least arrival over the four slices and both
+# revisions, less a margin (make slice-budgets, scripts/slice_budgets.py).
+# The arrival does not change with the mode, so both modes take it. Pins fed
+# from the block's ports keep 0, as the top's port budgets require. The
+# budgets come last, so that they stand over every minimum delay above.
+source constraints/plp_slice.budgets.tcl
+foreach {pin budget} $hold_budgets {
+  set_input_delay {*}$core -min $budget [get_ports $pin]
+}
