@@ -25,7 +25,7 @@ plp_top,exceptions,8
 plp_top,hold_slack_ns,0.004759
 plp_top,max_delays_ns,1.25
 plp_top,period_ns,1.25
-plp_top,power_mw,16.3937
+plp_top,power_mw,185.388
 plp_top,setup_slack_ns,0.050102
 plp_top,synth_cells,13055
 plp_top,timed_endpoints,18444
@@ -41,7 +41,7 @@ plp_top_b,exceptions,8
 plp_top_b,hold_slack_ns,0.004839
 plp_top_b,max_delays_ns,1.25
 plp_top_b,period_ns,1.25
-plp_top_b,power_mw,16.405
+plp_top_b,power_mw,185.399
 plp_top_b,setup_slack_ns,0.050564
 plp_top_b,synth_cells,13055
 plp_top_b,timed_endpoints,18444
