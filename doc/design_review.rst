@@ -336,4 +336,26 @@ the same treatment.
        leaves open, and are listed as misses with the argument.
      - sign-off mutants; the testbench notes (Testbench, Mutants)
 
+   * - 39
+     - Hold repair bought cells with margins, not agreement: 19,619 of the
+       91,071 placed cells of release 1.0 were delay cells. The top's ECO read
+       sign-off's worst 100 hold ends 16 to 22 ps better than sign-off, since
+       the port budgets' reference register was picked before the
+       parasitics; the router's extractor read up to a tenth less capacitance
+       than sign-off's; the router timed a gate's inputs that carry one
+       signal as switching together; the repair padded ends that met their
+       margin; and every slice input had a minimum delay of 0, also where the
+       top drives it from registers.
+     - moderate
+     - The stages read the constraints after their parasitics, the layouts
+       are extracted as sign-off extracts, the router and the timing checks
+       time joint inputs one by one, hold repair pads nothing, the margins
+       follow the measured spread (1 ps in the slice's ECO, 5 ps in the
+       top's), and the slice's register-driven pins take hold budgets from
+       the top's layout. 4,823 delay cells are left.
+     - ``make correlate`` (the ECO within 0.1 ps of sign-off in the slice,
+       0.8 ps in the top), ``make hold-account``, ``make check-flat``, and
+       sign-off slack of every level (Hold repair against sign-off,
+       Hold-cell account, Slice hold budgets, runs)
+
 Section names in the fix column are those of the interface specification.

@@ -76,7 +76,7 @@ revisions, and ``LEVEL`` below stands for the folder's name.
 The states mean the following:
 
 - Signed off: the level's layout gave SIGNOFF PASS in its whole sign-off
-  run (Release 1.0, runs).
+  run (Release 1.1, runs).
 - Estimate: the top's timing models come from a signed-off layout, but they
   rest on two models. The stream data ports, ``scan_en`` and the slices'
   scan ports are timed through the slice's Liberty model. The minimum period
@@ -95,11 +95,23 @@ the ``ring_clk`` registers. Sign-off times SS and FF only, so the TT models
 are not checked by it.
 
 The kit has one extraction rule set, so each level has one SPEF, which serves
-every corner. Each SDC file holds the constraints of one mode as the timer
+every corner. It is extracted by the open layout tool's extractor with the
+kit's via resistances on the cut layers, as sign-off extracts, and equals
+sign-off's own extraction of the layout. Each SDC file holds the constraints of one mode as the timer
 read them on the routed layout at SS, with the mode named as the sign-off
 configuration names it (``func`` holds ``scan_en`` low, ``shift`` holds it
 high and runs both clocks at 10 ns). The port budgets count from the register
 nearest the mean clock arrival, which each file names.
+
+The slice's hold budgets are part of its views. The slice's constraints give
+the 359 input pins that the top drives from registers (crossbar, commands,
+insert bus, core reset) a minimum input delay of 8.5 to 94 ps, taken from the
+top's routed layout (constraints/plp_slice.budgets.tcl), and the slice's hold
+repair counts on it. The slice's Liberty models carry the resulting hold
+arcs at those pins, so a top timed with them checks that its arrivals suffice
+and repairs where they do not. A new top that uses the slice needs no more
+than that; a change to the lanes that brings data earlier shows as hold
+misses at the slice pins in the top's own timing, not inside the slice.
 
 The pin order table gives each signal pin with its edge, layer and position
 (the pin's centre in um, west to east or south to north) and its index along

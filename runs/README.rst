@@ -828,6 +828,162 @@ each level that it judged.
      - not recorded
      - 13 of 13 pass
      - runs/release-1.0.rst
+   * - release 1.0 flow with the hold record
+     - both
+     - 4bf6de1 + changes
+     - GDS
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - 3,022 / 7,531 (delay cells)
+     - final DEFs equal release 1.0's
+     - runs/hold-account.rst
+   * - sign-off slack on release 1.0's layouts
+     - plp_slice, plp_top
+     - 4bf6de1
+     - sign-off slack
+     - +83.2 / +53.4
+     - not recorded
+     - +12.6 / +2.6
+     - not recorded
+     - not run
+     - not recorded
+     - ECO read top hold 16 to 22 ps better (correlation fails)
+     - runs/hold-correlation.rst
+   * - correlated flow, layout run 1
+     - both
+     - 4bf6de1 + changes
+     - sign-off slack
+     - +134.6 / +39.7
+     - not recorded
+     - +5.1 / +0.9
+     - not recorded
+     - not run
+     - 1,080 / 2,017 (delay cells)
+     - pass; top ECO spread -2.6 to +4.3 ps
+     - runs/hold-correlation.rst
+   * - layout run 2, slice budgets
+     - both
+     - 2358ad1 + changes
+     - sign-off slack, electrical
+     - +58.4 / +74.5
+     - not recorded
+     - +4.9 / +3.7
+     - not recorded
+     - not run
+     - 794 / 1,977 (delay cells)
+     - top slew fail at 3 slice pins
+     - runs/hold-correlation.rst
+   * - layout run 3, slice pins buffered
+     - plp_top, plp_top_b
+     - 2358ad1 + changes
+     - sign-off slack, electrical
+     - +74.6 / +74.2
+     - not recorded
+     - +3.7 / +3.8; +0.6 (flat)
+     - not recorded
+     - not run
+     - 794 / 1,977 (delay cells)
+     - pass
+     - runs/hold-correlation.rst
+   * - layout run 4, checks as stages, slice margin 1 ps
+     - all
+     - 6c7ef3a
+     - sign-off slack, electrical
+     - +58.4 / +50.1 / +50.6
+     - not recorded
+     - +1.1 / +4.8 / +4.8
+     - not recorded
+     - not run
+     - 673 / 2,131 (delay cells)
+     - pass; correlation pass
+     - runs/hold-correlation.rst
+   * - make signoff on layout run 4
+     - all
+     - d0a08eb
+     - sign-off
+     - +58.4 / +50.1 / +50.6
+     - not recorded
+     - +1.1 / +4.8 / +4.8
+     - not recorded
+     - not recorded / pass
+     - 2,757.8 / 3,105.4 (cells)
+     - SIGNOFF FAIL on record alone; 13 of 13 own checks pass
+     - runs/hold-correlation.rst, runs/signoff.csv
+   * - record runs on layout run 4
+     - all
+     - 7dfe817
+     - sign-off record
+     - +58.4 / +50.1 / +50.6
+     - not recorded
+     - +1.1 / +4.8 / +4.8
+     - not recorded
+     - not run
+     - 2,757.8 / 3,105.4 (cells)
+     - runs/signoff.csv renewed; the top's power left the slices out (16.39 mW) and was renewed again
+     - runs/signoff.csv
+   * - power record of both revisions
+     - plp_top, plp_top_b
+     - de93e04
+     - sign-off power, levels
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not run
+     - 185.39 / 185.40 (mW)
+     - runs/signoff.csv renewed; the slice's whole run first, SIGNOFF PASS
+     - runs/signoff.csv
+   * - release 1.1, slice
+     - plp_slice
+     - 9d20944
+     - sign-off
+     - +58.4
+     - not recorded
+     - +1.1
+     - not recorded
+     - not recorded / pass
+     - 19,939.7 (die); 673 delay cells
+     - SIGNOFF PASS
+     - runs/release-1.1.rst
+   * - release 1.1, revision A
+     - plp_top
+     - 9d20944
+     - sign-off
+     - +50.1
+     - not recorded
+     - +4.8
+     - not recorded
+     - not recorded / pass
+     - 97,575.2 (die); 2,131 delay cells
+     - SIGNOFF PASS
+     - runs/release-1.1.rst, runs/signoff.csv
+   * - release 1.1, revision B
+     - plp_top_b
+     - 9d20944
+     - sign-off
+     - +50.6
+     - not recorded
+     - +4.8
+     - not recorded
+     - not recorded / pass
+     - 97,077.2 (die); 2,131 delay cells
+     - SIGNOFF PASS
+     - runs/release-1.1.rst, runs/signoff.csv
+   * - release 1.1, own checks
+     - flat/both
+     - 9d20944
+     - sign-off
+     - +43.9 / +45.3 (flat)
+     - not recorded
+     - +1.1 / +1.1 (flat)
+     - not recorded
+     - not run
+     - not recorded
+     - 14 of 14 pass
+     - runs/release-1.1.rst
 
 Reading the table:
 
@@ -847,10 +1003,11 @@ Reading the table:
 - Runs on inputs broken by hand, made to see a check fail once, have no row
   of their own. The record of each check lists them.
 - Rows that point to runs/signoff.csv are whole runs whose figures were
-  recorded there. The file holds the last recorded run of each level: the
-  slice's run on ``c7559c8`` and the release run's layouts of the two
-  revisions (renewed with ``--record`` on the checks that give setup, hold,
-  power, cell area and wire length).
+  recorded there. The file holds the figures of the layouts of release 1.1
+  (layout run 4 of the correlated flow, which the release run reproduced
+  byte for byte), renewed with ``--record`` on the checks that give setup,
+  hold, power, cell area and wire length, the top's power from runs that
+  count each slice by its own run.
 
 Adding a run
 ------------

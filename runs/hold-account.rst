@@ -776,4 +776,4 @@ about 50 ps after the early clock of the reference register (at release
 1.0, 477 against 425 ps for pm_budget[17]), since the 5% derates act in
 opposite directions on the 450 ps of clock path to each and no
 reconvergence credit applies across a reference pin. Those ends take
-PORTCOUNT of the top's TOPCOUNT cells.
+1,828 of the top's 2,131 cells.

@@ -186,7 +186,7 @@ Layout runs on the way
    * - 1
      - causes 1 to 3 fixed, no padding, margins 0 / 0 / 5 ps
      - 1,080 / 2,017 / 6,337
-     - slice hold +5.1 ps; top hold +0.9 ps, setup +39.7 ps; ECO spread -2.6
+     - slice +134.6 / +5.1 ps; top +39.7 / +0.9 ps; ECO spread -2.6
        to +4.3 ps (top)
    * - 2
      - slice hold budgets, cause 4 fixed

@@ -50,9 +50,10 @@ model, which carry the slice's internal paths as repaired against the
 budget; where a later top arrives earlier, the top puts the delay in.
 ``make check-flat`` times both netlists together with their own parasitics,
 hold at FF in both modes and both revisions. On release 1.1's layouts
-(runs/release-1.1.rst) it passes: hold at FF +3.9 ps (A) and +4.2 ps (B),
-and no end inside a slice reads more than 0.2 ps worse than the slice alone
-(scripts/flat_vs_block.py).
+(runs/release-1.1.rst) it passes: hold at FF +1.1 ps in both revisions,
+at a shift path inside a slice that the slice alone reads at +1.1 ps too. No
+end inside a slice reads more than 0.2 ps worse flat than in the slice alone
+(scripts/flat_vs_block.py, 10,351 ends).
 
 ``make slice-budget-report`` compares the committed budgets with the tops
 of release 1.1, which were laid out after the budgets: 334 of 359 lie

@@ -12,18 +12,25 @@ the manifest with its two 256x64 SRAMs and the register ring node.
 
 ![Revision A floorplan: four slices with the channels between them, the east column with the two manifest SRAMs, the strips, and the M6 and M7 supply grid](doc/plp_top_floorplan.png)
 
-**Status: signed off, release 1.0.** In a clean clone of commit `e9c938e`,
+**Status: signed off, release 1.1.** In a clean clone of commit `9d20944`,
 `make signoff` gave SIGNOFF PASS for the slice and both revisions of the top,
-and every own check passed (runs/release-1.0.rst). Nothing is listed in
-signoff/pending.
+with the lock check comparing the locked copies, and every own check passed
+(runs/release-1.1.rst). Release 1.0 (commit `e9c938e`, runs/release-1.0.rst)
+stays buildable from its commit. Nothing is listed in signoff/pending.
+
+Release 1.1 recovers area: hold repair now times as sign-off does, pads no
+end that meets its margin, and the slice's register-driven pins have hold
+budgets from the top's layout. The design's delay cells fell from 19,619 to
+4,823 (runs/hold-account.rst, runs/hold-correlation.rst,
+runs/slice-budgets.rst).
 
 RTL freeze: the RTL is frozen at commit `2d68834`. A later RTL change needs a
 reason from a report, a review or a failing test, written in its commit.
 
 ## Targets and results
 
-Figures come from the release 1.0 run (runs/release-1.0.rst): a clean
-clone of commit `e9c938e` with an empty build folder, through `make signoff`
+Figures come from the release 1.1 run (runs/release-1.1.rst): a clean
+clone of commit `9d20944` with an empty build folder, through `make signoff`
 and `make handoff`. "Bench" is the self-checking testbench (twelve runs),
 "sign-off" the installed `signoff` command, whose main figures are kept in
 runs/signoff.csv.
@@ -40,16 +47,37 @@ runs/signoff.csv.
 | planned cells | at most 20,000 slice, 26,000 top | 10,021 and 13,055 at synthesis | sign-off size |
 | die area | at most 19,940, 97,576 (A) and 97,080 (B) um² | 19,939.7, 97,575.2 and 97,077.2 um² | sign-off goals |
 | channels | at most 12 um | 10.15 and 11.84 um | `make check-layout` |
-| SLVT share | at most 32% of cells | 7.3% slice, 3.4% top (A and B) | `make check-layout` |
-| slice setup at SS, hold at FF | ≥ 0 | +83.2 ps, +12.6 ps | sign-off slack |
-| top setup at SS, hold at FF (A, B) | ≥ 0 | +53.4 / +54.0 ps, +2.6 / +2.7 ps | sign-off slack |
-| flat setup at SS, hold at FF (A, B) | ≥ 0 | +43.2 / +43.4 ps, +11.4 / +12.5 ps | `make check-flat` |
-| port registers about their mean | 25 ps at SS and FF | slice 7.3 / 6.6 ps, flat 19.6 / 14.2 ps (A) and 18.4 / 13.0 ps (B) | `make check-slice-skew`, `make check-flat` |
-| static drop | 0.8% slice, 1.2% top, 2% in all | 0.53% slice at its landings, 0.51% / 0.52% top (VDD / VSS, A and B), under 1.1% in all | sign-off ir |
+| SLVT share | at most 32% of cells | 10.0% slice, 5.2% top (A and B) | `make check-layout` |
+| slice setup at SS, hold at FF | ≥ 0 | +58.4 ps, +1.1 ps | sign-off slack |
+| top setup at SS, hold at FF (A, B) | ≥ 0 | +50.1 / +50.6 ps, +4.8 / +4.8 ps | sign-off slack |
+| flat setup at SS, hold at FF (A, B), both modes | ≥ 0 | +43.9 / +45.3 ps, +1.1 / +1.1 ps | `make check-flat` |
+| hold cells, whole design (issue: a third fewer than release 1.0) | at most 13,079 | 4,823 (4 × 673 slice + 2,131 top), against 19,619 | `make hold-account` |
+| the ECO's timing against sign-off, worst 100 ends | 3 ps, or a named cause | hold within 0.1 ps (slice) and 0.8 ps (top); setup within 0.5 ps but the slice's outputs (named cause) | `make correlate` |
+| port registers about their mean | 25 ps at SS and FF | slice 9.4 / 8.8 ps, flat 21.0 / 20.9 ps (A) and 20.9 / 20.9 ps (B) | `make check-slice-skew`, `make check-flat` |
+| static drop | 0.8% slice, 1.2% top, 2% in all | 0.34% / 0.31% slice at its landings, 0.51% / 0.53% top (VDD / VSS), under 0.9% in all | sign-off ir |
 | DRC, LVS | clean | pass at all levels (the deck runs on a sample of windows) | sign-off drc, lvs |
 | revision B strip | a tenth of the column's free area | 3.726 um, die 730.080 to 726.354 um, south, west and north pins unchanged | sign-off frozen, `make check-layout` |
 | scan | 16 chains a slice, 8 at the top, chain 71 ring-only | all 72 shift their patterns in both revisions | `make check-scan` |
 | no unknown control output after reset | none | none | `make check-reset-x` |
+
+## Release 1.0 and 1.1 compared
+
+Sign-off's figures of each level (the top's own cells, with the slices
+counted in the workload power by their own run) from the release 1.0 and
+release 1.1 layouts. Leakage and workload power are at TT on the workload
+test.
+
+| level | delay cells | cell area (um²) | leakage (mW) | workload power (mW) |
+|---|---|---|---|---|
+| slice | 3,022 → 673 | 2,862.5 → 2,757.8 | 0.825 → 0.830 | 42.18 → 42.25 |
+| top A | 7,531 → 2,131 | 3,349.1 → 3,105.4 | 0.291 → 0.293 | 184.98 → 185.39 |
+| top B | 7,531 → 2,131 | 3,349.1 → 3,105.4 | 0.291 → 0.293 | 185.00 → 185.40 |
+
+Cell area fell 3.7% in the slice and 7.3% in the top. Leakage and power
+did not fall with it (+0.6% and +0.2%): the delay cells are small and leak
+little, and the layouts of release 1.1 hold more SLVT cells (10.0% of the
+slice's cells against 7.3%, 5.2% of the top's against 3.4%). Their cause was
+not traced.
 
 ## What is closed and open
 
@@ -68,12 +96,17 @@ Closed:
 - Whole sign-off: SIGNOFF PASS for `plp_slice`, `plp_top` and `plp_top_b`.
   The top's drop is judged with each slice's current drawn at its 377
   landings a rail, the slice's supply pins (runs/top-drop.rst).
+- Hold repair timed as sign-off times it, with per-stage margins from the
+  measured spread, no padding, and a record of every repair
+  (`make hold-account`, `make correlate`); the slice's hold budgets from the
+  top's layout (`make slice-budgets`).
 - Own checks, each seen to fail once on a bad input: the landings of the
   top's mesh on the slices (`make check-landings`), floorplan and layout
   (`make check-layout`), scan shift (`make check-scan`), flat timing and
   port-register skew (`make check-flat`, `make check-slice-skew`), each for
-  both revisions where it applies, four-state reset (`make check-reset-x`)
-  and throughput at depths 4 and 12 (`scripts/check_depths.sh`).
+  both revisions where it applies, four-state reset (`make check-reset-x`),
+  throughput at depths 4 and 12 (`scripts/check_depths.sh`) and the
+  correlation of the ECO with sign-off (`make correlate`).
 - Hand-off views of the slice and both revisions (`make handoff`, doc/integration.rst).
 
 Open, none of them a pending row:
@@ -85,17 +118,31 @@ Open, none of them a pending row:
   timed on the slice's models.
 - Three mutants survive the testbench; tb/README.rst (Mutants) gives the
   argument for each.
+- `make check-flat` has not been seen to fail on a doctored slice budget:
+  two doctored budget files left flat hold positive, since the ends behind
+  the budgeted pins need little delay (runs/slice-budgets.rst). It was seen
+  to fail on other doctored inputs.
+- Hold is thin: +1.1 ps in the slice and flat, +4.8 ps in the top, each the
+  margin that its ECO repairs to. The correlation check holds the ECO
+  within 0.8 ps of sign-off, so the margins are measured, not guessed.
+- Most remaining delay cells sit on the top's input ports, whose minimum
+  delay of 0 at the mean clock arrival is locked; about 50 ps of hold there
+  comes from the derates on the clock path without reconvergence credit
+  (runs/hold-account.rst).
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit `e9c938e`. From a clean clone with an empty build
-folder, `make signoff` took 42 minutes on 8 threads and `make handoff` 26
-seconds (runs/release-1.0.rst).
+Release 1.1 is commit `9d20944`. From a clean clone with an empty build
+folder, in a folder where the lock check compares the locked copies, `make
+signoff` took 47 minutes on 8 threads and `make handoff` 26 seconds
+(runs/release-1.1.rst).
 
 - Signed off: `plp_slice`, `plp_top` (revision A) and `plp_top_b`
-  (revision B), each SIGNOFF PASS, and all 13 own checks.
-- Open: no pending row. The items under Open above are unchecked or
-  estimated, not failed.
+  (revision B), each SIGNOFF PASS, and all 14 own checks.
+- Open: no pending row. The items under Open above are unchecked,
+  estimated or listed misses, not failed sign-off checks.
+- Release 1.0 is commit `e9c938e` (runs/release-1.0.rst): SIGNOFF PASS at
+  every level with 19,619 delay cells.
 - Hand-off: run `make signoff`, then `make handoff`, from a clean checkout.
   build/handoff/ then holds one folder a level (GDS, abstract LEF, Liberty
   at SS, TT and FF, netlist, SPEF, SDC of each mode, the pin order, and a
@@ -124,6 +171,9 @@ Other targets:
 | `make signoff` | both levels and revision B from a clean checkout to GDS, the whole sign-off of each and every own check (scripts/signoff.sh); it fails unless every level gives SIGNOFF PASS |
 | `make handoff` | the hand-off views of every level under build/handoff/ |
 | `make feed-points` | the slice's landings from the top's layout (signoff/plp_slice.feed.toml) |
+| `make slice-budgets` | the slice's hold budgets from both revisions' routed tops (constraints/plp_slice.budgets.tcl, signoff/plp_slice.budgets.toml); `make slice-budget-report` compares the committed ones |
+| `make hold-account` | the delay cells of each level by stage and class of end |
+| `make correlate` | the ECO's timing against sign-off's (needs sign-off's slack runs) |
 | `make model` | the two Murphi models (needs the Debian package rumur; not in CI) |
 | `tb/run.sh [TEST]` | the testbench in Verilator |
 | `make sim` | the testbench in the four-state simulator |
