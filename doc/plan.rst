@@ -924,6 +924,146 @@ from placement to GDS, Runs). The top's chains keep their placement order.
 Every chain of both levels shifts its pattern in the scan shift simulation
 (``make check-scan``, Scan shift through every chain, runs).
 
+Spare cells
+-----------
+
+Each level keeps banks of spare cells in its base layers, so that a fix found
+after the base masks costs only metal. A bank holds enough to rebuild a small
+piece of control logic without a new base cell. Every cell is LVT, the Vt of
+the design's flops, so that a spare times like the logic it patches. The
+spares add under 2% of a level's cells, which leaves the SLVT share far below
+its limit of 32%.
+
+.. list-table:: One bank (flow/spares.toml)
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - count
+     - width (um)
+   * - inverter
+     - ``INVx1``
+     - 2
+     - 0.324
+   * - buffer
+     - ``BUFx2``
+     - 1
+     - 0.270
+   * - NAND2, NOR2
+     - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - 1.296
+   * - AOI, OAI
+     - ``AOI21x1``, ``OAI21x1``
+     - 1 each
+     - 0.864
+   * - 2:1 mux (with a spare inverter on the select)
+     - ``AO22x1``
+     - 1
+     - 0.486
+   * - XOR2, XNOR2
+     - ``XOR2x1``, ``XNOR2x1``
+     - 1 each
+     - 1.296
+   * - scan flop, scan pins tied
+     - ``SDFHx1``
+     - 1
+     - 1.350
+   * - flop with reset
+     - ``DFFASRHQNx1``
+     - 1
+     - 1.404
+   * - tie cells
+     - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+     - 0.324
+
+A bank is 16 cells in two rows, the gates below (3.888 um) and the XNOR, the
+flops and the tie cells above (3.726 um), so 2.056 um² in all. Two rows of
+under 4 um also fit the 5 um column between the slice's west SRAM and the
+core edge.
+
+Counts
+~~~~~~
+
+We give each level spares of about 2% of its standard-cell area in release
+1.1, in whole banks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cell area, release 1.1 (um²)
+     - 2% (um²)
+     - banks
+     - spare cells
+     - spare area (um²)
+   * - slice
+     - 2,757.8
+     - 55.2
+     - 27
+     - 432
+     - 55.5 (2.01%)
+   * - top
+     - 3,105.4
+     - 62.1
+     - 31
+     - 496
+     - 63.7 (2.05%)
+
+The banks are placed after the first global placement and before any
+repair. They first cover every register and every cell of the control units
+within 30 um, and the remaining banks go to the control units' cells that lie
+farthest from a bank. The control units are the command decode
+(``u_replay_decode``), the FIFO control (``u_host_fifo``, ``u_replay_fifo``)
+and the read-modify-write control (``u_rmw``) in the slice, and the scheduler,
+budget, CRC fold, manifest and ring node (``u_sched``, ``u_budget``, ``u_crc``,
+``u_manifest``, ``u_ring``) at the top. A unit's cells are its registers and
+every cell in the data cone of those registers, back to the previous
+registers. In the slice 19 banks cover and 8 add to the control units.
+
+Reach
+~~~~~
+
+Every register and every cell of a control unit must lie within 40 um
+(Manhattan) of a spare of every kind. The 30 um of the placement leaves room
+for the width of a bank and for legalization.
+
+The limit follows from the cost of the wire at SS. A fix through a spare at
+40 um adds two legs of at most 40 um on M2 to M5. On M3 (36.3 ohm and
+0.154 fF a micron) a leg is 1.45 kohm and 6.2 fF. An ``INVx1`` at SS that
+drives one leg and a pin takes about 45 ps, the wire's own delay adds about
+4.5 ps, and the driver of the first leg sees 6.2 fF more, about 25 ps for an
+x1 gate. A spare gate at the full reach therefore costs about 80 ps at SS.
+In release 1.1 the registers of the control units had at least 157 ps of
+setup slack at SS (``u_budget`` at the top, and 219 ps for ``u_rmw`` in the
+slice), and 95% of them more than 248 ps, so a fix at the full reach still
+meets timing. A larger reach would exceed the worst of those slacks.
+
+Tie-off and isolation
+~~~~~~~~~~~~~~~~~~~~~
+
+- Every gate input, and the reset flop's set input, is tied high through the
+  bank's ``TIEHIx1``. The flops' data, clock, scan enable, scan input and reset
+  are tied low through its ``TIELOx1``, so the reset flop is held in reset and
+  no spare flop is on the clock tree or on a scan chain.
+- Outputs are left open, so no spare loads a functional net.
+- Spares are placed FIXED and marked dont_touch, with their tie nets, so no
+  later stage sizes, moves or removes them.
+- Spare names are ``spare_bNN_KIND`` (``_0`` and ``_1`` for the pairs), and the
+  tie nets are ``spare_bNN_high`` and ``spare_bNN_low``. Each level's list of
+  spares (instance, cell, place) is written to the reports and the hand-off.
+- ``make check-spares`` measures each rule on the final layouts of both
+  revisions.
+
+In revision B
+~~~~~~~~~~~~~
+
+No bank may stand in the strip that revision B cedes, so revision A's banks
+keep at least 2 um west of revision B's east core edge. Revision B then holds
+every bank of revision A at the same place, and its slices are revision A's
+GDS with their own banks.
+
 Revision B
 ----------
 
