@@ -81,14 +81,15 @@ $(BUILD_DIR)/$1/stamps/$2.sum: $3 $4 $$($1_INPUTS) FORCE
 endef
 
 # layout_stages(block): floorplan, scan swap, global placement, scan stitch,
-# detailed placement and repair, each from the database of the one before,
-# and the placed report
+# spare banks, detailed placement and repair, each from the database of the
+# one before, and the placed report
 define layout_stages
 $(call layout_step,$1,1_floorplan,flow/$1/floorplan.tcl,$($1_NETLIST) $($1_SDC) $($1_FLOORPLAN_INPUTS),$(BUILD_DIR)/$1/1_floorplan.odb)
 $(call layout_step,$1,2_scan,flow/$1/place.tcl,$(BUILD_DIR)/$1/1_floorplan.odb,$(BUILD_DIR)/$1/2_scan.odb)
 $(call layout_step,$1,3_global,flow/$1/place.tcl,$(BUILD_DIR)/$1/2_scan.odb,$(BUILD_DIR)/$1/3_global.odb)
 $(call layout_step,$1,4_stitch,flow/$1/place.tcl,$(BUILD_DIR)/$1/3_global.odb,$(BUILD_DIR)/$1/4_stitch.odb)
-$(call layout_step,$1,5_detail,flow/$1/place.tcl,$(BUILD_DIR)/$1/4_stitch.odb,$(BUILD_DIR)/$1/5_detail.odb)
+$(call layout_step,$1,4_spares,flow/$1/place.tcl,$(BUILD_DIR)/$1/4_stitch.odb flow/spares.toml scripts/spare_banks.py,$(BUILD_DIR)/$1/4_spares.odb)
+$(call layout_step,$1,5_detail,flow/$1/place.tcl,$(BUILD_DIR)/$1/4_spares.odb,$(BUILD_DIR)/$1/5_detail.odb)
 $(call layout_step,$1,6_placed,flow/$1/place.tcl,$(BUILD_DIR)/$1/5_detail.odb $(wildcard flow/$1/repeaters.tcl),$(BUILD_DIR)/$1/6_placed.odb)
 $(call layout_step,$1,report,flow/$1/place.tcl,$(BUILD_DIR)/$1/6_placed.odb,$(BUILD_DIR)/$1/reports/placed_summary.txt)
 $(call layout_step,$1,7_clock,flow/$1/clock.tcl,$(BUILD_DIR)/$1/6_placed.odb,$(BUILD_DIR)/$1/7_clock.odb)
@@ -309,3 +310,4 @@ top-b: $(TOP_B)/final.gds $(TOP_B)/final.v $(TOP_B)/final.spef
 
 # HAND-OFF
 include flow/handoff.mk
+include flow/eco.mk

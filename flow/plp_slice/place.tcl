@@ -49,8 +49,20 @@ switch $::env(STAGE) {
     write_verilog -remove_cells {TAPCELL*} $::env(RESULTS_DIR)/4_stitch.v
   }
 
-  5_detail {
+  4_spares {
     open_stage 4_stitch
+    set keepouts {}
+    foreach sram [macros_of $sram_master] {
+      set box [$sram getBBox]
+      lappend keepouts [list [expr {[microns [$box xMin]] - 4}] [expr {[microns [$box yMin]] - 4}] \
+        [expr {[microns [$box xMax]] + 4}] [expr {[microns [$box yMax]] + 4}]]
+    }
+    place_spare_banks $design $keepouts {}
+    save_stage 4_spares
+  }
+
+  5_detail {
+    open_stage 4_spares
     detailed_placement
     check_legal
     check_design

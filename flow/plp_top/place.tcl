@@ -46,12 +46,29 @@ switch $::env(STAGE) {
     save_stage 4_stitch
   }
 
+  4_spares {
+    # Revision B cedes the east strip, so no bank may stand in it.
+    open_stage 4_stitch
+    set keepouts {}
+    foreach macro [concat [macros_of $slice_master] [macros_of $sram_master]] {
+      set box [$macro getBBox]
+      lappend keepouts [list [expr {[microns [$box xMin]] - 4}] [expr {[microns [$box yMin]] - 4}] \
+        [expr {[microns [$box xMax]] + 4}] [expr {[microns [$box yMax]] + 4}]]
+    }
+    set die [[block] getDieArea]
+    set edge [expr {[microns [$die xMax]] - [revision_b_strip] - 2.0}]
+    set strip [list $edge [microns [$die yMin]] [microns [$die xMax]] [microns [$die yMax]]]
+    lappend keepouts [list [expr {$edge - 6}] [microns [$die yMin]] [microns [$die xMax]] [microns [$die yMax]]]
+    place_spare_banks $design $keepouts [list $strip]
+    save_stage 4_spares
+  }
+
   5_detail {
     # The fences only steer global placement. Legalization treats them as
     # closed to every other cell, so the buffers that repair adds for the
     # east column's loads stood outside it, crowding the strips and the
     # channel at its edge. They go before legalization.
-    open_stage 4_stitch
+    open_stage 4_spares
     foreach region [[block] getRegions] {
       odb::dbRegion_destroy $region
     }

@@ -83,3 +83,21 @@ set hold_margin_clock 0.0
 set hold_margin_groute 0.0
 set hold_margin_eco 5.0
 set hold_buffer_percent 40
+
+# Width of the east strip that revision B cedes, as its flow cuts it: the
+# share of the east column's area less its SRAMs, in whole sites
+proc revision_b_strip {} {
+  set site_width 0.054
+  set die [[block] getDieArea]
+  set slices [macros_of $::slice_master]
+  set column_x [snap [expr {[microns [[[lindex $slices end] getBBox] xMax]] + $::column_channel}] 0.432]
+  set column_width [expr {[microns [$die xMax]] - $column_x}]
+  set sram_area 0.0
+  foreach sram [macros_of $::sram_master] {
+    set box [$sram getBBox]
+    set sram_area [expr {$sram_area + [microns [$box dx]] * [microns [$box dy]]}]
+  }
+  set height [microns [$die yMax]]
+  set strip [expr {$::revision_b_share * ($column_width * $height - $sram_area) / $height}]
+  return [expr {int(ceil($strip / $site_width - 1e-6)) * $site_width}]
+}
