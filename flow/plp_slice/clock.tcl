@@ -49,6 +49,28 @@ foreach pin $sram_clocks {
     -location [list [microns $x] [microns $y]] -buffer_name sram_clock -net_name sram_clock
 }
 
+# ROOT OUT OF THE CORRIDORS
+# The corridors' rows are short ends between facing SRAMs. With the spare
+# banks in, the builder put the root buffer at the north end of the middle
+# corridor, beside an SRAM clock buffer, and their rail dropped 0.86% of the
+# supply at sign-off against 0.8% allowed. A root that lands in a corridor
+# goes to the first row above the SRAM band, at the same x.
+set root [[block] findInst clkbuf_0_clk]
+set root_box [$root getBBox]
+set root_x [expr {([$root_box xMin] + [$root_box xMax]) / 2}]
+set srams [macros_of $sram_master]
+for {set pair 0} {$pair < 3} {incr pair} {
+  set west [[lindex $srams [expr {2 * $pair}]] getBBox]
+  set east [[lindex $srams [expr {2 * $pair + 1}]] getBBox]
+  if {$root_x > [$west xMax] && $root_x < [$east xMin] && [$root_box yMax] > [$west yMin] && [$root_box yMin] < [$west yMax]} {
+    set row_height [[[lindex [[block] getRows] 0] getSite] getHeight]
+    set band_top [expr {[$west yMax] + [dbu $sram_halo]}]
+    set y [expr {(($band_top + $row_height - 1) / $row_height) * $row_height}]
+    $root setLocation [$root_box xMin] $y
+    puts [format "clock: root moved out of corridor %d to (%.3f, %.3f) um" $pair [microns [$root_box xMin]] [microns $y]]
+  }
+}
+
 # SOUTH-EAST COLUMN BRANCH
 # The builder drives the branch over the south-east column from a BUFx4 that
 # feeds two leaf drivers some 20 um apart, and the column and insert-word
