@@ -27,7 +27,7 @@ line fails, as does a driven net without parasitics. Each session takes about
 Result
 ------
 
-We ran it twice on the routed layouts, with ``constraints/plp_top.sdc``:
+It was run twice on the routed layouts, with ``constraints/plp_top.sdc``:
 
 - First run: the slice and the top routed by the layout flow at commit
   ``168ae6e`` (slice ``final.v`` sha256 ``d27b69d19e43``, top ``final.v``

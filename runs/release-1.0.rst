@@ -1,8 +1,8 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit ``e9c938e``. We cloned it into an empty folder, with
-no build folder, and ran::
+Release 1.0 is commit ``e9c938e``. It was cloned into an empty folder, with
+no build folder, and built with::
 
    make signoff LAYOUT_THREADS=8 SIGNOFF_JOBS=8
    make handoff LAYOUT_THREADS=8

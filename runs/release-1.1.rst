@@ -1,10 +1,9 @@
 Release 1.1
 ===========
 
-Release 1.1 is commit ``9d20944``. We cloned it into /work/release-1.1, an
-empty folder beside the working one with no build folder, where the lock
-check compares the project's copies with the specification's locked files,
-and ran::
+Release 1.1 is commit ``9d20944``. It was cloned into an empty folder with
+no build folder, placed where the lock check compares the project's copies
+with the specification's locked files, and built with::
 
    make signoff LAYOUT_THREADS=8 SIGNOFF_JOBS=8
    make handoff LAYOUT_THREADS=8

@@ -42,7 +42,7 @@ variable ``FLAT_SKEW_LIMIT`` (25 ps).
 Runs
 ----
 
-We ran the checks on copies of the layouts built from commit ``f805348``'s
+The checks were run on copies of the layouts built from commit ``f805348``'s
 content (slice, revision A and revision B), with the copy of the synthesis
 results, in a build folder of their own:
 

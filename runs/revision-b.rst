@@ -2,7 +2,7 @@ Revision B
 ==========
 
 Revision B of ``plp_top`` cedes a full-height strip at the east edge to the
-power manager. We build it from revision A's routed database with
+power manager. It is built from revision A's routed database with
 ``make top-b``, which runs the ECO stage ``flow/plp_top_b/narrow.tcl`` and
 then the top's own final stage (``flow/plp_top/route.tcl``), and streams the
 GDS with the slice's GDS merged in as for revision A. The run below was made

@@ -39,7 +39,7 @@ How the check works
 Result
 ------
 
-We ran it twice. The first run took the slice and the top routed at commit
+It was run twice. The first run took the slice and the top routed at commit
 ``168ae6e`` (slice ``final.v`` sha256 ``d27b69d19e43``, top ``final.v``
 ``603964696f95``), the rerun the slice routed again since (``90a65e0bc447``)
 with the same top. Both passed with the same lengths and last flops. Only the

@@ -23,7 +23,7 @@ and it exits 1 when a register lies more than ``PORT_SKEW_LIMIT`` (12 ps by
 default) from the mean. It has no make target yet, because that target
 would name the tool and must stand in ``tools/``.
 
-We saw it fail once on a bad input. With a limit of 1 ps on the final
+It was seen to fail once on a bad input. With a limit of 1 ps on the final
 layout it printed the following and exited 1::
 
   port registers ss: 710 on clk, mean 267.7 ps, from -5.9 to +7.4 ps (range 13.3), farthest 7.4 ps, limit 1.0 ps
@@ -50,7 +50,7 @@ the tree builder never saw it. The net above the north-west leaves carried
   Net clknet_7_4__f_clk   Total capacitance: 9.5-10.5    (five leaf buffers)
 
 Three SRAMs hung on such nets and three on nets higher up, and every leaf
-below them came late. To confirm this, we took the SRAM clock pins off the
+below them came late. To confirm this, the SRAM clock pins were taken off the
 clock-stage database, where parasitics are estimated. The spread of the port
 registers then fell from -21.4/+35.1 ps to -4.8/+10.3 ps.
 
@@ -145,9 +145,9 @@ run with the same scripts gives the same layout.
 Sign-off
 --------
 
-We ran ``signoff run signoff/plp_slice.toml --only slack,electrical,clocks
--D layout=build/h-clock/plp_slice --out build/h-clock/so`` on the final
-layout, and ``-D layout`` took the build folder::
+``signoff run signoff/plp_slice.toml --only slack,electrical,clocks
+-D layout=build/h-clock/plp_slice --out build/h-clock/so`` was run on the
+final layout, and ``-D layout`` took the build folder::
 
   PASS  slack        36 of 36 items passed, 66 s
   PASS  electrical   13 of 13 items passed, 66 s
@@ -161,13 +161,13 @@ slack of 9.8 ps is at FF in the functional mode.
 Not checked
 -----------
 
-- We did not run the sign-off groups on the layout built from the
+- The sign-off groups were not run on the layout built from the
   committed scripts, so the first row has no verdicts of its own.
 - The flat check and the top were not run on the new slice. The flat check
   keeps the slice's scan ports, so each slice's chain ends count there as
   port registers. These are not in the slice's set of 710 registers. The
   replay FIFO entries behind their clock gates, which came last in the flat
-  check, are likely such chain ends. We did not verify this.
+  check, are likely such chain ends. This was not verified.
 - The SRAM clock arrival follows from the tree's levels. Its fit to the
   SRAM's own clock-to-output time rests on the typical-only SRAM model, so
   the SRAM path slacks are estimates.

@@ -1,7 +1,7 @@
 Slice synthesis at FIFO depths 4 to 12
 ======================================
 
-We synthesized the slice at every accepted FIFO depth, from 4 to 12,
+The slice was synthesized at every accepted FIFO depth, from 4 to 12,
 to see how far the depth moves its size and which depth comes nearest the
 plan's 26,000 cells. Each depth was built from a copy of the RTL under
 ``build/synth/depth/N/``, with only ``plp_pkg::FIFO_DEPTH`` changed, under the
@@ -99,8 +99,8 @@ estimate goes wrong: the slice's datapath is mostly registers, multiplexers
 and the lane CRC, and maps to about 4,700 cells besides the 3,673 registers
 at depth 8.
 
-Chosen by size alone, the depth nearest 26,000 would be 12. We recommend
-keeping the planned depth of 8 instead. Throughput is the same from depth 4
+Chosen by size alone, the depth nearest 26,000 would be 12. The planned
+depth of 8 is kept instead. Throughput is the same from depth 4
 to 12, and at depth 12 the four slices would carry about 4,300 more flops,
 with their scan and clock load, only to come closer to an estimate.
 The size estimate in the plan, and the planned cells in the specification's
