@@ -204,8 +204,21 @@ $(eval $(call picture,plp_top,M7,1200,$(SLICE)/views/plp_slice.lef,6_placed,plac
 $(eval $(call picture,plp_slice,M4 M5,500,,final,routed,IMAGE_SIGNALS=1))
 $(eval $(call picture,plp_top,M6 M7,1000,$(SLICE)/views/plp_slice.lef,final,routed,IMAGE_SIGNALS=1))
 $(eval $(call picture,plp_top,M6 M7,1200,$(SLICE)/views/plp_slice.lef,final,floorplan))
-pictures: doc/plp_slice_placed.png doc/plp_top_placed.png doc/plp_top_floorplan.png
-pictures-routed: doc/plp_slice_routed.png doc/plp_top_routed.png
+# spare_picture(block, width, extra LEFs, database, name, settings): the
+# placement with the spare banks in their own colour (scripts/spare_picture.py)
+define spare_picture
+doc/$1_$5.png: $(BUILD_DIR)/$1/$4.def scripts/spare_picture.py $3
+	python3 scripts/spare_picture.py $$< $$@ --lef $(KIT_LEFS) $3 --width $2 $6 > $(BUILD_DIR)/$1/logs/picture_$5.log 2>&1
+endef
+
+$(eval $(call spare_picture,plp_slice,2000,,6_placed,spares))
+$(eval $(call spare_picture,plp_top,4000,$(SLICE)/views/plp_slice.lef,6_placed,spares))
+$(eval $(call spare_picture,plp_top,1000,$(SLICE)/views/plp_slice.lef,6_placed,spares_east,--window 660 730))
+$(eval $(call picture,plp_top,M6 M7,2000,$(SLICE)/views/plp_slice.lef,final,m6_m7,IMAGE_SIGNALS=1 IMAGE_WIRES_ONLY=1))
+
+pictures: doc/plp_slice_placed.png doc/plp_top_placed.png doc/plp_top_floorplan.png \
+  doc/plp_slice_spares.png doc/plp_top_spares.png doc/plp_top_spares_east.png
+pictures-routed: doc/plp_slice_routed.png doc/plp_top_routed.png doc/plp_top_m6_m7.png
 
 # FLOORPLAN AND SCAN CHECK
 check-floorplan: $(SLICE)/6_placed.def $(TOP)/6_placed.def
@@ -235,6 +248,31 @@ check-layout: $(SLICE)/final.def $(TOP)/final.def $(BUILD_DIR)/$(TOP_LEVEL)/fina
 
 signoff: slice top top-b
 	scripts/signoff.sh
+
+# SPARE CELLS
+# The banks of every level and of both revisions against flow/spares.toml
+# (scripts/check_spares.py). Revision A's banks must keep out of revision B's
+# strip, and revision B must hold every bank of revision A in place. Each
+# level's list of spares goes to the checks folder and into the hand-off.
+SPARE_CHECK := python3 scripts/check_spares.py --rules flow/spares.toml
+SPARE_LISTS := $(BUILD_DIR)/checks/spares
+
+.PHONY: check-spares check-spares-probe
+check-spares: $(SLICE)/final.def $(TOP)/final.def $(TOP_B)/final.def $(SLICE)/views/plp_slice.lef \
+  scripts/check_spares.py flow/spares.toml
+	mkdir -p $(SPARE_LISTS)
+	@failed=0; \
+	$(SPARE_CHECK) $(SLICE)/final.def --list $(SPARE_LISTS)/plp_slice.tsv || failed=1; \
+	$(SPARE_CHECK) $(TOP)/final.def --lef $(SLICE)/views/plp_slice.lef --strip-def $(TOP_B)/final.def \
+	  --list $(SPARE_LISTS)/plp_top.tsv || failed=1; \
+	$(SPARE_CHECK) $(TOP_B)/final.def --name plp_top_b --lef $(SLICE)/views/plp_slice.lef --same-as $(TOP)/final.def \
+	  --list $(SPARE_LISTS)/plp_top_b.tsv || failed=1; \
+	exit $$failed
+
+# The check must fail on copies of the slice's layout with one bank
+# removed, an input floating, a spare PLACED and an output on a net.
+check-spares-probe: $(SLICE)/final.def scripts/check_spares.py scripts/check_spares_probe.py flow/spares.toml
+	python3 scripts/check_spares_probe.py $(SLICE)/final.def --rules flow/spares.toml
 
 # HOLD-CELL ACCOUNT
 # The delay cells of each level by repairing stage and class of end, from the

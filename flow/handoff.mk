@@ -18,8 +18,14 @@ endef
 
 # SLICE
 # The routed slice and the views that the top was built with
-HANDOFF_FILES_plp_slice := $(addprefix $(HANDOFF)/plp_slice/plp_slice,.gds .v .spef .lef \
+HANDOFF_FILES_plp_slice := $(addprefix $(HANDOFF)/plp_slice/plp_slice,.gds .v .spef .lef _spares.tsv \
   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).insertion))
+
+# The level's spare cells (bank, instance, cell, kind, place), written by
+# the spare check of the routed layout
+$(HANDOFF)/plp_slice/plp_slice_spares.tsv: $(BUILD_DIR)/plp_slice/final.def scripts/check_spares.py flow/spares.toml
+	mkdir -p $(@D) $(BUILD_DIR)/checks
+	$(SPARE_CHECK) $< --list $@ > $(BUILD_DIR)/checks/spares_handoff_plp_slice.txt
 
 $(eval $(call handoff_copy,$(BUILD_DIR)/plp_slice/final.gds,$(HANDOFF)/plp_slice/plp_slice.gds))
 $(eval $(call handoff_copy,$(BUILD_DIR)/plp_slice/final.v,$(HANDOFF)/plp_slice/plp_slice.v))
@@ -32,8 +38,12 @@ $(foreach view,.lef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner
 # an abstract, a timing model per corner and the constraints per mode, each
 # written in a session of its own
 define handoff_top
-HANDOFF_FILES_$1 := $(addprefix $(HANDOFF)/$1/$1,.gds .v .spef .lef \
+HANDOFF_FILES_$1 := $(addprefix $(HANDOFF)/$1/$1,.gds .v .spef .lef _spares.tsv \
   $(HANDOFF_CORNERS:%=_%.lib) $(HANDOFF_MODES:%=_%.sdc)) $(HANDOFF)/$1/pin_order.txt
+
+$(HANDOFF)/$1/$1_spares.tsv: $(BUILD_DIR)/$1/final.def $(SLICE)/views/plp_slice.lef scripts/check_spares.py flow/spares.toml
+	mkdir -p $$(@D) $(BUILD_DIR)/checks
+	$$(SPARE_CHECK) $$< --name $1 --lef $(SLICE)/views/plp_slice.lef --list $$@ > $(BUILD_DIR)/checks/spares_handoff_$1.txt
 
 $(call handoff_copy,$(BUILD_DIR)/$1/final.gds,$(HANDOFF)/$1/$1.gds)
 $(call handoff_copy,$(BUILD_DIR)/$1/final.v,$(HANDOFF)/$1/$1.v)

@@ -49,6 +49,8 @@ step slice-skew make check-slice-skew
 step flat make check-flat
 step reset-x make check-reset-x
 step depths scripts/check_depths.sh
+step spares make check-spares
+step spares-probe make check-spares-probe
 
 # The ECO stage's timing against sign-off's, on the runs above
 step correlation make correlate
