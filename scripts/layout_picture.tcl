@@ -20,4 +20,11 @@ if {![info exists ::env(IMAGE_SIGNALS)]} {
 }
 lappend options -display_option {Misc/Instances/Names false}
 
+# Wires alone where IMAGE_WIRES_ONLY is set. The supply pins go too, because
+# their markers hide the straps under them.
+if {[info exists ::env(IMAGE_WIRES_ONLY)]} {
+  lappend options -display_option {Instances/* false}
+  lappend options -display_option [list "Shape Types/Pins" false]
+}
+
 save_image -width $::env(IMAGE_WIDTH) {*}$options $::env(IMAGE_FILE)
