@@ -254,7 +254,10 @@ proc with_feeding_logic {members} {
 # write path does.
 # Only buffers that the clock reaches through buffers alone are candidates: a
 # net behind a clock gate stops while the gate is off, and the SRAM would
-# then miss its reads and writes.
+# then miss its reads and writes. Trunk buffers are no candidates either: at
+# the top a trunk buffer of the east column once lay nearest to a manifest
+# SRAM, which was then clocked 370 ps ahead of its flops and kept 2.6 ps of
+# setup at sign-off.
 proc hang_on_register_tree {pins} {
   set free_nets [list [[block] findNet clk]]
   set leaves {}
@@ -263,9 +266,14 @@ proc hang_on_register_tree {pins} {
     foreach iterm [$net getITerms] {
       set driver [$iterm getInst]
       if {[$iterm isInputSignal] && [string match BUF* [[$driver getMaster] getName]]} {
-        lappend leaves [list $net {*}[$driver getLocation]]
         set output [[$driver findITerm Y] getNet]
-        if {$output ne "NULL" && [lsearch -exact $free_nets $output] < 0} {
+        if {$output eq "NULL"} {
+          continue
+        }
+        if {[drives_registers $output]} {
+          lappend leaves [list $net {*}[$driver getLocation]]
+        }
+        if {[lsearch -exact $free_nets $output] < 0} {
           lappend free_nets $output
         }
       }
@@ -285,4 +293,15 @@ proc hang_on_register_tree {pins} {
     }
     $pin connect $best
   }
+}
+
+# Whether a clock net drives the clock pin of a flip-flop
+proc drives_registers {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"
+        && [matches_any [[[$iterm getInst] getMaster] getName] {DFF* SDF* ASYNC*}]} {
+      return 1
+    }
+  }
+  return 0
 }
