@@ -196,6 +196,17 @@ clock_tree_synthesis -clk_nets $tree_nets -root_buf $branch_cell \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} {*}$::env(CLOCK_TREE_OPTIONS)
 hang_on_register_tree $sram_clocks
 
+# MANIFEST SRAM CLOCK BUFFERS
+# An SRAM clock pin loads a net as much as forty flops do. Hung on a net that
+# feeds leaf buffers, it slowed that net's driver, and the registers below it
+# came up to 31.7 ps after the mean of the port registers at SS in flat
+# timing. Each SRAM therefore gets a buffer of its own beside its clock pin.
+foreach pin $sram_clocks {
+  lassign [$pin getAvgXY] found x y
+  insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins [get_pins [[$pin getInst] getName]/clk] \
+    -location [list [microns $x] [microns $y]] -buffer_name sram_clock -net_name sram_clock
+}
+
 # The tree builder does not balance the gated trees against the column's
 # own, and the gated registers came up to 240 ps after the others. Each
 # clock gate therefore takes its clock at the column branch's end, ahead of
@@ -224,7 +235,7 @@ estimate_parasitics -placement
 constraints_on_wires
 report_clock_skew -digits 1 > [report_file clock_skew_before_repair.rpt]
 repair_timing -setup
-repair_hold $hold_margin_clock $hold_buffer_percent
+repair_hold_before_balance $hold_margin_clock $hold_buffer_percent
 detailed_placement
 check_placement
 report_timing_summary clock
