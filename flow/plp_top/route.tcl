@@ -21,7 +21,7 @@ switch $::env(STAGE) {
     # then overflowed on a fifth of the die, so only timing is repaired here.
     global_route -start_incremental
     repair_timing -setup
-    repair_hold $hold_margin_groute $hold_buffer_percent
+    repair_hold_before_balance $hold_margin_groute $hold_buffer_percent
     detailed_placement
     check_placement
     global_route -end_incremental -congestion_report_file [report_file groute_congestion_repaired.rpt]

@@ -84,6 +84,22 @@ set hold_margin_groute 0.0
 set hold_margin_eco 5.0
 set hold_buffer_percent 40
 
+# Hold repair ahead of the ECO leaves out the inputs that are timed from the
+# core's mean clock arrival. The ECO's clock balance then delays the column
+# branch by tens of picoseconds, which moves that reference and with it the
+# hold of every such input. Repaired at the clock stage, with the column
+# still early, the host and replay inputs missed by up to 120 ps and took
+# 2,963 delay cells that the balance made unneeded. The ECO repairs them
+# on the balanced, extracted clock. The stage's own timing report then
+# leaves their hold out too, since the timer has no command to take an
+# exception back, and the next stage reads the constraints anew.
+set core_inputs {hw_tdata* hw_tuser* hw_tvalid hw_tlast rp_tdata* rp_tvalid rp_tlast die_busy* pm_budget*}
+proc repair_hold_before_balance {margin buffer_percent} {
+  set inputs [get_ports $::core_inputs]
+  set_false_path -hold -from $inputs
+  repair_hold $margin $buffer_percent
+}
+
 # Width of the east strip that revision B cedes, as its flow cuts it: the
 # share of the east column's area less its SRAMs, in whole sites
 proc revision_b_strip {} {
