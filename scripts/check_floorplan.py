@@ -6,6 +6,8 @@ import re
 import sys
 from pathlib import Path
 
+SPARE_PREFIX = "spare_"
+
 TOP_LAYER = {"plp_slice": 5, "plp_top": 7, "plp_top_b": 7}
 SETTINGS = {"plp_slice": "flow/plp_slice/setup.tcl", "plp_top": "flow/plp_top/setup.tcl",
             "plp_top_b": "flow/plp_top/setup.tcl"}
@@ -418,7 +420,9 @@ def check_scan(report, level, design, settings):
             domains = {clock_source(flop) for flop in flops}
             if (chain == int(settings["ring_chain"])) != (domains == {"ring_clk"}):
                 faults.append(f"chain {chain} holds flops of {sorted(str(d) for d in domains)}")
-    scan_flops = [name for name, comp in design["components"].items() if comp[0].startswith("SDF")]
+    # The spare banks' scan flops stay off every chain (make check-spares)
+    scan_flops = [name for name, comp in design["components"].items()
+                  if comp[0].startswith("SDF") and not name.startswith(SPARE_PREFIX)]
     plain = [name for name, comp in design["components"].items() if re.match(r"DFF[HL]Q", comp[0])]
     missing = [flop for flop in scan_flops if flop not in on_chain]
     if missing:

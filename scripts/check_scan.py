@@ -257,10 +257,11 @@ def trace(level, modules, connectivity, start_bit, end_bit, prefix=""):
             raise ChainError(f"{prefix}{instance}/{exit_bit} drives nothing")
 
 
+# The spare banks' scan flops stay off every chain (make check-spares)
 def scan_flop_count(modules, level):
     count = 0
-    for cell, pins in modules[level].instances.values():
-        if cell.startswith("SDF"):
+    for name, (cell, pins) in modules[level].instances.items():
+        if cell.startswith("SDF") and not name.startswith("spare_"):
             count += 1
         elif cell in modules:
             count += scan_flop_count(modules, cell)
