@@ -25,9 +25,10 @@ step() {
 }
 
 # Only SIGNOFF PASS passes here, although OPEN exits 0: a level with
-# pending misses is not signed off.
+# pending misses is not signed off. The release bars apply, so nothing may be
+# open.
 signoff_level() {
-  signoff run signoff/$1.toml -j $jobs > $out/$1.out 2>&1
+  signoff run signoff/$1.toml -j $jobs --release > $out/$1.out 2>&1
   local status=$?
   cat $out/$1.out
   [ $status -eq 0 ] && tail -n 1 $out/$1.out | grep -q '^SIGNOFF PASS'
