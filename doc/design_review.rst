@@ -358,4 +358,21 @@ the same treatment.
        sign-off slack of every level (Hold repair against sign-off,
        Hold-cell account, Slice hold budgets, runs)
 
+   * - 40
+     - Releases 1.0 and 1.1 hold no spare cells, so any fix after the base
+       masks would need new base layers.
+     - moderate
+     - Each level carries banks of spare cells by the plan's rules (Spare
+       cells): every kind a small control fix needs, about 2% of the level's
+       cell area, every register and control-unit cell within 40 um of every
+       kind, inputs tied through the bank's own tie cells, outputs open,
+       FIXED and kept from every later stage, none in revision B's strip.
+       A scripted metal-only ECO stage makes a written change with spares
+       alone.
+     - ``make check-spares`` (kinds, counts, share, reach, tie-off, FIXED,
+       functional load, scan isolation, strip, B against A) and
+       ``make check-spares-probe``; the ECO drills of the slice and the top
+       at sign-off with their frozen tables, and the stage told to add a
+       cell failing the frozen check (Spare banks and metal-only ECO, runs)
+
 Section names in the fix column are those of the interface specification.

@@ -67,6 +67,11 @@ revisions, and ``LEVEL`` below stands for the folder's name.
      - not built
      - signed off
      - signed off, checked against A
+   * - spare cells (bank, instance, cell, kind, place)
+     - ``LEVEL_spares.tsv``
+     - checked
+     - checked
+     - checked, same as A
    * - list of the files
      - ``contents.txt``
      - written
@@ -76,7 +81,9 @@ revisions, and ``LEVEL`` below stands for the folder's name.
 The states mean the following:
 
 - Signed off: the level's layout gave SIGNOFF PASS in its whole sign-off
-  run (Release 1.1, runs).
+  run (Release 1.2, runs).
+- Checked: written by the own spare check of the routed layout
+  (``make check-spares``), which passed.
 - Estimate: the top's timing models come from a signed-off layout, but they
   rest on two models. The stream data ports, ``scan_en`` and the slices'
   scan ports are timed through the slice's Liberty model. The minimum period
@@ -226,6 +233,80 @@ revision A, and it is built from revision A's routed database
   revision A heights and in their order.
 - No M7 strap lay in the strip, so the chip's grid meets the same M7 straps
   in both revisions.
+
+Metal-only fixes
+----------------
+
+Both levels carry banks of spare cells in their base layers (the plan, Spare
+cells), so that a logic fix found after the base masks are released can be
+made in metal alone. Such a fix is an ECO on the released routed database of
+the level. The release's RTL, constraints and layout scripts stay as they
+are, so make can still rebuild that database.
+
+A fix goes through four steps:
+
+1. The RTL change is kept as a patch under ``eco/`` with a short reason at
+   its head. A copy of the RTL with the patch applied is synthesized with the
+   release's synthesis script, and that netlist becomes the reference of the
+   fix's equivalence check (``[files] synth`` in its sign-off configuration).
+   The design description that the RTL checks read must name the patched
+   copy as well.
+2. The netlist change is written by hand as an ECO file, from spares of the
+   banks nearest to the logic concerned. Every register and control-unit
+   cell has a spare of every kind within 40 um. Only spare inputs that the
+   fix uses lose their tie-off.
+3. The ECO stage (``flow/eco/metal.tcl``) makes the change on the release's
+   ``final.odb`` and routes only the nets that the file touches. Two lines
+   in ``flow/eco.mk``, ``NAME_LEFS`` set to the level's LEFs and a call of
+   ``eco_level`` as the drills have them, give the fix its own build folder
+   with database, DEF, netlist, SPEF, GDS and the timing of every corner and
+   mode next to the start layout's.
+4. The fix gets its own sign-off configuration. It includes the level's
+   locked limits and common body (for the slice also its feed points and hold
+   budgets), names the fix's build folder as ``layout``, and has a
+   ``[frozen]`` table with the release's ``final.def`` as start, keep
+   ``["base_layers", "pins", "outline"]`` and a reason. The start is the DEF
+   because sign-off cannot read the router's database. A fix at the top also
+   needs a passed slice run on the same slice GDS, and the fix's first run
+   must be recorded once (``--record``) before its record check can pass.
+
+ECO file
+~~~~~~~~
+
+An ECO file holds one command a line, runs from top to bottom and takes
+``#`` comments. Names are written as the netlist gives them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - effect
+   * - ``new net NET``
+     - creates an empty net
+   * - ``disconnect INST PIN``
+     - takes the pin off its net (a spare's tie-off, or a load that moves)
+   * - ``connect INST PIN NET``
+     - puts a free pin on a net (a pin that is on a net must be
+       disconnected first)
+   * - ``add CELL INST X Y``
+     - places a new cell at the row and site of (X, Y) um and removes the
+       fill under it. The fix is then no longer metal-only.
+
+The stage lifts ``dont_touch`` on the spares and nets that the file names
+or reaches, and sets it again after the route on the spares in use and the
+patch's nets. It reports, in ``reports/eco_changes.txt``, the cells added,
+removed, moved and resized against the start (fill included), which must all
+be 0 for a metal-only fix, the spares used, and every net whose wiring
+differs in the DEF. The router also reroutes some neighbours of the touched
+nets, so that list is longer than the file's nets. The timing summary
+(``reports/eco_timing.txt``) gives the worst setup and hold of every session
+before and after the fix, and the worst paths through each pin of the
+touched nets.
+
+The drills ``make eco-drill-slice`` and ``make eco-drill-top`` show the whole
+path with an inverter pair from two spare inverters, which changes no
+function, and ``make eco-drill-fails`` adds a new cell, which sign-off's
+frozen check must refuse.
 
 What is not delivered yet
 -------------------------

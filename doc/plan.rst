@@ -295,7 +295,7 @@ compare and subtract followed by a select. At synthesis the top's latest path
 ran from the scheduler's active image register through the round-robin search
 into the die field of the command register, with 2 ps to spare (Slice
 synthesis at FIFO depths 4 to 12, Findings). After routing the top meets
-1.25 ns with +50.1 ps at SS (Release 1.1, runs).
+1.25 ns with +36.9 ps at SS (Release 1.2, runs).
 
 Size
 ----
@@ -318,8 +318,8 @@ still carry the planned 52,000 cells for the slice and 32,000 for the top.
 
 After scan and placement the routed slice counts 12,256 cells with 4,745 scan
 flops (Slice from placement to GDS, Results). Hold repair added 3,022 delay
-cells to the slice and 7,531 to the top at release 1.0, and 673 and 2,131 at
-release 1.1 (Hold repair, below). The placed top counts 18,895 cells with its channel repeaters (Top
+cells to the slice and 7,531 to the top at release 1.0, 673 and 2,131 at
+release 1.1, and 612 and 1,430 at release 1.2 (Hold repair, below). The placed top counts 18,895 cells with its channel repeaters (Top
 repeaters in the channels and scripted clock trunk, Results).
 
 Floorplan
@@ -687,9 +687,9 @@ have 850 ps, of which the top's register and its fan-out to four slices take
 about 120 ps and the wire about 260 ps (*estimate*), leaving about 400 ps.
 
 The routed top meets these paths with the slices' timing models, with
-+50.1 ps setup and +4.8 ps hold at sign-off (Release 1.1, runs). Timed flat
-across the levels with each slice's own parasitics, they meet with +43.9 ps
-setup at SS and +1.1 ps hold at FF (revision B: +45.3 ps and +1.1 ps).
++36.9 ps setup and +4.8 ps hold at sign-off (Release 1.2, runs). Timed flat
+across the levels with each slice's own parasitics, they meet with +40.6 ps
+setup at SS and +1.1 ps hold at FF (revision B: +39.3 ps and +1.1 ps).
 
 Hold repair
 ~~~~~~~~~~~
@@ -706,11 +706,15 @@ sign-off's worst 100 hold ends within 0.1 ps in the slice and 0.8 ps in the
 top (Hold repair against sign-off, runs). The stages before the ECO repair
 to 0 ps; the ECO keeps 1 ps in the slice and 5 ps in the top, each from the
 measured spread, and nothing pads an end that meets its margin. With the
-slice's hold budgets, the whole design holds 4,823 delay cells (4 x 673 in
-the slices and 2,131 in the top) against 19,619 at release 1.0. Most of the
-top's are on its input ports, whose minimum delay is 0 at the mean clock
-arrival, and most of the slice's on the scan chains' shift paths
-(Hold-cell account, runs).
+slice's hold budgets, the whole design held 4,823 delay cells at release
+1.1 (4 x 673 in the slices and 2,131 in the top) against 19,619 at release
+1.0. The top's stages before the ECO leave out the inputs that are timed
+from the core's mean clock arrival, because the ECO's clock balance moves
+that reference later, and the ECO repairs them on the balanced clock. With
+that, release 1.2 holds 3,878 (4 x 612 and 1,430). Most of the top's are on
+its input ports, whose minimum delay is 0 at the mean clock arrival, and
+most of the slice's on the scan chains' shift paths (Hold-cell account,
+Spare banks in the layouts, runs).
 
 Repeaters
 ~~~~~~~~~
@@ -803,17 +807,17 @@ Measured on the routed layouts of both levels:
      - FF
      - check
    * - slice port registers about their mean
-     - 9.4 ps
-     - 8.8 ps
+     - 7.8 ps
+     - 8.2 ps
      - ``make check-slice-skew``
    * - port registers about their mean, flat across the levels
-     - 21.0 ps
-     - 20.9 ps
+     - 13.5 ps
+     - 12.6 ps
      - ``make check-flat``
 
-These are the release run's figures for revision A (revision B: 20.9 ps
-and 20.9 ps flat). Sign-off's clock checks pass at every level, each with its
-own registers (Release 1.1, runs).
+These are the release run's figures for revision A (revision B: 13.8 ps
+and 12.4 ps flat). Sign-off's clock checks pass at every level, each with its
+own registers (Release 1.2, runs).
 
 Power
 -----
@@ -843,9 +847,9 @@ Power
   between them.
 
 Sign-off measured, on the workload's activity: the slice at 42.2 mW and
-0.34% of drop at its landings (VDD, 0.31% on VSS), the top at 185.4 mW with
-the slices and 0.51% of drop (VDD, 0.53% on VSS), at a channel repeater
-between slices 0 and 1 (Release 1.1, runs).
+0.36% of drop at its landings (VDD, 0.26% on VSS), the top at 185.0 mW with
+the slices and 0.50% of drop (VDD, 0.52% on VSS), at a channel repeater
+between slices 0 and 1 (Release 1.2, runs).
 The top's figure is an *estimate* in one respect: the analysis draws each
 slice's current at its 377 pin shapes a rail, in proportions of its own, not
 as the slice's cells draw it. The two levels' drops add to under 0.9%
@@ -1020,7 +1024,8 @@ and the read-modify-write control (``u_rmw``) in the slice, and the scheduler,
 budget, CRC fold, manifest and ring node (``u_sched``, ``u_budget``, ``u_crc``,
 ``u_manifest``, ``u_ring``) at the top. A unit's cells are its registers and
 every cell in the data cone of those registers, back to the previous
-registers. In the slice 19 banks cover and 8 add to the control units.
+registers. In the slice 21 banks cover and 6 add to the control units, at
+the top 11 cover and 20 add (reports/spares.tsv of each level).
 
 Reach
 ~~~~~

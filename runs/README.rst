@@ -984,6 +984,114 @@ each level that it judged.
      - not recorded
      - 14 of 14 pass
      - runs/release-1.1.rst
+   * - spare banks, first layout
+     - plp_slice
+     - 66ca26b
+     - sign-off
+     - +82.0
+     - not recorded
+     - +1.1
+     - not recorded
+     - not recorded / pass
+     - 19,939.7 (die); 604 delay cells
+     - SIGNOFF FAIL on ir: 0.862% at the clock root in a corridor
+     - runs/spare-banks.rst
+   * - spare banks, root out of the corridors
+     - plp_slice
+     - 8eee807
+     - sign-off
+     - +75.7
+     - not recorded
+     - +1.1
+     - not recorded
+     - not recorded / pass
+     - 19,939.7 (die); 604 delay cells
+     - SIGNOFF PASS, drop 0.36%
+     - runs/spare-banks.rst
+   * - spare banks, SRAM on a trunk net
+     - plp_top
+     - f40c18d
+     - sign-off
+     - +2.6
+     - not recorded
+     - +4.5
+     - not recorded
+     - not recorded / pass
+     - 97,575.2 (die); 2,841 delay cells
+     - SIGNOFF PASS with 2.6 ps of setup; flat hold -1.6 ps at pg_tdest
+     - runs/spare-banks.rst
+   * - sink slew limit in the slice (not kept)
+     - both
+     - f40c18d + changes
+     - flat check
+     - +19.3 (flat)
+     - not recorded
+     - +1.2 (flat)
+     - not recorded
+     - not run
+     - 5,575 delay cells
+     - dropped: 153 more delay cells in the slice
+     - runs/spare-banks.rst
+   * - SRAM clock on leaf nets
+     - both
+     - aeb12a9
+     - flat check
+     - +51.7 (flat)
+     - not recorded
+     - +7.6 (flat, SS)
+     - not recorded
+     - not run
+     - 6,095 delay cells
+     - flat port-register skew 31.7 ps, over 25
+     - runs/spare-banks.rst
+   * - release 1.2 layouts, slice
+     - plp_slice
+     - 9bf3f4d
+     - sign-off
+     - +74.2
+     - not recorded
+     - +1.0
+     - not recorded
+     - not recorded / pass
+     - 19,939.7 (die); 612 delay cells
+     - SIGNOFF PASS
+     - runs/spare-banks.rst, runs/signoff.csv
+   * - release 1.2 layouts, revision A
+     - plp_top
+     - 9bf3f4d
+     - sign-off
+     - +36.9
+     - not recorded
+     - +4.8
+     - not recorded
+     - not recorded / pass
+     - 97,575.2 (die); 1,430 delay cells
+     - SIGNOFF PASS
+     - runs/spare-banks.rst, runs/signoff.csv
+   * - release 1.2 layouts, revision B
+     - plp_top_b
+     - 9bf3f4d
+     - sign-off
+     - +35.8
+     - not recorded
+     - +3.8
+     - not recorded
+     - not recorded / pass
+     - 97,077.2 (die); 1,430 delay cells
+     - SIGNOFF PASS
+     - runs/spare-banks.rst, runs/signoff.csv
+   * - release 1.2 layouts, own checks
+     - flat/both
+     - 9bf3f4d
+     - checks
+     - +40.6 / +39.3 (flat)
+     - not recorded
+     - +1.1 / +1.1 (flat)
+     - not recorded
+     - not run
+     - not recorded
+     - pass, correlation with the bound of 40 ps
+     - runs/spare-banks.rst
 
 Reading the table:
 
@@ -1003,11 +1111,9 @@ Reading the table:
 - Runs on inputs broken by hand, made to see a check fail once, have no row
   of their own. The record of each check lists them.
 - Rows that point to runs/signoff.csv are whole runs whose figures were
-  recorded there. The file holds the figures of the layouts of release 1.1
-  (layout run 4 of the correlated flow, which the release run reproduced
-  byte for byte), renewed with ``--record`` on the checks that give setup,
-  hold, power, cell area and wire length, the top's power from runs that
-  count each slice by its own run.
+  recorded there. The file holds the figures of the layouts of release 1.2,
+  from whole runs with ``--record`` of each level and of the two ECO drills,
+  the top's power counting each slice by its own run.
 
 Adding a run
 ------------

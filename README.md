@@ -12,28 +12,32 @@ the manifest with its two 256x64 SRAMs and the register ring node.
 
 ![Revision A floorplan: four slices with the channels between them, the east column with the two manifest SRAMs, the strips, and the M6 and M7 supply grid](doc/plp_top_floorplan.png)
 
-**Status: signed off, release 1.1.** In a clean clone of commit `9d20944`,
-`make signoff` gave SIGNOFF PASS for the slice and both revisions of the top,
-with the lock check comparing the locked copies, and every own check passed
-(runs/release-1.1.rst). Release 1.0 (commit `e9c938e`, runs/release-1.0.rst)
-stays buildable from its commit. Nothing is listed in signoff/pending.
+**Status: release 1.2, spare banks and the metal-only ECO stage.** Each
+level now carries banks of spare cells (27 in the slice, 31 at the top), and
+a scripted ECO stage makes a later fix in metal alone with them. The release
+record (runs/release-1.2.rst) gives the commit, the clean clone's `make
+signoff` with the release bars at every level, and `make handoff`.
+Release 1.1 (commit `9d20944`, runs/release-1.1.rst) and release 1.0 (commit
+`e9c938e`, runs/release-1.0.rst) stay buildable from their commits. Nothing
+is listed in signoff/pending.
 
-Release 1.1 recovers area: hold repair now times as sign-off does, pads no
-end that meets its margin, and the slice's register-driven pins have hold
-budgets from the top's layout. The design's delay cells fell from 19,619 to
-4,823 (runs/hold-account.rst, runs/hold-correlation.rst,
-runs/slice-budgets.rst).
+Release 1.2 places the spares by the plan's rules (Spare cells): every kind
+that a small control fix needs, about 2% of each level's cell area, and a
+spare of every kind within 40 um of every register and control-unit cell.
+Laying them out uncovered four faults of the clock flow, each fixed
+(runs/spare-banks.rst), and the design's delay cells fell from 4,823 to
+3,878. The ECO stage was drilled at both levels (runs/eco-drill.rst).
 
 RTL freeze: the RTL is frozen at commit `2d68834`. A later RTL change needs a
 reason from a report, a review or a failing test, written in its commit.
 
 ## Targets and results
 
-Figures come from the release 1.1 run (runs/release-1.1.rst): a clean
-clone of commit `9d20944` with an empty build folder, through `make signoff`
-and `make handoff`. "Bench" is the self-checking testbench (twelve runs),
-"sign-off" the installed `signoff` command, whose main figures are kept in
-runs/signoff.csv.
+Figures come from the release 1.2 run (runs/release-1.2.rst): a clean clone
+with an empty build folder, through `make signoff` and `make handoff`, whose
+layouts equal the working build's. "Bench" is the self-checking testbench
+(twelve runs), "sign-off" the installed `signoff` command, whose main
+figures are kept in runs/signoff.csv.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -47,37 +51,56 @@ runs/signoff.csv.
 | planned cells | at most 20,000 slice, 26,000 top | 10,021 and 13,055 at synthesis | sign-off size |
 | die area | at most 19,940, 97,576 (A) and 97,080 (B) um² | 19,939.7, 97,575.2 and 97,077.2 um² | sign-off goals |
 | channels | at most 12 um | 10.15 and 11.84 um | `make check-layout` |
-| SLVT share | at most 32% of cells | 10.0% slice, 5.2% top (A and B) | `make check-layout` |
-| slice setup at SS, hold at FF | ≥ 0 | +58.4 ps, +1.1 ps | sign-off slack |
-| top setup at SS, hold at FF (A, B) | ≥ 0 | +50.1 / +50.6 ps, +4.8 / +4.8 ps | sign-off slack |
-| flat setup at SS, hold at FF (A, B), both modes | ≥ 0 | +43.9 / +45.3 ps, +1.1 / +1.1 ps | `make check-flat` |
-| hold cells, whole design (issue: a third fewer than release 1.0) | at most 13,079 | 4,823 (4 × 673 slice + 2,131 top), against 19,619 | `make hold-account` |
-| the ECO's timing against sign-off, worst 100 ends | 3 ps, or a named cause | hold within 0.1 ps (slice) and 0.8 ps (top); setup within 0.5 ps but the slice's outputs (named cause) | `make correlate` |
-| port registers about their mean | 25 ps at SS and FF | slice 9.4 / 8.8 ps, flat 21.0 / 20.9 ps (A) and 20.9 / 20.9 ps (B) | `make check-slice-skew`, `make check-flat` |
-| static drop | 0.8% slice, 1.2% top, 2% in all | 0.34% / 0.31% slice at its landings, 0.51% / 0.53% top (VDD / VSS), under 0.9% in all | sign-off ir |
+| SLVT share | at most 32% of cells | 8.3% slice, 3.5% top (A and B) | `make check-layout` |
+| slice setup at SS, hold at FF | ≥ 0 | +74.2 ps, +1.0 ps | sign-off slack |
+| top setup at SS, hold at FF (A, B) | ≥ 0 | +36.9 / +35.8 ps, +4.8 / +3.8 ps | sign-off slack |
+| flat setup at SS, hold at FF (A, B), both modes | ≥ 0 | +40.6 / +39.3 ps, +1.1 / +1.1 ps | `make check-flat` |
+| port registers about their mean | 25 ps at SS and FF | slice 7.8 / 8.2 ps, flat 13.5 / 12.6 ps (A) and 13.8 / 12.4 ps (B) | `make check-slice-skew`, `make check-flat` |
+| static drop | 0.8% slice, 1.2% top, 2% in all | 0.36% / 0.26% slice at its landings, 0.50% / 0.52% top (VDD / VSS), under 0.9% in all | sign-off ir |
 | DRC, LVS | clean | pass at all levels (the deck runs on a sample of windows) | sign-off drc, lvs |
 | revision B strip | a tenth of the column's free area | 3.726 um, die 730.080 to 726.354 um, south, west and north pins unchanged | sign-off frozen, `make check-layout` |
 | scan | 16 chains a slice, 8 at the top, chain 71 ring-only | all 72 shift their patterns in both revisions | `make check-scan` |
 | no unknown control output after reset | none | none | `make check-reset-x` |
+| spare cells | the plan's kinds, about 2% of the cell area, every register and control-unit cell within 40 um of every kind | 27 banks (432 cells, 1.99%) in the slice and 31 (496 cells, 1.97%) at the top, worst reach 33.05 and 30.86 um, tied, FIXED, unloaded, off every chain, none in revision B's strip | `make check-spares` |
+| hold cells, whole design | (not a target) | 3,878 (4 × 612 slice + 1,430 top), against 4,823 in release 1.1 | `make hold-account` |
+| the ECO's timing against sign-off, worst 100 ends | 3 ps, or a named cause | hold within 1.8 ps (slice) and 0.8 ps (top); setup within 2.5 ps but the slice's outputs (named cause) | `make correlate` |
 
-## Release 1.0 and 1.1 compared
+## Releases 1.1 and 1.2 compared
 
-Sign-off's figures of each level (the top's own cells, with the slices
-counted in the workload power by their own run) from the release 1.0 and
-release 1.1 layouts. Leakage and workload power are at TT on the workload
-test.
+Sign-off's figures of each level from the release 1.1 and release 1.2
+layouts (the top's own cells, with the slices counted in the workload power
+by their own run). Leakage and workload power are at TT on the workload
+test. The spares' own share is 55.5 um² of the slice's cell area and
+63.7 um² of the top's.
 
-| level | delay cells | cell area (um²) | leakage (mW) | workload power (mW) |
-|---|---|---|---|---|
-| slice | 3,022 → 673 | 2,862.5 → 2,757.8 | 0.825 → 0.830 | 42.18 → 42.25 |
-| top A | 7,531 → 2,131 | 3,349.1 → 3,105.4 | 0.291 → 0.293 | 184.98 → 185.39 |
-| top B | 7,531 → 2,131 | 3,349.1 → 3,105.4 | 0.291 → 0.293 | 185.00 → 185.40 |
+| level | delay cells | cell area (um²) | leakage (mW) | workload power (mW) | setup at SS / hold at FF (ps) |
+|---|---|---|---|---|---|
+| slice | 673 → 612 | 2,757.8 → 2,796.3 | 0.830 → 0.826 | 42.25 → 42.18 | +58.4 / +1.1 → +74.2 / +1.0 |
+| top A | 2,131 → 1,430 | 3,105.4 → 3,094.0 | 0.293 → 0.289 | 185.39 → 184.97 | +50.1 / +4.8 → +36.9 / +4.8 |
+| top B | 2,131 → 1,430 | 3,105.4 → 3,094.0 | 0.293 → 0.289 | 185.40 → 184.98 | +50.6 / +4.8 → +35.8 / +3.8 |
 
-Cell area fell 3.7% in the slice and 7.3% in the top. Leakage and power
-did not fall with it (+0.6% and +0.2%): the delay cells are small and leak
-little, and the layouts of release 1.1 hold more SLVT cells (10.0% of the
-slice's cells against 7.3%, 5.2% of the top's against 3.4%). Their cause was
-not traced.
+Some figures are worse than in release 1.1, beyond the spares' own share:
+
+- The top's setup at SS fell by 13 to 15 ps, to +36.9 ps in A and +35.8 ps
+  in B, and flat setup from +43.9 / +45.3 to +40.6 / +39.3 ps. The worst
+  path runs from the host stream's `hw_tuser` into the budget unit, through
+  a hold buffer that the top's ECO now puts on the input net, since the
+  inputs' hold is repaired after the clock balance (runs/spare-banks.rst).
+- Revision B's hold fell from +4.8 to +3.8 ps, under the 5 ps that the
+  top's ECO repairs to, because revision B's own ECO reroutes the nets at
+  the strip after that repair. The slice's hold reads +1.0 against +1.1 ps,
+  both at its ECO's margin of 1 ps.
+- The slice's drop on VDD reads 0.36% against 0.34%, at a port buffer of
+  the south edge, while VSS fell from 0.31% to 0.26%. The spares do not
+  switch.
+
+All stay within their limits. The slice's setup rose by 16 ps, and cell
+area without the spares, leakage, power, the SLVT share, port-register skew
+and the delay cells fell.
+
+The SLVT cells of release 1.1 (10.0% of the slice, 5.2% of the top) came
+from the slice's larger clock tree and from setup repair at global route
+(runs/slvt-trace.rst). Release 1.2 holds 8.3% and 3.5%.
 
 ## What is closed and open
 
@@ -107,7 +130,16 @@ Closed:
   both revisions where it applies, four-state reset (`make check-reset-x`),
   throughput at depths 4 and 12 (`scripts/check_depths.sh`) and the
   correlation of the ECO with sign-off (`make correlate`).
-- Hand-off views of the slice and both revisions (`make handoff`, doc/integration.rst).
+- Hand-off views of the slice and both revisions (`make handoff`, doc/integration.rst),
+  with each level's list of spares.
+- Spare banks at every level by the plan's rules, placed by a stage of
+  their own and checked on the final layouts (`make check-spares`, seen to
+  fail on a removed bank, a floating input, a placed spare and a driven
+  output by `make check-spares-probe`).
+- The metal-only ECO stage (flow/eco/metal.tcl, flow/eco.mk) and its drills
+  on the slice and on revision A, each at SIGNOFF PASS with a frozen table
+  that keeps the base layers, pins and outline, and the same stage told to
+  add a cell failing the frozen check (runs/eco-drill.rst).
 
 Open, none of them a pending row:
 
@@ -122,32 +154,54 @@ Open, none of them a pending row:
   two doctored budget files left flat hold positive, since the ends behind
   the budgeted pins need little delay (runs/slice-budgets.rst). It was seen
   to fail on other doctored inputs.
-- Hold is thin: +1.1 ps in the slice and flat, +4.8 ps in the top, each the
-  margin that its ECO repairs to. The correlation check holds the ECO
-  within 0.8 ps of sign-off, so the margins are measured, not guessed.
+- Hold is thin: +1.0 ps in the slice, +1.1 ps flat, +4.8 ps in the top and
+  +3.8 ps in revision B. The correlation check holds the ECO within 1.8 ps
+  of sign-off, so the margins are measured, not guessed.
 - Most remaining delay cells sit on the top's input ports, whose minimum
   delay of 0 at the mean clock arrival is locked; about 50 ps of hold there
   comes from the derates on the clock path without reconvergence credit
   (runs/hold-account.rst).
+- The top's setup (+36.9 ps in A, +35.8 ps in B), revision B's hold and the
+  slice's drop on VDD are worse than in release 1.1 (Releases 1.1 and 1.2
+  compared).
+- The slice's clock tree changes with the placement around it, and the
+  slice's insertion rose from 272.9 to 293.0 ps at SS with the banks in. A
+  sink slew limit that took it back cost the slice 153 more delay cells
+  and was not kept (runs/spare-banks.rst).
+- The ECO drills change no function. No real fix has yet been made with
+  the spares.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit `9d20944`. From a clean clone with an empty build
-folder, in a folder where the lock check compares the locked copies, `make
-signoff` took 47 minutes on 8 threads and `make handoff` 26 seconds
-(runs/release-1.1.rst).
+Release 1.2 is recorded in runs/release-1.2.rst, with its commit, the run
+of `make signoff` from a clean clone with an empty build folder, in a folder
+where the lock check compares the locked copies, and `make handoff`. Every
+level's sign-off runs with the release bars (`--release`).
 
-- Signed off: `plp_slice`, `plp_top` (revision A) and `plp_top_b`
-  (revision B), each SIGNOFF PASS, and all 14 own checks.
-- Open: no pending row. The items under Open above are unchecked,
-  estimated or listed misses, not failed sign-off checks.
+| level | banks | spare cells | spare area (um²) | share of the cell area | worst reach (um) |
+|---|---|---|---|---|---|
+| plp_slice | 27 | 432 | 55.5 | 1.99% | 33.05 |
+| plp_top (A and B) | 31 | 496 | 63.7 | 1.97% | 30.86 |
+
+Each bank holds two inverters, a buffer, two NAND2, two NOR2, an AOI21, an
+OAI21, an AO22 as a mux, an XOR2, an XNOR2, a scan flop, a flop with reset
+and a tie cell of each level, all LVT. The hand-off lists every spare of
+each level (`LEVEL_spares.tsv`).
+
+Hand-off: run `make signoff`, then `make handoff`, from a clean checkout.
+build/handoff/ then holds one folder a level (GDS, abstract LEF, Liberty at
+SS, TT and FF, netlist, SPEF, SDC of each mode, the pin order, the spares,
+and a list of the files with their checksums and the commit). The
+integration notes give the state of each view and how a metal-only fix is
+made.
+
+## Earlier releases
+
+- Release 1.1 is commit `9d20944` (runs/release-1.1.rst): SIGNOFF PASS at
+  every level and 14 of 14 own checks, with 4,823 delay cells and no spare
+  cells.
 - Release 1.0 is commit `e9c938e` (runs/release-1.0.rst): SIGNOFF PASS at
   every level with 19,619 delay cells.
-- Hand-off: run `make signoff`, then `make handoff`, from a clean checkout.
-  build/handoff/ then holds one folder a level (GDS, abstract LEF, Liberty
-  at SS, TT and FF, netlist, SPEF, SDC of each mode, the pin order, and a
-  list of the files with their checksums and the commit). The integration
-  notes give the state of each view.
 
 ## Building and testing
 
@@ -174,6 +228,9 @@ Other targets:
 | `make slice-budgets` | the slice's hold budgets from both revisions' routed tops (constraints/plp_slice.budgets.tcl, signoff/plp_slice.budgets.toml); `make slice-budget-report` compares the committed ones |
 | `make hold-account` | the delay cells of each level by stage and class of end |
 | `make correlate` | the ECO's timing against sign-off's (needs sign-off's slack runs) |
+| `make check-spares`, `make check-spares-probe` | the spare banks of the slice and both revisions, and the check's failing probes |
+| `make eco-drill-slice`, `make eco-drill-top`, `make eco-drill-fails` | the metal-only ECO stage on the routed slice and revision A with the drills' ECO files, and the stage told to add a cell; sign-off of each with `signoff/plp_slice_drill.toml` and `signoff/plp_top_drill.toml` |
+| `make pictures pictures-routed` | the layout pictures in doc/ |
 | `make model` | the two Murphi models (needs the Debian package rumur; not in CI) |
 | `tb/run.sh [TEST]` | the testbench in Verilator |
 | `make sim` | the testbench in the four-state simulator |
