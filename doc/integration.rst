@@ -245,12 +245,11 @@ are, so make can still rebuild that database.
 
 A fix goes through four steps:
 
-1. The RTL change is kept as a patch under ``eco/`` with a short reason at
-   its head. A copy of the RTL with the patch applied is synthesized with the
-   release's synthesis script, and that netlist becomes the reference of the
-   fix's equivalence check (``[files] synth`` in its sign-off configuration).
-   The design description that the RTL checks read must name the patched
-   copy as well.
+1. The RTL change is committed with its reason, as every change after the
+   RTL freeze must be. The changed RTL is synthesized by the release's
+   synthesis script in a build folder of the fix, and that netlist becomes
+   the reference of the fix's equivalence check (``[files] synth`` in its
+   sign-off configuration), while the RTL checks read the changed RTL.
 2. The netlist change is written by hand as an ECO file, from spares of the
    banks nearest to the logic concerned. Every register and control-unit
    cell has a spare of every kind within 40 um. Only spare inputs that the

@@ -1025,7 +1025,7 @@ budget, CRC fold, manifest and ring node (``u_sched``, ``u_budget``, ``u_crc``,
 ``u_manifest``, ``u_ring``) at the top. A unit's cells are its registers and
 every cell in the data cone of those registers, back to the previous
 registers. In the slice 21 banks cover and 6 add to the control units, at
-the top 11 cover and 20 add (reports/spares.tsv of each level).
+the top 12 cover and 19 add (reports/spares.tsv of each level).
 
 Reach
 ~~~~~

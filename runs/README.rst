@@ -1092,6 +1092,90 @@ each level that it judged.
      - not recorded
      - pass, correlation with the bound of 40 ps
      - runs/spare-banks.rst
+   * - ECO drill, slice
+     - plp_slice_drill
+     - 2193f2d
+     - sign-off
+     - +74.0
+     - not recorded
+     - +1.0
+     - not recorded
+     - 0 / pass
+     - 19,939.7 (die); 0 cells added or moved, 37 nets rerouted
+     - SIGNOFF FAIL on record alone, then SIGNOFF PASS with --record
+     - runs/eco-drill.rst, runs/signoff.csv
+   * - ECO drill, revision A
+     - plp_top_drill
+     - 2193f2d
+     - sign-off
+     - +36.7
+     - not recorded
+     - +4.8
+     - not recorded
+     - 0 / pass
+     - 97,575.2 (die); 0 cells added or moved, 4 nets rerouted
+     - SIGNOFF FAIL on record alone, then SIGNOFF PASS with --record
+     - runs/eco-drill.rst, runs/signoff.csv
+   * - ECO stage told to add a cell
+     - plp_top_drill
+     - 2193f2d
+     - frozen check
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0 / not run
+     - 1 cell added
+     - frozen FAIL on base_layers, as intended
+     - runs/eco-drill.rst
+   * - release 1.2, slice
+     - plp_slice
+     - 9e5dea3
+     - sign-off
+     - +74.2
+     - not recorded
+     - +1.0
+     - not recorded
+     - not recorded / pass
+     - 19,939.7 (die); 612 delay cells
+     - SIGNOFF PASS (--release)
+     - runs/release-1.2.rst, runs/signoff.csv
+   * - release 1.2, revision A
+     - plp_top
+     - 9e5dea3
+     - sign-off
+     - +36.9
+     - not recorded
+     - +4.8
+     - not recorded
+     - not recorded / pass
+     - 97,575.2 (die); 1,430 delay cells
+     - SIGNOFF PASS (--release)
+     - runs/release-1.2.rst, runs/signoff.csv
+   * - release 1.2, revision B
+     - plp_top_b
+     - 9e5dea3
+     - sign-off
+     - +35.8
+     - not recorded
+     - +3.8
+     - not recorded
+     - not recorded / pass
+     - 97,077.2 (die); 1,430 delay cells
+     - SIGNOFF PASS (--release)
+     - runs/release-1.2.rst, runs/signoff.csv
+   * - release 1.2, own checks
+     - flat/both
+     - 9e5dea3
+     - sign-off
+     - +40.6 / +39.3 (flat)
+     - not recorded
+     - +1.1 / +1.1 (flat)
+     - not recorded
+     - not run
+     - not recorded
+     - 16 of 16 pass
+     - runs/release-1.2.rst
 
 Reading the table:
 

@@ -24,14 +24,14 @@ layouts were built again from synthesis each time.
      - 27 (21 to cover, 6 more for the control units)
      - 432
      - 55.5
-     - 1.99%
+     - 1.98%
      - 33.05
    * - plp_top, A and B
-     - 31 (11 to cover, 20 more for the control units)
+     - 31 (12 to cover, 19 more for the control units)
      - 496
      - 63.7
-     - 1.97%
-     - 30.86
+     - 2.06%
+     - 36.69
 
 Revision B holds all 496 spares of revision A at their places. The
 easternmost spare edge lies at 719.172 um, against revision B's core edge at

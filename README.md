@@ -12,11 +12,13 @@ the manifest with its two 256x64 SRAMs and the register ring node.
 
 ![Revision A floorplan: four slices with the channels between them, the east column with the two manifest SRAMs, the strips, and the M6 and M7 supply grid](doc/plp_top_floorplan.png)
 
-**Status: release 1.2, spare banks and the metal-only ECO stage.** Each
-level now carries banks of spare cells (27 in the slice, 31 at the top), and
-a scripted ECO stage makes a later fix in metal alone with them. The release
-record (runs/release-1.2.rst) gives the commit, the clean clone's `make
-signoff` with the release bars at every level, and `make handoff`.
+**Status: signed off, release 1.2.** Release 1.2 is commit `9e5dea3`. In a
+clean clone, where the lock check compares the locked copies, `make signoff`
+ran every level's sign-off with the release bars (`--release`) and gave
+SIGNOFF PASS for the slice and both revisions of the top, and all 16 own
+checks passed; `make handoff` followed (runs/release-1.2.rst). Each level
+now carries banks of spare cells (27 in the slice, 31 at the top), and a
+scripted ECO stage makes a later fix in metal alone with them.
 Release 1.1 (commit `9d20944`, runs/release-1.1.rst) and release 1.0 (commit
 `e9c938e`, runs/release-1.0.rst) stay buildable from their commits. Nothing
 is listed in signoff/pending.
@@ -34,8 +36,8 @@ reason from a report, a review or a failing test, written in its commit.
 ## Targets and results
 
 Figures come from the release 1.2 run (runs/release-1.2.rst): a clean clone
-with an empty build folder, through `make signoff` and `make handoff`, whose
-layouts equal the working build's. "Bench" is the self-checking testbench
+of commit `9e5dea3` with an empty build folder, through `make signoff` and
+`make handoff`, whose final DEFs equal the working build's byte for byte. "Bench" is the self-checking testbench
 (twelve runs), "sign-off" the installed `signoff` command, whose main
 figures are kept in runs/signoff.csv.
 
@@ -61,7 +63,7 @@ figures are kept in runs/signoff.csv.
 | revision B strip | a tenth of the column's free area | 3.726 um, die 730.080 to 726.354 um, south, west and north pins unchanged | sign-off frozen, `make check-layout` |
 | scan | 16 chains a slice, 8 at the top, chain 71 ring-only | all 72 shift their patterns in both revisions | `make check-scan` |
 | no unknown control output after reset | none | none | `make check-reset-x` |
-| spare cells | the plan's kinds, about 2% of the cell area, every register and control-unit cell within 40 um of every kind | 27 banks (432 cells, 1.99%) in the slice and 31 (496 cells, 1.97%) at the top, worst reach 33.05 and 30.86 um, tied, FIXED, unloaded, off every chain, none in revision B's strip | `make check-spares` |
+| spare cells | the plan's kinds, about 2% of the cell area, every register and control-unit cell within 40 um of every kind | 27 banks (432 cells, 1.98%) in the slice and 31 (496 cells, 2.06%) at the top, worst reach 33.05 and 36.69 um, tied, FIXED, unloaded, off every chain, none in revision B's strip | `make check-spares` |
 | hold cells, whole design | (not a target) | 3,878 (4 × 612 slice + 1,430 top), against 4,823 in release 1.1 | `make hold-account` |
 | the ECO's timing against sign-off, worst 100 ends | 3 ps, or a named cause | hold within 1.8 ps (slice) and 0.8 ps (top); setup within 2.5 ps but the slice's outputs (named cause) | `make correlate` |
 
@@ -173,15 +175,23 @@ Open, none of them a pending row:
 
 ## Release 1.2
 
-Release 1.2 is recorded in runs/release-1.2.rst, with its commit, the run
-of `make signoff` from a clean clone with an empty build folder, in a folder
-where the lock check compares the locked copies, and `make handoff`. Every
-level's sign-off runs with the release bars (`--release`).
+Release 1.2 is commit `9e5dea3`. From a clean clone with an empty build
+folder, in a folder where the lock check compares the locked copies, `make
+signoff` took 43 minutes on 8 threads and `make handoff` 28 seconds
+(runs/release-1.2.rst). Every level's sign-off ran with the release bars.
+
+- Signed off: `plp_slice`, `plp_top` (revision A) and `plp_top_b`
+  (revision B), each SIGNOFF PASS with `--release`, and all 16 own checks.
+- The ECO drills (`plp_slice_drill`, `plp_top_drill`) gave SIGNOFF PASS in
+  the working build on the same layouts, and the stage told to add a cell
+  failed the frozen check (runs/eco-drill.rst).
+- Open: no pending row. The items under Open above are unchecked,
+  estimated or listed misses, not failed sign-off checks.
 
 | level | banks | spare cells | spare area (um²) | share of the cell area | worst reach (um) |
 |---|---|---|---|---|---|
-| plp_slice | 27 | 432 | 55.5 | 1.99% | 33.05 |
-| plp_top (A and B) | 31 | 496 | 63.7 | 1.97% | 30.86 |
+| plp_slice | 27 | 432 | 55.5 | 1.98% | 33.05 |
+| plp_top (A and B) | 31 | 496 | 63.7 | 2.06% | 36.69 |
 
 Each bank holds two inverters, a buffer, two NAND2, two NOR2, an AOI21, an
 OAI21, an AO22 as a mux, an XOR2, an XNOR2, a scan flop, a flop with reset
