@@ -37,6 +37,12 @@ Revision B holds all 496 spares of revision A at their places. The
 easternmost spare edge lies at 719.172 um, against revision B's core edge at
 725.814 um.
 
+No sign-off check at any level read the spares' constant outputs, open
+outputs or tied clocks as a fault (structure, constrained, clocks and equiv
+all passed with the banks in), so no ``[[allow]]`` entry was added for them.
+Equivalence compares the 4,745 registers of the synthesized slice and leaves
+the spare flops, which drive nothing, out.
+
 Faults found with the banks in
 ------------------------------
 
