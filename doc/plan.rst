@@ -1069,6 +1069,54 @@ keep at least 2 um west of revision B's east core edge. Revision B then holds
 every bank of revision A at the same place, and its slices are revision A's
 GDS with their own banks.
 
+Release 1.3's fix
+~~~~~~~~~~~~~~~~~
+
+Release 1.3 closes an abort until firmware acknowledges it (Boxer-PLP
+interface, States, Abort acknowledge). We sized the change for the spares
+before writing it. It needs one register and six gates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - spare
+   * - open abort (one flop, synchronous reset as in the rest of the core)
+     - ``SDFHx1``, whose scan pins join a chain
+   * - acknowledge decode, take_write with address 0x10 and data bit 1
+     - two ``NAND2x1``, combined in the OAI below
+   * - hold the flag unless acknowledged, !(flag & !ack)
+     - ``OAI21x1`` and an ``INVx1`` for the flag's true value
+   * - set on hold-up, clear on reset
+     - ``AOI21x1``
+   * - END_REPLAY gated by the flag
+     - ``AO22x1`` with one pair tied low, an AND2
+
+The decode and the next-state logic reuse nets of the base: the register
+unit's take_write and its two address nibble decodes, write data bit 1, an
+inverted hold-up copy and a reset copy, all of which pass the register unit's
+decode at about (706, 90) um. Every bank holds this set, so one bank suffices.
+These banks lie within the 40 um reach (bank centre to cell, Manhattan):
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell of the change
+     - banks within 40 um
+   * - register unit, END_REPLAY decode (702.6, 97.5 um)
+     - b15 (22.3), b19 (25.6), b26, b05, b03, b01
+   * - register unit, ``end_replay`` (703.3, 44.8 um)
+     - b07 (9.7), b27 (20.3), and nine more
+   * - replay unit, ``end_pending`` (703.3, 44.3 um)
+     - b07 (9.2), b27 (20.8), and nine more
+   * - ring node, write data (7.8, 108.5 um)
+     - b11 (3.9), b04 (9.1), b24, b22
+
+Bank b19 (715.3, 87.8 um) sits beside the decode, the data bit and the reset
+and hold-up copies, so the whole change goes there. Only the gated
+END_REPLAY wire runs the 45 um down to its register. The ring node's banks
+are not needed, since the change lives in the core half of the crossing.
+
 Revision B
 ----------
 
