@@ -261,6 +261,7 @@ module plp_tb;
 
   int           state = ST_RESET;
   bit           end_replay_pending = 0;
+  bit           abort_open = 0;         // hold-up since the last core reset or acknowledge
   bit           checks_on = 0;
   int           core_assert_edge = 0;
   int           core_release_edge1 = -100;
@@ -1055,10 +1056,42 @@ module plp_tb;
     endcase
   endfunction
 
+  // HOLD-UP AGAINST END_REPLAY
+
+  // While END_REPLAY races a hold-up pulse, the bench cannot tell in advance whether the hold-up finds the
+  // block in the normal state. pm_flushing rising decides it, and the flush is then checked from edge 1 on.
+  localparam int RACE_PULSE  = 4;        // cycles of pm_holdup high
+  localparam int RACE_DECIDE = 6;        // pm_flushing has risen by edge 7 if a flush started
+
+  bit  race_watch = 0;
+  int  race_edge1 = -1;
+  bit  race_flushed = 0;
+
+  function automatic void race_step(input int n);
+    if (!race_watch || n < race_edge1)
+      return;
+    if (pm_flushing === 1'b1) begin
+      race_watch = 0;
+      race_flushed = 1;
+      replay_holdup = 0;
+      state = ST_FLUSH;
+      flush_edge1 = race_edge1;
+      flush_begin();
+    end else if (n >= race_edge1 + RACE_DECIDE) begin
+      race_watch = 0;
+      race_flushed = 0;
+      replay_index = 0;
+      /*verilator unroll_disable*/
+      for (int s = 0; s < 12; s++)
+        slot_empty(s);
+    end
+  endfunction
+
   // CYCLE ENGINE
 
   // Every pin is driven and every output sampled at the falling edge, half a cycle from the DUT's edges.
   always @(negedge clk) begin
+    race_step(cycle);
     if (checks_on)
       state_rules(cycle);
     host_step(cycle);
@@ -1265,6 +1298,7 @@ module plp_tb;
     compare_capture = 0;
     replay_holdup = 0;
     replay_index = 0;
+    abort_open = 0;
     /*verilator unroll_disable*/
     for (int s = 0; s < 12; s++) begin
       slot_empty(s);
@@ -1353,18 +1387,34 @@ module plp_tb;
     wait_core_visible();
   endtask
 
-  // END_REPLAY fails an image whose trailer has not arrived.
+  // END_REPLAY fails an image whose trailer has not arrived. An open abort drops the command.
   task automatic end_replay();
     end_replay_pending = 1;
     ring_write(REG_CONTROL, 16'h0001);
-    if (state == ST_REPLAY && !replay_holdup && replay_index > 0) begin
-      replay_fail();
-      replay_index = 0;
+    if (!abort_open) begin
+      if (state == ST_REPLAY && !replay_holdup && replay_index > 0) begin
+        replay_fail();
+        replay_index = 0;
+      end
+      if (state == ST_REPLAY)
+        state = ST_NORMAL;
     end
-    if (state == ST_REPLAY)
-      state = ST_NORMAL;
     end_replay_pending = 0;
     host_cadence_on = 1;
+  endtask
+
+  // Firmware's acknowledge of an abort, once STATE shows the hold-up low.
+  task automatic abort_acknowledge();
+    logic [15:0] data;
+    data = 16'h0004;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 40 && data[2] !== 1'b0; i++)
+      ring_read(REG_STATE, data);
+    if (data[2] !== 1'b0)
+      fail("STATE still shows hold-up, so the abort cannot be acknowledged");
+    ring_write(REG_CONTROL, 16'h0002);
+    if (!pm_holdup)
+      abort_open = 0;
   endtask
 
   task automatic set_costs(input int fragment, input int parity, input int manifest);
@@ -1479,6 +1529,7 @@ module plp_tb;
   task automatic holdup_rise();
     sync();
     pm_holdup = 1'b1;
+    abort_open = 1;
     if (state == ST_NORMAL) begin
       flush_edge1 = cycle + 1;
       state = ST_FLUSH;
@@ -1939,6 +1990,12 @@ module plp_tb;
     ring_expect(REG_REPLAY_FAILED, replay_failed, "REPLAY_FAILED after write 1 to clear");
     prepare_normal(16'h2F00);
 
+    // ABORT_ACK in the normal state, with slots valid and failed
+    ring_write(REG_CONTROL, 16'h0002);
+    ring_expect(REG_STATE, 16'h0001, "STATE after ABORT_ACK in the normal state");
+    ring_expect(REG_SLOT_VALID, valid_mask(), "SLOT_VALID after ABORT_ACK in the normal state");
+    ring_expect(REG_REPLAY_FAILED, replay_failed, "REPLAY_FAILED after ABORT_ACK in the normal state");
+
     // one XOR beat makes parity 9 valid, so the rows of its failed image are flushed
     host_push(OP_XOR, 1, 0, 0, 100, 1);
     host_wait_idle(100);
@@ -1951,6 +2008,7 @@ module plp_tb;
   task automatic test_replay_holdup();
     logic [15:0] sequence_number;
     int          images;
+    byte         outcome;
     power_up();
     sequence_number = 16'h4444;
 
@@ -1971,6 +2029,7 @@ module plp_tb;
     replay_abort();
     wait_cycles(10);
     ring_expect(REG_STATE, 16'h0000, "STATE after hold-up fell in the replay state");
+    abort_acknowledge();
 
     // restart from the first image, hold-up right after a trailer
     /*verilator unroll_disable*/
@@ -1989,6 +2048,7 @@ module plp_tb;
     holdup_fall();
     replay_abort();
     wait_cycles(10);
+    abort_acknowledge();
 
     // full restart, then a flush
     image_build(0, sequence_number);
@@ -2001,6 +2061,186 @@ module plp_tb;
     ring_expect(REG_SLOT_VALID, 16'h0103, "SLOT_VALID after the restarted replay");
     prepare_normal(16'h4445);
     run_flush(24'hFFFFFF, 1000);
+
+    // END_REPLAY sent before a short hold-up pulse and put on ring_in 35 cycles after it falls
+    race_phase(50, 12, 1, outcome);
+    if (outcome != "A")
+      fail($sformatf("race case: outcome %c, expected the abort and the restart", outcome));
+    race_sweep();
+    abort_commands();
+  endtask
+
+  // ABORT_ACK with no abort open, END_REPLAY with the abort open, and both in one write.
+  task automatic abort_commands();
+    bit good;
+    core_reset_pulse();
+    race_images(0);
+    replay_wait_idle(1000);
+    ring_write(REG_CONTROL, 16'h0002);
+    ring_expect(REG_STATE, 16'h0000, "STATE after ABORT_ACK with no abort open");
+    ring_expect(REG_SLOT_VALID, 16'h0001, "SLOT_VALID after ABORT_ACK with no abort open");
+    end_replay();
+    ring_expect(REG_STATE, 16'h0001, "STATE after END_REPLAY behind an ABORT_ACK with no abort open");
+    ring_expect(REG_SLOT_VALID, 16'h0001, "SLOT_VALID after END_REPLAY behind an ABORT_ACK with no abort open");
+
+    // Both commands are sent twice, because a design that closes the abort on END_REPLAY drops the first.
+    core_reset_pulse();
+    race_images(0);
+    replay_wait_idle(1000);
+    holdup_rise();
+    wait_cycles(RACE_PULSE);
+    holdup_fall();
+    wait_cycles(20);
+    control_dropped(16'h0001, "STATE after END_REPLAY with the abort open", good);
+    if (!good)
+      return;
+    control_dropped(16'h0001, "STATE after a second END_REPLAY with the abort open", good);
+    if (!good)
+      return;
+    control_dropped(16'h0003, "STATE after END_REPLAY and ABORT_ACK in one write", good);
+    if (!good)
+      return;
+    abort_open = 0;
+    race_images(0);
+    replay_wait_idle(1000);
+    end_replay();
+    ring_expect(REG_STATE, 16'h0001, "STATE after the replay restarted behind the combined write");
+    ring_expect(REG_SLOT_VALID, 16'h0001, "SLOT_VALID after the replay restarted behind the combined write");
+  endtask
+
+  // A CONTROL write whose END_REPLAY the open abort must drop. A block found in the normal state is followed,
+  // so that the fault is reported once.
+  task automatic control_dropped(input logic [15:0] value, input string what, output bit good);
+    logic [15:0] data;
+    logic [15:0] valid;
+    end_replay_pending = 1;
+    ring_write(REG_CONTROL, value);
+    ring_read(REG_STATE, data);
+    good = data[1:0] === 2'd0;
+    if (!good) begin
+      ring_read(REG_SLOT_VALID, valid);
+      fail($sformatf("%s reads %h with SLOT_VALID %h, expected the replay state", what, data, valid));
+      if (data[1:0] === 2'd1)
+        state = ST_NORMAL;
+    end
+    end_replay_pending = 0;
+  endtask
+
+  function automatic void race_images(input bit full);
+    image_build(0, 16'h4460);
+    image_push();
+    if (full) begin
+      image_build(8, 16'h4460);
+      image_push();
+      image_build(1, 16'h4460);
+      image_push();
+    end
+  endfunction
+
+  // Firmware sends END_REPLAY for a complete replay at edge S, one ring cycle after a falling ring_clk edge,
+  // and its first flit goes on ring_in at the first falling ring_clk edge delay_ns or more after that.
+  // pm_holdup is high for RACE_PULSE cycles and low again from edge S + offset.
+  task automatic race_phase(input int delay_ns, input int offset, input bit full, output byte outcome);
+    logic [1:0]  status;
+    logic [15:0] data;
+    logic [15:0] valid;
+    int          send;
+    int          failures;
+    string       label;
+    label = $sformatf("race at delay %0d ns, fall at send + %0d", delay_ns, offset);
+    failures = fail_count;
+    core_reset_pulse();
+    race_images(full);
+    replay_wait_idle(2000);
+    budget_value = 24'hFFFFFF;
+    @(negedge ring_clk);
+    sync();
+    send = cycle + 8;
+    fork
+      begin
+        while (cycle < send)
+          sync();
+        #(delay_ns * 1.0);
+        end_replay_pending = 1;
+        ring_run(RING_SEND, 1, REG_CONTROL, 16'h0001);
+        ring_collect(REG_CONTROL, status, data);
+        if (status !== 2'd0 || data !== 16'd0)
+          fail($sformatf("%s: END_REPLAY reply with status %0d data %h", label, status, data));
+      end
+      begin
+        while (cycle < send + offset - RACE_PULSE - 1)
+          sync();
+        pm_holdup = 1'b1;
+        abort_open = 1;
+        replay_holdup = 1;
+        race_edge1 = cycle + 1;
+        replay_holdup_edge1 = race_edge1;
+        race_watch = 1;
+        wait_cycles(RACE_PULSE);
+        pm_holdup = 1'b0;
+        replay_holdup = 0;
+      end
+    join
+    while (race_watch)
+      sync();
+
+    // firmware reads STATE after the reply
+    ring_read(REG_STATE, data);
+    if (race_flushed) begin
+      outcome = "F";
+      end_replay_pending = 0;
+      flush_wait_done(1500);
+      flush_check_registers();
+    end else if (data[1:0] !== 2'd0) begin
+      outcome = data[1:0] === 2'd1 ? "N" : "X";
+      ring_read(REG_SLOT_VALID, valid);
+      fail($sformatf("%s: STATE reads %h with SLOT_VALID %h after the abort, expected the replay state", label,
+                     data, valid));
+      if (data[1:0] === 2'd1)
+        state = ST_NORMAL;
+      end_replay_pending = 0;
+    end else begin
+      outcome = "A";
+      end_replay_pending = 0;
+      abort_acknowledge();
+      race_images(full);
+      replay_wait_idle(2000);
+      end_replay();
+      ring_expect(REG_STATE, 16'h0001, {label, ": STATE after the restarted replay"});
+      ring_expect(REG_SLOT_VALID, full ? 16'h0103 : 16'h0001, {label, ": SLOT_VALID after the restarted replay"});
+      if (full)
+        run_flush(24'hFFFFFF, 1500);
+    end
+    if (fail_count > failures && outcome != "N")
+      outcome = "X";
+  endtask
+
+  // The fall of pm_holdup moves one core cycle at a time against END_REPLAY, at each delivery delay, far
+  // enough that the last phases find the block in the normal state.
+  task automatic race_sweep();
+    int    delays [3] = '{0, 20, 50};
+    int    last;
+    byte   outcome;
+    string pattern;
+    bit    flushed;
+    bit    aborted;
+    /*verilator unroll_disable*/
+    foreach (delays[d]) begin
+      pattern = "";
+      flushed = 0;
+      aborted = 0;
+      last = 64 + delays[d] * 4 / 5;
+      /*verilator unroll_disable*/
+      for (int offset = 1; offset <= last; offset++) begin
+        race_phase(delays[d], offset, 0, outcome);
+        pattern = $sformatf("%s%c", pattern, outcome);
+        flushed |= outcome == "F";
+        aborted |= outcome != "F";
+      end
+      $display("RACE delay %0d ns, fall at send + 1 to %0d: %s", delays[d], last, pattern);
+      if (!flushed || !aborted)
+        fail($sformatf("race sweep at delay %0d ns did not reach both outcomes", delays[d]));
+    end
   endtask
 
   // Core reset alone in mid-traffic, ring accesses during it, first access after it.
@@ -2330,6 +2570,8 @@ module plp_tb;
     ring_access(0, REG_CONTROL, 16'd0, status, data);
     if (status !== 2'd0 && status !== 2'd2)
       fail($sformatf("read of CONTROL: status %0d", status));
+    if (data !== 16'd0)
+      fail($sformatf("read of CONTROL returns %h", data));
     ring_access(0, REG_MAN_COMMAND, 16'd0, status, data);
     if (status !== 2'd0 && status !== 2'd2)
       fail($sformatf("read of MAN_COMMAND: status %0d", status));
@@ -2361,6 +2603,15 @@ module plp_tb;
     ring_expect(REG_STATE, 16'h0004, "STATE with hold-up in the replay state");
     holdup_fall();
     wait_cycles(8);
+
+    // The open abort is not readable through CONTROL, before or after its acknowledge.
+    ring_access(0, REG_CONTROL, 16'd0, status, data);
+    if (data !== 16'd0)
+      fail($sformatf("read of CONTROL with the abort open returns %h", data));
+    abort_acknowledge();
+    ring_access(0, REG_CONTROL, 16'd0, status, data);
+    if (data !== 16'd0)
+      fail($sformatf("read of CONTROL after ABORT_ACK returns %h", data));
 
     // a flush that wraps the log
     prepare_normal(16'hA5A5);
@@ -2592,6 +2843,7 @@ module plp_tb;
       fail("case stale replay beat: no beat left on rp_tdata");
     ring_expect(REG_SLOT_VALID, 16'h0000, "case stale replay beat: SLOT_VALID after the abort");
     holdup_fall();
+    abort_acknowledge();
 
     // restarted replay, whose first image goes into the failing one
     image_build(0, sequence_number);

@@ -19,20 +19,51 @@ runs=(
 )
 
 if [ "${1:-}" = "-h" ] || [ "${1:-}" = "--help" ]; then
-  echo "usage: tb/run.sh [TEST [PLUSARGS...]]   (no TEST runs every test; TB_BUILD sets the build folder, default build/tb)"
+  echo "usage: tb/run.sh [TEST [PLUSARGS...]]   (no TEST runs every test)"
+  echo "  TB_BUILD=DIR         build folder, default build/tb"
+  echo "  TB_RTL_OVERRIDE=DIR  DIR/rtl/PATH replaces rtl/PATH, for every file under DIR/rtl"
   exit 0
 fi
+
+# RTL OVERRIDE
+# Every file of the other tree must replace one of ours, so that a mistyped path fails instead of
+# quietly building the checked-out RTL.
+override=${TB_RTL_OVERRIDE:-}
+if [ -n "$override" ]; then
+  if [ -z "$(find "$override/rtl" -name '*.sv' 2>/dev/null)" ]; then
+    echo "TB_RTL_OVERRIDE=$override holds no rtl/*.sv"
+    exit 1
+  fi
+  for file in $(cd "$override" && find rtl -name '*.sv' | sort); do
+    if [ ! -f "$file" ]; then
+      echo "TB_RTL_OVERRIDE=$override: $file replaces no file of rtl/"
+      exit 1
+    fi
+  done
+fi
+
+rtl_file() {
+  if [ -n "$override" ] && [ -f "$override/$1" ]; then
+    echo "$override/$1"
+  else
+    echo "$1"
+  fi
+}
 
 # Packages first, then the rest of the RTL, the SRAM and clock gate models, the bench.
 mkdir -p $build
 {
-  find rtl -name '*_pkg.sv' | sort
-  find rtl -name '*.sv' ! -name '*_pkg.sv' | sort
+  for file in $(find rtl -name '*_pkg.sv' | sort) $(find rtl -name '*.sv' ! -name '*_pkg.sv' | sort); do
+    rtl_file $file
+  done
   echo sim/fakeram_256x128.sv
   echo sim/fakeram_256x64.sv
   echo sim/icg_cell.sv
   echo tb/plp_tb.sv
 } > $build/files.f
+if [ -n "$override" ]; then
+  grep -F "$override/rtl/" $build/files.f | sed 's/^/override: /'
+fi
 
 verilator --binary --timing --timescale 1ns/1ps --x-initial unique --x-assign unique \
   -Wno-fatal -Wno-lint -Wno-style --top-module plp_tb \
