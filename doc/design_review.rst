@@ -374,5 +374,60 @@ the same treatment.
        ``make check-spares-probe``; the ECO drills of the slice and the top
        at sign-off with their frozen tables, and the stage told to add a
        cell failing the frozen check (Spare banks and metal-only ECO, runs)
+   * - 41
+     - Firmware sends END_REPLAY after the last trailer, and a hold-up pulse
+       of a few cycles aborts the replay before the write reaches the core.
+       Release 1.2 takes an END_REPLAY that arrives after the abort's
+       window, and the block enters the normal state with every slot empty
+       while firmware's restarted replay has rebuilt nothing. Host writes
+       then fold into parity that is not the stripe's.
+     - serious
+     - Every hold-up opens an abort, which only firmware's ABORT_ACK (CONTROL
+       bit 1) closes, and END_REPLAY is ignored while it is open. The ring
+       delivers the acknowledge after any END_REPLAY sent before it (States,
+       Abort acknowledge). Made in metal with one bank of spares on release
+       1.2's base layers.
+     - ``test=replay_holdup`` (the stale END_REPLAY case and its sweep, which
+       fails on release 1.2's RTL), the flush and replay model, the
+       reference model's tests, and sign-off of both revisions with frozen
+       base layers (Release 1.3's fix, runs)
 
 Section names in the fix column are those of the interface specification.
+
+Choices for row 41
+------------------
+
+Each mechanism was weighed by whether it holds for any delay of the ring and
+any number of aborts, what firmware must do, and what it costs in spares.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 20 20
+
+   * - mechanism
+     - holds
+     - firmware
+     - spares
+   * - abort open until a ring write acknowledges it (chosen)
+     - for any delay and any number of aborts, because the ring takes one
+       request at a time in order, so the acknowledge follows every
+       END_REPLAY sent before it; a replay of no image can still end
+     - an acknowledge before each restart
+     - one flop, six gates
+   * - a tag in STATE that END_REPLAY must return
+     - only while fewer than 2^N aborts (an N-bit tag) fall between
+       firmware's read and the write's arrival, which nothing bounds
+     - a read before each END_REPLAY
+     - N flops, a counter and a comparator, and a new STATE bit field with
+       its read decode (about 14 gates for N = 2)
+   * - abort closed by the first replay beat after it
+     - only if firmware restarts the stream after the reply of every request
+       sent before the abort, since the stream is not ordered with the ring;
+       a replay of no image can never end after an abort
+     - none
+     - one flop, four gates
+   * - a longer window after hold-up falls
+     - never, because no delay of the ring is bounded
+     - none
+     - a wider counter
+

@@ -260,7 +260,44 @@ in progress are dropped, every slot becomes empty, and ``rp_tready`` stays low
 while ``pm_holdup`` is high. The block stays in the replay state and flushes
 nothing, because the images on flash are still the valid copy. Once
 ``pm_holdup`` falls, firmware restarts the replay from the first image, and
-only its END_REPLAY command enters the normal state.
+only the restarted replay's END_REPLAY enters the normal state.
+
+Abort acknowledge
+~~~~~~~~~~~~~~~~~
+
+A ring write reaches the core after a delay that nothing bounds against
+``pm_holdup``, so an END_REPLAY that firmware sent before a short hold-up
+pulse can arrive after the abort. Such a command must not end the restarted
+replay, which has rebuilt no slot yet. The core therefore keeps an abort open
+from every hold-up until firmware acknowledges it:
+
+- The abort opens at every rising ``clk`` edge at which the synchronized
+  hold-up is high, in any state.
+- It closes when the core takes a CONTROL write with bit 1 (ABORT_ACK) set
+  while the synchronized hold-up is low, and at a core reset. A
+  write with ABORT_ACK taken while the hold-up is high leaves it open.
+- While it is open, END_REPLAY is ignored. The abort's state before the
+  write counts, so a write of both bits with the abort open closes it and
+  drops its own END_REPLAY.
+
+The ring takes one request at a time and firmware sends the next only after
+the reply, so the acknowledge always reaches the core after any END_REPLAY
+sent before it. Whatever the delay of its delivery, an END_REPLAY sent before
+an abort never enters the normal state, and the END_REPLAY of a replay
+restarted after the acknowledge does, unless another hold-up comes.
+
+Firmware replays as follows:
+
+1. Send the images, then END_REPLAY. After its reply, read STATE.
+2. A code of normal, flush or done means that END_REPLAY took effect.
+3. The replay state means that an abort came. Read STATE until bit 2
+   (hold-up) reads 0, write CONTROL = 0x0002, send every image again from the
+   first, and continue at step 1.
+
+Firmware that learns of the abort earlier, from STATE or from the power
+manager, acknowledges it in the same way before it restarts. This includes a
+hold-up that is high when the core leaves reset. An acknowledge without an
+open abort has no effect.
 
 Host write stream
 -----------------
@@ -572,7 +609,9 @@ reply; flits that arrive while a request is open are discarded.
      - core
      - W
      -
-     - bit 0 END_REPLAY: replay state to normal (ignored in other states)
+     - bit 0 END_REPLAY: replay state to normal (ignored in other states and
+       while an abort is open), bit 1 ABORT_ACK: closes the open abort
+       (States, Abort acknowledge)
    * - 0x11
      - STATE
      - core

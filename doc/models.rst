@@ -26,9 +26,9 @@ Results
      - time
      - verdict
    * - ``plp_protocol.m``
-     - 17,112,980
-     - 53,957,520
-     - 102 s
+     - 17,089,185
+     - 53,679,423
+     - 98 s
      - no error, no deadlock
    * - ``plp_rmw.m``
      - 61,667
@@ -37,7 +37,7 @@ Results
      - no error
 
 Both rows come from the models as checked in, which include the decisions
-below. The reference model's tests (``tests/test_plp_ref.py``, 42 tests) run
+below. The reference model's tests (``tests/test_plp_ref.py``, 50 tests) run
 in under a second.
 
 Flush and replay model
@@ -65,6 +65,20 @@ presents header, payload and trailer beats on the replay stream, with good or
 damaged header copies and a good or bad CRC, and a beat stays on the wire
 until it is accepted, also across an abort or a reset.
 
+On the ring, firmware sends END_REPLAY and ABORT_ACK as requests that the ring
+delivers at any later step. It has at most one request open, so an
+acknowledge always reaches the core after the END_REPLAY before it. Firmware
+follows the procedure in Boxer-PLP interface, Abort acknowledge. It
+sends END_REPLAY whenever ``rp_tvalid`` is low, also in mid-image. If the
+block is still in the replay state after the reply, firmware waits for the
+hold-up to read low, sends ABORT_ACK and, on its reply, sends every image
+again from the first. Firmware can also see the hold-up while it sends images
+and acknowledge it in the same way. Otherwise it does not learn of an abort
+and carries on with its images. The core opens the abort at every rise of the
+hold-up, closes it on an acknowledge taken with the hold-up low and on a core
+reset, and ignores END_REPLAY while it is open. A core reset drops the
+request in flight, and firmware starts its replay again.
+
 The model checks:
 
 - ownership: one image in flight per die, and a die never gets a header while
@@ -79,9 +93,18 @@ The model checks:
   no other image is in flight and no other flush beat is queued; only a
   parity slot is ever dropped; every manifest entry gives the right status,
   die and open packet
+- replay: the block leaves the replay state only if no abort has emptied
+  the core since firmware last started its replay from the first image. The
+  normal state therefore never holds slots that the current replay has not
+  rebuilt. Firmware has finished its procedure when, and only when, the
+  block has left the replay state.
 - deadlock: with deadlock detection ``stuck``, every state has a successor
   until the run is quiescent outside a flush, so every flush ends in the done
   state
+
+Two cover statements must each be reached, or the run fails: an END_REPLAY
+dropped by an open abort with the hold-up low, and a replay that enters the
+normal state after an acknowledge has closed an abort.
 
 To keep the run under five minutes, the model leaves out:
 
@@ -94,12 +117,23 @@ To keep the run under five minutes, the model leaves out:
   its die in the cycle the slice executes its command, so latency and the
   die busy skid are not modelled
 - the running budget and ``pm_remaining``, the cost registers and every
-  other ring access except END_REPLAY
+  other ring access except END_REPLAY and ABORT_ACK. Firmware's STATE reads
+  are folded into its steps, and the delay of a request is any number of
+  steps.
+- the abort window of six cycles after the hold-up falls, which the open
+  abort covers, and the cycles that END_REPLAY waits in the top for the
+  replay pipeline to drain. The model delivers END_REPLAY once the replay
+  FIFO is empty, and an abort before that drops it as the top does.
 - some input choices: host XOR data is always 1; a firmware header names a
   slot in lane 0, and lane 1 names the same slot, no slot, or the next slot; a
   stale beat taken as a header has equal copies or names no slot in lane 1
 - runs with more than six environment events; ``pm_holdup`` counts as used
-  once the normal state samples it, and ``die_busy`` only moves in a flush
+  once the normal state samples it, and ``die_busy`` only moves in a flush.
+  Ring requests are not counted. A run that aborts a passed image has room
+  for two more beats only, so its restarted replay cannot pass an image
+  again. With a hold-up in the replay state left out of the count, the
+  model explored 30,981,369 states in 177 s at four threads, against 98 s
+  as checked in, so the bound stays.
 
 Read-modify-write model
 -----------------------
@@ -139,16 +173,21 @@ sees it at each pick, the uncommitted and running budgets, drops, manifest
 entries and log, CRC-32C, the header and trailer words and
 ``pg_tdest``, ``pg_tuser`` and ``pg_tlast``. Its replay applies the header and
 trailer checks, the lane writes, the marking of slots and REPLAY_FAILED, the
-abort on hold-up and END_REPLAY. Host beats that are still in flight at
-hold-up are not modelled, because the model applies a beat when it is
-accepted.
+abort on hold-up, the open abort, ABORT_ACK and END_REPLAY. CONTROL writes go
+through ``control_write``, where END_REPLAY sees the abort as it stood before
+the write. The synchronized hold-up is a level, so that a hold-up can stay
+high across an acknowledge or a core reset (``holdup_in_replay(falls=False)``
+and ``holdup_falls``). A flush opens the abort too. Host beats that are still
+in flight at hold-up are not modelled, because the model applies a beat when
+it is accepted.
 
 The tests cover the CRC check value (0xE3069283 for "123456789"), the full
 flush of 1,565 beats with no empty cycle, the short-budget seeds 0,
 F + M − 1, F + M and F + M + P, and the other rules above. Each test was
 seen to fail once, against a copy of the reference model with one rule
-changed (44 such changes, for example the CRC polynomial, the turnaround,
-the round robin start or the copy check).
+changed (55 such changes, for example the CRC polynomial, the turnaround,
+the round robin start, the copy check, release 1.2's END_REPLAY without the
+open abort, or an acknowledge taken while the hold-up is high).
 
 Decisions
 ---------
@@ -179,6 +218,13 @@ that keeps every check, and the RTL and testbench should do the same:
   REPLAY_FAILED after a replay and sends every failed image again.
 - A release beat acts in the top when it is accepted and takes no FIFO entry
   or SRAM cycle.
+- A STATE read that firmware sends after END_REPLAY's reply must find
+  END_REPLAY's outcome. Firmware takes the replay state for an abort, so a
+  read taken while END_REPLAY still waits for the replay pipeline would
+  make it acknowledge and replay again after the block has entered the
+  normal state. The wait lasts a few core cycles, which is far shorter than
+  the reply and the next request on the ring, and the model takes
+  END_REPLAY's outcome at its delivery.
 - The beat count of an open packet stops at 256.
 
 Counterexamples and testbench cases
@@ -227,8 +273,22 @@ above, or with a weaker rule. Each becomes a testbench case:
    beat and hold-up. Expected: the new flush's first header goes to die 0,
    and the testbench's channel model drops the unfinished image there.
 #. Stale replay beat. Hold ``rp_tvalid`` high with a payload beat while
-   ``pm_holdup`` rises in the replay state, then lower ``pm_holdup`` and
-   restart the replay from the first image. Expected: every slot is empty
-   after the abort, the held beat and the stream up to the next
-   ``rp_tlast`` form one failing image, REPLAY_FAILED shows it, and the
-   images after it pass.
+   ``pm_holdup`` rises in the replay state, then lower ``pm_holdup``, write
+   CONTROL = 0x0002 and restart the replay from the first image. Expected:
+   every slot is empty after the abort, the held beat and the stream up to
+   the next ``rp_tlast`` form one failing image, REPLAY_FAILED shows it, and
+   the images after it pass.
+#. END_REPLAY in flight over an abort. With release 1.2's rule, END_REPLAY
+   is taken in the replay state whenever the hold-up is low. Firmware
+   replays a fragment image that passes and sends END_REPLAY, a hold-up
+   pulse aborts the replay, and END_REPLAY reaches the core after the pulse.
+   The block enters the normal state with every slot empty. This trace came
+   from a copy in which firmware sends END_REPLAY only between images and
+   every trailer is good. The model itself gives a shorter one, in which
+   END_REPLAY follows a header and the abort empties the open image. Case
+   (testbench run ``replay_holdup``): replay one fragment image, write
+   END_REPLAY and pulse ``pm_holdup`` before the write reaches the core.
+   Expected: STATE reads the replay state and SLOT_VALID reads 0. Firmware
+   then reads STATE until bit 2 is 0, writes CONTROL = 0x0002, replays the
+   image again and writes END_REPLAY, and the block enters the normal state
+   with the slot valid.

@@ -32,6 +32,7 @@ type
   status_t: enum {ST_EMPTY, ST_WRITTEN, ST_DROPPED};
   kind_t: enum {K_HEADER, K_PAYLOAD, K_TRAILER};
   stage_t: enum {PAY, CRC_WAIT, TRAILER_READY};
+  firmware_t: enum {FW_IMAGES, FW_END_REPLAY, FW_READ_STATE, FW_ABORT_ACK, FW_DONE};
 
   data_t: array [lane_t] of bit_t;
   copies_t: array [lane_t] of copy_t;
@@ -96,6 +97,7 @@ var
   entry: array [slot_t] of entry_t;
   die_busy: array [die_t] of boolean;
   holdup: boolean;
+  abort_open: boolean;
 
   -- TOP REPLAY CHECKS
   position: position_t;
@@ -120,6 +122,7 @@ var
   wire: replay_beat_t;
 
   -- FIRMWARE AND DIES
+  firmware: firmware_t;     -- replay step, and the ring request in flight
   firmware_next: kind_t;
   die_active: array [die_t] of boolean;
   die_image: array [die_t] of image_t;
@@ -131,6 +134,8 @@ var
   written_die: array [slot_t] of die_t;
   last_started: image_t;
   started_any: boolean;
+  aborted: boolean;         -- an abort emptied the core since firmware last started its replay
+  acknowledged: boolean;    -- an ABORT_ACK closed an open abort in this replay
   host_beats: 0..MAX_HOST_BEATS;
   replay_beats: 0..MAX_REPLAY_BEATS;
   holdups: 0..MAX_HOLDUPS;
@@ -457,6 +462,7 @@ rule "hold-up rises"
 ==>
 begin
   holdup := true;
+  abort_open := true;
   holdups := holdups + 1;
   events := events + 1;
 end;
@@ -503,33 +509,86 @@ begin
     undefine die_data[d];
   endfor;
 
-  -- AXI keeps rp_tvalid and its beat through the reset, and firmware restarts.
+  -- AXI keeps rp_tvalid and its beat through the reset. The ring node answers
+  -- an open request with status 1, and firmware restarts. A hold-up still high
+  -- opens the abort again at the first edge after reset.
+  firmware := FW_IMAGES;
   firmware_next := K_HEADER;
+  abort_open := holdup;
+  aborted := false;
+  acknowledged := false;
 end;
 
-rule "END_REPLAY command"
-  state = REPLAY
+-- FIRMWARE ON THE RING
+-- Firmware sends END_REPLAY with rp_tvalid low, also in mid-image, and has one
+-- request open at a time, so ABORT_ACK always follows the END_REPLAY before it.
+rule "firmware sends END_REPLAY"
+  state = REPLAY & firmware = FW_IMAGES & !wire_valid
 ==>
 begin
-  -- An image still open at END_REPLAY fails, and the command waits for the
-  -- replay FIFO to drain, so that no replay write meets a host write. Firmware
-  -- sends END_REPLAY with rp_tvalid low.
-  if position != 0 then
-    fail_replay_image();
-  endif;
-  if replay_count = 0 then
+  firmware := FW_END_REPLAY;
+end;
+
+rule "firmware sees hold-up"
+  state = REPLAY & firmware = FW_IMAGES & holdup
+==>
+begin
+  firmware := FW_READ_STATE;
+end;
+
+rule "firmware reads hold-up low and sends ABORT_ACK"
+  firmware = FW_READ_STATE & !holdup
+==>
+begin
+  firmware := FW_ABORT_ACK;
+end;
+
+-- The top holds END_REPLAY until every accepted replay beat is written, and an
+-- abort meanwhile cancels it. Delivery after the replay FIFO has drained stands
+-- for both.
+rule "ring delivers END_REPLAY"
+  firmware = FW_END_REPLAY & replay_count = 0
+==>
+begin
+  if state = REPLAY & !holdup & !abort_open then
+    cover "replay ends after an acknowledged abort" acknowledged;
+
+    -- An image still open at END_REPLAY fails.
+    if position != 0 then
+      fail_replay_image();
+    endif;
     state := NORMAL;
     undefine lane_slot;
-    wire_valid := false;
-    undefine wire;
     firmware_next := K_HEADER;
+    acknowledged := false;
+
+    -- The STATE read after the reply finds the normal, flush or done state.
+    firmware := FW_DONE;
+  else
+    cover "END_REPLAY dropped by an open abort" abort_open & !holdup;
+    firmware := FW_READ_STATE;
   endif;
+end;
+
+rule "ring delivers ABORT_ACK"
+  firmware = FW_ABORT_ACK
+==>
+begin
+  if abort_open & !holdup then
+    abort_open := false;
+    acknowledged := true;
+  endif;
+
+  -- On the reply firmware sends every image again from the first.
+  firmware := FW_IMAGES;
+  firmware_next := K_HEADER;
+  aborted := false;
 end;
 
 -- FIRMWARE ON THE REPLAY STREAM
 ruleset c0: copy_t; c1: copy_t do
   rule "firmware presents a header"
-    state = REPLAY & !wire_valid & firmware_next = K_HEADER & replay_beats < MAX_REPLAY_BEATS & events < MAX_EVENTS
+    state = REPLAY & firmware = FW_IMAGES & !wire_valid & firmware_next = K_HEADER & replay_beats < MAX_REPLAY_BEATS & events < MAX_EVENTS
     & c0 != NO_SLOT & (c1 = c0 | c1 = NO_SLOT | c1 = (c0 + 1) % 3)
   ==>
   begin
@@ -547,7 +606,7 @@ endruleset;
 
 ruleset v0: bit_t do
   rule "firmware presents a payload beat"
-    state = REPLAY & !wire_valid & firmware_next = K_PAYLOAD & replay_beats < MAX_REPLAY_BEATS & events < MAX_EVENTS
+    state = REPLAY & firmware = FW_IMAGES & !wire_valid & firmware_next = K_PAYLOAD & replay_beats < MAX_REPLAY_BEATS & events < MAX_EVENTS
   ==>
   begin
     wire_valid := true;
@@ -564,7 +623,7 @@ endruleset;
 
 ruleset good: boolean do
   rule "firmware presents a trailer"
-    state = REPLAY & !wire_valid & firmware_next = K_TRAILER & replay_beats < MAX_REPLAY_BEATS & events < MAX_EVENTS
+    state = REPLAY & firmware = FW_IMAGES & !wire_valid & firmware_next = K_TRAILER & replay_beats < MAX_REPLAY_BEATS & events < MAX_EVENTS
   ==>
   begin
     wire_valid := true;
@@ -660,7 +719,7 @@ rule "hold-up sampled in replay"
 ==>
 begin
   abandon_core();
-  firmware_next := K_HEADER;
+  aborted := true;
 end;
 
 -- SLICE: REPLAY WRITES
@@ -942,6 +1001,7 @@ begin
   last_die := 1;
   clear die_busy;
   holdup := false;
+  abort_open := false;
   position := 0;
   header_good := false;
   host_count := 0;
@@ -949,12 +1009,15 @@ begin
   command_count := 0;
   crc_count := 0;
   wire_valid := false;
+  firmware := FW_IMAGES;
   firmware_next := K_HEADER;
   for d: die_t do
     die_active[d] := false;
     die_payload[d] := false;
   endfor;
   started_any := false;
+  aborted := false;
+  acknowledged := false;
   host_beats := 0;
   replay_beats := 0;
   holdups := 0;
@@ -975,6 +1038,12 @@ invariant "a valid slot holds its accepted beats and passed images"
        (valid[s] & !isundefined(expected[s][l]))
        -> (!isundefined(content[s][l]) & content[s][l] = expected[s][l])
      endforall endforall;
+
+invariant "normal state only with the latest replay whole"
+  state != REPLAY -> !aborted;
+
+invariant "firmware done when the replay state is left"
+  (firmware = FW_DONE) = (state != REPLAY);
 
 invariant "top pending count matches the host FIFO"
   forall m: sram_t do

@@ -22,6 +22,8 @@ KIND_FRAGMENT, KIND_PARITY, KIND_MANIFEST = range(3)
 BEAT_PAYLOAD, BEAT_HEADER, BEAT_TRAILER = range(3)
 STATUS_EMPTY, STATUS_WRITTEN, STATUS_DROPPED = range(3)
 STATE_REPLAY, STATE_NORMAL, STATE_FLUSH, STATE_DONE = range(4)
+CONTROL_END_REPLAY = 0x0001
+CONTROL_ABORT_ACK = 0x0002
 
 MASK64 = (1 << 64) - 1
 MASK128 = (1 << 128) - 1
@@ -186,6 +188,7 @@ class PlpBlock:
         self.cost_parity = 1
         self.cost_manifest = 1
         self.manifest = [0] * 256
+        self.holdup = False  # synchronized pm_holdup
         self.core_reset()
 
     # RESETS
@@ -203,17 +206,31 @@ class PlpBlock:
         self.last_die = DIES - 1
         self._replay_image = []
 
+        # A hold-up still high opens the abort again at the first edge after reset.
+        self.abort_open = self.holdup
+
     def ring_reset(self):
         self.cost_fragment = 1
         self.cost_parity = 1
         self.cost_manifest = 1
 
+    # RING WRITES
+    def control_write(self, value):
+        # END_REPLAY sees the abort as it was before this write, so a write of
+        # both bits closes an open abort and drops its own END_REPLAY.
+        abort_was_open = self.abort_open
+        if value & CONTROL_ABORT_ACK and not self.holdup:
+            self.abort_open = False
+        if value & CONTROL_END_REPLAY and not abort_was_open and self.state == STATE_REPLAY:
+            if self._replay_image:
+                self._finish_replay_image(passed=False, trailer=False)
+            self.state = STATE_NORMAL
+
     def end_replay(self):
-        if self.state != STATE_REPLAY:
-            return
-        if self._replay_image:
-            self._finish_replay_image(passed=False, trailer=False)
-        self.state = STATE_NORMAL
+        self.control_write(CONTROL_END_REPLAY)
+
+    def abort_ack(self):
+        self.control_write(CONTROL_ABORT_ACK)
 
     # HOST WRITES
     def host_beat(self, op, stripe, row=0, data=0, fragment=0, target=0, last=False):
@@ -291,6 +308,7 @@ class PlpBlock:
             raise RuntimeError("hold-up outside the normal state")
         busy = busy or (lambda pick, die: False)
         self.state = STATE_FLUSH
+        self.abort_open = True
         costs = {
             KIND_FRAGMENT: self.cost_fragment,
             KIND_PARITY: self.cost_parity,
@@ -386,15 +404,22 @@ class PlpBlock:
         return pick >= image.last_payload_pick + CRC_TURNAROUND
 
     # REPLAY
-    def holdup_in_replay(self):
+    def holdup_in_replay(self, falls=True):
         if self.state != STATE_REPLAY:
             raise RuntimeError("not in the replay state")
+        self.holdup = not falls
+        self.abort_open = True
         self._replay_image = []
         self.valid = [False] * SLOTS
+
+    def holdup_falls(self):
+        self.holdup = False
 
     def replay_beat(self, tdata, last):
         if self.state != STATE_REPLAY:
             raise RuntimeError("replay beat outside the replay state")
+        if self.holdup:
+            raise RuntimeError("replay beat while hold-up is high")
         self._replay_image.append(tdata)
         if last:
             self._finish_replay_image(passed=self._check_replay_image(), trailer=True)

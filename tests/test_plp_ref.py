@@ -457,3 +457,104 @@ def test_core_reset_empties_slots_and_restarts_round_robin():
     block.host_beat(ref.OP_PARK, 0, data=1)
     result = block.flush(seed=10**6)
     assert result.beats[0].die == 0
+
+
+# ABORT AND ACKNOWLEDGE
+def test_end_replay_after_abort_is_ignored():
+    stored = flushed_images()
+    block = ref.PlpBlock()
+    block.replay_image(stored[2])
+    block.holdup_in_replay()
+    block.end_replay()
+    assert block.state == ref.STATE_REPLAY and not any(block.valid)
+    block.replay_image(stored[2])
+    block.end_replay()
+    assert block.state == ref.STATE_REPLAY and block.valid[2]
+
+
+def test_restarted_replay_ends_after_acknowledge():
+    stored = flushed_images()
+    block = ref.PlpBlock()
+    block.replay_image(stored[2])
+    block.holdup_in_replay()
+    block.end_replay()
+    assert block.state == ref.STATE_REPLAY
+    block.control_write(0x0002)
+    block.replay_image(stored[2])
+    block.replay_image(stored[10])
+    block.end_replay()
+    assert block.state == ref.STATE_NORMAL
+    assert block.valid[2] and block.valid[10] and block.replay_failed == 0
+
+
+def test_acknowledge_with_end_replay_closes_abort_and_drops_end_replay():
+    both = ref.CONTROL_ABORT_ACK | ref.CONTROL_END_REPLAY
+    assert both == 0x0003
+    block = ref.PlpBlock()
+    block.holdup_in_replay()
+    block.control_write(both)
+    assert block.state == ref.STATE_REPLAY and not block.abort_open
+    block.control_write(both)
+    assert block.state == ref.STATE_NORMAL
+
+
+def test_acknowledge_without_open_abort_has_no_effect():
+    stored = flushed_images()
+    block = ref.PlpBlock()
+    block.replay_image(stored[2])
+    for index, tdata in enumerate(stored[10]):
+        if index == 3:
+            block.abort_ack()
+        block.replay_beat(tdata, index == len(stored[10]) - 1)
+    assert block.state == ref.STATE_REPLAY and not block.abort_open
+    assert block.valid[2] and block.valid[10] and block.replay_failed == 0
+    block.end_replay()
+    block.abort_ack()
+    assert block.state == ref.STATE_NORMAL and block.valid[2] and block.valid[10]
+
+
+def test_acknowledge_while_holdup_is_high_keeps_abort_open():
+    block = ref.PlpBlock()
+    block.holdup_in_replay(falls=False)
+    block.abort_ack()
+    with pytest.raises(RuntimeError):
+        block.replay_beat(0, False)
+    block.holdup_falls()
+    block.end_replay()
+    assert block.state == ref.STATE_REPLAY and block.abort_open
+    block.abort_ack()
+    block.end_replay()
+    assert block.state == ref.STATE_NORMAL
+
+
+def test_core_reset_closes_abort():
+    block = ref.PlpBlock()
+    block.holdup_in_replay()
+    block.core_reset()
+    assert not block.abort_open
+    block.end_replay()
+    assert block.state == ref.STATE_NORMAL
+
+
+def test_holdup_held_through_core_reset_opens_abort_again():
+    block = ref.PlpBlock()
+    block.holdup_in_replay(falls=False)
+    block.core_reset()
+    block.holdup_falls()
+    block.end_replay()
+    assert block.state == ref.STATE_REPLAY
+    block.abort_ack()
+    block.end_replay()
+    assert block.state == ref.STATE_NORMAL
+
+
+def test_flush_opens_abort_until_core_reset():
+    block = normal_block()
+    assert not block.abort_open
+    block.host_beat(ref.OP_PARK, 0, data=1)
+    block.flush(seed=10**6)
+    assert block.abort_open
+    block.core_reset()
+    assert not block.abort_open
+    block.end_replay()
+    assert block.state == ref.STATE_NORMAL

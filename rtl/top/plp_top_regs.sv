@@ -138,13 +138,31 @@ module plp_top_regs (
     end
   end
 
+  // ABORT ACKNOWLEDGE
+  // Hold-up opens an abort, and only firmware's acknowledge closes it. The ring delivers that
+  // write after any END_REPLAY sent before it, so a stale END_REPLAY always meets an open abort.
+  logic abort_open;
+  logic abort_ack;
+
+  assign abort_ack = take_write && cross_address == 8'h10 && cross_write_data[1];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      abort_open <= 1'b0;
+    end else if (holdup) begin
+      abort_open <= 1'b1;
+    end else if (abort_ack) begin
+      abort_open <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       end_replay        <= 1'b0;
       failed_clear      <= 16'd0;
       log_pointer_write <= 1'b0;
     end else begin
-      end_replay        <= take_write && cross_address == 8'h10 && cross_write_data[0];
+      end_replay        <= take_write && cross_address == 8'h10 && cross_write_data[0] && !abort_open;
       failed_clear      <= (take_write && cross_address == 8'h13) ? cross_write_data : 16'd0;
       log_pointer_write <= take_write && cross_address == 8'h16;
     end
