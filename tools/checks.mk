@@ -1,7 +1,7 @@
 # REVISIONS
-# TOP_LEVEL=plp_top_b runs the top's checks on revision B, with results in
-# folders of its own (suffix _b).
-TOP_LEVEL ?= plp_top
+# The checks take revision A after its fix (plp_top_eco); TOP_LEVEL=plp_top_b_eco
+# runs them on revision B, with results in folders of their own.
+TOP_LEVEL ?= plp_top_eco
 LEVEL_SUFFIX := $(patsubst plp_top%,%,$(TOP_LEVEL))
 
 # FLAT TIMING
