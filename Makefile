@@ -9,15 +9,19 @@ include model/model.mk
 
 # DESIGN INPUTS
 # The netlists and constraints come from synthesis; a run on other inputs
-# names them here on the command line and uses a BUILD_DIR of its own.
+# names them here on the command line and uses a BUILD_DIR of its own. The
+# top is laid out from release 1.2's netlist, the base of the metal-only
+# fixes in flow/eco.mk.
 plp_slice_NETLIST ?= $(SLICE_NETLIST)
 plp_slice_SDC     ?= $(SLICE_SYNTH_SDC)
-plp_top_NETLIST   ?= $(TOP_NETLIST)
-plp_top_SDC       ?= $(TOP_SYNTH_SDC)
+plp_top_NETLIST   ?= $(TOP_BASE_NETLIST)
+plp_top_SDC       ?= $(TOP_BASE_SYNTH_SDC)
 
 SLICE       := $(BUILD_DIR)/plp_slice
 TOP         := $(BUILD_DIR)/plp_top
 TOP_B       := $(BUILD_DIR)/plp_top_b
+TOP_ECO     := $(BUILD_DIR)/plp_top_eco
+TOP_B_ECO   := $(BUILD_DIR)/plp_top_b_eco
 SLICE_VIEWS := $(SLICE)/views/plp_slice.lef $(foreach corner,ss tt ff,$(SLICE)/views/plp_slice_$(corner).lib $(SLICE)/views/plp_slice_$(corner).insertion)
 
 plp_slice_ENV = NETLIST=$(plp_slice_NETLIST) SDC_FILE=$(plp_slice_SDC) LANDINGS=$(SLICE_LANDINGS) KIT_LIBERTY=$(KIT_LIBERTY)
@@ -215,9 +219,12 @@ $(eval $(call spare_picture,plp_slice,2000,,6_placed,spares))
 $(eval $(call spare_picture,plp_top,4000,$(SLICE)/views/plp_slice.lef,6_placed,spares))
 $(eval $(call spare_picture,plp_top,1000,$(SLICE)/views/plp_slice.lef,6_placed,spares_east,--window 660 730))
 $(eval $(call picture,plp_top,M6 M7,2000,$(SLICE)/views/plp_slice.lef,final,m6_m7,IMAGE_SIGNALS=1 IMAGE_WIRES_ONLY=1))
+# Release 1.3's fix: the east column of revision A with the used spares in red
+$(eval $(call spare_picture,plp_top_eco,1000,$(SLICE)/views/plp_slice.lef,final,fix,--window 660 730 --used $(TOP_ECO)/reports/eco_changes.txt))
+doc/plp_top_eco_fix.png: $(TOP_ECO)/reports/eco_changes.txt
 
 pictures: doc/plp_slice_placed.png doc/plp_top_placed.png doc/plp_top_floorplan.png \
-  doc/plp_slice_spares.png doc/plp_top_spares.png doc/plp_top_spares_east.png
+  doc/plp_slice_spares.png doc/plp_top_spares.png doc/plp_top_spares_east.png doc/plp_top_eco_fix.png
 pictures-routed: doc/plp_slice_routed.png doc/plp_top_routed.png doc/plp_top_m6_m7.png
 
 # FLOORPLAN AND SCAN CHECK
@@ -236,41 +243,46 @@ ci:
 	scripts/ci.sh
 
 # SIGN-OFF
-# Both levels and revision B from synthesis to GDS, the whole sign-off run of
-# each and the own checks of the routed layouts (scripts/signoff.sh).
+# Both levels and revision B from synthesis to GDS, the top's fix on both
+# revisions, the whole sign-off run of each and the own checks of the routed
+# layouts (scripts/signoff.sh).
 .PHONY: signoff check-layout
 
-# TOP_LEVEL=plp_top_b checks revision B, whose strip is measured on revision A.
-TOP_LEVEL ?= plp_top
+# The checks take revision A after its fix; TOP_LEVEL=plp_top_b_eco checks
+# revision B, whose strip is measured on revision A.
+TOP_LEVEL ?= plp_top_eco
 
-check-layout: $(SLICE)/final.def $(TOP)/final.def $(BUILD_DIR)/$(TOP_LEVEL)/final.def
+check-layout: $(SLICE)/final.def $(TOP_ECO)/final.def $(BUILD_DIR)/$(TOP_LEVEL)/final.def
 	python3 scripts/check_floorplan.py $(BUILD_DIR) --stage final --levels plp_slice,$(TOP_LEVEL) --slice-netlist $(plp_slice_NETLIST)
 
-signoff: slice top top-b
+signoff: slice top top-b top-eco top-b-eco
 	scripts/signoff.sh
 
 # SPARE CELLS
-# The banks of every level and of both revisions against flow/spares.toml
-# (scripts/check_spares.py). Revision A's banks must keep out of revision B's
-# strip, and revision B must hold every bank of revision A in place. Each
-# level's list of spares goes to the checks folder and into the hand-off.
+# The banks of the slice and of both revisions after the top's fix against
+# flow/spares.toml (scripts/check_spares.py). The spares that the fix uses
+# are named by its change report. Revision A's banks must keep out of
+# revision B's strip, and revision B must hold every bank of revision A in
+# place. Each level's list of spares goes to the checks folder and into the
+# hand-off.
 SPARE_CHECK := python3 scripts/check_spares.py --rules flow/spares.toml
 SPARE_LISTS := $(BUILD_DIR)/checks/spares
 
 .PHONY: check-spares check-spares-probe
-check-spares: $(SLICE)/final.def $(TOP)/final.def $(TOP_B)/final.def $(SLICE)/views/plp_slice.lef \
-  scripts/check_spares.py flow/spares.toml
+check-spares: $(SLICE)/final.def $(TOP_ECO)/final.def $(TOP_B_ECO)/final.def $(SLICE)/views/plp_slice.lef \
+  $(TOP_ECO)/reports/eco_changes.txt $(TOP_B_ECO)/reports/eco_changes.txt scripts/check_spares.py flow/spares.toml
 	mkdir -p $(SPARE_LISTS)
 	@failed=0; \
 	$(SPARE_CHECK) $(SLICE)/final.def --list $(SPARE_LISTS)/plp_slice.tsv || failed=1; \
-	$(SPARE_CHECK) $(TOP)/final.def --lef $(SLICE)/views/plp_slice.lef --strip-def $(TOP_B)/final.def \
-	  --list $(SPARE_LISTS)/plp_top.tsv || failed=1; \
-	$(SPARE_CHECK) $(TOP_B)/final.def --name plp_top_b --lef $(SLICE)/views/plp_slice.lef --same-as $(TOP)/final.def \
-	  --list $(SPARE_LISTS)/plp_top_b.tsv || failed=1; \
+	$(SPARE_CHECK) $(TOP_ECO)/final.def --lef $(SLICE)/views/plp_slice.lef --strip-def $(TOP_B_ECO)/final.def \
+	  --used $(TOP_ECO)/reports/eco_changes.txt --list $(SPARE_LISTS)/plp_top.tsv || failed=1; \
+	$(SPARE_CHECK) $(TOP_B_ECO)/final.def --name plp_top_b --lef $(SLICE)/views/plp_slice.lef --same-as $(TOP_ECO)/final.def \
+	  --used $(TOP_B_ECO)/reports/eco_changes.txt --list $(SPARE_LISTS)/plp_top_b.tsv || failed=1; \
 	exit $$failed
 
 # The check must fail on copies of the slice's layout with one bank
-# removed, an input floating, a spare PLACED and an output on a net.
+# removed, an input floating, a spare PLACED and an output on a net, and on
+# a change report that names a spare left open.
 check-spares-probe: $(SLICE)/final.def scripts/check_spares.py scripts/check_spares_probe.py flow/spares.toml
 	python3 scripts/check_spares_probe.py $(SLICE)/final.def --rules flow/spares.toml
 
@@ -317,8 +329,8 @@ feed-points: $(TOP)/final.def $(SLICE)/views/plp_slice.lef scripts/feed_points.p
 # The top's mesh must land on every slice of both revisions exactly at the
 # slice's supply pin shapes, which the slice's floorplan took from that file.
 .PHONY: check-landings
-check-landings: $(SLICE)/views/plp_slice.lef $(TOP)/final.def $(TOP_B)/final.def scripts/check_landings.py
-	python3 scripts/check_landings.py --slice-lef $(SLICE)/views/plp_slice.lef --top-def $(TOP)/final.def --top-def $(TOP_B)/final.def
+check-landings: $(SLICE)/views/plp_slice.lef $(TOP_ECO)/final.def $(TOP_B_ECO)/final.def scripts/check_landings.py
+	python3 scripts/check_landings.py --slice-lef $(SLICE)/views/plp_slice.lef --top-def $(TOP_ECO)/final.def --top-def $(TOP_B_ECO)/final.def
 
 # REVISION B
 # The top with its east strip ceded, made from revision A's routed database
@@ -347,5 +359,5 @@ $(TOP_B)/final.gds: $(TOP_B)/final.def $(SLICE)/views/plp_slice.lef $(SLICE)/fin
 top-b: $(TOP_B)/final.gds $(TOP_B)/final.v $(TOP_B)/final.spef
 
 # HAND-OFF
-include flow/handoff.mk
 include flow/eco.mk
+include flow/handoff.mk

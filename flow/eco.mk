@@ -57,23 +57,55 @@ $(call extraction,$1,final)
 $(call eco_gds,$1,$2,$5,$6,$7)
 endef
 
-# DRILLS
-# No functional change: an inverter pair of spares takes over the far loads
-# of one net at each level. The third drill adds a new cell, which sign-off's
-# frozen check must refuse.
-SLICE_DRILL     := $(BUILD_DIR)/plp_slice_drill
-TOP_DRILL       := $(BUILD_DIR)/plp_top_drill
-TOP_DRILL_ADD   := $(BUILD_DIR)/plp_top_drill_add
+# BASE
+# Every fix is made on release 1.2's routed layouts, rebuilt from release
+# 1.2's netlists, so the rebuild must give those layouts exactly: the sums in
+# base/release-1.2/layouts.sha256 were taken from them (make base-sums).
+# BASE_DIR names another build folder for the probe.
+BASE_SUMS    := $(TOP_BASE)/layouts.sha256
+BASE_FILES   := $(foreach level,plp_slice plp_top plp_top_b,$(foreach file,final.def final.v final.spef,$(level)/$(file)))
+BASE_DIR     ?= $(BUILD_DIR)
+BASE_PROBE   := $(BUILD_DIR)/probe/base
 
-plp_slice_drill_LEFS := $(plp_slice_LEFS)
-plp_top_drill_LEFS   := $(plp_top_LEFS)
+.PHONY: base-sums check-base check-base-probe
+base-sums: $(addprefix $(BUILD_DIR)/,$(BASE_FILES))
+	{ echo "# Release 1.2's routed layouts, written by make base-sums. make check-base"; \
+	  echo "# compares a rebuild with them before a fix is made on it."; \
+	  cd $(BUILD_DIR) && sha256sum $(BASE_FILES) | sed 's#  #  build/#'; } > $(BASE_SUMS).new
+	mv $(BASE_SUMS).new $(BASE_SUMS)
 
-$(eval $(call eco_level,plp_slice_drill,plp_slice,$(SLICE),flow/plp_slice/drill.eco,,,))
-$(eval $(call eco_level,plp_top_drill,plp_top,$(TOP),flow/plp_top/drill.eco,$(SLICE)/views/plp_slice.lef,$(SLICE)/final.gds,plp_slice))
-$(eval $(call eco_stage,plp_top_drill_add,plp_top,$(TOP),flow/plp_top/drill_add.eco))
+check-base: $(addprefix $(BUILD_DIR)/,$(BASE_FILES))
+	@grep -v '^#' $(BASE_SUMS) | sed 's#  build/#  $(BASE_DIR)/#' | sha256sum --check --strict - \
+	  && echo "BASE PASS: $(words $(BASE_FILES)) files of $(BASE_DIR) equal release 1.2's" \
+	  || { echo "BASE FAIL: $(BASE_DIR) differs from release 1.2's layouts"; exit 1; }
 
-.PHONY: eco-drill-slice eco-drill-top eco-drill-fails
-eco-drill-slice: $(SLICE_DRILL)/final.gds $(SLICE_DRILL)/final.v $(SLICE_DRILL)/final.spef $(SLICE_DRILL)/reports/eco_timing.txt
-eco-drill-top: $(TOP_DRILL)/final.gds $(TOP_DRILL)/final.v $(TOP_DRILL)/final.spef $(TOP_DRILL)/reports/eco_timing.txt
-eco-drill-fails: $(TOP_DRILL_ADD)/final.def $(TOP_DRILL_ADD)/final.v
-	grep -v '^rerouted \|^fill_removed ' $(TOP_DRILL_ADD)/reports/eco_changes.txt
+# The check must fail on a copy of the base whose top DEF moves one cell.
+check-base-probe:
+	rm -rf $(BASE_PROBE)
+	$(foreach file,$(BASE_FILES),mkdir -p $(dir $(BASE_PROBE)/$(file)) && ln -s $(abspath $(BUILD_DIR)/$(file)) $(BASE_PROBE)/$(file) &&) true
+	rm $(BASE_PROBE)/plp_top/final.def
+	sed '0,/+ PLACED ( \([0-9]*\) /s//+ PLACED ( 1\1 /' $(BUILD_DIR)/plp_top/final.def > $(BASE_PROBE)/plp_top/final.def
+	! cmp -s $(BUILD_DIR)/plp_top/final.def $(BASE_PROBE)/plp_top/final.def
+	@if $(MAKE) --no-print-directory check-base BASE_DIR=$(BASE_PROBE) > $(BASE_PROBE)/check.log 2>&1; then \
+	  echo "BASE PROBE FAIL: the check passed a changed base"; exit 1; \
+	else \
+	  grep -m 1 'FAILED$$' $(BASE_PROBE)/check.log; echo "BASE PROBE PASS: the check failed on a moved cell"; \
+	fi
+
+# ABORT ACKNOWLEDGE
+# Release 1.3's fix, made with spares on release 1.2's routed revisions
+# (build/plp_top and build/plp_top_b, rebuilt from release 1.2's netlist).
+TOP_FIX := flow/plp_top/abort_ack.eco
+
+plp_top_eco_LEFS   := $(plp_top_LEFS)
+plp_top_b_eco_LEFS := $(plp_top_LEFS)
+
+$(eval $(call eco_level,plp_top_eco,plp_top,$(TOP),$(TOP_FIX),$(SLICE)/views/plp_slice.lef,$(SLICE)/final.gds,plp_slice))
+$(eval $(call eco_level,plp_top_b_eco,plp_top,$(TOP_B),$(TOP_FIX),$(SLICE)/views/plp_slice.lef,$(SLICE)/final.gds,plp_slice))
+
+# The fix is made only on a base that passed the comparison.
+$(TOP_ECO)/final.odb $(TOP_B_ECO)/final.odb: | check-base
+
+.PHONY: top-eco top-b-eco
+top-eco: $(TOP_ECO)/final.gds $(TOP_ECO)/final.v $(TOP_ECO)/final.spef $(TOP_ECO)/reports/eco_timing.txt
+top-b-eco: $(TOP_B_ECO)/final.gds $(TOP_B_ECO)/final.v $(TOP_B_ECO)/final.spef $(TOP_B_ECO)/reports/eco_timing.txt

@@ -63,8 +63,13 @@ The ECO touched four nets at each level: the long net, the two new nets and
 the bank's ``spare_bNN_high`` tie net, which lost the two spare inputs. In
 the slice the router also rewired 33 neighbouring signal nets, none of them a
 clock net. Sign-off's frozen check counted the same (``nets_rerouted`` 37 and
-4). The slice's first detailed route ended with 33 violations, and the
-stage's second pass cleared them. The top routed clean in one pass.
+4). The stage called the detailed router once at each level. In the slice
+the router's own first iteration ended with 33 violations and its second
+iteration cleared them (``logs/eco.log``: "Start 0th optimization
+iteration ... 33 violations", "Start 1st optimization iteration ... 0
+violations"). The top routed clean in its first iteration. The stage's own
+second route, which runs only when violations remain after that call, was
+not needed at either level.
 
 Timing
 ------
@@ -189,8 +194,18 @@ fill cells.
 Open and not checked
 --------------------
 
-- The stage's second route after a DRT-1231 stop was never reached, so it
-  has not run.
+- Neither of the stage's two fallbacks ran: the second route after a
+  DRT-1231 stop and the second route when violations remain. Both are
+  untested.
 - Sign-off times SS and FF. The TT sessions of the stage are its own.
 - The drills change no function. No real fix has been made with the
   spares yet.
+
+Retired in release 1.3
+----------------------
+
+Release 1.3 makes a real fix with the same stage on both revisions of the
+top and signs it off with frozen base layers (runs/release-1.3.rst), so the
+drills' configurations, their written changes and their make targets were
+removed. The slice drill is not kept on its own, because release 1.3 leaves
+the slice unchanged and its base is checked byte for byte.

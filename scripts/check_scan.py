@@ -258,10 +258,15 @@ def trace(level, modules, connectivity, start_bit, end_bit, prefix=""):
 
 
 # The spare banks' scan flops stay off every chain (make check-spares)
+# until a fix uses one, which then joins a chain: its scan input is off the
+# bank's low tie.
 def scan_flop_count(modules, level):
     count = 0
     for name, (cell, pins) in modules[level].instances.items():
-        if cell.startswith("SDF") and not name.startswith("spare_"):
+        spare = name.startswith("spare_")
+        scan_in = pins.get("SI", [])
+        tied = len(scan_in) == 1 and re.fullmatch(r"spare_b\d+_low", scan_in[0])
+        if cell.startswith("SDF") and not (spare and tied):
             count += 1
         elif cell in modules:
             count += scan_flop_count(modules, cell)

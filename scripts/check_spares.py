@@ -268,6 +268,7 @@ class Spare:
         self.bank = bank
         self.kind = kind
         self.master, self.x, self.y, self.orientation, self.status = component
+        self.used = False
 
 
 def find_spares(layout, rules):
@@ -411,6 +412,8 @@ def check_reach(report, label, level, layout, macros, banks, pins):
     places = {}
     for members in banks.values():
         for spare in members.values():
+            if spare.used:
+                continue
             places.setdefault(spare.kind, []).append(
                 (centre((spare.master, spare.x, spare.y, spare.orientation, None), macros), spare.name))
     targets = set(registers) | cone
@@ -455,6 +458,8 @@ def check_ties(report, label, rules, names, banks, macros, pins):
             if driver is None or pins.get(driver.name, {}).get(pin) != f"spare_{bank}_{level}":
                 faults.append(f"spare_{bank}_{level} is not driven by spare_{bank}_{kind} {pin}")
         for spare in members.values():
+            if spare.used:
+                continue
             for pin in signal_pins(macros, spare.master, "INPUT") + signal_pins(macros, spare.master, "INOUT"):
                 net = pins.get(spare.name, {}).get(pin)
                 if (spare.kind, pin) not in tie_map:
@@ -486,6 +491,8 @@ def check_loads(report, label, layout, banks, macros, pins):
     faults = []
     for bank, members in sorted(banks.items()):
         for spare in members.values():
+            if spare.used:
+                continue
             for pin in signal_pins(macros, spare.master, "OUTPUT"):
                 net = pins.get(spare.name, {}).get(pin)
                 own = next((f"spare_{bank}_{level}" for level, driver in TIE_DRIVERS.items()
@@ -506,6 +513,8 @@ def check_scan_isolation(report, label, layout, banks, macros, pins):
     spares = {spare.name: spare for members in banks.values() for spare in members.values()}
     nets = set()
     for name, spare in spares.items():
+        if spare.used:
+            continue
         for pin in signal_pins(macros, spare.master, "INPUT") + signal_pins(macros, spare.master, "OUTPUT") \
                 + signal_pins(macros, spare.master, "INOUT"):
             if pin in pins.get(name, {}):
@@ -560,13 +569,51 @@ def check_same(report, label, rules, banks, path):
                  or f"all {len(theirs)} spares of revision A in place, with the same cell and orientation")
 
 
+def read_used(path):
+    used = []
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if len(words) == 2 and words[0] == "spare":
+                used.append(words[1])
+    return used
+
+
+# A spare that a fix uses has every signal pin on a net, and none of them on
+# a tie net of another bank.
+def check_used(report, label, names, banks, macros, pins, paths):
+    spares = {spare.name: spare for members in banks.values() for spare in members.values()}
+    faults = []
+    used = []
+    for path in paths:
+        listed = read_used(path)
+        if not listed:
+            faults.append(f"{path} lists no spare")
+        used += listed
+    for name in used:
+        spare = spares.get(name)
+        if spare is None:
+            faults.append(f"{name} is no spare of this layout")
+            continue
+        spare.used = True
+        for pin in signal_pins(macros, spare.master, "INPUT") + signal_pins(macros, spare.master, "OUTPUT"):
+            net = pins.get(name, {}).get(pin)
+            if net is None:
+                faults.append(f"{name} {pin} is on no net")
+            elif re.fullmatch(r"spare_b\d+_(high|low)", net) and not net.startswith(f"spare_{spare.bank}_"):
+                faults.append(f"{name} {pin} is on {net}")
+    left = sum(1 for spare in spares.values() if not spare.used)
+    report.check(bool(used) and not faults, f"{label} used",
+                 "; ".join(faults[:6]) or f"{len(used)} spares in use, every pin on a net; {left} spares left")
+
+
 def write_list(path, banks):
     with open(path, "w") as handle:
-        handle.write("bank\tinstance\tcell\tkind\tx_um\ty_um\torientation\n")
+        handle.write("bank\tinstance\tcell\tkind\tx_um\ty_um\torientation\tuse\n")
         for bank, members in sorted(banks.items()):
             for spare in sorted(members.values(), key=lambda spare: (spare.y, spare.x)):
                 handle.write(f"{bank}\t{spare.name}\t{spare.master}\t{spare.kind}\t{spare.x:.3f}\t{spare.y:.3f}\t"
-                             f"{spare.orientation}\n")
+                             f"{spare.orientation}\t{'used' if spare.used else 'spare'}\n")
 
 
 def main():
@@ -579,6 +626,8 @@ def main():
     parser.add_argument("--strip-def", help="revision B's DEF, whose strip revision A's spares keep out of")
     parser.add_argument("--same-as", help="revision A's DEF, whose spares revision B holds in place")
     parser.add_argument("--list", help="TSV file for the list of spares")
+    parser.add_argument("--used", action="append", default=[],
+                        help="a fix's change report, whose 'spare NAME' lines name the spares that it uses")
     args = parser.parse_args()
 
     platform = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/lef"
@@ -612,6 +661,8 @@ def main():
             report.check(False, f"{label} DEF", f"{len(doubled)} pins on two nets, first {doubled[0]}")
             return finish(report, summary)
 
+        if args.used:
+            check_used(report, label, names, banks, macros, pins, args.used)
         check_kinds(report, label, rules, names, banks, strays)
         check_counts(report, label, level, banks)
         area, share = check_share(report, label, level, layout, macros, banks)
@@ -627,7 +678,8 @@ def main():
         if args.list:
             write_list(args.list, banks)
         cells = sum(len(members) for members in banks.values())
-        summary = (label, len(banks), cells, area, share, worst)
+        left = sum(1 for members in banks.values() for spare in members.values() if not spare.used)
+        summary = (label, len(banks), cells, left, area, share, worst)
     except (OSError, KeyError, ValueError, TypeError, tomllib.TOMLDecodeError) as error:
         report.check(False, f"{label} inputs", f"{type(error).__name__}: {error}")
     return finish(report, summary)
@@ -635,8 +687,8 @@ def main():
 
 def finish(report, summary):
     if summary:
-        print(f"{'level':<12} {'banks':>6} {'spares':>7} {'area (um2)':>11} {'share (%)':>10} {'worst reach (um)':>17}")
-        print(f"{summary[0]:<12} {summary[1]:>6} {summary[2]:>7} {summary[3]:>11.1f} {summary[4]:>10.2f} {summary[5]:>17.2f}")
+        print(f"{'level':<14} {'banks':>6} {'spares':>7} {'left':>5} {'area (um2)':>11} {'share (%)':>10} {'worst reach (um)':>17}")
+        print(f"{summary[0]:<14} {summary[1]:>6} {summary[2]:>7} {summary[3]:>5} {summary[4]:>11.1f} {summary[5]:>10.2f} {summary[6]:>17.2f}")
     print(f"{report.failures} failed")
     return 1 if report.failures else 0
 

@@ -198,6 +198,18 @@ def main():
             if others:
                 print(f"    and FAIL {', '.join(others)}")
             copy.unlink()
+
+        # A fix's change report that names a spare left unconnected
+        unused = f"spare_{first}_{member(tied_kind)}"
+        report = Path(folder) / "eco_changes.txt"
+        report.write_text(f"cells_added 0\nspare {unused}\n")
+        code, output = run_check(args.def_file, options + ["--used", str(report)])
+        wanted = re.search(r"^FAIL \S+ used:.*$", output, re.M)
+        passed = code != 0 and wanted is not None
+        failures += not passed
+        print(f"{'PASS' if passed else 'FAIL'} used: a change report names {unused}, whose output is on no net; "
+              f"the check exits {code}")
+        print(f"    {wanted.group(0) if wanted else 'no FAIL line for used'}")
     print(f"{failures} failed")
     return 1 if failures else 0
 

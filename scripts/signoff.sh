@@ -37,12 +37,16 @@ signoff_level() {
 # SIGN-OFF, ONE LEVEL AT A TIME
 # The top's runs read the slice's views and ask for a passed run of the
 # slice on the same GDS, so the slice goes first. Revision B follows
-# revision A, whose layout its frozen table compares against.
+# revision A, whose layout its frozen table compares against, and is then
+# judged once more against its own base.
 step signoff-slice signoff_level plp_slice
 step signoff-top signoff_level plp_top
 step signoff-top-b signoff_level plp_top_b
+step signoff-top-b-metal signoff_level plp_top_b_metal
 
 # OWN CHECKS ON THE ROUTED LAYOUTS
+step base make check-base
+step base-probe make check-base-probe
 step landings make check-landings
 step layout make check-layout
 step scan make check-scan
@@ -57,9 +61,9 @@ step spares-probe make check-spares-probe
 step correlation make correlate
 
 # Revision B, its strip measured on revision A's layout
-step layout-b make check-layout TOP_LEVEL=plp_top_b
-step scan-b make check-scan TOP_LEVEL=plp_top_b
-step flat-b make check-flat TOP_LEVEL=plp_top_b
+step layout-b make check-layout TOP_LEVEL=plp_top_b_eco
+step scan-b make check-scan TOP_LEVEL=plp_top_b_eco
+step flat-b make check-flat TOP_LEVEL=plp_top_b_eco
 
 echo "$passed passed, ${#failures[@]} failed"
 if [ ${#failures[@]} -ne 0 ]; then

@@ -15,6 +15,7 @@ SKIPPED_CLASSES = {"CORE SPACER", "CORE WELLTAP"}
 STYLES = {
     "cells": (1, 0x6e6e6e, 0x6e6e6e, 1),
     "spares": (2, 0xffd400, 0xffd400, 1),
+    "used": (6, 0xff2020, 0xff2020, 1),
     "banks": (3, None, 0xff8c00, 1),
     "macros": (4, None, 0x40c8ff, 2),
     "die": (5, None, 0xffffff, 2),
@@ -79,7 +80,15 @@ def main():
     parser.add_argument("--width", type=int, default=2000)
     parser.add_argument("--window", nargs=2, type=float, metavar=("X0", "X1"),
                         help="draw only x from X0 to X1 (um)")
+    parser.add_argument("--used", help="a fix's change report, whose 'spare NAME' lines name the spares drawn in red")
     args = parser.parse_args()
+
+    used = set()
+    if args.used:
+        with open(args.used) as report:
+            used = {words[1] for words in (line.split() for line in report) if len(words) == 2 and words[0] == "spare"}
+        if not used:
+            raise SystemExit(f"{args.used} names no spare")
 
     masters = read_lef_sizes(args.lef)
     units, die, components = read_def(args.def_file)
@@ -107,7 +116,7 @@ def main():
         if cell["class"].startswith("BLOCK"):
             group = "macros"
         elif spare:
-            group = "spares"
+            group = "used" if name in used else "spares"
             bank = int(spare.group(1))
             banks[bank] = banks.get(bank, db.Box()) + box
         else:
@@ -117,6 +126,9 @@ def main():
         raise SystemExit(f"no LEF size for {', '.join(sorted(missing))}")
     if not banks:
         raise SystemExit(f"no spare cells in {args.def_file}")
+    drawn = {name for name, *_ in components} & used
+    if drawn != used:
+        raise SystemExit(f"no such spare in {args.def_file}: {', '.join(sorted(used - drawn))}")
 
     # Die outline
     if len(die) == 2:
@@ -193,7 +205,8 @@ def main():
 
     view.save_image_with_options(args.image_file, args.width, height, 1, 1, 0,
                                  window.to_dtype(layout.dbu), False)
-    print(f"{len(components)} components, {len(banks)} spare banks, {args.width} x {height} pixels")
+    print(f"{len(components)} components, {len(banks)} spare banks, {len(used)} spares in use, "
+          f"{args.width} x {height} pixels")
 
 
 if __name__ == "__main__":

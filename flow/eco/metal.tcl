@@ -283,12 +283,16 @@ dict for {name state} $cells_before {
   }
 }
 
-# Input pins on the touched nets, whose paths the timing sessions compare
-# with the start layout's
+# Input pins on the touched nets but the tie nets, whose paths the timing
+# sessions compare with the start layout's. A used spare's pins are in the
+# start layout too, on their tie nets, so their paths read as none there.
 set channel [open [report_file eco_pins.txt] w]
 foreach net [dict keys $touched] {
+  if {[regexp {^spare_b\d+_(high|low)$} [$net getName]]} {
+    continue
+  }
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && ![string match spare_* [[$iterm getInst] getName]]} {
+    if {[$iterm isInputSignal]} {
       puts $channel "[timer_name [$iterm getInst]]/[[$iterm getMTerm] getName]"
     }
   }
