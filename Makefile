@@ -296,9 +296,10 @@ hold-account: $(SLICE)/final.def $(TOP)/final.def scripts/hold_account.py
 	grep -E '^(plp_|whole)' $(BUILD_DIR)/checks/hold_account.rst
 
 # CORRELATION
-# The ECO stage, the last that repairs, against sign-off's timing of the same
-# layout: for hold at FF and setup at SS, sign-off's worst 100 ends of each
-# level, end by end (scripts/correlate.py). A difference over 3 ps fails
+# The flow's last timing of the layout that sign-off judges, against
+# sign-off's: the slice's ECO stage, the last that repairs, and the timing
+# sessions of the top's metal-only fix. For hold at FF and setup at SS,
+# sign-off's worst 100 ends of each level, end by end (scripts/correlate.py). A difference over 3 ps fails
 # unless a named cause in flow/correlation.toml covers it; one that lets hold
 # read better must lie within the stage's hold margin. Needs sign-off's slack
 # check of each level in SIGNOFF_OUT/LEVEL.
@@ -306,12 +307,14 @@ SIGNOFF_OUT     ?= build/signoff
 CORRELATION_DIR ?= $(BUILD_DIR)/checks/correlation
 
 .PHONY: correlate
-correlate: scripts/correlate.py flow/correlation.toml
+correlate: scripts/correlate.py flow/correlation.toml $(TOP_ECO)/reports/eco_endpoints.tsv
 	mkdir -p $(CORRELATION_DIR)
 	@failed=0; \
 	for level in plp_slice plp_top; do \
 	  margin=$$(sed -n 's/^set hold_margin_eco \([0-9.]*\).*/\1/p' flow/$$level/setup.tcl); \
-	  python3 scripts/correlate.py --stage $(BUILD_DIR)/$$level/reports/eco_endpoints.tsv \
+	  stage=$(BUILD_DIR)/$$level/reports/eco_endpoints.tsv; \
+	  [ $$level = plp_top ] && stage=$(TOP_ECO)/reports/eco_endpoints.tsv; \
+	  python3 scripts/correlate.py --stage $$stage \
 	    --signoff $(SIGNOFF_OUT)/$$level --level $$level --causes flow/correlation.toml --hold-margin "$$margin" \
 	    > $(CORRELATION_DIR)/$$level.txt 2>&1 || failed=1; \
 	  grep -v '^hold\s\|^setup\s' $(CORRELATION_DIR)/$$level.txt; \

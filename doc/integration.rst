@@ -234,21 +234,60 @@ revision A, and it is built from revision A's routed database
 - No M7 strap lay in the strip, so the chip's grid meets the same M7 straps
   in both revisions.
 
+Firmware after an abort
+-----------------------
+
+Release 1.3 changes firmware's replay procedure. A hold-up opens an abort
+that only a ring write of CONTROL bit 1 (ABORT_ACK) closes, and END_REPLAY
+is ignored while it is open (Boxer-PLP interface, States, Abort
+acknowledge). Firmware therefore replays as follows:
+
+1. Send the images, then END_REPLAY, and read STATE after its reply.
+2. If STATE reads the normal, flush or done state, the replay has ended.
+3. If it reads the replay state, an abort came: read STATE until bit 2
+   (hold-up) reads 0, write CONTROL = 0x0002, send every image again from
+   the first, and go back to step 1.
+
+Firmware that learns of a hold-up earlier, from STATE or from the power
+manager, acknowledges it before it restarts, also when hold-up is high as
+the core leaves reset. Firmware written for release 1.2 never acknowledges,
+so after its first abort the block stays in the replay state. An
+acknowledge without an open abort has no effect, so firmware may send one
+before every replay.
+
 Metal-only fixes
 ----------------
 
 Both levels carry banks of spare cells in their base layers (the plan, Spare
 cells), so that a logic fix found after the base masks are released can be
 made in metal alone. Such a fix is an ECO on the released routed database of
-the level. The release's RTL, constraints and layout scripts stay as they
-are, so make can still rebuild that database.
+the level. The base's layout scripts and constraints stay as they are, and
+the RTL that built the base is kept where it differs from the current RTL,
+so make can still rebuild that database.
+
+Release 1.3 made the first such fix, the abort acknowledge, on release
+1.2's routed revisions A and B (``flow/plp_top/abort_ack.eco``, seven spares
+of bank b19 and 20 rerouted nets in each revision). The base is kept as
+follows:
+
+- Release 1.2's version of every RTL file that a fix changed lies under
+  ``base/release-1.2`` at its path under ``rtl/``, and ``make
+  synth-top-base`` synthesizes the top from the RTL with those files in
+  place. That netlist equals release 1.2's, and the layouts of the top are
+  built from it (``build/plp_top``, ``build/plp_top_b``).
+- ``make check-base`` compares the rebuilt final DEF, netlist and SPEF of
+  the slice and both revisions with the sums in
+  ``base/release-1.2/layouts.sha256``, taken from release 1.2's layouts, and
+  the fix runs only after it passed. ``make check-base-probe`` shows it
+  failing on a base with one cell moved.
+- The fixed revisions are built in ``build/plp_top_eco`` and
+  ``build/plp_top_b_eco``, and the hand-off and the own checks take them.
 
 A fix goes through four steps:
 
 1. The RTL change is committed with its reason, as every change after the
-   RTL freeze must be. The changed RTL is synthesized by the release's
-   synthesis script in a build folder of the fix, and that netlist becomes
-   the reference of the fix's equivalence check (``[files] synth`` in its
+   RTL freeze must be. The changed RTL is synthesized as any RTL is (``build/synth/plp_top``), and
+   that netlist becomes the reference of the fix's equivalence check (``[files] synth`` in its
    sign-off configuration), while the RTL checks read the changed RTL.
 2. The netlist change is written by hand as an ECO file, from spares of the
    banks nearest to the logic concerned. Every register and control-unit
@@ -257,7 +296,7 @@ A fix goes through four steps:
 3. The ECO stage (``flow/eco/metal.tcl``) makes the change on the release's
    ``final.odb`` and routes only the nets that the file touches. Two lines
    in ``flow/eco.mk``, ``NAME_LEFS`` set to the level's LEFs and a call of
-   ``eco_level`` as the drills have them, give the fix its own build folder
+   ``eco_level`` as release 1.3's fix has them, give the fix its own build folder
    with database, DEF, netlist, SPEF, GDS and the timing of every corner and
    mode next to the start layout's.
 4. The fix gets its own sign-off configuration. It includes the level's
@@ -302,10 +341,24 @@ nets, so that list is longer than the file's nets. The timing summary
 before and after the fix, and the worst paths through each pin of the
 touched nets.
 
-The drills ``make eco-drill-slice`` and ``make eco-drill-top`` show the whole
-path with an inverter pair from two spare inverters, which changes no
-function, and ``make eco-drill-fails`` adds a new cell, which sign-off's
-frozen check must refuse.
+The spare check (``make check-spares``) takes the change report with
+``--used``: the spares in use must have every pin on a net, the others keep
+every rule, and the reach is measured over the spares left. The spare list
+of the hand-off marks each spare as used or spare.
+
+The next fix
+~~~~~~~~~~~~
+
+The next fix of the top starts from release 1.3's fixed database
+(``build/plp_top_eco/final.odb``) with an ECO file of its own, written
+against release 1.3's netlist, in a new ``eco_level`` of ``flow/eco.mk``.
+Its sign-off keeps its ``[frozen]`` start at release 1.2's ``final.def`` with
+``base_layers``, since the base masks are still release 1.2's, and a
+second configuration may compare it with release 1.3's layout for
+``logic``. The RTL of release 1.3 stays as it is in ``rtl/``, and only the
+files that the next fix changes get a copy under ``base/release-1.3``. Bank
+b19 still holds an inverter, the buffer, both NOR2, the XOR2, the XNOR2 and
+the reset flop, and 489 of the top's 496 spares are unused.
 
 What is not delivered yet
 -------------------------

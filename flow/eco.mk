@@ -20,8 +20,13 @@ $(call layout_step,$1,timing_$3,flow/eco/timing.tcl,$(BUILD_DIR)/$1/final.odb $(
 $(call layout_step,$1,timing_before_$3,flow/eco/timing.tcl,$2/final.odb $2/final.spef $(BUILD_DIR)/$1/reports/eco_pins.txt,$(BUILD_DIR)/$1/reports/before_$3_summary.txt,CORNER=$(firstword $(subst _, ,$3)) SIGNOFF_MODE=$(lastword $(subst _, ,$3)) TIMING_SESSION=before_$3 TIMING_DB=$2/final.odb TIMING_SPEF=$2/final.spef)
 endef
 
-# eco_summary(name)
+# eco_summary(name): the timing table, and every end's slack of the SS and
+# FF sessions in one file, as the flow's stages write it
 define eco_summary
+$(BUILD_DIR)/$1/reports/eco_endpoints.tsv: $(BUILD_DIR)/$1/reports/eco_timing.txt
+	cat $(foreach session,$(filter-out tt_%,$(ECO_SESSIONS)),$(BUILD_DIR)/$1/reports/$(session)_endpoints.tsv) > $$@.new
+	mv $$@.new $$@
+
 $(BUILD_DIR)/$1/reports/eco_timing.txt: $(BUILD_DIR)/$1/reports/eco_changes.txt scripts/eco_timing.py \
     $(foreach session,$(ECO_SESSIONS),$(BUILD_DIR)/$1/reports/$(session)_summary.txt $(BUILD_DIR)/$1/reports/before_$(session)_summary.txt)
 	python3 scripts/eco_timing.py $(BUILD_DIR)/$1/reports $(ECO_SESSIONS) > $$@.new
@@ -107,5 +112,5 @@ $(eval $(call eco_level,plp_top_b_eco,plp_top,$(TOP_B),$(TOP_FIX),$(SLICE)/views
 $(TOP_ECO)/final.odb $(TOP_B_ECO)/final.odb: | check-base
 
 .PHONY: top-eco top-b-eco
-top-eco: $(TOP_ECO)/final.gds $(TOP_ECO)/final.v $(TOP_ECO)/final.spef $(TOP_ECO)/reports/eco_timing.txt
-top-b-eco: $(TOP_B_ECO)/final.gds $(TOP_B_ECO)/final.v $(TOP_B_ECO)/final.spef $(TOP_B_ECO)/reports/eco_timing.txt
+top-eco: $(TOP_ECO)/final.gds $(TOP_ECO)/final.v $(TOP_ECO)/final.spef $(TOP_ECO)/reports/eco_endpoints.tsv
+top-b-eco: $(TOP_B_ECO)/final.gds $(TOP_B_ECO)/final.v $(TOP_B_ECO)/final.spef $(TOP_B_ECO)/reports/eco_endpoints.tsv

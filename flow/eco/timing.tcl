@@ -39,3 +39,17 @@ foreach name $pins {
 }
 close $table
 puts "timing $session, paths of the ECO:\n[string trim [read_file [report_file ${session}_paths.tsv]]]"
+
+# END SLACKS
+# The worst path to every end, setup at SS and hold at FF, in the format of
+# the flow's write_endpoint_slacks, for the correlation with sign-off
+set corner $::env(CORNER)
+if {$corner ne "tt"} {
+  set delay [expr {$corner eq "ff" ? "min" : "max"}]
+  set channel [open [report_file ${session}_endpoints.tsv] w]
+  foreach path [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1] {
+    puts $channel [format "%s\t%s\t%.3f\t%s\t%s" $delay $corner [get_property $path slack] \
+      [get_full_name [get_property $path endpoint]] [get_full_name [get_property $path startpoint]]]
+  }
+  close $channel
+}
