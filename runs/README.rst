@@ -1176,6 +1176,90 @@ each level that it judged.
      - not recorded
      - 16 of 16 pass
      - runs/release-1.2.rst
+   * - stale END_REPLAY race on release 1.2's RTL
+     - plp_top (RTL)
+     - ea97ea1
+     - bench
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not run
+     - not recorded
+     - fails: 197 of 248 phases enter the normal state with every slot empty
+     - runs/abort-ack.rst
+   * - flush and replay model, release 1.2's rule and 1.3's
+     - model
+     - e0514b1
+     - model
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not run
+     - not recorded
+     - fails after 1,839 states with 1.2's rule; passes with 1.3's (17,089,185 states)
+     - runs/abort-ack.rst, doc/models.rst
+   * - abort acknowledge in metal, revision A
+     - plp_top
+     - b0b0ea9
+     - ECO on release 1.2's routed top
+     - +36.8 (flow)
+     - 0.0
+     - +4.9 (flow)
+     - not recorded
+     - 0 / not run
+     - 0 cells added, removed, moved or resized; 20 nets rerouted
+     - done, 7 spares of bank b19
+     - runs/abort-ack.rst
+   * - abort acknowledge in metal, revision B
+     - plp_top_b
+     - b0b0ea9
+     - ECO on release 1.2's routed revision B
+     - +36.4 (flow)
+     - 0.0
+     - +3.8 (flow)
+     - not recorded
+     - 0 / not run
+     - 0 cells added, removed, moved or resized; 20 nets rerouted
+     - done, the same spares
+     - runs/abort-ack.rst
+   * - equivalence of the fixed top, against the new and the old synthesis
+     - plp_top
+     - b0b0ea9
+     - sign-off equiv only
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not run
+     - not recorded
+     - PASS against the changed RTL's netlist, FAIL against release 1.2's
+     - runs/abort-ack.rst
+   * - correlation against the base's ECO stage
+     - plp_top
+     - b0b0ea9
+     - own check
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not run
+     - not recorded
+     - fails: one end 3.1 ps apart; the check now takes the fix's own timing sessions (0.6 ps)
+     - runs/abort-ack.rst
+   * - release 1.3 layouts, whole runs with --record
+     - all four configurations
+     - b0b0ea9
+     - sign-off
+     - +74.2 / +36.3 / +36.6 / +36.6
+     - not recorded
+     - +1.0 / +4.9 / +3.8 / +3.8
+     - not recorded
+     - 0 / pass
+     - 0 cells added, removed, moved or resized in the fix
+     - SIGNOFF PASS at every configuration
+     - runs/abort-ack.rst, runs/signoff.csv
 
 Reading the table:
 
@@ -1195,9 +1279,11 @@ Reading the table:
 - Runs on inputs broken by hand, made to see a check fail once, have no row
   of their own. The record of each check lists them.
 - Rows that point to runs/signoff.csv are whole runs whose figures were
-  recorded there. The file holds the figures of the layouts of release 1.2,
-  from whole runs with ``--record`` of each level and of the two ECO drills,
-  the top's power counting each slice by its own run.
+  recorded there. The file holds the figures of the layouts of release 1.3,
+  from whole runs with ``--record`` of the slice, both revisions of the top
+  and revision B against its own base, the top's power counting each slice
+  by its own run. The lines of release 1.2's ECO drills were taken out when
+  the drills were retired.
 
 Adding a run
 ------------

@@ -12,34 +12,39 @@ the manifest with its two 256x64 SRAMs and the register ring node.
 
 ![Revision A floorplan: four slices with the channels between them, the east column with the two manifest SRAMs, the strips, and the M6 and M7 supply grid](doc/plp_top_floorplan.png)
 
-**Status: signed off, release 1.2.** Release 1.2 is commit `9e5dea3`. In a
-clean clone, where the lock check compares the locked copies, `make signoff`
-ran every level's sign-off with the release bars (`--release`) and gave
-SIGNOFF PASS for the slice and both revisions of the top, and all 16 own
-checks passed; `make handoff` followed (runs/release-1.2.rst). Each level
-now carries banks of spare cells (27 in the slice, 31 at the top), and a
-scripted ECO stage makes a later fix in metal alone with them.
-Release 1.1 (commit `9d20944`, runs/release-1.1.rst) and release 1.0 (commit
-`e9c938e`, runs/release-1.0.rst) stay buildable from their commits. Nothing
-is listed in signoff/pending.
+**Status: signed off, release 1.3.** Release 1.3 makes one functional fix in
+metal alone, on release 1.2's base layers: an END_REPLAY that firmware sent
+before a replay's abort can no longer end the restarted replay. A hold-up now
+opens an abort that only firmware's acknowledge (CONTROL bit 1) closes, and
+END_REPLAY is ignored while it is open (doc/interface.rst, States, Abort
+acknowledge). The top's RTL changed in the register unit alone, and the
+change was made in both revisions with seven spare cells of one bank and 20
+rerouted nets, with no cell added, removed, moved or resized. The slice is
+release 1.2's. runs/abort-ack.rst records the failing case, the change and
+the fix; runs/release-1.3.rst the release run. Nothing is listed in
+signoff/pending.
 
-Release 1.2 places the spares by the plan's rules (Spare cells): every kind
-that a small control fix needs, about 2% of each level's cell area, and a
-spare of every kind within 40 um of every register and control-unit cell.
-Laying them out uncovered four faults of the clock flow, each fixed
-(runs/spare-banks.rst), and the design's delay cells fell from 4,823 to
-3,878. The ECO stage was drilled at both levels (runs/eco-drill.rst).
+Release 1.2 (commit `9e5dea3`, runs/release-1.2.rst), release 1.1 (commit
+`9d20944`) and release 1.0 (commit `e9c938e`) stay buildable from their
+commits. Release 1.2's routed layouts are also rebuilt in every build, as
+the base of the fix, and compared byte for byte with their sums
+(`make check-base`).
 
-RTL freeze: the RTL is frozen at commit `2d68834`. A later RTL change needs a
-reason from a report, a review or a failing test, written in its commit.
+![The east column of revision A after the fix: spare banks in yellow, the seven spares in use in bank b19 in red](doc/plp_top_eco_fix.png)
+
+RTL freeze: the RTL was frozen at commit `2d68834`. Its one change since,
+the abort acknowledge (commit `e0514b1`), gives its reason in its commit: the
+testbench's stale END_REPLAY race failed on release 1.2's RTL in 197 of 248
+phases.
 
 ## Targets and results
 
-Figures come from the release 1.2 run (runs/release-1.2.rst): a clean clone
-of commit `9e5dea3` with an empty build folder, through `make signoff` and
-`make handoff`, whose final DEFs equal the working build's byte for byte. "Bench" is the self-checking testbench
-(twelve runs), "sign-off" the installed `signoff` command, whose main
-figures are kept in runs/signoff.csv.
+Figures come from whole sign-off runs with `--record` of every level in the
+working build on commit `e7f25e0` (runs/signoff.csv, runs/abort-ack.rst) and
+from the own checks on the same layouts; the release run
+(runs/release-1.3.rst) repeats them from a clean clone. "Bench" is the
+self-checking testbench (twelve runs), "sign-off" the installed `signoff`
+command.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -47,27 +52,53 @@ figures are kept in runs/signoff.csv.
 | hold-up to first program beat | at most 10 cycles | 9 cycles | same |
 | empty cycles in a sustained flush | 0 | 0 | same |
 | short budget drops only parity | seeds 0, F+M−1, F+M, F+M+P | as specified | sign-off bench, `test=budget` |
+| an END_REPLAY sent before an abort never ends the replay | interface, Abort acknowledge | 248 of 248 phases of the race (three ring delays) as defined; 197 of them fail on release 1.2's RTL | sign-off bench, `test=replay_holdup` |
 | throughput at FIFO depth 4 and 12 | unchanged | unchanged, 12 of 12 runs at each | `scripts/check_depths.sh` |
-| coverage | 90% lines and branches | passes at both levels | sign-off coverage |
-| mutants | 26 of 30, 14 of 20 control | passes at both levels | sign-off mutants |
-| planned cells | at most 20,000 slice, 26,000 top | 10,021 and 13,055 at synthesis | sign-off size |
+| coverage | 90% lines and branches | passes at both levels (top 99.3% lines, 98.7% branches) | sign-off coverage |
+| mutants | 26 of 30, 14 of 20 control | passes at both levels (top 30 of 30, 19 of 20 control) | sign-off mutants |
+| planned cells | at most 20,000 slice, 26,000 top | 10,021 and 13,011 at synthesis | sign-off size |
+| metal-only fix | no cell added, removed, moved or resized against release 1.2 | 0, 0, 0, 0 in A and B; 20 nets rerouted in each | sign-off frozen (`plp_top`, `plp_top_b_metal`) |
+| release 1.2's base rebuilt | equal to release 1.2's | DEF, netlist and SPEF of all three layouts equal | `make check-base` |
 | die area | at most 19,940, 97,576 (A) and 97,080 (B) um² | 19,939.7, 97,575.2 and 97,077.2 um² | sign-off goals |
 | channels | at most 12 um | 10.15 and 11.84 um | `make check-layout` |
 | SLVT share | at most 32% of cells | 8.3% slice, 3.5% top (A and B) | `make check-layout` |
 | slice setup at SS, hold at FF | ≥ 0 | +74.2 ps, +1.0 ps | sign-off slack |
-| top setup at SS, hold at FF (A, B) | ≥ 0 | +36.9 / +35.8 ps, +4.8 / +3.8 ps | sign-off slack |
-| flat setup at SS, hold at FF (A, B), both modes | ≥ 0 | +40.6 / +39.3 ps, +1.1 / +1.1 ps | `make check-flat` |
+| top setup at SS, hold at FF (A, B) | ≥ 0 | +36.3 / +36.6 ps, +4.9 / +3.8 ps | sign-off slack |
+| flat setup at SS, hold at FF (A, B), both modes | ≥ 0 | +40.6 / +40.7 ps, +1.1 / +1.1 ps | `make check-flat` |
 | port registers about their mean | 25 ps at SS and FF | slice 7.8 / 8.2 ps, flat 13.5 / 12.6 ps (A) and 13.8 / 12.4 ps (B) | `make check-slice-skew`, `make check-flat` |
 | static drop | 0.8% slice, 1.2% top, 2% in all | 0.36% / 0.26% slice at its landings, 0.50% / 0.52% top (VDD / VSS), under 0.9% in all | sign-off ir |
 | DRC, LVS | clean | pass at all levels (the deck runs on a sample of windows) | sign-off drc, lvs |
-| revision B strip | a tenth of the column's free area | 3.726 um, die 730.080 to 726.354 um, south, west and north pins unchanged | sign-off frozen, `make check-layout` |
-| scan | 16 chains a slice, 8 at the top, chain 71 ring-only | all 72 shift their patterns in both revisions | `make check-scan` |
+| revision B strip | a tenth of the column's free area | 3.726 um, die 730.080 to 726.354 um, south, west and north pins unchanged | sign-off frozen (`plp_top_b`), `make check-layout` |
+| scan | 16 chains a slice, 8 at the top, chain 71 ring-only | all 72 shift their patterns in both revisions, the fix's flop on chain 69 | `make check-scan` |
 | no unknown control output after reset | none | none | `make check-reset-x` |
-| spare cells | the plan's kinds, about 2% of the cell area, every register and control-unit cell within 40 um of every kind | 27 banks (432 cells, 1.98%) in the slice and 31 (496 cells, 2.06%) at the top, worst reach 33.05 and 36.69 um, tied, FIXED, unloaded, off every chain, none in revision B's strip | `make check-spares` |
-| hold cells, whole design | (not a target) | 3,878 (4 × 612 slice + 1,430 top), against 4,823 in release 1.1 | `make hold-account` |
-| the ECO's timing against sign-off, worst 100 ends | 3 ps, or a named cause | hold within 1.8 ps (slice) and 0.8 ps (top); setup within 2.5 ps but the slice's outputs (named cause) | `make correlate` |
+| spare cells | the plan's kinds, about 2% of the cell area, every register and control-unit cell within 40 um of every kind | 27 banks (432 cells, 1.98%) in the slice and 31 (496 cells, 2.06%) at the top, 489 of them unused; worst reach of the unused 33.05 and 36.69 um | `make check-spares` |
+| hold cells, whole design | (not a target) | 3,878 (4 × 612 slice + 1,430 top), as in release 1.2 | `make hold-account` |
+| the flow's timing against sign-off, worst 100 ends | 3 ps, or a named cause | hold within 1.8 ps (slice) and 0.2 ps (top); setup within 0.6 ps at the top, and the slice's outputs (named cause) | `make correlate` |
 
-## Releases 1.1 and 1.2 compared
+## Releases 1.2 and 1.3 compared
+
+Sign-off's figures of the top before and after the fix (release 1.2's from
+its recorded runs, 1.3's from the runs above), and the flat check on both.
+The fix adds no cell, so the cell area (3,094.0 um²), the SLVT share (3.5%)
+and the leakage (0.289 mW) are unchanged.
+
+| figure | A, release 1.2 | A, release 1.3 | B, release 1.2 | B, release 1.3 |
+|---|---|---|---|---|
+| setup at SS (ps) | +36.9 | +36.3 | +35.8 | +36.6 |
+| hold at FF (ps) | +4.8 | +4.9 | +3.8 | +3.8 |
+| flat setup at SS / hold at FF (ps) | +40.6 / +1.1 | +40.6 / +1.1 | +39.3 / +1.1 | +40.7 / +1.1 |
+| static drop, VDD / VSS | 0.50% / 0.52% | 0.50% / 0.52% | 0.50% / 0.52% | 0.50% / 0.52% |
+| workload power (mW) | 184.968 | 184.969 | 184.977 | 184.979 |
+| wire length (um) | 858,632 | 858,728 | 859,445 | 859,539 |
+
+Revision A's setup fell by 0.6 ps on the same path as before (`hw_tuser[2]`
+into the budget unit). Its input budget counts from the register nearest the
+mean clock arrival, and the fix's flop, a new sink on the clock tree, moved
+that reference from `u_budget.base[19]` (789.1 ps) to `u_replay.copy[251]`
+(789.7 ps). That is the cost of the change's own cell. Every path through the fix
+keeps at least 323 ps of setup slack at SS and 15 ps of hold at FF.
+
+## Releases 1.1 and 1.2 compared (release 1.2's record)
 
 Sign-off's figures of each level from the release 1.1 and release 1.2
 layouts (the top's own cells, with the slices counted in the workload power
@@ -112,13 +143,17 @@ Closed:
   (doc/design_review.rst), integration notes (doc/integration.rst).
 - Protocol and read-modify-write models (`make model`, doc/models.rst) and
   the Python reference model (model/plp_ref.py, tests/).
-- RTL of both levels at full size, frozen; testbench with twelve runs,
-  passing in Verilator and in the four-state simulator; coverage and mutants
-  in CI.
+- RTL of both levels at full size, frozen, with one change since, the abort
+  acknowledge of release 1.3; testbench with twelve runs, passing in
+  Verilator and in the four-state simulator, with the stale END_REPLAY race
+  and its sweep in `replay_holdup` (`TB_RTL_OVERRIDE=base/release-1.2
+  tb/run.sh replay_holdup` shows release 1.2 failing it); coverage and
+  mutants in CI.
 - Constraints for both levels and modes, sign-off configurations, the layout
   flow of both levels to GDS, revision B as an ECO on revision A's routed
   layout, `make signoff` and `make handoff`.
-- Whole sign-off: SIGNOFF PASS for `plp_slice`, `plp_top` and `plp_top_b`.
+- Whole sign-off: SIGNOFF PASS for `plp_slice`, `plp_top`, `plp_top_b` and
+  `plp_top_b_metal` (revision B against its own base).
   The top's drop is judged with each slice's current drawn at its 377
   landings a rail, the slice's supply pins (runs/top-drop.rst).
 - Hold repair timed as sign-off times it, with per-stage margins from the
@@ -130,18 +165,22 @@ Closed:
   (`make check-layout`), scan shift (`make check-scan`), flat timing and
   port-register skew (`make check-flat`, `make check-slice-skew`), each for
   both revisions where it applies, four-state reset (`make check-reset-x`),
-  throughput at depths 4 and 12 (`scripts/check_depths.sh`) and the
-  correlation of the ECO with sign-off (`make correlate`).
-- Hand-off views of the slice and both revisions (`make handoff`, doc/integration.rst),
-  with each level's list of spares.
+  throughput at depths 4 and 12 (`scripts/check_depths.sh`), the
+  correlation of the flow's timing with sign-off (`make correlate`) and the
+  rebuilt base against release 1.2 (`make check-base`, seen to fail on a
+  moved cell by `make check-base-probe`).
+- Hand-off views of the slice and both fixed revisions (`make handoff`,
+  doc/integration.rst), with each level's list of spares, the fix's written
+  change and its change report, and firmware's new procedure in the
+  integration notes.
 - Spare banks at every level by the plan's rules, placed by a stage of
   their own and checked on the final layouts (`make check-spares`, seen to
-  fail on a removed bank, a floating input, a placed spare and a driven
-  output by `make check-spares-probe`).
-- The metal-only ECO stage (flow/eco/metal.tcl, flow/eco.mk) and its drills
-  on the slice and on revision A, each at SIGNOFF PASS with a frozen table
-  that keeps the base layers, pins and outline, and the same stage told to
-  add a cell failing the frozen check (runs/eco-drill.rst).
+  fail on a removed bank, a floating input, a placed spare, a driven output
+  and a change report that names an open spare by `make check-spares-probe`).
+- The metal-only ECO stage (flow/eco/metal.tcl, flow/eco.mk) and release
+  1.3's fix made with it on both revisions (flow/plp_top/abort_ack.eco,
+  runs/abort-ack.rst). The drills of release 1.2 are retired
+  (runs/eco-drill.rst).
 
 Open, none of them a pending row:
 
@@ -151,62 +190,91 @@ Open, none of them a pending row:
   are estimates, since the SRAMs have typical timing only and the top is
   timed on the slice's models.
 - Three mutants survive the testbench; tb/README.rst (Mutants) gives the
-  argument for each.
+  argument for each. Top 110 (the clear of a pending END_REPLAY held off)
+  is now equal to the design at the ports, since the open abort blocks the
+  END_REPLAY that it let through; the same kind of fault in the new logic
+  (the gate or the set of the open abort held off) is caught by the race.
 - `make check-flat` has not been seen to fail on a doctored slice budget:
   two doctored budget files left flat hold positive, since the ends behind
   the budgeted pins need little delay (runs/slice-budgets.rst). It was seen
   to fail on other doctored inputs.
-- Hold is thin: +1.0 ps in the slice, +1.1 ps flat, +4.8 ps in the top and
+- Hold is thin: +1.0 ps in the slice, +1.1 ps flat, +4.9 ps in the top and
   +3.8 ps in revision B. The correlation check holds the ECO within 1.8 ps
   of sign-off, so the margins are measured, not guessed.
 - Most remaining delay cells sit on the top's input ports, whose minimum
   delay of 0 at the mean clock arrival is locked; about 50 ps of hold there
   comes from the derates on the clock path without reconvergence credit
   (runs/hold-account.rst).
-- The top's setup (+36.9 ps in A, +35.8 ps in B), revision B's hold and the
-  slice's drop on VDD are worse than in release 1.1 (Releases 1.1 and 1.2
-  compared).
+- The top's setup (+36.3 ps in A, +36.6 ps in B), revision B's hold and
+  the slice's drop on VDD are worse than in release 1.1 (Releases 1.1 and
+  1.2 compared). Revision A's setup is 0.6 ps under release 1.2's, from the
+  fix's flop moving the input budgets' reference register (Releases 1.2 and
+  1.3 compared).
 - The slice's clock tree changes with the placement around it, and the
   slice's insertion rose from 272.9 to 293.0 ps at SS with the banks in. A
   sink slew limit that took it back cost the slice 153 more delay cells
   and was not kept (runs/spare-banks.rst).
-- The ECO drills change no function. No real fix has yet been made with
-  the spares.
+- The race is swept with one pulse width (4 cycles) and one ring clock
+  phase for the send. An acknowledge taken while hold-up is high and a
+  hold-up that is high as the core leaves reset are not exercised by the
+  testbench (tb/README.rst). The flush and replay model bounds its events,
+  so a replay aborted after a passed image is not followed by a second pass
+  (doc/models.rst).
+- `make sim` builds the four-state run from rtl/ alone; the run of
+  `replay_holdup` on the changed RTL in the four-state simulator was made
+  with its own file list before the change was committed.
+- Neither fallback of the ECO stage has run: the second route after a
+  DRT-1231 stop and the second route when violations remain.
+- Firmware written for release 1.2 never acknowledges an abort, so with it
+  the block stays in the replay state after its first abort (integration
+  notes, Firmware after an abort).
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is commit `9e5dea3`. From a clean clone with an empty build
-folder, in a folder where the lock check compares the locked copies, `make
-signoff` took 43 minutes on 8 threads and `make handoff` 28 seconds
-(runs/release-1.2.rst). Every level's sign-off ran with the release bars.
+Release 1.3 is the layout of release 1.2 with the abort acknowledge made in
+metal. `make signoff` rebuilds release 1.2's layouts from its netlists,
+compares them with their sums, applies the fix to both revisions and runs
+every level's sign-off with the release bars and every own check; `make
+handoff` then writes the views. runs/release-1.3.rst records the run from a
+clean clone.
 
-- Signed off: `plp_slice`, `plp_top` (revision A) and `plp_top_b`
-  (revision B), each SIGNOFF PASS with `--release`, and all 16 own checks.
-- The ECO drills (`plp_slice_drill`, `plp_top_drill`) gave SIGNOFF PASS in
-  the working build on the same layouts, and the stage told to add a cell
-  failed the frozen check (runs/eco-drill.rst).
+- Signed off: `plp_slice` (release 1.2's layout), `plp_top` (revision A,
+  with a frozen table against release 1.2's revision A that keeps the base
+  layers, pins and outline), `plp_top_b` (against release 1.3's revision A:
+  logic, pins and pin order but the power manager's) and `plp_top_b_metal`
+  (against release 1.2's revision B: base layers, pins, outline).
+- The fix: 0 cells added, removed, moved or resized in either revision, 20
+  nets rerouted in each (sign-off frozen).
 - Open: no pending row. The items under Open above are unchecked,
   estimated or listed misses, not failed sign-off checks.
 
-| level | banks | spare cells | spare area (um²) | share of the cell area | worst reach (um) |
-|---|---|---|---|---|---|
-| plp_slice | 27 | 432 | 55.5 | 1.98% | 33.05 |
-| plp_top (A and B) | 31 | 496 | 63.7 | 2.06% | 36.69 |
+Spares after the fix (`make check-spares`; the reach is measured over the
+unused spares):
+
+| level | banks | spare cells | in use | spare area (um²) | share of the cell area | worst reach (um) |
+|---|---|---|---|---|---|---|
+| plp_slice | 27 | 432 | 0 | 55.5 | 1.98% | 33.05 |
+| plp_top (A and B) | 31 | 496 | 7 (bank b19) | 63.7 | 2.06% | 36.69 |
 
 Each bank holds two inverters, a buffer, two NAND2, two NOR2, an AOI21, an
 OAI21, an AO22 as a mux, an XOR2, an XNOR2, a scan flop, a flop with reset
-and a tie cell of each level, all LVT. The hand-off lists every spare of
-each level (`LEVEL_spares.tsv`).
+and a tie cell of each level, all LVT. The fix uses bank b19's scan flop,
+both NAND2, one inverter, the AOI21, the OAI21 and the AO22. The hand-off
+lists every spare of each level and marks those in use (`LEVEL_spares.tsv`).
 
 Hand-off: run `make signoff`, then `make handoff`, from a clean checkout.
 build/handoff/ then holds one folder a level (GDS, abstract LEF, Liberty at
 SS, TT and FF, netlist, SPEF, SDC of each mode, the pin order, the spares,
-and a list of the files with their checksums and the commit). The
-integration notes give the state of each view and how a metal-only fix is
-made.
+for the top the fix's written change and change report, and a list of the
+files with their checksums and the commit). The integration notes give the
+state of each view, firmware's procedure after an abort and how the next
+metal-only fix is taken.
 
 ## Earlier releases
 
+- Release 1.2 is commit `9e5dea3` (runs/release-1.2.rst): SIGNOFF PASS at
+  every level and 16 of 16 own checks, with spare banks at every level and
+  3,878 delay cells. Its routed layouts are the base of release 1.3.
 - Release 1.1 is commit `9d20944` (runs/release-1.1.rst): SIGNOFF PASS at
   every level and 14 of 14 own checks, with 4,823 delay cells and no spare
   cells.
@@ -227,24 +295,25 @@ Other targets:
 
 | target | does |
 |---|---|
-| `make synth` | synthesis of both levels (build/synth/) |
+| `make synth` | synthesis of both levels, and of the top from release 1.2's RTL, the base of the fix (build/synth/) |
 | `make place` | both levels through placement, a database a stage |
 | `make slice` | the slice to GDS, with its views for the top |
 | `make top` | the top to GDS with the slice merged |
 | `make top-b` | revision B from revision A's routed layout, to GDS |
-| `make signoff` | both levels and revision B from a clean checkout to GDS, the whole sign-off of each and every own check (scripts/signoff.sh); it fails unless every level gives SIGNOFF PASS |
+| `make top-eco`, `make top-b-eco` | release 1.3's fix on both revisions (build/plp_top_eco, build/plp_top_b_eco), after `make check-base` |
+| `make check-base`, `make check-base-probe` | the rebuilt release 1.2 layouts against their sums, and the check's failing probe |
+| `make signoff` | both levels and revision B from a clean checkout to GDS, the fix on both revisions, the whole sign-off of each and every own check (scripts/signoff.sh); it fails unless every level gives SIGNOFF PASS |
 | `make handoff` | the hand-off views of every level under build/handoff/ |
 | `make feed-points` | the slice's landings from the top's layout (signoff/plp_slice.feed.toml) |
 | `make slice-budgets` | the slice's hold budgets from both revisions' routed tops (constraints/plp_slice.budgets.tcl, signoff/plp_slice.budgets.toml); `make slice-budget-report` compares the committed ones |
 | `make hold-account` | the delay cells of each level by stage and class of end |
-| `make correlate` | the ECO's timing against sign-off's (needs sign-off's slack runs) |
+| `make correlate` | the flow's last timing of each judged layout against sign-off's (needs sign-off's slack runs) |
 | `make check-spares`, `make check-spares-probe` | the spare banks of the slice and both revisions, and the check's failing probes |
-| `make eco-drill-slice`, `make eco-drill-top`, `make eco-drill-fails` | the metal-only ECO stage on the routed slice and revision A with the drills' ECO files, and the stage told to add a cell; sign-off of each with `signoff/plp_slice_drill.toml` and `signoff/plp_top_drill.toml` |
 | `make pictures pictures-routed` | the layout pictures in doc/ |
 | `make model` | the two Murphi models (needs the Debian package rumur; not in CI) |
-| `tb/run.sh [TEST]` | the testbench in Verilator |
+| `tb/run.sh [TEST]` | the testbench in Verilator (`TB_RTL_OVERRIDE=base/release-1.2` for release 1.2's RTL) |
 | `make sim` | the testbench in the four-state simulator |
-| `make check-landings`, `check-layout`, `check-scan`, `check-flat`, `check-slice-skew`, `check-reset-x`, `scripts/check_depths.sh` | own checks; `TOP_LEVEL=plp_top_b` runs the layout, scan and flat checks on revision B |
+| `make check-landings`, `check-layout`, `check-scan`, `check-flat`, `check-slice-skew`, `check-reset-x`, `scripts/check_depths.sh` | own checks on the fixed layouts; `TOP_LEVEL=plp_top_b_eco` runs the layout, scan and flat checks on revision B |
 
 Results go to build/, which may be a link to a folder elsewhere. A layout
 stage runs again when the content of one of its inputs changes. Layout runs
@@ -267,6 +336,7 @@ Python 3.11 with pytest, and the ASAP7 platform of OpenROAD-flow-scripts
 | constraints/ | SDC of both levels, by clock and interface |
 | flow/ | layout scripts per level and stage, and the hand-off views |
 | signoff/ | sign-off configurations, the specification's locked limits, the slice's landings, pending misses |
+| base/ | release 1.2's RTL files that later fixes changed, and the sums of its routed layouts |
 | designs/ | design descriptions for sign-off |
 | doc/ | specification, interface, review, integration notes, layout pictures |
 | runs/ | run records and the table of runs (runs/README.rst), with excerpts of the sign-off reports |
