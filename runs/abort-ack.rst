@@ -14,7 +14,7 @@ The failing case
 ----------------
 
 The testbench's ``replay_holdup`` run gained a case and a sweep (commit
-``ea97ea1``, tb/README.rst). Each phase replays fragment 0, sends END_REPLAY,
+``ea97ea1``, Testbench, Runs). Each phase replays fragment 0, sends END_REPLAY,
 raises ``pm_holdup`` for four cycles and lets it fall k cycles after the
 send. The ring's delivery delay (before the first flit) is 0, 20 or 50 ns.
 Run on release 1.2's RTL::
@@ -45,7 +45,7 @@ Run on release 1.2's RTL::
 197 of 248 phases entered the normal state with every slot empty. The
 protocol model found the same with release 1.2's rule: its new check
 (normal state only with the latest replay whole) failed after 1,839 states,
-on an END_REPLAY in flight across an abort (doc/models.rst, counterexample 9).
+on an END_REPLAY in flight across an abort (Protocol models, counterexample 9).
 
 The change
 ----------
@@ -61,7 +61,7 @@ change is one register and its next state in ``rtl/top/plp_top_regs.sv``
 gives the release 1.3 column above, and ``make model`` passes (17,089,185
 states, 98 s).
 
-Mutants applied by hand to the changed RTL (tb/README.rst, Mutants):
+Mutants applied by hand to the changed RTL (Testbench, Mutants):
 
 - top 110's mutant (``rst || abort`` stuck at 0 where ``end_pending`` is
   cleared) is caught by no run. An END_REPLAY reaches ``end_pending`` only

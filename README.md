@@ -16,7 +16,7 @@ the manifest with its two 256x64 SRAMs and the register ring node.
 metal alone, on release 1.2's base layers: an END_REPLAY that firmware sent
 before a replay's abort can no longer end the restarted replay. A hold-up now
 opens an abort that only firmware's acknowledge (CONTROL bit 1) closes, and
-END_REPLAY is ignored while it is open (doc/interface.rst, States, Abort
+END_REPLAY is ignored while it is open (Boxer-PLP interface, States, Abort
 acknowledge). The top's RTL changed in the register unit alone, and the
 change was made in both revisions with seven spare cells of one bank and 20
 rerouted nets, with no cell added, removed, moved or resized. The slice is
@@ -217,9 +217,9 @@ Open, none of them a pending row:
 - The race is swept with one pulse width (4 cycles) and one ring clock
   phase for the send. An acknowledge taken while hold-up is high and a
   hold-up that is high as the core leaves reset are not exercised by the
-  testbench (tb/README.rst). The flush and replay model bounds its events,
+  testbench (Testbench). The flush and replay model bounds its events,
   so a replay aborted after a passed image is not followed by a second pass
-  (doc/models.rst).
+  (Protocol models).
 - `make sim` builds the four-state run from rtl/ alone; the run of
   `replay_holdup` on the changed RTL in the four-state simulator was made
   with its own file list before the change was committed.
