@@ -245,7 +245,9 @@ ci:
 # SIGN-OFF
 # Both levels and revision B from synthesis to GDS, the top's fix on both
 # revisions, the whole sign-off run of each and the own checks of the routed
-# layouts (scripts/signoff.sh).
+# layouts (scripts/signoff.sh). The top's sign-off compares the fixed layout
+# with the top synthesized from the current RTL, which no layout is built
+# from, so that netlist is made here.
 .PHONY: signoff check-layout
 
 # The checks take revision A after its fix; TOP_LEVEL=plp_top_b_eco checks
@@ -255,7 +257,7 @@ TOP_LEVEL ?= plp_top_eco
 check-layout: $(SLICE)/final.def $(TOP_ECO)/final.def $(BUILD_DIR)/$(TOP_LEVEL)/final.def
 	python3 scripts/check_floorplan.py $(BUILD_DIR) --stage final --levels plp_slice,$(TOP_LEVEL) --slice-netlist $(plp_slice_NETLIST)
 
-signoff: slice top top-b top-eco top-b-eco
+signoff: synth-top slice top top-b top-eco top-b-eco
 	scripts/signoff.sh
 
 # SPARE CELLS
