@@ -1260,6 +1260,30 @@ each level that it judged.
      - 0 cells added, removed, moved or resized in the fix
      - SIGNOFF PASS at every configuration
      - runs/abort-ack.rst, runs/signoff.csv
+   * - release 1.3, first make signoff from a clean clone
+     - all
+     - 7cba815
+     - sign-off
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded / pass
+     - layouts equal the working build's
+     - slice SIGNOFF PASS and 16 of 16 own checks; the three top configurations FAIL (reference netlist not built)
+     - runs/release-1.3.rst
+   * - release 1.3, the top's configurations again after the fix of the target
+     - plp_top, plp_top_b, plp_top_b_metal
+     - 5d8bb9e
+     - sign-off
+     - +36.3 / +36.6 / +36.6
+     - not recorded
+     - +4.9 / +3.8 / +3.8
+     - not recorded
+     - not recorded / pass
+     - 0 cells added, removed, moved or resized in the fix
+     - SIGNOFF PASS (--release) at each
+     - runs/release-1.3.rst
 
 Reading the table:
 

@@ -21,8 +21,10 @@ acknowledge). The top's RTL changed in the register unit alone, and the
 change was made in both revisions with seven spare cells of one bank and 20
 rerouted nets, with no cell added, removed, moved or resized. The slice is
 release 1.2's. runs/abort-ack.rst records the failing case, the change and
-the fix; runs/release-1.3.rst the release run. Nothing is listed in
-signoff/pending.
+the fix. Release 1.3 is commit `5d8bb9e`: from a clean clone, its sign-off
+gave SIGNOFF PASS with `--release` at the slice, both revisions of the top
+and revision B against its own base, and all 16 own checks passed
+(runs/release-1.3.rst). Nothing is listed in signoff/pending.
 
 Release 1.2 (commit `9e5dea3`, runs/release-1.2.rst), release 1.1 (commit
 `9d20944`) and release 1.0 (commit `e9c938e`) stay buildable from their
@@ -40,9 +42,10 @@ phases.
 ## Targets and results
 
 Figures come from whole sign-off runs with `--record` of every level in the
-working build on commit `e7f25e0` (runs/signoff.csv, runs/abort-ack.rst) and
-from the own checks on the same layouts; the release run
-(runs/release-1.3.rst) repeats them from a clean clone. "Bench" is the
+working build on commit `b0b0ea9` (runs/signoff.csv, runs/abort-ack.rst) and
+from the own checks on the same layouts. The release run of commit `5d8bb9e`
+(runs/release-1.3.rst) built the same layouts byte for byte from a clean
+clone and gave the same figures. "Bench" is the
 self-checking testbench (twelve runs), "sign-off" the installed `signoff`
 command.
 
@@ -231,8 +234,8 @@ Open, none of them a pending row:
 
 ## Release 1.3
 
-Release 1.3 is the layout of release 1.2 with the abort acknowledge made in
-metal. `make signoff` rebuilds release 1.2's layouts from its netlists,
+Release 1.3 is commit `5d8bb9e`, the layout of release 1.2 with the abort
+acknowledge made in metal. `make signoff` rebuilds release 1.2's layouts from its netlists,
 compares them with their sums, applies the fix to both revisions and runs
 every level's sign-off with the release bars and every own check; `make
 handoff` then writes the views. runs/release-1.3.rst records the run from a
