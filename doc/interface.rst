@@ -183,7 +183,9 @@ Ports of plp_top
 
 Every output is driven by a register. ``pm_holdup``, ``rst_n`` and
 ``ring_rst_n`` pass two-flop synchronizers; every other input is sampled by
-a register in its own clock domain.
+a register in its own clock domain. A ``pm_holdup`` pulse must stay high for
+at least two ``clk`` cycles to be seen by the core. A shorter one may be
+missed.
 
 Slots and memories
 ------------------
@@ -691,7 +693,8 @@ top's flops and the slices' flops through the same number of register stages.
 - Ring reset alone: the ring registers return to their reset values, an open
   request is dropped without a reply, and ``ring_out_valid`` is low. The
   core goes on; its cost copies take the reset values for the next flush.
-  Either reset clears both halves of the crossing.
+  An open abort stays open, since only an acknowledge or a core reset closes
+  it. Either reset clears both halves of the crossing.
 - No port accepts a transfer while the logic behind it is in reset. Flits on
   ``ring_in`` are taken from the third ``ring_clk`` edge after ``ring_rst_n``
   rises. ``rp_tready`` rises at most six cycles after ``rst_n`` rises, and the
