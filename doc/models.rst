@@ -26,9 +26,9 @@ Results
      - time
      - verdict
    * - ``plp_protocol.m``
-     - 17,089,185
-     - 53,679,423
-     - 98 s
+     - 17,172,793
+     - 53,872,499
+     - 94 s
      - no error, no deadlock
    * - ``plp_rmw.m``
      - 61,667
@@ -58,6 +58,8 @@ smallest at which the requests collide:
 - a budget of one unit per image, with seeds 0 to 3
 - at most six environment events in a run: up to three host beats, six
   replay beats, two hold-ups, two die busy pulses and one core reset
+- three more replay beats (one image) for a replay that firmware restarts
+  after an abort has emptied a passed image
 
 The environment can raise ``pm_holdup`` in the replay and normal states,
 pulse ``die_busy`` during a flush, and reset the core at any time. Firmware
@@ -102,9 +104,25 @@ The model checks:
   until the run is quiescent outside a flush, so every flush ends in the done
   state
 
-Two cover statements must each be reached, or the run fails: an END_REPLAY
-dropped by an open abort with the hold-up low, and a replay that enters the
-normal state after an acknowledge has closed an abort.
+Three cover statements must each be reached, or the run fails:
+
+- an END_REPLAY dropped by an open abort with the hold-up low
+- a replay that enters the normal state after an acknowledge has closed an
+  abort
+- a replay that firmware restarted after an abort emptied a passed image,
+  in which an image passes again before it enters the normal state with a
+  valid slot
+
+The first pass of such a run takes at least four events (three beats and the
+hold-up), so with the six events alone its restart would have room for two
+beats and could never pass an image. Its beats are therefore counted apart,
+up to one image, and the beats after that come out of the six events again.
+The restart budget added 83,608 states to the run. With it set to zero, the
+third cover is not hit (17,091,774 states, 89 s). With release 1.2's rule,
+in which END_REPLAY is taken whenever the hold-up is low, the check that the
+normal state holds only a whole replay fails after about 1,000 to 2,200
+states at four threads (19,461 at one thread). The count varies from run to
+run with the threads.
 
 To keep the run under five minutes, the model leaves out:
 
@@ -127,13 +145,14 @@ To keep the run under five minutes, the model leaves out:
 - some input choices: host XOR data is always 1; a firmware header names a
   slot in lane 0, and lane 1 names the same slot, no slot, or the next slot; a
   stale beat taken as a header has equal copies or names no slot in lane 1
-- runs with more than six environment events; ``pm_holdup`` counts as used
-  once the normal state samples it, and ``die_busy`` only moves in a flush.
-  Ring requests are not counted. A run that aborts a passed image has room
-  for two more beats only, so its restarted replay cannot pass an image
-  again. With a hold-up in the replay state left out of the count, the
-  model explored 30,981,369 states in 177 s at four threads, against 98 s
-  as checked in, so the bound stays.
+- runs with more than six environment events, apart from the restart
+  budget above. ``pm_holdup`` counts as used once the normal state samples
+  it, and ``die_busy`` only moves in a flush. Ring requests are not counted.
+  Leaving a hold-up in the replay state out of the count would also let a
+  restarted replay pass an image, but the model then explored 30,981,369
+  states in 177 s at four threads, because every run with a hold-up in the
+  replay state gains an event. A restarted replay can pass only one image, and the testbench's
+  ``replay_holdup`` run covers longer restarts (Testbench, Runs).
 
 Read-modify-write model
 -----------------------

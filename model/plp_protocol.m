@@ -14,6 +14,7 @@ const
   MAX_BUSY: 2;
   MAX_SEED: 3;              -- one budget unit for every image
   MAX_EVENTS: 6;            -- host, replay, hold-up, busy and reset events in one run
+  MAX_RESTART_BEATS: 3;     -- one image in the replay restarted after a passed image was aborted
 
 type
   slot_t: 0..2;
@@ -33,6 +34,7 @@ type
   kind_t: enum {K_HEADER, K_PAYLOAD, K_TRAILER};
   stage_t: enum {PAY, CRC_WAIT, TRAILER_READY};
   firmware_t: enum {FW_IMAGES, FW_END_REPLAY, FW_READ_STATE, FW_ABORT_ACK, FW_DONE};
+  restart_t: enum {NO_RESTART, PASS_LOST, RESTARTED, PASSED_AGAIN};
 
   data_t: array [lane_t] of bit_t;
   copies_t: array [lane_t] of copy_t;
@@ -136,12 +138,14 @@ var
   started_any: boolean;
   aborted: boolean;         -- an abort emptied the core since firmware last started its replay
   acknowledged: boolean;    -- an ABORT_ACK closed an open abort in this replay
+  restart: restart_t;       -- an abort that emptied a passed image, and the replay after it
   host_beats: 0..MAX_HOST_BEATS;
   replay_beats: 0..MAX_REPLAY_BEATS;
   holdups: 0..MAX_HOLDUPS;
   resets: 0..MAX_RESETS;
   busy_events: 0..MAX_BUSY;
   events: 0..MAX_EVENTS;
+  restart_beats: 0..MAX_RESTART_BEATS;
 
 -- HELPERS
 function sram_of(s: slot_t): sram_t;
@@ -199,6 +203,30 @@ begin
     endif;
   endfor;
   return false;
+end;
+
+-- The replay that firmware restarts after an abort of a passed image takes its
+-- beats from a budget of its own. Otherwise it has room for only two beats and
+-- could never pass an image again.
+function restarted_after_pass(): boolean;
+begin
+  return restart = RESTARTED | restart = PASSED_AGAIN;
+end;
+
+function replay_beat_room(): boolean;
+begin
+  if restarted_after_pass() & restart_beats < MAX_RESTART_BEATS then return true; endif;
+  return replay_beats < MAX_REPLAY_BEATS & events < MAX_EVENTS;
+end;
+
+procedure count_replay_beat();
+begin
+  if restarted_after_pass() & restart_beats < MAX_RESTART_BEATS then
+    restart_beats := restart_beats + 1;
+  else
+    replay_beats := replay_beats + 1;
+    events := events + 1;
+  endif;
 end;
 
 -- Content whose expected value is unknown is never compared, so it is dropped
@@ -517,6 +545,7 @@ begin
   abort_open := holdup;
   aborted := false;
   acknowledged := false;
+  restart := NO_RESTART;
 end;
 
 -- FIRMWARE ON THE RING
@@ -557,10 +586,12 @@ begin
     if position != 0 then
       fail_replay_image();
     endif;
+    cover "restarted replay passes an image again" restart = PASSED_AGAIN & exists s: slot_t do valid[s] endexists;
     state := NORMAL;
     undefine lane_slot;
     firmware_next := K_HEADER;
     acknowledged := false;
+    restart := NO_RESTART;
 
     -- The STATE read after the reply finds the normal, flush or done state.
     firmware := FW_DONE;
@@ -580,6 +611,9 @@ begin
   endif;
 
   -- On the reply firmware sends every image again from the first.
+  if restart = PASS_LOST then
+    restart := RESTARTED;
+  endif;
   firmware := FW_IMAGES;
   firmware_next := K_HEADER;
   aborted := false;
@@ -588,7 +622,7 @@ end;
 -- FIRMWARE ON THE REPLAY STREAM
 ruleset c0: copy_t; c1: copy_t do
   rule "firmware presents a header"
-    state = REPLAY & firmware = FW_IMAGES & !wire_valid & firmware_next = K_HEADER & replay_beats < MAX_REPLAY_BEATS & events < MAX_EVENTS
+    state = REPLAY & firmware = FW_IMAGES & !wire_valid & firmware_next = K_HEADER & replay_beat_room()
     & c0 != NO_SLOT & (c1 = c0 | c1 = NO_SLOT | c1 = (c0 + 1) % 3)
   ==>
   begin
@@ -599,14 +633,13 @@ ruleset c0: copy_t; c1: copy_t do
     undefine wire.data;
     undefine wire.crc_good;
     firmware_next := K_PAYLOAD;
-    replay_beats := replay_beats + 1;
-    events := events + 1;
+    count_replay_beat();
   end;
 endruleset;
 
 ruleset v0: bit_t do
   rule "firmware presents a payload beat"
-    state = REPLAY & firmware = FW_IMAGES & !wire_valid & firmware_next = K_PAYLOAD & replay_beats < MAX_REPLAY_BEATS & events < MAX_EVENTS
+    state = REPLAY & firmware = FW_IMAGES & !wire_valid & firmware_next = K_PAYLOAD & replay_beat_room()
   ==>
   begin
     wire_valid := true;
@@ -616,14 +649,13 @@ ruleset v0: bit_t do
     wire.data[1] := v0;
     undefine wire.crc_good;
     firmware_next := K_TRAILER;
-    replay_beats := replay_beats + 1;
-    events := events + 1;
+    count_replay_beat();
   end;
 endruleset;
 
 ruleset good: boolean do
   rule "firmware presents a trailer"
-    state = REPLAY & firmware = FW_IMAGES & !wire_valid & firmware_next = K_TRAILER & replay_beats < MAX_REPLAY_BEATS & events < MAX_EVENTS
+    state = REPLAY & firmware = FW_IMAGES & !wire_valid & firmware_next = K_TRAILER & replay_beat_room()
   ==>
   begin
     wire_valid := true;
@@ -632,8 +664,7 @@ ruleset good: boolean do
     undefine wire.data;
     wire.crc_good := good;
     firmware_next := K_HEADER;
-    replay_beats := replay_beats + 1;
-    events := events + 1;
+    count_replay_beat();
   end;
 endruleset;
 
@@ -692,6 +723,9 @@ ruleset g0: copy_t; g1: copy_t do
           valid[named[0]] := true;
           open[named[0]] := false;
           expected[named[0]] := image_data;
+          if restart = RESTARTED then
+            restart := PASSED_AGAIN;
+          endif;
           end_replay_image();
         else
           fail_replay_image();
@@ -718,6 +752,9 @@ rule "hold-up sampled in replay"
   state = REPLAY & holdup & (position != 0 | replay_count != 0 | exists s: slot_t do valid[s] endexists)
 ==>
 begin
+  if exists s: slot_t do valid[s] endexists then
+    restart := PASS_LOST;
+  endif;
   abandon_core();
   aborted := true;
 end;
@@ -1018,12 +1055,14 @@ begin
   started_any := false;
   aborted := false;
   acknowledged := false;
+  restart := NO_RESTART;
   host_beats := 0;
   replay_beats := 0;
   holdups := 0;
   resets := 0;
   busy_events := 0;
   events := 0;
+  restart_beats := 0;
 end;
 
 -- INVARIANTS
