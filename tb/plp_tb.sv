@@ -13,6 +13,7 @@ module plp_tb;
   localparam int          OPEN_COUNT_MAX = 256;
   localparam int          FLUSH_CYCLES_MAX = 1699;   // under 1,700
   localparam int          HOLDUP_CYCLES_MAX = 10;
+  localparam int          HOLDUP_PULSE_MIN = 2;
 
   // The interface gives no upper bound on how long an accepted host beat may stay unwritten.
   // Within this many cycles of its acceptance, a payload of its SRAM may wait without a fault.
@@ -63,10 +64,20 @@ module plp_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
-  // The ring clock is offset by 0.3 ns so that no ring edge meets a core edge.
+  // The ring clock is offset by 0.3 ns so that no ring edge meets a core edge. The race sweep moves its
+  // phase by stretching one low half.
+  real ring_stretch_ns = 0.0;
+
   initial begin
     #0.3;
-    forever #5.0 ring_clk = ~ring_clk;
+    forever begin
+      #5.0 ring_clk = 1'b1;
+      #5.0 ring_clk = 1'b0;
+      if (ring_stretch_ns > 0.0) begin
+        #(ring_stretch_ns);
+        ring_stretch_ns = 0.0;
+      end
+    end
   end
 
   always @(posedge clk)
@@ -157,9 +168,12 @@ module plp_tb;
     $display("note cycle %0d: %s", cycle, message);
   endfunction
 
+  // The race sweeps of replay_holdup take about 6 ms.
   initial begin
-    #(1500000.0);
-    fail("watchdog: the run did not finish within 1.5 ms");
+    real limit_ns;
+    limit_ns = selected("replay_holdup") ? 12000000.0 : 1500000.0;
+    #(limit_ns);
+    fail($sformatf("watchdog: the run did not finish within %0.1f ms", limit_ns / 1000000.0));
     $fatal(1, "watchdog");
   end
 
@@ -1061,6 +1075,8 @@ module plp_tb;
   // While END_REPLAY races a hold-up pulse, the bench cannot tell in advance whether the hold-up finds the
   // block in the normal state. pm_flushing rising decides it, and the flush is then checked from edge 1 on.
   localparam int RACE_PULSE  = 4;        // cycles of pm_holdup high
+  localparam int RACE_LONG   = 256;
+  localparam int RACE_GAP    = 8;        // low cycles between two pulses
   localparam int RACE_DECIDE = 6;        // pm_flushing has risen by edge 7 if a flush started
 
   bit  race_watch = 0;
@@ -2063,11 +2079,44 @@ module plp_tb;
     run_flush(24'hFFFFFF, 1000);
 
     // END_REPLAY sent before a short hold-up pulse and put on ring_in 35 cycles after it falls
-    race_phase(50, 12, 1, outcome);
+    race_phase(50, 12, RACE_PULSE, 0, 1, outcome);
     if (outcome != "A")
       fail($sformatf("race case: outcome %c, expected the abort and the restart", outcome));
     race_sweep();
     abort_commands();
+    acknowledge_in_holdup();
+    race_grid();
+  endtask
+
+  // An acknowledge that the core takes while the synchronized hold-up is high leaves the abort open.
+  task automatic acknowledge_in_holdup();
+    bit good;
+    core_reset_pulse();
+    race_images(0);
+    replay_wait_idle(1000);
+    holdup_rise();
+    wait_cycles(8);
+    ring_write(REG_CONTROL, 16'h0002);
+    ring_expect(REG_STATE, 16'h0004, "STATE after ABORT_ACK during hold-up");
+    if (pm_holdup !== 1'b1)
+      fail("bench: hold-up fell before the acknowledge's reply");
+    holdup_fall();
+    wait_cycles(20);
+    ring_expect(REG_SLOT_VALID, 16'h0000, "SLOT_VALID after an ABORT_ACK during hold-up");
+    control_dropped(16'h0001, "STATE after END_REPLAY behind an ABORT_ACK taken during hold-up", good);
+    if (!good)
+      return;
+    race_images(0);
+    replay_wait_idle(1000);
+    control_dropped(16'h0001, "STATE after a replay and END_REPLAY behind an ABORT_ACK taken during hold-up", good);
+    if (!good)
+      return;
+    abort_acknowledge();
+    race_images(0);
+    replay_wait_idle(1000);
+    end_replay();
+    ring_expect(REG_STATE, 16'h0001, "STATE after the acknowledge that followed the fall");
+    ring_expect(REG_SLOT_VALID, 16'h0001, "SLOT_VALID after the acknowledge that followed the fall");
   endtask
 
   // ABORT_ACK with no abort open, END_REPLAY with the abort open, and both in one write.
@@ -2139,23 +2188,33 @@ module plp_tb;
 
   // Firmware sends END_REPLAY for a complete replay at edge S, one ring cycle after a falling ring_clk edge,
   // and its first flit goes on ring_in at the first falling ring_clk edge delay_ns or more after that.
-  // pm_holdup is high for RACE_PULSE cycles and low again from edge S + offset.
-  task automatic race_phase(input int delay_ns, input int offset, input bit full, output byte outcome);
+  // pm_holdup is high for width cycles and low again from edge S + offset. With a gap, a first pulse of the
+  // same width falls gap cycles before that one rises.
+  task automatic race_phase(input int delay_ns, input int offset, input int width, input int gap, input bit full,
+                            output byte outcome);
     logic [1:0]  status;
     logic [15:0] data;
     logic [15:0] valid;
     int          send;
+    int          span;
+    int          lead;
     int          failures;
     string       label;
-    label = $sformatf("race at delay %0d ns, fall at send + %0d", delay_ns, offset);
+    label = $sformatf("race at delay %0d ns, pulse %0d, gap %0d, fall at send + %0d", delay_ns, width, gap, offset);
+    if (width == RACE_PULSE && gap == 0)
+      label = $sformatf("race at delay %0d ns, fall at send + %0d", delay_ns, offset);
     failures = fail_count;
     core_reset_pulse();
     race_images(full);
     replay_wait_idle(2000);
     budget_value = 24'hFFFFFF;
+    span = gap > 0 ? 2 * width + gap : width;
+    lead = 8;
+    while (offset - span - 1 + lead < 0)
+      lead += 8;
     @(negedge ring_clk);
     sync();
-    send = cycle + 8;
+    send = cycle + lead;
     fork
       begin
         while (cycle < send)
@@ -2168,7 +2227,7 @@ module plp_tb;
           fail($sformatf("%s: END_REPLAY reply with status %0d data %h", label, status, data));
       end
       begin
-        while (cycle < send + offset - RACE_PULSE - 1)
+        while (cycle < send + offset - span - 1)
           sync();
         pm_holdup = 1'b1;
         abort_open = 1;
@@ -2176,9 +2235,21 @@ module plp_tb;
         race_edge1 = cycle + 1;
         replay_holdup_edge1 = race_edge1;
         race_watch = 1;
-        wait_cycles(RACE_PULSE);
+        wait_cycles(width);
         pm_holdup = 1'b0;
         replay_holdup = 0;
+        if (gap > 0) begin
+          wait_cycles(gap);
+          pm_holdup = 1'b1;
+          abort_open = 1;
+          if (state == ST_REPLAY) begin
+            replay_holdup = 1;
+            replay_holdup_edge1 = cycle + 1;
+          end
+          wait_cycles(width);
+          pm_holdup = 1'b0;
+          replay_holdup = 0;
+        end
       end
     join
     while (race_watch)
@@ -2215,12 +2286,25 @@ module plp_tb;
       outcome = "X";
   endtask
 
+  // One line of the sweep: the fall moves one core cycle at a time from send + first to send + last.
+  task automatic race_line(input int delay_ns, input int width, input int gap,
+                           input int first, input int last, inout string pattern, inout bit flushed,
+                           inout bit aborted);
+    byte outcome;
+    /*verilator unroll_disable*/
+    for (int offset = first; offset <= last; offset++) begin
+      race_phase(delay_ns, offset, width, gap, 0, outcome);
+      pattern = $sformatf("%s%c", pattern, outcome);
+      flushed |= outcome == "F";
+      aborted |= outcome != "F";
+    end
+  endtask
+
   // The fall of pm_holdup moves one core cycle at a time against END_REPLAY, at each delivery delay, far
   // enough that the last phases find the block in the normal state.
   task automatic race_sweep();
     int    delays [3] = '{0, 20, 50};
     int    last;
-    byte   outcome;
     string pattern;
     bit    flushed;
     bit    aborted;
@@ -2230,17 +2314,92 @@ module plp_tb;
       flushed = 0;
       aborted = 0;
       last = 64 + delays[d] * 4 / 5;
-      /*verilator unroll_disable*/
-      for (int offset = 1; offset <= last; offset++) begin
-        race_phase(delays[d], offset, 0, outcome);
-        pattern = $sformatf("%s%c", pattern, outcome);
-        flushed |= outcome == "F";
-        aborted |= outcome != "F";
-      end
+      race_line(delays[d], RACE_PULSE, 0, 1, last, pattern, flushed, aborted);
       $display("RACE delay %0d ns, fall at send + 1 to %0d: %s", delays[d], last, pattern);
       if (!flushed || !aborted)
         fail($sformatf("race sweep at delay %0d ns did not reach both outcomes", delays[d]));
     end
+  endtask
+
+  // Moves the rising edges of ring_clk to phase_ps after a rising edge of clk, by one longer ring cycle.
+  task automatic ring_clock_phase(input int phase_ps);
+    longint period_ps;
+    longint now_ps;
+    longint stretch_ps;
+    real    now_ns;
+    period_ps = longint'(period_ns * 1000.0);
+    @(posedge ring_clk);
+    now_ns = $realtime;
+    now_ps = longint'(now_ns * 1000.0);
+    stretch_ps = ((longint'(phase_ps) - (now_ps - period_ps / 2)) % period_ps + period_ps) % period_ps;
+    if (stretch_ps != 0) begin
+      ring_stretch_ns = stretch_ps / 1000.0;
+      @(posedge ring_clk);
+    end
+    now_ns = $realtime;
+    now_ps = longint'(now_ns * 1000.0);
+    if ((now_ps - period_ps / 2) % period_ps != longint'(phase_ps))
+      fail($sformatf("ring_clk rose at %0d ps, not %0d ps after a clk edge", now_ps, phase_ps));
+  endtask
+
+  // Cycles from a CONTROL write's send to its reply.
+  task automatic ring_round_trip(output int cycles);
+    int start;
+    sync();
+    start = cycle;
+    ring_write(REG_CONTROL, 16'h0002);
+    cycles = cycle - start;
+  endtask
+
+  // The race again at three phases of ring_clk, for the shortest pulse that the core must see, one as long
+  // as a ring round trip and a long one, and for two short pulses whose second comes before any acknowledge.
+  // A long pulse is swept where END_REPLAY meets its fall and where it meets its rise.
+  task automatic race_grid();
+    int    phases [3] = '{925, 0, 300};
+    int    delays [3] = '{0, 20, 50};
+    int    widths [4];
+    int    gaps [4];
+    int    round_trip;
+    int    last;
+    int    span;
+    string pattern;
+    bit    flushed;
+    bit    aborted;
+    core_reset_pulse();
+    ring_round_trip(round_trip);
+    $display("RACE ring round trip %0d cycles", round_trip);
+    widths = '{HOLDUP_PULSE_MIN, round_trip, RACE_LONG, HOLDUP_PULSE_MIN};
+    gaps = '{0, 0, 0, RACE_GAP};
+    /*verilator unroll_disable*/
+    foreach (phases[p]) begin
+      ring_clock_phase(phases[p]);
+      /*verilator unroll_disable*/
+      foreach (widths[w]) begin
+        /*verilator unroll_disable*/
+        foreach (delays[d]) begin
+          pattern = "";
+          flushed = 0;
+          aborted = 0;
+          last = 64 + delays[d] * 4 / 5;
+          span = gaps[w] > 0 ? 2 * widths[w] + gaps[w] : widths[w];
+          if (span - 3 <= last + 1) begin
+            race_line(delays[d], widths[w], gaps[w], 1, last + span - 4, pattern, flushed, aborted);
+            $display("RACE phase %0d ps, pulse %0d, gap %0d, delay %0d ns, fall at send + 1 to %0d: %s", phases[p],
+                     widths[w], gaps[w], delays[d], last + span - 4, pattern);
+          end else begin
+            race_line(delays[d], widths[w], gaps[w], 1, last, pattern, flushed, aborted);
+            pattern = {pattern, " "};
+            race_line(delays[d], widths[w], gaps[w], span - 3, last + span - 4, pattern, flushed, aborted);
+            $display("RACE phase %0d ps, pulse %0d, gap %0d, delay %0d ns, fall at send + 1 to %0d and %0d to %0d: %s",
+                     phases[p], widths[w], gaps[w], delays[d], last, span - 3, last + span - 4, pattern);
+          end
+          if (!flushed || !aborted)
+            fail($sformatf("race at phase %0d ps, pulse %0d, gap %0d, delay %0d ns did not reach both outcomes",
+                           phases[p], widths[w], gaps[w], delays[d]));
+        end
+      end
+    end
+    ring_clock_phase(925);
   endtask
 
   // Core reset alone in mid-traffic, ring accesses during it, first access after it.
@@ -2350,6 +2509,79 @@ module plp_tb;
     ring_expect(REG_SLOT_VALID, 16'h0002, "SLOT_VALID after core reset in a replay");
     prepare_normal(16'h0C07);
     run_flush(24'hFFFFFF, 1000);
+    holdup_fall();
+
+    holdup_at_release(1);
+    holdup_at_release(0);
+    abort_core_reset();
+  endtask
+
+  // Hold-up high as the core leaves reset, from before rst_n rises or from the first cycle after it. A header
+  // waits at the replay pins throughout.
+  task automatic holdup_at_release(input bit across);
+    bit    good;
+    string label;
+    label = across ? "hold-up across the release" : "hold-up rising after the release";
+    core_reset_begin();
+    race_images(0);
+    wait_cycles(8);
+    if (across) begin
+      pm_holdup = 1'b1;
+      wait_cycles(8);
+      core_reset_end();
+      abort_open = 1;
+      replay_holdup = 1;
+      replay_holdup_edge1 = core_release_edge1 - 3;
+    end else begin
+      core_reset_end();
+      holdup_rise();
+    end
+    wait_cycles(40);
+    wait_core_visible();
+    ring_expect(REG_STATE, 16'h0004, {"STATE with ", label});
+    ring_expect(REG_SLOT_VALID, 16'h0000, {"SLOT_VALID with ", label});
+    control_dropped(16'h0001, {"STATE after END_REPLAY with ", label}, good);
+    if (!good)
+      return;
+    replay_abort();
+    holdup_fall();
+    wait_cycles(20);
+    control_dropped(16'h0001, {"STATE after END_REPLAY without the acknowledge, ", label}, good);
+    if (!good)
+      return;
+    abort_acknowledge();
+    race_images(0);
+    replay_wait_idle(1000);
+    end_replay();
+    ring_expect(REG_STATE, 16'h0001, {"STATE after the procedure, ", label});
+    ring_expect(REG_SLOT_VALID, 16'h0001, {"SLOT_VALID after the procedure, ", label});
+  endtask
+
+  // A core reset closes an abort that is open in mid-replay.
+  task automatic abort_core_reset();
+    int base;
+    core_reset_pulse();
+    base = replay_accept_count;
+    race_images(1);
+    while (replay_accept_count < base + 66 + 100)
+      sync();
+    holdup_rise();
+    wait_cycles(RACE_PULSE);
+    holdup_fall();
+    replay_abort();
+    wait_cycles(20);
+    ring_expect(REG_STATE, 16'h0000, "STATE after an abort in mid-replay");
+    ring_expect(REG_SLOT_VALID, 16'h0000, "SLOT_VALID after an abort in mid-replay");
+    core_reset_begin();
+    wait_cycles(16);
+    image_build(9, 16'h0C08);
+    image_push();
+    core_reset_end();
+    replay_wait_idle(1000);
+    wait_core_visible();
+    end_replay();
+    ring_expect(REG_STATE, 16'h0001, "STATE after END_REPLAY, the first ring write after a core reset with the abort open");
+    ring_expect(REG_SLOT_VALID, 16'h0200, "SLOT_VALID after a core reset with the abort open and one image");
   endtask
 
   // Ring reset alone in mid-traffic and in mid-flush.
@@ -2435,6 +2667,46 @@ module plp_tb;
     run_flush(seed, 2000);
     if (dropped_mask !== 16'h0000)
       fail("bench plan for the flush after ring reset");
+    holdup_fall();
+    abort_ring_reset();
+  endtask
+
+  // A ring reset leaves an abort that is open in mid-replay open.
+  task automatic abort_ring_reset();
+    int base;
+    bit good;
+    core_reset_pulse();
+    base = replay_accept_count;
+    race_images(1);
+    while (replay_accept_count < base + 66 + 100)
+      sync();
+    holdup_rise();
+    wait_cycles(RACE_PULSE);
+    holdup_fall();
+    replay_abort();
+    wait_cycles(20);
+    ring_reset_begin();
+    repeat (6) @(negedge ring_clk);
+    ring_reset_end();
+    repeat (3) @(negedge ring_clk);
+    control_dropped(16'h0001, "STATE after END_REPLAY, the first ring write after a ring reset with the abort open",
+                    good);
+    if (!good)
+      return;
+    image_build(9, 16'h0D03);
+    image_push();
+    replay_wait_idle(1000);
+    ring_expect(REG_SLOT_VALID, 16'h0200, "SLOT_VALID after the first image behind a ring reset");
+    control_dropped(16'h0001, "STATE after a second END_REPLAY behind a ring reset with the abort open", good);
+    if (!good)
+      return;
+    abort_acknowledge();
+    image_build(9, 16'h0D03);
+    image_push();
+    replay_wait_idle(1000);
+    end_replay();
+    ring_expect(REG_STATE, 16'h0001, "STATE after the acknowledge behind a ring reset");
+    ring_expect(REG_SLOT_VALID, 16'h0200, "SLOT_VALID after the acknowledge behind a ring reset");
   endtask
 
   // Busy dies at the start, in mid-image, all at once, and at random.
