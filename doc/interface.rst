@@ -699,6 +699,11 @@ top's flops and the slices' flops through the same number of register stages.
   ``ring_in`` are taken from the third ``ring_clk`` edge after ``ring_rst_n``
   rises. ``rp_tready`` rises at most six cycles after ``rst_n`` rises, and the
   first beat accepted then is taken like any other.
+- The core reset does not clear the hold-up synchronizer. A ``pm_holdup``
+  that has been high for two cycles when ``rst_n`` rises keeps ``rp_tready``
+  low from the release on and opens the abort in the core's first cycle out
+  of reset. A ``pm_holdup`` that rises after ``rst_n`` is seen like any other
+  rise, at edges 1 and 2 of the synchronizer.
 
 Where requests meet
 -------------------
