@@ -32,9 +32,10 @@ module plp_top_state (
   localparam logic [2:0] ABORT_TAIL = 3'd5;
 
   // HOLD-UP SYNCHRONIZER
+  // Not cleared by the core reset, so that a hold-up held across the release is seen in the first cycle.
   plp_sync u_holdup_sync (
     .clk      (clk),
-    .rst      (rst),
+    .rst      (1'b0),
     .async_in (pm_holdup),
     .sync_out (holdup)
   );
