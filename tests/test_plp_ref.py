@@ -548,6 +548,16 @@ def test_holdup_held_through_core_reset_opens_abort_again():
     assert block.state == ref.STATE_NORMAL
 
 
+def test_holdup_held_through_core_reset_refuses_replay_beats():
+    block = ref.PlpBlock()
+    block.holdup_in_replay(falls=False)
+    block.core_reset()
+    with pytest.raises(RuntimeError):
+        block.replay_beat(0, False)
+    block.holdup_falls()
+    block.replay_beat(0, False)
+
+
 def test_flush_opens_abort_until_core_reset():
     block = normal_block()
     assert not block.abort_open
