@@ -302,19 +302,21 @@ Size
 
 The requirements estimate about 26,000 cells a slice and 16,000 for the top
 (Boxer-PLP requirements, Size). No accepted FIFO depth reaches that. The
-slice synthesizes to 6,639 logic cells at depth 4 and 10,004 at depth 12, and
-the top to 11,071 with the slices as black boxes, logic cells counted as
-sign-off counts them with buffers, ties and SRAMs left out (Slice synthesis
-at FIFO depths 4 to 12, Results). The top's figure was taken at depth 8 from
-RTL not yet committed, before the fixes that the testbench led to, and no
-later count of the top is recorded. The plan's estimate of about 22,300 cells besides the flops was
-wrong, because the slice's datapath maps to registers, multiplexers and the
-lane CRC with few other cells.
+slice synthesizes to 6,639 logic cells at depth 4 and 10,004 at depth 12
+(Slice synthesis at FIFO depths 4 to 12, Results). Sign-off's size check
+counts the top's synthesis from the current RTL at 13,492 cells, 13,482 of
+them logic cells (buffers and ties aside, the slices not counted), with
+2,977 registers (Release 1.4, runs). Release 1.3's RTL gave 13,011, and
+release 1.2's netlist, from which the top is laid out, holds 13,055. The plan's estimate of about 22,300
+cells besides the flops was wrong, because the slice's datapath maps to
+registers, multiplexers and the lane CRC with few other cells.
 
 ``FIFO_DEPTH`` was set to 12, the accepted depth nearest the planned slice
 size. The synthesis record had argued for keeping 8, since throughput is the
 same. No logic was added to approach the estimate. The specification's limits
-still carry the planned 52,000 cells for the slice and 32,000 for the top.
+plan 20,000 cells for the slice, twice its 10,004 logic cells at RTL freeze,
+and 26,000 for the top, about twice its 13,055 cells then, and the size check
+allows 1.5 times the planned count.
 
 After scan and placement the routed slice counts 12,256 cells with 4,745 scan
 flops (Slice from placement to GDS, Results). Hold repair added 3,022 delay
@@ -1116,6 +1118,33 @@ Bank b19 (715.3, 87.8 um) sits beside the decode, the data bit and the reset
 and hold-up copies, so the whole change goes there. Only the gated
 END_REPLAY wire runs the 45 um down to its register. The ring node's banks
 are not needed, since the change lives in the core half of the crossing.
+
+Release 1.4's fix
+~~~~~~~~~~~~~~~~~
+
+Release 1.4 takes the core reset off the hold-up synchronizer (Boxer-PLP
+interface, Resets). In release 1.3's netlist each of its two flops has a
+synchronous reset gate in front of it: an ``AND2x2`` of the pm_holdup input
+buffer and the inverted reset for the first stage, and a ``NOR2x1`` of the
+first stage's inverted output and the reset for the second. Moving the reset
+pin of each gate onto the net at its other input gives AND2(x, x) = x and
+NOR2(y, y) = !y, which is the synchronizer without its reset. We sized the
+change before writing it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - cells
+   * - first stage takes pm_holdup
+     - the existing ``AND2x2`` (709.8, 21.6 um), one pin moved
+   * - second stage takes the first
+     - the existing ``NOR2x1`` (704.4, 25.4 um), one pin moved
+
+No spare is needed, so the banks keep the 489 spares that release 1.3 left.
+Both nets are already routed to the gates, whose pins sit within 6 um of the
+flops. Bank b00, whose cells lie 2 to 5 um from the gates, would hold an
+inverter and a tie if a gate could not be reused.
 
 Revision B
 ----------
