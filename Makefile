@@ -20,6 +20,8 @@ plp_top_SDC       ?= $(TOP_BASE_SYNTH_SDC)
 SLICE       := $(BUILD_DIR)/plp_slice
 TOP         := $(BUILD_DIR)/plp_top
 TOP_B       := $(BUILD_DIR)/plp_top_b
+TOP_13      := $(BUILD_DIR)/plp_top_r13
+TOP_B_13    := $(BUILD_DIR)/plp_top_b_r13
 TOP_ECO     := $(BUILD_DIR)/plp_top_eco
 TOP_B_ECO   := $(BUILD_DIR)/plp_top_b_eco
 SLICE_VIEWS := $(SLICE)/views/plp_slice.lef $(foreach corner,ss tt ff,$(SLICE)/views/plp_slice_$(corner).lib $(SLICE)/views/plp_slice_$(corner).insertion)
@@ -220,8 +222,8 @@ $(eval $(call spare_picture,plp_top,4000,$(SLICE)/views/plp_slice.lef,6_placed,s
 $(eval $(call spare_picture,plp_top,1000,$(SLICE)/views/plp_slice.lef,6_placed,spares_east,--window 660 730))
 $(eval $(call picture,plp_top,M6 M7,2000,$(SLICE)/views/plp_slice.lef,final,m6_m7,IMAGE_SIGNALS=1 IMAGE_WIRES_ONLY=1))
 # Release 1.3's fix: the east column of revision A with the used spares in red
-$(eval $(call spare_picture,plp_top_eco,1000,$(SLICE)/views/plp_slice.lef,final,fix,--window 660 730 --used $(TOP_ECO)/reports/eco_changes.txt))
-doc/plp_top_eco_fix.png: $(TOP_ECO)/reports/eco_changes.txt
+$(eval $(call spare_picture,plp_top_eco,1000,$(SLICE)/views/plp_slice.lef,final,fix,--window 660 730 --used $(TOP_13)/reports/eco_changes.txt))
+doc/plp_top_eco_fix.png: $(TOP_13)/reports/eco_changes.txt
 
 pictures: doc/plp_slice_placed.png doc/plp_top_placed.png doc/plp_top_floorplan.png \
   doc/plp_slice_spares.png doc/plp_top_spares.png doc/plp_top_spares_east.png doc/plp_top_eco_fix.png
@@ -272,14 +274,17 @@ SPARE_LISTS := $(BUILD_DIR)/checks/spares
 
 .PHONY: check-spares check-spares-probe
 check-spares: $(SLICE)/final.def $(TOP_ECO)/final.def $(TOP_B_ECO)/final.def $(SLICE)/views/plp_slice.lef \
+  $(TOP_13)/reports/eco_changes.txt $(TOP_B_13)/reports/eco_changes.txt \
   $(TOP_ECO)/reports/eco_changes.txt $(TOP_B_ECO)/reports/eco_changes.txt scripts/check_spares.py flow/spares.toml
 	mkdir -p $(SPARE_LISTS)
 	@failed=0; \
 	$(SPARE_CHECK) $(SLICE)/final.def --list $(SPARE_LISTS)/plp_slice.tsv || failed=1; \
 	$(SPARE_CHECK) $(TOP_ECO)/final.def --lef $(SLICE)/views/plp_slice.lef --strip-def $(TOP_B_ECO)/final.def \
-	  --used $(TOP_ECO)/reports/eco_changes.txt --list $(SPARE_LISTS)/plp_top.tsv || failed=1; \
+	  --used $(TOP_13)/reports/eco_changes.txt --used $(TOP_ECO)/reports/eco_changes.txt \
+	  --list $(SPARE_LISTS)/plp_top.tsv || failed=1; \
 	$(SPARE_CHECK) $(TOP_B_ECO)/final.def --name plp_top_b --lef $(SLICE)/views/plp_slice.lef --same-as $(TOP_ECO)/final.def \
-	  --used $(TOP_B_ECO)/reports/eco_changes.txt --list $(SPARE_LISTS)/plp_top_b.tsv || failed=1; \
+	  --used $(TOP_B_13)/reports/eco_changes.txt --used $(TOP_B_ECO)/reports/eco_changes.txt \
+	  --list $(SPARE_LISTS)/plp_top_b.tsv || failed=1; \
 	exit $$failed
 
 # The check must fail on copies of the slice's layout with one bank

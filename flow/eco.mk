@@ -63,7 +63,7 @@ $(call eco_gds,$1,$2,$5,$6,$7)
 endef
 
 # BASE
-# Every fix is made on release 1.2's routed layouts, rebuilt from release
+# Every fix starts from release 1.2's routed layouts, rebuilt from release
 # 1.2's netlists, so the rebuild must give those layouts exactly: the sums in
 # base/release-1.2/layouts.sha256 were taken from them (make base-sums).
 # BASE_DIR names another build folder for the probe.
@@ -100,16 +100,49 @@ check-base-probe:
 # ABORT ACKNOWLEDGE
 # Release 1.3's fix, made with spares on release 1.2's routed revisions
 # (build/plp_top and build/plp_top_b, rebuilt from release 1.2's netlist).
-TOP_FIX := flow/plp_top/abort_ack.eco
+# The results are release 1.3's layouts.
+TOP_FIX_13 := flow/plp_top/abort_ack.eco
+
+plp_top_r13_LEFS   := $(plp_top_LEFS)
+plp_top_b_r13_LEFS := $(plp_top_LEFS)
+
+$(eval $(call eco_level,plp_top_r13,plp_top,$(TOP),$(TOP_FIX_13),$(SLICE)/views/plp_slice.lef,$(SLICE)/final.gds,plp_slice))
+$(eval $(call eco_level,plp_top_b_r13,plp_top,$(TOP_B),$(TOP_FIX_13),$(SLICE)/views/plp_slice.lef,$(SLICE)/final.gds,plp_slice))
+
+# The fix is made only on a base that passed the comparison.
+$(TOP_13)/final.odb $(TOP_B_13)/final.odb: | check-base
+
+# RELEASE 1.3
+# Release 1.4's fix is made on release 1.3's layouts, so the rebuild of
+# those must equal them too: base/release-1.3/layouts.sha256 holds their
+# sums (make base-sums-13).
+BASE_13_SUMS  := base/release-1.3/layouts.sha256
+BASE_13_FILES := $(foreach level,plp_top_r13 plp_top_b_r13,$(foreach file,final.def final.v final.spef,$(level)/$(file)))
+
+.PHONY: base-sums-13 check-base-13
+base-sums-13: $(addprefix $(BUILD_DIR)/,$(BASE_13_FILES))
+	{ echo "# Release 1.3's routed layouts, written by make base-sums-13. make"; \
+	  echo "# check-base-13 compares a rebuild with them before release 1.4's fix."; \
+	  cd $(BUILD_DIR) && sha256sum $(BASE_13_FILES) | sed 's#  #  build/#'; } > $(BASE_13_SUMS).new
+	mv $(BASE_13_SUMS).new $(BASE_13_SUMS)
+
+check-base-13: $(addprefix $(BUILD_DIR)/,$(BASE_13_FILES))
+	@grep -v '^#' $(BASE_13_SUMS) | sed 's#  build/#  $(BASE_DIR)/#' | sha256sum --check --strict - \
+	  && echo "BASE PASS: $(words $(BASE_13_FILES)) files of $(BASE_DIR) equal release 1.3's" \
+	  || { echo "BASE FAIL: $(BASE_DIR) differs from release 1.3's layouts"; exit 1; }
+
+# HOLD-UP SYNCHRONIZER
+# Release 1.4's fix, on release 1.3's routed revisions.
+TOP_FIX := flow/plp_top/holdup_sync.eco
+TOP_FIXES := $(TOP_FIX_13) $(TOP_FIX)
 
 plp_top_eco_LEFS   := $(plp_top_LEFS)
 plp_top_b_eco_LEFS := $(plp_top_LEFS)
 
-$(eval $(call eco_level,plp_top_eco,plp_top,$(TOP),$(TOP_FIX),$(SLICE)/views/plp_slice.lef,$(SLICE)/final.gds,plp_slice))
-$(eval $(call eco_level,plp_top_b_eco,plp_top,$(TOP_B),$(TOP_FIX),$(SLICE)/views/plp_slice.lef,$(SLICE)/final.gds,plp_slice))
+$(eval $(call eco_level,plp_top_eco,plp_top,$(TOP_13),$(TOP_FIX),$(SLICE)/views/plp_slice.lef,$(SLICE)/final.gds,plp_slice))
+$(eval $(call eco_level,plp_top_b_eco,plp_top,$(TOP_B_13),$(TOP_FIX),$(SLICE)/views/plp_slice.lef,$(SLICE)/final.gds,plp_slice))
 
-# The fix is made only on a base that passed the comparison.
-$(TOP_ECO)/final.odb $(TOP_B_ECO)/final.odb: | check-base
+$(TOP_ECO)/final.odb $(TOP_B_ECO)/final.odb: | check-base-13
 
 .PHONY: top-eco top-b-eco
 top-eco: $(TOP_ECO)/final.gds $(TOP_ECO)/final.v $(TOP_ECO)/final.spef $(TOP_ECO)/reports/eco_endpoints.tsv

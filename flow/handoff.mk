@@ -34,25 +34,28 @@ $(foreach view,.lef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner
   $(eval $(call handoff_copy,$(BUILD_DIR)/plp_slice/views/plp_slice$(view),$(HANDOFF)/plp_slice/plp_slice$(view))))
 
 # TOP REVISIONS
-# handoff_top(revision, layout): the routed layout's own GDS, netlist and
-# SPEF, and an abstract, a timing model per corner and the constraints per
-# mode, each written in a session of its own. The layout is the revision
-# after its metal-only fix, whose written change and change report go along.
+# handoff_top(revision, layout, release 1.3's layout): the routed layout's
+# own GDS, netlist and SPEF, and an abstract, a timing model per corner and
+# the constraints per mode, each written in a session of its own. The layout
+# is the revision after its metal-only fixes of releases 1.3 and 1.4, whose
+# written changes and change reports go along.
 define handoff_top
-HANDOFF_FILES_$1 := $(addprefix $(HANDOFF)/$1/$1,.gds .v .spef .lef _spares.tsv _fix.eco _fix_changes.txt \
-  $(HANDOFF_CORNERS:%=_%.lib) $(HANDOFF_MODES:%=_%.sdc)) $(HANDOFF)/$1/pin_order.txt
+HANDOFF_FILES_$1 := $(addprefix $(HANDOFF)/$1/$1,.gds .v .spef .lef _spares.tsv _fix_1.3.eco _fix_1.3_changes.txt \
+  _fix_1.4.eco _fix_1.4_changes.txt $(HANDOFF_CORNERS:%=_%.lib) $(HANDOFF_MODES:%=_%.sdc)) $(HANDOFF)/$1/pin_order.txt
 
-$(HANDOFF)/$1/$1_spares.tsv: $(BUILD_DIR)/$2/final.def $(BUILD_DIR)/$2/reports/eco_changes.txt $(SLICE)/views/plp_slice.lef \
-    scripts/check_spares.py flow/spares.toml
+$(HANDOFF)/$1/$1_spares.tsv: $(BUILD_DIR)/$2/final.def $(BUILD_DIR)/$3/reports/eco_changes.txt \
+    $(BUILD_DIR)/$2/reports/eco_changes.txt $(SLICE)/views/plp_slice.lef scripts/check_spares.py flow/spares.toml
 	mkdir -p $$(@D) $(BUILD_DIR)/checks
-	$$(SPARE_CHECK) $$< --name $1 --lef $(SLICE)/views/plp_slice.lef --used $(BUILD_DIR)/$2/reports/eco_changes.txt \
-	  --list $$@ > $(BUILD_DIR)/checks/spares_handoff_$1.txt
+	$$(SPARE_CHECK) $$< --name $1 --lef $(SLICE)/views/plp_slice.lef --used $(BUILD_DIR)/$3/reports/eco_changes.txt \
+	  --used $(BUILD_DIR)/$2/reports/eco_changes.txt --list $$@ > $(BUILD_DIR)/checks/spares_handoff_$1.txt
 
 $(call handoff_copy,$(BUILD_DIR)/$2/final.gds,$(HANDOFF)/$1/$1.gds)
 $(call handoff_copy,$(BUILD_DIR)/$2/final.v,$(HANDOFF)/$1/$1.v)
 $(call handoff_copy,$(BUILD_DIR)/$2/final.spef,$(HANDOFF)/$1/$1.spef)
-$(call handoff_copy,$(TOP_FIX),$(HANDOFF)/$1/$1_fix.eco)
-$(call handoff_copy,$(BUILD_DIR)/$2/reports/eco_changes.txt,$(HANDOFF)/$1/$1_fix_changes.txt)
+$(call handoff_copy,$(TOP_FIX_13),$(HANDOFF)/$1/$1_fix_1.3.eco)
+$(call handoff_copy,$(BUILD_DIR)/$3/reports/eco_changes.txt,$(HANDOFF)/$1/$1_fix_1.3_changes.txt)
+$(call handoff_copy,$(TOP_FIX),$(HANDOFF)/$1/$1_fix_1.4.eco)
+$(call handoff_copy,$(BUILD_DIR)/$2/reports/eco_changes.txt,$(HANDOFF)/$1/$1_fix_1.4_changes.txt)
 
 $(HANDOFF)/$1/$1.lef: $(BUILD_DIR)/$2/final.odb $(HANDOFF_SCRIPT) $$(plp_top_INPUTS)
 	$$(call run_layout,$2,handoff_abstract,$(HANDOFF_SCRIPT),VIEW=abstract HANDOFF_DIR=$(HANDOFF)/$1 HANDOFF_NAME=$1)
@@ -64,8 +67,8 @@ $(HANDOFF)/$1/$1_%.sdc: $(BUILD_DIR)/$2/final.odb $(BUILD_DIR)/$2/final.spef $(H
 	$$(call run_layout,$2,handoff_sdc_$$*,$(HANDOFF_SCRIPT),VIEW=sdc CORNER=ss SIGNOFF_MODE=$$* HANDOFF_DIR=$(HANDOFF)/$1 HANDOFF_NAME=$1)
 endef
 
-$(eval $(call handoff_top,plp_top,plp_top_eco))
-$(eval $(call handoff_top,plp_top_b,plp_top_b_eco))
+$(eval $(call handoff_top,plp_top,plp_top_eco,plp_top_r13))
+$(eval $(call handoff_top,plp_top_b,plp_top_b_eco,plp_top_b_r13))
 
 # PIN ORDER
 # Revision B's table is written only if its south, west and north pins
@@ -87,11 +90,11 @@ HANDOFF_NOTE_SLICE := The GDS, netlist and SPEF are those of the routed slice, a
   session of its own with one corner loaded, from constraints without a driving cell on the ports. An \
   insertion file gives the mean clock arrival in ps at the port registers after the clk pin.
 HANDOFF_NOTE_TOP := The GDS (with the slice merged), netlist and SPEF are those of the routed layout \
-  after release 1.3's metal-only fix on release 1.2's base layers. The LEF, Liberty and SDC files are \
-  written by $(HANDOFF_SCRIPT), and pin_order.txt by scripts/pin_order.py from the final DEF. The cell is \
-  plp_top in both revisions. The fix is the written change in the _fix.eco file, and the _fix_changes.txt \
-  file is its report (cells added, removed, moved and resized, rerouted nets and the spares used); the \
-  spare list marks the spares in use.
+  after the metal-only fixes of releases 1.3 and 1.4 on release 1.2's base layers. The LEF, Liberty and \
+  SDC files are written by $(HANDOFF_SCRIPT), and pin_order.txt by scripts/pin_order.py from the final \
+  DEF. The cell is plp_top in both revisions. Each fix is the written change in its _fix_1.3.eco or \
+  _fix_1.4.eco file, made in that order, and the matching _changes.txt file is its report (cells added, \
+  removed, moved and resized, rerouted nets and the spares used); the spare list marks the spares in use.
 HANDOFF_NOTE_MODEL := Each Liberty model was written in a session of its own with one corner loaded, \
   from the routed layout with the SPEF above and from the constraints without a mode (clk at 1.25 ns, \
   scan_en free) and without a driving cell on the ports. The models are estimates, because the stream \

@@ -569,14 +569,18 @@ def check_same(report, label, rules, banks, path):
                  or f"all {len(theirs)} spares of revision A in place, with the same cell and orientation")
 
 
+# A fix may use no spare, so a change report is known by its metal_only line.
 def read_used(path):
     used = []
+    known = False
     with open(path) as handle:
         for line in handle:
             words = line.split()
             if len(words) == 2 and words[0] == "spare":
                 used.append(words[1])
-    return used
+            if len(words) == 2 and words[0] == "metal_only":
+                known = True
+    return used, known
 
 
 # A spare that a fix uses has every signal pin on a net, and none of them on
@@ -586,9 +590,9 @@ def check_used(report, label, names, banks, macros, pins, paths):
     faults = []
     used = []
     for path in paths:
-        listed = read_used(path)
-        if not listed:
-            faults.append(f"{path} lists no spare")
+        listed, known = read_used(path)
+        if not known:
+            faults.append(f"{path} is no change report")
         used += listed
     for name in used:
         spare = spares.get(name)

@@ -46,6 +46,7 @@ step signoff-top-b-metal signoff_level plp_top_b_metal
 
 # OWN CHECKS ON THE ROUTED LAYOUTS
 step base make check-base
+step base-13 make check-base-13
 step base-probe make check-base-probe
 step landings make check-landings
 step layout make check-layout

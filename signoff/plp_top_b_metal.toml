@@ -7,7 +7,8 @@ slice = "build/plp_slice"
 
 # FROZEN
 [frozen]
-# Release 1.2's revision B, rebuilt from revision A of that release
-start = "build/plp_top_b/final.def"
+# Release 1.3's revision B, rebuilt from release 1.2's revision B and
+# release 1.3's fix
+start = "build/plp_top_b_r13/final.def"
 keep = ["base_layers", "pins", "outline"]
-reason = "release 1.3's abort acknowledge is made in metal on release 1.2's routed revision B, with the same spare cells as in revision A, so no cell may be added, removed, moved or resized"
+reason = "release 1.4's hold-up synchronizer change is made in metal on release 1.3's routed revision B, by the same two pin moves as in revision A, so no cell may be added, removed, moved or resized"
