@@ -5,12 +5,24 @@ SIM_ARGS_random2 := +test=random +seed=2
 SIM_SOURCES := $(wildcard rtl/*.sv rtl/*/*.sv sim/*.sv tb/*.sv)
 
 # Packages first, then the rest of the RTL, the SRAM and clock gate models, the testbench.
-$(SIM_DIR)/files.f: $(SIM_SOURCES)
+# SIM_RTL_OVERRIDE=DIR takes DIR/rtl/PATH for rtl/PATH where it exists (base/release-1.3, say), and fails on a
+# file of DIR that replaces none of rtl/.
+SIM_RTL_OVERRIDE ?=
+
+$(SIM_DIR)/files.f: $(SIM_SOURCES) FORCE
 	mkdir -p $(SIM_DIR)
+	@if [ -n "$(SIM_RTL_OVERRIDE)" ]; then \
+	  test -n "$$(cd $(SIM_RTL_OVERRIDE) && find rtl -name '*.sv')" || { echo "$(SIM_RTL_OVERRIDE) holds no rtl/*.sv"; exit 1; }; \
+	  for file in $$(cd $(SIM_RTL_OVERRIDE) && find rtl -name '*.sv'); do \
+	    test -f $$file || { echo "$(SIM_RTL_OVERRIDE)/$$file replaces no file of rtl/"; exit 1; }; \
+	  done; \
+	fi
 	{ find rtl -name '*_pkg.sv' | sort; \
 	  find rtl -name '*.sv' ! -name '*_pkg.sv' | sort; \
 	  echo sim/fakeram_256x128.sv; echo sim/fakeram_256x64.sv; echo sim/icg_cell.sv; \
-	  echo tb/plp_tb.sv; } > $@
+	  echo tb/plp_tb.sv; } | while read file; do \
+	    if [ -n "$(SIM_RTL_OVERRIDE)" ] && [ -f "$(SIM_RTL_OVERRIDE)/$$file" ]; then echo "$(SIM_RTL_OVERRIDE)/$$file"; \
+	    else echo "$$file"; fi; done > $@
 
 sim: $(addprefix sim-,$(SIM_RUNS))
 
