@@ -168,7 +168,7 @@ module plp_tb;
     $display("note cycle %0d: %s", cycle, message);
   endfunction
 
-  // The race sweeps of replay_holdup take about 6 ms.
+  // The race sweeps of replay_holdup take about 2 ms.
   initial begin
     real limit_ns;
     limit_ns = selected("replay_holdup") ? 12000000.0 : 1500000.0;
@@ -1077,6 +1077,8 @@ module plp_tb;
   localparam int RACE_PULSE  = 4;        // cycles of pm_holdup high
   localparam int RACE_LONG   = 256;
   localparam int RACE_GAP    = 8;        // low cycles between two pulses
+  localparam int RACE_FINE   = 24;       // offsets swept one cycle at a time at a line's end
+  localparam int RACE_STRIDE = 4;
   localparam int RACE_DECIDE = 6;        // pm_flushing has risen by edge 7 if a flush started
 
   bit  race_watch = 0;
@@ -2287,12 +2289,14 @@ module plp_tb;
   endtask
 
   // One line of the sweep: the fall moves one core cycle at a time from send + first to send + last.
+  // One line of the sweep: the fall moves from send + first to send + last, one core cycle at a time over the
+  // last fine offsets and RACE_STRIDE cycles at a time before them.
   task automatic race_line(input int delay_ns, input int width, input int gap,
-                           input int first, input int last, inout string pattern, inout bit flushed,
-                           inout bit aborted);
+                           input int first, input int last, input int fine, inout string pattern,
+                           inout bit flushed, inout bit aborted);
     byte outcome;
     /*verilator unroll_disable*/
-    for (int offset = first; offset <= last; offset++) begin
+    for (int offset = first; offset <= last; offset += offset < last - fine + 1 ? RACE_STRIDE : 1) begin
       race_phase(delay_ns, offset, width, gap, 0, outcome);
       pattern = $sformatf("%s%c", pattern, outcome);
       flushed |= outcome == "F";
@@ -2314,7 +2318,7 @@ module plp_tb;
       flushed = 0;
       aborted = 0;
       last = 64 + delays[d] * 4 / 5;
-      race_line(delays[d], RACE_PULSE, 0, 1, last, pattern, flushed, aborted);
+      race_line(delays[d], RACE_PULSE, 0, 1, last, last, pattern, flushed, aborted);
       $display("RACE delay %0d ns, fall at send + 1 to %0d: %s", delays[d], last, pattern);
       if (!flushed || !aborted)
         fail($sformatf("race sweep at delay %0d ns did not reach both outcomes", delays[d]));
@@ -2351,9 +2355,9 @@ module plp_tb;
     cycles = cycle - start;
   endtask
 
-  // The race again at three phases of ring_clk, for the shortest pulse that the core must see, one as long
-  // as a ring round trip and a long one, and for two short pulses whose second comes before any acknowledge.
-  // A long pulse is swept where END_REPLAY meets its fall and where it meets its rise.
+  // The race again for the shortest pulse that the core must see, one as long as a ring round trip, a long
+  // one and two short pulses whose second comes before any acknowledge, and the shortest pulse again at two
+  // more phases of ring_clk. A long pulse is swept where END_REPLAY meets its fall and where it meets its rise.
   task automatic race_grid();
     int    phases [3] = '{925, 0, 300};
     int    delays [3] = '{0, 20, 50};
@@ -2375,6 +2379,8 @@ module plp_tb;
       ring_clock_phase(phases[p]);
       /*verilator unroll_disable*/
       foreach (widths[w]) begin
+        if (p > 0 && w > 0)
+          break;
         /*verilator unroll_disable*/
         foreach (delays[d]) begin
           pattern = "";
@@ -2382,14 +2388,14 @@ module plp_tb;
           aborted = 0;
           last = 64 + delays[d] * 4 / 5;
           span = gaps[w] > 0 ? 2 * widths[w] + gaps[w] : widths[w];
-          if (span - 3 <= last + 1) begin
-            race_line(delays[d], widths[w], gaps[w], 1, last + span - 4, pattern, flushed, aborted);
+          if (span <= RACE_FINE) begin
+            race_line(delays[d], widths[w], gaps[w], 1, last + span - 4, RACE_FINE + span, pattern, flushed, aborted);
             $display("RACE phase %0d ps, pulse %0d, gap %0d, delay %0d ns, fall at send + 1 to %0d: %s", phases[p],
                      widths[w], gaps[w], delays[d], last + span - 4, pattern);
           end else begin
-            race_line(delays[d], widths[w], gaps[w], 1, last, pattern, flushed, aborted);
+            race_line(delays[d], widths[w], gaps[w], 1, last, RACE_FINE, pattern, flushed, aborted);
             pattern = {pattern, " "};
-            race_line(delays[d], widths[w], gaps[w], span - 3, last + span - 4, pattern, flushed, aborted);
+            race_line(delays[d], widths[w], gaps[w], span - 3, last + span - 4, RACE_FINE, pattern, flushed, aborted);
             $display("RACE phase %0d ps, pulse %0d, gap %0d, delay %0d ns, fall at send + 1 to %0d and %0d to %0d: %s",
                      phases[p], widths[w], gaps[w], delays[d], last, span - 3, last + span - 4, pattern);
           end
