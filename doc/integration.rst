@@ -81,7 +81,7 @@ revisions, and ``LEVEL`` below stands for the folder's name.
 The states mean the following:
 
 - Signed off: the level's layout gave SIGNOFF PASS in its whole sign-off
-  run (Release 1.2, runs).
+  run (Release 1.3, runs).
 - Checked: written by the own spare check of the routed layout
   (``make check-spares``), which passed.
 - Estimate: the top's timing models come from a signed-off layout, but they
@@ -213,10 +213,11 @@ The block takes VDD and VSS on its M7 straps, which run the full height at a
 20 um pitch, with one more pair over the manifest SRAMs. The chip's grid must
 connect to every M7 strap. The block's static drop limit, 2% per rail (0.8%
 in the slice and 1.2% at the top), is counted from the M7 straps, so drop
-above M7 belongs to the chip. On the workload the block draws 185.0 mW, about
-265 mA at 0.7 V, of which the four slices take 42.2 mW each. The drop is
-0.53% in the slice and 0.52% at the top (The drop between the levels,
-runs).
+above M7 belongs to the chip. On the workload the block draws 184.969 mW in
+revision A and 184.979 mW in revision B, about 265 mA at 0.7 V, of which
+each slice takes 42.18 mW (Abort acknowledge in metal, Sign-off). The drop
+is 0.36% on VDD and 0.26% on VSS in the slice at its landings, and
+0.50% and 0.52% at the top (Boxer-PLP, Targets and results).
 
 Revision B
 ----------

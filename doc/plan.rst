@@ -19,9 +19,9 @@ This page started as the plan, written before the design was built, and now
 describes the design as built. The derivations are kept. A figure that comes
 from a run names its run record, and a figure marked *estimate* still rests on
 cell counts, cell sizes or layer data alone. The slice and both revisions of
-the top pass their whole sign-off (The drop between the levels, runs). Some
-figures rest on views rather than on the layout itself, and are marked
-*estimate* where they are stated: paths through the manifest and payload
+the top pass their whole sign-off (Release 1.3, runs). Some figures rest on
+views rather than on the layout itself, and are marked *estimate* where they
+are stated: paths through the manifest and payload
 SRAMs are timed on the kit's typical-only SRAM models, the top is timed on
 the slice's Liberty models, and the top's drop draws each slice's current at
 the pin shapes of its abstract.
@@ -295,7 +295,8 @@ compare and subtract followed by a select. At synthesis the top's latest path
 ran from the scheduler's active image register through the round-robin search
 into the die field of the command register, with 2 ps to spare (Slice
 synthesis at FIFO depths 4 to 12, Findings). After routing the top meets
-1.25 ns with +36.9 ps at SS (Release 1.2, runs).
+1.25 ns with +36.3 ps at SS in revision A and +36.6 ps in revision B
+(Release 1.3, runs).
 
 Size
 ----
@@ -689,9 +690,10 @@ have 850 ps, of which the top's register and its fan-out to four slices take
 about 120 ps and the wire about 260 ps (*estimate*), leaving about 400 ps.
 
 The routed top meets these paths with the slices' timing models, with
-+36.9 ps setup and +4.8 ps hold at sign-off (Release 1.2, runs). Timed flat
-across the levels with each slice's own parasitics, they meet with +40.6 ps
-setup at SS and +1.1 ps hold at FF (revision B: +39.3 ps and +1.1 ps).
++36.3 ps setup and +4.9 ps hold at sign-off in revision A (Release 1.3,
+runs). Timed flat across the levels with each slice's own parasitics, they
+meet with +40.6 ps setup at SS and +1.1 ps hold at FF, and revision B with
++40.7 ps and +1.1 ps (Release 1.3, runs).
 
 Hold repair
 ~~~~~~~~~~~
@@ -703,20 +705,24 @@ parasitics are loaded, so that the port budgets count from the register that
 sign-off picks; the routed layouts are extracted by the open layout tool's
 extractor with the kit's via resistances, as sign-off extracts; the clock
 gates' Liberty passes the clock as sign-off's does; and the router times the
-inputs of a gate that carry one signal one by one. The ECO then reads
-sign-off's worst 100 hold ends within 0.1 ps in the slice and 0.8 ps in the
-top (Hold repair against sign-off, runs). The stages before the ECO repair
-to 0 ps; the ECO keeps 1 ps in the slice and 5 ps in the top, each from the
-measured spread, and nothing pads an end that meets its margin. With the
+inputs of a gate that carry one signal one by one. On release 1.1's layouts
+the ECO then read sign-off's worst 100 hold ends within 0.1 ps in the slice
+and 0.8 ps in the top (Hold repair against sign-off: correlation, After). On
+release 1.3's layouts the slice's ECO reads them within 1.8 ps (Boxer-PLP,
+Targets and results), and the timing sessions of the top's fix within
+0.2 ps (Release 1.3, runs). The stages before the ECO repair to 0 ps; the
+ECO keeps 1 ps in the slice and 5 ps in the top, each from the measured
+spread, and nothing pads an end that meets its margin. With the
 slice's hold budgets, the whole design held 4,823 delay cells at release
 1.1 (4 x 673 in the slices and 2,131 in the top) against 19,619 at release
 1.0. The top's stages before the ECO leave out the inputs that are timed
 from the core's mean clock arrival, because the ECO's clock balance moves
 that reference later, and the ECO repairs them on the balanced clock. With
-that, release 1.2 holds 3,878 (4 x 612 and 1,430). Most of the top's are on
-its input ports, whose minimum delay is 0 at the mean clock arrival, and
-most of the slice's on the scan chains' shift paths (Hold-cell account,
-Spare banks in the layouts, runs).
+that, release 1.2 held 3,878 (4 x 612 and 1,430), and release 1.3 holds the
+same, since its fix adds no cell (Boxer-PLP, Targets and results). Most of
+the top's are on its input ports, whose minimum delay is 0 at the mean clock
+arrival, and most of the slice's on the scan chains' shift paths
+(Hold-cell account, Spare banks in the layouts, runs).
 
 Repeaters
 ~~~~~~~~~
@@ -759,27 +765,31 @@ clock gates and on ``ring_clk``, bounded to 25 ps of skew. It did not balance
 the gated trees against the column's own and left the gated registers up to
 240 ps late, so each clock gate takes its clock at the column branch's end.
 
-In the slice the tree is built of SLVT buffers, which cut its insertion from
-402 to 419 ps with LVT to 266 to 283 ps. Each SRAM clock pin gets a BUFx8 of
-its own, fed from the net two buffers above the leaf nearest it, so that the
-SRAM is clocked about one buffer ahead of the flops that take its read data.
+In the slice the tree is built of SLVT buffers. In the run that chose them
+they cut its insertion from 402 to 419 ps with LVT to 266 to 283 ps (Slice
+from placement to GDS, Runs). Each SRAM clock pin gets a BUFx8 of its own,
+fed from the net two buffers above the leaf nearest it, so that the SRAM is
+clocked about one buffer ahead of the flops that take its read data.
 Hung directly on a leaf net, an SRAM pin loaded it like forty flops and
-clocked the registers below it about 15 ps late (Slice port-register skew,
-runs). The manifest SRAMs at the top joined a branch net and are clocked
-about 290 ps ahead of the column's registers. Timing meets with it, but they
-should hang on the column tree.
+clocked the registers below it about 15 ps late (Slice port-register clock
+spread, runs). At the top the manifest SRAMs first joined a branch net and
+were clocked about 290 ps ahead of the column's registers (Top repeaters in
+the channels and scripted clock trunk, Clock). Since release 1.2 each has a
+clock buffer of its own, as the slice's SRAMs have (Spare banks in the
+layouts, Faults found with the banks in).
 
 The branches are of equal length but not of equal delay once routed, and the
 slices' port registers are clocked their insertion after the slice clock
 pins. The slice's views carry that insertion beside each timing model (the
-port registers' mean late clock arrival behind the pin: 270.1 ps at SS,
-173.2 ps at FF). In the repair round on the routed top, each early slice
-branch gets buffers until it lies within half a buffer of the latest slice
-pin, and the column's branch until its port registers lie within half a
-buffer of that pin plus the insertion (Top: repeater lanes, strip supply and
-clock balance, runs). Balanced at the tree on estimated wires, the slice pins
-came 100 ps later once routed and the column 70 ps late, so the balance
-waits for the route.
+port registers' mean late clock arrival behind the pin). In release 1.2's
+slice, which release 1.3 ships unchanged, it is 293.0 ps at SS and 187.8 ps
+at FF (Spare banks in the layouts, Faults found with the banks in). In the
+repair round on the routed top, each early slice branch gets buffers until
+it lies within half a buffer of the latest slice pin, and the column's
+branch until its port registers lie within half a buffer of that pin plus
+the insertion (Top: repeater lanes, strip supply and clock balance, runs).
+Balanced at the tree on estimated wires, the slice pins came 100 ps later
+once routed and the column 70 ps late, so the balance waits for the route.
 
 Registers on port paths at both levels must lie within 25 ps of their mean,
 at SS and at FF. The plan split that budget as follows (*estimate*, with about
@@ -817,9 +827,11 @@ Measured on the routed layouts of both levels:
      - 12.6 ps
      - ``make check-flat``
 
-These are the release run's figures for revision A (revision B: 13.8 ps
-and 12.4 ps flat). Sign-off's clock checks pass at every level, each with its
-own registers (Release 1.2, runs).
+The flat figures are those of release 1.3's release run for revision A,
+and revision B reads 13.8 ps and 12.4 ps (Release 1.3, runs). The slice's
+figures come from its own check on the same layouts (Boxer-PLP, Targets and
+results). Sign-off's clock checks pass at every level, each with its own
+registers (Release 1.3, runs).
 
 Power
 -----
@@ -848,14 +860,17 @@ Power
   the slice's sign-off configuration), so the slice's share includes the M5
   between them.
 
-Sign-off measured, on the workload's activity: the slice at 42.2 mW and
-0.36% of drop at its landings (VDD, 0.26% on VSS), the top at 185.0 mW with
-the slices and 0.50% of drop (VDD, 0.52% on VSS), at a channel repeater
-between slices 0 and 1 (Release 1.2, runs).
-The top's figure is an *estimate* in one respect: the analysis draws each
-slice's current at its 377 pin shapes a rail, in proportions of its own, not
-as the slice's cells draw it. The two levels' drops add to under 0.9%
-against the 2% of the requirements. The plan's figures follow.
+Sign-off measured, on the workload's activity: the slice at 42.18 mW and
+0.36% of drop at its landings (VDD, 0.26% on VSS), and revision A of the top
+at 184.969 mW with the slices and 0.50% of drop (VDD, 0.52% on VSS). The
+figures come from the whole runs on release 1.3's layouts (Abort acknowledge
+in metal, Sign-off, and Boxer-PLP, Targets and results). The top's worst
+point was last located in release 1.1's run, at a channel repeater between
+slices 0 and 1 (Release 1.1, Excerpts). The top's figure is an *estimate* in
+one respect: the analysis draws each slice's current at its 377 pin shapes a
+rail, in proportions of its own, not as the slice's cells draw it. The two
+levels' drops add to under 0.9% against the 2% of the requirements. The
+plan's figures follow.
 
 .. list-table::
    :header-rows: 1
@@ -893,8 +908,7 @@ against the 2% of the requirements. The plan's figures follow.
      - 8.4 mV x (20 / 29)\ :sup:`2`
      - 4.0 mV
 
-The logic power is to be replaced by the figure from the workload run's
-activity.
+The measured figures above take the place of the logic estimates.
 
 DFT
 ---
@@ -928,7 +942,10 @@ the clock tree each slice chain keeps its flops but visits them leaf net by
 leaf net, which cut hold repair from 4,225 cells to 1,855 in that run (Slice
 from placement to GDS, Runs). The top's chains keep their placement order.
 Every chain of both levels shifts its pattern in the scan shift simulation
-(``make check-scan``, Scan shift through every chain, runs).
+(``make check-scan``, Scan shift through every chain, runs). In release 1.3's
+layouts the 72 chains hold 21,949 flops, from 184 to 399 a chain, in both
+revisions (Release 1.3, runs), and chain 69 grew from 398 to 399 flops with
+the fix's flop (Abort acknowledge in metal, The fix in metal).
 
 Spare cells
 -----------
@@ -937,8 +954,8 @@ Each level keeps banks of spare cells in its base layers, so that a fix found
 after the base masks costs only metal. A bank holds enough to rebuild a small
 piece of control logic without a new base cell. Every cell is LVT, the Vt of
 the design's flops, so that a spare times like the logic it patches. The
-spares add under 2% of a level's cells, which leaves the SLVT share far below
-its limit of 32%.
+spares add about 2% of a level's cell area (Counts, below), which leaves the
+SLVT share far below its limit of 32%.
 
 .. list-table:: One bank (flow/spares.toml)
    :header-rows: 1
@@ -1016,6 +1033,10 @@ We give each level spares of about 2% of its standard-cell area in release
      - 31
      - 496
      - 63.7 (2.05%)
+
+The shares in the table are of release 1.1's cell area. Against the cell
+area of release 1.3's layouts, spares included, the same banks take 1.98%
+in the slice and 2.06% at the top (Release 1.3, runs).
 
 The banks are placed after the first global placement and before any
 repair. They first cover every register and every cell of the control units
@@ -1160,9 +1181,11 @@ Revision B is made from revision A's routed database, with the same RTL and
 the same slice GDS (``make top-b``, Revision B, runs). The die and core lose
 the strip, the rows end at the new core edge with new end caps, the rails,
 the M6 straps and the one M5 strap in the strip are cut back, and the
-1,349 cells that reached into the strip are placed again just west of it
-with every other cell held. The 52 ``pm_`` pins move onto the new east edge
-on M4, at their old heights and in their order. Every south, west and north
-pin keeps its position and layer, and no M7 strap lay in the strip. The
-sign-off configuration ``plp_top_b`` holds the logic, the pins and their
+cells that reached into the strip are placed again just west of it with
+every other cell held. In release 1.3's layout these are the 1,327 cells
+that sign-off's frozen check of ``plp_top_b`` counts as moved (Abort
+acknowledge in metal, Sign-off). The 52 ``pm_`` pins move onto the new east
+edge on M4, at their old heights and in their order. Every south, west and
+north pin keeps its position and layer, and no M7 strap lay in the strip.
+The sign-off configuration ``plp_top_b`` holds the logic, the pins and their
 order to revision A's layout, with the ``pm_`` pins excepted.
