@@ -254,7 +254,12 @@ manager, acknowledges it before it restarts, also when hold-up is high as
 the core leaves reset. Firmware written for release 1.2 never acknowledges,
 so after its first abort the block stays in the replay state. An
 acknowledge without an open abort has no effect, so firmware may send one
-before every replay.
+before every replay. A ring reset leaves an open abort open.
+
+Release 1.4 changes nothing for firmware. A replay source that offers beats
+while the core leaves reset with hold-up high now sees ``rp_tready`` low
+until the hold-up falls. Release 1.3 took up to two such beats and dropped
+them with the abort (Hold-up across the core reset).
 
 Metal-only fixes
 ----------------
@@ -267,8 +272,12 @@ the RTL that built the base is kept where it differs from the current RTL,
 so make can still rebuild that database.
 
 Release 1.3 made the first such fix, the abort acknowledge, on release
-1.2's routed revisions A and B (``flow/plp_top/abort_ack.eco``, seven spares
-of bank b19 and 20 rerouted nets in each revision). The base is kept as
+1.2's routed revisions A and B (seven spares of bank b19 and 20 rerouted
+nets in each revision; Abort acknowledge in metal, The fix in metal).
+Release 1.4 made the second on release 1.3's routed revisions: the core
+reset no longer clears the hold-up synchronizer, done by moving one pin on
+each of its two reset gates, with no spare and 6 rerouted nets in A and 5 in
+B (Hold-up across the core reset, The change). The bases are kept as
 follows:
 
 - Release 1.2's version of every RTL file that a fix changed lies under
@@ -279,10 +288,18 @@ follows:
 - ``make check-base`` compares the rebuilt final DEF, netlist and SPEF of
   the slice and both revisions with the sums in
   ``base/release-1.2/layouts.sha256``, taken from release 1.2's layouts, and
-  the fix runs only after it passed. ``make check-base-probe`` shows it
-  failing on a base with one cell moved.
-- The fixed revisions are built in ``build/plp_top_eco`` and
+  release 1.3's fix runs only after it passed. ``make check-base-probe``
+  shows it failing on a base with one cell moved.
+- Release 1.3's fix is rebuilt on that base in ``build/plp_top_r13`` and
+  ``build/plp_top_b_r13``, and ``make check-base-13`` compares them with
+  ``base/release-1.3/layouts.sha256``, taken from release 1.3's layouts.
+  Release 1.4's fix runs only after it passed. ``base/release-1.3`` also
+  holds release 1.3's RTL file that release 1.4 changed, for the bench's
+  RTL override.
+- The revisions after both fixes are built in ``build/plp_top_eco`` and
   ``build/plp_top_b_eco``, and the hand-off and the own checks take them.
+  Their sign-off configurations freeze base layers, pins and outline
+  against release 1.3's layouts.
 
 A fix goes through four steps:
 
