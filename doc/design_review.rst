@@ -391,6 +391,22 @@ the same treatment.
        fails on release 1.2's RTL), the flush and replay model, the
        reference model's tests, and sign-off of both revisions with frozen
        base layers (Release 1.3's fix, runs)
+   * - 42
+     - The core reset clears the hold-up synchronizer, so a hold-up that is
+       high as the core leaves reset reads low for two cycles. ``rp_tready``
+       rises and the replay stream takes up to two beats with hold-up high,
+       which the abort then drops, and the abort opens two cycles late.
+     - minor
+     - The core reset no longer clears the synchronizer, so its flops follow
+       ``pm_holdup`` in reset too and the core sees the hold-up from its
+       first cycle out of reset (Resets). Gating ``rp_tready`` for the first
+       cycles after reset would also hold, but takes a counter and spares.
+       Made in metal by moving one pin on each of the synchronizer's two
+       reset gates, on release 1.3's base layers.
+     - ``test=core_reset`` (hold-up across the release and rising after it,
+       which fail on release 1.3's RTL), the reference model's tests, and
+       sign-off of both revisions with frozen base layers (Hold-up across
+       the core reset, runs)
 
 Section names in the fix column are those of the interface specification.
 
