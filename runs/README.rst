@@ -1284,6 +1284,54 @@ each level that it judged.
      - 0 cells added, removed, moved or resized in the fix
      - SIGNOFF PASS (--release) at each
      - runs/release-1.3.rst
+   * - testbench with release 1.4's cases on release 1.3's RTL
+     - plp_top
+     - cc49b55
+     - RTL
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 11 of 12 runs pass; ``core_reset`` fails both reset-release cases (8 failures)
+     - runs/holdup-reset.rst
+   * - release 1.4's fix in metal on release 1.3's revisions
+     - plp_top, plp_top_b
+     - c6c3b73
+     - ECO
+     - +36.8 / +36.4 (flow)
+     - 0
+     - +4.9 / +3.8 (flow)
+     - not recorded
+     - 0 / not run
+     - 0 cells added, removed, moved or resized; 6 and 5 nets rerouted
+     - release 1.3's layouts rebuilt equal to their sums; the fix's timing equals the start's
+     - runs/holdup-reset.rst
+   * - sign-off of plp_top with --record, first grid of the bench
+     - plp_top
+     - c6c3b73 + changes
+     - sign-off
+     - +37.1
+     - 0
+     - +4.9
+     - not recorded
+     - not recorded / pass
+     - not recorded
+     - SIGNOFF FAIL: the bench's pending row no longer failed, and the slice's GDS had no run of its own (rewritten by the rebuild), so the slices' power was left out (16.24 mW); mutants took 1,270 s
+     - runs/holdup-reset.rst
+   * - sign-off with --record of all four configurations
+     - all
+     - 51a18a7
+     - sign-off
+     - +74.2 / +37.1 / +36.6 / +36.6
+     - 0
+     - +1.0 / +4.9 / +3.8 / +3.8
+     - not recorded
+     - not recorded / pass
+     - 0 cells added, removed, moved or resized in the fix
+     - SIGNOFF PASS at every configuration
+     - runs/signoff.csv, runs/release-1.4.rst
 
 Reading the table:
 
@@ -1303,7 +1351,7 @@ Reading the table:
 - Runs on inputs broken by hand, made to see a check fail once, have no row
   of their own. The record of each check lists them.
 - Rows that point to runs/signoff.csv are whole runs whose figures were
-  recorded there. The file holds the figures of the layouts of release 1.3,
+  recorded there. The file holds the figures of the layouts of release 1.4,
   from whole runs with ``--record`` of the slice, both revisions of the top
   and revision B against its own base, the top's power counting each slice
   by its own run. The lines of release 1.2's ECO drills were taken out when

@@ -26,10 +26,10 @@ plp_top,hold_slack_ns,0.004883
 plp_top,max_delays_ns,1.25
 plp_top,period_ns,1.25
 plp_top,power_mw,184.969
-plp_top,setup_slack_ns,0.036287
-plp_top,synth_cells,13011
+plp_top,setup_slack_ns,0.037097
+plp_top,synth_cells,13492
 plp_top,timed_endpoints,18448
-plp_top,wire_length_um,858728
+plp_top,wire_length_um,858723
 plp_top_b,bench_flush_cycles,1573
 plp_top_b,bench_flush_gap_cycles,0
 plp_top_b,bench_holdup_cycles,9
@@ -38,14 +38,14 @@ plp_top_b,core_area_um2,96149.6
 plp_top_b,die_area_um2,97077.2
 plp_top_b,excepted_endpoints,1112
 plp_top_b,exceptions,8
-plp_top_b,hold_slack_ns,0.003793
+plp_top_b,hold_slack_ns,0.003806
 plp_top_b,max_delays_ns,1.25
 plp_top_b,period_ns,1.25
 plp_top_b,power_mw,184.979
-plp_top_b,setup_slack_ns,0.036553
-plp_top_b,synth_cells,13011
+plp_top_b,setup_slack_ns,0.036639
+plp_top_b,synth_cells,13492
 plp_top_b,timed_endpoints,18448
-plp_top_b,wire_length_um,859539
+plp_top_b,wire_length_um,859535
 plp_top_b_metal,bench_flush_cycles,1573
 plp_top_b_metal,bench_flush_gap_cycles,0
 plp_top_b_metal,bench_holdup_cycles,9
@@ -54,11 +54,11 @@ plp_top_b_metal,core_area_um2,96149.6
 plp_top_b_metal,die_area_um2,97077.2
 plp_top_b_metal,excepted_endpoints,1112
 plp_top_b_metal,exceptions,8
-plp_top_b_metal,hold_slack_ns,0.003793
+plp_top_b_metal,hold_slack_ns,0.003806
 plp_top_b_metal,max_delays_ns,1.25
 plp_top_b_metal,period_ns,1.25
 plp_top_b_metal,power_mw,184.979
-plp_top_b_metal,setup_slack_ns,0.036553
-plp_top_b_metal,synth_cells,13011
+plp_top_b_metal,setup_slack_ns,0.036639
+plp_top_b_metal,synth_cells,13492
 plp_top_b_metal,timed_endpoints,18448
-plp_top_b_metal,wire_length_um,859539
+plp_top_b_metal,wire_length_um,859535

@@ -12,40 +12,43 @@ the manifest with its two 256x64 SRAMs and the register ring node.
 
 ![Revision A floorplan: four slices with the channels between them, the east column with the two manifest SRAMs, the strips, and the M6 and M7 supply grid](doc/plp_top_floorplan.png)
 
-**Status: signed off, release 1.3.** Release 1.3 makes one functional fix in
-metal alone, on release 1.2's base layers: an END_REPLAY that firmware sent
-before a replay's abort can no longer end the restarted replay. A hold-up now
-opens an abort that only firmware's acknowledge (CONTROL bit 1) closes, and
-END_REPLAY is ignored while it is open (Boxer-PLP interface, States, Abort
-acknowledge). The top's RTL changed in the register unit alone, and the
-change was made in both revisions with seven spare cells of one bank and 20
-rerouted nets, with no cell added, removed, moved or resized. The slice is
-release 1.2's. runs/abort-ack.rst records the failing case, the change and
-the fix. Release 1.3 is commit `5d8bb9e`: from a clean clone, its sign-off
-gave SIGNOFF PASS with `--release` at the slice, both revisions of the top
-and revision B against its own base, and all 16 own checks passed
-(runs/release-1.3.rst). Nothing is listed in signoff/pending.
+**Status: release 1.4, in its release run.** Release 1.4 makes a second
+functional fix in metal alone, on release 1.3's layouts: the core reset no
+longer clears the hold-up synchronizer, so a hold-up that is high as the core
+leaves reset holds `rp_tready` low from the release on and opens the abort in
+the core's first cycle (Boxer-PLP interface, Resets). Release 1.3 took up to
+two replay beats with hold-up high there, which the abort then dropped. The
+top's RTL changed in the state unit alone, and the change was made in both
+revisions by moving one pin on each of the synchronizer's two reset gates,
+with no spare, no cell added, removed, moved or resized, and 6 and 5 rerouted
+nets. The testbench gained the abort's and the resets' edge cases and the
+race's grid of pulse widths and ring clock phases; only the reset-release
+cases failed on release 1.3's RTL. runs/holdup-reset.rst records the failing
+case, the change and the fix. The slice is release 1.2's. Nothing is listed
+in signoff/pending.
 
-Release 1.2 (commit `9e5dea3`, runs/release-1.2.rst), release 1.1 (commit
-`9d20944`) and release 1.0 (commit `e9c938e`) stay buildable from their
-commits. Release 1.2's routed layouts are also rebuilt in every build, as
-the base of the fix, and compared byte for byte with their sums
-(`make check-base`).
+Release 1.3 (commit `5d8bb9e`, runs/release-1.3.rst), release 1.2 (commit
+`9e5dea3`), release 1.1 (commit `9d20944`) and release 1.0 (commit
+`e9c938e`) stay buildable from their commits. Release 1.2's routed layouts
+and release 1.3's fix on them are also rebuilt in every build, as the bases
+of the fixes, and compared byte for byte with their sums (`make check-base`,
+`make check-base-13`).
 
-![The east column of revision A after the fix: spare banks in yellow, the seven spares in use in bank b19 in red](doc/plp_top_eco_fix.png)
+![The east column of revision A after the fixes: spare banks in yellow, the seven spares in use in bank b19 (release 1.3's fix) in red; release 1.4's fix uses no spare](doc/plp_top_eco_fix.png)
 
-RTL freeze: the RTL was frozen at commit `2d68834`. Its one change since,
-the abort acknowledge (commit `e0514b1`), gives its reason in its commit: the
-testbench's stale END_REPLAY race failed on release 1.2's RTL in 197 of 248
-phases.
+RTL freeze: the RTL was frozen at commit `2d68834`. Its two changes since
+give their reasons in their commits: the abort acknowledge (commit
+`e0514b1`), after the testbench's stale END_REPLAY race failed on release
+1.2's RTL in 197 of 248 phases, and the hold-up synchronizer without the core
+reset (commit `d0162b8`), after both reset-release cases of `core_reset`
+failed on release 1.3's RTL.
 
 ## Targets and results
 
 Figures come from whole sign-off runs with `--record` of every level in the
-working build on commit `b0b0ea9` (runs/signoff.csv, runs/abort-ack.rst) and
-from the own checks on the same layouts. The release run of commit `5d8bb9e`
-(runs/release-1.3.rst) built the same layouts byte for byte from a clean
-clone and gave the same figures. "Bench" is the
+working build on commit `51a18a7` with the documents of the commits after it
+(runs/signoff.csv, runs/holdup-reset.rst), and from the own checks on the
+same layouts in the release run (runs/release-1.4.rst). "Bench" is the
 self-checking testbench (twelve runs), "sign-off" the installed `signoff`
 command.
 
@@ -55,30 +58,57 @@ command.
 | hold-up to first program beat | at most 10 cycles | 9 cycles | same |
 | empty cycles in a sustained flush | 0 | 0 | same |
 | short budget drops only parity | seeds 0, F+M−1, F+M, F+M+P | as specified | sign-off bench, `test=budget` |
-| an END_REPLAY sent before an abort never ends the replay | interface, Abort acknowledge | 248 of 248 phases of the race (three ring delays) as defined; 197 of them fail on release 1.2's RTL | sign-off bench, `test=replay_holdup` |
+| an END_REPLAY sent before an abort never ends the replay | interface, Abort acknowledge | 248 of 248 phases of the race (three ring delays) as defined, 197 of them failing on release 1.2's RTL, and 970 of 970 phases of the grid (pulses of 2, 95 and 256 cycles and a pair, three ring clock phases) | sign-off bench, `test=replay_holdup` |
+| the abort's edges | interface, Abort acknowledge and Resets | an acknowledge during hold-up leaves it open, a ring reset leaves it open, a core reset closes it, 0x0003 closes it and drops its END_REPLAY | sign-off bench, `test=replay_holdup`, `core_reset`, `ring_reset` |
+| no replay beat while hold-up is high at the core's reset release | interface, States and Resets | none taken, across the release and rising after it; both cases fail on release 1.3's RTL | sign-off bench, `test=core_reset` |
 | throughput at FIFO depth 4 and 12 | unchanged | unchanged, 12 of 12 runs at each | `scripts/check_depths.sh` |
 | coverage | 90% lines and branches | passes at both levels (top 99.3% lines, 98.7% branches) | sign-off coverage |
 | mutants | 26 of 30, 14 of 20 control | passes at both levels (top 30 of 30, 19 of 20 control) | sign-off mutants |
-| planned cells | at most 20,000 slice, 26,000 top | 10,021 and 13,011 at synthesis | sign-off size |
-| metal-only fix | no cell added, removed, moved or resized against release 1.2 | 0, 0, 0, 0 in A and B; 20 nets rerouted in each | sign-off frozen (`plp_top`, `plp_top_b_metal`) |
-| release 1.2's base rebuilt | equal to release 1.2's | DEF, netlist and SPEF of all three layouts equal | `make check-base` |
+| planned cells | at most 20,000 slice, 26,000 top (1.5 times allowed) | 10,021 and 13,492 at synthesis | sign-off size |
+| metal-only fix | no cell added, removed, moved or resized against release 1.3 | 0, 0, 0, 0 in A and B; 6 nets rerouted in A and 5 in B | sign-off frozen (`plp_top`, `plp_top_b_metal`) |
+| release 1.2's base and release 1.3's layouts rebuilt | equal to theirs | DEF, netlist and SPEF of all five layouts equal | `make check-base`, `make check-base-13` |
 | die area | at most 19,940, 97,576 (A) and 97,080 (B) um² | 19,939.7, 97,575.2 and 97,077.2 um² | sign-off goals |
 | channels | at most 12 um | 10.15 and 11.84 um | `make check-layout` |
 | SLVT share | at most 32% of cells | 8.3% slice, 3.5% top (A and B) | `make check-layout` |
 | slice setup at SS, hold at FF | ≥ 0 | +74.2 ps, +1.0 ps | sign-off slack |
-| top setup at SS, hold at FF (A, B) | ≥ 0 | +36.3 / +36.6 ps, +4.9 / +3.8 ps | sign-off slack |
+| top setup at SS, hold at FF (A, B) | ≥ 0 | +37.1 / +36.6 ps, +4.9 / +3.8 ps | sign-off slack |
 | flat setup at SS, hold at FF (A, B), both modes | ≥ 0 | +40.6 / +40.7 ps, +1.1 / +1.1 ps | `make check-flat` |
 | port registers about their mean | 25 ps at SS and FF | slice 7.8 / 8.2 ps, flat 13.5 / 12.6 ps (A) and 13.8 / 12.4 ps (B) | `make check-slice-skew`, `make check-flat` |
 | static drop | 0.8% slice, 1.2% top, 2% in all | 0.36% / 0.26% slice at its landings, 0.50% / 0.52% top (VDD / VSS), under 0.9% in all | sign-off ir |
 | DRC, LVS | clean | pass at all levels (the deck runs on a sample of windows) | sign-off drc, lvs |
 | revision B strip | a tenth of the column's free area | 3.726 um, die 730.080 to 726.354 um, south, west and north pins unchanged | sign-off frozen (`plp_top_b`), `make check-layout` |
-| scan | 16 chains a slice, 8 at the top, chain 71 ring-only | all 72 shift their patterns in both revisions, the fix's flop on chain 69 | `make check-scan` |
+| scan | 16 chains a slice, 8 at the top, chain 71 ring-only | all 72 shift their patterns in both revisions, release 1.3's flop on chain 69 | `make check-scan` |
 | no unknown control output after reset | none | none | `make check-reset-x` |
 | spare cells | the plan's kinds, about 2% of the cell area, every register and control-unit cell within 40 um of every kind | 27 banks (432 cells, 1.98%) in the slice and 31 (496 cells, 2.06%) at the top, 489 of them unused; worst reach of the unused 33.05 and 36.69 um | `make check-spares` |
 | hold cells, whole design | (not a target) | 3,878 (4 × 612 slice + 1,430 top), as in release 1.2 | `make hold-account` |
 | the flow's timing against sign-off, worst 100 ends | 3 ps, or a named cause | hold within 1.8 ps (slice) and 0.2 ps (top); setup within 0.6 ps at the top, and the slice's outputs (named cause) | `make correlate` |
 
-## Releases 1.2 and 1.3 compared
+## Releases 1.3 and 1.4 compared
+
+Sign-off's figures of the top before and after release 1.4's fix (release
+1.3's from its recorded runs, 1.4's from the runs above). The fix adds no
+cell and moves two pins, so the cell area (3,094.0 um²), the SLVT share
+(3.5%), the leakage (0.289 mW) and the drop are unchanged.
+
+| figure | A, release 1.3 | A, release 1.4 | B, release 1.3 | B, release 1.4 |
+|---|---|---|---|---|
+| setup at SS (ps) | +36.3 | +37.1 | +36.6 | +36.6 |
+| hold at FF (ps) | +4.9 | +4.9 | +3.8 | +3.8 |
+| workload power (mW) | 184.969 | 184.969 | 184.979 | 184.979 |
+| wire length (um) | 858,728 | 858,723 | 859,539 | 859,535 |
+| synthesized cells of the current RTL | 13,011 | 13,492 | 13,011 | 13,492 |
+
+Revision A's setup rose by 0.8 ps on the same path (`hw_tuser[2]` into the
+budget unit), which the fix does not touch; we did not trace the cause. The
+synthesized count is that of the reference netlist, synthesized from the
+current RTL for the equivalence check, not of the layout, which keeps
+release 1.2's netlist. Synthesis gave 481 more cells for the RTL without
+the synchronizer's reset, well inside the size limit. Against release 1.2's
+netlist (13,055 cells) the largest differences are 171 more inverters and
+156 more AND2 cells; we did not trace why one removed reset moves synthesis
+that far.
+
+## Releases 1.2 and 1.3 compared (release 1.3's record)
 
 Sign-off's figures of the top before and after the fix (release 1.2's from
 its recorded runs, 1.3's from the runs above), and the flat check on both.
@@ -146,11 +176,16 @@ Closed:
   (doc/design_review.rst), integration notes (doc/integration.rst).
 - Protocol and read-modify-write models (`make model`, doc/models.rst) and
   the Python reference model (model/plp_ref.py, tests/).
-- RTL of both levels at full size, frozen, with one change since, the abort
-  acknowledge of release 1.3; testbench with twelve runs, passing in
-  Verilator and in the four-state simulator, with the stale END_REPLAY race
-  and its sweep in `replay_holdup` (`TB_RTL_OVERRIDE=base/release-1.2
-  tb/run.sh replay_holdup` shows release 1.2 failing it); coverage and
+- RTL of both levels at full size, frozen, with two changes since, the
+  abort acknowledge of release 1.3 and the hold-up synchronizer of release
+  1.4; testbench with twelve runs, passing in Verilator and in the
+  four-state simulator, with the stale END_REPLAY race, its sweep and its
+  grid of pulse widths and ring clock phases in `replay_holdup`, and the
+  abort's and the resets' edge cases in `replay_holdup`, `core_reset` and
+  `ring_reset` (`TB_RTL_OVERRIDE=base/release-1.2 tb/run.sh replay_holdup`
+  shows release 1.2 failing the race, `TB_RTL_OVERRIDE=base/release-1.3
+  tb/run.sh core_reset` release 1.3 failing the reset release, and
+  `SIM_RTL_OVERRIDE` does the same in the four-state run); coverage and
   mutants in CI.
 - Constraints for both levels and modes, sign-off configurations, the layout
   flow of both levels to GDS, revision B as an ECO on revision A's routed
@@ -170,8 +205,9 @@ Closed:
   both revisions where it applies, four-state reset (`make check-reset-x`),
   throughput at depths 4 and 12 (`scripts/check_depths.sh`), the
   correlation of the flow's timing with sign-off (`make correlate`) and the
-  rebuilt base against release 1.2 (`make check-base`, seen to fail on a
-  moved cell by `make check-base-probe`).
+  rebuilt bases against release 1.2 and release 1.3 (`make check-base`,
+  seen to fail on a moved cell by `make check-base-probe`, and `make
+  check-base-13`, the same comparison over release 1.3's sums).
 - Hand-off views of the slice and both fixed revisions (`make handoff`,
   doc/integration.rst), with each level's list of spares, the fix's written
   change and its change report, and firmware's new procedure in the
@@ -180,10 +216,11 @@ Closed:
   their own and checked on the final layouts (`make check-spares`, seen to
   fail on a removed bank, a floating input, a placed spare, a driven output
   and a change report that names an open spare by `make check-spares-probe`).
-- The metal-only ECO stage (flow/eco/metal.tcl, flow/eco.mk) and release
-  1.3's fix made with it on both revisions (flow/plp_top/abort_ack.eco,
-  runs/abort-ack.rst). The drills of release 1.2 are retired
-  (runs/eco-drill.rst).
+- The metal-only ECO stage (flow/eco/metal.tcl, flow/eco.mk) and the fixes
+  of releases 1.3 and 1.4 made with it on both revisions, each on the
+  release before (flow/plp_top/abort_ack.eco, runs/abort-ack.rst;
+  flow/plp_top/holdup_sync.eco, runs/holdup-reset.rst). The drills of
+  release 1.2 are retired (runs/eco-drill.rst).
 
 Open, none of them a pending row:
 
@@ -208,24 +245,25 @@ Open, none of them a pending row:
   delay of 0 at the mean clock arrival is locked; about 50 ps of hold there
   comes from the derates on the clock path without reconvergence credit
   (runs/hold-account.rst).
-- The top's setup (+36.3 ps in A, +36.6 ps in B), revision B's hold and
+- The top's setup (+37.1 ps in A, +36.6 ps in B), revision B's hold and
   the slice's drop on VDD are worse than in release 1.1 (Releases 1.1 and
-  1.2 compared). Revision A's setup is 0.6 ps under release 1.2's, from the
-  fix's flop moving the input budgets' reference register (Releases 1.2 and
-  1.3 compared).
+  1.2 compared).
 - The slice's clock tree changes with the placement around it, and the
   slice's insertion rose from 272.9 to 293.0 ps at SS with the banks in. A
   sink slew limit that took it back cost the slice 153 more delay cells
   and was not kept (runs/spare-banks.rst).
-- The race is swept with one pulse width (4 cycles) and one ring clock
-  phase for the send. An acknowledge taken while hold-up is high and a
-  hold-up that is high as the core leaves reset are not exercised by the
-  testbench (Testbench). The flush and replay model bounds its events,
-  so a replay aborted after a passed image is not followed by a second pass
-  (Protocol models).
-- `make sim` builds the four-state run from rtl/ alone; the run of
-  `replay_holdup` on the changed RTL in the four-state simulator was made
-  with its own file list before the change was committed.
+- The race's grid steps four cycles at a time away from the ends of each
+  line and leaves out the middle of the long pulses, and takes the 95- and
+  256-cycle pulses and the pair at one ring clock phase only. Its three
+  ring clock phases give one pattern, because the simulation has no delays,
+  so the grid cannot show a synchronizer resolving late (Testbench, END_REPLAY
+  against hold-up). The reset-release cases take one length of reset and
+  one position of the rise after it.
+- The flush and replay model gives a restarted replay a budget of one image
+  (Protocol models), and does not model the hold-up synchronizer's cycles.
+- Of release 1.4's faults applied by hand, the acknowledge taking priority
+  over the hold-up survives the bench, since it is equal at the ports
+  (Testbench, Mutants).
 - Neither fallback of the ECO stage has run: the second route after a
   DRT-1231 stop and the second route when violations remain.
 - Firmware written for release 1.2 never acknowledges an abort, so with it
@@ -298,14 +336,14 @@ Other targets:
 
 | target | does |
 |---|---|
-| `make synth` | synthesis of both levels, and of the top from release 1.2's RTL, the base of the fix (build/synth/) |
+| `make synth` | synthesis of both levels, and of the top from release 1.2's RTL, the base of the fixes (build/synth/) |
 | `make place` | both levels through placement, a database a stage |
 | `make slice` | the slice to GDS, with its views for the top |
 | `make top` | the top to GDS with the slice merged |
 | `make top-b` | revision B from revision A's routed layout, to GDS |
-| `make top-eco`, `make top-b-eco` | release 1.3's fix on both revisions (build/plp_top_eco, build/plp_top_b_eco), after `make check-base` |
-| `make check-base`, `make check-base-probe` | the rebuilt release 1.2 layouts against their sums, and the check's failing probe |
-| `make signoff` | both levels and revision B from a clean checkout to GDS, the fix on both revisions, the whole sign-off of each and every own check (scripts/signoff.sh); it fails unless every level gives SIGNOFF PASS |
+| `make top-eco`, `make top-b-eco` | release 1.3's fix on both revisions (build/plp_top_r13, build/plp_top_b_r13) after `make check-base`, then release 1.4's on those (build/plp_top_eco, build/plp_top_b_eco) after `make check-base-13` |
+| `make check-base`, `make check-base-probe`, `make check-base-13` | the rebuilt release 1.2 layouts against their sums, the check's failing probe, and the rebuilt release 1.3 layouts against theirs |
+| `make signoff` | both levels and revision B from a clean checkout to GDS, both fixes on both revisions, the whole sign-off of each and every own check (scripts/signoff.sh); it fails unless every level gives SIGNOFF PASS |
 | `make handoff` | the hand-off views of every level under build/handoff/ |
 | `make feed-points` | the slice's landings from the top's layout (signoff/plp_slice.feed.toml) |
 | `make slice-budgets` | the slice's hold budgets from both revisions' routed tops (constraints/plp_slice.budgets.tcl, signoff/plp_slice.budgets.toml); `make slice-budget-report` compares the committed ones |
@@ -314,8 +352,8 @@ Other targets:
 | `make check-spares`, `make check-spares-probe` | the spare banks of the slice and both revisions, and the check's failing probes |
 | `make pictures pictures-routed` | the layout pictures in doc/ |
 | `make model` | the two Murphi models (needs the Debian package rumur; not in CI) |
-| `tb/run.sh [TEST]` | the testbench in Verilator (`TB_RTL_OVERRIDE=base/release-1.2` for release 1.2's RTL) |
-| `make sim` | the testbench in the four-state simulator |
+| `tb/run.sh [TEST]` | the testbench in Verilator (`TB_RTL_OVERRIDE=base/release-1.2` or `base/release-1.3` for an earlier release's RTL) |
+| `make sim` | the testbench in the four-state simulator (`SIM_RTL_OVERRIDE` as above) |
 | `make check-landings`, `check-layout`, `check-scan`, `check-flat`, `check-slice-skew`, `check-reset-x`, `scripts/check_depths.sh` | own checks on the fixed layouts; `TOP_LEVEL=plp_top_b_eco` runs the layout, scan and flat checks on revision B |
 
 Results go to build/, which may be a link to a folder elsewhere. A layout
