@@ -1332,6 +1332,18 @@ each level that it judged.
      - 0 cells added, removed, moved or resized in the fix
      - SIGNOFF PASS at every configuration
      - runs/signoff.csv, runs/release-1.4.rst
+   * - release 1.4, one make signoff and make handoff from a clean clone
+     - all
+     - d41641a
+     - sign-off
+     - +74.2 / +37.1 / +36.6 / +36.6
+     - 0
+     - +1.0 / +4.9 / +3.8 / +3.8
+     - not recorded
+     - not recorded / pass
+     - layouts equal the working build's; release 1.2's and 1.3's rebuilt equal to their sums
+     - SIGNOFF PASS (--release) at every configuration, 16 of 16 own checks
+     - runs/release-1.4.rst
 
 Reading the table:
 

@@ -12,7 +12,7 @@ the manifest with its two 256x64 SRAMs and the register ring node.
 
 ![Revision A floorplan: four slices with the channels between them, the east column with the two manifest SRAMs, the strips, and the M6 and M7 supply grid](doc/plp_top_floorplan.png)
 
-**Status: release 1.4, in its release run.** Release 1.4 makes a second
+**Status: signed off, release 1.4.** Release 1.4 makes a second
 functional fix in metal alone, on release 1.3's layouts: the core reset no
 longer clears the hold-up synchronizer, so a hold-up that is high as the core
 leaves reset holds `rp_tready` low from the release on and opens the abort in
@@ -24,8 +24,11 @@ with no spare, no cell added, removed, moved or resized, and 6 and 5 rerouted
 nets. The testbench gained the abort's and the resets' edge cases and the
 race's grid of pulse widths and ring clock phases; only the reset-release
 cases failed on release 1.3's RTL. runs/holdup-reset.rst records the failing
-case, the change and the fix. The slice is release 1.2's. Nothing is listed
-in signoff/pending.
+case, the change and the fix. The slice is release 1.2's. Release 1.4 is
+commit `d41641a`: one uninterrupted `make signoff` from a clean clone gave
+SIGNOFF PASS with `--release` at the slice, both revisions of the top and
+revision B against its own base, and all 16 own checks passed
+(runs/release-1.4.rst). Nothing is listed in signoff/pending.
 
 Release 1.3 (commit `5d8bb9e`, runs/release-1.3.rst), release 1.2 (commit
 `9e5dea3`), release 1.1 (commit `9d20944`) and release 1.0 (commit
@@ -48,7 +51,9 @@ failed on release 1.3's RTL.
 Figures come from whole sign-off runs with `--record` of every level in the
 working build on commit `51a18a7` with the documents of the commits after it
 (runs/signoff.csv, runs/holdup-reset.rst), and from the own checks on the
-same layouts in the release run (runs/release-1.4.rst). "Bench" is the
+same layouts in the release run of commit `d41641a` (runs/release-1.4.rst),
+which built the same layouts byte for byte from a clean clone and gave the
+same sign-off figures. "Bench" is the
 self-checking testbench (twelve runs), "sign-off" the installed `signoff`
 command.
 
@@ -81,7 +86,7 @@ command.
 | no unknown control output after reset | none | none | `make check-reset-x` |
 | spare cells | the plan's kinds, about 2% of the cell area, every register and control-unit cell within 40 um of every kind | 27 banks (432 cells, 1.98%) in the slice and 31 (496 cells, 2.06%) at the top, 489 of them unused; worst reach of the unused 33.05 and 36.69 um | `make check-spares` |
 | hold cells, whole design | (not a target) | 3,878 (4 × 612 slice + 1,430 top), as in release 1.2 | `make hold-account` |
-| the flow's timing against sign-off, worst 100 ends | 3 ps, or a named cause | hold within 1.8 ps (slice) and 0.2 ps (top); setup within 0.6 ps at the top, and the slice's outputs (named cause) | `make correlate` |
+| the flow's timing against sign-off, worst 100 ends | 3 ps, or a named cause | hold within 1.8 ps (slice) and 0.3 ps (top); setup within 0.4 ps at the top, and the slice's outputs (named cause) | `make correlate` |
 
 ## Releases 1.3 and 1.4 compared
 
@@ -270,26 +275,27 @@ Open, none of them a pending row:
   the block stays in the replay state after its first abort (integration
   notes, Firmware after an abort).
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 is commit `5d8bb9e`, the layout of release 1.2 with the abort
-acknowledge made in metal. `make signoff` rebuilds release 1.2's layouts from its netlists,
-compares them with their sums, applies the fix to both revisions and runs
-every level's sign-off with the release bars and every own check; `make
-handoff` then writes the views. runs/release-1.3.rst records the run from a
-clean clone.
+Release 1.4 is commit `d41641a`, release 1.3's layout with the hold-up
+synchronizer's reset taken off in metal. `make signoff` rebuilds release
+1.2's layouts from its netlists and release 1.3's fix on them, compares both
+with their sums, applies release 1.4's fix to both revisions and runs every
+level's sign-off with the release bars and every own check; `make handoff`
+then writes the views. runs/release-1.4.rst records the run from a clean
+clone.
 
 - Signed off: `plp_slice` (release 1.2's layout), `plp_top` (revision A,
-  with a frozen table against release 1.2's revision A that keeps the base
-  layers, pins and outline), `plp_top_b` (against release 1.3's revision A:
+  with a frozen table against release 1.3's revision A that keeps the base
+  layers, pins and outline), `plp_top_b` (against release 1.4's revision A:
   logic, pins and pin order but the power manager's) and `plp_top_b_metal`
-  (against release 1.2's revision B: base layers, pins, outline).
-- The fix: 0 cells added, removed, moved or resized in either revision, 20
-  nets rerouted in each (sign-off frozen).
+  (against release 1.3's revision B: base layers, pins, outline).
+- The fix: 0 cells added, removed, moved or resized in either revision, 6
+  nets rerouted in A and 5 in B (sign-off frozen).
 - Open: no pending row. The items under Open above are unchecked,
   estimated or listed misses, not failed sign-off checks.
 
-Spares after the fix (`make check-spares`; the reach is measured over the
+Spares after both fixes (`make check-spares`; the reach is measured over the
 unused spares):
 
 | level | banks | spare cells | in use | spare area (um²) | share of the cell area | worst reach (um) |
@@ -299,23 +305,28 @@ unused spares):
 
 Each bank holds two inverters, a buffer, two NAND2, two NOR2, an AOI21, an
 OAI21, an AO22 as a mux, an XOR2, an XNOR2, a scan flop, a flop with reset
-and a tie cell of each level, all LVT. The fix uses bank b19's scan flop,
-both NAND2, one inverter, the AOI21, the OAI21 and the AO22. The hand-off
-lists every spare of each level and marks those in use (`LEVEL_spares.tsv`).
+and a tie cell of each level, all LVT. Release 1.3's fix uses bank b19's scan
+flop, both NAND2, one inverter, the AOI21, the OAI21 and the AO22, and
+release 1.4's fix uses none. The hand-off lists every spare of each level and
+marks those in use (`LEVEL_spares.tsv`).
 
 Hand-off: run `make signoff`, then `make handoff`, from a clean checkout.
 build/handoff/ then holds one folder a level (GDS, abstract LEF, Liberty at
 SS, TT and FF, netlist, SPEF, SDC of each mode, the pin order, the spares,
-for the top the fix's written change and change report, and a list of the
-files with their checksums and the commit). The integration notes give the
-state of each view, firmware's procedure after an abort and how the next
+for the top both fixes' written changes and change reports, and a list of
+the files with their checksums and the commit). The integration notes give
+the state of each view, firmware's procedure after an abort and how the next
 metal-only fix is taken.
 
 ## Earlier releases
 
+- Release 1.3 is commit `5d8bb9e` (runs/release-1.3.rst): SIGNOFF PASS at
+  every configuration and 16 of 16 own checks, with the abort acknowledge
+  made in metal on release 1.2's layouts. Its routed layouts are the base of
+  release 1.4.
 - Release 1.2 is commit `9e5dea3` (runs/release-1.2.rst): SIGNOFF PASS at
   every level and 16 of 16 own checks, with spare banks at every level and
-  3,878 delay cells. Its routed layouts are the base of release 1.3.
+  3,878 delay cells. Its routed layouts are the base of release 1.3's fix.
 - Release 1.1 is commit `9d20944` (runs/release-1.1.rst): SIGNOFF PASS at
   every level and 14 of 14 own checks, with 4,823 delay cells and no spare
   cells.
