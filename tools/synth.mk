@@ -38,7 +38,7 @@ SYNTH_TOOL_VERSION = $(shell gatesyn --version)
 
 define content_stamp
 	@mkdir -p $(@D)
-	@{ echo '$(SYNTH_TOOL_VERSION)'; sha256sum $(1); } > $@.new
+	@{ echo '$(SYNTH_TOOL_VERSION)'; echo 'CORE_PERIOD=$(CORE_PERIOD)'; sha256sum $(1); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
