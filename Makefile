@@ -1,6 +1,13 @@
 BUILD_DIR    ?= build
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
+# SPEED GRADE
+# The core clock's period in ps that synthesis and the layout aim at, read
+# by the constraints. Release 2.0's layouts are built for the 900 MHz grade
+# and signed off at both grades; sign-off's modes set the period themselves.
+CORE_PERIOD ?= 1111
+export CORE_PERIOD
+
 .PHONY: all floorplan place views clock slice top pictures pictures-routed check-floorplan ci-place FORCE
 all: place
 
@@ -9,13 +16,12 @@ include model/model.mk
 
 # DESIGN INPUTS
 # The netlists and constraints come from synthesis; a run on other inputs
-# names them here on the command line and uses a BUILD_DIR of its own. The
-# top is laid out from release 1.2's netlist, the base of the metal-only
-# fixes in flow/eco.mk.
+# names them here on the command line and uses a BUILD_DIR of its own. Both
+# levels are laid out from the netlists of the current RTL.
 plp_slice_NETLIST ?= $(SLICE_NETLIST)
 plp_slice_SDC     ?= $(SLICE_SYNTH_SDC)
-plp_top_NETLIST   ?= $(TOP_BASE_NETLIST)
-plp_top_SDC       ?= $(TOP_BASE_SYNTH_SDC)
+plp_top_NETLIST   ?= $(TOP_NETLIST)
+plp_top_SDC       ?= $(TOP_SYNTH_SDC)
 
 SLICE       := $(BUILD_DIR)/plp_slice
 TOP         := $(BUILD_DIR)/plp_top
@@ -73,7 +79,7 @@ plp_top_INPUTS   = $(wildcard flow/common/*.tcl) flow/plp_top/setup.tcl $(LAYOUT
 # input list is hashed into a stamp, and the stamp is rewritten only on change.
 define stamp_inputs
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@{ echo 'CORE_PERIOD=$(CORE_PERIOD)'; sha256sum $(filter-out FORCE,$^); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 

@@ -6,7 +6,19 @@ if {[info exists ::env(SIGNOFF_MODE)]} { set mode $::env(SIGNOFF_MODE) }
 if {[info exists ::SIGNOFF_MODE]} { set mode $::SIGNOFF_MODE }
 
 # CLOCK
-set core_period [expr {$mode eq "shift" ? 10000.0 : 1250.0}]
+# The core clock's functional period in ps comes from CORE_PERIOD: 1250 for
+# the 800 MHz grade and 1111 for the 900 MHz grade. Sign-off's modes set it
+# as a variable of their own, the flow's make include in the environment;
+# with neither, the constraints stop rather than pick a grade.
+if {[info exists ::CORE_PERIOD]} {
+  set functional_period $::CORE_PERIOD
+} elseif {[info exists ::env(CORE_PERIOD)]} {
+  set functional_period $::env(CORE_PERIOD)
+} else {
+  error "CORE_PERIOD (the core clock's functional period in ps) is not set"
+}
+set functional_period [expr {double($functional_period)}]
+set core_period [expr {$mode eq "shift" ? 10000.0 : $functional_period}]
 
 create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]

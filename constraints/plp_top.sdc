@@ -6,7 +6,19 @@ if {[info exists ::env(SIGNOFF_MODE)]} { set mode $::env(SIGNOFF_MODE) }
 if {[info exists ::SIGNOFF_MODE]} { set mode $::SIGNOFF_MODE }
 
 # CLOCKS
-set core_period [expr {$mode eq "shift" ? 10000.0 : 1250.0}]
+# The core clock's functional period in ps comes from CORE_PERIOD: 1250 for
+# the 800 MHz grade and 1111 for the 900 MHz grade. Sign-off's modes set it
+# as a variable of their own, the flow's make include in the environment;
+# with neither, the constraints stop rather than pick a grade.
+if {[info exists ::CORE_PERIOD]} {
+  set functional_period $::CORE_PERIOD
+} elseif {[info exists ::env(CORE_PERIOD)]} {
+  set functional_period $::env(CORE_PERIOD)
+} else {
+  error "CORE_PERIOD (the core clock's functional period in ps) is not set"
+}
+set functional_period [expr {double($functional_period)}]
+set core_period [expr {$mode eq "shift" ? 10000.0 : $functional_period}]
 set ring_period 10000.0
 
 create_clock -name clk -period $core_period [get_ports clk]
@@ -38,7 +50,7 @@ if {$mode eq "func"} {
   # stays at the launching edge.
   set_multicycle_path -setup 8 -from [get_ports scan_en]
   set_multicycle_path -hold 7 -from [get_ports scan_en]
-  # Into the ring_clk flops the crossing's 1.25 ns bound further down would
+  # Into the ring_clk flops the crossing's one-cycle bound further down would
   # still apply, since it names the clocks. This bound names the port and
   # takes precedence, with the same shift cycle.
   set_max_delay 10000 -from [get_ports scan_en] -to [get_clocks ring_clk]
@@ -130,15 +142,25 @@ set_output_delay {*}$ring -min 0 $ring_scan_out
 # change lands within the edge that the hold-up latency allows for, and they
 # have no hold check.
 set asynchronous_in [get_ports {pm_holdup rst_n ring_rst_n}]
-set_max_delay 1250 -ignore_clock_latency -from $asynchronous_in
+set_max_delay $functional_period -ignore_clock_latency -from $asynchronous_in
 set_false_path -hold -from $asynchronous_in
+# Without an input delay the timer gives pm_holdup no arrival, and the bound
+# above then times nothing: since release 1.4 the synchronizer's first stage
+# takes the pin alone, with no reset gate to give it another path, and it
+# stood unconstrained. Outside shift mode the pin takes the power manager's
+# budget from the clock's edge at the pin, with no latency (the bound ignores
+# it), so that its wire is held to the rest of the cycle.
+if {$mode ne "shift"} {
+  set_input_delay -clock clk -max 600 [get_ports pm_holdup]
+  set_input_delay -clock clk -min 0 [get_ports pm_holdup]
+}
 
 # RING AND CORE CROSSING
 # The clocks are asynchronous. Every path between them ends at a two-flop
 # synchronizer or at data that a synchronized handshake holds stable for two
 # cycles or more. One core cycle bounds their skew against the handshake,
 # and no hold check applies.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $functional_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $functional_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
