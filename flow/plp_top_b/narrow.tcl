@@ -176,11 +176,12 @@ puts "narrow: [llength $moved_pins] pins moved to the new edge"
 
 # CELLS IN THE STRIP
 # They are set just inside the end caps at their own heights and legalized
-# there. Every other cell is locked meanwhile, so only these move.
+# there. Every other cell is locked meanwhile, so only these move. Tie cells
+# count: release 2.0's revision A has nine of them in the strip.
 set displaced {}
 foreach inst [[block] getInsts] {
   set box [$inst getBBox]
-  if {[[$inst getMaster] getType] eq "CORE" && [$box xMax] > $endcap_x} {
+  if {[[$inst getMaster] getType] in {CORE CORE_TIEHIGH CORE_TIELOW} && [$box xMax] > $endcap_x} {
     set x [expr {$endcap_x - [$box dx]}]
     set x [expr {$x - ($x - [$core xMin]) % [dbu $site_width]}]
     $inst setLocation $x [$box yMin]
