@@ -9,6 +9,7 @@ proc report_placed {} {
     -fields {slew cap fanout} -digits 1 > [report_file placed_setup.rpt]
   report_checks -path_delay min -group_path_count 5 -digits 1 > [report_file placed_hold.rpt]
   report_check_types -max_slew -max_capacitance -max_fanout -violators > [report_file placed_electrical.rpt]
+  report_path_classes placed
 
   set summary [open [report_file placed_summary.txt] w]
   report_groups $summary placed
@@ -50,6 +51,7 @@ proc report_placed {} {
   puts $summary [format "routed_setup_wns_ps %.1f" [ps [sta::worst_slack_cmd max]]]
   puts $summary [format "routed_setup_tns_ps %.1f" [ps [sta::total_negative_slack_cmd max]]]
   report_checks -path_delay max -group_path_count 10 -sort_by_slack -digits 1 > [report_file routed_setup.rpt]
+  report_path_classes routed
   close $summary
 }
 
@@ -73,6 +75,74 @@ proc report_groups {summary stage} {
   }
 }
 
+# PATH CLASSES
+# The worst setup path of each class of paths, a class being the pair of
+# register groups (a register's name without its bit index and cell suffix)
+# or ports (a port's name without its bit index) at its ends. Over the 4,000
+# worst ends, one line a class, worst first: slack, ends, the logic depth
+# (cells other than buffers and inverters), all cells after the start, and
+# the largest fanout of a net on the path (flat; the top sees a slice pin as
+# one load).
+proc path_class {pin} {
+  set name [get_full_name $pin]
+  if {[string first / $name] < 0 || [regexp {^u_slice\d/} $name]} {
+    # a port, or a slice pin seen from the top
+    regsub {\[\d+\]$} $name {} name
+    return $name
+  }
+  set inst [file dirname [string map {\\ {}} $name]]
+  regsub {\$.*$} $inst {} inst
+  regsub -all {\[\d+\]} $inst {[]} inst
+  return $inst
+}
+
+proc report_path_classes {stage} {
+  set worst {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 4000 -endpoint_path_count 1 -sort_by_slack] {
+    set key "[path_class [get_property $path startpoint]] -> [path_class [get_property $path endpoint]]"
+    dict incr ends $key
+    if {[dict exists $worst $key]} {
+      continue
+    }
+    set cells 0
+    set depth 0
+    set fanout 0
+    set seen {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[$pin is_top_level_port]} {
+        continue
+      }
+      if {[get_property $pin direction] eq "output"} {
+        set loads [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"]
+        set fanout [expr {max($fanout, [llength $loads])}]
+      }
+      set inst [$pin instance]
+      if {$inst in $seen} {
+        continue
+      }
+      lappend seen $inst
+      set master [get_property $inst ref_name]
+      if {[llength $seen] == 1} {
+        continue
+      }
+      incr cells
+      if {![regexp {^(BUF|INV|HB)} $master]} {
+        incr depth
+      }
+    }
+    dict set worst $key [list [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+      [get_full_name [get_property $path endpoint]] $depth $cells $fanout]
+  }
+  set channel [open [report_file ${stage}_classes.tsv] w]
+  puts $channel "slack_ps\tends\tdepth\tcells\tfanout\tclass\tstart\tend"
+  foreach key [dict keys $worst] {
+    lassign [dict get $worst $key] slack start end depth cells fanout
+    puts $channel [format "%.1f\t%d\t%d\t%d\t%d\t%s\t%s\t%s" $slack [dict get $ends $key] $depth $cells $fanout $key $start $end]
+  }
+  close $channel
+}
+
 # Setup and hold at the loaded corner after a stage, in the log and in a
 # summary of its own
 proc report_timing_summary {stage} {
@@ -87,6 +157,7 @@ proc report_timing_summary {stage} {
   report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 1 \
     > [report_file ${stage}_setup.rpt]
   report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 1 > [report_file ${stage}_hold.rpt]
+  report_path_classes $stage
   puts "timing after $stage:\n[string trim [read_file [report_file ${stage}_summary.txt]]]"
 }
 
