@@ -1,14 +1,15 @@
-# REVISIONS
-# The checks take revision A after its fix (plp_top_eco); TOP_LEVEL=plp_top_b_eco
-# runs them on revision B, with results in folders of their own.
-TOP_LEVEL ?= plp_top_eco
+# REVISIONS AND GRADES
+# The checks take revision A; TOP_LEVEL=plp_top_b runs them on revision B,
+# and CHECK_PERIOD picks the grade (in the Makefile). Each revision and grade
+# has result folders of its own.
+TOP_LEVEL ?= plp_top
 LEVEL_SUFFIX := $(patsubst plp_top%,%,$(TOP_LEVEL))
 
 # FLAT TIMING
 # Both routed netlists, linked with the slice's parasitics under each copy's
 # path and timed with the top's constraints, in one session for each mode
 # and corner. Every session runs, and any failure fails the target.
-FLAT_DIR        ?= $(BUILD_DIR)/checks/flat$(LEVEL_SUFFIX)
+FLAT_DIR        ?= $(BUILD_DIR)/checks/flat$(LEVEL_SUFFIX)$(GRADE_SUFFIX)
 FLAT_SDC        ?= constraints/plp_top.sdc
 FLAT_SESSIONS   := func_ss func_ff shift_ss shift_ff
 FLAT_SKEW_LIMIT ?= 25
@@ -21,7 +22,8 @@ check-flat: $(FLAT_INPUTS) scripts/flat_timing.tcl $(FLAT_SDC)
 	@failed=0; \
 	for session in $(FLAT_SESSIONS); do \
 	  log=$(FLAT_DIR)/$$session.log; \
-	  env PLATFORM_DIR=$(PLATFORM_DIR) KIT_LIBERTY=$(KIT_LIBERTY) LAYOUT_SETTINGS='$(LAYOUT_SETTINGS)' SIGNOFF_MODE=$${session%_*} CORNER=$${session#*_} \
+	  env PLATFORM_DIR=$(PLATFORM_DIR) KIT_LIBERTY=$(KIT_LIBERTY) LAYOUT_SETTINGS='$(LAYOUT_SETTINGS)' CORE_PERIOD=$(CHECK_PERIOD) \
+	    SIGNOFF_MODE=$${session%_*} CORNER=$${session#*_} \
 	    SLICE_NETLIST=$(BUILD_DIR)/plp_slice/final.v SLICE_SPEF=$(BUILD_DIR)/plp_slice/final.spef \
 	    TOP_NETLIST=$(BUILD_DIR)/$(TOP_LEVEL)/final.v TOP_SPEF=$(BUILD_DIR)/$(TOP_LEVEL)/final.spef \
 	    SDC_FILE=$(FLAT_SDC) REPORT_DIR=$(FLAT_DIR) PORT_SKEW_LIMIT=$(FLAT_SKEW_LIMIT) \
@@ -53,7 +55,7 @@ check-scan: $(SCAN_SLICE) $(SCAN_TOP) scripts/check_scan.py
 
 # SLICE PORT-REGISTER SKEW
 # The routed slice alone, one timing session for each corner.
-SLICE_SKEW_DIR ?= build/checks/slice_skew
+SLICE_SKEW_DIR ?= $(BUILD_DIR)/checks/slice_skew$(GRADE_SUFFIX)
 
 .PHONY: check-slice-skew
 check-slice-skew: $(BUILD_DIR)/plp_slice/final.odb $(BUILD_DIR)/plp_slice/final.spef scripts/slice_port_skew.tcl $(KIT_SEQ_LIBS)
@@ -61,7 +63,8 @@ check-slice-skew: $(BUILD_DIR)/plp_slice/final.odb $(BUILD_DIR)/plp_slice/final.
 	@failed=0; \
 	for corner in ss ff; do \
 	  log=$(SLICE_SKEW_DIR)/$$corner.log; \
-	  env PLATFORM_DIR=$(PLATFORM_DIR) KIT_LIBERTY=$(KIT_LIBERTY) LAYOUT_SETTINGS='$(LAYOUT_SETTINGS)' CORNER=$$corner LAYOUT=$(BUILD_DIR)/plp_slice PORT_SKEW_LIMIT=25 \
+	  env PLATFORM_DIR=$(PLATFORM_DIR) KIT_LIBERTY=$(KIT_LIBERTY) LAYOUT_SETTINGS='$(LAYOUT_SETTINGS)' CORE_PERIOD=$(CHECK_PERIOD) \
+	    CORNER=$$corner LAYOUT=$(BUILD_DIR)/plp_slice PORT_SKEW_LIMIT=25 \
 	    timeout 600 laypnr -threads 4 -no_splash -exit scripts/slice_port_skew.tcl > $$log 2>&1 || failed=1; \
 	  grep -E '^PORT SKEW (PASS|FAIL)' $$log || { echo "PORT SKEW FAIL $$corner: no verdict, see $$log"; failed=1; }; \
 	done; \

@@ -5,8 +5,8 @@ SIM_ARGS_random2 := +test=random +seed=2
 SIM_SOURCES := $(wildcard rtl/*.sv rtl/*/*.sv sim/*.sv tb/*.sv)
 
 # Packages first, then the rest of the RTL, the SRAM and clock gate models, the testbench.
-# SIM_RTL_OVERRIDE=DIR takes DIR/rtl/PATH for rtl/PATH where it exists (base/release-1.3, say), and fails on a
-# file of DIR that replaces none of rtl/.
+# SIM_RTL_OVERRIDE=DIR takes DIR/rtl/PATH for rtl/PATH where it exists (an earlier release's files unpacked from
+# its commit, say), and fails on a file of DIR that replaces none of rtl/.
 SIM_RTL_OVERRIDE ?=
 
 $(SIM_DIR)/files.f: $(SIM_SOURCES) FORCE

@@ -16,19 +16,10 @@ SLICE_SYNTH_SDC := $(SYNTH_DIR)/plp_slice/synth.sdc
 TOP_NETLIST := $(SYNTH_DIR)/plp_top/synth.v
 TOP_SYNTH_SDC := $(SYNTH_DIR)/plp_top/synth.sdc
 
-# The routed top of release 1.2 is the base of every later metal-only fix.
-# Its netlist comes from the RTL of that release: the files under TOP_BASE
-# stand in for the ones at the same path under rtl/.
-TOP_BASE := base/release-1.2
-TOP_BASE_RTL := $(foreach file,$(TOP_RTL),$(or $(wildcard $(TOP_BASE)/$(file)),$(file)))
-TOP_BASE_NETLIST := $(SYNTH_DIR)/plp_top_base/synth.v
-TOP_BASE_SYNTH_SDC := $(SYNTH_DIR)/plp_top_base/synth.sdc
-
-.PHONY: synth synth-slice synth-top synth-top-base synth-depths
-synth: synth-slice synth-top synth-top-base
+.PHONY: synth synth-slice synth-top synth-depths
+synth: synth-slice synth-top
 synth-slice: $(SLICE_NETLIST) $(SLICE_SYNTH_SDC)
 synth-top: $(TOP_NETLIST) $(TOP_SYNTH_SDC)
-synth-top-base: $(TOP_BASE_NETLIST) $(TOP_BASE_SYNTH_SDC)
 
 # CONTENT STAMPS
 # A stamp is rewritten only when the sums of its inputs change, so a checkout
@@ -48,9 +39,6 @@ $(SYNTH_DIR)/plp_slice/inputs.sha256: synth-always
 $(SYNTH_DIR)/plp_top/inputs.sha256: synth-always
 	$(call content_stamp,$(SYNTH_SCRIPT) $(TOP_SDC) $(TOP_RTL))
 
-$(SYNTH_DIR)/plp_top_base/inputs.sha256: synth-always
-	$(call content_stamp,$(SYNTH_SCRIPT) $(TOP_SDC) $(TOP_BASE_RTL))
-
 .PHONY: synth-always
 synth-always:
 
@@ -63,17 +51,10 @@ $(TOP_NETLIST): $(SYNTH_DIR)/plp_top/inputs.sha256
 	rm -f $@
 	gatesyn $(SYNTH_SCRIPT) plp_top $(TOP_SDC) $(@D) $(TOP_RTL) > $(@D)/synth.log 2>&1
 
-$(TOP_BASE_NETLIST): $(SYNTH_DIR)/plp_top_base/inputs.sha256
-	rm -f $@
-	gatesyn $(SYNTH_SCRIPT) plp_top $(TOP_SDC) $(@D) $(TOP_BASE_RTL) > $(@D)/synth.log 2>&1
-
 $(SLICE_SYNTH_SDC): $(SYNTH_DIR)/plp_slice/inputs.sha256
 	cp $(SLICE_SDC) $@
 
 $(TOP_SYNTH_SDC): $(SYNTH_DIR)/plp_top/inputs.sha256
-	cp $(TOP_SDC) $@
-
-$(TOP_BASE_SYNTH_SDC): $(SYNTH_DIR)/plp_top_base/inputs.sha256
 	cp $(TOP_SDC) $@
 
 # FIFO DEPTH
