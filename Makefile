@@ -8,6 +8,16 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 CORE_PERIOD ?= 1111
 export CORE_PERIOD
 
+# The own checks time the layouts at CHECK_PERIOD (1250 or 1111) and name
+# their results by the grade, as the sign-off configurations are named. A
+# check at the other grade must set CHECK_PERIOD, not CORE_PERIOD, because
+# every synthesis and layout stamp holds CORE_PERIOD and a change of it lays
+# every level out again before the check runs.
+CHECK_PERIOD ?= $(CORE_PERIOD)
+GRADE_SUFFIX_1250 :=
+GRADE_SUFFIX_1111 := _900
+GRADE_SUFFIX = $(if $(filter 1250 1111,$(CHECK_PERIOD)),$(GRADE_SUFFIX_$(CHECK_PERIOD)),$(error CHECK_PERIOD=$(CHECK_PERIOD) is the period of neither grade (1250 or 1111)))
+
 .PHONY: all floorplan place views clock slice top pictures pictures-routed check-floorplan ci-place FORCE
 all: place
 
@@ -26,10 +36,6 @@ plp_top_SDC       ?= $(TOP_SYNTH_SDC)
 SLICE       := $(BUILD_DIR)/plp_slice
 TOP         := $(BUILD_DIR)/plp_top
 TOP_B       := $(BUILD_DIR)/plp_top_b
-TOP_13      := $(BUILD_DIR)/plp_top_r13
-TOP_B_13    := $(BUILD_DIR)/plp_top_b_r13
-TOP_ECO     := $(BUILD_DIR)/plp_top_eco
-TOP_B_ECO   := $(BUILD_DIR)/plp_top_b_eco
 SLICE_VIEWS := $(SLICE)/views/plp_slice.lef $(foreach corner,ss tt ff,$(SLICE)/views/plp_slice_$(corner).lib $(SLICE)/views/plp_slice_$(corner).insertion)
 
 plp_slice_ENV = NETLIST=$(plp_slice_NETLIST) SDC_FILE=$(plp_slice_SDC) LANDINGS=$(SLICE_LANDINGS) KIT_LIBERTY=$(KIT_LIBERTY)
@@ -115,10 +121,12 @@ $(eval $(call layout_stages,plp_slice))
 $(eval $(call layout_stages,plp_top))
 
 # Each database is written with its DEF, and the slice's stitched, placed
-# and final ones with a netlist.
+# and final ones with a netlist. The ECO stage also writes the slack of every
+# end at SS and FF.
 %.def: %.odb ;
 $(SLICE)/4_stitch.v $(SLICE)/6_placed.v: $(SLICE)/%.v: $(SLICE)/%.odb ;
 %/final.v: %/final.odb ;
+$(SLICE)/reports/eco_endpoints.tsv $(TOP)/reports/eco_endpoints.tsv: %/reports/eco_endpoints.tsv: %/10_eco.odb ;
 $(SLICE)/views/plp_slice_%.insertion: $(SLICE)/views/plp_slice_%.lib ;
 
 # PARASITICS
@@ -227,12 +235,9 @@ $(eval $(call spare_picture,plp_slice,2000,,6_placed,spares))
 $(eval $(call spare_picture,plp_top,4000,$(SLICE)/views/plp_slice.lef,6_placed,spares))
 $(eval $(call spare_picture,plp_top,1000,$(SLICE)/views/plp_slice.lef,6_placed,spares_east,--window 660 730))
 $(eval $(call picture,plp_top,M6 M7,2000,$(SLICE)/views/plp_slice.lef,final,m6_m7,IMAGE_SIGNALS=1 IMAGE_WIRES_ONLY=1))
-# Release 1.3's fix: the east column of revision A with the used spares in red
-$(eval $(call spare_picture,plp_top_eco,1000,$(SLICE)/views/plp_slice.lef,final,fix,--window 660 730 --used $(TOP_13)/reports/eco_changes.txt))
-doc/plp_top_eco_fix.png: $(TOP_13)/reports/eco_changes.txt
 
 pictures: doc/plp_slice_placed.png doc/plp_top_placed.png doc/plp_top_floorplan.png \
-  doc/plp_slice_spares.png doc/plp_top_spares.png doc/plp_top_spares_east.png doc/plp_top_eco_fix.png
+  doc/plp_slice_spares.png doc/plp_top_spares.png doc/plp_top_spares_east.png
 pictures-routed: doc/plp_slice_routed.png doc/plp_top_routed.png doc/plp_top_m6_m7.png
 
 # FLOORPLAN AND SCAN CHECK
@@ -251,45 +256,39 @@ ci:
 	scripts/ci.sh
 
 # SIGN-OFF
-# Both levels and revision B from synthesis to GDS, the top's fix on both
-# revisions, the whole sign-off run of each and the own checks of the routed
-# layouts (scripts/signoff.sh). The top's sign-off compares the fixed layout
-# with the top synthesized from the current RTL, which no layout is built
-# from, so that netlist is made here.
+# Both levels and revision B from synthesis to GDS, the whole sign-off run of
+# each at both grades and the own checks of the routed layouts
+# (scripts/signoff.sh).
 .PHONY: signoff check-layout
 
-# The checks take revision A after its fix; TOP_LEVEL=plp_top_b_eco checks
-# revision B, whose strip is measured on revision A.
-TOP_LEVEL ?= plp_top_eco
+# The checks take revision A; TOP_LEVEL=plp_top_b checks revision B, whose
+# strip is measured on revision A.
+TOP_LEVEL ?= plp_top
 
-check-layout: $(SLICE)/final.def $(TOP_ECO)/final.def $(BUILD_DIR)/$(TOP_LEVEL)/final.def
+check-layout: $(SLICE)/final.def $(TOP)/final.def $(BUILD_DIR)/$(TOP_LEVEL)/final.def
 	python3 scripts/check_floorplan.py $(BUILD_DIR) --stage final --levels plp_slice,$(TOP_LEVEL) --slice-netlist $(plp_slice_NETLIST)
 
-signoff: synth-top slice top top-b top-eco top-b-eco
+signoff: synth-top slice top top-b
 	scripts/signoff.sh
 
 # SPARE CELLS
-# The banks of the slice and of both revisions after the top's fix against
-# flow/spares.toml (scripts/check_spares.py). The spares that the fix uses
-# are named by its change report. Revision A's banks must keep out of
-# revision B's strip, and revision B must hold every bank of revision A in
-# place. Each level's list of spares goes to the checks folder and into the
-# hand-off.
+# The banks of the slice and of both revisions against flow/spares.toml
+# (scripts/check_spares.py), every spare unused. Revision A's banks must keep
+# out of revision B's strip, and revision B must hold every bank of revision
+# A in place. Each level's list of spares goes to the checks folder and into
+# the hand-off.
 SPARE_CHECK := python3 scripts/check_spares.py --rules flow/spares.toml
 SPARE_LISTS := $(BUILD_DIR)/checks/spares
 
 .PHONY: check-spares check-spares-probe
-check-spares: $(SLICE)/final.def $(TOP_ECO)/final.def $(TOP_B_ECO)/final.def $(SLICE)/views/plp_slice.lef \
-  $(TOP_13)/reports/eco_changes.txt $(TOP_B_13)/reports/eco_changes.txt \
-  $(TOP_ECO)/reports/eco_changes.txt $(TOP_B_ECO)/reports/eco_changes.txt scripts/check_spares.py flow/spares.toml
+check-spares: $(SLICE)/final.def $(TOP)/final.def $(TOP_B)/final.def $(SLICE)/views/plp_slice.lef \
+  scripts/check_spares.py flow/spares.toml
 	mkdir -p $(SPARE_LISTS)
 	@failed=0; \
 	$(SPARE_CHECK) $(SLICE)/final.def --list $(SPARE_LISTS)/plp_slice.tsv || failed=1; \
-	$(SPARE_CHECK) $(TOP_ECO)/final.def --lef $(SLICE)/views/plp_slice.lef --strip-def $(TOP_B_ECO)/final.def \
-	  --used $(TOP_13)/reports/eco_changes.txt --used $(TOP_ECO)/reports/eco_changes.txt \
+	$(SPARE_CHECK) $(TOP)/final.def --lef $(SLICE)/views/plp_slice.lef --strip-def $(TOP_B)/final.def \
 	  --list $(SPARE_LISTS)/plp_top.tsv || failed=1; \
-	$(SPARE_CHECK) $(TOP_B_ECO)/final.def --name plp_top_b --lef $(SLICE)/views/plp_slice.lef --same-as $(TOP_ECO)/final.def \
-	  --used $(TOP_B_13)/reports/eco_changes.txt --used $(TOP_B_ECO)/reports/eco_changes.txt \
+	$(SPARE_CHECK) $(TOP_B)/final.def --name plp_top_b --lef $(SLICE)/views/plp_slice.lef --same-as $(TOP)/final.def \
 	  --list $(SPARE_LISTS)/plp_top_b.tsv || failed=1; \
 	exit $$failed
 
@@ -309,28 +308,27 @@ hold-account: $(SLICE)/final.def $(TOP)/final.def scripts/hold_account.py
 	grep -E '^(plp_|whole)' $(BUILD_DIR)/checks/hold_account.rst
 
 # CORRELATION
-# The flow's last timing of the layout that sign-off judges, against
-# sign-off's: the slice's ECO stage, the last that repairs, and the timing
-# sessions of the top's metal-only fix. For hold at FF and setup at SS,
-# sign-off's worst 100 ends of each level, end by end (scripts/correlate.py). A difference over 3 ps fails
-# unless a named cause in flow/correlation.toml covers it; one that lets hold
-# read better must lie within the stage's hold margin. Needs sign-off's slack
-# check of each level in SIGNOFF_OUT/LEVEL.
+# The flow's last timing of each level, from its ECO stage, the last that
+# repairs, against sign-off's at the grade of CHECK_PERIOD. For hold at FF and
+# setup at SS, sign-off's worst 100 ends of each level, end by end
+# (scripts/correlate.py). A difference over 3 ps fails unless a named cause in
+# flow/correlation.toml covers it; one that lets hold read better must lie
+# within the stage's hold margin. Needs sign-off's slack check of each level
+# in SIGNOFF_OUT/LEVEL, with LEVEL plp_slice and plp_top at 1250 and
+# plp_slice_900 and plp_top_900 at 1111.
 SIGNOFF_OUT     ?= build/signoff
 CORRELATION_DIR ?= $(BUILD_DIR)/checks/correlation
 
 .PHONY: correlate
-correlate: scripts/correlate.py flow/correlation.toml $(TOP_ECO)/reports/eco_endpoints.tsv
+correlate: scripts/correlate.py flow/correlation.toml $(SLICE)/reports/eco_endpoints.tsv $(TOP)/reports/eco_endpoints.tsv
 	mkdir -p $(CORRELATION_DIR)
 	@failed=0; \
 	for level in plp_slice plp_top; do \
 	  margin=$$(sed -n 's/^set hold_margin_eco \([0-9.]*\).*/\1/p' flow/$$level/setup.tcl); \
-	  stage=$(BUILD_DIR)/$$level/reports/eco_endpoints.tsv; \
-	  [ $$level = plp_top ] && stage=$(TOP_ECO)/reports/eco_endpoints.tsv; \
-	  python3 scripts/correlate.py --stage $$stage \
-	    --signoff $(SIGNOFF_OUT)/$$level --level $$level --causes flow/correlation.toml --hold-margin "$$margin" \
-	    > $(CORRELATION_DIR)/$$level.txt 2>&1 || failed=1; \
-	  grep -v '^hold\s\|^setup\s' $(CORRELATION_DIR)/$$level.txt; \
+	  python3 scripts/correlate.py --stage $(BUILD_DIR)/$$level/reports/eco_endpoints.tsv \
+	    --signoff $(SIGNOFF_OUT)/$${level}$(GRADE_SUFFIX) --level $$level --causes flow/correlation.toml --hold-margin "$$margin" \
+	    > $(CORRELATION_DIR)/$${level}$(GRADE_SUFFIX).txt 2>&1 || failed=1; \
+	  grep -v '^hold\s\|^setup\s' $(CORRELATION_DIR)/$${level}$(GRADE_SUFFIX).txt; \
 	done; \
 	exit $$failed
 
@@ -345,8 +343,8 @@ feed-points: $(TOP)/final.def $(SLICE)/views/plp_slice.lef scripts/feed_points.p
 # The top's mesh must land on every slice of both revisions exactly at the
 # slice's supply pin shapes, which the slice's floorplan took from that file.
 .PHONY: check-landings
-check-landings: $(SLICE)/views/plp_slice.lef $(TOP_ECO)/final.def $(TOP_B_ECO)/final.def scripts/check_landings.py
-	python3 scripts/check_landings.py --slice-lef $(SLICE)/views/plp_slice.lef --top-def $(TOP_ECO)/final.def --top-def $(TOP_B_ECO)/final.def
+check-landings: $(SLICE)/views/plp_slice.lef $(TOP)/final.def $(TOP_B)/final.def scripts/check_landings.py
+	python3 scripts/check_landings.py --slice-lef $(SLICE)/views/plp_slice.lef --top-def $(TOP)/final.def --top-def $(TOP_B)/final.def
 
 # REVISION B
 # The top with its east strip ceded, made from revision A's routed database
@@ -374,6 +372,6 @@ $(TOP_B)/final.gds: $(TOP_B)/final.def $(SLICE)/views/plp_slice.lef $(SLICE)/fin
 .PHONY: top-b
 top-b: $(TOP_B)/final.gds $(TOP_B)/final.v $(TOP_B)/final.spef
 
-# HAND-OFF
+# METAL-ONLY ECO AND HAND-OFF
 include flow/eco.mk
 include flow/handoff.mk

@@ -8,12 +8,10 @@ from pathlib import Path
 
 SPARE_PREFIX = "spare_"
 
-# The _eco layouts are the top's revisions after a metal-only fix.
-TOP_LAYER = {"plp_slice": 5, "plp_top": 7, "plp_top_b": 7, "plp_top_eco": 7, "plp_top_b_eco": 7}
+TOP_LAYER = {"plp_slice": 5, "plp_top": 7, "plp_top_b": 7}
 SETTINGS = {"plp_slice": "flow/plp_slice/setup.tcl", "plp_top": "flow/plp_top/setup.tcl",
-            "plp_top_b": "flow/plp_top/setup.tcl", "plp_top_eco": "flow/plp_top/setup.tcl",
-            "plp_top_b_eco": "flow/plp_top/setup.tcl"}
-REVISION_A = {"plp_top_b": "plp_top", "plp_top_b_eco": "plp_top_eco"}      # the layout whose strip a revision cedes
+            "plp_top_b": "flow/plp_top/setup.tcl"}
+REVISION_A = {"plp_top_b": "plp_top"}      # the layout whose strip a revision cedes
 SLICE_CHAINS = 16
 TOP_CHAINS = range(64, 72)
 MAX_CHANNEL_UM = 12.0

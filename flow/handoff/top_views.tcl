@@ -27,7 +27,7 @@ switch $::env(VIEW) {
     read_spef $::env(RESULTS_DIR)/final.spef
     read_constraints
     set_propagated_clock [all_clocks]
-    write_sdc -no_timestamp $views/${name}_$::env(SIGNOFF_MODE).sdc
+    write_sdc -no_timestamp $views/$::env(HANDOFF_SDC)
   }
 
   default {

@@ -347,25 +347,27 @@ Other targets:
 
 | target | does |
 |---|---|
-| `make synth` | synthesis of both levels, and of the top from release 1.2's RTL, the base of the fixes (build/synth/) |
+| `make synth` | synthesis of both levels (build/synth/) |
 | `make place` | both levels through placement, a database a stage |
 | `make slice` | the slice to GDS, with its views for the top |
 | `make top` | the top to GDS with the slice merged |
 | `make top-b` | revision B from revision A's routed layout, to GDS |
-| `make top-eco`, `make top-b-eco` | release 1.3's fix on both revisions (build/plp_top_r13, build/plp_top_b_r13) after `make check-base`, then release 1.4's on those (build/plp_top_eco, build/plp_top_b_eco) after `make check-base-13` |
-| `make check-base`, `make check-base-probe`, `make check-base-13` | the rebuilt release 1.2 layouts against their sums, the check's failing probe, and the rebuilt release 1.3 layouts against theirs |
-| `make signoff` | both levels and revision B from a clean checkout to GDS, both fixes on both revisions, the whole sign-off of each and every own check (scripts/signoff.sh); it fails unless every level gives SIGNOFF PASS |
+| `make signoff` | both levels and revision B from a clean checkout to GDS, the whole sign-off of each at both grades and every own check (scripts/signoff.sh); it fails unless every configuration gives SIGNOFF PASS |
 | `make handoff` | the hand-off views of every level under build/handoff/ |
 | `make feed-points` | the slice's landings from the top's layout (signoff/plp_slice.feed.toml) |
 | `make slice-budgets` | the slice's hold budgets from both revisions' routed tops (constraints/plp_slice.budgets.tcl, signoff/plp_slice.budgets.toml); `make slice-budget-report` compares the committed ones |
 | `make hold-account` | the delay cells of each level by stage and class of end |
-| `make correlate` | the flow's last timing of each judged layout against sign-off's (needs sign-off's slack runs) |
+| `make correlate` | the flow's last timing of each level against sign-off's (needs sign-off's slack runs; `CHECK_PERIOD=1250` takes the 800 MHz runs) |
 | `make check-spares`, `make check-spares-probe` | the spare banks of the slice and both revisions, and the check's failing probes |
 | `make pictures pictures-routed` | the layout pictures in doc/ |
 | `make model` | the two Murphi models (needs the Debian package rumur; not in CI) |
-| `tb/run.sh [TEST]` | the testbench in Verilator (`TB_RTL_OVERRIDE=base/release-1.2` or `base/release-1.3` for an earlier release's RTL) |
+| `tb/run.sh [TEST]` | the testbench in Verilator (`TB_RTL_OVERRIDE=DIR` for another RTL, tb/README.rst) |
 | `make sim` | the testbench in the four-state simulator (`SIM_RTL_OVERRIDE` as above) |
-| `make check-landings`, `check-layout`, `check-scan`, `check-flat`, `check-slice-skew`, `check-reset-x`, `scripts/check_depths.sh` | own checks on the fixed layouts; `TOP_LEVEL=plp_top_b_eco` runs the layout, scan and flat checks on revision B |
+| `make check-landings`, `check-layout`, `check-scan`, `check-flat`, `check-slice-skew`, `check-reset-x`, `scripts/check_depths.sh` | own checks on the routed layouts; `TOP_LEVEL=plp_top_b` runs the layout, scan and flat checks on revision B, and `CHECK_PERIOD=1250` the flat and skew checks at the 800 MHz grade |
+
+Release 1.4 and earlier releases are built from their commits, each by
+its own `make signoff`. The head no longer rebuilds release 1.2's layouts
+or the metal-only fixes made on them.
 
 Results go to build/, which may be a link to a folder elsewhere. A layout
 stage runs again when the content of one of its inputs changes. Layout runs
@@ -388,7 +390,7 @@ Python 3.11 with pytest, and the ASAP7 platform of OpenROAD-flow-scripts
 | constraints/ | SDC of both levels, by clock and interface |
 | flow/ | layout scripts per level and stage, and the hand-off views |
 | signoff/ | sign-off configurations, the specification's locked limits, the slice's landings, pending misses |
-| base/ | release 1.2's RTL files that later fixes changed, and the sums of its routed layouts |
+| base/ | the pins and outline of release 1.4's revisions, which sign-off holds the new layouts to |
 | designs/ | design descriptions for sign-off |
 | doc/ | specification, interface, review, integration notes, layout pictures |
 | runs/ | run records and the table of runs (runs/README.rst), with excerpts of the sign-off reports |
