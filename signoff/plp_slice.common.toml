@@ -1,18 +1,11 @@
-design = "designs/plp_slice.json"
-
 [files]
 synth = "build/synth/plp_slice/synth.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 
 # MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/plp_slice.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/plp_slice.sdc"]
+# Each configuration names its design and its modes, which set the core
+# clock's period for the grade that it judges.
 
 # PORT BUDGETS
 # The top's budgets at the die pins, carried to the slice pins (see the

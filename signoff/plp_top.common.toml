@@ -1,29 +1,18 @@
-design = "designs/plp_top.json"
-
 [files]
 synth = "build/synth/plp_top/synth.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 
 # MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/plp_top.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/plp_top.sdc"]
+# Each configuration names its design and its modes, which set the core
+# clock's period for the grade that it judges.
 
 [timing]
 max_delay_ns = 1.25
 
 # MACROS
-# The slice's views come from its own layout, one timing view per corner.
-[[macro]]
-name = "plp_slice"
-lef = "$slice/views/plp_slice.lef"
-gds = "$slice/final.gds"
-lib = { slow = "$slice/views/plp_slice_ss.lib", typical = "$slice/views/plp_slice_tt.lib", fast = "$slice/views/plp_slice_ff.lib" }
+# The slice's entry names the slice's run of the same grade, so each
+# configuration gives it.
 
 [[macro]]
 name = "fakeram_256x128"

@@ -1,0 +1,38 @@
+# Revision B of the top under the 900 MHz grade's limits. Release 2.0's
+# layouts are built for the 900 MHz grade and judged at both.
+include = ["signoff/plp_top_b_900.limits.toml", "signoff/plp_top.common.toml"]
+name = "plp_top_b_900"
+design = "designs/plp_top_900.json"
+
+[vars]
+layout = "build/plp_top_b"
+slice = "build/plp_slice"
+
+# MODES
+# The core clock at 1111 ps, the 900 MHz grade
+[[mode]]
+name = "func"
+sdc = ["constraints/plp_top.sdc"]
+vars = { CORE_PERIOD = "1111" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/plp_top.sdc"]
+vars = { CORE_PERIOD = "1111" }
+
+# The slice's views come from its own layout, one timing view per corner; its
+# run at the same grade gives its power and the levels check.
+[[macro]]
+name = "plp_slice"
+lef = "$slice/views/plp_slice.lef"
+gds = "$slice/final.gds"
+lib = { slow = "$slice/views/plp_slice_ss.lib", typical = "$slice/views/plp_slice_tt.lib", fast = "$slice/views/plp_slice_ff.lib" }
+report = "build/signoff/plp_slice_900/report.json"
+
+# FROZEN
+# Drop-in: the outline and pins of release 1.4's revision B, cut from its
+# final DEF by scripts/pins_def.py (the generated file names the DEF's sum). Revision B's start from revision A is judged by plp_top_b on the same layout.
+[frozen]
+start = "base/release-1.4/plp_top_b.ref.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "a speed grade drops in for release 1.4: the top keeps release 1.4's outline, pin shapes, pin layers and pin order, so that chip integration swaps the views and nothing else"
