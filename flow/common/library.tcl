@@ -64,13 +64,14 @@ proc bar_cells {} {
 # Every call writes reports/hold_STAGE.tsv, which scripts/hold_account.py
 # tables: the ends under the margin before the repair, with their slack and
 # startpoint, and each delay cell that the repair put in or sized, with the
-# pin that it drives at the end of its chain.
+# pin that it drives at the end of its chain. The repair keeps each level's
+# hold_setup_margin of setup slack on the paths that it lengthens.
 proc repair_hold {margin buffer_percent} {
   set before [delay_cells]
   set ends [hold_ends_under $margin]
   unset_dont_use {HB*xp67_ASAP7*}
   set options [expr {[info exists ::env(HOLD_REPAIR_OPTIONS)] ? $::env(HOLD_REPAIR_OPTIONS) : {}}]
-  repair_timing -hold -hold_margin $margin -max_buffer_percent $buffer_percent {*}$options
+  repair_timing -hold -hold_margin $margin -setup_margin $::hold_setup_margin -max_buffer_percent $buffer_percent {*}$options
   set_dont_use {HB*xp67_ASAP7*}
   write_hold_record $::env(STAGE) $margin $before $ends
 }

@@ -84,6 +84,12 @@ set hold_margin_groute 0.0
 set hold_margin_eco 5.0
 set hold_buffer_percent 40
 
+# Hold repair keeps 20 ps of setup on the paths that it lengthens. Allowed
+# to spend it all, the ECO put a delay cell on the hw_tvalid stem, which the
+# budget unit's paths share, and left hw_tvalid to count_changed at +6.8 ps
+# at the 900 MHz grade; kept to 20 ps it lengthens the loads that need it.
+set hold_setup_margin 20.0
+
 # Hold repair ahead of the ECO leaves out the inputs that are timed from the
 # core's mean clock arrival. The ECO's clock balance then delays the column
 # branch by tens of picoseconds, which moves that reference and with it the
@@ -92,8 +98,12 @@ set hold_buffer_percent 40
 # 2,963 delay cells that the balance made unneeded. The ECO repairs them
 # on the balanced, extracted clock. The stage's own timing report then
 # leaves their hold out too, since the timer has no command to take an
-# exception back, and the next stage reads the constraints anew.
-set core_inputs {hw_tdata* hw_tuser* hw_tvalid hw_tlast rp_tdata* rp_tvalid rp_tlast die_busy* pm_budget*}
+# exception back, and the next stage reads the constraints anew. The scan
+# inputs count from the same reference: repaired at the clock stage, the
+# scan inputs of release 2.0's first layout into the slices took three
+# delay cells each, left 103 ps of hold at FF after the balance, and set
+# the top's worst setup at the 900 MHz grade (+6.5 ps at sign-off).
+set core_inputs {hw_tdata* hw_tuser* hw_tvalid hw_tlast rp_tdata* rp_tvalid rp_tlast die_busy* pm_budget* scan_en scan_in*}
 proc repair_hold_before_balance {margin buffer_percent} {
   set inputs [get_ports $::core_inputs]
   set_false_path -hold -from $inputs
