@@ -1189,3 +1189,131 @@ edge on M4, at their old heights and in their order. Every south, west and
 north pin keeps its position and layer, and no M7 strap lay in the strip.
 The sign-off configuration ``plp_top_b`` holds the logic, the pins and their
 order to revision A's layout, with the ``pm_`` pins excepted.
+
+The 900 MHz grade
+-----------------
+
+Release 2.0 is a faster grade of the same block: the core clock at 1.111 ns
+(900 MHz) at SS with OCV and hold at FF, in both revisions, with new layouts
+of the slice and of revisions A and B from one RTL. Scan shift and the ring
+clock stay at 100 MHz, and the uncertainties, the port delays in ns, the
+SLVT share, the slice's size and channels, the layers, the drop, the cycle
+targets and revision B's strip are the specification's, as at 800 MHz. The
+part drops in for release 1.4: the ports keep their cycle behaviour, and
+each revision keeps release 1.4's outline, pin shapes, pin layers and pin
+order. Both grades are signed off on the same layouts.
+
+Budgets at 1.111 ns
+~~~~~~~~~~~~~~~~~~~
+
+The port budgets are fixed in ns, so every cycle that a port shares with
+the outside loses the whole 139 ps. Inside the block a path between
+registers has the period less the 30 ps setup uncertainty, before its setup
+time and skew.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - path class
+     - outside
+     - left at 1.25 ns
+     - left at 1.111 ns
+   * - register to register (pick and debit, round robin, CRC fold, budget options)
+     - none
+     - 1,220 ps
+     - 1,081 ps
+   * - host inputs into the east column (``hw_tuser`` to the budget)
+     - 560 ps
+     - 660 ps
+     - 521 ps
+   * - replay inputs and ``die_busy`` into registers
+     - 500 ps
+     - 720 ps
+     - 581 ps
+   * - ``pm_budget`` and ``pm_holdup`` into registers
+     - 600 ps
+     - 620 ps
+     - 481 ps
+   * - program outputs from registers
+     - 440 ps
+     - 780 ps
+     - 641 ps
+   * - slice pins of the crossbar, commands and lane CRCs, inside the slice
+     - 850 ps
+     - 370 ps
+     - 231 ps
+   * - the same between two slice pins, at the top
+     - both slices' budgets
+     - 450 ps
+     - 589 ps
+   * - ring crossing (bound of one core cycle, latency ignored)
+     - none
+     - 1,250 ps
+     - 1,111 ps
+
+The slice's pin budgets are the same at both grades, so the slice's own
+share of a crossbar or command path shrinks by 139 ps at each end and the
+top's wire gains it. The slice met the tighter share at its first layout
+(the ``xi_col`` outputs at +33.2 ps in the flow).
+
+What the measurement showed
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4's RTL, laid out with the flow aimed at 1.111 ns, met the grade
+at both levels once routed (The 900 MHz grade, runs). The lane CRC after the
+SRAM read mux and XOR tree missed by 16.4 ps at global route and met by
+47.6 ps routed. The host input into the budget met by 2.3 ps at global route
+before repair and by 63.2 ps routed. The pick and debit loop kept 85 ps or
+more at every stage, the round robin 92 ps, and the replay command register
+52 ps. The limits at sign-off were the top's inputs behind delay cells, at
++6.5 ps, from two causes in hold repair rather than in the logic.
+
+What changes
+~~~~~~~~~~~~
+
+- RTL: nothing. No class misses at 1.111 ns, so each keeps its structure,
+  and the pick and debit loop stays one cycle that uses the last debit. The
+  reference model, the protocol models and the interface stand as they are.
+- Constraints: the core period comes from ``CORE_PERIOD`` (1250 or 1111),
+  and the one-cycle bounds on the asynchronous inputs and the clock crossing
+  follow it. ``pm_holdup`` takes the power manager's 600 ps as an input
+  delay outside shift mode. Without it its bound timed nothing once release
+  1.4 gave the synchronizer's first stage the pin alone.
+- Flow: it aims at 1.111 ns, and the top is laid out from the current RTL's
+  netlist. The scan inputs wait for the ECO's balanced clock, as the host and
+  replay inputs do, and every hold repair keeps 20 ps of setup on the paths
+  that it lengthens (Hold repair on the top's inputs, runs). Revision B's
+  narrowing also moves tie cells out of the strip.
+- The slice's hold budgets are taken again from the 900 MHz revisions.
+
+What stays
+~~~~~~~~~~
+
+The floorplan, the slice outline and pins, the top's outline and pins, the
+strips, channels and repeaters, the clock trunk and branches with the ECO's
+balance, the supply grid, the scan plan and the spare banks are release
+1.4's, laid out again. Sign-off's frozen check compares each revision's pins,
+pin order and outline with release 1.4's (the DEFs under base/release-1.4,
+cut from release 1.4's final layouts by scripts/pins_def.py).
+
+Cycle counts
+~~~~~~~~~~~~
+
+With the RTL unchanged no cycle count moves. Hold-up to the first program
+beat stays 9 cycles of the 10 allowed (10.0 ns at 900 MHz, 11.25 ns at
+800 MHz), the full flush 1,573 cycles with no empty cycle, and throughput
+per cycle is unchanged at FIFO depths 4 to 12. Times that the interface gives
+in cycles shrink with the period: the shortest ``pm_holdup`` pulse that the
+core must see is two cycles, 2.22 ns. The ring clock keeps its period, so a
+ring round trip takes more core cycles (107 at 1.111 ns, against 95).
+
+Risks
+~~~~~
+
+- Setup margins are thinner than at 800 MHz. The top's host inputs are its
+  limit, and they depend on where hold repair puts its delay cells.
+- Hold stays at the ECO's margins (1 ps in the slice, 5 ps in the top).
+- The locked testbench cannot set its race grid's ring clock phase at
+  1.111 ns, so ``replay_holdup``, and with it coverage and mutants, are judged
+  at 1.25 ns only. The RTL and netlists are the same at both grades.
