@@ -144,12 +144,12 @@ set_output_delay {*}$ring -min 0 $ring_scan_out
 set asynchronous_in [get_ports {pm_holdup rst_n ring_rst_n}]
 set_max_delay $functional_period -ignore_clock_latency -from $asynchronous_in
 set_false_path -hold -from $asynchronous_in
-# Without an input delay the timer gives pm_holdup no arrival, and the bound
-# above then times nothing: since release 1.4 the synchronizer's first stage
-# takes the pin alone, with no reset gate to give it another path, and it
-# stood unconstrained. Outside shift mode the pin takes the power manager's
-# budget from the clock's edge at the pin, with no latency (the bound ignores
-# it), so that its wire is held to the rest of the cycle.
+# Since release 1.4 the synchronizer's first stage takes pm_holdup alone,
+# with no reset gate to give it a clocked path, and the timer's check of
+# unconstrained ends counts it as unconstrained while the pin has no input
+# delay. Outside shift mode the pin takes the power manager's budget from
+# the clock's edge at the pin, with no latency (the bound ignores it), so
+# that its wire is held to the rest of the cycle.
 if {$mode ne "shift"} {
   set_input_delay -clock clk -max 600 [get_ports pm_holdup]
   set_input_delay -clock clk -min 0 [get_ports pm_holdup]

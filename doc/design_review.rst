@@ -14,7 +14,9 @@ model) or the physical check that covers the row. Every testbench run named
 passes on the RTL and is part of CI's function check; the models pass under
 ``make model``. Rows whose check is marked planned have no run yet. Rows 21
 onwards were found later, by the models, the testbench and sign-off, and get
-the same treatment.
+the same treatment. Rows 43 to 49 come from one review of the plan's
+section on the 900 MHz grade, read against the specification and the
+interface. The grade changes no RTL.
 
 .. list-table::
    :header-rows: 1
@@ -407,6 +409,69 @@ the same treatment.
        which fail on release 1.3's RTL), the reference model's tests, and
        sign-off of both revisions with frozen base layers (Hold-up across
        the core reset, runs)
+   * - 43
+     - At 1.111 ns the locked testbench's race grid cannot set the ring
+       clock's phase: its step stretches one ring cycle as if 10 ns held a
+       whole number of core periods, so it lands 926 ps after a clk edge,
+       not 925, and ``replay_holdup`` stops before the grid. The grade's
+       plan had blamed the half period's rounding.
+     - moderate
+     - The reason is corrected in signoff/pending and the plan (The 900 MHz
+       grade, Risks). The 900 MHz configurations stay open on the bench,
+       coverage and mutant rows while the testbench is held. An own run
+       takes the grid to 1.110 ns on a copy of the testbench whose step
+       allows for the ring period.
+     - tests/race (passes on the RTL, fails on release 1.2's); sign-off's
+       ``plp_*_900`` runs, open on those rows
+   * - 44
+     - The grade's budget table gave ``pm_holdup`` 481 ps, but its bound of
+       one core cycle carries no uncertainty (511 ps), and it left out the
+       scan ports, whose budget is 40% of the period (637 ps left, 83 ps
+       less than at 1.25 ns). On the commands and lane CRCs the top keeps
+       its 850 ps, so only the crossbar's wire gains the slices' loss.
+     - minor
+     - Table and text corrected (The 900 MHz grade, Budgets at 1.111 ns).
+     - recomputed from the top's constraints; sign-off's slack at both
+       grades
+   * - 45
+     - The plan said that ``pm_holdup``'s bound timed nothing without an
+       input delay. In shift mode, with no input delay, sign-off times the
+       pin to the synchronizer's first stage (+1.062 ns). What stopped was
+       the flow's check of unconstrained ends.
+     - minor
+     - Reason restated in the plan and the constraints. The input delay
+       stays outside shift mode.
+     - sign-off's ``constrained`` and timing checks; the flow's own check
+       of unconstrained ends at every stage
+   * - 46
+     - The plan said hold stays at the ECO's margins (5 ps in the top), but
+       sign-off reads +2.2 to +4.2 ps in the top, since the ECO times some
+       ends up to 4.3 ps better.
+     - minor
+     - The plan gives sign-off's figures (The 900 MHz grade, Risks).
+     - sign-off hold at FF; ``make correlate``
+   * - 47
+     - Both grades' top configurations took ``max_delay_ns = 1.25``, so an
+       SDC that went back to a bound of 1,250 ps would still pass at
+       900 MHz.
+     - minor
+     - ``max_delay_ns`` moved into each top configuration, 1.25 and 1.111.
+     - sign-off's ``sdc`` check at each grade
+   * - 48
+     - The interface gave ``clk`` as 1.25 ns alone, and the plan's clock
+       table too, while the grade's plan said the interface stands.
+     - minor
+     - Both grades given (interface, Ports; plan, Levels, clocks and
+       modes), and the SRAMs' power scaling noted.
+     - review only
+   * - 49
+     - The own checks of throughput at depths 4 and 12 and the four-state
+       reset check run at 1.25 ns only.
+     - minor
+     - Said in the plan's risks. Both are cycle-based, and sign-off's
+       testbench runs depth 12 at 1.111 ns.
+     - ``scripts/check_depths.sh``, ``make check-reset-x``; sign-off's
+       bench at ``plp_*_900``
 
 Section names in the fix column are those of the interface specification.
 

@@ -24,7 +24,7 @@ Ports of plp_top
      - in
      - 1
      -
-     - core clock, 1.25 ns
+     - core clock, 1.25 ns (800 MHz grade) or 1.111 ns (900 MHz grade)
    * - ``rst_n``
      - in
      - 1

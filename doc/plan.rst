@@ -59,7 +59,7 @@ Levels, clocks and modes
      - shift
      - reaches
    * - ``clk``
-     - 1.25 ns
+     - 1.25 ns, or 1.111 ns in the 900 MHz grade
      - 10 ns
      - core flops and SRAMs at both levels
    * - ``ring_clk``
@@ -1197,8 +1197,10 @@ Release 2.0 is a faster grade of the same block: the core clock at 1.111 ns
 (900 MHz) at SS with OCV and hold at FF, in both revisions, with new layouts
 of the slice and of revisions A and B from one RTL. Scan shift and the ring
 clock stay at 100 MHz, and the uncertainties, the port delays in ns, the
-SLVT share, the slice's size and channels, the layers, the drop, the cycle
-targets and revision B's strip are the specification's, as at 800 MHz. The
+SLVT share, the slice's size and channels, the layers, the drop limit, the
+cycle targets and revision B's strip are the specification's, as at 800 MHz.
+The SRAMs' power in the drop and power checks scales with the clock (4.5 and
+2.8125 mW against 4.0 and 2.5 mW). The
 part drops in for release 1.4: the ports keep their cycle behaviour, and
 each revision keeps release 1.4's outline, pin shapes, pin layers and pin
 order. Both grades are signed off on the same layouts.
@@ -1231,10 +1233,18 @@ time and skew.
      - 500 ps
      - 720 ps
      - 581 ps
-   * - ``pm_budget`` and ``pm_holdup`` into registers
+   * - ``pm_budget`` into registers
      - 600 ps
      - 620 ps
      - 481 ps
+   * - ``pm_holdup`` into its synchronizer (a bound of one core cycle with no uncertainty)
+     - 600 ps
+     - 650 ps
+     - 511 ps
+   * - scan inputs and outputs in ``func`` (40% of the period)
+     - 500 and 444 ps
+     - 720 ps
+     - 637 ps
    * - program outputs from registers
      - 440 ps
      - 780 ps
@@ -1253,8 +1263,10 @@ time and skew.
      - 1,111 ps
 
 The slice's pin budgets are the same at both grades, so the slice's own
-share of a crossbar or command path shrinks by 139 ps at each end and the
-top's wire gains it. The slice met the tighter share at its first layout
+share of a crossbar path shrinks by 139 ps at each end and the top's wire
+between the slice pins gains it. On the commands and lane CRCs, which run
+between a slice and the east column, the top keeps its 850 ps and the slice
+alone loses the 139 ps. The slice met the tighter share at its first layout
 (the ``xi_col`` outputs at +33.2 ps in the flow).
 
 What the measurement showed
@@ -1278,8 +1290,9 @@ What changes
 - Constraints: the core period comes from ``CORE_PERIOD`` (1250 or 1111),
   and the one-cycle bounds on the asynchronous inputs and the clock crossing
   follow it. ``pm_holdup`` takes the power manager's 600 ps as an input
-  delay outside shift mode. Without it its bound timed nothing once release
-  1.4 gave the synchronizer's first stage the pin alone.
+  delay outside shift mode. Since release 1.4 gave the synchronizer's first
+  stage the pin alone, the flow's check of unconstrained ends stopped on
+  that stage while the pin had no input delay.
 - Flow: it aims at 1.111 ns, and the top is laid out from the current RTL's
   netlist. The scan inputs wait for the ECO's balanced clock, as the host and
   replay inputs do, and every hold repair keeps 20 ps of setup on the paths
@@ -1313,7 +1326,18 @@ Risks
 
 - Setup margins are thinner than at 800 MHz. The top's host inputs are its
   limit, and they depend on where hold repair puts its delay cells.
-- Hold stays at the ECO's margins (1 ps in the slice, 5 ps in the top).
+- Hold is thin. The ECO keeps 1 ps in the slice and 5 ps in the top, and
+  sign-off reads +1.1 ps in the slice and +2.2 to +4.2 ps in the top, since
+  the top's ECO times some ends up to 4.3 ps better than sign-off.
 - The locked testbench cannot set its race grid's ring clock phase at
-  1.111 ns, so ``replay_holdup``, and with it coverage and mutants, are judged
-  at 1.25 ns only. The RTL and netlists are the same at both grades.
+  1.111 ns. Its phase step stretches one ring cycle as if the 10 ns ring
+  period held a whole number of core periods, which holds at 1.25 ns alone.
+  So ``replay_holdup``, and with it coverage and mutants, are judged at
+  1.25 ns only, and the 900 MHz configurations stay open on those rows while
+  the testbench is held. The RTL and netlists are the same at both grades.
+  An own run (tests/race) takes the race grid to 1.110 ns on a copy of the
+  testbench whose phase step allows for the ring period; release 1.2's RTL
+  fails it.
+- The own checks of throughput at FIFO depths 4 and 12 and of the four-state
+  reset run at 1.25 ns. Both are cycle-based, and sign-off's testbench
+  measures throughput at depth 12 at 1.111 ns too.

@@ -7,9 +7,6 @@ gds = "$layout/final.gds"
 # Each configuration names its design and its modes, which set the core
 # clock's period for the grade that it judges.
 
-[timing]
-max_delay_ns = 1.25
-
 # MACROS
 # The slice's entry names the slice's run of the same grade, so each
 # configuration gives it.

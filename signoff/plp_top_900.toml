@@ -20,6 +20,11 @@ name = "shift"
 sdc = ["constraints/plp_top.sdc"]
 vars = { CORE_PERIOD = "1111" }
 
+# The bounds on the asynchronous inputs and the clock crossing are one core
+# cycle of the grade.
+[timing]
+max_delay_ns = 1.111
+
 # The slice's views come from its own layout, one timing view per corner; its
 # run at the same grade gives its power and the levels check.
 [[macro]]
