@@ -54,10 +54,13 @@ signoff_level() {
 
 # SIGN-OFF AT BOTH GRADES
 # Each top run reads the slice's views and asks for a passed run of the
-# slice at its own grade, so the slice goes first. Revision B's frozen table
+# slice at its own grade, so the slice's two runs go first. Revision B's frozen table
 # reads revision A's layout, not its run, so the top runs go two at a time.
-step signoff-slice signoff_level plp_slice
-step signoff-slice-900 signoff_level plp_slice_900
+run_step signoff-slice signoff_level plp_slice &
+run_step signoff-slice-900 signoff_level plp_slice_900 &
+wait
+report_step signoff-slice
+report_step signoff-slice-900
 
 run_step signoff-top signoff_level plp_top &
 run_step signoff-top-900 signoff_level plp_top_900 &
@@ -80,6 +83,8 @@ step flat-800 make check-flat CHECK_PERIOD=1250
 step flat-900 make check-flat CHECK_PERIOD=1111
 step reset-x make check-reset-x
 step depths scripts/check_depths.sh
+step race-900 tests/race/run.sh
+step race-900-probe env PROBE=1 RACE_BUILD=build/race-probe tests/race/run.sh
 step spares make check-spares
 step spares-probe make check-spares-probe
 

@@ -22,6 +22,8 @@ if [ "${1:-}" = "-h" ] || [ "${1:-}" = "--help" ]; then
   echo "usage: tb/run.sh [TEST [PLUSARGS...]]   (no TEST runs every test)"
   echo "  TB_BUILD=DIR         build folder, default build/tb"
   echo "  TB_RTL_OVERRIDE=DIR  DIR/rtl/PATH replaces rtl/PATH, for every file under DIR/rtl"
+  echo "  TB_BENCH=FILE        another bench in place of tb/plp_tb.sv"
+  echo "  TB_PERIOD=NS         the core clock's period, default 1.25"
   exit 0
 fi
 
@@ -59,7 +61,7 @@ mkdir -p $build
   echo sim/fakeram_256x128.sv
   echo sim/fakeram_256x64.sv
   echo sim/icg_cell.sv
-  echo tb/plp_tb.sv
+  echo ${TB_BENCH:-tb/plp_tb.sv}
 } > $build/files.f
 if [ -n "$override" ]; then
   grep -F "$override/rtl/" $build/files.f | sed 's/^/override: /'
@@ -80,7 +82,7 @@ failed=0
 for run in "${runs[@]}"; do
   name=$(echo "$run" | sed 's/+//g; s/ /,/g')
   start=$(date +%s.%N)
-  $build/obj/plp_tb $run +period_ns=1.25 > $build/$name.log 2>&1 || true
+  $build/obj/plp_tb $run +period_ns=${TB_PERIOD:-1.25} > $build/$name.log 2>&1 || true
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   last=$(grep -v '^- ' $build/$name.log | tail -n 1)
   if [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $build/$name.log; then
