@@ -182,7 +182,21 @@ puts "eco: $landed slice pins at the end of slow wires buffered"
 
 global_route -start_incremental
 repair_timing -setup
+
+# OUTPUT HOLD
+# The outputs that the east column drives count their hold from the mean
+# clock arrival. Alone, the top takes its reference register from the column
+# too and credits the column branch as common to both clock paths. Flat
+# timing takes a slice register nearer the mean, which shares only the
+# trunk, and on release 2.0's first layouts read pm_remaining[0] 46.4 ps
+# worse than the top alone (-2.4 against +44.0 ps at FF). The repair aims
+# those outputs that much further, and the constraints are read again for
+# the stage's report.
+set output_hold_guard 45.0
+set column_outputs [get_ports {hw_tready rp_tready pg_tdest* pg_tuser* pg_tvalid pg_tlast pm_flushing pm_done pm_short pm_remaining*}]
+set_output_delay {*}$::core -min [expr {-$output_hold_guard}] $column_outputs
 repair_hold $hold_margin_eco $hold_buffer_percent
+constraints_on_wires
 
 # HOLD CELLS ON LONG WIRES
 # Hold repair puts its delay cells where there is room. On the lane wires
