@@ -2,12 +2,93 @@ Boxer-PLP integration notes
 ===========================
 
 Boxer-PLP (``plp_top``) is a hard block of 730.080 x 133.65 um in revision A
-and 726.354 x 133.65 um in revision B (the plan, Floorplan, Die). The block
-holds four copies of one hardened lane slice (``plp_slice``) and 26 SRAMs, and
-routes on M1 to M7. The three 512-bit streams and ``die_busy`` are on the
-south edge, the power manager on the east edge, clocks, resets and the ring on
-the west edge, and the scan chains on the north edge. Its behaviour at the
-ports is given in the interface specification (Boxer-PLP interface).
+and 726.354 x 133.65 um in revision B (Boxer-PLP plan, Floorplan, Die). The
+block holds four copies of one hardened lane slice (``plp_slice``) and 26
+SRAMs, and routes on M1 to M7. The three 512-bit streams and ``die_busy`` are
+on the south edge, the power manager on the east edge, clocks, resets and the
+ring on the west edge, and the scan chains on the north edge. Its behaviour
+at the ports is given in the interface specification (Boxer-PLP interface).
+
+Speed grades
+------------
+
+Release 2.0 is a 900 MHz speed grade of release 1.4 (commit ``d41641a``). The
+slice and revisions A and B are laid out again from one RTL, unchanged from
+release 1.4's, with the flow aimed at a core clock of 1.111 ns. The same
+layouts are signed off at 800 MHz (1.25 ns) and at 900 MHz (Boxer-PLP plan,
+The 900 MHz grade), so we hand over one set of views for both grades. Only
+the constraints of the functional mode come as one file per grade.
+
+The part drops in for release 1.4. Each revision keeps release 1.4's outline,
+pin shapes, pin layers and pin order. Sign-off's frozen check holds this at
+``plp_top``, ``plp_top_900`` and ``plp_top_b_900`` against release 1.4's final
+DEFs, as ``scripts/pins_def.py`` cut them into ``base/release-1.4``. The
+ports behave as in release 1.4 cycle by cycle, because the interface states
+its timing in cycles (Cycle counts, below).
+
+The recorded runs of commit ``7653f80``'s layouts gave the figures below. The
+layouts have not changed since commit ``affa162``, and the records are commit
+``628f0f8``. Setup is the worst at SS and hold the worst at FF. Power is
+taken on the testbench's workload, and the top's figure is the whole block
+with its four slices.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - configuration
+     - grade
+     - verdict
+     - setup (ps)
+     - hold (ps)
+     - power (mW)
+   * - slice
+     - ``plp_slice``
+     - 800 MHz
+     - SIGNOFF PASS
+     - +168.7
+     - +1.1
+     - 42.21
+   * - slice
+     - ``plp_slice_900``
+     - 900 MHz
+     - SIGNOFF OPEN
+     - +29.7
+     - +1.1
+     - 47.33
+   * - revision A
+     - ``plp_top``
+     - 800 MHz
+     - SIGNOFF PASS
+     - +161.1
+     - +4.2
+     - 185.13
+   * - revision A
+     - ``plp_top_900``
+     - 900 MHz
+     - SIGNOFF OPEN
+     - +22.1
+     - +4.2
+     - 207.56
+   * - revision B
+     - ``plp_top_b``
+     - 800 MHz
+     - SIGNOFF PASS
+     - +158.7
+     - +4.2
+     - 185.13
+   * - revision B
+     - ``plp_top_b_900``
+     - 900 MHz
+     - SIGNOFF OPEN
+     - +19.7
+     - +4.2
+     - 207.56
+
+At 900 MHz every check passes but the testbench's ``replay_holdup`` run and
+the coverage, mutant and levels checks that need it. The locked testbench
+cannot run that case at 1.111 ns, and ``signoff/pending`` gives the reason
+(What is not delivered yet).
 
 Hand-off views
 --------------
@@ -57,8 +138,8 @@ revisions, and ``LEVEL`` below stands for the folder's name.
      - signed off
      - signed off
      - signed off
-   * - constraints of each mode
-     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+   * - constraints of each mode and grade
+     - ``LEVEL_func_800.sdc``, ``LEVEL_func_900.sdc``, ``LEVEL_shift.sdc``
      - not built
      - signed off
      - signed off
@@ -67,7 +148,7 @@ revisions, and ``LEVEL`` below stands for the folder's name.
      - not built
      - signed off
      - signed off, checked against A
-   * - spare cells (bank, instance, cell, kind, place)
+   * - spare cells (bank, instance, cell, kind, place, use)
      - ``LEVEL_spares.tsv``
      - checked
      - checked
@@ -80,63 +161,79 @@ revisions, and ``LEVEL`` below stands for the folder's name.
 
 The states mean the following:
 
-- Signed off: the level's layout gave SIGNOFF PASS in its whole sign-off
-  run (Release 1.3, runs).
+- Signed off: the view comes from a layout that gave SIGNOFF PASS at
+  800 MHz and passed every check at 900 MHz but the open testbench rows, in
+  the recorded runs of commit ``7653f80``'s layouts.
 - Checked: written by the own spare check of the routed layout
-  (``make check-spares``), which passed.
+  (``scripts/check_spares.py``, as ``make check-spares`` runs it), which
+  passed.
 - Estimate: the top's timing models come from a signed-off layout, but they
   rest on two models. The stream data ports, ``scan_en`` and the slices'
   scan ports are timed through the slice's Liberty model. The minimum period
   covers the top's inner paths, those of the manifest SRAMs among them, whose
   Liberty is typical only and is derated by 10% either way.
 
+Release 2.0 carries no metal-only fix, so the views hold no ECO file or
+change report.
+
 Every timing model is written in a tool session of its own with one corner
 loaded, so that no corner's delays reach another corner's model. It comes
 from the routed database with its extracted parasitics and from constraints
 without a driving cell on the ports, because the model writer would count the
-clock port's driver into every arc. The top's models, like the slice's, use
-the constraints without a mode (``clk`` at 1.25 ns, ``scan_en`` free). The
-model writer leaves out path exceptions that name an end, which here are the
-bounds between ``clk`` and ``ring_clk`` and the bound from ``scan_en`` into
-the ``ring_clk`` registers. Sign-off times SS and FF only, so the TT models
-are not checked by it.
+clock port's driver into every arc. The models of both levels use the
+constraints of the 900 MHz grade without a mode (``clk`` at 1.111 ns,
+``scan_en`` free), and the same files serve both grades. The top's sign-off
+at 800 MHz reads the same slice models. The model writer leaves out path
+exceptions that name an end, which here are the bounds between ``clk`` and
+``ring_clk`` and the bound from ``scan_en`` into the ``ring_clk`` registers.
+Sign-off times SS, TT and FF, and the top's runs read all three slice
+models, but nothing in the flow or in sign-off reads the top's own models.
 
 The kit has one extraction rule set, so each level has one SPEF, which serves
 every corner. It is extracted by the open layout tool's extractor with the
 kit's via resistances on the cut layers, as sign-off extracts, and equals
-sign-off's own extraction of the layout. Each SDC file holds the constraints of one mode as the timer
-read them on the routed layout at SS, with the mode named as the sign-off
-configuration names it (``func`` holds ``scan_en`` low, ``shift`` holds it
-high and runs both clocks at 10 ns). The port budgets count from the register
-nearest the mean clock arrival, which each file names.
+sign-off's own extraction of the layout.
+
+Each SDC file holds the constraints of one mode and grade as the timer read
+them on the routed layout at SS, with the mode named as the sign-off
+configurations name it. ``func_800`` holds ``scan_en`` low with ``clk`` at
+1.25 ns, ``func_900`` the same with ``clk`` at 1.111 ns, and ``shift`` holds
+``scan_en`` high and runs both clocks at 10 ns. The shift file is written at
+the 900 MHz grade, whose one-cycle bounds on the asynchronous inputs and the
+clock crossing (1.111 ns) are the tighter of the two. The port budgets count
+from the register nearest the mean clock arrival, which each file names.
 
 The slice's hold budgets are part of its views. The slice's constraints give
-the 359 input pins that the top drives from registers (crossbar, commands,
-insert bus, core reset) a minimum input delay of 8.5 to 94 ps, taken from the
-top's routed layout (constraints/plp_slice.budgets.tcl), and the slice's hold
-repair counts on it. The slice's Liberty models carry the resulting hold
-arcs at those pins, so a top timed with them checks that its arrivals suffice
-and repairs where they do not. A new top that uses the slice needs no more
-than that; a change to the lanes that brings data earlier shows as hold
-misses at the slice pins in the top's own timing, not inside the slice.
+the 336 input pins that the top drives from registers (crossbar, commands,
+insert bus, core reset) a minimum input delay of 1.5 to 93.5 ps, taken from
+release 2.0's revisions at 900 MHz (``constraints/plp_slice.budgets.tcl``),
+and the slice's hold repair counts on it. The slice's Liberty models carry
+the resulting hold arcs at those pins, so a top timed with them checks that
+its arrivals suffice and repairs where they do not. A new top that uses the
+slice needs no more than that. A change to the lanes that brings data
+earlier shows as hold misses at the slice pins in the top's own timing, not
+inside the slice.
 
 The pin order table gives each signal pin with its edge, layer and position
 (the pin's centre in um, west to east or south to north) and its index along
-the edge from 0 in the same direction. It is generated from the final DEF.
-Revision B's table is written only if its south, west and north rows equal
-revision A's and its east pins are in revision A's order, and ``make
-handoff`` fails otherwise.
+the edge from 0 in the same direction. It holds 1,867 pins (1,632 south, 52
+east, 144 north and 39 west) and is generated from the final DEF. Each
+revision's table equals release 1.4's but for the comment lines that name
+the DEFs it was read from. Revision B's table is written only if its south,
+west and north rows equal revision A's and its east pins are in revision A's
+order, and ``make handoff`` fails otherwise.
 
 We build the views after a whole sign-off run::
 
    make signoff
    make handoff
 
-``make handoff`` rebuilds a layout first if one of its inputs has changed,
-and the views then no longer come from the layout that was signed off. Each
-folder's ``contents.txt`` therefore gives the commit that built the views,
-marked when the work tree held changes, with the size and SHA-256 sum of
-every file.
+``make signoff`` accepts SIGNOFF PASS alone, so while the 900 MHz rows stay
+pending it reports those three runs as failed. ``make handoff`` rebuilds a
+layout first if one of its inputs has changed, and the views then no longer
+come from the layout that was signed off. Each folder's ``contents.txt``
+therefore gives the commit that built the views, marked when the work tree
+held changes, with the size and SHA-256 sum of every file.
 
 Program stream and die busy
 ---------------------------
@@ -154,14 +251,14 @@ Power manager
 
 - ``pm_budget`` must be stable from one cycle before ``pm_holdup`` rises until
   ``pm_flushing`` rises. It is in the units of the ring cost registers.
-- ``pm_holdup`` is asynchronous. A fall during a flush does not stop the
-  flush, and a rise during replay aborts the replay (States).
+- ``pm_holdup`` is asynchronous, and a pulse shorter than two core cycles may
+  be missed. A fall during a flush does not stop the flush, and a rise during
+  replay aborts the replay (States).
 - With every die idle, the first program beat leaves at most 10 cycles after
-  ``pm_holdup`` rises.
-  With every die idle and no host beat pending, the flush of all twelve slots
-  and the manifest ends within 1,700 cycles (2.125 us). The testbench's
-  workload run takes 1,573 cycles with a beat in every cycle (Testbench,
-  Figures). Busy dies make it longer with no fixed bound.
+  ``pm_holdup`` rises. With every die idle and no host beat pending, the
+  flush of all twelve slots and the manifest ends in under 1,700 cycles.
+  The testbench's workload run measures both (Cycle counts). Busy dies make
+  the flush longer with no fixed bound.
 - The hold-up guarantee must keep ``clk`` running and the supply within its
   range until ``pm_done`` rises. The block starts a parity image only when
   the seed covers it, but it always writes the fragments and the manifest, so
@@ -181,7 +278,7 @@ Clocks and resets
      - shift
      - notes
    * - ``clk``
-     - 1.25 ns
+     - 1.25 ns (800 MHz) or 1.111 ns (900 MHz)
      - 10 ns
      - west edge at the height of the north strip, feeds a trunk to the
        middle of the die
@@ -201,10 +298,50 @@ Clocks and resets
 Either reset may be asserted alone, and no sequence between them is needed.
 After ``rst_n`` rises the block is in the replay state with ``hw_tready`` low
 until firmware sends END_REPLAY over the ring. The port budgets are the
-specification's: host write 560 ps, replay and die busy 500 ps, program
-stream 440 ps, power manager 600 ps and ring 4 ns against ``ring_clk``. The
-scan ports, and the stream and power manager ports in ``shift``, take 40% of
-the period. Every port is timed with a BUFx4 driver and a 10 fF load.
+specification's, in ns at both grades: host write 560 ps, replay and die
+busy 500 ps, program stream 440 ps, power manager 600 ps and ring 4 ns
+against ``ring_clk``. ``pm_holdup`` takes the power manager's 600 ps as well,
+outside shift mode. The scan ports, and the stream and power manager ports in
+``shift``, take 40% of the period. The bounds between ``clk`` and
+``ring_clk`` and on the asynchronous inputs are one core cycle of the grade.
+Every port is timed with a BUFx4 driver and a 10 fF load.
+
+Cycle counts
+------------
+
+The RTL is release 1.4's, so the block's own cycle counts do not move with
+the grade, and times that the interface gives in cycles shrink with the core
+period. The ring clock keeps its 10 ns period, so a ring round trip takes
+more core cycles at 900 MHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - bound
+     - at 800 MHz
+     - at 900 MHz
+   * - hold-up to the first program beat, every die idle
+     - at most 10 cycles
+     - 9 cycles, 11.25 ns
+     - 9 cycles, 10.0 ns
+   * - full flush of twelve slots and the manifest, every die idle
+     - under 1,700 cycles
+     - 1,573 cycles, 1.966 us
+     - 1,573 cycles, 1.748 us
+   * - shortest ``pm_holdup`` pulse that the core must see
+     -
+     - 2 cycles, 2.5 ns
+     - 2 cycles, 2.22 ns
+   * - ring round trip, from a CONTROL write to its reply
+     -
+     - 95 cycles
+     - 107 cycles
+
+The hold-up and flush counts are the testbench's workload figures, the same
+at both grades, and the flush carries a beat in every cycle (Testbench,
+Figures). The round trip is the testbench's own measure at the start of its
+race grid.
 
 Supply
 ------
@@ -213,19 +350,32 @@ The block takes VDD and VSS on its M7 straps, which run the full height at a
 20 um pitch, with one more pair over the manifest SRAMs. The chip's grid must
 connect to every M7 strap. The block's static drop limit, 2% per rail (0.8%
 in the slice and 1.2% at the top), is counted from the M7 straps, so drop
-above M7 belongs to the chip. On the workload the block draws 184.969 mW in
-revision A and 184.979 mW in revision B, about 265 mA at 0.7 V, of which
-each slice takes 42.18 mW (Abort acknowledge in metal, Sign-off). The drop
-is 0.36% on VDD and 0.26% on VSS in the slice at its landings, and
-0.50% and 0.52% at the top (Boxer-PLP, Targets and results).
+above M7 belongs to the chip. The workload power (Speed grades) comes to
+about 265 mA at 800 MHz and 297 mA at 900 MHz at 0.7 V, the same in both
+revisions. The recorded runs read these drops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - VDD / VSS at 800 MHz
+     - VDD / VSS at 900 MHz
+   * - slice, fed at its landings
+     - 0.41% / 0.32%
+     - 0.45% / 0.36%
+   * - top, both revisions
+     - 0.51% / 0.52%
+     - 0.57% / 0.59%
 
 Revision B
 ----------
 
 Revision B cedes a full-height strip of 3.726 um at the east edge to the power
-manager (the plan, Revision B). Its RTL, logic and slice GDS are those of
-revision A, and it is built from revision A's routed database
-(``make top-b``).
+manager (Boxer-PLP plan, Revision B). Its RTL, netlist and slice GDS are those
+of revision A, and it is built from revision A's routed database (``make
+top-b``). Its sign-off at 800 MHz compares it with revision A (logic, pins
+and pin order, the ``pm_`` pins excepted), and at 900 MHz with release 1.4's
+revision B (pins, pin order and outline).
 
 - Every south, west and north pin keeps its position and layer. All south and
   north pins lie west of the strip, the last south pin at about 721.0 um
@@ -261,70 +411,81 @@ while the core leaves reset with hold-up high now sees ``rp_tready`` low
 until the hold-up falls. Release 1.3 took up to two such beats and dropped
 them with the abort (Hold-up across the core reset).
 
+Release 2.0 changes nothing for firmware either, since its RTL is release
+1.4's. A ring round trip takes about the same time at both grades, because
+the ring clock keeps its period, and more core cycles at 900 MHz (Cycle
+counts).
+
 Metal-only fixes
 ----------------
 
-Both levels carry banks of spare cells in their base layers (the plan, Spare
-cells), so that a logic fix found after the base masks are released can be
-made in metal alone. Such a fix is an ECO on the released routed database of
-the level. The base's layout scripts and constraints stay as they are, and
-the RTL that built the base is kept where it differs from the current RTL,
-so make can still rebuild that database.
+Both levels carry banks of spare cells in their base layers (Boxer-PLP plan,
+Spare cells), so that a logic fix found after the base masks are released can
+be made in metal alone. Such a fix is an ECO on the released routed database
+of the level.
 
-Release 1.3 made the first such fix, the abort acknowledge, on release
-1.2's routed revisions A and B (seven spares of bank b19 and 20 rerouted
-nets in each revision; Abort acknowledge in metal, The fix in metal).
-Release 1.4 made the second on release 1.3's routed revisions: the core
-reset no longer clears the hold-up synchronizer, done by moving one pin on
-each of its two reset gates, with no spare and 6 rerouted nets in A and 5 in
-B (Hold-up across the core reset, The change). The bases are kept as
-follows:
+Release 2.0 carries no such fix. Its layouts are new and come from the
+current RTL, so none of their spares is in use. The slice holds 432 spares in
+27 banks and each revision 496 in 31 banks, and revision B holds every spare
+of revision A in place. Release 1.3's and 1.4's fixes belong to the layouts
+of those releases. Release 1.4 and earlier are built from their own commits
+(release 1.4 from ``d41641a``), each with its own ``make signoff``.
 
-- Release 1.2's version of every RTL file that a fix changed lies under
-  ``base/release-1.2`` at its path under ``rtl/``, and ``make
-  synth-top-base`` synthesizes the top from the RTL with those files in
-  place. That netlist equals release 1.2's, and the layouts of the top are
-  built from it (``build/plp_top``, ``build/plp_top_b``).
-- ``make check-base`` compares the rebuilt final DEF, netlist and SPEF of
-  the slice and both revisions with the sums in
-  ``base/release-1.2/layouts.sha256``, taken from release 1.2's layouts, and
-  release 1.3's fix runs only after it passed. ``make check-base-probe``
-  shows it failing on a base with one cell moved.
-- Release 1.3's fix is rebuilt on that base in ``build/plp_top_r13`` and
-  ``build/plp_top_b_r13``, and ``make check-base-13`` compares them with
-  ``base/release-1.3/layouts.sha256``, taken from release 1.3's layouts.
-  Release 1.4's fix runs only after it passed. ``base/release-1.3`` also
-  holds release 1.3's RTL file that release 1.4 changed, for the bench's
-  RTL override.
-- The revisions after both fixes are built in ``build/plp_top_eco`` and
-  ``build/plp_top_b_eco``, and the hand-off and the own checks take them.
-  Their sign-off configurations freeze base layers, pins and outline
-  against release 1.3's layouts.
-
-A fix goes through four steps:
+A fix of release 2.0's top is made on its routed revisions,
+``build/plp_top/final.odb`` and ``build/plp_top_b/final.odb``. The two
+revisions have the same netlist, so one ECO file serves both. The fix goes
+through four steps:
 
 1. The RTL change is committed with its reason, as every change after the
-   RTL freeze must be. The changed RTL is synthesized as any RTL is (``build/synth/plp_top``), and
-   that netlist becomes the reference of the fix's equivalence check (``[files] synth`` in its
-   sign-off configuration), while the RTL checks read the changed RTL.
+   RTL freeze must be. The base layouts must still be rebuilt from release
+   2.0's RTL, so the files that the fix changes are kept as they were under
+   ``base/`` and synthesized in place of the changed ones, as release 1.3's
+   and 1.4's fixes did (their commits hold that machinery). The head carries
+   no such copy at present, and a fix adds it back. The changed RTL is
+   synthesized too, and that netlist becomes the reference of the fix's
+   equivalence check (``[files] synth`` in its sign-off configuration).
 2. The netlist change is written by hand as an ECO file, from spares of the
    banks nearest to the logic concerned. Every register and control-unit
-   cell has a spare of every kind within 40 um. Only spare inputs that the
-   fix uses lose their tie-off.
-3. The ECO stage (``flow/eco/metal.tcl``) makes the change on the release's
-   ``final.odb`` and routes only the nets that the file touches. Two lines
-   in ``flow/eco.mk``, ``NAME_LEFS`` set to the level's LEFs and a call of
-   ``eco_level`` as release 1.3's fix has them, give the fix its own build folder
-   with database, DEF, netlist, SPEF, GDS and the timing of every corner and
-   mode next to the start layout's.
-4. The fix gets its own sign-off configuration. It includes the level's
-   locked limits and common body (for the slice also its feed points and hold
-   budgets), names the fix's build folder as ``layout``, and has a
-   ``[frozen]`` table with the release's ``final.def`` as start, keep
-   ``["base_layers", "pins", "outline"]`` and a reason. The start is the DEF
-   because sign-off cannot read the router's database. A fix at the top also
-   needs a passed slice run on the same slice GDS, and the fix's first run
-   must be recorded once (``--record``) before its record check can pass.
+   cell has a spare of every kind within 40 um (31.64 um at worst in the
+   slice and 32.53 um at the top). Only spare inputs that the fix uses lose
+   their tie-off.
+3. The ECO stage (``flow/eco/metal.tcl``) makes the change on each start
+   database and routes only the nets that the file touches. Each revision's
+   fix is declared in ``flow/eco.mk`` by its LEFs and a call of
+   ``eco_level``, and the LEFs are set first because the extraction rule
+   reads them as it is called. With ``FIX_A`` and ``FIX_B`` standing for the
+   fix's two build folders and ``ECO_FILE`` for its file::
+
+      FIX_A_LEFS := $(plp_top_LEFS)
+      FIX_B_LEFS := $(plp_top_LEFS)
+
+      $(eval $(call eco_level,FIX_A,plp_top,$(TOP),ECO_FILE,$(SLICE)/views/plp_slice.lef,$(SLICE)/final.gds,plp_slice))
+      $(eval $(call eco_level,FIX_B,plp_top,$(TOP_B),ECO_FILE,$(SLICE)/views/plp_slice.lef,$(SLICE)/final.gds,plp_slice))
+
+   Each gets a build folder with database, DEF, netlist, SPEF, GDS and the
+   timing of every corner and mode next to the start layout's. The module is
+   ``plp_top`` in both, so revision B's GDS keeps that cell name. The
+   hand-off then takes the fix's folders in place of ``build/plp_top`` and
+   ``build/plp_top_b``.
+4. Each revision's fix gets a sign-off configuration at each grade, since
+   both grades ship on the same layout. Each includes the grade's locked
+   limits and the top's common body, names the fix's build folder as
+   ``layout``, sets the grade's modes and ``max_delay_ns`` as release 2.0's
+   configurations do, and has a ``[frozen]`` table with the release's
+   ``final.def`` as start, keep ``["base_layers", "pins", "pin_order",
+   "outline"]`` and a reason. The start is the DEF because sign-off cannot
+   read the router's database. Release 2.0's pins and outline are release
+   1.4's, so the same check keeps the part a drop-in. A 900 MHz
+   configuration is named with the ``_900`` ending, so that the pending rows
+   of the locked testbench apply to it. A fix at the top also needs the
+   slice's run of the same grade on the same slice GDS, and the fix's first
+   run must be recorded once (``--record``) before its record check can
+   pass.
+
+The spare check (``scripts/check_spares.py``) takes the fix's change report
+with ``--used``. The spares in use must have every pin on a net, the others
+keep every rule, and the reach is measured over the spares left. The spare
+list of the hand-off marks each spare as used or spare.
 
 ECO file
 ~~~~~~~~
@@ -359,30 +520,30 @@ nets, so that list is longer than the file's nets. The timing summary
 before and after the fix, and the worst paths through each pin of the
 touched nets.
 
-The spare check (``make check-spares``) takes the change report with
-``--used``: the spares in use must have every pin on a net, the others keep
-every rule, and the reach is measured over the spares left. The spare list
-of the hand-off marks each spare as used or spare.
-
-The next fix
-~~~~~~~~~~~~
-
-The next fix of the top starts from release 1.3's fixed database
-(``build/plp_top_eco/final.odb``) with an ECO file of its own, written
-against release 1.3's netlist, in a new ``eco_level`` of ``flow/eco.mk``.
-Its sign-off keeps its ``[frozen]`` start at release 1.2's ``final.def`` with
-``base_layers``, since the base masks are still release 1.2's, and a
-second configuration may compare it with release 1.3's layout for
-``logic``. The RTL of release 1.3 stays as it is in ``rtl/``, and only the
-files that the next fix changes get a copy under ``base/release-1.3``. Bank
-b19 still holds an inverter, the buffer, both NOR2, the XOR2, the XNOR2 and
-the reset flop, and 489 of the top's 496 spares are unused.
-
 What is not delivered yet
 -------------------------
 
-Every level gives SIGNOFF PASS, and nothing is listed as pending. The
-following were not checked, and are listed so that the chip can judge them:
+At 800 MHz every level gives SIGNOFF PASS, and nothing is pending. At 900 MHz
+each level's run is SIGNOFF OPEN on the rows of ``signoff/pending`` alone:
+
+- The testbench's ``replay_holdup`` run, on the RTL and on both netlists.
+  The locked testbench stretches one ring cycle as if the 10 ns ring period
+  held a whole number of core periods, which holds at 1.25 ns alone, so at
+  1.111 ns the run stops before its race grid starts. Every other run passes
+  at 1.111 ns, and this one passes at 1.25 ns on the same RTL and netlists.
+- Coverage and mutants, which need every run to pass, so they are judged at
+  1.25 ns only.
+- The levels check of both revisions, which needs a passed 900 MHz run of
+  the slice.
+
+An own run (``tests/race``) takes the race grid to 1.110 ns on a copy of the
+testbench whose phase step allows for the ring period. It passes on the
+RTL and fails, as it must, on release 1.2's register and state units. The
+period 1.110 ns is the one nearest the grade's with a half period of whole
+picoseconds, which the step's check needs.
+
+The following were not checked, and are listed so that the chip can judge
+them:
 
 - DRC ran on the sign-off command's sample of windows (about a fifth of
   each die), not on the whole die.
@@ -391,8 +552,11 @@ following were not checked, and are listed so that the chip can judge them:
 - The drop at the top draws each slice's current at the 377 pin shapes a
   rail of its abstract, in proportions of the analysis's own, and the top is
   fed over the whole length of its M7 straps.
-- Three mutants of the RTL survive the testbench, two that no port shows and
-  one that shows only in a race that the interface leaves open (the
-  testbench notes, Mutants).
+- Three mutants of the RTL survive the testbench at 800 MHz, two in the
+  slice and one in the top. None of them shows at the ports (Testbench,
+  Mutants).
+- The own checks of throughput at FIFO depths 4 and 12 and the four-state
+  reset run ran at 1.25 ns alone. Both are cycle-based, and the testbench
+  measures throughput at depth 12 at 1.111 ns too.
 
 The sizes and pin positions on this page are those of the routed layouts.
