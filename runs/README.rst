@@ -1344,6 +1344,114 @@ each level that it judged.
      - layouts equal the working build's; release 1.2's and 1.3's rebuilt equal to their sums
      - SIGNOFF PASS (--release) at every configuration, 16 of 16 own checks
      - runs/release-1.4.rst
+   * - release 1.4 rebuilt from its commit
+     - all
+     - d41641a
+     - final
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - DEFs equal release 1.4's sums; source of the drop-in references
+     - runs/release-2.0.rst
+   * - release 1.4's RTL at 1.111 ns, path classes
+     - plp_slice
+     - ad3b054
+     - placed, GR, final
+     - +100.9 to −164.3 (GR before repair), −16.4 (GR), +33.2 (flow, routed)
+     - −3,153.1 (GR before repair), −26.0 (GR)
+     - +0.4 (GR)
+     - not recorded
+     - not recorded
+     - not recorded
+     - the lane CRC after the XOR tree misses at GR and meets routed
+     - runs/grade-900.rst
+   * - release 1.4's RTL at 1.111 ns, path classes
+     - plp_top
+     - ad3b054
+     - placed, GR, final
+     - +2.3 (GR before repair), +34.6 (GR), +45.8 (flow, routed before the ECO)
+     - not recorded
+     - +0.9 (GR)
+     - not recorded
+     - not recorded
+     - not recorded
+     - meets; the ECO's hold cells take it to +6.5
+     - runs/grade-900.rst
+   * - first sign-off at 900 MHz
+     - plp_slice_900, plp_top_900, plp_top_b_900
+     - 463216f + changes
+     - sign-off
+     - +47.7 / +6.5 / +6.3
+     - not recorded
+     - +1.1 / +3.3 / +2.2
+     - not recorded
+     - pass
+     - not recorded
+     - SIGNOFF FAIL on the bench's replay_holdup alone (timing passes)
+     - runs/grade-900.rst
+   * - trial e1: scan inputs wait for the ECO
+     - plp_top
+     - ad3b054 + changes
+     - final
+     - +6.8 (flow)
+     - not recorded
+     - +5.0 (flow)
+     - not recorded
+     - not recorded
+     - not recorded
+     - scan inputs no longer limit
+     - runs/grade-900.rst
+   * - trial e2: e1 and 20 ps of setup kept by hold repair
+     - plp_top
+     - ad3b054 + changes
+     - final
+     - +20.8 (flow)
+     - not recorded
+     - +5.0 (flow)
+     - not recorded
+     - not recorded
+     - not recorded
+     - kept (commit f5f5819)
+     - runs/grade-900.rst
+   * - records of all six configurations
+     - all six
+     - affa162
+     - sign-off
+     - +168.7 / +161.1 / +158.7 at 800 MHz; +29.7 / +22.1 / +19.7 at 900 MHz
+     - 0
+     - +1.1 / +4.2 / +4.2
+     - not recorded
+     - pass
+     - not recorded
+     - PASS at 800 MHz; OPEN at 900 MHz on the pending rows alone
+     - runs/signoff.csv
+   * - flat timing on the recorded layouts
+     - plp_top, plp_top_b
+     - affa162
+     - flat
+     - not recorded
+     - not recorded
+     - −2.4 / −0.2 (flat, FF)
+     - not recorded
+     - not recorded
+     - not recorded
+     - make check-flat fails at the column's outputs
+     - runs/release-2.0.rst
+   * - trial e3: the column's outputs repaired for flat timing
+     - plp_top, plp_top_b
+     - e9a1ac5
+     - final
+     - +12.0 / +10.2 (flat, 900 MHz)
+     - 0
+     - +0.8 (flat, FF)
+     - not recorded
+     - not recorded
+     - not recorded
+     - make check-flat passes at both grades; kept
+     - runs/release-2.0.rst
 
 Reading the table:
 
