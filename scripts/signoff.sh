@@ -91,7 +91,7 @@ step spares-probe make check-spares-probe
 # The ECO stage's timing against sign-off's, on the runs above. The stage
 # times at the grade that the layouts are built for, so only that grade's
 # runs compare.
-step correlation make correlate CHECK_PERIOD=$CORE_PERIOD
+step correlation make correlate
 
 # Revision B, its strip measured on revision A's layout
 step layout-b make check-layout TOP_LEVEL=plp_top_b
