@@ -19,7 +19,10 @@ This page started as the plan, written before the design was built, and now
 describes the design as built. The derivations are kept. A figure that comes
 from a run names its run record, and a figure marked *estimate* still rests on
 cell counts, cell sizes or layer data alone. The slice and both revisions of
-the top pass their whole sign-off (Release 1.3, runs). Some figures rest on
+the top pass their whole sign-off at 800 MHz, and at 900 MHz every check but
+the testbench's race run and what needs it (Release 2.0, runs). Figures in
+the sections before The 900 MHz grade come from release 1.3's and 1.4's
+layouts where they name those records. Some figures rest on
 views rather than on the layout itself, and are marked *estimate* where they
 are stated: paths through the manifest and payload
 SRAMs are timed on the kit's typical-only SRAM models, the top is timed on
