@@ -26,9 +26,8 @@ DEFs, as ``scripts/pins_def.py`` cut them into ``base/release-1.4``. The
 ports behave as in release 1.4 cycle by cycle, because the interface states
 its timing in cycles (Cycle counts, below).
 
-The recorded runs of commit ``7653f80``'s layouts gave the figures below. The
-layouts have not changed since commit ``affa162``, and the records are commit
-``628f0f8``. Setup is the worst at SS and hold the worst at FF. Power is
+The release run of commit ``7df64da`` gave the figures below (Release 2.0,
+runs). Setup is the worst at SS and hold the worst at FF. Power is
 taken on the testbench's workload, and the top's figure is the whole block
 with its four slices.
 
@@ -60,35 +59,37 @@ with its four slices.
      - ``plp_top``
      - 800 MHz
      - SIGNOFF PASS
-     - +161.1
-     - +4.2
+     - +161.7
+     - +3.1
      - 185.13
    * - revision A
      - ``plp_top_900``
      - 900 MHz
      - SIGNOFF OPEN
-     - +22.1
-     - +4.2
+     - +22.7
+     - +3.1
      - 207.56
    * - revision B
      - ``plp_top_b``
      - 800 MHz
      - SIGNOFF PASS
-     - +158.7
-     - +4.2
+     - +158.9
+     - +3.3
      - 185.13
    * - revision B
      - ``plp_top_b_900``
      - 900 MHz
      - SIGNOFF OPEN
-     - +19.7
-     - +4.2
+     - +19.9
+     - +3.3
      - 207.56
 
 At 900 MHz every check passes but the testbench's ``replay_holdup`` run and
 the coverage, mutant and levels checks that need it. The locked testbench
 cannot run that case at 1.111 ns, and ``signoff/pending`` gives the reason
-(What is not delivered yet).
+(What is not delivered yet). The table gives the verdict that lists those
+rows as open; with the release bars, which allow no open row, the three
+900 MHz runs fail on the same rows.
 
 Hand-off views
 --------------
@@ -163,7 +164,7 @@ The states mean the following:
 
 - Signed off: the view comes from a layout that gave SIGNOFF PASS at
   800 MHz and passed every check at 900 MHz but the open testbench rows, in
-  the recorded runs of commit ``7653f80``'s layouts.
+  the release run of commit ``7df64da``.
 - Checked: written by the own spare check of the routed layout
   (``scripts/check_spares.py``, as ``make check-spares`` runs it), which
   passed.

@@ -1452,6 +1452,18 @@ each level that it judged.
      - not recorded
      - make check-flat passes at both grades; kept
      - runs/release-2.0.rst
+   * - release run, make signoff and make handoff from a clean clone
+     - all six
+     - 7df64da
+     - sign-off
+     - +168.7 / +161.7 / +158.9 at 800 MHz; +29.7 / +22.7 / +19.9 at 900 MHz
+     - 0
+     - +1.1 / +3.1 / +3.3
+     - not recorded
+     - pass
+     - 2,888.9 / 3,137.0
+     - SIGNOFF PASS (--release) at 800 MHz; the 900 MHz runs fail on their pending rows alone; 17 of 17 own checks; 3,654 s and 39 s
+     - runs/release-2.0.rst
 
 Reading the table:
 

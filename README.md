@@ -13,19 +13,22 @@ adds the scheduler, the budget, the CRC fold, the manifest with its two
 
 ![Revision A floorplan: four slices with the channels between them, the east column with the two manifest SRAMs, the strips, and the M6 and M7 supply grid](doc/plp_top_floorplan.png)
 
-**Status: release 2.0 in its release run; release 1.4 (commit `d41641a`)
-is the signed-off release until that run ends.** Release 2.0 is a 900 MHz
-speed grade of release 1.4, drop-in for it: new layouts of the slice and of
+**Status: release 2.0 (commit `7df64da`), signed off at 800 MHz; at 900 MHz
+open on the locked testbench's race run.** Release 2.0 is a 900 MHz speed
+grade of release 1.4, drop-in for it: new layouts of the slice and of
 revisions A and B from release 1.4's RTL, unchanged, built with the core
 clock at 1.111 ns and signed off on the same layouts at both grades. Each
 revision keeps release 1.4's outline, pin shapes, pin layers and pin order
-(sign-off's frozen check against release 1.4's final DEFs). At 800 MHz the
-slice and both revisions give SIGNOFF PASS. At 900 MHz every sign-off check
+(sign-off's frozen check against release 1.4's final DEFs). One
+uninterrupted `make signoff` from a clean clone gave SIGNOFF PASS with
+`--release` at `plp_slice`, `plp_top` and `plp_top_b`, and all 17 own
+checks passed (runs/release-2.0.rst). At 900 MHz every sign-off check
 passes but the testbench's `replay_holdup` run and the coverage, mutant and
 levels checks that need it: the locked testbench cannot set its race grid's
-ring clock phase at 1.111 ns, and signoff/pending lists the rows with the
-reason. An own run (tests/race) takes the grid to 1.110 ns on a copy of the
-testbench whose phase step allows for the ring period. The measurement of
+ring clock phase at 1.111 ns, signoff/pending lists the rows with the
+reason, and so the three 900 MHz runs fail under the release bars. An own
+run (tests/race) takes the grid to 1.110 ns on a copy of the testbench whose
+phase step allows for the ring period, and passes. The measurement of
 release 1.4 at 1.111 ns, the path classes and the fixes in hold repair that
 the grade needed are in runs/grade-900.rst, and the plan's section The
 900 MHz grade gives the budgets.
@@ -46,13 +49,12 @@ paths missed at 1.111 ns once routed (runs/grade-900.rst).
 
 ## Targets and results
 
-Figures come from the whole sign-off runs with `--record` of all six
-configurations (runs/signoff.csv, commit `628f0f8`) and from the own checks
-of the working build at commit `e720c09`. The top's layouts gained 21 delay
-cells on its column's outputs after those records (commit `e9a1ac5`), and
-the top's figures here are those of the records until the release run gives
-them again. "Bench" is the self-checking testbench (twelve runs), "sign-off"
-the installed `signoff` command.
+Figures come from the release run of commit `7df64da` (runs/release-2.0.rst):
+its six sign-off runs with the release bars and its own checks, on layouts
+equal byte for byte to the working build's. runs/signoff.csv holds the
+records of the same slice and of the tops before their last 21 delay cells,
+which the release run's record check accepts. "Bench" is the self-checking
+testbench (twelve runs), "sign-off" the installed `signoff` command.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -69,7 +71,7 @@ the installed `signoff` command.
 | channels | at most 12 um | 10.15 and 11.84 um | `make check-layout` |
 | SLVT share | at most 32% of cells | 14.8% slice, 6.1% top (A and B) | `make check-layout` |
 | slice setup at SS, hold at FF | ≥ 0 | +168.7 / +1.1 ps at 800 MHz, +29.7 / +1.1 ps at 900 MHz | sign-off slack |
-| top setup at SS, hold at FF (A, B) | ≥ 0 | +161.1 / +158.7 ps and +4.2 / +4.2 ps at 800 MHz; +22.1 / +19.7 ps and +4.2 / +4.2 ps at 900 MHz | sign-off slack |
+| top setup at SS, hold at FF (A, B) | ≥ 0 | +161.7 / +158.9 ps and +3.1 / +3.3 ps at 800 MHz; +22.7 / +19.9 ps and +3.1 / +3.3 ps at 900 MHz | sign-off slack |
 | flat setup at SS, hold at FF (A, B), both modes | ≥ 0 | +151.0 / +149.2 ps at 800 MHz, +12.0 / +10.2 ps at 900 MHz; hold +0.8 ps | `make check-flat` |
 | port registers about their mean | 25 ps at SS and FF | flat 18.7 / 17.9 ps (A), 18.6 / 18.0 ps (B) | `make check-flat` |
 | static drop | 0.8% slice, 1.2% top | 0.41% / 0.45% slice, 0.52% / 0.59% top (800 / 900 MHz) | sign-off ir |
@@ -89,10 +91,10 @@ release 2.0's records. runs/release-2.0.rst has the whole table.
 
 | figure | slice 1.4 | slice 2.0 | top A 1.4 | top A 2.0 |
 |---|---|---|---|---|
-| setup at 1.25 ns (ps) | +74.2 | +168.7 | +37.1 | +161.1 |
-| setup at 1.111 ns (ps) | −64.8 | +29.7 | −101.9 | +22.1 |
-| hold at FF (ps) | +1.0 | +1.1 | +4.9 | +4.2 |
-| cell area (um²) | 2,796.3 | 2,888.9 | 3,094.0 | 3,135.8 |
+| setup at 1.25 ns (ps) | +74.2 | +168.7 | +37.1 | +161.7 |
+| setup at 1.111 ns (ps) | −64.8 | +29.7 | −101.9 | +22.7 |
+| hold at FF (ps) | +1.0 | +1.1 | +4.9 | +3.1 |
+| cell area (um²) | 2,796.3 | 2,888.9 | 3,094.0 | 3,137.0 |
 | SLVT share | 8.3% | 14.8% | 3.5% | 6.1% |
 | workload power at 1.25 / 1.111 ns (mW) | 42.18 / 47.30 | 42.21 / 47.33 | 184.97 / 207.4 | 185.13 / 207.56 |
 
@@ -126,7 +128,8 @@ Closed:
   six sign-off configurations, the layout flow of both levels to GDS aimed
   at 1.111 ns, revision B as an ECO on revision A's routed layout,
   `make signoff` and `make handoff`.
-- Sign-off: SIGNOFF PASS for `plp_slice`, `plp_top` and `plp_top_b`.
+- Sign-off: SIGNOFF PASS with `--release` for `plp_slice`, `plp_top` and
+  `plp_top_b` in the release run of commit `7df64da`.
 - Hold repair timed as sign-off times it, with per-stage margins, no padding,
   20 ps of setup kept on the paths it lengthens, the scan inputs left to the
   ECO's balanced clock, the column's outputs repaired for flat timing's
@@ -169,8 +172,8 @@ Open:
   (runs/slice-budgets.rst). It was seen to fail on other doctored inputs,
   and on release 2.0's first top layout (hold −2.4 ps at the column's
   outputs).
-- Hold is thin: +1.1 ps in the slice, +0.8 ps flat, +4.2 ps in the top.
-- Setup at 900 MHz is thinner: +29.7 ps in the slice, +22.1 and +19.7 ps in
+- Hold is thin: +1.1 ps in the slice, +0.8 ps flat, +3.1 and +3.3 ps in the tops.
+- Setup at 900 MHz is thinner: +29.7 ps in the slice, +22.7 and +19.9 ps in
   the tops, +12.0 and +10.2 ps flat. The top's host inputs and the slice's
   crossbar inputs (`xe_col` into `u_column.pg_word`) limit it.
 - The whole design holds 5,221 delay cells, against 3,878 in release 1.4,
