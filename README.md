@@ -236,7 +236,7 @@ Other targets:
 | `make feed-points` | the slice's landings from the top's layout (signoff/plp_slice.feed.toml) |
 | `make slice-budgets` | the slice's hold budgets from both revisions' routed tops (constraints/plp_slice.budgets.tcl, signoff/plp_slice.budgets.toml); `make slice-budget-report` compares the committed ones |
 | `make hold-account` | the delay cells of each level by stage and class of end |
-| `make correlate` | the flow's last timing of each level against sign-off's (needs sign-off's slack runs; `CHECK_PERIOD=1250` takes the 800 MHz runs) |
+| `make correlate` | the flow's last timing of each level against sign-off's at the grade the layouts are built for (needs sign-off's slack runs of `plp_slice_900` and `plp_top_900`; the flow's stages time at 1.111 ns, so the 800 MHz runs do not compare) |
 | `make check-spares`, `make check-spares-probe` | the spare banks of the slice and both revisions, and the check's failing probes |
 | `make pictures pictures-routed` | the layout pictures in doc/ |
 | `make model` | the two Murphi models (needs the Debian package rumur; not in CI) |
