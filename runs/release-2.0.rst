@@ -231,7 +231,7 @@ CI rehearsal
 ------------
 
 On a clean clone of ``7df64da`` with an empty home: 8 passed, 0 failed, in
-492 s.
+492 s. Again on ``5b700cf``, which adds these records: 8 passed in 499 s.
 
 What was not run
 ----------------
