@@ -83,6 +83,53 @@ module plp_tb;
   always @(posedge clk)
     cycle <= cycle + 1;
 
+  // CLOCK CHECK
+  // The core clock must run at the period passed, not at one that the time precision rounds it to: every
+  // rising clk edge comes period_ns after the one before, and the run's mean period over all its edges is
+  // period_ns, both in whole picoseconds. The first wrong period fails at once; finish_run checks the mean.
+  longint clock_period_ps   = 0;
+  longint clock_first_ps    = -1;
+  longint clock_last_ps     = -1;
+  longint clock_rises       = 0;
+  longint clock_wrong       = 0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clock_period_ps = longint'(period_ns * 1000.0);
+    if (real'(clock_period_ps) - period_ns * 1000.0 > 0.001 || period_ns * 1000.0 - real'(clock_period_ps) > 0.001)
+      fail($sformatf("clock: period %f ns is no whole number of picoseconds", period_ns));
+  end
+
+  // The time goes through a real variable: read straight into an integer expression, the simulator gave
+  // whole nanoseconds.
+  always @(posedge clk) begin
+    real    now_ns;
+    longint now_ps;
+    now_ns = $realtime;
+    now_ps = longint'(now_ns * 1000.0);
+    if (clock_last_ps >= 0 && now_ps - clock_last_ps != clock_period_ps) begin
+      if (clock_wrong == 0)
+        fail($sformatf("clock: clk rose %0d ps after the edge before, not %0d ps", now_ps - clock_last_ps,
+                       clock_period_ps));
+      clock_wrong++;
+    end
+    if (clock_first_ps < 0)
+      clock_first_ps = now_ps;
+    clock_last_ps = now_ps;
+    clock_rises++;
+  end
+
+  function automatic void check_clock_period();
+    if (clock_rises < 2)
+      fail($sformatf("clock: %0d rising clk edges, too few to measure the period", clock_rises));
+    else if (clock_last_ps - clock_first_ps != (clock_rises - 1) * clock_period_ps)
+      fail($sformatf("clock: %0d periods took %0d ps, a mean of %0.3f ps, not %0d ps (%0d periods wrong)",
+                     clock_rises - 1, clock_last_ps - clock_first_ps,
+                     real'(clock_last_ps - clock_first_ps) / real'(clock_rises - 1), clock_period_ps, clock_wrong));
+    else if (clock_wrong != 0)
+      fail($sformatf("clock: %0d periods were not %0d ps", clock_wrong, clock_period_ps));
+  endfunction
+
   // DEVICE UNDER TEST
 
   logic         rst_n          = 1'b0;
@@ -3350,6 +3397,7 @@ module plp_tb;
 
   task automatic finish_run();
     wait_cycles(20);
+    check_clock_period();
     if (fail_count == 0) begin
       $display("BENCH PASS");
     end else begin
