@@ -59,20 +59,35 @@ module plp_tb;
   logic  ring_clk  = 1'b0;
   int    cycle     = 0;         // rising clk edges so far
 
+  // The core clock runs at exactly the period passed. Its two half periods are whole picoseconds that add up
+  // to it, the low half first: 625 and 625 ps at 1.25 ns, 555 and 556 ps at 1.111 ns. Rising edges then come
+  // at half the period (rounded down) plus whole periods, which the ring phase step counts from. Half of the
+  // period each time would round both halves to the time precision (556 ps at 1.111 ns, a 1.112 ns clock).
+  longint clk_low_ps  = 625;
+  longint clk_high_ps = 625;
+
   initial begin
+    longint whole_ps;
     void'($value$plusargs("period_ns=%f", period_ns));
-    forever #(period_ns / 2.0) clk = ~clk;
+    whole_ps = longint'(period_ns * 1000.0);
+    clk_low_ps = whole_ps / 2;
+    clk_high_ps = whole_ps - clk_low_ps;
+    forever begin
+      #(clk_low_ps / 1000.0) clk = 1'b1;
+      #(clk_high_ps / 1000.0) clk = 1'b0;
+    end
   end
 
   // The ring clock is offset by 0.3 ns so that no ring edge meets a core edge. The race sweep moves its
   // phase by stretching one low half.
+  localparam int RING_PERIOD_PS = 10000;
   real ring_stretch_ns = 0.0;
 
   initial begin
     #0.3;
     forever begin
-      #5.0 ring_clk = 1'b1;
-      #5.0 ring_clk = 1'b0;
+      #(RING_PERIOD_PS / 2000.0) ring_clk = 1'b1;
+      #(RING_PERIOD_PS / 2000.0) ring_clk = 1'b0;
       if (ring_stretch_ns > 0.0) begin
         #(ring_stretch_ns);
         ring_stretch_ns = 0.0;
@@ -2351,6 +2366,13 @@ module plp_tb;
     end
   endtask
 
+  // The last offset of a race line, in core cycles from the send: 80 ns (eight ring cycles) and the delivery
+  // delay, rounded down to whole core periods, 64 + delay_ns * 4 / 5 at 1.25 ns. A count of core cycles
+  // fixed at the 1.25 ns figures would end the line before END_REPLAY reaches the core at a shorter period.
+  function automatic int race_last(input int delay_ns);
+    return int'((80000 + 1000 * longint'(delay_ns)) / longint'(clk_low_ps + clk_high_ps));
+  endfunction
+
   // The fall of pm_holdup moves one core cycle at a time against END_REPLAY, at each delivery delay, far
   // enough that the last phases find the block in the normal state.
   task automatic race_sweep();
@@ -2364,7 +2386,7 @@ module plp_tb;
       pattern = "";
       flushed = 0;
       aborted = 0;
-      last = 64 + delays[d] * 4 / 5;
+      last = race_last(delays[d]);
       race_line(delays[d], RACE_PULSE, 0, 1, last, last, pattern, flushed, aborted);
       $display("RACE delay %0d ns, fall at send + 1 to %0d: %s", delays[d], last, pattern);
       if (!flushed || !aborted)
@@ -2372,7 +2394,10 @@ module plp_tb;
     end
   endtask
 
-  // Moves the rising edges of ring_clk to phase_ps after a rising edge of clk, by one longer ring cycle.
+  // Moves the rising edges of ring_clk to phase_ps after a rising edge of clk, by one longer ring cycle. The
+  // next rising ring edge after the one at now_ps comes a ring period and the stretch later, and the ring
+  // period need not be a whole number of core periods (9 and 1 ps at 1.111 ns), so the stretch counts from
+  // that edge, not from now_ps.
   task automatic ring_clock_phase(input int phase_ps);
     longint period_ps;
     longint now_ps;
@@ -2382,7 +2407,8 @@ module plp_tb;
     @(posedge ring_clk);
     now_ns = $realtime;
     now_ps = longint'(now_ns * 1000.0);
-    stretch_ps = ((longint'(phase_ps) - (now_ps - period_ps / 2)) % period_ps + period_ps) % period_ps;
+    stretch_ps = ((longint'(phase_ps) - (now_ps + RING_PERIOD_PS - period_ps / 2)) % period_ps + period_ps) %
+                 period_ps;
     if (stretch_ps != 0) begin
       ring_stretch_ns = stretch_ps / 1000.0;
       @(posedge ring_clk);
@@ -2433,7 +2459,7 @@ module plp_tb;
           pattern = "";
           flushed = 0;
           aborted = 0;
-          last = 64 + delays[d] * 4 / 5;
+          last = race_last(delays[d]);
           span = gaps[w] > 0 ? 2 * widths[w] + gaps[w] : widths[w];
           if (span <= RACE_FINE) begin
             race_line(delays[d], widths[w], gaps[w], 1, last + span - 4, RACE_FINE + span, pattern, flushed, aborted);
