@@ -83,8 +83,7 @@ step flat-800 make check-flat CHECK_PERIOD=1250
 step flat-900 make check-flat CHECK_PERIOD=1111
 step reset-x make check-reset-x
 step depths scripts/check_depths.sh
-step race-900 tests/race/run.sh
-step race-900-probe env PROBE=1 RACE_BUILD=build/race-probe tests/race/run.sh
+step race-probe tests/race/probe.sh
 step spares make check-spares
 step spares-probe make check-spares-probe
 
