@@ -36,8 +36,36 @@ module reset_x_tb;
 
   plp_top dut (.scan_en(1'b0), .*);
 
-  always #0.625 clk = ~clk;
+  // The core clock's period comes from +period_ns (1.25 ns by default), as two half periods of whole
+  // picoseconds that add up to it, so that 1.111 ns runs at 1.111 ns, not at a rounded 1.112 ns.
+  real    period_ns = 1.25;
+  longint clk_low_ps = 625;
+  longint clk_high_ps = 625;
+
+  initial begin
+    longint whole_ps;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    whole_ps = longint'(period_ns * 1000.0);
+    clk_low_ps = whole_ps / 2;
+    clk_high_ps = whole_ps - clk_low_ps;
+    forever begin
+      #(clk_low_ps / 1000.0) clk = 1'b1;
+      #(clk_high_ps / 1000.0) clk = 1'b0;
+    end
+  end
+
   always #5.0 ring_clk = ~ring_clk;
+
+  // The period as run, measured between two rising edges, for the check's log.
+  real first_rise_ns = -1.0;
+  real period_run_ns = 0.0;
+
+  initial begin
+    @(posedge clk);
+    first_rise_ns = $realtime;
+    @(posedge clk);
+    period_run_ns = $realtime - first_rise_ns;
+  end
 
   // CONTROL OUTPUTS
   logic [39:0] control;
@@ -68,6 +96,7 @@ module reset_x_tb;
       check("after reset");
     end
 
+    $display("RESET X clock period %0d ps", longint'(period_run_ns * 1000.0));
     if (errors == 0) begin
       $display("RESET X PASS");
     end else begin
