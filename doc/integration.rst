@@ -16,7 +16,7 @@ Release 2.0 is a 900 MHz speed grade of release 1.4 (commit ``d41641a``). The
 slice and revisions A and B are laid out again from one RTL, unchanged from
 release 1.4's, with the flow aimed at a core clock of 1.111 ns. The same
 layouts are signed off at 800 MHz (1.25 ns) and at 900 MHz (Boxer-PLP plan,
-The 900 MHz grade), so we hand over one set of views for both grades. Only
+The 900 MHz grade), so the hand-off holds one set of views for both grades. Only
 the constraints of the functional mode come as one file per grade.
 
 The part drops in for release 1.4. Each revision keeps release 1.4's outline,
@@ -224,7 +224,7 @@ the DEFs it was read from. Revision B's table is written only if its south,
 west and north rows equal revision A's and its east pins are in revision A's
 order, and ``make handoff`` fails otherwise.
 
-We build the views after a whole sign-off run::
+The views are built after a whole sign-off run::
 
    make signoff
    make handoff

@@ -8,7 +8,7 @@ The Murphi models were written from the interface specification before the
 RTL. Everything they found is listed below, each counterexample with the
 testbench case that covers it.
 
-We run the models with ``make model``, which comes from ``model/model.mk``.
+The models run with ``make model``, which comes from ``model/model.mk``.
 It needs the Debian package ``rumur``. The generated C is compiled with
 ``-O2 -mcx16`` and run with four threads, with outputs in ``build/model/``.
 A run that reports an error, ends without ``No error found``, or is still

@@ -1012,7 +1012,7 @@ core edge.
 Counts
 ~~~~~~
 
-We give each level spares of about 2% of its standard-cell area in release
+Each level gets spares of about 2% of its standard-cell area in release
 1.1, in whole banks:
 
 .. list-table::
@@ -1099,8 +1099,8 @@ Release 1.3's fix
 ~~~~~~~~~~~~~~~~~
 
 Release 1.3 closes an abort until firmware acknowledges it (Boxer-PLP
-interface, States, Abort acknowledge). We sized the change for the spares
-before writing it. It needs one register and six gates:
+interface, States, Abort acknowledge). The change was sized for the spares
+before it was written. It needs one register and six gates:
 
 .. list-table::
    :header-rows: 1
@@ -1152,8 +1152,8 @@ synchronous reset gate in front of it: an ``AND2x2`` of the pm_holdup input
 buffer and the inverted reset for the first stage, and a ``NOR2x1`` of the
 first stage's inverted output and the reset for the second. Moving the reset
 pin of each gate onto the net at its other input gives AND2(x, x) = x and
-NOR2(y, y) = !y, which is the synchronizer without its reset. We sized the
-change before writing it:
+NOR2(y, y) = !y, which is the synchronizer without its reset. The change was
+sized before it was written:
 
 .. list-table::
    :header-rows: 1
@@ -1174,7 +1174,7 @@ Revision B
 ----------
 
 Revision B cedes a full-height strip at the east edge worth a tenth of the top
-column's free area in revision A. We take the free area as the column's area
+column's free area in revision A. The free area is taken as the column's area
 less its two SRAMs: 0.1 x (47.52 x 133.65 − 1,404.5) / 133.65 = 3.701 um,
 rounded up to 69 sites of 0.054 um, 3.726 um. Read as the column less its
 SRAMs and its placed cells, the share would be 2.428 um, so the strip cedes
@@ -1332,15 +1332,18 @@ Risks
 - Hold is thin. The ECO keeps 1 ps in the slice and 5 ps in the top, and
   sign-off reads +1.1 ps in the slice and +2.2 to +4.2 ps in the top, since
   the top's ECO times some ends up to 4.3 ps better than sign-off.
-- The locked testbench cannot set its race grid's ring clock phase at
-  1.111 ns. Its phase step stretches one ring cycle as if the 10 ns ring
-  period held a whole number of core periods, which holds at 1.25 ns alone.
-  So ``replay_holdup``, and with it coverage and mutants, are judged at
-  1.25 ns only, and the 900 MHz configurations stay open on those rows while
-  the testbench is held. The RTL and netlists are the same at both grades.
-  An own run (tests/race) takes the race grid to 1.110 ns on a copy of the
-  testbench whose phase step allows for the ring period; release 1.2's RTL
-  fails it.
+- Release 1.4's testbench stopped at 1.111 ns for faults of its own. Its
+  core clock halved the period at each edge, and each half of 0.5555 ns
+  rounded to 556 ps, so it ran at 1.112 ns. Its race grid's phase step
+  stretched one ring cycle as if the 10 ns ring period held a whole number
+  of core periods, which holds at 1.25 ns alone, so ``replay_holdup``, and
+  with it coverage and mutants, were judged at 1.25 ns only in release 2.0.
+  Release 2.1's testbench runs the core clock at the period passed and sets
+  the phase for any period. Once it ran, a third fault showed: the race
+  lines' last offsets were fixed in core cycles at 1.25 ns figures, and the
+  50 ns line ended before END_REPLAY reached the core (testbench notes, The
+  clocks at either grade). The RTL and netlists are the same at both
+  grades.
 - The own checks of throughput at FIFO depths 4 and 12 and of the four-state
-  reset run at 1.25 ns. Both are cycle-based, and sign-off's testbench
-  measures throughput at depth 12 at 1.111 ns too.
+  reset ran at 1.25 ns alone in release 2.0; from release 2.1 they run at
+  1.25 and 1.111 ns.

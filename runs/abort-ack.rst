@@ -77,7 +77,7 @@ Mutants applied by hand to the changed RTL (Testbench, Mutants):
 The fix in metal
 ----------------
 
-We sized the change before writing it (the plan, Spare cells, Release 1.3's
+The change was sized before it was written (the plan, Spare cells, Release 1.3's
 fix): one flop and six gates, which every bank holds. Bank b19 (715.3,
 87.8 um) lies beside the register unit's address decode, write data bit 1
 and copies of reset and inverted hold-up. ``flow/plp_top/abort_ack.eco``

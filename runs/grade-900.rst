@@ -3,9 +3,9 @@ The 900 MHz grade: release 1.4's RTL at 1.111 ns
 
 Release 2.0 is a speed grade of release 1.4: the core clock at 1.111 ns at SS
 with OCV, hold at FF, scan shift and the ring clock at 100 MHz, and every
-port budget, uncertainty and limit as at 800 MHz. Before any change we laid
-out release 1.4's RTL with the flow aimed at 1.111 ns and read which classes
-of paths fail, where and why.
+port budget, uncertainty and limit as at 800 MHz. Before any change, release
+1.4's RTL was laid out with the flow aimed at 1.111 ns, and the reports were
+read for which classes of paths fail, where and why.
 
 The run
 -------

@@ -263,7 +263,7 @@ Python 3.11 with pytest, and the ASAP7 platform of OpenROAD-flow-scripts
 | folder | holds |
 |---|---|
 | rtl/ | SystemVerilog of both levels (rtl/slice, rtl/top) and the wrappers |
-| sim/ | our own simulation models of the SRAM macros and the clock gate cell |
+| sim/ | the project's simulation models of the SRAM macros and the clock gate cell |
 | tb/ | the top-level testbench |
 | model/ | Murphi models and the Python reference model |
 | constraints/ | SDC of both levels, by clock and interface |
