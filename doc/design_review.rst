@@ -16,7 +16,8 @@ passes on the RTL and is part of CI's function check; the models pass under
 onwards were found later, by the models, the testbench and sign-off, and get
 the same treatment. Rows 43 to 49 come from one review of the plan's
 section on the 900 MHz grade, read against the specification and the
-interface. The grade changes no RTL.
+interface. The grade changes no RTL. Row 50 was found by the testbench at
+1.111 ns in release 2.1, once row 43's faults were fixed.
 
 .. list-table::
    :header-rows: 1
@@ -410,19 +411,23 @@ interface. The grade changes no RTL.
        sign-off of both revisions with frozen base layers (Hold-up across
        the core reset, runs)
    * - 43
-     - At 1.111 ns the locked testbench's race grid cannot set the ring
-       clock's phase: its step stretches one ring cycle as if 10 ns held a
-       whole number of core periods, so it lands 926 ps after a clk edge,
-       not 925, and ``replay_holdup`` stops before the grid. The grade's
-       plan had blamed the half period's rounding.
+     - At 1.111 ns the testbench as release 1.4 left it could not run its
+       race grid, for two faults of its own. Its core clock halved the
+       period at each edge, and each half of 0.5555 ns rounded to 556 ps at
+       the 1 ps precision, so it ran at 1.112 ns. Its phase step stretched
+       one ring cycle as if 10 ns held a whole number of core periods, so
+       it landed 926 ps after a clk edge, not 925, and ``replay_holdup``
+       stopped before the grid. Release 2.0 named the phase step alone.
      - moderate
-     - The reason is corrected in signoff/pending and the plan (The 900 MHz
-       grade, Risks). The 900 MHz configurations stay open on the bench,
-       coverage and mutant rows while the testbench is held. An own run
-       takes the grid to 1.110 ns on a copy of the testbench whose step
-       allows for the ring period.
-     - tests/race (passes on the RTL, fails on release 1.2's); sign-off's
-       ``plp_*_900`` runs, open on those rows
+     - Release 2.1's testbench makes the core clock from two half periods
+       of whole picoseconds (555 and 556 ps at 1.111 ns), checks each
+       period and the run's mean, and counts the phase step's stretch from
+       the next ring edge, one ring period on. Its check of the phase stays
+       exact (testbench notes, The clocks at either grade).
+     - the testbench's clock check, seen to fail on the old generator at
+       1.111 ns (runs, The testbench's clocks at 1.111 ns);
+       ``test=replay_holdup`` at both grades in sign-off's ``plp_*`` and
+       ``plp_*_900`` runs
    * - 44
      - The grade's budget table gave ``pm_holdup`` 481 ps, but its bound of
        one core cycle carries no uncertainty (511 ps), and it left out the
@@ -468,10 +473,23 @@ interface. The grade changes no RTL.
      - The own checks of throughput at depths 4 and 12 and the four-state
        reset check run at 1.25 ns only.
      - minor
-     - Said in the plan's risks. Both are cycle-based, and sign-off's
-       testbench runs depth 12 at 1.111 ns.
-     - ``scripts/check_depths.sh``, ``make check-reset-x``; sign-off's
-       bench at ``plp_*_900``
+     - From release 2.1 both run at 1.25 and 1.111 ns, and the reset check
+       fails unless its run reports the period it was given.
+     - ``scripts/check_depths.sh``, ``make check-reset-x``
+   * - 50
+     - Once the clock and the phase step were right, ``replay_holdup`` at
+       1.111 ns failed in the race sweep: the 50 ns line gave no flush.
+       Each line's last fall offset was ``64 + delay * 4 / 5`` core
+       cycles, 80 ns and the delay at 1.25 ns but 8 to 13 cycles short of
+       that at 1.111 ns, so the line ended before END_REPLAY reached the
+       core.
+     - moderate
+     - A line now ends 80 ns and the delay after the send, in whole core
+       periods of the bench's clock: 64, 80 and 104 at 1.25 ns as before,
+       72, 90 and 117 at 1.111 ns. The check that every line reaches both
+       outcomes is unchanged.
+     - ``test=replay_holdup`` at both grades; the 1.25 ns ``RACE`` lines
+       equal release 2.0's
 
 Section names in the fix column are those of the interface specification.
 
