@@ -343,6 +343,17 @@ feed-points: $(TOP)/final.def $(SLICE)/views/plp_slice.lef scripts/feed_points.p
 # The top's mesh must land on every slice of both revisions exactly at the
 # slice's supply pin shapes, which the slice's floorplan took from that file.
 .PHONY: check-landings
+# SAME LAYOUTS
+# The final DEF, netlist and SPEF of every level against a release's sums (LAYOUT_SUMS), for a
+# release that changes no RTL, constraint or flow. A missing file or sum fails.
+LAYOUT_SUMS ?= runs/release-2.0.sha256
+.PHONY: check-layout-sums
+check-layout-sums:
+	@test -s $(LAYOUT_SUMS) || { echo "check-layout-sums: $(LAYOUT_SUMS) is missing or empty"; exit 1; }
+	@grep -v '^#' $(LAYOUT_SUMS) | grep -c . | grep -qx 9 || { echo "check-layout-sums: $(LAYOUT_SUMS) does not hold 9 sums"; exit 1; }
+	@grep -v '^#' $(abspath $(LAYOUT_SUMS)) | (cd $(BUILD_DIR) && sha256sum --strict -c -) || { echo "check-layout-sums: FAIL against $(LAYOUT_SUMS)"; exit 1; }
+	@echo "check-layout-sums: PASS, the layouts equal $(LAYOUT_SUMS)"
+
 check-landings: $(SLICE)/views/plp_slice.lef $(TOP)/final.def $(TOP_B)/final.def scripts/check_landings.py
 	python3 scripts/check_landings.py --slice-lef $(SLICE)/views/plp_slice.lef --top-def $(TOP)/final.def --top-def $(TOP_B)/final.def
 
