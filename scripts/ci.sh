@@ -42,6 +42,8 @@ step reference python3 -m pytest -q tests
 # FUNCTION
 step function-top signoff_step $out/function-top signoff/plp_top.toml --only lock,design,bench,coverage,mutants --out $out/signoff-top
 step function-slice signoff_step $out/function-slice signoff/plp_slice.toml --only lock,design,bench,coverage,mutants --out $out/signoff-slice
+# The testbench's runs at the 900 MHz grade's core clock period
+step function-900 signoff_step $out/function-900 signoff/plp_top_900.toml --only bench --out $out/signoff-top-900
 
 # SLICE THROUGH GLOBAL PLACEMENT, WITH THE EQUIVALENCE OF ITS NETLIST
 step place-slice make ci-place
