@@ -18,3 +18,22 @@ that no image had used yet::
 The delay line now takes zero between beats, and the check passes at commit
 ``dac5efe`` (RESET X PASS). The testbench's twelve runs pass on that commit
 as well.
+
+At both grades
+--------------
+
+From release 2.1 the reset bench takes ``+period_ns`` and makes its core
+clock from two half periods of whole picoseconds, and ``make check-reset-x``
+runs it at 1.25 and 1.111 ns (``RESET_X_PERIODS``). Each run prints the
+period measured between two rising edges, and the check fails unless that is
+the period it passed.
+
+- Base: the commits "Own checks at both grades" and the tools commit that
+  runs both periods, on release 2.0's RTL.
+- ``make check-reset-x``: RESET X PASS at 1.25 ns (1250 ps) and at 1.111 ns
+  (1111 ps).
+- Seen to fail: the same bench with release 2.0's clock generator
+  (``forever #(period_ns / 2.0) clk = ~clk;``, in a scratch copy named by
+  ``RESET_X_DIR``) ran at 1112 ps, and the check stopped with "the run at
+  1.111 ns did not run at 1111 ps". ``RESET_X_PERIODS=1.1115`` fails with
+  "1.1115 ns is no whole number of picoseconds".
