@@ -1,4 +1,5 @@
-SIM_DIR   := build/sim
+SIM_DIR   ?= build/sim
+SIM_PERIOD ?= 1.25
 SIM_RUNS  := workload budget host replay replay_holdup core_reset ring_reset die_busy registers random1 random2 counterexamples
 SIM_ARGS_random1 := +test=random +seed=1
 SIM_ARGS_random2 := +test=random +seed=2
@@ -28,7 +29,7 @@ sim: $(addprefix sim-,$(SIM_RUNS))
 
 # Four-state run of the testbench; poppy exits 1 on $error, and the last line must be BENCH PASS.
 sim-%: $(SIM_DIR)/files.f
-	poppy sim -f $< --top plp_tb --threads 4 $(or $(SIM_ARGS_$*),+test=$*) +period_ns=1.25 \
+	poppy sim -f $< --top plp_tb --threads 4 $(or $(SIM_ARGS_$*),+test=$*) +period_ns=$(SIM_PERIOD) \
 	  > $(SIM_DIR)/$*.log 2>&1 || { grep -m 1 'BENCH FAIL' $(SIM_DIR)/$*.log; exit 1; }
 	@grep -v '^poppy' $(SIM_DIR)/$*.log | tail -n 1 | grep -qx 'BENCH PASS'
 	@echo "sim-$*: BENCH PASS"
