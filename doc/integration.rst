@@ -14,7 +14,10 @@ Speed grades
 
 Release 2.0 is a 900 MHz speed grade of release 1.4 (commit ``d41641a``). The
 slice and revisions A and B are laid out again from one RTL, unchanged from
-release 1.4's, with the flow aimed at a core clock of 1.111 ns. The same
+release 1.4's, with the flow aimed at a core clock of 1.111 ns. Release 2.1
+(commit ``0651ef8``) signs off the same layouts at both grades: only the
+testbench changed, so that it runs at 1.111 ns, and the views are release
+2.0's. The same
 layouts are signed off at 800 MHz (1.25 ns) and at 900 MHz (Boxer-PLP plan,
 The 900 MHz grade), so the hand-off holds one set of views for both grades. Only
 the constraints of the functional mode come as one file per grade.
@@ -26,7 +29,7 @@ DEFs, as ``scripts/pins_def.py`` cut them into ``base/release-1.4``. The
 ports behave as in release 1.4 cycle by cycle, because the interface states
 its timing in cycles (Cycle counts, below).
 
-The release run of commit ``7df64da`` gave the figures below (Release 2.0,
+The release run of commit ``0651ef8`` gave the figures below (Release 2.1,
 runs). Setup is the worst at SS and hold the worst at FF. Power is
 taken on the testbench's workload, and the top's figure is the whole block
 with its four slices.
@@ -51,10 +54,10 @@ with its four slices.
    * - slice
      - ``plp_slice_900``
      - 900 MHz
-     - SIGNOFF OPEN
+     - SIGNOFF PASS
      - +29.7
      - +1.1
-     - 47.33
+     - 47.35
    * - revision A
      - ``plp_top``
      - 800 MHz
@@ -65,10 +68,10 @@ with its four slices.
    * - revision A
      - ``plp_top_900``
      - 900 MHz
-     - SIGNOFF OPEN
+     - SIGNOFF PASS
      - +22.7
      - +3.1
-     - 207.56
+     - 207.66
    * - revision B
      - ``plp_top_b``
      - 800 MHz
@@ -79,17 +82,15 @@ with its four slices.
    * - revision B
      - ``plp_top_b_900``
      - 900 MHz
-     - SIGNOFF OPEN
+     - SIGNOFF PASS
      - +19.9
      - +3.3
-     - 207.56
+     - 207.66
 
-At 900 MHz every check passes but the testbench's ``replay_holdup`` run and
-the coverage, mutant and levels checks that need it. The locked testbench
-cannot run that case at 1.111 ns, and ``signoff/pending`` gives the reason
-(What is not delivered yet). The table gives the verdict that lists those
-rows as open; with the release bars, which allow no open row, the three
-900 MHz runs fail on the same rows.
+Every verdict is with the release bars, which allow no open row, and
+``signoff/pending`` is empty. The 900 MHz power is 0.04 to 0.05% above
+release 2.0's figure, because release 2.0's testbench ran its clock at
+1.112 ns.
 
 Hand-off views
 --------------
@@ -163,8 +164,7 @@ revisions, and ``LEVEL`` below stands for the folder's name.
 The states mean the following:
 
 - Signed off: the view comes from a layout that gave SIGNOFF PASS at
-  800 MHz and passed every check at 900 MHz but the open testbench rows, in
-  the release run of commit ``7df64da``.
+  800 MHz and at 900 MHz in the release run of commit ``0651ef8``.
 - Checked: written by the own spare check of the routed layout
   (``scripts/check_spares.py``, as ``make check-spares`` runs it), which
   passed.
@@ -174,7 +174,7 @@ The states mean the following:
   covers the top's inner paths, those of the manifest SRAMs among them, whose
   Liberty is typical only and is derated by 10% either way.
 
-Release 2.0 carries no metal-only fix, so the views hold no ECO file or
+Releases 2.0 and 2.1 carry no metal-only fix, so the views hold no ECO file or
 change report.
 
 Every timing model is written in a tool session of its own with one corner
@@ -229,8 +229,7 @@ The views are built after a whole sign-off run::
    make signoff
    make handoff
 
-``make signoff`` accepts SIGNOFF PASS alone, so while the 900 MHz rows stay
-pending it reports those three runs as failed. ``make handoff`` rebuilds a
+``make signoff`` accepts SIGNOFF PASS alone, at both grades. ``make handoff`` rebuilds a
 layout first if one of its inputs has changed, and the views then no longer
 come from the layout that was signed off. Each folder's ``contents.txt``
 therefore gives the commit that built the views, marked when the work tree
@@ -412,7 +411,7 @@ while the core leaves reset with hold-up high now sees ``rp_tready`` low
 until the hold-up falls. Release 1.3 took up to two such beats and dropped
 them with the abort (Hold-up across the core reset).
 
-Release 2.0 changes nothing for firmware either, since its RTL is release
+Releases 2.0 and 2.1 change nothing for firmware either, since their RTL is release
 1.4's. A ring round trip takes about the same time at both grades, because
 the ring clock keeps its period, and more core cycles at 900 MHz (Cycle
 counts).
@@ -425,7 +424,7 @@ Spare cells), so that a logic fix found after the base masks are released can
 be made in metal alone. Such a fix is an ECO on the released routed database
 of the level.
 
-Release 2.0 carries no such fix. Its layouts are new and come from the
+Releases 2.0 and 2.1 carry no such fix. Their layouts are new and come from the
 current RTL, so none of their spares is in use. The slice holds 432 spares in
 27 banks and each revision 496 in 31 banks, and revision B holds every spare
 of revision A in place. Release 1.3's and 1.4's fixes belong to the layouts
@@ -477,8 +476,8 @@ through four steps:
    "outline"]`` and a reason. The start is the DEF because sign-off cannot
    read the router's database. Release 2.0's pins and outline are release
    1.4's, so the same check keeps the part a drop-in. A 900 MHz
-   configuration is named with the ``_900`` ending, so that the pending rows
-   of the locked testbench apply to it. A fix at the top also needs the
+   configuration is named with the ``_900`` ending, as the others are. A fix
+   at the top also needs the
    slice's run of the same grade on the same slice GDS, and the fix's first
    run must be recorded once (``--record``) before its record check can
    pass.
@@ -524,24 +523,7 @@ touched nets.
 What is not delivered yet
 -------------------------
 
-At 800 MHz every level gives SIGNOFF PASS, and nothing is pending. At 900 MHz
-each level's run is SIGNOFF OPEN on the rows of ``signoff/pending`` alone:
-
-- The testbench's ``replay_holdup`` run, on the RTL and on both netlists.
-  The locked testbench stretches one ring cycle as if the 10 ns ring period
-  held a whole number of core periods, which holds at 1.25 ns alone, so at
-  1.111 ns the run stops before its race grid starts. Every other run passes
-  at 1.111 ns, and this one passes at 1.25 ns on the same RTL and netlists.
-- Coverage and mutants, which need every run to pass, so they are judged at
-  1.25 ns only.
-- The levels check of both revisions, which needs a passed 900 MHz run of
-  the slice.
-
-An own run (``tests/race``) takes the race grid to 1.110 ns on a copy of the
-testbench whose phase step allows for the ring period. It passes on the
-RTL and fails, as it must, on release 1.2's register and state units. The
-period 1.110 ns is the one nearest the grade's with a half period of whole
-picoseconds, which the step's check needs.
+Every level gives SIGNOFF PASS at both grades, and nothing is pending.
 
 The following were not checked, and are listed so that the chip can judge
 them:

@@ -19,8 +19,8 @@ This page started as the plan, written before the design was built, and now
 describes the design as built. The derivations are kept. A figure that comes
 from a run names its run record, and a figure marked *estimate* still rests on
 cell counts, cell sizes or layer data alone. The slice and both revisions of
-the top pass their whole sign-off at 800 MHz, and at 900 MHz every check but
-the testbench's race run and what needs it (Release 2.0, runs). Figures in
+the top pass their whole sign-off at 800 MHz and at 900 MHz (Release 2.1,
+runs), on release 2.0's layouts. Figures in
 the sections before The 900 MHz grade come from release 1.3's and 1.4's
 layouts where they name those records. Some figures rest on
 views rather than on the layout itself, and are marked *estimate* where they

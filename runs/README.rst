@@ -1464,6 +1464,90 @@ each level that it judged.
      - 2,888.9 / 3,137.0
      - SIGNOFF PASS (--release) at 800 MHz; the 900 MHz runs fail on their pending rows alone; 17 of 17 own checks; 3,654 s and 39 s
      - runs/release-2.0.rst
+   * - testbench clock check on release 2.0's clock generator, 1.111 ns
+     - plp_top
+     - 2b1b739
+     - RTL simulation
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - fail, 12 of 12 runs: clk rose 1112 ps after the edge before, not 1111 ps
+     - runs/bench-clock.rst
+   * - release 2.0's testbench, replay_holdup at 1.111 ns
+     - plp_top
+     - 7df64da
+     - RTL simulation
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - fail: ring_clk rose 926 ps after a clk edge, not 925 (the phase step)
+     - runs/bench-clock.rst
+   * - testbench with the clock and phase step fixed, 1.111 ns
+     - plp_top
+     - 2b1b739 + changes
+     - RTL simulation
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - fail, replay_holdup: the 50 ns sweep line gave no flush (review row 50)
+     - runs/bench-clock.rst
+   * - testbench with the race lines' end at the period, both grades
+     - plp_top
+     - 7254034
+     - RTL simulation
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - pass, 12 of 12 runs at 1.25 and at 1.111 ns; RACE lines at 1.25 ns equal release 2.0's; release 1.2's RTL fails
+     - runs/bench-clock.rst
+   * - own checks at both grades, throughput at depths 4 and 12 and four-state reset
+     - plp_top
+     - 6c0bced
+     - RTL simulation
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - pass at 1.25 and 1.111 ns
+     - runs/depths.rst, runs/reset-x.rst
+   * - sign-off at 900 MHz with the fixed testbench, working build
+     - plp_slice, plp_top, plp_top_b
+     - 7254034 to 6c0bced
+     - sign-off
+     - +29.7 / +22.7 / +19.9
+     - 0
+     - +1.1 / +3.1 / +3.3
+     - not recorded
+     - pass
+     - 2,888.9 / 3,137.0
+     - SIGNOFF PASS (--release) at plp_slice_900, plp_top_900 and plp_top_b_900
+     - runs/release-2.1.rst
+   * - release run, make signoff and make handoff from a clean clone
+     - all six
+     - 0651ef8
+     - sign-off
+     - +168.7 / +161.7 / +158.9 at 800 MHz; +29.7 / +22.7 / +19.9 at 900 MHz
+     - 0
+     - +1.1 / +3.1 / +3.3
+     - not recorded
+     - pass
+     - 2,888.9 / 3,137.0
+     - SIGNOFF PASS (--release) at all six; 16 of 16 own checks; layouts equal release 2.0's sums; 4,624 s and 31 s
+     - runs/release-2.1.rst
 
 Reading the table:
 

@@ -13,27 +13,31 @@ adds the scheduler, the budget, the CRC fold, the manifest with its two
 
 ![Revision A floorplan: four slices with the channels between them, the east column with the two manifest SRAMs, the strips, and the M6 and M7 supply grid](doc/plp_top_floorplan.png)
 
-**Status: release 2.0 (commit `7df64da`), signed off at 800 MHz; at 900 MHz
-open on the locked testbench's race run.** Release 2.0 is a 900 MHz speed
+**Status: release 2.1 (commit `0651ef8`), signed off at 800 MHz and at
+900 MHz.** Release 2.1 signs off release 2.0's layouts at both grades. It
+changes no RTL, constraint or flow; the testbench now runs the core clock at
+exactly the period it is given (release 2.0's rounded 1.111 ns to
+1.112 ns) and sets its race grid's ring clock phase for any period, and
+signoff/pending is empty. One uninterrupted `make signoff` from a clean
+clone of `0651ef8` gave SIGNOFF PASS with `--release` at all six
+configurations, `plp_slice`, `plp_top` and `plp_top_b` and their `_900`
+twins, and all 16 own checks passed; its layouts equal release 2.0's by
+their sums (runs/release-2.1.rst). The testbench's changes, hunk by hunk,
+are in tb/README.rst (Changes since release 1.4's copy), and the failures
+that led to them in runs/bench-clock.rst.
+
+Release 2.0 (commit `7df64da`, runs/release-2.0.rst) is the 900 MHz speed
 grade of release 1.4, drop-in for it: new layouts of the slice and of
 revisions A and B from release 1.4's RTL, unchanged, built with the core
-clock at 1.111 ns and signed off on the same layouts at both grades. Each
-revision keeps release 1.4's outline, pin shapes, pin layers and pin order
-(sign-off's frozen check against release 1.4's final DEFs). One
-uninterrupted `make signoff` from a clean clone gave SIGNOFF PASS with
-`--release` at `plp_slice`, `plp_top` and `plp_top_b`, and all 17 own
-checks passed (runs/release-2.0.rst). At 900 MHz every sign-off check
-passes but the testbench's `replay_holdup` run and the coverage, mutant and
-levels checks that need it: the locked testbench cannot set its race grid's
-ring clock phase at 1.111 ns, signoff/pending lists the rows with the
-reason, and so the three 900 MHz runs fail under the release bars. An own
-run (tests/race) takes the grid to 1.110 ns on a copy of the testbench whose
-phase step allows for the ring period, and passes. The measurement of
+clock at 1.111 ns. Each revision keeps release 1.4's outline, pin shapes,
+pin layers and pin order (sign-off's frozen check against release 1.4's
+final DEFs). Release 2.0 was signed off at 800 MHz only, since its
+testbench could not run its race grid at 1.111 ns. The measurement of
 release 1.4 at 1.111 ns, the path classes and the fixes in hold repair that
 the grade needed are in runs/grade-900.rst, and the plan's section The
 900 MHz grade gives the budgets.
 
-Releases 1.4 (commit `d41641a`, runs/release-1.4.rst), 1.3 (commit
+Releases 2.0, 1.4 (commit `d41641a`, runs/release-1.4.rst), 1.3 (commit
 `5d8bb9e`), 1.2 (commit `9e5dea3`), 1.1 (commit `9d20944`) and 1.0 (commit
 `e9c938e`) stay buildable from their commits, each by its own `make
 signoff`. The head no longer rebuilds release 1.2's layouts or the
@@ -44,14 +48,14 @@ give their reasons in their commits: the abort acknowledge (commit
 `e0514b1`), after the testbench's stale END_REPLAY race failed on release
 1.2's RTL in 197 of 248 phases, and the hold-up synchronizer without the core
 reset (commit `d0162b8`), after both reset-release cases of `core_reset`
-failed on release 1.3's RTL. Release 2.0 changes no RTL, since no class of
-paths missed at 1.111 ns once routed (runs/grade-900.rst).
+failed on release 1.3's RTL. Releases 2.0 and 2.1 change no RTL, since no
+class of paths missed at 1.111 ns once routed (runs/grade-900.rst).
 
 ## Targets and results
 
-Figures come from the release run of commit `7df64da` (runs/release-2.0.rst):
+Figures come from the release run of commit `0651ef8` (runs/release-2.1.rst):
 its six sign-off runs with the release bars and its own checks, on layouts
-equal byte for byte to the working build's. runs/signoff.csv holds the
+equal by their sums to release 2.0's and to the working build's. runs/signoff.csv holds the
 records of the same slice and of the tops before their last 21 delay cells,
 which the release run's record check accepts. "Bench" is the self-checking
 testbench (twelve runs), "sign-off" the installed `signoff` command.
@@ -62,9 +66,9 @@ testbench (twelve runs), "sign-off" the installed `signoff` command.
 | hold-up to first program beat | at most 10 cycles | 9 cycles at both grades (11.25 and 10.0 ns) | same |
 | empty cycles in a sustained flush | 0 | 0 | same |
 | short budget drops only parity | seeds 0, F+M−1, F+M, F+M+P | as specified | sign-off bench, `test=budget` |
-| an END_REPLAY sent before an abort never ends the replay | interface, Abort acknowledge | at 1.25 ns 248 of 248 phases of the race and 970 of 970 of the grid; at 1.111 ns the locked testbench stops before the grid (pending), and the own run at 1.110 ns passes, failing on release 1.2's RTL | sign-off bench, `test=replay_holdup`; `tests/race/run.sh` |
-| throughput at FIFO depth 4 and 12 | unchanged | unchanged, 12 of 12 runs at each (1.25 ns) | `scripts/check_depths.sh` |
-| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 control | pass at both levels at 800 MHz; at 900 MHz open with `replay_holdup` | sign-off coverage, mutants |
+| an END_REPLAY sent before an abort never ends the replay | interface, Abort acknowledge | at 1.25 ns 248 of 248 phases of the race and 970 of 970 of the grid, at 1.111 ns 279 of 279 and 1,002 of 1,002; release 1.2's RTL fails at 1.111 ns | sign-off bench, `test=replay_holdup`; `tests/race/probe.sh` |
+| throughput at FIFO depth 4 and 12 | unchanged | unchanged, 12 of 12 runs at each, at 1.25 and 1.111 ns | `scripts/check_depths.sh` |
+| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 control | equal at both grades: slice 100% / 100%, 28 of 30, 20 of 20; top 99.3% / 98.7%, 30 of 30, 19 of 20 | sign-off coverage, mutants |
 | planned cells | at most 20,000 slice, 26,000 top | 10,018 and 13,015 at synthesis | sign-off size |
 | drop-in for release 1.4 | outline, pin shapes, layers and order of each revision | equal in A and B | sign-off frozen (`plp_top`, `plp_top_900`, `plp_top_b_900`) |
 | die area | at most 19,940, 97,576 (A) and 97,080 (B) um² | 19,939.7, 97,575.2 and 97,077.2 um² | sign-off goals |
@@ -78,7 +82,7 @@ testbench (twelve runs), "sign-off" the installed `signoff` command.
 | DRC, LVS | clean | pass at all levels (the deck runs on a sample of windows) | sign-off drc, lvs |
 | revision B strip | a tenth of the column's free area | 3.726 um, die 730.080 to 726.354 um | sign-off frozen (`plp_top_b`), `make check-layout` |
 | scan | 16 chains a slice, 8 at the top, chain 71 ring-only | all 72 shift their patterns in both revisions | `make check-scan` |
-| no unknown control output after reset | none | none | `make check-reset-x` |
+| no unknown control output after reset | none | none, at 1.25 and 1.111 ns | `make check-reset-x` |
 | spare cells | the plan's kinds, about 2% of the cell area, every register and control-unit cell within 40 um of every kind | 432 in the slice and 496 at the top, none in use; worst reach 31.64 and 32.53 um | `make check-spares` |
 | hold cells, whole design | (not a target) | 5,221 (4 × 963 slice + 1,369 top) | `make hold-account` |
 | the flow's timing against sign-off, worst 100 ends | 3 ps, or a named cause | hold within 0.5 ps (slice) and 2.7 ps (top); setup within 3 ps but the named causes (the slice's outputs; the top's host inputs, timed by the ECO before its own route) | `make correlate` |
@@ -116,20 +120,25 @@ Closed:
 
 - Specification (doc/plan.rst, with the 900 MHz grade's section),
   interface (doc/interface.rst), review table (doc/design_review.rst, rows 43
-  to 49 from the review of the grade's plan), integration notes
+  to 49 from the review of the grade's plan, row 50 from the testbench at
+  1.111 ns), integration notes
   (doc/integration.rst).
 - Protocol and read-modify-write models (`make model`, doc/models.rst) and
   the Python reference model (model/plp_ref.py, tests/).
 - RTL of both levels at full size, frozen, with two changes since, the
   abort acknowledge of release 1.3 and the hold-up synchronizer of release
   1.4; testbench with twelve runs, passing in Verilator and in the
-  four-state simulator at 1.25 ns; coverage and mutants in CI.
+  four-state simulator at 1.25 and 1.111 ns, its core clock checked against
+  the period it is given in every run; coverage and mutants in CI, and the
+  testbench at 1.111 ns too.
 - Constraints for both levels, both modes and both grades (`CORE_PERIOD`),
   six sign-off configurations, the layout flow of both levels to GDS aimed
   at 1.111 ns, revision B as an ECO on revision A's routed layout,
   `make signoff` and `make handoff`.
-- Sign-off: SIGNOFF PASS with `--release` for `plp_slice`, `plp_top` and
-  `plp_top_b` in the release run of commit `7df64da`.
+- Sign-off: SIGNOFF PASS with `--release` for all six configurations,
+  `plp_slice`, `plp_top`, `plp_top_b`, `plp_slice_900`, `plp_top_900` and
+  `plp_top_b_900`, in the release run of commit `0651ef8`; signoff/pending
+  is empty.
 - Hold repair timed as sign-off times it, with per-stage margins, no padding,
   20 ps of setup kept on the paths it lengthens, the scan inputs left to the
   ECO's balanced clock, the column's outputs repaired for flat timing's
@@ -141,10 +150,12 @@ Closed:
   (`make check-layout`), scan shift (`make check-scan`), flat timing at both
   grades and port-register skew (`make check-flat`, `make
   check-slice-skew`), each for both revisions where it applies, four-state
-  reset (`make check-reset-x`), throughput at depths 4 and 12
-  (`scripts/check_depths.sh`), the race at 1.110 ns (`tests/race/run.sh`,
-  seen to fail on release 1.2's RTL with `PROBE=1`) and the correlation of
-  the flow's timing with sign-off (`make correlate`).
+  reset (`make check-reset-x`) and throughput at depths 4 and 12
+  (`scripts/check_depths.sh`), both at 1.25 and 1.111 ns, the race probe on
+  release 1.2's RTL through the testbench at 1.111 ns
+  (`tests/race/probe.sh`), the correlation of the flow's timing with
+  sign-off (`make correlate`), and the layouts against a release's sums
+  (`make check-layout-sums`, not in `make signoff`).
 - Hand-off views of the slice and both revisions (`make handoff`,
   doc/integration.rst), with the top's SDC at both grades, the pin tables
   and each level's list of spares.
@@ -154,13 +165,6 @@ Closed:
 
 Open:
 
-- signoff/pending: at `plp_slice_900`, `plp_top_900` and `plp_top_b_900` the
-  testbench's `replay_holdup` run (bench and gate simulation), coverage and
-  mutants, which need it, and the tops' levels check, which needs the
-  slice's 900 MHz run to pass. The locked testbench's race grid cannot set
-  its ring clock phase at 1.111 ns, since its step takes the 10 ns ring
-  period as a whole number of core periods. So the 900 MHz grade is not
-  signed off while the testbench is held.
 - DRC runs on the sign-off command's sample of windows, about a fifth of
   each die.
 - The top's timing through the manifest SRAMs and the top's Liberty models
@@ -181,12 +185,18 @@ Open:
 - The slice's hold budgets move with each layout of the top: 57 of the 336
   lie above the final revisions' least arrivals, by up to 29.6 ps, which the
   top's repair covers through the slice model's hold arcs.
-- The own checks of throughput and of the four-state reset run at 1.25 ns
-  only; sign-off's testbench runs depth 12 at 1.111 ns.
 - The race's grid steps four cycles at a time away from the ends of each
-  line, takes the long pulses and the pair at one ring clock phase, and its
-  three phases give one pattern in a simulation without delays. The
-  reset-release cases take one length of reset and one position of the rise.
+  line, takes the long pulses and the pair at one ring clock phase, and at
+  1.25 ns its three phases give one pattern in a simulation without delays.
+  At 1.111 ns the ring edges drift 1 ps a ring cycle against the core's, so
+  a line's phase is only its starting phase, and where ring and core edges
+  meet at one time step the two simulators order them otherwise (a few
+  outcomes near each line's change from abort to flush differ between
+  them; both are allowed). The reset-release cases take one length of reset
+  and one position of the rise.
+- The mutant check's "caught by" run differs between the grades and
+  between the revisions for the same mutant; the caught sets and survivors
+  are the same (runs/release-2.1.rst).
 - The flush and replay model gives a restarted replay a budget of one image
   (Protocol models), and does not model the hold-up synchronizer's cycles.
 - Of release 1.4's faults applied by hand, the acknowledge taking priority
@@ -196,21 +206,22 @@ Open:
   the block stays in the replay state after its first abort (integration
   notes, Firmware after an abort).
 
-## Release 2.0
+## Release 2.1
 
 `make signoff` builds the slice and both revisions from synthesis to GDS
 at 1.111 ns, runs the whole sign-off of each at both grades with the release
 bars (the two slice runs side by side, then the four top runs two at a
-time) and every own check. It fails while the 900 MHz rows are pending,
-since only SIGNOFF PASS passes there. `make handoff` then writes the views.
+time) and every own check. Only SIGNOFF PASS passes there. `make handoff`
+then writes the views, and `make check-layout-sums` compares the layouts
+with release 2.0's sums.
 
 Hand-off: build/handoff/ holds one folder a level (GDS, abstract LEF,
 Liberty at SS, TT and FF written from the 900 MHz constraints, netlist,
 SPEF, the top's SDC for `func` at 800 and 900 MHz and for `shift`, the pin
 order, the spares, and a list of the files with their checksums and the
-commit). Each revision's pin order equals release 1.4's but for the lines
-that name the DEFs. The integration notes give the state of each view at
-each grade.
+commit). The views are release 2.0's, since the layouts are. Each
+revision's pin order equals release 1.4's but for the lines that name the
+DEFs. The integration notes give the state of each view at each grade.
 
 ## Building and testing
 
@@ -219,7 +230,8 @@ The test command, run by CI on every landing:
     make ci
 
 It runs the reference model's tests, `signoff run --only
-lock,design,bench,coverage,mutants` on both levels, the slice from synthesis
+lock,design,bench,coverage,mutants` on both levels, the testbench at the
+900 MHz grade (`signoff run --only bench` of `plp_top_900`), the slice from synthesis
 through global placement with its checks, the equivalence of that netlist
 with the RTL, the floorplan check and `signoff run --early` on both levels.
 Other targets:
@@ -240,8 +252,8 @@ Other targets:
 | `make check-spares`, `make check-spares-probe` | the spare banks of the slice and both revisions, and the check's failing probes |
 | `make pictures pictures-routed` | the layout pictures in doc/ |
 | `make model` | the two Murphi models (needs the Debian package rumur; not in CI) |
-| `tb/run.sh [TEST]` | the testbench in Verilator (`TB_RTL_OVERRIDE=DIR` for another RTL, tb/README.rst) |
-| `make sim` | the testbench in the four-state simulator (`SIM_RTL_OVERRIDE` as above) |
+| `tb/run.sh [TEST]` | the testbench in Verilator (`TB_PERIOD=1.111` for the 900 MHz grade, `TB_RTL_OVERRIDE=DIR` for another RTL, tb/README.rst) |
+| `make sim` | the testbench in the four-state simulator (`SIM_PERIOD`, `SIM_DIR`, `SIM_RTL_OVERRIDE` as above) |
 | `make check-landings`, `check-layout`, `check-scan`, `check-flat`, `check-slice-skew`, `check-reset-x`, `scripts/check_depths.sh` | own checks on the routed layouts; `TOP_LEVEL=plp_top_b` runs the layout, scan and flat checks on revision B, and `CHECK_PERIOD=1250` the flat and skew checks at the 800 MHz grade |
 
 Release 1.4 and earlier releases are built from their commits, each by
