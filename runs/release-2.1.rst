@@ -39,7 +39,7 @@ sign-off runs now carry the testbench's runs at 1.111 ns through gate
 simulation, coverage and mutants too, and revision B's two runs took
 1,693 and 1,696 s against A's 1,395 and 1,405 s.
 
-Sign-off with ``--release``:
+Sign-off with ``--release`` (excerpts of each run's output in runs/release-2.1-signoff.txt):
 
 .. list-table::
    :header-rows: 1
