@@ -245,7 +245,8 @@ CI rehearsal
 
 On a clean clone of ``0651ef8`` with an empty home (``.ci/run``, which runs
 ``make ci``): 9 passed, 0 failed, in 630 s. The ninth step, new in this
-release, is the testbench at the 900 MHz grade (43 s).
+release, is the testbench at the 900 MHz grade (43 s). Again on ``203bb50``,
+which adds these records: 9 passed in 649 s.
 
 What was not run
 ----------------
