@@ -221,7 +221,7 @@ mutants name ``test=host`` at 900 MHz where the 800 MHz run names
 ``test=die_busy``, and at the top 35 (A) and 33 (B) of 49 name another run.
 That column does not follow the grade: at 800 MHz, A and B, on the same RTL
 and testbench, name different runs for 32 of the top's mutants (mutant 0:
-``test=host`` in A, ``test=workload`` in B). One was traced by hand: the
+``test=host`` in A, ``test=workload`` in B). One was traced: the
 slice's mutant 91 (the host FIFO's read pointer reset to 4 in place of 0),
 named by ``test=workload`` at 800 MHz and by ``test=die_busy`` at 900 MHz in
 the working build's runs and by ``test=die_busy`` at both grades in the
