@@ -385,4 +385,5 @@ top-b: $(TOP_B)/final.gds $(TOP_B)/final.v $(TOP_B)/final.spef
 
 # METAL-ONLY ECO AND HAND-OFF
 include flow/eco.mk
+include flow/power.mk
 include flow/handoff.mk
