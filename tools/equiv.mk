@@ -48,3 +48,30 @@ $(EQUIV_DIR)/%/pass: $(EQUIV_DIR)/%/in/ref.v $(EQUIV_DIR)/%/in/net.v tools/plp_s
 	sed 's|@LIBERTY@|$(subst $(space),$(comma)$(space),$(strip $(EQUIV_LIBERTY)))|' tools/plp_slice.equiv.yaml > $(@D)/job.yaml
 	cd $$(realpath $(@D)) && eqcheck --config job.yaml > eqcheck.log 2>&1
 	touch $@
+
+# SLICE AGAINST RELEASE 2.1
+# Release 2.2's synthesized slice against release 2.1's RTL, taken from its
+# commit, so that a change of the RTL is seen to keep every port of the slice
+# cycle for cycle.
+EQUIV_BASE_COMMIT ?= 0651ef8
+EQUIV_BASE_DIR := $(EQUIV_DIR)/release-2.1
+
+.PHONY: equiv-release
+equiv-release: $(EQUIV_BASE_DIR)/pass
+
+$(EQUIV_BASE_DIR)/in/ref.v:
+	rm -rf $(EQUIV_BASE_DIR)/rtl && mkdir -p $(EQUIV_BASE_DIR)/rtl $(@D)
+	git archive $(EQUIV_BASE_COMMIT) rtl | tar -x -C $(EQUIV_BASE_DIR)/rtl
+	gatesyn ref --top plp_slice $(addprefix --lib ,$(EQUIV_LIBERTY)) --findings $@.findings -o $@ \
+	  $(addprefix $(EQUIV_BASE_DIR)/rtl/,$(SLICE_RTL)) > $@.log 2>&1
+
+$(EQUIV_BASE_DIR)/in/net.v: $(EQUIV_SYNTH)/synth.v
+	rm -rf $(@D)/stages && mkdir -p $(@D)
+	cp -r $(EQUIV_SYNTH)/stages $(@D)/stages
+	cp $< $@
+
+$(EQUIV_BASE_DIR)/pass: $(EQUIV_BASE_DIR)/in/ref.v $(EQUIV_BASE_DIR)/in/net.v tools/plp_slice.equiv.yaml
+	rm -f $@
+	sed 's|@LIBERTY@|$(subst $(space),$(comma)$(space),$(strip $(EQUIV_LIBERTY)))|' tools/plp_slice.equiv.yaml > $(@D)/job.yaml
+	cd $$(realpath $(@D)) && eqcheck --config job.yaml > eqcheck.log 2>&1
+	touch $@
