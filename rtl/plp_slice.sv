@@ -145,6 +145,15 @@ module plp_slice #(
     .write_row    (replay_push_row)
   );
 
+  // FIFO DATA ISOLATION
+  // The lane word takes the crossbar's data in every cycle, and between beats that is the host stream's idle
+  // data. Each FIFO sees it only in a cycle that may push, so that the data pins of its 12 entries stay still.
+  logic [127:0] host_push_data;
+  logic [127:0] replay_push_data;
+
+  assign host_push_data   = lane_word & {128{push_host}};
+  assign replay_push_data = lane_word & {128{push_replay}};
+
   // FIFOS
   logic [127:0] host_head;
   logic         replay_valid;
@@ -160,7 +169,7 @@ module plp_slice #(
     .scan_en   (scan_en),
     .push      (push_host),
     .pop       (exec),
-    .push_data (lane_word),
+    .push_data (host_push_data),
     .head      (host_head)
   );
 
@@ -174,7 +183,7 @@ module plp_slice #(
     .push       (replay_push_write),
     .push_sram  (replay_push_sram),
     .push_row   (replay_push_row),
-    .push_data  (lane_word),
+    .push_data  (replay_push_data),
     .head_valid (replay_valid),
     .head_sram  (replay_sram),
     .head_row   (replay_row),
