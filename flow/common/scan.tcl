@@ -53,6 +53,58 @@ proc swap_scan_flops {skip_patterns} {
   puts "scan: $swapped flops swapped for scan flops"
 }
 
+# CLOCK GATE TEST ENABLES
+# Synthesis ties the test enable of the clock gates that it infers low. Each
+# gets scan_en here, so that shift clocks every flop behind it, and a tie
+# cell left without loads goes.
+proc open_clock_gates_in_shift {} {
+  set scan_enable [port_net scan_en]
+  set connected 0
+  foreach inst [[block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set test_enable [$inst findITerm SE]
+    set net [$test_enable getNet]
+    if {$net eq $scan_enable} {
+      continue
+    }
+    if {$net eq "NULL" || ![tied_low $net]} {
+      error "clock gate [$inst getName] has its test enable on [expr {$net eq "NULL" ? "no net" : [$net getName]}]"
+    }
+    $test_enable disconnect
+    $test_enable connect $scan_enable
+    remove_unloaded_tie $net
+    incr connected
+  }
+  puts "scan: $connected clock gates take scan_en"
+}
+
+proc tied_low {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc remove_unloaded_tie {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+  }
+  set ties {}
+  foreach iterm [$net getITerms] {
+    lappend ties [$iterm getInst]
+  }
+  odb::dbNet_destroy $net
+  foreach tie $ties {
+    odb::dbInst_destroy $tie
+  }
+}
+
 # SCAN CHAIN STITCH
 # Chains are stitched by location. The flops are cut into as many strips of
 # equal count as there are chains, west to east, and each chain runs down the

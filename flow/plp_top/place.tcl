@@ -5,6 +5,7 @@ switch $::env(STAGE) {
   2_scan {
     open_stage 1_floorplan
     swap_scan_flops $scan_skip
+    open_clock_gates_in_shift
     save_stage 2_scan
   }
 
