@@ -165,3 +165,55 @@ proc chain_end {inst} {
   }
   return -
 }
+
+# THRESHOLD RECOVERY
+# An RVT cell draws about an eighth less internal power than its LVT twin,
+# on the same footprint and pins, but it is slower. A cell goes to RVT where
+# every pin keeps the setup margin at SS and its inputs keep the hold margin
+# at FF. Spares stay as placed.
+proc swap_to_rvt {insts setup_margin hold_margin} {
+  set swapped 0
+  set kept 0
+  foreach inst $insts {
+    if {![regexp {^(.+)_ASAP7_75t_L$} [[$inst getMaster] getName] -> cell]} {
+      continue
+    }
+    set name [$inst getName]
+    set fits 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND CLOCK}
+          || [[$iterm getMTerm] getName] eq "CLK"} {
+        continue
+      }
+      set pin [get_pins $name/[[$iterm getMTerm] getName]]
+      if {[get_property $pin slack_max] < $setup_margin
+          || ([$iterm isInputSignal] && [get_property $pin slack_min] < $hold_margin)} {
+        set fits 0
+        break
+      }
+    }
+    if {!$fits} {
+      incr kept
+      continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster ${cell}_ASAP7_75t_R]
+    incr swapped
+  }
+  return [list $swapped $kept]
+}
+
+# The scan flops, without the spares
+proc lvt_flops {} {
+  set flops {}
+  foreach inst [[block] getInsts] {
+    if {[string match SDFH*_ASAP7_75t_L [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+      lappend flops $inst
+    }
+  }
+  return $flops
+}
+
+proc swap_flops_to_rvt {setup_margin hold_margin} {
+  lassign [swap_to_rvt [lvt_flops] $setup_margin $hold_margin] swapped kept
+  puts "flops: $swapped swapped to RVT, $kept kept for their slack"
+}

@@ -25,6 +25,8 @@ foreach inst [[block] getInsts] {
 global_route -start_incremental
 repair_design
 repair_timing -setup
+swap_flops_to_rvt $flop_swap_margin 0.0
+repair_timing -setup
 repair_hold $hold_margin_eco $hold_buffer_percent
 write_endpoint_slacks eco_endpoints.tsv
 foreach inst $standing {

@@ -70,3 +70,4 @@ set hold_margin_groute 0.0
 set hold_margin_eco 1.0
 set hold_buffer_percent 40            ;# mostly port inputs, whose budgets start at 0
 set hold_setup_margin 20.0            ;# setup kept on the paths that hold repair lengthens, as in the top
+set flop_swap_margin 30.0             ;# ps of setup at SS that a flop keeps to go to RVT

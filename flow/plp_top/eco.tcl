@@ -182,6 +182,25 @@ puts "eco: $landed slice pins at the end of slow wires buffered"
 
 global_route -start_incremental
 repair_timing -setup
+swap_flops_to_rvt $flop_swap_margin 0.0
+
+# The repeaters are held against repair, which would rebuffer the channels,
+# so the hold is lifted for their swap alone.
+set repeaters {}
+set held {}
+foreach inst [[block] getInsts] {
+  if {[string match channel_repeater* [$inst getName]]} {
+    lappend repeaters $inst
+    lappend held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+  }
+}
+lassign [swap_to_rvt $repeaters $flop_swap_margin 0.0] swapped kept
+foreach inst $repeaters hold $held {
+  $inst setDoNotTouch $hold
+}
+puts "repeaters: $swapped swapped to RVT, $kept kept for their slack"
+repair_timing -setup
 
 # OUTPUT HOLD
 # The outputs that the east column drives count their hold from the mean
