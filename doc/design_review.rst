@@ -17,7 +17,9 @@ onwards were found later, by the models, the testbench and sign-off, and get
 the same treatment. Rows 43 to 49 come from one review of the plan's
 section on the 900 MHz grade, read against the specification and the
 interface. The grade changes no RTL. Row 50 was found by the testbench at
-1.111 ns in release 2.1, once row 43's faults were fixed.
+1.111 ns in release 2.1, once row 43's faults were fixed. Rows 51 to 58 come
+from one review of the plan's section on power recovery for release 2.2,
+read with the first drafts of its changes and their first layouts.
 
 .. list-table::
    :header-rows: 1
@@ -490,6 +492,77 @@ interface. The grade changes no RTL. Row 50 was found by the testbench at
        outcomes is unchanged.
      - ``test=replay_holdup`` at both grades; the 1.25 ns ``RACE`` lines
        equal release 2.0's
+   * - 51
+     - Power draft: the lane word's clock gate took its enable from the
+       command pins (``cmd_push_host``, ``cmd_push_replay``,
+       ``cmd_replay``). The pins have 850 ps of the 1,111 ps cycle, the
+       gate sat 100 ps ahead of the port registers in the tree, and the
+       resized gate needs 116 ps of setup, so ``cmd_replay`` to its enable
+       missed by 43.2 ps at SS.
+     - serious
+     - No gate on pin commands. Each FIFO's push data is the lane word
+       ANDed with the registered ``push_host`` or ``push_replay``, which
+       keeps the entries' data pins still between pushes (plan, Power
+       recovery).
+     - slice sign-off timing at 1.111 ns; ``make equiv-release``
+   * - 52
+     - Power draft: with 65 inferred gates each taking its clock at the
+       column branch's end, the gated registers came up about 100 ps ahead
+       of the column's own. ``u_budget.uncommitted`` (port registers on
+       ``hw_tuser``) sat 61 to 72 ps before the port registers' mean at SS,
+       against the 25 ps limit.
+     - serious
+     - Each gate moves down the branch's tree to the net whose arrival,
+       with its own delay, meets the branch registers' mean. Port
+       registers and the ring's registers get no inferred gate.
+     - sign-off port skew and flat timing at both grades
+   * - 53
+     - Power draft: the same skew doubled the top's delay cells (1,369 to
+       2,916, 716 of them behind gated registers against 52), which eats
+       into the power saved.
+     - serious
+     - As row 52, then the delay cells are counted again.
+     - delay cells in the release record; sign-off power
+   * - 54
+     - Power draft: the column branch's end drove 59 gate clock pins and
+       the tree root (161 fF, 196 ps slew at SS), which every column
+       register paid in latency.
+     - minor
+     - The gate taps spread the gates over the branch's tree.
+     - sign-off clock slew
+   * - 55
+     - Power draft: the nine gates on ``ring_clk`` stayed on the ring tree,
+       and their registers were clocked 60 to 90 ps after the ring's port
+       registers, which hold repair then paid for.
+     - minor
+     - The ring's registers get no inferred gate.
+     - flat timing on ``ring_clk``
+   * - 56
+     - Reserve change P3 (``hw_word`` ANDed with ``hw_tvalid``): the slice
+       budgets ``hw_word`` at 600 ps against 560 ps at the die pin, which
+       leaves 40 ps for the fan-out of ``hw_tvalid`` to 512 bits across the
+       die.
+     - serious if used
+     - P3 is not used. It would need a new slice budget and layout.
+     - none needed
+   * - 57
+     - Reserve change P3: for about three cycles after a core reset the
+       slice's ``replay`` is set while the lane word still holds host
+       words, so ``crc_lane`` differs. The top folds lane CRCs only on
+       staged beats, five or more cycles later, so its ports keep their
+       cycles.
+     - none at the ports
+     - None. A slice-level equivalence against release 2.1 would fail on
+       ``crc_lane``.
+     - not used
+   * - 58
+     - Power draft: the gate enable's ``cmd_push_replay`` and ``cmd_replay``
+       terms were redundant at the top, because a replay push implies
+       ``cmd_replay``, so mutants that drop either would survive.
+     - minor
+     - Moot with row 51's fix, whose two isolation terms each feed one
+       FIFO.
+     - sign-off's mutants check
 
 Section names in the fix column are those of the interface specification.
 

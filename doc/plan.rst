@@ -1347,3 +1347,110 @@ Risks
 - The own checks of throughput at FIFO depths 4 and 12 and of the four-state
   reset ran at 1.25 ns alone in release 2.0; from release 2.1 they run at
   1.25 and 1.111 ns.
+
+Power recovery
+--------------
+
+Release 2.2 takes power out of release 2.1's block and keeps its function,
+ports, pin positions, outline, limits and both grades. The figure to cut is
+the non-macro power (sign-off's power less its macro part) on the held
+testbench's workload: by 15% at 900 MHz at the slice and at each revision's
+own cells, and at 800 MHz no level may rise. Release 2.1 draws 5.01 mW of
+it in a slice and 7.53 mW in a revision's own cells at 900 MHz (Release 2.1
+power breakdown, Sign-off's split). The changes below follow that
+breakdown's shares.
+
+Where it goes
+~~~~~~~~~~~~~
+
+- The testbench drives random data on ``hw_tdata`` and ``rp_tdata`` in
+  every cycle without a beat. A slice's column register takes the host word
+  in every cycle, the crossbar carries it to every lane, and the lane's two
+  ingress registers take it again. The lane word then toggles the data pins
+  of all 24 FIFO entries. In the slice the ingress registers draw 0.82 mW
+  and the FIFO entries' data pins another 0.81 mW, against a push on 16% of
+  cycles.
+- In the top 1,463 flops with an enable hold their value on more than 99%
+  of cycles, clocked every cycle. The top's flops draw 2.63 mW and its
+  register tree 1.60 mW.
+- The top's channel repeaters draw 2.02 mW, 1.56 mW of it on the crossbar
+  nets into the slices' ``xi_lane`` pins, which carry the column registers'
+  idle data.
+- Delay cells draw 0.18 mW in the top and 0.02 mW in a slice, so a better
+  balanced tree can save little there.
+
+Changes
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 34 20
+
+   * - change
+     - what
+     - why it holds the ports
+     - breakdown row
+   * - P1
+     - Each FIFO's push data is the lane word ANDed with the registered
+       ``push_host`` (host FIFO) or ``push_replay`` (replay FIFO). The lane
+       word and ``xi_lane_q`` stay free running.
+     - An entry loads only behind its gate, whose enable holds ``push_host``
+       or the replay write, itself under ``push_replay``. There the AND
+       passes the lane word unchanged, so every register keeps its value
+       in every cycle.
+     - FIFO entry data pins and the lane word's buffer trees
+   * - P2
+     - Synthesis gates every set of 16 or more top flops that share an
+       enable, with the kit's ICG, but for the port registers of
+       ``hw_tuser`` (``u_budget.uncommitted``) and the ring's registers.
+       The scan step joins each gate's test enable, which synthesis ties
+       low, to ``scan_en``. After the tree is built, each gate on ``clk``
+       moves down its branch's tree to the net whose arrival, with the
+       gate's own delay, meets the branch registers' mean arrival.
+     - A gated register loads exactly where its enable mux did. Enables that
+       are late or untimed keep their mux.
+     - top flops and register tree
+   * - P3
+     - Considered, not used: the top ANDs each host word with
+       ``hw_tvalid`` before the slices' ``hw_word`` pins, so that the column
+       registers, the crossbar and the ingress registers stay still between
+       beats.
+     - A host word reaches a FIFO only three cycles after its accept, which
+       needs ``hw_tvalid``. The slice's ``crc_lane`` differs in the first
+       cycles after a core reset, which the top does not fold (review
+       row 57).
+     - top channel repeaters, slice column and ingress registers
+
+   * - P4
+     - After routing, each level's ECO stage swaps every LVT scan flop, and
+       at the top every channel repeater, to its RVT twin where all its pins
+       keep 30 ps (slice) or 20 ps (top) of setup at SS. Repair then runs
+       again for setup and hold.
+     - Timing alone changes, and sign-off judges it.
+     - slice and top flops, top repeaters
+
+P1 changes the slice's RTL alone, P2 the top's synthesis and layout and P4
+the layout alone. P4 was added after the review, once P1 and P2 were measured
+short of the target (Boxer-PLP release 2.2, Power). P3
+would change what the slices see on ``hw_word`` between beats, so its
+equivalence reaches across the levels, and the review found that the slice's
+600 ps budget on ``hw_word`` leaves 40 ps for the AND and the fan-out of
+``hw_tvalid`` (Boxer-PLP design review, row 56). It is not used in
+release 2.2.
+
+A first draft of P1 gated the lane word's clock on the command pins. It
+missed setup at the gate by 43.2 ps, because the pins have 850 ps of the
+cycle and the gate sits ahead of the tree's leaves (row 51). A first draft of
+P2 gave every gate its clock at the branch's end. Its registers came up
+100 ps early, and the top's delay cells doubled (rows 52 and 53).
+
+Checks
+~~~~~~
+
+- The held testbench passes unchanged at both grades, and coverage and
+  mutants are judged at both.
+- An equivalence run compares each level's new RTL with release 2.1's, and
+  the synthesized and placed netlists with the new RTL.
+- ``make check-scan`` flushes every chain through the new gates in shift.
+- Timing and skew are judged by sign-off at both grades and flat. The gate
+  enables add paths that end at the gate, ahead of the tree.
