@@ -235,10 +235,15 @@ $(eval $(call spare_picture,plp_slice,2000,,6_placed,spares))
 $(eval $(call spare_picture,plp_top,4000,$(SLICE)/views/plp_slice.lef,6_placed,spares))
 $(eval $(call spare_picture,plp_top,1000,$(SLICE)/views/plp_slice.lef,6_placed,spares_east,--window 660 730))
 $(eval $(call picture,plp_top,M6 M7,2000,$(SLICE)/views/plp_slice.lef,final,m6_m7,IMAGE_SIGNALS=1 IMAGE_WIRES_ONLY=1))
+# Windows that show single wires: the top's M6 and M7 over the channel
+# between slices 0 and 1, and the slice's M1 to M5 among its logic
+$(eval $(call picture,plp_top,M6 M7,1200,$(SLICE)/views/plp_slice.lef,final,m6_m7_window,IMAGE_SIGNALS=1 IMAGE_WIRES_ONLY=1 IMAGE_AREA="150 60 210 100"))
+$(eval $(call picture,plp_slice,M1 M2 M3 M4 M5,1200,,final,routed_window,IMAGE_SIGNALS=1 IMAGE_AREA="120 60 138 72"))
 
 pictures: doc/plp_slice_placed.png doc/plp_top_placed.png doc/plp_top_floorplan.png \
   doc/plp_slice_spares.png doc/plp_top_spares.png doc/plp_top_spares_east.png
-pictures-routed: doc/plp_slice_routed.png doc/plp_top_routed.png doc/plp_top_m6_m7.png
+pictures-routed: doc/plp_slice_routed.png doc/plp_top_routed.png doc/plp_top_m6_m7.png \
+  doc/plp_top_m6_m7_window.png doc/plp_slice_routed_window.png
 
 # FLOORPLAN AND SCAN CHECK
 check-floorplan: $(SLICE)/6_placed.def $(TOP)/6_placed.def

@@ -27,4 +27,9 @@ if {[info exists ::env(IMAGE_WIRES_ONLY)]} {
   lappend options -display_option [list "Shape Types/Pins" false]
 }
 
+# A window in um (x0 y0 x1 y1) where IMAGE_AREA is set
+if {[info exists ::env(IMAGE_AREA)]} {
+  lappend options -area $::env(IMAGE_AREA)
+}
+
 save_image -width $::env(IMAGE_WIDTH) {*}$options $::env(IMAGE_FILE)

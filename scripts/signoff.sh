@@ -86,6 +86,9 @@ step depths scripts/check_depths.sh
 step race-probe tests/race/probe.sh
 step spares make check-spares
 step spares-probe make check-spares-probe
+step equiv-release make equiv-release
+step power-breakdown make power-breakdown
+step idle-power make idle-power
 
 # The ECO stage's timing against sign-off's, on the runs above. The stage
 # times at the grade that the layouts are built for, so only that grade's
