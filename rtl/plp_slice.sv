@@ -228,28 +228,32 @@ module plp_slice #(
 
   // EGRESS
   logic [127:0] egress_data;
+  logic         egress_selected;
 
   plp_slice_egress u_egress (
-    .clk          (clk),
-    .reset_n      (reset_n),
-    .scan_en      (scan_en),
-    .beat         (beat),
-    .beat_kind    (beat_kind),
-    .beat_sram    (beat_sram),
-    .insert_word  (insert_word),
-    .staged_entry (staged_entry),
-    .read_data    (read_data),
-    .egress_data  (egress_data),
-    .xe_lane      (xe_lane)
+    .clk             (clk),
+    .reset_n         (reset_n),
+    .scan_en         (scan_en),
+    .beat            (beat),
+    .beat_kind       (beat_kind),
+    .beat_sram       (beat_sram),
+    .insert_word     (insert_word),
+    .staged_entry    (staged_entry),
+    .read_data       (read_data),
+    .egress_data     (egress_data),
+    .egress_selected (egress_selected),
+    .xe_lane         (xe_lane)
   );
 
   // LANE CRC AND HEADER PORT
   plp_slice_crc u_crc (
-    .clk         (clk),
-    .replay      (replay),
-    .replay_word (lane_word),
-    .egress_data (egress_data),
-    .crc_lane    (crc_lane)
+    .clk             (clk),
+    .scan_en         (scan_en),
+    .replay          (replay),
+    .egress_selected (egress_selected),
+    .replay_word     (lane_word),
+    .egress_data     (egress_data),
+    .crc_lane        (crc_lane)
   );
 
   plp_slice_header_port u_header_port (

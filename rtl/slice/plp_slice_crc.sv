@@ -1,7 +1,9 @@
 // Lane CRC: CRC-32C register update over 16 bytes from a zero start, no final XOR.
 module plp_slice_crc (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         replay,
+  input  logic         egress_selected,
   input  logic [127:0] replay_word,
   input  logic [127:0] egress_data,
   output logic [31:0]  crc_lane
@@ -33,7 +35,19 @@ module plp_slice_crc (
     assign crc_next[k] = ^(crc_data & MASK);
   end
 
-  always_ff @(posedge clk) begin
+  // LANE CRC REGISTER
+  // Outside replay and without an egress select the data is zero and so is its CRC, so the register loads only
+  // while one of them is set or it holds a nonzero CRC, and keeps its value in every cycle.
+  logic crc_clk;
+
+  plp_icg u_crc_icg (
+    .clk       (clk),
+    .enable    (replay || egress_selected || |crc_lane),
+    .scan_en   (scan_en),
+    .gated_clk (crc_clk)
+  );
+
+  always_ff @(posedge crc_clk) begin
     crc_lane <= crc_next;
   end
 

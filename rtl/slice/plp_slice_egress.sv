@@ -10,6 +10,7 @@ module plp_slice_egress (
   input  logic [127:0]      staged_entry,   // already selected by the beat row
   input  logic [5:0][127:0] read_data,
   output logic [127:0]      egress_data,
+  output logic              egress_selected,   // a source is selected, else the egress data is zero
   output logic [127:0]      xe_lane
 );
 
@@ -57,7 +58,21 @@ module plp_slice_egress (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // EGRESS REGISTER
+  // Without a select the egress data is zero, so the register loads only while a select is set or it holds a
+  // nonzero word, and keeps its value in every cycle.
+  logic egress_clk;
+
+  assign egress_selected = select_insert || |select_sram;
+
+  plp_icg u_egress_icg (
+    .clk       (clk),
+    .enable    (egress_selected || |xe_lane),
+    .scan_en   (scan_en),
+    .gated_clk (egress_clk)
+  );
+
+  always_ff @(posedge egress_clk) begin
     xe_lane <= egress_data;
   end
 
