@@ -52,16 +52,6 @@ set_thread_count 4
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff $sdc
 
-# CLOCK GATES
-# At the top, registers that hold their value get clock gates in sets of 16
-# bits or more. Their test enables are tied low here and joined to scan_en
-# in the layout's scan step. The slice's gates stand in its RTL. Port
-# registers stay on the tree's leaves, which keep them within the port skew
-# limit, and the ring registers at 100 MHz save too little for their gates.
-if {$top eq "plp_top"} {
-  set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 16 -except {u_budget.uncommitted* u_ring.*}
-}
-
 # BUILD
 synthesize -stages $out_dir/stages
 
