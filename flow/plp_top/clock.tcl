@@ -95,16 +95,15 @@ set clock_net [[[block] findBTerm clk] getNet]
 set west_edge [microns [[[lindex $slices 0] getBBox] xMin]]
 set west_sinks {}
 set column_sinks {}
-set gate_sides {}
 foreach iterm [$clock_net getITerms] {
   if {![$iterm isInputSignal] || [[$iterm getInst] getMaster] eq [[lindex $slices 0] getMaster]} {
     continue
   }
   lassign [$iterm getAvgXY] found x y
-  set side [expr {[microns $x] < $west_edge ? "west" : "column"}]
-  lappend ${side}_sinks $iterm
-  if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-    dict set gate_sides [$iterm getInst] $side
+  if {[microns $x] < $west_edge} {
+    lappend west_sinks $iterm
+  } else {
+    lappend column_sinks $iterm
   }
 }
 
@@ -210,122 +209,16 @@ foreach pin $sram_clocks {
 
 # The tree builder does not balance the gated trees against the column's
 # own, and the gated registers came up to 240 ps after the others. Each
-# clock gate on clk therefore takes its clock at its branch's end, ahead of
-# the branch's tree, which its own gate and tree then make up for.
-dict for {inst side} $gate_sides {
-  set pin [$inst findITerm CLK]
-  set old_net [$pin getNet]
-  $pin disconnect
-  $pin connect [dict get $branch_ends $side]
-  remove_dangling_clock $old_net
-}
-
-# GATE TAPS
-# A gate with a small register set has a shallower tree than its branch, so
-# at the branch's end its registers came up to 150 ps ahead of the branch's
-# own. Each gate therefore moves down the branch's tree to the net whose
-# arrival, with the gate's own delay to its registers, comes nearest to the
-# branch registers' mean arrival, and of such nets to the nearest one.
-proc tree_below {net} {
-  set nets [list $net]
-  set registers {}
-  for {set index 0} {$index < [llength $nets]} {incr index} {
-    foreach iterm [[lindex $nets $index] getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match BUF* $master]} {
-        set output [[$inst findITerm Y] getNet]
-        if {$output ne "NULL" && [lsearch -exact $nets $output] < 0} {
-          lappend nets $output
-        }
-      } elseif {[string match SDF* $master]} {
-        lappend registers "[$inst getName]/CLK"
-      }
-    }
-  }
-  return [list $nets $registers]
-}
-
-proc net_arrival {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
-    }
-  }
-  return [get_property [get_ports [[lindex [$net getBTerms] 0] getName]] arrival_max_rise]
-}
-
-proc mean_arrival {pin_names} {
-  set sum 0.0
-  foreach name $pin_names {
-    set sum [expr {$sum + [get_property [get_pins $name] arrival_max_rise]}]
-  }
-  return [expr {$sum / max(1, [llength $pin_names])}]
-}
-
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-set gate_tap_window 15.0                  ;# ps of arrival either way taken as a match
-foreach side {column west} {
-  if {![dict exists $branch_ends $side]} {
-    continue
-  }
-  lassign [tree_below [dict get $branch_ends $side]] branch_nets branch_registers
-  if {$branch_registers eq {}} {
-    continue
-  }
-  set target [mean_arrival $branch_registers]
-  set taps {}
-  foreach net $branch_nets {
-    set driver_location {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        lassign [[$iterm getInst] getLocation] tap_x tap_y
-        set driver_location [list [microns $tap_x] [microns $tap_y]]
-      }
-    }
-    if {$driver_location ne {}} {
-      lappend taps [list $net [net_arrival $net] {*}$driver_location]
-    }
-  }
-  set moved 0
-  dict for {inst gate_side} $gate_sides {
-    if {$gate_side ne $side} {
-      continue
-    }
-    set clock_pin "[$inst getName]/CLK"
-    lassign [tree_below [[$inst findITerm GCLK] getNet]] gated_nets gated_registers
-    if {$gated_registers eq {}} {
-      continue
-    }
-    set own_delay [expr {[mean_arrival $gated_registers] - [get_property [get_pins $clock_pin] arrival_max_rise]}]
-    set wanted [expr {$target - $own_delay}]
-    lassign [$inst getLocation] x y
-    set x [microns $x]
-    set y [microns $y]
-    set best {}
-    set best_cost inf
-    foreach tap $taps {
-      lassign $tap net arrival tap_x tap_y
-      set miss [expr {max(0.0, abs($arrival - $wanted) - $gate_tap_window)}]
-      set cost [expr {1000.0 * $miss + abs($tap_x - $x) + abs($tap_y - $y)}]
-      if {$cost < $best_cost} {
-        set best_cost $cost
-        set best $net
-      }
-    }
+# clock gate therefore takes its clock at the column branch's end, ahead of
+# the column tree, which its own gate and tree then make up for.
+foreach inst [[block] getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
     set pin [$inst findITerm CLK]
-    if {$best ne {} && $best ne [$pin getNet]} {
-      $pin disconnect
-      $pin connect $best
-      incr moved
-    }
+    set old_net [$pin getNet]
+    $pin disconnect
+    $pin connect [dict get $branch_ends column]
+    remove_dangling_clock $old_net
   }
-  puts [format "clock: %d gates of the %s branch moved to their taps, registers' mean arrival %.1f ps" \
-    $moved $side $target]
 }
 
 # TIMING WITH THE TREE

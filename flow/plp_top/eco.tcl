@@ -195,7 +195,7 @@ foreach inst [[block] getInsts] {
     $inst setDoNotTouch 0
   }
 }
-lassign [swap_to_rvt $repeaters $flop_swap_margin 0.0] swapped kept
+lassign [swap_to_rvt $repeaters $repeater_swap_margin 0.0] swapped kept
 foreach inst $repeaters hold $held {
   $inst setDoNotTouch $hold
 }

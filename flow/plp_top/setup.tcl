@@ -83,7 +83,8 @@ set hold_margin_clock 0.0
 set hold_margin_groute 0.0
 set hold_margin_eco 5.0
 set hold_buffer_percent 40
-set flop_swap_margin 20.0             ;# ps of setup at SS that a flop or repeater keeps to go to RVT
+set flop_swap_margin 60.0             ;# ps of setup at SS that a flop keeps to go to RVT: revision B's strip costs some paths up to 54 ps
+set repeater_swap_margin 35.0         ;# the same for a channel repeater, whose paths the strip leaves alone
 
 # Hold repair keeps 20 ps of setup on the paths that it lengthens. Allowed
 # to spend it all, the ECO put a delay cell on the hw_tvalid stem, which the
