@@ -1400,13 +1400,11 @@ Changes
        in every cycle.
      - FIFO entry data pins and the lane word's buffer trees
    * - P2
-     - Synthesis gates every set of 16 or more top flops that share an
-       enable, with the kit's ICG, but for the port registers of
-       ``hw_tuser`` (``u_budget.uncommitted``) and the ring's registers.
-       The scan step joins each gate's test enable, which synthesis ties
-       low, to ``scan_en``. After the tree is built, each gate on ``clk``
-       moves down its branch's tree to the net whose arrival, with the
-       gate's own delay, meets the branch registers' mean arrival.
+     - Tried, not used: synthesis gates every set of 16 or more top flops
+       that share an enable, with the kit's ICG, and the scan step joins
+       each gate's test enable to ``scan_en``. The gates' registers are
+       balanced to their branch by taps on the branch's tree and buffers
+       behind the gates.
      - A gated register loads exactly where its enable mux did. Enables that
        are late or untimed keep their mux.
      - top flops and register tree
@@ -1422,27 +1420,55 @@ Changes
      - top channel repeaters, slice column and ingress registers
 
    * - P4
-     - After routing, each level's ECO stage swaps every LVT scan flop, and
-       at the top every channel repeater, to its RVT twin where all its pins
-       keep 30 ps (slice) or 20 ps (top) of setup at SS. Repair then runs
-       again for setup and hold.
+     - After routing, each level's ECO stage swaps scan flops to their RVT
+       twins where every pin keeps 30 ps (slice) or 60 ps (top) of setup at
+       SS, and at the top every channel repeater with 35 ps. Repair then
+       runs again for setup and hold. The top's flops keep more, because
+       revision B's strip costs some paths up to 54 ps.
      - Timing alone changes, and sign-off judges it.
      - slice and top flops, top repeaters
+   * - P5
+     - The slice's egress register (``xe_lane``) and lane CRC register
+       (``crc_lane``) load behind clock gates that open while a source is
+       selected, replay is set, or the register holds a nonzero word.
+     - Without a select the egress data is zero, and outside replay so is
+       the CRC's data and its CRC, so a held register equals a loaded one
+       in every cycle.
+     - slice egress and lane CRC registers
 
-P1 changes the slice's RTL alone, P2 the top's synthesis and layout and P4
-the layout alone. P4 was added after the review, once P1 and P2 were measured
-short of the target (Boxer-PLP release 2.2, Power). P3
-would change what the slices see on ``hw_word`` between beats, so its
+P1 and P5 change the slice's RTL, and P4 the layout alone. P4 and P5 were
+added after the review, once P1 and P2 were measured short of the target.
+P3 would change what the slices see on ``hw_word`` between beats, so its
 equivalence reaches across the levels, and the review found that the slice's
 600 ps budget on ``hw_word`` leaves 40 ps for the AND and the fan-out of
-``hw_tvalid`` (Boxer-PLP design review, row 56). It is not used in
-release 2.2.
+``hw_tvalid`` (Boxer-PLP design review, row 56). It is not used.
 
-A first draft of P1 gated the lane word's clock on the command pins. It
-missed setup at the gate by 43.2 ps, because the pins have 850 ps of the
-cycle and the gate sits ahead of the tree's leaves (row 51). A first draft of
-P2 gave every gate its clock at the branch's end. Its registers came up
-100 ps early, and the top's delay cells doubled (rows 52 and 53).
+P2 was laid out four ways (Boxer-PLP release 2.2, Attempts at the top):
+
+- Each gate at its branch's end clocked its registers 100 ps early and
+  doubled the delay cells (review rows 52 and 53).
+- Gates moved to taps on the branch's tree gave 10.4% at 900 MHz. With the
+  RVT swaps of P4 this reached 15.1% in both revisions, but the gated port
+  registers of ``hw_tuser``'s beat counts (``u_host.open_beats``) sat 32 to
+  38 ps from the port registers' mean in flat timing, against 25 ps.
+- A tree of their own for the gates, with buffers behind each gate, put
+  ``u_replay.copy`` 157 ps early once routed.
+- Taps and buffers behind the gates, with the port registers left ungated,
+  met the skew limit, 24.3 ps at FF, and gave 12.6%. Revision B's strip then
+  moved cells on the pick and debit paths, which missed setup by 10 ps in
+  flat timing.
+
+A sixth attempt, after the review, ANDed the crossbar's words with a
+register of the stream's accepts (``hw_tvalid`` and ``hw_tready``, or
+``rp_tvalid`` and ``rp_tready``), so that the channels between the slices
+would carry the stream's words only in the cycle after their accept. One
+register drove 512 gates over the die. Its layout missed setup at 138 ends
+and hold at 1,269 ends of the ECO stage, needed 1,639 hold cells, and did
+not route clean, and it would have needed new hold budgets at the slices'
+``xi_lane`` pins. It is not used either.
+
+The release therefore builds the top without P2, and the top's target stays
+open (signoff/pending).
 
 Checks
 ~~~~~~
