@@ -5,7 +5,14 @@ link_design $design
 read_constraints
 
 # OUTLINE
-# The core holds the synthesized cells and the SRAMs at the target utilization.
+# The outline is release 1.4's, which the top's pins, channels and die area
+# are built around: its core held the frozen netlist's cells and the SRAMs at
+# the target utilization. A later netlist fills it a little more or less.
+set site_width 0.054
+set core_width 156.384
+set core_height 125.55
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [[block] getInsts] {
@@ -17,15 +24,9 @@ foreach inst [[block] getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set site_width 0.054
-set row_height 0.27
-set core_width [snap [expr {sqrt($core_area / $aspect_ratio)}] [expr {8 * $site_width}]]
-set core_height [snap [expr {$core_area / $core_width}] $row_height]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "outline: cells %.1f um2, SRAMs %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
-  $cell_area $macro_area $core_width $core_height $die_width $die_height]
+puts [format "outline: cells %.1f um2, SRAMs %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um, %.1f%% used" \
+  $cell_area $macro_area $core_width $core_height $die_width $die_height \
+  [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \

@@ -19,8 +19,6 @@ read_kit $corners \
   [list $::env(PLATFORM_DIR)/lib/NLDM/$sram_master.lib]
 
 # FLOORPLAN
-set utilization 0.53
-set aspect_ratio 0.80                 ;# core height over width
 set core_margin 0.54
 set corridor 12.0                     ;# between the pin edges of a facing pair
 set south_band 16.0                   ;# column registers, and the host and replay words crossing to them
