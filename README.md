@@ -13,18 +13,30 @@ adds the scheduler, the budget, the CRC fold, the manifest with its two
 
 ![Revision A floorplan: four slices with the channels between them, the east column with the two manifest SRAMs, the strips, and the M6 and M7 supply grid](doc/plp_top_floorplan.png)
 
-**Status: release 2.1 (commit `0651ef8`), signed off at 800 MHz and at
-900 MHz.** Release 2.1 signs off release 2.0's layouts at both grades. It
-changes no RTL, constraint or flow; the testbench now runs the core clock at
-exactly the period it is given (release 2.0's rounded 1.111 ns to
-1.112 ns) and sets its race grid's ring clock phase for any period, and
-signoff/pending is empty. One uninterrupted `make signoff` from a clean
-clone of `0651ef8` gave SIGNOFF PASS with `--release` at all six
-configurations, `plp_slice`, `plp_top` and `plp_top_b` and their `_900`
-twins, and all 16 own checks passed; its layouts equal release 2.0's by
-their sums (runs/release-2.1.rst). The testbench's changes, hunk by hunk,
-are in tb/README.rst (Changes since release 1.4's copy), and the failures
-that led to them in runs/bench-clock.rst.
+**Status: release 2.2 (commit `18d9395`), signed off at 800 MHz and at
+900 MHz, with its power target met in the slice and missed at the top.**
+Release 2.2 takes power out of release 2.1's block and keeps its function,
+ports, pin positions, outline, limits and both grades. The slice's
+non-macro power (sign-off's power less its macro part) on the testbench's
+workload falls from 5.013 to 4.050 mW at 900 MHz (19.2%) and from 4.491 to
+3.654 mW at 800 MHz. Each revision's own cells fall from 7.532 and 7.538 mW
+to 7.275 mW at 900 MHz (3.4% and 3.5%), short of the 15% asked, which
+stays open in signoff/pending: four layouts of clock gates inferred at the
+top, which reached up to 15.1%, and one of crossbar isolation broke the
+port-register skew limit or flat timing, so none is used (plan, Power recovery). The slice's
+RTL changes are proved equal to release 2.1's RTL (`make equiv-release`),
+and the held testbench passes unchanged. One `make signoff` from a clean
+clone of `d31c68c` gave SIGNOFF PASS with `--release` at all six
+configurations, but three of its 25 own steps failed: the two layout checks
+on a fault of the floorplan check itself, fixed in `18d9395` and then
+passed on the same build, and the correlation of the flow's timing with
+sign-off, which stays open. The layouts equal the working build's sums
+(runs/release-2.2.rst). The breakdown that chose the changes is in
+runs/power-2.1.rst, and idle power in runs/idle-power.rst.
+
+Release 2.1 (commit `0651ef8`, runs/release-2.1.rst) signs off release
+2.0's layouts at both grades with a testbench that runs the core clock at
+exactly the period it is given; it stays buildable from its commit.
 
 Release 2.0 (commit `7df64da`, runs/release-2.0.rst) is the 900 MHz speed
 grade of release 1.4, drop-in for it: new layouts of the slice and of
@@ -37,7 +49,7 @@ release 1.4 at 1.111 ns, the path classes and the fixes in hold repair that
 the grade needed are in runs/grade-900.rst, and the plan's section The
 900 MHz grade gives the budgets.
 
-Releases 2.0, 1.4 (commit `d41641a`, runs/release-1.4.rst), 1.3 (commit
+Releases 2.1, 2.0, 1.4 (commit `d41641a`, runs/release-1.4.rst), 1.3 (commit
 `5d8bb9e`), 1.2 (commit `9e5dea3`), 1.1 (commit `9d20944`) and 1.0 (commit
 `e9c938e`) stay buildable from their commits, each by its own `make
 signoff`. The head no longer rebuilds release 1.2's layouts or the
@@ -49,13 +61,16 @@ give their reasons in their commits: the abort acknowledge (commit
 1.2's RTL in 197 of 248 phases, and the hold-up synchronizer without the core
 reset (commit `d0162b8`), after both reset-release cases of `core_reset`
 failed on release 1.3's RTL. Releases 2.0 and 2.1 change no RTL, since no
-class of paths missed at 1.111 ns once routed (runs/grade-900.rst).
+class of paths missed at 1.111 ns once routed (runs/grade-900.rst). Release
+2.2 changes the slice's RTL in two commits for power (`229d95e`, the FIFOs'
+push data, and `169cddd`, the egress and lane CRC registers), each proved
+equal to release 2.1's RTL.
 
 ## Targets and results
 
-Figures come from the release run of commit `0651ef8` (runs/release-2.1.rst):
+Figures come from the release run of commit `d31c68c` (runs/release-2.2.rst):
 its six sign-off runs with the release bars and its own checks, on layouts
-equal by their sums to release 2.0's and to the working build's. runs/signoff.csv holds the
+equal by their sums to the working build's. runs/signoff.csv holds the
 records of the same slice and of the tops before their last 21 delay cells,
 which the release run's record check accepts. "Bench" is the self-checking
 testbench (twelve runs), "sign-off" the installed `signoff` command.
@@ -69,22 +84,25 @@ testbench (twelve runs), "sign-off" the installed `signoff` command.
 | an END_REPLAY sent before an abort never ends the replay | interface, Abort acknowledge | at 1.25 ns 248 of 248 phases of the race and 970 of 970 of the grid, at 1.111 ns 279 of 279 and 1,002 of 1,002; release 1.2's RTL fails at 1.111 ns | sign-off bench, `test=replay_holdup`; `tests/race/probe.sh` |
 | throughput at FIFO depth 4 and 12 | unchanged | unchanged, 12 of 12 runs at each, at 1.25 and 1.111 ns | `scripts/check_depths.sh` |
 | coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 control | equal at both grades: slice 100% / 100%, 28 of 30, 20 of 20; top 99.3% / 98.7%, 30 of 30, 19 of 20 | sign-off coverage, mutants |
-| planned cells | at most 20,000 slice, 26,000 top | 10,018 and 13,015 at synthesis | sign-off size |
+| non-macro power at 900 MHz | 15% under release 2.1's at each level | slice −19.2% (5.013 to 4.050 mW); A and B −3.4% and −3.5% (7.532 and 7.538 to 7.275 mW), open | sign-off power |
+| non-macro power at 800 MHz | not above release 2.1's | slice 3.654 mW (4.491), A 6.496 (6.725), B 6.497 (6.730) | sign-off power |
+| idle power | recorded | slice 1.600 mW, A 4.100, B 4.098 at 900 MHz (1.892, 4.245, 4.248 in release 2.1) | `make idle-power` |
+| planned cells | at most 20,000 slice, 26,000 top | 10,112 and 13,015 at synthesis | sign-off size |
 | drop-in for release 1.4 | outline, pin shapes, layers and order of each revision | equal in A and B | sign-off frozen (`plp_top`, `plp_top_900`, `plp_top_b_900`) |
 | die area | at most 19,940, 97,576 (A) and 97,080 (B) um² | 19,939.7, 97,575.2 and 97,077.2 um² | sign-off goals |
 | channels | at most 12 um | 10.15 and 11.84 um | `make check-layout` |
-| SLVT share | at most 32% of cells | 14.8% slice, 6.1% top (A and B) | `make check-layout` |
-| slice setup at SS, hold at FF | ≥ 0 | +168.7 / +1.1 ps at 800 MHz, +29.7 / +1.1 ps at 900 MHz | sign-off slack |
-| top setup at SS, hold at FF (A, B) | ≥ 0 | +161.7 / +158.9 ps and +3.1 / +3.3 ps at 800 MHz; +22.7 / +19.9 ps and +3.1 / +3.3 ps at 900 MHz | sign-off slack |
-| flat setup at SS, hold at FF (A, B), both modes | ≥ 0 | +151.0 / +149.2 ps at 800 MHz, +12.0 / +10.2 ps at 900 MHz; hold +0.8 ps | `make check-flat` |
-| port registers about their mean | 25 ps at SS and FF | flat 18.7 / 17.9 ps (A), 18.6 / 18.0 ps (B) | `make check-flat` |
-| static drop | 0.8% slice, 1.2% top | 0.41% / 0.45% slice, 0.52% / 0.59% top (800 / 900 MHz) | sign-off ir |
+| SLVT share | at most 32% of cells | 12.9% slice, 7.8% top (A and B) | `make check-layout` |
+| slice setup at SS, hold at FF | ≥ 0 | +154.9 / +1.3 ps at 800 MHz, +15.9 / +1.3 ps at 900 MHz | sign-off slack |
+| top setup at SS, hold at FF (A, B) | ≥ 0 | +154.2 / +152.2 ps and +0.2 / +0.5 ps at 800 MHz; +15.2 / +13.2 ps and +0.2 / +0.5 ps at 900 MHz | sign-off slack |
+| flat setup at SS, hold at FF (A, B), both modes | ≥ 0 | +153.7 / +153.6 ps at 800 MHz, +14.7 / +14.6 ps at 900 MHz; hold +3.7 ps | `make check-flat` |
+| port registers about their mean | 25 ps at SS and FF | flat 20.6 / 14.2 ps (A), 20.2 / 14.2 ps (B) | `make check-flat` |
+| static drop | 0.8% slice, 1.2% top | 0.46% / 0.51% slice, 0.51% / 0.58% top (800 / 900 MHz) | sign-off ir |
 | DRC, LVS | clean | pass at all levels (the deck runs on a sample of windows) | sign-off drc, lvs |
 | revision B strip | a tenth of the column's free area | 3.726 um, die 730.080 to 726.354 um | sign-off frozen (`plp_top_b`), `make check-layout` |
 | scan | 16 chains a slice, 8 at the top, chain 71 ring-only | all 72 shift their patterns in both revisions | `make check-scan` |
 | no unknown control output after reset | none | none, at 1.25 and 1.111 ns | `make check-reset-x` |
 | spare cells | the plan's kinds, about 2% of the cell area, every register and control-unit cell within 40 um of every kind | 432 in the slice and 496 at the top, none in use; worst reach 31.64 and 32.53 um | `make check-spares` |
-| hold cells, whole design | (not a target) | 5,221 (4 × 963 slice + 1,369 top) | `make hold-account` |
+| hold cells, whole design | (not a target) | 3,918 (4 × 724 slice + 1,022 top) | `make hold-account` |
 | the flow's timing against sign-off, worst 100 ends | 3 ps, or a named cause | hold within 0.5 ps (slice) and 2.7 ps (top); setup within 3 ps but the named causes (the slice's outputs; the top's host inputs, timed by the ECO before its own route) | `make correlate` |
 
 ## Releases 1.4 and 2.0 compared
@@ -137,8 +155,16 @@ Closed:
   `make signoff` and `make handoff`.
 - Sign-off: SIGNOFF PASS with `--release` for all six configurations,
   `plp_slice`, `plp_top`, `plp_top_b`, `plp_slice_900`, `plp_top_900` and
-  `plp_top_b_900`, in the release run of commit `0651ef8`; signoff/pending
-  is empty.
+  `plp_top_b_900`, in the release run of commit `d31c68c` (release 2.2 is `18d9395`, with the
+  same layouts); signoff/pending
+  holds only the top's power target, a row of the project's own that
+  sign-off does not judge.
+- Power recovery (plan, Power recovery): the breakdown of release 2.1
+  (`make power-breakdown`, runs/power-2.1.rst), idle power from an own
+  testbench on the final netlists (`make idle-power`, runs/idle-power.rst),
+  a review of the planned changes (design review rows 51 to 58), the slice's
+  changes proved equal to release 2.1's RTL (`make equiv-release`), and the
+  slice's target met at both grades.
 - Hold repair timed as sign-off times it, with per-stage margins, no padding,
   20 ps of setup kept on the paths it lengthens, the scan inputs left to the
   ECO's balanced clock, the column's outputs repaired for flat timing's
@@ -165,6 +191,18 @@ Closed:
 
 Open:
 
+- The top's non-macro power falls 3.4% (A) and 3.5% (B) at 900 MHz, against
+  the 15% asked. The crossbar's channel repeaters carry the host stream's
+  idle data, which the slices' column registers must pass to keep their
+  ports cycle for cycle, and the top's held registers could not take clock
+  gates within the port-register skew limit and revision B's flat setup
+  (plan, Power recovery; signoff/pending).
+- The correlation own check (`make correlate`) fails in release 2.2: the
+  flow's last timing differs from sign-off's by more than 3 ps at 10 ends of
+  the slice (the lane CRC register, now behind a clock gate, up to 13.3 ps)
+  and 17 of the top (`u_regs.man_data`, 5.1 ps), with no named cause.
+- The RVT swaps, the egress and lane CRC gates and the fixed slice outline
+  came after the review of the planned changes and were not reviewed.
 - DRC runs on the sign-off command's sample of windows, about a fifth of
   each die.
 - The top's timing through the manifest SRAMs and the top's Liberty models
@@ -176,12 +214,12 @@ Open:
   (runs/slice-budgets.rst). It was seen to fail on other doctored inputs,
   and on release 2.0's first top layout (hold −2.4 ps at the column's
   outputs).
-- Hold is thin: +1.1 ps in the slice, +0.8 ps flat, +3.1 and +3.3 ps in the tops.
-- Setup at 900 MHz is thinner: +29.7 ps in the slice, +22.7 and +19.9 ps in
-  the tops, +12.0 and +10.2 ps flat. The top's host inputs and the slice's
+- Hold is thin: +1.3 ps in the slice, +3.7 ps flat, +0.2 and +0.5 ps in the tops.
+- Setup at 900 MHz is thinner: +15.9 ps in the slice, +15.2 and +13.2 ps in
+  the tops, +14.7 and +14.6 ps flat. The top's host inputs and the slice's
   crossbar inputs (`xe_col` into `u_column.pg_word`) limit it.
-- The whole design holds 5,221 delay cells, against 3,878 in release 1.4,
-  and the SLVT share rose to 14.8% in the slice and 6.1% at the top.
+- The whole design holds 3,918 delay cells, against 3,878 in release 1.4,
+  and the SLVT share is 12.9% in the slice and 7.8% at the top.
 - The slice's hold budgets move with each layout of the top: 57 of the 336
   lie above the final revisions' least arrivals, by up to 29.6 ps, which the
   top's repair covers through the slice model's hold arcs.
@@ -206,22 +244,24 @@ Open:
   the block stays in the replay state after its first abort (integration
   notes, Firmware after an abort).
 
-## Release 2.1
+## Release 2.2
 
 `make signoff` builds the slice and both revisions from synthesis to GDS
 at 1.111 ns, runs the whole sign-off of each at both grades with the release
 bars (the two slice runs side by side, then the four top runs two at a
-time) and every own check. Only SIGNOFF PASS passes there. `make handoff`
-then writes the views, and `make check-layout-sums` compares the layouts
-with release 2.0's sums.
+time) and every own check, and writes the power breakdown and the idle
+power of the layouts it built. Only SIGNOFF PASS passes there. `make handoff`
+then writes the views, and `make check-layout-sums
+LAYOUT_SUMS=runs/release-2.2.sha256` compares the layouts with the release's
+sums.
 
 Hand-off: build/handoff/ holds one folder a level (GDS, abstract LEF,
 Liberty at SS, TT and FF written from the 900 MHz constraints, netlist,
 SPEF, the top's SDC for `func` at 800 and 900 MHz and for `shift`, the pin
 order, the spares, and a list of the files with their checksums and the
-commit). The views are release 2.0's, since the layouts are. Each
-revision's pin order equals release 1.4's but for the lines that name the
-DEFs. The integration notes give the state of each view at each grade.
+commit). The views are release 2.2's. Each revision's pin order equals
+release 1.4's but for the lines that name the DEFs. The integration notes
+give the state of each view at each grade.
 
 ## Building and testing
 
