@@ -12,12 +12,12 @@ at the ports is given in the interface specification (Boxer-PLP interface).
 Speed grades
 ------------
 
-Release 2.0 is a 900 MHz speed grade of release 1.4 (commit ``d41641a``). The
-slice and revisions A and B are laid out again from one RTL, unchanged from
-release 1.4's, with the flow aimed at a core clock of 1.111 ns. Release 2.1
-(commit ``0651ef8``) signs off the same layouts at both grades: only the
-testbench changed, so that it runs at 1.111 ns, and the views are release
-2.0's. The same
+Release 2.0 is a 900 MHz speed grade of release 1.4 (commit ``d41641a``), and
+release 2.1 (commit ``0651ef8``) signs off its layouts at both grades. Release
+2.2 (commit ``18d9395``) lays out the slice and both revisions again for
+power: the slice's FIFOs, egress register and lane CRC register stay still
+between beats, and flops and channel repeaters with setup to spare are RVT.
+Its function, ports, pin positions and outline are release 2.1's. The same
 layouts are signed off at 800 MHz (1.25 ns) and at 900 MHz (Boxer-PLP plan,
 The 900 MHz grade), so the hand-off holds one set of views for both grades. Only
 the constraints of the functional mode come as one file per grade.
@@ -29,8 +29,8 @@ DEFs, as ``scripts/pins_def.py`` cut them into ``base/release-1.4``. The
 ports behave as in release 1.4 cycle by cycle, because the interface states
 its timing in cycles (Cycle counts, below).
 
-The release run of commit ``0651ef8`` gave the figures below (Release 2.1,
-runs). Setup is the worst at SS and hold the worst at FF. Power is
+The release run of commit ``d31c68c``, whose layouts release 2.2 holds, gave
+the figures below (Release 2.2, runs). Setup is the worst at SS and hold the worst at FF. Power is
 taken on the testbench's workload, and the top's figure is the whole block
 with its four slices.
 
@@ -48,49 +48,47 @@ with its four slices.
      - ``plp_slice``
      - 800 MHz
      - SIGNOFF PASS
-     - +168.7
-     - +1.1
-     - 42.21
+     - +154.9
+     - +1.3
+     - 41.37
    * - slice
      - ``plp_slice_900``
      - 900 MHz
      - SIGNOFF PASS
-     - +29.7
-     - +1.1
-     - 47.35
+     - +15.9
+     - +1.3
+     - 46.39
    * - revision A
      - ``plp_top``
      - 800 MHz
      - SIGNOFF PASS
-     - +161.7
-     - +3.1
-     - 185.13
+     - +154.2
+     - +0.2
+     - 181.55
    * - revision A
      - ``plp_top_900``
      - 900 MHz
      - SIGNOFF PASS
-     - +22.7
-     - +3.1
-     - 207.66
+     - +15.2
+     - +0.2
+     - 203.54
    * - revision B
      - ``plp_top_b``
      - 800 MHz
      - SIGNOFF PASS
-     - +158.9
-     - +3.3
-     - 185.13
+     - +152.2
+     - +0.5
+     - 181.55
    * - revision B
      - ``plp_top_b_900``
      - 900 MHz
      - SIGNOFF PASS
-     - +19.9
-     - +3.3
-     - 207.66
+     - +13.2
+     - +0.5
+     - 203.54
 
-Every verdict is with the release bars, which allow no open row, and
-``signoff/pending`` is empty. The 900 MHz power is 0.04 to 0.05% above
-release 2.0's figure, because release 2.0's testbench ran its clock at
-1.112 ns.
+Every verdict is with the release bars. ``signoff/pending`` holds only the
+top's power target, a row of the project's own that sign-off does not judge.
 
 Hand-off views
 --------------
@@ -164,7 +162,7 @@ revisions, and ``LEVEL`` below stands for the folder's name.
 The states mean the following:
 
 - Signed off: the view comes from a layout that gave SIGNOFF PASS at
-  800 MHz and at 900 MHz in the release run of commit ``0651ef8``.
+  800 MHz and at 900 MHz in the release run of commit ``d31c68c``.
 - Checked: written by the own spare check of the routed layout
   (``scripts/check_spares.py``, as ``make check-spares`` runs it), which
   passed.
@@ -174,7 +172,7 @@ The states mean the following:
   covers the top's inner paths, those of the manifest SRAMs among them, whose
   Liberty is typical only and is derated by 10% either way.
 
-Releases 2.0 and 2.1 carry no metal-only fix, so the views hold no ECO file or
+Releases 2.0 to 2.2 carry no metal-only fix, so the views hold no ECO file or
 change report.
 
 Every timing model is written in a tool session of its own with one corner
@@ -411,7 +409,7 @@ while the core leaves reset with hold-up high now sees ``rp_tready`` low
 until the hold-up falls. Release 1.3 took up to two such beats and dropped
 them with the abort (Hold-up across the core reset).
 
-Releases 2.0 and 2.1 change nothing for firmware either, since their RTL is release
+Releases 2.0 to 2.2 change nothing for firmware either, since their ports behave as in release
 1.4's. A ring round trip takes about the same time at both grades, because
 the ring clock keeps its period, and more core cycles at 900 MHz (Cycle
 counts).
@@ -424,7 +422,7 @@ Spare cells), so that a logic fix found after the base masks are released can
 be made in metal alone. Such a fix is an ECO on the released routed database
 of the level.
 
-Releases 2.0 and 2.1 carry no such fix. Their layouts are new and come from the
+Releases 2.0 to 2.2 carry no such fix. Their layouts are new and come from the
 current RTL, so none of their spares is in use. The slice holds 432 spares in
 27 banks and each revision 496 in 31 banks, and revision B holds every spare
 of revision A in place. Release 1.3's and 1.4's fixes belong to the layouts
