@@ -1548,6 +1548,18 @@ each level that it judged.
      - 2,888.9 / 3,137.0
      - SIGNOFF PASS (--release) at all six; 16 of 16 own checks; layouts equal release 2.0's sums; 4,624 s and 31 s
      - runs/release-2.1.rst
+   * - release run, make signoff from a clean clone, then make handoff and the layout checks on 18d9395
+     - all six
+     - d31c68c
+     - sign-off
+     - +154.9 / +154.2 / +152.2 at 800 MHz; +15.9 / +15.2 / +13.2 at 900 MHz
+     - 0
+     - +1.3 / +0.2 / +0.5
+     - not recorded
+     - pass
+     - 2,880.9 / 3,085.4
+     - SIGNOFF PASS (--release) at all six; 22 of 25 own steps (layout checks failed on the check's own fault and passed on 18d9395, correlation failed); layouts equal runs/release-2.2.sha256; 67 min and 28 s
+     - runs/release-2.2.rst
 
 Reading the table:
 
