@@ -171,3 +171,24 @@ Not measured
   final (``7_clock``, ``8_groute``). The target takes them
   (``POWER_LEVEL=plp_top``, ``POWER_STAGE=8_groute``), but they were not
   run.
+
+Release 2.2 figures
+-------------------
+
+The same measurement on release 2.2's layouts, as ``make signoff`` ran it in
+the release run of commit ``d31c68c`` (``idle-power`` step). Non-macro power
+in mW, release 2.1 first.
+
+=========  ======  ===========  ===========
+level      grade   release 2.1  release 2.2
+=========  ======  ===========  ===========
+plp_slice  800     1.690        1.428
+plp_slice  900     1.892        1.600
+plp_top    800     3.782        3.652
+plp_top    900     4.245        4.100
+plp_top_b  800     3.784        3.650
+plp_top_b  900     4.248        4.098
+=========  ======  ===========  ===========
+
+The slice's idle power falls 15%, mostly in its flops' clock pins, since
+its flops are RVT. The tops fall 3.4%, from their RVT flops alone.
