@@ -190,5 +190,5 @@ plp_top_b  800     3.784        3.650
 plp_top_b  900     4.248        4.098
 =========  ======  ===========  ===========
 
-The slice's idle power falls 15%, mostly in its flops' clock pins, since
-its flops are RVT. The tops fall 3.4%, from their RVT flops alone.
+The slice's idle power falls 15% and each top's 3.4%. The split by group is
+in the release build's tables, which were not copied here.
