@@ -114,7 +114,8 @@ $(call layout_step,$1,7_clock,flow/$1/clock.tcl,$(BUILD_DIR)/$1/6_placed.odb,$(B
 $(call layout_step,$1,8_groute,flow/$1/route.tcl,$(BUILD_DIR)/$1/7_clock.odb,$(BUILD_DIR)/$1/8_groute.odb)
 $(call layout_step,$1,9_route,flow/$1/route.tcl,$(BUILD_DIR)/$1/8_groute.odb,$(BUILD_DIR)/$1/9_route.odb)
 $(call layout_step,$1,10_eco,flow/$1/eco.tcl,$(BUILD_DIR)/$1/9_route.odb $(BUILD_DIR)/$1/9_route.spef,$(BUILD_DIR)/$1/10_eco.odb)
-$(call layout_step,$1,final,flow/$1/route.tcl,$(BUILD_DIR)/$1/10_eco.odb,$(BUILD_DIR)/$1/final.odb)
+$(call layout_step,$1,11_recheck,flow/$1/recheck.tcl,$(BUILD_DIR)/$1/10_eco.odb $(BUILD_DIR)/$1/10_eco.spef,$(BUILD_DIR)/$1/11_recheck.odb)
+$(call layout_step,$1,final,flow/$1/route.tcl,$(BUILD_DIR)/$1/11_recheck.odb,$(BUILD_DIR)/$1/final.odb,ROUTED_STAGE=11_recheck)
 endef
 
 $(eval $(call layout_stages,plp_slice))
@@ -126,7 +127,7 @@ $(eval $(call layout_stages,plp_top))
 %.def: %.odb ;
 $(SLICE)/4_stitch.v $(SLICE)/6_placed.v: $(SLICE)/%.v: $(SLICE)/%.odb ;
 %/final.v: %/final.odb ;
-$(SLICE)/reports/eco_endpoints.tsv $(TOP)/reports/eco_endpoints.tsv: %/reports/eco_endpoints.tsv: %/10_eco.odb ;
+$(SLICE)/reports/eco_endpoints.tsv $(TOP)/reports/eco_endpoints.tsv: %/reports/eco_endpoints.tsv: %/11_recheck.odb ;
 $(SLICE)/views/plp_slice_%.insertion: $(SLICE)/views/plp_slice_%.lib ;
 
 # PARASITICS
@@ -151,7 +152,7 @@ $(BUILD_DIR)/$1/$2.spef: $(BUILD_DIR)/$1/stamps/extract_$2.sum
 	sed -i '1,5s/^\*DATE ".*"$$$$/*DATE ""/' $$@.new
 	mv $$@.new $$@
 endef
-$(foreach block,plp_slice plp_top,$(foreach db,9_route final,$(eval $(call extraction,$(block),$(db)))))
+$(foreach block,plp_slice plp_top,$(foreach db,9_route 10_eco final,$(eval $(call extraction,$(block),$(db)))))
 $(eval $(call extraction,plp_top_b,final))
 
 # SLICE VIEWS FOR THE TOP
@@ -369,7 +370,7 @@ plp_top_b_ENV    = $(plp_top_ENV) START_DB=$(TOP)/final.odb
 plp_top_b_INPUTS = $(plp_top_INPUTS)
 
 $(eval $(call layout_step,plp_top_b,10_eco,flow/plp_top_b/narrow.tcl,$(TOP)/final.odb,$(TOP_B)/10_eco.odb))
-$(eval $(call layout_step,plp_top_b,final,flow/plp_top/route.tcl,$(TOP_B)/10_eco.odb,$(TOP_B)/final.odb))
+$(eval $(call layout_step,plp_top_b,final,flow/plp_top/route.tcl,$(TOP_B)/10_eco.odb,$(TOP_B)/final.odb,ROUTED_STAGE=10_eco))
 
 # As the gds macro does for the top, except that the GDS's top cell keeps
 # the module's name, which the DEF carries.

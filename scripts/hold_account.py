@@ -20,7 +20,7 @@ import re
 import sys
 from collections import defaultdict
 
-STAGES = ["7_clock", "8_groute", "10_eco"]
+STAGES = ["7_clock", "8_groute", "10_eco", "11_recheck"]
 
 # Interfaces of each level's input ports, by name prefix; the first match wins
 INTERFACES = {

@@ -170,36 +170,52 @@ proc chain_end {inst} {
 # An RVT cell draws about an eighth less internal power than its LVT twin,
 # on the same footprint and pins, but it is slower. A cell goes to RVT where
 # every pin keeps the setup margin at SS and its inputs keep the hold margin
-# at FF. Spares stay as placed.
+# at FF, judged after the swap, since an RVT flop's own setup and
+# clock-to-output cost up to 26 ps. The cells that miss go back to LVT. The
+# twins differ only in their implant layers, so routed wires stay as they
+# are. Spares stay as placed.
+proc rvt_fits {inst setup_margin hold_margin} {
+  set name [$inst getName]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND CLOCK}
+        || [[$iterm getMTerm] getName] eq "CLK"} {
+      continue
+    }
+    set pin [get_pins $name/[[$iterm getMTerm] getName]]
+    if {[get_property $pin slack_max] < $setup_margin
+        || ([$iterm isInputSignal] && [get_property $pin slack_min] < $hold_margin)} {
+      return 0
+    }
+  }
+  return 1
+}
+
 proc swap_to_rvt {insts setup_margin hold_margin} {
-  set swapped 0
+  set tried {}
   set kept 0
   foreach inst $insts {
     if {![regexp {^(.+)_ASAP7_75t_L$} [[$inst getMaster] getName] -> cell]} {
       continue
     }
-    set name [$inst getName]
-    set fits 1
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND CLOCK}
-          || [[$iterm getMTerm] getName] eq "CLK"} {
-        continue
-      }
-      set pin [get_pins $name/[[$iterm getMTerm] getName]]
-      if {[get_property $pin slack_max] < $setup_margin
-          || ([$iterm isInputSignal] && [get_property $pin slack_min] < $hold_margin)} {
-        set fits 0
-        break
-      }
-    }
-    if {!$fits} {
+    if {![rvt_fits $inst $setup_margin $hold_margin]} {
       incr kept
       continue
     }
     $inst swapMaster [[ord::get_db] findMaster ${cell}_ASAP7_75t_R]
-    incr swapped
+    lappend tried $inst $cell
   }
-  return [list $swapped $kept]
+
+  set swapped 0
+  set returned 0
+  foreach {inst cell} $tried {
+    if {[rvt_fits $inst $setup_margin $hold_margin]} {
+      incr swapped
+    } else {
+      $inst swapMaster [[ord::get_db] findMaster ${cell}_ASAP7_75t_L]
+      incr returned
+    }
+  }
+  return [list $swapped [expr {$kept + $returned}] $returned]
 }
 
 # The scan flops, without the spares
@@ -214,6 +230,6 @@ proc lvt_flops {} {
 }
 
 proc swap_flops_to_rvt {setup_margin hold_margin} {
-  lassign [swap_to_rvt [lvt_flops] $setup_margin $hold_margin] swapped kept
-  puts "flops: $swapped swapped to RVT, $kept kept for their slack"
+  lassign [swap_to_rvt [lvt_flops] $setup_margin $hold_margin] swapped kept returned
+  puts "flops: $swapped swapped to RVT, $kept kept for their slack ($returned of them back after the swap)"
 }

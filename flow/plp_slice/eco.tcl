@@ -15,6 +15,11 @@ foreach corner $corners {
 constraints_on_wires
 report_timing_summary eco_before_repair
 
+# RVT swap on the routed wires, ahead of the incremental route, which would
+# otherwise route every swapped flop's nets again and leave the repair's
+# timing behind the final wires
+swap_flops_to_rvt $flop_swap_margin 0.0
+
 remove_fillers
 set standing {}
 foreach inst [[block] getInsts] {
@@ -25,10 +30,7 @@ foreach inst [[block] getInsts] {
 global_route -start_incremental
 repair_design
 repair_timing -setup
-swap_flops_to_rvt $flop_swap_margin 0.0
-repair_timing -setup
 repair_hold $hold_margin_eco $hold_buffer_percent
-write_endpoint_slacks eco_endpoints.tsv
 foreach inst $standing {
   $inst setPlacementStatus LOCKED
 }

@@ -55,7 +55,7 @@ switch $::env(STAGE) {
   final {
     # The parasitics are extracted from the DEF afterwards
     # (scripts/extract.tcl), and the final timing is read by make correlate.
-    open_stage 10_eco
+    open_stage $::env(ROUTED_STAGE)
     set_propagated_clock [all_clocks]
     save_stage final
     write_verilog -remove_cells $physical_cells $::env(RESULTS_DIR)/final.v

@@ -8,7 +8,7 @@ set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "ss"}]
 # From the clock tree on, setup and hold are repaired and reported at SS and
 # FF together, since a repair at one corner can break hold at the other.
 set corners [list $corner]
-if {$::env(STAGE) in {7_clock 8_groute 9_route 10_eco final}} {
+if {$::env(STAGE) in {7_clock 8_groute 9_route 10_eco 11_recheck final}} {
   set corners {ss ff}
 }
 set sram_master fakeram_256x128

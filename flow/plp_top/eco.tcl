@@ -105,7 +105,7 @@ foreach name {column west} {
 # limit grows in its place instead, and is legalized with the new cells.
 set large_repeater_cell BUFx12f_ASAP7_75t_L
 set slew_limit 320.0                  ;# ps, the library's limit at SS
-set grown 0
+set grown {}
 foreach repeater [[block] getInsts] {
   if {![string match channel_repeater* [$repeater getName]]} {
     continue
@@ -124,10 +124,10 @@ foreach repeater [[block] getInsts] {
     $repeater swapMaster [[ord::get_db] findMaster $large_repeater_cell]
     $repeater setDoNotTouch 1
     $repeater setPlacementStatus PLACED
-    incr grown
+    lappend grown $repeater
   }
 }
-puts "eco: $grown channel repeaters grown to $large_repeater_cell"
+puts "eco: [llength $grown] channel repeaters grown to $large_repeater_cell"
 
 # A register or slice pin that drives the wire to the first channel gets a
 # large buffer beside it where that wire is too slow.
@@ -180,26 +180,31 @@ foreach slice $slices {
 }
 puts "eco: $landed slice pins at the end of slow wires buffered"
 
-global_route -start_incremental
-repair_timing -setup
+# RVT SWAP
+# On the routed wires, ahead of the incremental route, which would otherwise
+# route every swapped cell's nets again and leave the repair's timing behind
+# the final wires.
 swap_flops_to_rvt $flop_swap_margin 0.0
 
 # The repeaters are held against repair, which would rebuffer the channels,
-# so the hold is lifted for their swap alone.
+# so the hold is lifted for their swap alone. Grown repeaters stay LVT,
+# since they were grown for slew, which the swap does not judge.
 set repeaters {}
 set held {}
 foreach inst [[block] getInsts] {
-  if {[string match channel_repeater* [$inst getName]]} {
+  if {[string match channel_repeater* [$inst getName]] && $inst ni $grown} {
     lappend repeaters $inst
     lappend held [$inst isDoNotTouch]
     $inst setDoNotTouch 0
   }
 }
-lassign [swap_to_rvt $repeaters $repeater_swap_margin 0.0] swapped kept
+lassign [swap_to_rvt $repeaters $repeater_swap_margin 0.0] swapped kept returned
 foreach inst $repeaters hold $held {
   $inst setDoNotTouch $hold
 }
-puts "repeaters: $swapped swapped to RVT, $kept kept for their slack"
+puts "repeaters: $swapped swapped to RVT, $kept kept for their slack ($returned of them back after the swap)"
+
+global_route -start_incremental
 repair_timing -setup
 
 # OUTPUT HOLD
@@ -211,41 +216,11 @@ repair_timing -setup
 # worse than the top alone (-2.4 against +44.0 ps at FF). The repair aims
 # those outputs that much further, and the constraints are read again for
 # the stage's report.
-set output_hold_guard 45.0
-set column_outputs [get_ports {hw_tready rp_tready pg_tdest* pg_tuser* pg_tvalid pg_tlast pm_flushing pm_done pm_short pm_remaining*}]
-set_output_delay {*}$::core -min [expr {-$output_hold_guard}] $column_outputs
+guard_column_output_hold
 repair_hold $hold_margin_eco $hold_buffer_percent
 constraints_on_wires
 
-# HOLD CELLS ON LONG WIRES
-# Hold repair puts its delay cells where there is room. On the lane wires
-# into the column channel that is the north strip, about 50 um from the
-# repeater or hold cell that the weak cell then drives (0.38 ns of slew at
-# sign-off), so such a cell gets a buffer beside it.
-set hold_reach 20.0                   ;# um from a hold cell to its farthest load
-set hold_driven 0
-foreach inst [[block] getInsts] {
-  if {![string match HB*xp67_ASAP7* [[$inst getMaster] getName]] || [$inst getPlacementStatus] eq "FIRM"} {
-    continue
-  }
-  set output [$inst findITerm Y]
-  set net [$output getNet]
-  lassign [$output getAvgXY] found x y
-  set reach 0.0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lassign [$iterm getAvgXY] found load_x load_y
-      set reach [expr {max($reach, [microns [expr {abs($load_x - $x) + abs($load_y - $y)}]])}]
-    }
-  }
-  if {$reach > $hold_reach} {
-    insert_buffer -buffer_cell $repeater_cell -net [$net getName] -location [list [microns $x] [microns $y]] \
-      -buffer_name hold_driver -net_name hold_driver_net
-    incr hold_driven
-  }
-}
-puts "eco: $hold_driven hold cells on wires over $hold_reach um buffered"
-write_endpoint_slacks eco_endpoints.tsv
+buffer_far_hold_cells
 
 foreach inst $standing {
   $inst setPlacementStatus LOCKED

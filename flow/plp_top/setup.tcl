@@ -8,7 +8,7 @@ set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "ss"}]
 # From the clock tree on, setup and hold are repaired and reported at SS and
 # FF together, each with the slice's timing model of its own corner.
 set corners [list $corner]
-if {$::env(STAGE) in {7_clock 8_groute 9_route 10_eco final}} {
+if {$::env(STAGE) in {7_clock 8_groute 9_route 10_eco 11_recheck final}} {
   set corners {ss ff}
 }
 set slice_master plp_slice
@@ -83,8 +83,12 @@ set hold_margin_clock 0.0
 set hold_margin_groute 0.0
 set hold_margin_eco 5.0
 set hold_buffer_percent 40
-set flop_swap_margin 60.0             ;# ps of setup at SS that a flop keeps to go to RVT: revision B's strip costs some paths up to 54 ps
-set repeater_swap_margin 35.0         ;# the same for a channel repeater, whose paths the strip leaves alone
+# A flop goes to RVT where it keeps 60 ps of setup at SS once swapped, a
+# channel repeater 35 ps. Revision B's strip, which no repair follows, cost
+# ends with under 150 ps of slack in revision A up to 34 ps. The strip
+# leaves the repeaters' paths alone.
+set flop_swap_margin 60.0
+set repeater_swap_margin 35.0
 
 # Hold repair keeps 20 ps of setup on the paths that it lengthens. Allowed
 # to spend it all, the ECO put a delay cell on the hw_tvalid stem, which the
@@ -128,4 +132,42 @@ proc revision_b_strip {} {
   set height [microns [$die yMax]]
   set strip [expr {$::revision_b_share * ($column_width * $height - $sram_area) / $height}]
   return [expr {int(ceil($strip / $site_width - 1e-6)) * $site_width}]
+}
+
+# Hold repair aims the outputs that the east column drives 45 ps further
+# (the ECO's OUTPUT HOLD)
+proc guard_column_output_hold {} {
+  set guard 45.0
+  set column_outputs [get_ports {hw_tready rp_tready pg_tdest* pg_tuser* pg_tvalid pg_tlast pm_flushing pm_done pm_short pm_remaining*}]
+  set_output_delay {*}$::core -min [expr {-$guard}] $column_outputs
+}
+
+# Hold repair puts its delay cells where there is room. On the lane wires
+# into the column channel that is the north strip, about 50 um from the
+# repeater or hold cell that the weak cell then drives (0.38 ns of slew at
+# sign-off), so such a cell gets a buffer beside it.
+proc buffer_far_hold_cells {} {
+  set hold_reach 20.0                 ;# um from a hold cell to its farthest load
+  set hold_driven 0
+  foreach inst [[block] getInsts] {
+    if {![string match HB*xp67_ASAP7* [[$inst getMaster] getName]] || [$inst getPlacementStatus] eq "FIRM"} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    set net [$output getNet]
+    lassign [$output getAvgXY] found x y
+    set reach 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found load_x load_y
+        set reach [expr {max($reach, [microns [expr {abs($load_x - $x) + abs($load_y - $y)}]])}]
+      }
+    }
+    if {$reach > $hold_reach} {
+      insert_buffer -buffer_cell $::repeater_cell -net [$net getName] -location [list [microns $x] [microns $y]] \
+        -buffer_name hold_driver -net_name hold_driver_net
+      incr hold_driven
+    }
+  }
+  puts "$::env(STAGE): $hold_driven hold cells on wires over $hold_reach um buffered"
 }
