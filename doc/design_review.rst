@@ -19,7 +19,10 @@ section on the 900 MHz grade, read against the specification and the
 interface. The grade changes no RTL. Row 50 was found by the testbench at
 1.111 ns in release 2.1, once row 43's faults were fixed. Rows 51 to 58 come
 from one review of the plan's section on power recovery for release 2.2,
-read with the first drafts of its changes and their first layouts.
+read with the first drafts of its changes and their first layouts. Rows 59
+to 65 come from a second review, of the changes made after it (the slice's
+egress and lane CRC gates, the RVT swaps and the slice's fixed outline), read
+with their commits and the first release run's record of release 2.2.
 
 .. list-table::
    :header-rows: 1
@@ -563,6 +566,76 @@ read with the first drafts of its changes and their first layouts.
      - Moot with row 51's fix, whose two isolation terms each feed one
        FIFO.
      - sign-off's mutants check
+   * - 59
+     - The ECO stage read setup at the gated lane CRC register
+       (``u_crc.crc_lane[31]``) 23 ps better than sign-off, so the
+       correlation check failed at 10 slice ends and 17 top ends. The stage
+       swapped 4,732 flops to RVT inside its incremental route, which then
+       routed 2,773 nets again. One net on the path kept its 126 um of
+       wire, but its neighbours moved and its capacitance rose from 24.1
+       to 30.6 fF, all of it coupling, after the stage had timed it.
+     - serious
+     - The swap runs on the routed wires ahead of the incremental route,
+       because the RVT and LVT twins differ only in their implant layers. A
+       last repair round then runs on the ECO's own extracted wires and
+       writes the end slacks.
+     - ``make correlate`` at 1.111 ns; sign-off setup of the slice and both
+       revisions
+   * - 60
+     - The RVT swap judged a cell's margin before the swap, and an RVT
+       flop's own setup and clock-to-output cost up to 26 ps at SS. A top
+       flop swapped at 60 ps could keep about 35 ps, and no run showed
+       what revision B's strip, which no repair follows, costs a path.
+     - serious
+     - The margin is judged again after the swap, and every cell that
+       misses it goes back to LVT (41 slice flops, 13 top flops and 2
+       repeaters in the working build). Measured on those layouts, the
+       strip costs ends with under 150 ps of setup in revision A up to
+       34 ps at SS.
+     - revision B's sign-off setup at both grades; ``make check-flat
+       TOP_LEVEL=plp_top_b``
+   * - 61
+     - The egress gate's enable ORs all 128 ``xe_lane`` bits, which loads
+       every egress port net. In synthesis's estimate the worst ``xe_lane``
+       output went from -6.3 to -16.3 ps.
+     - minor
+     - None needed. Routed, the worst ``xe_lane`` output keeps 62.7 ps at
+       SS and 1.111 ns, and the slice's worst path is ``xe_col`` into
+       ``u_column.pg_word`` at 45.0 ps.
+     - slice sign-off setup at 1.111 ns
+   * - 62
+     - The top balances its clock branches before the flop swap, and RVT
+       flops have a smaller clock pin and a later launch, so the balance
+       aims at arrivals that then shift. Flat port skew at SS rose from
+       18.7 to 20.6 ps.
+     - minor
+     - None. The skew stays within the 25 ps limit, and moving the swap
+       ahead of the balance would change which flops the margin admits.
+     - port skew in ``make check-flat`` for both revisions at SS and FF
+   * - 63
+     - The repeater swap judged setup and hold alone, so it could slow a
+       repeater that the ECO had just grown for slew.
+     - minor
+     - Grown repeaters stay LVT.
+     - sign-off slew of both revisions
+   * - 64
+     - The record of the fixed outline said that the new cells would have
+       widened the slice by 1.7 um. That is revision A's die across four
+       slices. The slice alone would have grown by one 0.432 um step, and
+       at the fixed outline it holds 53.2% of its synthesized area, against
+       53.1% in release 2.1.
+     - minor
+     - Release 2.2's record gives the slice's step and its utilization.
+     - the floorplan check (53% within 1%)
+   * - 65
+     - With ``scan_en`` high, the RTL's FIFO entries load the ANDed lane
+       word (zero between pushes) where release 2.1's loaded the lane word.
+       In silicon the scan flops take their scan input then, so no port
+       changes.
+     - none at the ports
+     - The plan states P1's equality for function mode, in which the
+       equivalence run holds ``scan_en`` low.
+     - ``make equiv-release``
 
 Section names in the fix column are those of the interface specification.
 

@@ -1397,7 +1397,8 @@ Changes
      - An entry loads only behind its gate, whose enable holds ``push_host``
        or the replay write, itself under ``push_replay``. There the AND
        passes the lane word unchanged, so every register keeps its value
-       in every cycle.
+       in every cycle of function mode. In shift the entries take their
+       scan inputs instead (review row 65).
      - FIFO entry data pins and the lane word's buffer trees
    * - P2
      - Tried, not used: synthesis gates every set of 16 or more top flops
@@ -1422,9 +1423,15 @@ Changes
    * - P4
      - After routing, each level's ECO stage swaps scan flops to their RVT
        twins where every pin keeps 30 ps (slice) or 60 ps (top) of setup at
-       SS, and at the top every channel repeater with 35 ps. Repair then
-       runs again for setup and hold. The top's flops keep more, because
-       revision B's strip costs some paths up to 54 ps.
+       SS after the swap, and at the top every channel repeater but those
+       grown for slew with 35 ps. A cell that misses its margin once
+       swapped goes back to LVT. The swap leaves the routed wires as they
+       are, since the twins differ only in their implant layers, and it
+       comes ahead of the ECO's incremental route (review rows 59 and 60).
+       Repair then runs for setup and hold, and once more on the ECO's own
+       extracted wires. The top's flops keep more, because revision B's
+       strip, which no repair follows, costs ends with under 150 ps of
+       slack up to 34 ps.
      - Timing alone changes, and sign-off judges it.
      - slice and top flops, top repeaters
    * - P5
