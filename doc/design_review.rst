@@ -609,8 +609,9 @@ with their commits and the first release run's record of release 2.2.
        aims at arrivals that then shift. Flat port skew at SS rose from
        18.7 to 20.6 ps.
      - minor
-     - None. The skew stays within the 25 ps limit, and moving the swap
-       ahead of the balance would change which flops the margin admits.
+     - None. The skew stays within the 25 ps limit (16.2 ps at SS once
+       rows 59 and 60 were fixed), and moving the swap ahead of the
+       balance would change which flops the margin admits.
      - port skew in ``make check-flat`` for both revisions at SS and FF
    * - 63
      - The repeater swap judged setup and hold alone, so it could slow a

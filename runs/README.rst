@@ -1558,8 +1558,20 @@ each level that it judged.
      - not recorded
      - pass
      - 2,880.9 / 3,085.4
-     - SIGNOFF PASS (--release) at all six; 22 of 25 own steps (layout checks failed on the check's own fault and passed on 18d9395, correlation failed); layouts equal runs/release-2.2.sha256; 67 min and 28 s
+     - SIGNOFF PASS (--release) at all six; 22 of 25 own steps (layout checks failed on the check's own fault and passed on 18d9395, correlation failed); layouts equal 18d9395's runs/release-2.2.sha256; 67 min and 28 s
      - runs/release-2.2.rst
+   * - ECO swap ahead of the incremental route and a last repair round on the ECO's own wires; sign-off slack and power, make correlate, make check-flat
+     - all six
+     - 1d69b21
+     - sign-off
+     - +45.0 / +16.7 / +14.8 at 900 MHz; flat +9.9 / +8.0
+     - 0
+     - +2.8 / +5.0 / +5.0; flat +3.4
+     - not recorded
+     - router 0 / not run
+     - 2,880.9 / not recorded
+     - correlation passes at both levels (was 10 slice and 17 top ends over 3 ps); non-macro power 4.053 / 7.270 / 7.270 mW at 900 MHz
+     - runs/eco-correlation.rst
 
 Reading the table:
 
