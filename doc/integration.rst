@@ -14,7 +14,7 @@ Speed grades
 
 Release 2.0 is a 900 MHz speed grade of release 1.4 (commit ``d41641a``), and
 release 2.1 (commit ``0651ef8``) signs off its layouts at both grades. Release
-2.2 (commit ``18d9395``) lays out the slice and both revisions again for
+2.2 (commit ``119a6c2``) lays out the slice and both revisions again for
 power: the slice's FIFOs, egress register and lane CRC register stay still
 between beats, and flops and channel repeaters with setup to spare are RVT.
 Its function, ports, pin positions and outline are release 2.1's. The same
@@ -29,7 +29,7 @@ DEFs, as ``scripts/pins_def.py`` cut them into ``base/release-1.4``. The
 ports behave as in release 1.4 cycle by cycle, because the interface states
 its timing in cycles (Cycle counts, below).
 
-The release run of commit ``d31c68c``, whose layouts release 2.2 holds, gave
+The release run of commit ``119a6c2`` gave
 the figures below (Release 2.2, runs). Setup is the worst at SS and hold the worst at FF. Power is
 taken on the testbench's workload, and the top's figure is the whole block
 with its four slices.
@@ -48,44 +48,44 @@ with its four slices.
      - ``plp_slice``
      - 800 MHz
      - SIGNOFF PASS
-     - +154.9
-     - +1.3
+     - +184.0
+     - +2.8
      - 41.37
    * - slice
      - ``plp_slice_900``
      - 900 MHz
      - SIGNOFF PASS
-     - +15.9
-     - +1.3
+     - +45.0
+     - +2.8
      - 46.39
    * - revision A
      - ``plp_top``
      - 800 MHz
      - SIGNOFF PASS
-     - +154.2
-     - +0.2
+     - +155.7
+     - +5.0
      - 181.55
    * - revision A
      - ``plp_top_900``
      - 900 MHz
      - SIGNOFF PASS
-     - +15.2
-     - +0.2
-     - 203.54
+     - +16.7
+     - +5.0
+     - 203.55
    * - revision B
      - ``plp_top_b``
      - 800 MHz
      - SIGNOFF PASS
-     - +152.2
-     - +0.5
+     - +153.8
+     - +5.0
      - 181.55
    * - revision B
      - ``plp_top_b_900``
      - 900 MHz
      - SIGNOFF PASS
-     - +13.2
-     - +0.5
-     - 203.54
+     - +14.8
+     - +5.0
+     - 203.55
 
 Every verdict is with the release bars. ``signoff/pending`` holds only the
 top's power target, a row of the project's own that sign-off does not judge.
@@ -162,7 +162,7 @@ revisions, and ``LEVEL`` below stands for the folder's name.
 The states mean the following:
 
 - Signed off: the view comes from a layout that gave SIGNOFF PASS at
-  800 MHz and at 900 MHz in the release run of commit ``d31c68c``.
+  800 MHz and at 900 MHz in the release run of commit ``119a6c2``.
 - Checked: written by the own spare check of the routed layout
   (``scripts/check_spares.py``, as ``make check-spares`` runs it), which
   passed.

@@ -1572,6 +1572,18 @@ each level that it judged.
      - 2,880.9 / not recorded
      - correlation passes at both levels (was 10 slice and 17 top ends over 3 ps); non-macro power 4.053 / 7.270 / 7.270 mW at 900 MHz
      - runs/eco-correlation.rst
+   * - release run, make signoff from a clean clone, then make handoff, the layout sums and the CI rehearsal; release 2.1 rebuilt from 0651ef8 beside it for the comparison
+     - all six
+     - 119a6c2
+     - sign-off
+     - +184.0 / +155.7 / +153.8 at 800 MHz; +45.0 / +16.7 / +14.8 at 900 MHz
+     - 0
+     - +2.8 / +5.0 / +5.0
+     - not recorded
+     - pass
+     - 2,880.9 / 3,095.7
+     - SIGNOFF PASS (--release) at all six; 25 of 25 own steps; layouts equal runs/release-2.2.sha256; 7,765 s (machine shared), make handoff 50 s, CI rehearsal 9 passed in 785 s
+     - runs/release-2.2.rst
 
 Reading the table:
 

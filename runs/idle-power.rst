@@ -176,19 +176,23 @@ Release 2.2 figures
 -------------------
 
 The same measurement on release 2.2's layouts, as ``make signoff`` ran it in
-the release run of commit ``d31c68c`` (``idle-power`` step). Non-macro power
-in mW, release 2.1 first.
+the release run of commit ``119a6c2`` (``idle-power`` step). Non-macro power
+in mW, release 2.1 first. The first cut of release 2.2 (release run of
+``d31c68c``) read 1.428, 1.600, 3.652, 4.100, 3.650 and 4.098 mW in the same
+rows.
 
 =========  ======  ===========  ===========
 level      grade   release 2.1  release 2.2
 =========  ======  ===========  ===========
-plp_slice  800     1.690        1.428
-plp_slice  900     1.892        1.600
-plp_top    800     3.782        3.652
-plp_top    900     4.245        4.100
-plp_top_b  800     3.784        3.650
-plp_top_b  900     4.248        4.098
+plp_slice  800     1.690        1.430
+plp_slice  900     1.892        1.602
+plp_top    800     3.782        3.651
+plp_top    900     4.245        4.099
+plp_top_b  800     3.784        3.649
+plp_top_b  900     4.248        4.096
 =========  ======  ===========  ===========
 
-The slice's idle power falls 15% and each top's 3.4%. The split by group is
-in the release build's tables, which were not copied here.
+The slice's idle power falls 15% and each top's 3.4% to 3.6%. Clock power is
+most of it: 0.811 of the slice's 1.602 mW and 1.555 of revision A's 4.099 mW
+at 900 MHz, from the release build's summary (``build/power/idle/summary.tsv``),
+which was not copied here in full.

@@ -13,26 +13,27 @@ adds the scheduler, the budget, the CRC fold, the manifest with its two
 
 ![Revision A floorplan: four slices with the channels between them, the east column with the two manifest SRAMs, the strips, and the M6 and M7 supply grid](doc/plp_top_floorplan.png)
 
-**Status: release 2.2 (commit `18d9395`), signed off at 800 MHz and at
+**Status: release 2.2 (commit `119a6c2`), signed off at 800 MHz and at
 900 MHz, with its power target met in the slice and missed at the top.**
 Release 2.2 takes power out of release 2.1's block and keeps its function,
 ports, pin positions, outline, limits and both grades. The slice's
 non-macro power (sign-off's power less its macro part) on the testbench's
-workload falls from 5.013 to 4.050 mW at 900 MHz (19.2%) and from 4.491 to
-3.654 mW at 800 MHz. Each revision's own cells fall from 7.532 and 7.538 mW
-to 7.275 mW at 900 MHz (3.4% and 3.5%), short of the 15% asked, which
-stays open in signoff/pending: four layouts of clock gates inferred at the
-top, which reached up to 15.1%, and one of crossbar isolation broke the
-port-register skew limit or flat timing, so none is used (plan, Power recovery). The slice's
-RTL changes are proved equal to release 2.1's RTL (`make equiv-release`),
-and the held testbench passes unchanged. One `make signoff` from a clean
-clone of `d31c68c` gave SIGNOFF PASS with `--release` at all six
-configurations, but three of its 25 own steps failed: the two layout checks
-on a fault of the floorplan check itself, fixed in `18d9395` and then
-passed on the same build, and the correlation of the flow's timing with
-sign-off, which stays open. The layouts equal the working build's sums
-(runs/release-2.2.rst). The breakdown that chose the changes is in
-runs/power-2.1.rst, and idle power in runs/idle-power.rst.
+workload falls from 5.013 to 4.053 mW at 900 MHz (19.1%) and from 4.491 to
+3.657 mW at 800 MHz. Each revision's own cells fall from 7.532 and 7.538 mW
+to 7.271 and 7.270 mW at 900 MHz (3.5% and 3.6%), short of the 15% asked,
+which stays open in signoff/pending: four layouts of clock gates inferred at
+the top, which reached up to 15.1%, and one of crossbar isolation broke the
+port-register skew limit or flat timing, so none is used (plan, Power
+recovery). The slice's RTL changes are proved equal to release 2.1's RTL
+(`make equiv-release`), and the held testbench passes unchanged. One `make
+signoff` from a clean clone of `119a6c2` gave SIGNOFF PASS with `--release`
+at all six configurations and passed all 25 own steps, and its layouts
+equal the working build's sums (runs/release-2.2.rst). A first cut of the
+release (`18d9395`, with the layouts of the run on `d31c68c`) failed the
+correlation of the flow's timing with sign-off. The ECO stage now swaps
+cells to RVT ahead of its incremental route and times a last repair round
+on its own wires (runs/eco-correlation.rst). The breakdown that chose the
+changes is in runs/power-2.1.rst, and idle power in runs/idle-power.rst.
 
 Release 2.1 (commit `0651ef8`, runs/release-2.1.rst) signs off release
 2.0's layouts at both grades with a testbench that runs the core clock at
@@ -68,11 +69,11 @@ equal to release 2.1's RTL.
 
 ## Targets and results
 
-Figures come from the release run of commit `d31c68c` (runs/release-2.2.rst):
+Figures come from the release run of commit `119a6c2` (runs/release-2.2.rst):
 its six sign-off runs with the release bars and its own checks, on layouts
 equal by their sums to the working build's. runs/signoff.csv holds the
-records of the same slice and of the tops before their last 21 delay cells,
-which the release run's record check accepts. "Bench" is the self-checking
+records of the same layouts, which the release run's record check accepts.
+"Bench" is the self-checking
 testbench (twelve runs), "sign-off" the installed `signoff` command.
 
 | target | specification | measured | run |
@@ -84,26 +85,26 @@ testbench (twelve runs), "sign-off" the installed `signoff` command.
 | an END_REPLAY sent before an abort never ends the replay | interface, Abort acknowledge | at 1.25 ns 248 of 248 phases of the race and 970 of 970 of the grid, at 1.111 ns 279 of 279 and 1,002 of 1,002; release 1.2's RTL fails at 1.111 ns | sign-off bench, `test=replay_holdup`; `tests/race/probe.sh` |
 | throughput at FIFO depth 4 and 12 | unchanged | unchanged, 12 of 12 runs at each, at 1.25 and 1.111 ns | `scripts/check_depths.sh` |
 | coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 control | equal at both grades: slice 100% / 100%, 28 of 30, 20 of 20; top 99.3% / 98.7%, 30 of 30, 19 of 20 | sign-off coverage, mutants |
-| non-macro power at 900 MHz | 15% under release 2.1's at each level | slice −19.2% (5.013 to 4.050 mW); A and B −3.4% and −3.5% (7.532 and 7.538 to 7.275 mW), open | sign-off power |
-| non-macro power at 800 MHz | not above release 2.1's | slice 3.654 mW (4.491), A 6.496 (6.725), B 6.497 (6.730) | sign-off power |
-| idle power | recorded | slice 1.600 mW, A 4.100, B 4.098 at 900 MHz (1.892, 4.245, 4.248 in release 2.1) | `make idle-power` |
+| non-macro power at 900 MHz | 15% under release 2.1's at each level | slice −19.2% (5.013 to 4.053 mW); A and B −3.5% (7.532 and 7.538 to 7.271 and 7.270 mW), open | sign-off power |
+| non-macro power at 800 MHz | not above release 2.1's | slice 3.657 mW (4.491), A 6.493 (6.725), B 6.493 (6.730) | sign-off power |
+| idle power | recorded | slice 1.602 mW, A 4.099, B 4.096 at 900 MHz (1.892, 4.245, 4.248 in release 2.1) | `make idle-power` |
 | planned cells | at most 20,000 slice, 26,000 top | 10,112 and 13,015 at synthesis | sign-off size |
 | drop-in for release 1.4 | outline, pin shapes, layers and order of each revision | equal in A and B | sign-off frozen (`plp_top`, `plp_top_900`, `plp_top_b_900`) |
 | die area | at most 19,940, 97,576 (A) and 97,080 (B) um² | 19,939.7, 97,575.2 and 97,077.2 um² | sign-off goals |
 | channels | at most 12 um | 10.15 and 11.84 um | `make check-layout` |
-| SLVT share | at most 32% of cells | 12.9% slice, 7.8% top (A and B) | `make check-layout` |
-| slice setup at SS, hold at FF | ≥ 0 | +154.9 / +1.3 ps at 800 MHz, +15.9 / +1.3 ps at 900 MHz | sign-off slack |
-| top setup at SS, hold at FF (A, B) | ≥ 0 | +154.2 / +152.2 ps and +0.2 / +0.5 ps at 800 MHz; +15.2 / +13.2 ps and +0.2 / +0.5 ps at 900 MHz | sign-off slack |
-| flat setup at SS, hold at FF (A, B), both modes | ≥ 0 | +153.7 / +153.6 ps at 800 MHz, +14.7 / +14.6 ps at 900 MHz; hold +3.7 ps | `make check-flat` |
-| port registers about their mean | 25 ps at SS and FF | flat 20.6 / 14.2 ps (A), 20.2 / 14.2 ps (B) | `make check-flat` |
-| static drop | 0.8% slice, 1.2% top | 0.46% / 0.51% slice, 0.51% / 0.58% top (800 / 900 MHz) | sign-off ir |
+| SLVT share | at most 32% of cells | 12.9% slice, 9.4% top (A and B) | `make check-layout` |
+| slice setup at SS, hold at FF | ≥ 0 | +184.0 / +2.8 ps at 800 MHz, +45.0 / +2.8 ps at 900 MHz | sign-off slack |
+| top setup at SS, hold at FF (A, B) | ≥ 0 | +155.7 / +153.8 ps and +5.0 / +5.0 ps at 800 MHz; +16.7 / +14.8 ps and +5.0 / +5.0 ps at 900 MHz | sign-off slack |
+| flat setup at SS, hold at FF (A, B), both modes | ≥ 0 | +148.9 / +147.0 ps at 800 MHz, +9.9 / +8.0 ps at 900 MHz; hold +3.4 ps | `make check-flat` |
+| port registers about their mean | 25 ps at SS and FF | flat 16.2 / 13.9 ps (A), 16.1 / 13.9 ps (B) | `make check-flat` |
+| static drop | 0.8% slice, 1.2% top | 0.45% / 0.51% slice, 0.51% / 0.57% top (800 / 900 MHz) | sign-off ir |
 | DRC, LVS | clean | pass at all levels (the deck runs on a sample of windows) | sign-off drc, lvs |
 | revision B strip | a tenth of the column's free area | 3.726 um, die 730.080 to 726.354 um | sign-off frozen (`plp_top_b`), `make check-layout` |
 | scan | 16 chains a slice, 8 at the top, chain 71 ring-only | all 72 shift their patterns in both revisions | `make check-scan` |
 | no unknown control output after reset | none | none, at 1.25 and 1.111 ns | `make check-reset-x` |
-| spare cells | the plan's kinds, about 2% of the cell area, every register and control-unit cell within 40 um of every kind | 432 in the slice and 496 at the top, none in use; worst reach 31.64 and 32.53 um | `make check-spares` |
-| hold cells, whole design | (not a target) | 3,918 (4 × 724 slice + 1,022 top) | `make hold-account` |
-| the flow's timing against sign-off, worst 100 ends | 3 ps, or a named cause | hold within 0.5 ps (slice) and 2.7 ps (top); setup within 3 ps but the named causes (the slice's outputs; the top's host inputs, timed by the ECO before its own route) | `make correlate` |
+| spare cells | the plan's kinds, about 2% of the cell area, every register and control-unit cell within 40 um of every kind | 432 in the slice and 496 at the top, none in use; worst reach 33.21 and 30.89 um | `make check-spares` |
+| hold cells, whole design | (not a target) | 4,156 (4 × 724 slice + 1,260 top) | `make hold-account` |
+| the flow's timing against sign-off, worst 100 ends | 3 ps, or a named cause | hold within 0.2 ps at both levels; setup within 0.7 ps but the slice's outputs, under their named cause | `make correlate` |
 
 ## Releases 1.4 and 2.0 compared
 
@@ -155,14 +156,15 @@ Closed:
   `make signoff` and `make handoff`.
 - Sign-off: SIGNOFF PASS with `--release` for all six configurations,
   `plp_slice`, `plp_top`, `plp_top_b`, `plp_slice_900`, `plp_top_900` and
-  `plp_top_b_900`, in the release run of commit `d31c68c` (release 2.2 is `18d9395`, with the
-  same layouts); signoff/pending
+  `plp_top_b_900`, in the release run of commit `119a6c2`, which passed all
+  25 own steps; signoff/pending
   holds only the top's power target, a row of the project's own that
   sign-off does not judge.
 - Power recovery (plan, Power recovery): the breakdown of release 2.1
   (`make power-breakdown`, runs/power-2.1.rst), idle power from an own
   testbench on the final netlists (`make idle-power`, runs/idle-power.rst),
-  a review of the planned changes (design review rows 51 to 58), the slice's
+  a review of the planned changes (design review rows 51 to 58) and one of
+  the later changes (rows 59 to 65), the slice's
   changes proved equal to release 2.1's RTL (`make equiv-release`), and the
   slice's target met at both grades.
 - Hold repair timed as sign-off times it, with per-stage margins, no padding,
@@ -197,12 +199,9 @@ Open:
   ports cycle for cycle, and the top's held registers could not take clock
   gates within the port-register skew limit and revision B's flat setup
   (plan, Power recovery; signoff/pending).
-- The correlation own check (`make correlate`) fails in release 2.2: the
-  flow's last timing differs from sign-off's by more than 3 ps at 10 ends of
-  the slice (the lane CRC register, now behind a clock gate, up to 13.3 ps)
-  and 17 of the top (`u_regs.man_data`, 5.1 ps), with no named cause.
-- The RVT swaps, the egress and lane CRC gates and the fixed slice outline
-  came after the review of the planned changes and were not reviewed.
+- The top's clock balance runs before the flop swap, so the swapped port
+  registers' later launch is not balanced for (design review row 62); flat
+  port skew stays at 16.2 ps against 25 ps.
 - DRC runs on the sign-off command's sample of windows, about a fifth of
   each die.
 - The top's timing through the manifest SRAMs and the top's Liberty models
@@ -214,12 +213,13 @@ Open:
   (runs/slice-budgets.rst). It was seen to fail on other doctored inputs,
   and on release 2.0's first top layout (hold −2.4 ps at the column's
   outputs).
-- Hold is thin: +1.3 ps in the slice, +3.7 ps flat, +0.2 and +0.5 ps in the tops.
-- Setup at 900 MHz is thinner: +15.9 ps in the slice, +15.2 and +13.2 ps in
-  the tops, +14.7 and +14.6 ps flat. The top's host inputs and the slice's
-  crossbar inputs (`xe_col` into `u_column.pg_word`) limit it.
-- The whole design holds 3,918 delay cells, against 3,878 in release 1.4,
-  and the SLVT share is 12.9% in the slice and 7.8% at the top.
+- Hold is thin: +2.8 ps in the slice, +5.0 ps in the tops, +3.4 ps flat.
+- Setup at 900 MHz is thin in flat timing: +9.9 and +8.0 ps, on
+  `hw_tuser[4]` into `u_budget.uncommitted[22]`, which the top alone reads
+  at +16.7 ps; the gap between the two rose from 0.5 to 6.8 ps with the ECO
+  fix and was not traced (runs/eco-correlation.rst).
+- The whole design holds 4,156 delay cells, against 3,878 in release 1.4,
+  and the SLVT share is 12.9% in the slice and 9.4% at the top.
 - The slice's hold budgets move with each layout of the top: 57 of the 336
   lie above the final revisions' least arrivals, by up to 29.6 ps, which the
   top's repair covers through the slice model's hold arcs.
