@@ -1444,7 +1444,8 @@ Changes
      - slice egress and lane CRC registers
 
 P1 and P5 change the slice's RTL, and P4 the layout alone. P4 and P5 were
-added after the review, once P1 and P2 were measured short of the target.
+added after the review, once P1 and P2 were measured short of the target,
+and a second review of them gave design review rows 59 to 65.
 P3 would change what the slices see on ``hw_word`` between beats, so its
 equivalence reaches across the levels, and the review found that the slice's
 600 ps budget on ``hw_word`` leaves 40 ps for the AND and the fan-out of
