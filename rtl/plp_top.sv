@@ -46,6 +46,7 @@ module plp_top (
   logic       core_rst;
   logic [3:0] slice_rst_n;
   logic       ring_rst;
+  logic       core_alive_now;
   logic       core_alive_ring;
   logic       ring_alive_core;
 
@@ -57,6 +58,7 @@ module plp_top (
     .core_rst        (core_rst),
     .slice_rst_n     (slice_rst_n),
     .ring_rst        (ring_rst),
+    .core_alive_now  (core_alive_now),
     .core_alive_ring (core_alive_ring),
     .ring_alive_core (ring_alive_core)
   );
@@ -74,6 +76,7 @@ module plp_top (
   plp_top_ring u_ring (
     .ring_clk         (ring_clk),
     .ring_rst         (ring_rst),
+    .core_alive_now   (core_alive_now),
     .core_alive       (core_alive_ring),
     .ring_in_data     (ring_in_data),
     .ring_in_valid    (ring_in_valid),

@@ -49,17 +49,29 @@ module plp_top_regs (
   // REQUEST SYNCHRONIZER
   logic half_rst;
   logic request_sync;
+  logic request_fresh;
   logic serving;
 
   // Either reset clears this half of the crossing.
   assign half_rst = rst || !ring_alive;
 
+  // Not reset, so that it shows the ring's request as it is on the first cycle out of reset.
   plp_sync u_request_sync (
     .clk      (clk),
-    .rst      (half_rst),
+    .rst      (1'b0),
     .async_in (cross_request),
     .sync_out (request_sync)
   );
+
+  // A request still raised when either reset ends was opened before it, and the ring answers it
+  // with status 1. Only a request that rises after the synchronizer has shown it low is taken.
+  always_ff @(posedge clk) begin
+    if (half_rst) begin
+      request_fresh <= 1'b0;
+    end else if (!request_sync) begin
+      request_fresh <= 1'b1;
+    end
+  end
 
   // The ring holds address, data and costs steady while its request is high.
   logic take;
@@ -67,7 +79,7 @@ module plp_top_regs (
   logic take_write;
   logic take_read;
 
-  assign take       = request_sync && !cross_ack && !serving && !man_request;
+  assign take       = request_sync && request_fresh && !cross_ack && !serving && !man_request;
   assign take_load  = take && cross_load;
   assign take_write = take && !cross_load && cross_write;
   assign take_read  = take && !cross_load && !cross_write;

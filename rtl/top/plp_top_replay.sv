@@ -38,17 +38,38 @@ module plp_top_replay (
   // INPUT REGISTERS
   logic accepted;
   logic last;
+  logic stale;      // the beat on the stream was held there across a core reset or an abort
+  logic discard;    // the accepted beat is such a beat
 
   always_ff @(posedge clk) begin
     if (rst) begin
       accepted <= 1'b0;
+      discard  <= 1'b0;
     end else begin
       accepted <= rp_tvalid && rp_tready;
+      discard  <= rp_tvalid && rp_tready && stale;
     end
   end
 
+  // A source must hold its beat until it is taken, so a beat that stays on the stream from the edge
+  // at which the core enters reset, or from an edge of an abort, belongs to the interrupted replay. It
+  // is taken once rp_tready rises again and dropped, so that the restarted replay's first beat is the
+  // one taken as a header. A beat first raised later in the reset is a new replay's.
+  logic rst_before;
+
   always_ff @(posedge clk) begin
-    last <= rp_tlast;
+    last       <= rp_tlast;
+    rst_before <= rst;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stale <= rp_tvalid && (stale || !rst_before);
+    end else if (!rp_tvalid || rp_tready) begin
+      stale <= 1'b0;
+    end else if (abort) begin
+      stale <= 1'b1;
+    end
   end
 
   // The slices' replay FIFOs drain one entry a cycle and never fill, so room is not counted.
@@ -68,12 +89,12 @@ module plp_top_replay (
   always_ff @(posedge clk) begin
     if (rst || abort) begin
       expect_header <= 1'b1;
-    end else if (accepted) begin
+    end else if (accepted && !discard) begin
       expect_header <= last;
     end
   end
 
-  assign push      = accepted && !abort;
+  assign push      = accepted && !discard && !abort;
   assign push_kind = expect_header ? BEAT_HEADER : (last ? BEAT_TRAILER : BEAT_PAYLOAD);
 
   // DELAY TO THE LANE PORTS

@@ -7,6 +7,7 @@ module plp_top_reset (
   output logic       core_rst,         // top's core flops, active high
   output logic [3:0] slice_rst_n,      // one register for each slice, which registers it once more
   output logic       ring_rst,         // ring flops, active high
+  output logic       core_alive_now,   // core out of reset, ring domain, asserted at once
   output logic       core_alive_ring,  // core out of reset, seen in the ring domain
   output logic       ring_alive_core   // ring out of reset, seen in the core domain
 );
@@ -44,17 +45,35 @@ module plp_top_reset (
   assign ring_rst = !ring_rst_n_sync;
 
   // CROSS VIEWS
-  // Each domain sees the other's reset asserted at once and released after two of its own edges.
+  // The reset synchronizers catch a reset of any length. Their outputs fall at any time against the
+  // other clock, so each domain acts on them only after a two-flop synchronizer, which keeps every
+  // flop of the domain on one view at each edge.
+  logic ring_alive_now;
+
   plp_reset_sync u_core_in_ring (
     .clk         (ring_clk),
     .rst_n_async (rst_n),
-    .rst_n_sync  (core_alive_ring)
+    .rst_n_sync  (core_alive_now)
+  );
+
+  plp_sync u_core_view (
+    .clk      (ring_clk),
+    .rst      (1'b0),
+    .async_in (core_alive_now),
+    .sync_out (core_alive_ring)
   );
 
   plp_reset_sync u_ring_in_core (
     .clk         (clk),
     .rst_n_async (ring_rst_n),
-    .rst_n_sync  (ring_alive_core)
+    .rst_n_sync  (ring_alive_now)
+  );
+
+  plp_sync u_ring_view (
+    .clk      (clk),
+    .rst      (1'b0),
+    .async_in (ring_alive_now),
+    .sync_out (ring_alive_core)
   );
 
 endmodule

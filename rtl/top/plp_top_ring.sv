@@ -2,7 +2,8 @@
 module plp_top_ring (
   input  logic        ring_clk,
   input  logic        ring_rst,
-  input  logic        core_alive,       // synchronized core reset, low while the core is in reset
+  input  logic        core_alive_now,   // low from the fall of rst_n, at any time against ring_clk
+  input  logic        core_alive,       // synchronized view of the core reset
 
   input  logic [15:0] ring_in_data,
   input  logic        ring_in_valid,
@@ -136,6 +137,23 @@ module plp_top_ring (
   // A new transfer waits for the core to drop its acknowledge from the last one.
   assign crossing_free = core_alive && !ack_sync && !cross_request;
 
+  // CORE RESET DURING A REQUEST
+  // The node sees a core reset a few ring cycles late, and a short one can end before that. A
+  // core-domain request that was open at any edge with the core seen in reset is answered with
+  // status 1, even if the core served it.
+  logic core_missed;
+  logic lost;
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst || reply_done) begin
+      core_missed <= 1'b0;
+    end else if (!core_alive && (in_valid || have_flit0 || request_open)) begin
+      core_missed <= 1'b1;
+    end
+  end
+
+  assign lost = is_core_register && (core_missed || !core_alive);
+
   assign reply_done = node_state == NODE_REPLY1;
 
   always_ff @(posedge ring_clk) begin
@@ -154,7 +172,6 @@ module plp_top_ring (
       case (node_state)
         NODE_IDLE: begin
           if (reload_pending && crossing_free) begin
-            cross_request     <= 1'b1;
             cross_load        <= 1'b1;
             cross_for_request <= 1'b0;
             node_state        <= NODE_CROSS;
@@ -186,7 +203,7 @@ module plp_top_ring (
             cross_load        <= 1'b1;
             cross_for_request <= 1'b1;
           end else if (is_core_register) begin
-            if (core_alive) begin
+            if (core_alive && !core_missed) begin
               node_state <= NODE_CROSS;
             end else begin
               reply_status <= STATUS_IN_RESET;
@@ -210,7 +227,9 @@ module plp_top_ring (
             reply_data    <= 16'd0;
             node_state    <= cross_for_request ? NODE_REPLY0 : NODE_IDLE;
           end else if (!cross_request) begin
-            if (crossing_free) begin
+            // The only flop that reads the unsynchronized view, so that no request rises after
+            // rst_n falls and before the node has seen the reset.
+            if (crossing_free && core_alive_now) begin
               cross_request <= 1'b1;
             end
           end else if (ack_sync) begin
@@ -231,6 +250,9 @@ module plp_top_ring (
         end
 
         NODE_REPLY0: begin
+          if (lost) begin
+            reply_data <= 16'd0;
+          end
           node_state <= NODE_REPLY1;
         end
 
@@ -252,7 +274,7 @@ module plp_top_ring (
 
   always_ff @(posedge ring_clk) begin
     if (node_state == NODE_REPLY0) begin
-      ring_out_data <= {reply_status, 6'd0, address};
+      ring_out_data <= {lost ? STATUS_IN_RESET : reply_status, 6'd0, address};
     end else begin
       ring_out_data <= reply_data;
     end

@@ -175,20 +175,27 @@ module plp_top_sched (
   assign die_index = (|idle_above) ? index64(first_above) : index64(first_idle);
 
   // DECISIONS
-  // The budget compare feeds only the start and the drop, beside the die search.
+  // Every parity costs the same and the uncommitted budget falls only when a parity starts, so a
+  // parity that does not fit drops every open parity with it, and the manifest may start at once.
+  logic parity_fits;
+  logic parity_drop;
+  logic manifest_next;
   logic start;
   logic drop;
   logic new_context;
 
-  assign drop         = flushing && candidate_parity && settled && !fits;
-  assign start        = flushing && !beat_pick && die_found && !(active[0] && active[1]) && (candidate_fragment || (candidate_parity && settled && fits) || candidate_manifest);
-  assign start_parity = start && candidate_parity;
-  assign new_context  = active[0];
+  assign parity_fits   = candidate_parity && settled && fits;
+  assign parity_drop   = candidate_parity && settled && !fits;
+  assign manifest_next = (candidate_manifest || parity_drop) && !manifest_started;
+  assign drop          = flushing && parity_drop;
+  assign start         = flushing && !beat_pick && die_found && !(active[0] && active[1]) && (candidate_fragment || parity_fits || manifest_next);
+  assign start_parity  = start && parity_fits;
+  assign new_context   = active[0];
 
   // PICK
   assign pick         = beat_pick || start;
   assign pick_context = start ? new_context : chosen;
-  assign pick_slot    = candidate;
+  assign pick_slot    = parity_drop ? 4'(SLOTS) : candidate;
   assign pick_die     = start ? die_index : context_die[chosen];
   assign pick_sram    = context_sram[chosen];
   assign pick_row     = context_row[chosen];
@@ -197,7 +204,7 @@ module plp_top_sched (
   always_comb begin
     if (start) begin
       pick_beat = BEAT_HEADER;
-      pick_kind = candidate_found ? (candidate[3] ? KIND_PARITY : KIND_FRAGMENT) : KIND_MANIFEST;
+      pick_kind = candidate_fragment ? KIND_FRAGMENT : (parity_fits ? KIND_PARITY : KIND_MANIFEST);
     end else begin
       pick_kind = context_kind[chosen];
       if (!payload_left[chosen]) begin
@@ -242,11 +249,11 @@ module plp_top_sched (
       if (start_here) begin
         context_die[c]        <= die_index;
         context_die_onehot[c] <= die_onehot;
-        if (candidate_found && !candidate[3]) begin
+        if (candidate_fragment) begin
           context_kind[c] <= KIND_FRAGMENT;
           context_sram[c] <= {2'b10, candidate[0]};
           context_row[c]  <= {candidate[2:1], 6'd0};
-        end else if (candidate_found) begin
+        end else if (parity_fits) begin
           context_kind[c] <= KIND_PARITY;
           context_sram[c] <= {1'b0, candidate[1:0]};
           context_row[c]  <= 8'd0;
@@ -268,12 +275,12 @@ module plp_top_sched (
         trailer_wait[c]  <= 3'd0;
         trailer_ready[c] <= 1'b0;
       end else if (start_here) begin
-        if (!candidate_found) begin
-          remaining[c] <= 9'(MAN_BEATS);
-        end else if (candidate[3]) begin
+        if (candidate_fragment) begin
+          remaining[c] <= 9'(FRAG_BEATS);
+        end else if (parity_fits) begin
           remaining[c] <= 9'(PARITY_BEATS);
         end else begin
-          remaining[c] <= 9'(FRAG_BEATS);
+          remaining[c] <= 9'(MAN_BEATS);
         end
         payload_left[c]  <= 1'b1;
         last_payload[c]  <= 1'b0;
@@ -318,16 +325,23 @@ module plp_top_sched (
       dropped          <= 4'd0;
       slot_status      <= {SLOTS{STATUS_EMPTY}};
     end else begin
-      if (start || drop) begin
+      // The candidate is the lowest open slot, so a drop finds only parities open.
+      if (drop) begin
+        taken <= taken | open_slots;
+      end else if (start) begin
         taken <= taken | candidate_onehot;
       end
-      if (start && !candidate_found) begin
+      if (start && manifest_next) begin
         manifest_started <= 1'b1;
       end
       if (drop) begin
-        dropped[candidate[1:0]]  <= 1'b1;
-        slot_status[candidate]   <= STATUS_DROPPED;
-      end else if (start && candidate_found) begin
+        dropped <= dropped | open_slots[11:8];
+        for (int s = 8; s < SLOTS; s++) begin
+          if (open_slots[s]) begin
+            slot_status[s] <= STATUS_DROPPED;
+          end
+        end
+      end else if (start && !manifest_next) begin
         slot_status[candidate] <= STATUS_WRITTEN;
       end
     end
@@ -339,7 +353,7 @@ module plp_top_sched (
     if (rst) begin
       record <= 1'b0;
     end else begin
-      record <= start && candidate_found;
+      record <= start && !manifest_next;
     end
   end
 
