@@ -7,9 +7,11 @@ read_constraints
 # OUTLINE
 # The height is the slice's with the strips. The width is the west strip,
 # four slices with a channel after each, and the east column. The column is
-# as wide as the stream control and die busy pins under it, with the revision
-# B strip (a share of the column's own free area) and a margin, and at least
-# wide enough for the top's cells and SRAMs at the slices' utilization.
+# release 1.4's, which the frozen pins and outline are built around. It was
+# sized then for the top's cells and SRAMs at the slices' utilization, and a
+# later netlist fills it a little more or less. It must stay as wide as the
+# stream control and die busy pins under it, with the revision B strip (a
+# share of the column's own free area) and a margin.
 set slices [macros_of $slice_master]
 set srams [macros_of $sram_master]
 if {[llength $slices] != 4 || [llength $srams] != 2} {
@@ -36,17 +38,20 @@ set die_height [expr {$slice_y + $slice_height + $north_strip * $row_height}]
 set sram_area [expr {2 * $sram_width * $sram_height}]
 set controls [ports_of {hw_tuser hw_tvalid hw_tlast hw_tready rp_tvalid rp_tlast rp_tready pg_tdest pg_tuser pg_tvalid pg_tlast die_busy}]
 set pin_span [expr {2.0 + ([llength $controls] - 1) * $column_pin_pitch + $column_margin}]
-set column_width [expr {($pin_span - $revision_b_share * $sram_area / $die_height) / (1 - $revision_b_share)}]
-set column_width [expr {max($column_width, ($cell_area + $sram_area) / $utilization / $die_height)}]
-set column_width [expr {ceil($column_width / $grid_x) * $grid_x}]
+set column_width 47.520
+set pin_column [expr {($pin_span - $revision_b_share * $sram_area / $die_height) / (1 - $revision_b_share)}]
+if {$column_width < $pin_column} {
+  error [format "the east column needs %.3f um for its pins" $pin_column]
+}
 set slice_pitch [expr {ceil(($slice_width + $channel) / $grid_x) * $grid_x}]
 set west_x [expr {ceil($west_strip / $grid_x) * $grid_x}]
 set column_x [expr {floor(($west_x + 3 * $slice_pitch + $slice_width + $column_channel) / $grid_x) * $grid_x}]
 set die_width [expr {$column_x + $column_width}]
 set revision_b_width [expr {$revision_b_share * ($column_width * $die_height - $sram_area) / $die_height}]
 set pin_limit [expr {$die_width - $revision_b_width - 1.0}]
-puts [format "outline: die %.3f x %.3f um, slices %.3f x %.3f um at a pitch of %.3f um, east column %.3f um, revision B strip %.3f um, top cells %.1f um2" \
-  $die_width $die_height $slice_width $slice_height $slice_pitch $column_width $revision_b_width $cell_area]
+puts [format "outline: die %.3f x %.3f um, slices %.3f x %.3f um at a pitch of %.3f um, east column %.3f um, revision B strip %.3f um, top cells %.1f um2, column %.1f%% used" \
+  $die_width $die_height $slice_width $slice_height $slice_pitch $column_width $revision_b_width $cell_area \
+  [expr {100 * ($cell_area + $sram_area) / ($column_width * $die_height)}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \

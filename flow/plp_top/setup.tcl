@@ -31,7 +31,6 @@ set channel 10.0                      ;# repeaters between the slices
 set column_channel 12.0               ;# command and lane CRC registers at the column
 set column_pin_pitch 0.384            ;# stream controls and die busy under the column
 set column_margin 3.0
-set utilization 0.53                  ;# least for the east column, as in the slices
 set slice_halo 0.54
 set sram_halo 1.5
 set tap_distance 25
