@@ -63,13 +63,19 @@ module plp_top_regs (
     .sync_out (request_sync)
   );
 
-  // A request still raised when either reset ends was opened before it, and the ring answers it
-  // with status 1. Only a request that rises after the synchronizer has shown it low is taken.
+  // A request still raised when either reset ends may have been opened before it, and the ring
+  // drops it within four ring cycles of the reset and answers it with status 1. So a request is
+  // taken only once the synchronizer has shown it low, or after 64 cycles, by which time a raised
+  // request is a new one. The count matters when clk was stopped while the ring raised a request.
+  logic [5:0] fresh_count;
+
   always_ff @(posedge clk) begin
     if (half_rst) begin
       request_fresh <= 1'b0;
-    end else if (!request_sync) begin
-      request_fresh <= 1'b1;
+      fresh_count   <= 6'd0;
+    end else if (!request_fresh) begin
+      request_fresh <= !request_sync || fresh_count == 6'd63;
+      fresh_count   <= fresh_count + 1'b1;
     end
   end
 
