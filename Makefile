@@ -39,7 +39,8 @@ TOP_B       := $(BUILD_DIR)/plp_top_b
 SLICE_VIEWS := $(SLICE)/views/plp_slice.lef $(foreach corner,ss tt ff,$(SLICE)/views/plp_slice_$(corner).lib $(SLICE)/views/plp_slice_$(corner).insertion)
 
 plp_slice_ENV = NETLIST=$(plp_slice_NETLIST) SDC_FILE=$(plp_slice_SDC) LANDINGS=$(SLICE_LANDINGS) KIT_LIBERTY=$(KIT_LIBERTY)
-plp_top_ENV   = NETLIST=$(plp_top_NETLIST) SDC_FILE=$(plp_top_SDC) SLICE_VIEWS=$(SLICE)/views KIT_LIBERTY=$(KIT_LIBERTY)
+plp_top_ENV   = NETLIST=$(plp_top_NETLIST) SDC_FILE=$(plp_top_SDC) SLICE_VIEWS=$(SLICE)/views KIT_LIBERTY=$(KIT_LIBERTY) \
+  TOP_CLOCK_TREE_OPTIONS='$(TOP_CLOCK_OPTIONS)'
 
 # CELL LIBRARY COPIES
 # The kit's sequential Liberty gives the clock gates' clock arc a condition
@@ -77,8 +78,8 @@ SLICE_BUDGET_MARGIN := 10
 plp_slice_INPUTS = $(wildcard flow/common/*.tcl) flow/plp_slice/setup.tcl $(LAYOUT_INPUTS) $(plp_slice_SDC) \
   $(KIT_SEQ_LIBS) constraints/plp_slice.budgets.tcl
 plp_slice_FLOORPLAN_INPUTS = $(SLICE_LANDINGS)
-plp_top_INPUTS   = $(wildcard flow/common/*.tcl) flow/plp_top/setup.tcl $(LAYOUT_INPUTS) $(plp_top_SDC) $(SLICE_VIEWS) \
-  $(KIT_SEQ_LIBS)
+plp_top_INPUTS   = $(wildcard flow/common/*.tcl) flow/plp_top/setup.tcl $(LAYOUT_INPUTS) tools/layout_top.mk $(plp_top_SDC) \
+  $(SLICE_VIEWS) $(KIT_SEQ_LIBS)
 
 # STAGES
 # A step runs again only when the content of one of its inputs changed: each

@@ -193,7 +193,8 @@ foreach inst [[block] getInsts] {
   }
 }
 clock_tree_synthesis -clk_nets $tree_nets -root_buf $branch_cell \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} {*}$::env(CLOCK_TREE_OPTIONS)
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} {*}$::env(CLOCK_TREE_OPTIONS) \
+  {*}$::env(TOP_CLOCK_TREE_OPTIONS)
 hang_on_register_tree $sram_clocks
 
 # MANIFEST SRAM CLOCK BUFFERS
