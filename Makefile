@@ -154,7 +154,7 @@ $(BUILD_DIR)/$1/$2.spef: $(BUILD_DIR)/$1/stamps/extract_$2.sum
 	mv $$@.new $$@
 endef
 $(foreach block,plp_slice plp_top,$(foreach db,9_route 10_eco final,$(eval $(call extraction,$(block),$(db)))))
-$(eval $(call extraction,plp_top_b,final))
+$(foreach db,10_eco final,$(eval $(call extraction,plp_top_b,$(db))))
 
 # SLICE VIEWS FOR THE TOP
 # From the routed slice with its extracted parasitics. VIEWS_FROM=6_placed
@@ -366,12 +366,14 @@ check-landings: $(SLICE)/views/plp_slice.lef $(TOP)/final.def $(TOP_B)/final.def
 
 # REVISION B
 # The top with its east strip ceded, made from revision A's routed database
-# by an ECO stage and the top's own final stage.
+# by an ECO stage, a round of threshold swaps on its extracted wires and the
+# top's own final stage.
 plp_top_b_ENV    = $(plp_top_ENV) START_DB=$(TOP)/final.odb
 plp_top_b_INPUTS = $(plp_top_INPUTS)
 
 $(eval $(call layout_step,plp_top_b,10_eco,flow/plp_top_b/narrow.tcl,$(TOP)/final.odb,$(TOP_B)/10_eco.odb))
-$(eval $(call layout_step,plp_top_b,final,flow/plp_top/route.tcl,$(TOP_B)/10_eco.odb,$(TOP_B)/final.odb,ROUTED_STAGE=10_eco))
+$(eval $(call layout_step,plp_top_b,11_recheck,flow/plp_top_b/recheck.tcl,$(TOP_B)/10_eco.odb $(TOP_B)/10_eco.spef,$(TOP_B)/11_recheck.odb))
+$(eval $(call layout_step,plp_top_b,final,flow/plp_top/route.tcl,$(TOP_B)/11_recheck.odb,$(TOP_B)/final.odb,ROUTED_STAGE=11_recheck))
 
 # As the gds macro does for the top, except that the GDS's top cell keeps
 # the module's name, which the DEF carries.
