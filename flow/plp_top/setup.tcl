@@ -83,8 +83,8 @@ set hold_margin_groute 0.0
 set hold_margin_eco 5.0
 set hold_buffer_percent 40
 # A flop goes to RVT where it keeps 60 ps of setup at SS once swapped, a
-# channel repeater 35 ps. Revision B's strip, which no repair follows, cost
-# ends with under 150 ps of slack in revision A up to 34 ps. The strip
+# channel repeater 35 ps. Revision B's strip cost ends with under 150 ps of
+# slack in revision A up to 34 ps before its threshold swaps. The strip
 # leaves the repeaters' paths alone.
 set flop_swap_margin 60.0
 set repeater_swap_margin 35.0
