@@ -370,6 +370,14 @@ module plp_tb;
       slot_known[slot][r] = 0;
   endfunction
 
+  // A beat taken from the edge before the fall of rst_n to the eighth after it is lost with the slots. After
+  // a shorter reset rp_tready can rise six cycles after rst_n, and the beats taken from then on count.
+  function automatic bit reset_reaching(input int n);
+    if (n < core_assert_edge - 1 || n >= core_assert_edge + 8)
+      return 0;
+    return core_release_edge1 <= core_assert_edge || n < core_release_edge1 + 5;
+  endfunction
+
   // HOST WRITE DRIVER
 
   typedef struct packed {
@@ -439,7 +447,7 @@ module plp_tb;
     accepted = host_pin_valid && host_ready_seen;
 
     // A beat taken while the reset is still reaching the flops is lost with the slots.
-    if (accepted && state == ST_RESET && n < core_assert_edge + 8)
+    if (accepted && reset_reaching(n))
       accepted = 0;
 
     // acceptance rules
@@ -526,6 +534,8 @@ module plp_tb;
   logic [31:0]  replay_crc;
   int           replay_images = 0;      // images ended with rp_tlast
   int           replay_accept_count = 0;
+  bit           replay_stale = 0;       // the beat on rp_tdata was held there across an abort or a core reset
+  int           replay_stale_taken = 0;
 
   // A failing image empties every slot that one of its four header copies names.
   function automatic void replay_fail();
@@ -609,7 +619,7 @@ module plp_tb;
     bit accepted;
     accepted = replay_pin_valid && replay_ready_seen;
 
-    if (accepted && state == ST_RESET && n < core_assert_edge + 8)
+    if (accepted && reset_reaching(n))
       accepted = 0;
 
     // acceptance rules
@@ -618,8 +628,24 @@ module plp_tb;
         fail("replay beat accepted outside the replay state");
       else if (replay_holdup && n > replay_holdup_edge1 + 2)
         fail($sformatf("replay beat accepted at edge %0d during hold-up (edge 1 = %0d)", n, replay_holdup_edge1));
-      replay_apply(replay_current);
+      if (replay_stale) begin
+        replay_accept_count++;
+        replay_stale_taken++;
+      end else begin
+        replay_apply(replay_current);
+      end
     end
+
+    // A beat still on the pins at the edge at which the core's flops enter reset (the third after rst_n
+    // falls, also if rst_n has risen by then), or at an edge of the abort (from edge 4 of a hold-up in the
+    // replay state), belongs to the interrupted replay until it is taken or withdrawn. The design takes it
+    // and writes it nowhere.
+    if (!replay_pin_valid || accepted)
+      replay_stale = 0;
+    else if (n == core_assert_edge + 2)
+      replay_stale = 1;
+    else if (state == ST_REPLAY && replay_holdup && n >= replay_holdup_edge1 + 3)
+      replay_stale = 1;
 
     // one beat a cycle while rp_tvalid is held
     if (state == ST_REPLAY && !replay_holdup && replay_pin_valid && replay_valid_last && replay_accepted_last &&
@@ -1100,6 +1126,9 @@ module plp_tb;
   function automatic void state_rules(input int n);
     if ($isunknown({hw_tready, rp_tready, pg_tvalid, pm_flushing, pm_done, pm_short, pm_remaining}))
       fail("a control output is unknown");
+    // After a reset of one or two cycles the model is in the replay state before the flops enter reset.
+    if (n >= core_assert_edge && n < core_assert_edge + 3)
+      return;
     case (state)
       ST_RESET: begin
         if (n >= core_assert_edge + 8 &&
@@ -1181,6 +1210,68 @@ module plp_tb;
     power_step(cycle);
   end
 
+  // NODE'S VIEW OF THE CORE RESET
+  // The node sees the core in reset from the third ring_clk edge after rst_n falls to the fourth after it
+  // rises, however short the reset. A core-domain request is open from the edge after the one that samples
+  // its first flit to the edge that launches its status flit. A change of rst_n at the time of a ring edge
+  // may count at either edge, so replies near one are not judged.
+  int      ring_edge = 0;              // rising ring_clk edges so far
+  int      node_fall_edges = 1000;     // ring edges since rst_n last fell, the first one after it as 1
+  int      node_rise_edges = 1000;
+  bit      node_in_reset = 1;          // at the last ring edge
+  int      node_unsure_until = -1;
+  realtime node_change_time = -1.0;
+  realtime ring_rise_time = -1.0;
+  bit      ring_span_open = 0;
+  int      ring_span_first = 0;
+  bit      ring_span_reset = 0;
+  bit      ring_span_unsure = 0;
+  bit      ring_reply_reset = 0;       // the last reply's request saw the core in reset
+  bit      ring_reply_unsure = 0;
+  int      ring_reply_cycle = 0;       // clk edges at its status flit
+
+  function automatic void node_reset_change(input bit rise);
+    if (rise)
+      node_rise_edges = 0;
+    else
+      node_fall_edges = 0;
+    node_change_time = $realtime;
+    if (node_change_time == ring_rise_time)
+      node_unsure_until = ring_edge + 6;
+  endfunction
+
+  always @(posedge ring_clk) begin
+    ring_edge++;
+    ring_rise_time = $realtime;
+    if (ring_rise_time == node_change_time)
+      node_unsure_until = ring_edge + 6;
+    node_fall_edges++;
+    node_rise_edges++;
+    node_in_reset = node_fall_edges >= 3 && (rst_n !== 1'b1 || node_rise_edges <= 4);
+    if (ring_span_open && ring_edge >= ring_span_first) begin
+      ring_span_reset |= node_in_reset;
+      ring_span_unsure |= ring_edge <= node_unsure_until;
+    end
+  end
+
+  function automatic bit core_domain(input logic [7:0] address);
+    return (address >= REG_CONTROL && address <= REG_LOG_POINTER) || address == REG_MAN_INDEX ||
+           address == REG_MAN_COMMAND || (address >= REG_MAN_DATA && address <= REG_MAN_DATA + 8'd7);
+  endfunction
+
+  // status 1 and data 0 exactly when the node saw the core in reset
+  function automatic void check_reset_status(input logic [7:0] address, input logic [1:0] status,
+                                             input logic [15:0] data);
+    if (!core_domain(address) || ring_reply_unsure)
+      return;
+    if (ring_reply_reset && (status !== 2'd1 || data !== 16'd0))
+      fail($sformatf("ring reply for %h: status %0d data %h, expected status 1 (core seen in reset while open)",
+                     address, status, data));
+    else if (!ring_reply_reset && status === 2'd1)
+      fail($sformatf("ring reply for %h: status 1, but the node never saw the core in reset while it was open",
+                     address));
+  endfunction
+
   // REGISTER RING
 
   localparam int RING_ACCESS = 1;        // request and reply
@@ -1203,6 +1294,8 @@ module plp_tb;
   logic [15:0] ring_reply_data;
   int          ring_reset_edges = 0;
   bit          ring_checks_on = 0;
+  realtime     ring_flit0_time = 0.0;    // the last request's first flit went on ring_in
+  int          ring_flit1_cycle = 0;
 
   function automatic void ring_finish();
     ring_result_status = 2'd3;
@@ -1218,6 +1311,7 @@ module plp_tb;
           fail($sformatf("ring reply names address %h, request was %h", ring_reply_head[7:0], ring_command_address));
         if ((ring_command_write || ring_result_status != 2'd0) && ring_result_data !== 16'd0)
           fail($sformatf("ring reply to address %h: data %h, expected zero", ring_command_address, ring_result_data));
+        check_reset_status(ring_command_address, ring_result_status, ring_result_data);
       end
     end
     ring_command = 0;
@@ -1230,6 +1324,7 @@ module plp_tb;
     if (!ring_rst_n) begin
       ring_reset_edges++;
       ring_open = 0;
+      ring_span_open = 0;
       ring_reply_phase = 0;
       ring_reply_ready = 0;
       if (ring_checks_on && ring_reset_edges >= 3 && ring_out_valid !== 1'b0)
@@ -1252,6 +1347,10 @@ module plp_tb;
           fail($sformatf("ring reply %h without an open request", ring_out_data));
         ring_reply_head = ring_out_data;
         ring_reply_phase = 1;
+        ring_reply_reset = ring_span_reset;
+        ring_reply_unsure = ring_span_unsure;
+        ring_reply_cycle = cycle;
+        ring_span_open = 0;
       end
     end
 
@@ -1268,6 +1367,11 @@ module plp_tb;
             if (ring_command != RING_RAW) begin
               ring_open = 1;
               ring_reply_ready = 0;
+              ring_span_open = 1;
+              ring_span_first = ring_edge + 2;
+              ring_span_reset = 0;
+              ring_span_unsure = 0;
+              ring_flit0_time = $realtime;
             end
             ring_phase = 1;
           end else begin
@@ -1277,6 +1381,7 @@ module plp_tb;
         end
         1: begin
           ring_in_data = ring_command_data;
+          ring_flit1_cycle = cycle;
           ring_waited = 0;
           if (ring_command == RING_ACCESS)
             ring_phase = 2;
@@ -1324,6 +1429,7 @@ module plp_tb;
       data = ring_reply_data;
       if (ring_reply_head[7:0] !== address)
         fail($sformatf("ring reply names address %h, request was %h", ring_reply_head[7:0], address));
+      check_reset_status(address, status, data);
     end
   endtask
 
@@ -1395,23 +1501,33 @@ module plp_tb;
     host_cadence_on = 0;
   endfunction
 
-  task automatic core_reset_begin();
-    sync();
+  function automatic void core_reset_assert();
     rst_n = 1'b0;
     pm_holdup = 1'b0;
     core_assert_edge = cycle + 1;
     pg_ignore_until = cycle + 9;
+    node_reset_change(0);
     model_core_reset();
     /*verilator unroll_disable*/
     for (int d = 0; d < 64; d++)
       channel_stale[d] = channel_open[d];
+  endfunction
+
+  function automatic void core_reset_release();
+    rst_n = 1'b1;
+    core_release_edge1 = cycle + 1;
+    node_reset_change(1);
+    state = ST_REPLAY;
+  endfunction
+
+  task automatic core_reset_begin();
+    sync();
+    core_reset_assert();
   endtask
 
   task automatic core_reset_end();
     sync();
-    rst_n = 1'b1;
-    core_release_edge1 = cycle + 1;
-    state = ST_REPLAY;
+    core_reset_release();
   endtask
 
   task automatic ring_reset_begin();
@@ -1658,14 +1774,17 @@ module plp_tb;
     flush_check_registers();
   endtask
 
-  // Checks that log entries written by the last flush match the manifest image.
-  task automatic check_log(input int first_pointer, input int count);
+  // Checks that log entries written by the last flush match the manifest image, from the entry of first_slot.
+  task automatic check_log(input int first_pointer, input int count, input int first_slot = 0);
     logic [127:0] entry;
     logic [127:0] image_entry;
     int           pointer;
     pointer = first_pointer;
     /*verilator unroll_disable*/
-    for (int k = 0; k < count; k++) begin
+    for (int k = 0; k < first_slot; k++)
+      pointer = log_next(pointer);
+    /*verilator unroll_disable*/
+    for (int k = first_slot; k < first_slot + count; k++) begin
       read_entry(pointer, entry);
       image_entry = capture[MANIFEST_SLOT][1 + k / 4][128 * (k % 4) +: 128];
       if (entry !== image_entry)
@@ -1846,6 +1965,40 @@ module plp_tb;
     end
     if (!done)
       fail("budget: no park beat was accepted at edge 3");
+
+    parity_drops_alone(1, 1, 1, 100, 16'h0300);
+    parity_drops_alone(1, 1, 1, 100, 16'h0F00);
+    parity_drops_alone(0, 16'hFFFF, 0, 24'hFFFFFF, 16'h0F00);
+    parity_drops_alone(0, 16'hFFFF, 0, 24'hFFFFFF, 16'h0300);
+  endtask
+
+  // No fragment valid and every valid parity too dear, so the manifest is the only image. All parities are
+  // dropped at the first decision, and the manifest header is picked at edge 4 and on the pins at edge 9.
+  task automatic parity_drops_alone(input int fragment, input int parity, input int manifest, input int seed,
+                                    input logic [15:0] parities);
+    int    log_start;
+    int    holdup_cycles;
+    string label;
+    label = $sformatf("parities %h alone, costs %0d %0d %0d, seed %0d", parities, fragment, parity, manifest, seed);
+    core_reset_pulse();
+    set_costs(fragment, parity, manifest);
+    end_replay();
+    set_flush_sequence(16'h0B20 + 16'(parities[11:8]));
+    /*verilator unroll_disable*/
+    for (int s = 8; s < 12; s++)
+      if (parities[s])
+        host_push(OP_LOAD, s - 8, 0, 0, random_below(256), 1);
+    host_wait_idle(400);
+    log_start = log_pointer;
+    run_flush(seed, 500);
+    holdup_cycles = first_launch - flush_edge1 + 1;
+    note($sformatf("%s: holdup_cycles %0d", label, holdup_cycles));
+    if (plan_count != 1 || dropped_mask !== parities)
+      fail($sformatf("%s: bench plan of %0d images drops %h", label, plan_count, dropped_mask));
+    if (holdup_cycles != 9)
+      fail($sformatf("%s: the manifest header left at edge %0d, expected edge 9", label, holdup_cycles));
+    check_log(log_start, 4, 8);
+    holdup_fall();
   endtask
 
   // Host writes at full rate, an open packet at hold-up, parks pending in the SRAM of the first fragment.
@@ -2150,6 +2303,7 @@ module plp_tb;
     abort_commands();
     acknowledge_in_holdup();
     race_grid();
+    held_beat_cases(0);
   endtask
 
   // An acknowledge that the core takes while the synchronized hold-up is high leaves the abort open.
@@ -2485,7 +2639,6 @@ module plp_tb;
   task automatic test_core_reset();
     logic [1:0]  status;
     logic [15:0] data;
-    logic [15:0] valid_before;
     int          base;
     power_up();
     set_costs(2, 3, 1);
@@ -2529,12 +2682,12 @@ module plp_tb;
     holdup_fall();
 
     // reset while a core request is crossing to the core
-    valid_before = valid_mask();
     ring_run(RING_SEND, 0, REG_SLOT_VALID, 16'd0);
     core_reset_begin();
     ring_collect(REG_SLOT_VALID, status, data);
-    if (!(status == 2'd1 && data == 16'd0) && !(status == 2'd0 && (data == valid_before || data == 16'd0)))
-      fail($sformatf("reply to the request crossing at core reset: status %0d data %h", status, data));
+    if (!ring_reply_reset || status != 2'd1 || data != 16'd0)
+      fail($sformatf("reply to the request crossing at core reset: status %0d data %h, expected status 1", status,
+                     data));
     wait_cycles(20);
     core_reset_end();
     wait_cycles(8);
@@ -2571,14 +2724,13 @@ module plp_tb;
     image_push();
     while (replay_accept_count < base + 66 + 100)
       sync();
-    valid_before = valid_mask();
     ring_run(RING_SEND, 0, REG_SLOT_VALID, 16'd0);
     @(negedge ring_clk);
     core_reset_begin();
     replay_abort();
     ring_collect(REG_SLOT_VALID, status, data);
-    if (!(status == 2'd1 && data == 16'd0) && !(status == 2'd0 && (data == valid_before || data == 16'd0)))
-      fail($sformatf("reply to the request open at core reset: status %0d data %h", status, data));
+    if (!ring_reply_reset || status != 2'd1 || data != 16'd0)
+      fail($sformatf("reply to the request open at core reset: status %0d data %h, expected status 1", status, data));
     image_build(1, 16'h0C06);
     image_push();
     wait_cycles(10);
@@ -2593,6 +2745,9 @@ module plp_tb;
     holdup_at_release(1);
     holdup_at_release(0);
     abort_core_reset();
+    held_beat_cases(1);
+    end_replay_reset_sweep();
+    header_after_short_reset();
   endtask
 
   // Hold-up high as the core leaves reset, from before rst_n rises or from the first cycle after it. A header
@@ -2661,6 +2816,227 @@ module plp_tb;
     end_replay();
     ring_expect(REG_STATE, 16'h0001, "STATE after END_REPLAY, the first ring write after a core reset with the abort open");
     ring_expect(REG_SLOT_VALID, 16'h0200, "SLOT_VALID after a core reset with the abort open and one image");
+  endtask
+
+  // END_REPLAY AGAINST A SHORT CORE RESET
+  // rst_n is low for width cycles from the first sync point offset cycles after END_REPLAY's second flit goes
+  // on ring_in (before it, if negative), and a source sends two images from the second falling clk edge after
+  // the release. Whatever the reply, the write has no effect after the reset. The outcome is the reply's
+  // status, or X for any failure.
+  task automatic end_replay_reset(input int offset, input int width, output byte outcome);
+    logic [1:0]  status;
+    logic [15:0] data;
+    realtime     flit1_time;
+    bit          fallen;
+    int          failures;
+    string       label;
+    label = $sformatf("END_REPLAY with rst_n low for %0d cycles from flit 1 + %0d", width, offset);
+    failures = fail_count;
+    core_reset_pulse();
+    @(negedge ring_clk);
+    flit1_time = $realtime + 4 * RING_PERIOD_PS / 1000.0;
+    fallen = 0;
+    status = 2'd3;
+    fork
+      begin
+        repeat (2) @(negedge ring_clk);
+        #1;
+        end_replay_pending = 1;
+        ring_run(RING_SEND, 1, REG_CONTROL, 16'h0001);
+        if (ring_flit0_time + RING_PERIOD_PS / 1000.0 - flit1_time > 0.001 ||
+            flit1_time - ring_flit0_time - RING_PERIOD_PS / 1000.0 > 0.001)
+          fail($sformatf("%s: bench: flit 1 did not go on ring_in at %0.3f ns", label, flit1_time));
+        ring_collect(REG_CONTROL, status, data);
+        if (!fallen && status == 2'd0)
+          state = ST_NORMAL;
+        end_replay_pending = 0;
+      end
+      begin
+        sync();
+        while ($realtime < flit1_time + offset * period_ns)
+          sync();
+        fallen = 1;
+        core_reset_assert();
+        wait_cycles(width - 1);
+        core_reset_end();
+        sync();
+        image_build(0, 16'h3A00);
+        image_push();
+        image_build(1, 16'h3A00);
+        image_push();
+      end
+    join
+    replay_wait_idle(1000);
+    if (replay_pin_valid)
+      replay_abort();
+    wait_core_visible();
+    ring_expect(REG_STATE, 16'h0000, {label, ": STATE after the reset"});
+    ring_expect(REG_SLOT_VALID, 16'h0003, {label, ": SLOT_VALID after the reset and two images"});
+    end_replay();
+    ring_expect(REG_STATE, 16'h0001, {label, ": STATE after a second END_REPLAY"});
+    outcome = status == 2'd1 ? "1" : (status == 2'd0 ? "0" : "X");
+    if (fail_count > failures)
+      outcome = "X";
+  endtask
+
+  // Cycles from the second flit of a core-domain request to its status flit.
+  task automatic ring_reply_delay(output int cycles);
+    logic [1:0]  status;
+    logic [15:0] data;
+    ring_run(RING_SEND, 0, REG_STATE, 16'd0);
+    ring_collect(REG_STATE, status, data);
+    cycles = ring_reply_cycle - ring_flit1_cycle;
+  endtask
+
+  // The two-cycle reset moves from before the first flit, where the node sees it only at the request's first
+  // edges, to two ring periods after the status flit. It steps one cycle at a time over the 40 cycles before
+  // the status flit, where the core has taken the write, and four at a time elsewhere.
+  task automatic end_replay_reset_sweep();
+    int    reply;
+    int    first;
+    int    last;
+    byte   outcome;
+    string pattern;
+    bit    answered [2];
+    core_reset_pulse();
+    ring_reply_delay(reply);
+    first = -int'(34000 / (clk_low_ps + clk_high_ps));
+    last = reply + 16;
+    pattern = "";
+    answered = '{0, 0};
+    /*verilator unroll_disable*/
+    for (int offset = first; offset <= last; offset += offset < reply - 40 || offset >= reply + 4 ? 4 : 1) begin
+      end_replay_reset(offset, 2, outcome);
+      pattern = $sformatf("%s%c", pattern, outcome);
+      if (outcome == "0" || outcome == "1")
+        answered[outcome - "0"] = 1;
+    end
+    $display("RESET END_REPLAY status flit at flit 1 + %0d, rst_n low 2 cycles from flit 1 + %0d to %0d: %s", reply,
+             first, last, pattern);
+    if (!answered[0] || !answered[1])
+      fail("END_REPLAY against a core reset: the sweep did not give both statuses");
+
+    // the node takes the request in reset and decodes it after the release
+    end_replay_reset(2, 5, outcome);
+    if (outcome != "1")
+      fail($sformatf("END_REPLAY with rst_n low for 5 cycles from flit 1 + 2: outcome %c, expected status 1", outcome));
+  endtask
+
+  // A header raised at the first falling clk edge after a two-cycle reset is on the pins at the third edge
+  // after the fall, when the core's flops enter reset, so it is dropped as a held beat. The first payload
+  // beat then heads an image that names no slot and runs to slot 0's trailer, and slot 1's image behind it
+  // passes.
+  task automatic header_after_short_reset();
+    int taken;
+    core_reset_pulse();
+    image_build(0, 16'h3A10);
+    image_buffer[1] = spread(header_word(15, 0, 64, 16'h3A10));
+    image_seal(16'h3A10);
+    core_reset_begin();
+    sync();
+    core_reset_end();
+    taken = replay_stale_taken;
+    image_push();
+    image_build(1, 16'h3A10);
+    image_push();
+    replay_wait_idle(1000);
+    wait_core_visible();
+    if (replay_stale_taken != taken + 1 || valid_mask() !== 16'h0002 || replay_failed !== 16'h8000)
+      fail($sformatf("header at the release of a two-cycle reset: bench record: %0d beats dropped, valid %h failed %h",
+                     replay_stale_taken - taken, valid_mask(), replay_failed));
+    ring_expect(REG_SLOT_VALID, 16'h0002, "SLOT_VALID after a header raised at the release of a two-cycle reset");
+    ring_expect(REG_REPLAY_FAILED, 16'h8000, "REPLAY_FAILED after a header raised at the release of a two-cycle reset");
+  endtask
+
+  // HELD REPLAY BEAT
+  // A hold-up or a core reset in slot 0's payload leaves a payload beat on the pins, which the source keeps
+  // there until it is taken. Firmware restarts the replay of slots 0, 1 and 8, sends the flagged images once
+  // more and ends the replay.
+  task automatic held_beat_case(input bit by_reset, input int index);
+    logic [15:0] sequence_number;
+    logic [15:0] failed;
+    logic [15:0] valid;
+    int          base;
+    int          offset;
+    int          length;
+    int          taken;
+    string       what;
+    string       label;
+    sequence_number = 16'h3900 + 16'(index);
+    offset = 25 + random_below(31);
+    length = by_reset ? 200 : 150 + random_below(101);
+    what = "hold-up";
+    if (by_reset)
+      what = "core reset";
+    label = $sformatf("held beat %0d (%s of %0d cycles, %0d cycles after the header)", index, what, length, offset);
+    core_reset_pulse();
+    base = replay_accept_count;
+    image_build(0, sequence_number);
+    image_push();
+    image_build(1, sequence_number);
+    image_push();
+    image_build(8, sequence_number);
+    image_push();
+    while (replay_accept_count < base + 1 + offset)
+      sync();
+    taken = replay_stale_taken;
+    if (by_reset) begin
+      core_reset_begin();
+      replay_queue.delete();
+      wait_cycles(length - 1);
+      core_reset_end();
+      wait_cycles(8);
+      wait_core_visible();
+    end else begin
+      holdup_rise();
+      wait_cycles(4);
+      replay_queue.delete();
+      wait_cycles(length - 5);
+      holdup_fall();
+      abort_acknowledge();
+    end
+    if (replay_stale_taken != taken + 1 || replay_pin_valid)
+      fail($sformatf("%s: bench: the beat on the pins was not held across the %s and then taken", label, what));
+
+    // restart, then firmware's procedure
+    image_build(0, sequence_number);
+    image_push();
+    image_build(1, sequence_number);
+    image_push();
+    image_build(8, sequence_number);
+    image_push();
+    replay_wait_idle(2000);
+    ring_read(REG_REPLAY_FAILED, failed);
+    if (failed !== 16'h0000)
+      fail($sformatf("%s: REPLAY_FAILED reads %h after the restart, expected 0000", label, failed));
+    if (replay_failed !== 16'h0000 || valid_mask() !== 16'h0103)
+      fail($sformatf("%s: bench replay record: valid %h failed %h", label, valid_mask(), replay_failed));
+    /*verilator unroll_disable*/
+    for (int s = 0; s < 12; s++) begin
+      if (failed[s] && (s == 0 || s == 1 || s == 8)) begin
+        image_build(s, sequence_number);
+        image_push();
+      end
+    end
+    replay_wait_idle(2000);
+    ring_write(REG_REPLAY_FAILED, failed);
+    replay_failed = replay_failed & ~failed;
+    end_replay();
+    ring_expect(REG_STATE, 16'h0001, {label, ": STATE after END_REPLAY"});
+    ring_expect(REG_REPLAY_FAILED, 16'h0000, {label, ": REPLAY_FAILED after END_REPLAY"});
+    ring_read(REG_SLOT_VALID, valid);
+    if (valid !== 16'h0103) begin
+      fail($sformatf("%s: SLOT_VALID reads %h after END_REPLAY, expected 0103", label, valid));
+      return;
+    end
+    run_flush(24'hFFFFFF, 1500);
+    holdup_fall();
+  endtask
+
+  task automatic held_beat_cases(input bit by_reset);
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 4; i++)
+      held_beat_case(by_reset, by_reset ? 4 + i : i);
   endtask
 
   // Ring reset alone in mid-traffic and in mid-flush.
@@ -3167,11 +3543,13 @@ module plp_tb;
     holdup_rise();
   endtask
 
-  // Case 8, stale replay beat. A payload beat held on rp_tdata across the abort is the header of a failing
-  // image that runs to the next rp_tlast. Its lane 0 copy names slot 5, the others no slot.
+  // Case 8, stale replay beat. A payload beat held on rp_tdata across the abort is taken once rp_tready rises
+  // and dropped, so the restarted images all pass. Its lane 0 copy names slot 5, the others no slot, so a
+  // design that takes it as a header flags slot 5.
   task automatic case_stale_replay_beat(input logic [15:0] sequence_number);
     logic [63:0] named;
     logic [63:0] unnamed;
+    int          taken;
     named = header_word(5, 0, 64, sequence_number);
     unnamed = header_word(15, 0, 64, sequence_number);
     image_build(0, sequence_number);
@@ -3186,6 +3564,7 @@ module plp_tb;
     image_push();
     while (replay_accept_count < 66 + 20)
       sync();
+    taken = replay_stale_taken;
     holdup_rise();
     wait_cycles(4);
     replay_queue.delete();
@@ -3196,7 +3575,9 @@ module plp_tb;
     holdup_fall();
     abort_acknowledge();
 
-    // restarted replay, whose first image goes into the failing one
+    // restarted replay, behind the dropped beat
+    if (replay_pin_valid || replay_stale_taken != taken + 1)
+      fail("case stale replay beat: bench: the held beat was not taken before the restart");
     image_build(0, sequence_number);
     image_push();
     image_build(8, sequence_number);
@@ -3204,8 +3585,10 @@ module plp_tb;
     image_build(1, sequence_number);
     image_push();
     replay_wait_idle(2000);
-    ring_expect(REG_SLOT_VALID, 16'h0102, "case stale replay beat: SLOT_VALID after the restart");
-    ring_expect(REG_REPLAY_FAILED, 16'h0020, "case stale replay beat: REPLAY_FAILED after the restart");
+    ring_expect(REG_SLOT_VALID, 16'h0103, "case stale replay beat: SLOT_VALID after the restart");
+    ring_expect(REG_REPLAY_FAILED, 16'h0000, "case stale replay beat: REPLAY_FAILED after the restart");
+    if (valid_mask() !== 16'h0103 || replay_failed !== 16'h0000)
+      fail($sformatf("case stale replay beat: bench replay record: valid %h failed %h", valid_mask(), replay_failed));
     ring_write(REG_REPLAY_FAILED, 16'hFFFF);
     replay_failed = '0;
   endtask
