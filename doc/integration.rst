@@ -250,8 +250,9 @@ Power manager
 - ``pm_budget`` must be stable from one cycle before ``pm_holdup`` rises until
   ``pm_flushing`` rises. It is in the units of the ring cost registers.
 - ``pm_holdup`` is asynchronous, and a pulse shorter than two core cycles may
-  be missed. A fall during a flush does not stop the flush, and a rise during
-  replay aborts the replay (States).
+  be missed, as may one around the release of a core reset (Boxer-PLP
+  interface, Resets). A fall during a flush does not stop the flush, and a
+  rise during replay aborts the replay (Boxer-PLP interface, States).
 - With every die idle, the first program beat leaves at most 10 cycles after
   ``pm_holdup`` rises. With every die idle and no host beat pending, the
   flush of all twelve slots and the manifest ends in under 1,700 cycles.
@@ -261,6 +262,10 @@ Power manager
   range until ``pm_done`` rises. The block starts a parity image only when
   the seed covers it, but it always writes the fragments and the manifest, so
   the guarantee must cover at least their cost.
+- ``clk`` may stop once ``pm_done`` is high. While ``clk`` is stopped, the
+  ring answers reads of its own registers, and a cost write and core-domain
+  requests wait until ``clk`` runs, also after a reset that ends meanwhile
+  (Boxer-PLP interface, Resets).
 - ``pm_short`` reports a seed below the cost of the fragments and the
   manifest, which are written anyway. ``pm_done`` and ``pm_short`` stay high
   until a core reset.
@@ -294,8 +299,11 @@ Clocks and resets
      - ring reset, low active, released inside through a synchronizer
 
 Either reset may be asserted alone, and no sequence between them is needed.
-After ``rst_n`` rises the block is in the replay state with ``hw_tready`` low
-until firmware sends END_REPLAY over the ring. The port budgets are the
+After ``rst_n`` rises the block is in
+the replay state with ``hw_tready`` low until firmware sends END_REPLAY over
+the ring. What each reset does to the ports, to a replay beat held across it
+and to an open ring request is given in the interface (Boxer-PLP interface,
+Resets). The port budgets are the
 specification's, in ns at both grades: host write 560 ps, replay and die
 busy 500 ps, program stream 440 ps, power manager 600 ps and ring 4 ns
 against ``ring_clk``. ``pm_holdup`` takes the power manager's 600 ps as well,
@@ -388,14 +396,10 @@ Firmware after an abort
 
 Release 1.3 changes firmware's replay procedure. A hold-up opens an abort
 that only a ring write of CONTROL bit 1 (ABORT_ACK) closes, and END_REPLAY
-is ignored while it is open (Boxer-PLP interface, States, Abort
-acknowledge). Firmware therefore replays as follows:
-
-1. Send the images, then END_REPLAY, and read STATE after its reply.
-2. If STATE reads the normal, flush or done state, the replay has ended.
-3. If it reads the replay state, an abort came: read STATE until bit 2
-   (hold-up) reads 0, write CONTROL = 0x0002, send every image again from
-   the first, and go back to step 1.
+is ignored while it is open. Firmware therefore acknowledges every abort and
+then sends every image again from the first, by the procedure that the
+interface gives (Boxer-PLP interface, States, Abort acknowledge) with the
+restart rule of its Replay stream section.
 
 Firmware that learns of a hold-up earlier, from STATE or from the power
 manager, acknowledges it before it restarts, also when hold-up is high as

@@ -185,7 +185,7 @@ Every output is driven by a register. ``pm_holdup``, ``rst_n`` and
 ``ring_rst_n`` pass two-flop synchronizers; every other input is sampled by
 a register in its own clock domain. A ``pm_holdup`` pulse must stay high for
 at least two ``clk`` cycles to be seen by the core. A shorter one may be
-missed.
+missed, and so may one around the release of a core reset (Resets).
 
 Slots and memories
 ------------------
@@ -259,10 +259,13 @@ holds whatever the SRAM holds.
 
 Hold-up in the replay state aborts the replay: the replay FIFOs and the image
 in progress are dropped, every slot becomes empty, and ``rp_tready`` stays low
-while ``pm_holdup`` is high. The block stays in the replay state and flushes
-nothing, because the images on flash are still the valid copy. Once
-``pm_holdup`` falls, firmware restarts the replay from the first image, and
-only the restarted replay's END_REPLAY enters the normal state.
+while ``pm_holdup`` is high. An image whose trailer is accepted after the third
+``clk`` edge before hold-up edge 1 (the first edge at which ``pm_holdup`` is
+high) is still in progress, so it is dropped and sets no REPLAY_FAILED bit.
+The block stays in the replay state and flushes nothing, because the images on
+flash are still the valid copy. Once ``pm_holdup`` falls, firmware restarts
+the replay from the first image, and only the restarted replay's END_REPLAY
+enters the normal state.
 
 Abort acknowledge
 ~~~~~~~~~~~~~~~~~
@@ -293,8 +296,8 @@ Firmware replays as follows:
 1. Send the images, then END_REPLAY. After its reply, read STATE.
 2. A code of normal, flush or done means that END_REPLAY took effect.
 3. The replay state means that an abort came. Read STATE until bit 2
-   (hold-up) reads 0, write CONTROL = 0x0002, send every image again from the
-   first, and continue at step 1.
+   (hold-up) reads 0, write CONTROL = 0x0002 and, after its reply, send every
+   image again from the first. Continue at step 1.
 
 Firmware that learns of the abort earlier, from STATE or from the power
 manager, acknowledges it in the same way before it restarts. This includes a
@@ -349,11 +352,12 @@ Program stream
 
 ``pg_tvalid`` is high for each beat, with the beat's die on ``pg_tdest`` and
 its kind on ``pg_tuser``. Between beats, while ``pg_tvalid`` is low,
-``pg_tdata``, ``pg_tdest``, ``pg_tuser`` and ``pg_tlast`` are held low. There
-is no ready signal. An image is a header beat,
-its payload beats, and a trailer beat with ``pg_tlast`` high. Beats of
-different images may interleave; those of one image leave in order and go to
-one die.
+``pg_tdata``, ``pg_tdest``, ``pg_tuser`` and ``pg_tlast`` are held low, except
+in the five cycles after a core reset clears ``pg_tvalid``, when they may still
+carry values of beats picked before it. There is no ready signal. An image is
+a header beat, its payload beats, and a trailer beat with ``pg_tlast`` high.
+Beats of different images may interleave; those of one image leave in order
+and go to one die.
 
 Header and trailer beats carry their 64-bit word twice in every lane (lane
 bits 63:0 and 127:64), so each of the 512 bits is known.
@@ -428,10 +432,15 @@ beat of the flush.
 
 The manifest's payload beat b waits until the entries of slots 4b to 4b + 3
 are staged in the slices (see Manifest). Each slot is decided in slot order:
-a started image at the pick of its header, an empty or dropped slot with the
-decision of the slot before it (slot 0 at flush start). A slot's entry is
-staged at most four cycles after the later of its decision and the staging
-of the entry before it.
+a started image at the pick of its header, an empty slot with the decision of
+the slot before it (slot 0 at flush start). A parity that does not fit is
+dropped at the first edge at which it is the next image and its budget is
+settled (Budget), and every valid parity after it is dropped at the same edge,
+because every parity costs the same and the uncommitted budget falls only when
+a parity starts. Those slots, and the empty slots among them, are decided at
+that edge, and the manifest's header can be picked at that edge too. A slot's
+entry is staged at most four cycles after the later of its decision and the
+staging of the entry before it.
 
 With every slot valid and fitting, every die idle and no host beat pending,
 this leaves no empty cycle from the first header to the last trailer: a new
@@ -447,9 +456,10 @@ From a pick (edge P) the beat leaves on the pins at edge P + 5. The hold-up
 path is: synchronizer (edges 1 and 2, counting from the first edge at which
 ``pm_holdup`` is high), flush start (edge 3, ``pm_budget`` sampled), first
 pick (edge 4), pins (edge 9). So the first beat is launched 9 edges after
-hold-up, 10 if the asynchronous edge is missed, against the bound of 10. A host
-beat accepted at edges 1 to 3 does not delay the first pick, and is taken
-into the first decisions.
+hold-up, 10 if the asynchronous edge is missed, against the bound of 10. With
+no fragment valid and every parity dropped, the first pick is the manifest's
+header, at the edge of the drop. A host beat accepted at edges 1 to 3 does not
+delay the first pick, and is taken into the first decisions.
 
 ``die_busy`` is sampled by an input register. If ``die_busy[d]`` is first high
 at edge E, no beat for die d is picked from edge E + 1 on, and the beats
@@ -469,10 +479,15 @@ P1 = 258 x COST_PARITY and M = 5 x COST_MANIFEST. With n valid fragments:
 - if it starts below zero, ``pm_short`` is set (the fragments and manifest
   are still written);
 - a valid parity starts if P1 is at most the uncommitted budget, which then
-  falls by P1; otherwise it is dropped and its entry says so;
+  falls by P1; otherwise it is dropped with every valid parity after it, and
+  their entries say so;
 - fragments and the manifest are never dropped;
 - the running budget starts at the seed and falls by the cost of each beat
   picked; ``pm_remaining`` shows it, clamped.
+
+``pm_remaining`` reads 0 after a core reset, shows the seed from edge 4 of the
+hold-up path and each beat's cost three edges after its pick, and keeps its
+last value until a core reset.
 
 A ring write or ring reset during a flush takes effect at the next flush.
 With one unit a beat, seed F + M (F = n x F1) drops every parity and
@@ -504,7 +519,7 @@ SRAM bits 127:64, at the same address.
    * - 87
      - open host packet at hold-up
    * - 89:88
-     - operation of the open packet
+     - operation of the open packet (zero unless bit 87 is set)
    * - 98:90
      - beats accepted in the open packet (0 to 256)
    * - 111:99
@@ -513,12 +528,11 @@ SRAM bits 127:64, at the same address.
      - flush sequence
 
 Entries 0 to 11 hold the slot descriptors, and entries 12 to 255 a log. In a
-flush each slot's entry is formed when its image starts, or when the
-scheduler reaches it in slot order and finds it empty or dropped. The entry
-is written to the log at LOG_POINTER, which then steps (255 wraps to 12), and
-becomes lane i of manifest payload beat b for slot 4b + i. The top computes the
-manifest image's CRC from the entries, and the manifest image is never read
-back from the SRAMs.
+flush each slot's entry is formed once the slot is decided (Order and
+scheduling). The entry is written to the log at LOG_POINTER, which then steps
+(255 wraps to 12), and becomes lane i of manifest payload beat b for slot
+4b + i. The top computes the manifest image's CRC from the entries, and the
+manifest image is never read back from the SRAMs.
 
 Replay stream
 -------------
@@ -549,11 +563,21 @@ END_REPLAY takes effect once every accepted replay beat is written, with
 ``rp_tready`` low meanwhile, and ``hw_tready`` rises after the slices'
 columns have switched to the host words. An image whose trailer has not
 arrived by then fails, so firmware sends END_REPLAY
-with ``rp_tvalid`` low after the last trailer. A beat left on ``rp_tdata``
-across an abort or a core reset is taken as the header of a new image; that
-image fails, and the stream up to the next ``rp_tlast`` belongs to it, so
-firmware reads REPLAY_FAILED after a replay and sends every failed image
-again.
+with ``rp_tvalid`` low after the last trailer. A hold-up that reaches the core
+while END_REPLAY waits for the replay beats aborts the replay and drops
+END_REPLAY.
+
+A beat held on the stream across an abort or a core reset belongs to the
+interrupted replay. If ``rp_tvalid`` is high at an edge of a replay abort, or
+at the edge at which the core enters reset (the third ``clk`` edge after
+``rst_n`` falls, even if ``rst_n`` has risen again by then), and stays high
+until a beat is taken, that beat is dropped: it is written nowhere, empties
+no slot and sets no REPLAY_FAILED bit, and the next beat taken is a header. A
+beat that the source raises only after the last such edge is taken as a
+header, for example one raised in a core reset after its first edge.
+Firmware therefore starts the restarted replay's source only after the
+acknowledge's reply (Abort acknowledge), or after RING_STATUS shows the core
+out of a core reset.
 
 Register ring
 -------------
@@ -613,7 +637,7 @@ reply; flits that arrive while a request is open are discarded.
      -
      - bit 0 END_REPLAY: replay state to normal (ignored in other states and
        while an abort is open), bit 1 ABORT_ACK: closes the open abort
-       (States, Abort acknowledge)
+       (States, Abort acknowledge), bits 15:2 are ignored
    * - 0x11
      - STATE
      - core
@@ -637,13 +661,14 @@ reply; flits that arrive while a request is open are discarded.
      - core
      - R
      - 0
-     - parity slots dropped by the last flush
+     - parity slots dropped by the last flush, a bit per slot in bits 11:8 as
+       in SLOT_VALID
    * - 0x15
      - FLUSH_SEQ
      - core
      - RW
      - 0
-     - sequence for the next flush
+     - sequence for the next flush, which the block does not change
    * - 0x16
      - LOG_POINTER
      - core
@@ -661,7 +686,7 @@ reply; flits that arrive while a request is open are discarded.
      - core
      - W
      -
-     - bit 0 read the entry into MAN_DATA, bit 1 write MAN_DATA to the entry; the reply follows the SRAM access
+     - bit 0 read the entry into MAN_DATA, bit 1 write MAN_DATA to the entry (with both bits set, the entry is written); the reply follows the SRAM access
    * - 0x20 to 0x27
      - MAN_DATA0 to 7
      - core
@@ -669,9 +694,15 @@ reply; flits that arrive while a request is open are discarded.
      - 0
      - entry bits 16w+15 to 16w
 
-The core uses only its own copies of the cost registers. A ring write of a
-cost reaches the core copy before the reply is sent; after either reset ends
-the copies are loaded again from the ring registers.
+A read of CONTROL or MAN_COMMAND returns status 0 and data 0. A write to
+RING_ID, RING_STATUS, STATE, SLOT_VALID or DROPPED is answered with status 0
+and changes nothing.
+
+The core uses only its own copies of the cost registers. A cost write always
+lands in its ring register and reaches the core copy before the reply is
+sent. If the node sees the core in reset during the write, the reply does not
+wait for the copy and may carry status 0 or 1. After either reset ends, the
+copies are loaded again from the ring registers.
 
 Resets
 ------
@@ -683,27 +714,52 @@ top's flops and the slices' flops through the same number of register stages.
 - Core reset alone: every slot becomes empty, the FIFOs are emptied, a flush
   or replay in progress is abandoned, and the block leaves reset in the
   replay state. ``hw_tready``, ``rp_tready``, ``pg_tvalid`` and the ``pm_``
-  outputs are low while the core is in reset. A die that held an unfinished
+  outputs fall at the third ``clk`` edge after ``rst_n`` falls and stay low
+  while the core is in reset. A transfer taken at these three edges is
+  dropped with the rest of the core's state. A die that held an unfinished
   image gets no trailer; the channel cluster discards such an image and takes
   the next header for that die as a new image (the round robin starts again
-  at die 0). The ring registers keep their
-  values. While the ring node sees the core in reset, it answers core-domain
-  requests with status 1 and discards their writes, and an open core-domain
-  request is answered with status 1.
+  at die 0). The ring registers keep their values.
+- Ring requests at a core reset: the ring node sees the core in reset from
+  the third ``ring_clk`` edge after ``rst_n`` falls to the fourth after
+  ``rst_n`` rises (20 to 30 ns after the fall and 30 to 40 ns after the rise),
+  or one edge later when ``rst_n`` changes close to a ``ring_clk`` edge.
+  RING_STATUS bit 0 shows this view. A core-domain request, a read or write of
+  any register of the core domain, is open from the ``ring_clk`` edge that
+  samples its flit 1 to the edge that drives its status flit. If the node sees
+  the core in reset at any edge of that span, the reply has status 1 and data
+  0, even if the core served the request before its reset. The core never
+  takes such a request after its reset, and the reset clears whatever its
+  write had set, so the write has no effect after the reset. The exception is
+  a MAN_COMMAND write that reached the manifest SRAMs before the reset, since
+  they are not reset.
 - Ring reset alone: the ring registers return to their reset values, an open
-  request is dropped without a reply, and ``ring_out_valid`` is low. The
-  core goes on; its cost copies take the reset values for the next flush.
-  An open abort stays open, since only an acknowledge or a core reset closes
-  it. Either reset clears both halves of the crossing.
+  request is dropped without a reply, and ``ring_out_valid`` is low. The core
+  goes on. It sees the ring reset from the third ``clk`` edge after
+  ``ring_rst_n`` falls to the fourth after it rises, or one edge later when
+  ``ring_rst_n`` changes close to a ``clk`` edge, and at that first edge its
+  cost copies take the reset values for the next flush. A core-domain
+  write of the dropped request has taken effect if the core took it by that
+  edge, and is never taken after it, however short the reset. An open abort
+  stays open, since only an acknowledge or a core reset closes it. Either
+  reset clears both halves of the crossing.
+- After either reset the core takes a ring request only once it has seen the
+  node's request low, or 64 ``clk`` cycles after the reset ends, by which time
+  the node has dropped any request opened before the reset. A reset that ends
+  while ``clk`` is stopped therefore only delays core-domain requests until
+  ``clk`` runs.
 - No port accepts a transfer while the logic behind it is in reset. Flits on
   ``ring_in`` are taken from the third ``ring_clk`` edge after ``ring_rst_n``
   rises. ``rp_tready`` rises at most six cycles after ``rst_n`` rises, and the
-  first beat accepted then is taken like any other.
+  first beat accepted then is taken like any other, unless it was held across
+  the reset (Replay stream).
 - The core reset does not clear the hold-up synchronizer. A ``pm_holdup``
-  that has been high for two cycles when ``rst_n`` rises keeps ``rp_tready``
-  low from the release on and opens the abort in the core's first cycle out
-  of reset. A ``pm_holdup`` that rises after ``rst_n`` is seen like any other
-  rise, at edges 1 and 2 of the synchronizer.
+  that is high at the third ``clk`` edge after ``rst_n`` rises keeps
+  ``rp_tready`` low and opens the abort in the core's first cycle out of
+  reset. One that falls before that edge may be missed, which loses nothing,
+  since every slot is empty after a core reset. A ``pm_holdup`` that rises
+  after that edge is seen like any other rise, at edges 1 and 2 of the
+  synchronizer.
 
 Where requests meet
 -------------------
@@ -726,7 +782,11 @@ Where requests meet
    * - hold-up in the replay state
      - replay aborted, every slot empty, nothing flushed (see States)
    * - ring write of a cost and a flush start
-     - the flush uses the copy that the core holds at its start; the order is free, and a copy that changed in the six cycles before the start holds the first parity decision until its image costs are summed
+     - the flush uses the copy that the core holds at its start; the order is free, and a copy that changed in the six cycles before the start holds the first parity decision until its image costs are summed; a copy that changes at the start edge counts as changed before it, and the flush uses the copy from before it
+   * - ring reset and a flush start
+     - as a ring write of a cost and a flush start, with the copies changing at the third ``clk`` edge after ``ring_rst_n`` falls (Resets)
+   * - ring write of LOG_POINTER during a flush
+     - the write wins over the log step of the same cycle, whose entry goes to the old pointer; the order is free, so firmware writes LOG_POINTER outside flushes
    * - two images ready in one cycle
      - the older image's beat is picked
    * - ``die_busy`` and a beat already picked

@@ -26,19 +26,21 @@ Results
      - time
      - verdict
    * - ``plp_protocol.m``
-     - 17,172,793
-     - 53,872,499
-     - 94 s
+     - 17,160,074
+     - 53,838,983
+     - 96 s
      - no error, no deadlock
    * - ``plp_rmw.m``
      - 61,667
      - 283,887
-     - under 1 s
+     - 1 s
      - no error
 
-Both rows come from the models as checked in, which include the decisions
-below. The reference model's tests (``tests/test_plp_ref.py``, 50 tests) run
-in under a second.
+Both rows come from one run of ``make model`` on the models as checked in,
+which include the decisions below. The counts given below for other versions
+of the protocol model come from runs of copies of it with the one change
+named, built and run as ``make model`` does. The reference model's tests
+(``tests/test_plp_ref.py``, 50 tests) run in under a second.
 
 Flush and replay model
 ----------------------
@@ -65,7 +67,9 @@ The environment can raise ``pm_holdup`` in the replay and normal states,
 pulse ``die_busy`` during a flush, and reset the core at any time. Firmware
 presents header, payload and trailer beats on the replay stream, with good or
 damaged header copies and a good or bad CRC, and a beat stays on the wire
-until it is accepted, also across an abort or a reset.
+until it is accepted, also across an abort or a reset. A beat held there
+across an abort or a core reset is dropped when it is accepted, as in the
+interface (Boxer-PLP interface, Replay stream).
 
 On the ring, firmware sends END_REPLAY and ABORT_ACK as requests that the ring
 delivers at any later step. It has at most one request open, so an
@@ -104,7 +108,7 @@ The model checks:
   until the run is quiescent outside a flush, so every flush ends in the done
   state
 
-Three cover statements must each be reached, or the run fails:
+Four cover statements must each be reached, or the run fails:
 
 - an END_REPLAY dropped by an open abort with the hold-up low
 - a replay that enters the normal state after an acknowledge has closed an
@@ -112,25 +116,27 @@ Three cover statements must each be reached, or the run fails:
 - a replay that firmware restarted after an abort emptied a passed image,
   in which an image passes again before it enters the normal state with a
   valid slot
+- a beat held on the wire across an abort or a core reset, dropped when it is
+  accepted
 
 The first pass of such a run takes at least four events (three beats and the
 hold-up), so with the six events alone its restart would have room for two
 beats and could never pass an image. Its beats are therefore counted apart,
 up to one image, and the beats after that come out of the six events again.
-The restart budget added 83,608 states to the run. With it set to zero, the
-third cover is not hit (17,091,774 states, 89 s). With release 1.2's rule,
+The restart budget adds 80,653 states to the run. With it set to zero, the
+third cover is not hit (17,079,421 states, 99 s). With release 1.2's rule,
 in which END_REPLAY is taken whenever the hold-up is low, the check that the
-normal state holds only a whole replay fails after about 1,000 to 2,200
-states at four threads (19,461 at one thread). The count varies from run to
-run with the threads.
+normal state holds only a whole replay fails after 1,146 to 2,836 states in
+three runs at four threads (8,170 at one thread). The count varies from run
+to run with the threads.
 
 To keep the run under five minutes, the model leaves out:
 
 - full size: twelve slots, 64 dies, four lanes, payload lengths, rows and the
   manifest log
 - the words: CRC, magic, sequence and payload count are a good or bad flag
-  and a beat position, and every header, including a stale beat taken as a
-  header, has a payload count of one
+  and a beat position, and every header, including a beat that is not a
+  header taken in the header position, has a payload count of one
 - timing: the CRC turnaround is a message from the slice, and a beat reaches
   its die in the cycle the slice executes its command, so latency and the
   die busy skid are not modelled
@@ -139,20 +145,24 @@ To keep the run under five minutes, the model leaves out:
   are folded into its steps, and the delay of a request is any number of
   steps.
 - the abort window of six cycles after the hold-up falls, which the open
-  abort covers, and the cycles that END_REPLAY waits in the top for the
-  replay pipeline to drain. The model delivers END_REPLAY once the replay
-  FIFO is empty, and an abort before that drops it as the top does.
+  abort covers (the RTL also drops a beat that firmware raises in it), and
+  the cycles that END_REPLAY waits in the top for the replay pipeline to
+  drain. The model delivers END_REPLAY once the replay FIFO is empty, and an
+  abort before that drops it as the top does.
 - some input choices: host XOR data is always 1; a firmware header names a
   slot in lane 0, and lane 1 names the same slot, no slot, or the next slot; a
-  stale beat taken as a header has equal copies or names no slot in lane 1
+  beat that is not a header taken in the header position (firmware's next
+  beat after an abort that it did not see) has equal copies or names no slot
+  in lane 1
 - runs with more than six environment events, apart from the restart
   budget above. ``pm_holdup`` counts as used once the normal state samples
   it, and ``die_busy`` only moves in a flush. Ring requests are not counted.
-  Leaving a hold-up in the replay state out of the count would also let a
-  restarted replay pass an image, but the model then explored 30,981,369
-  states in 177 s at four threads, because every run with a hold-up in the
-  replay state gains an event. A restarted replay can pass only one image, and the testbench's
-  ``replay_holdup`` run covers longer restarts (Testbench, Runs).
+  Leaving a hold-up in the replay state out of the count, with no restart
+  budget, also lets a restarted replay pass an image, but the model then
+  explores 30,833,228 states in 179 s at four threads, because every run with
+  a hold-up in the replay state gains an event. A restarted replay can pass
+  only one image, and the testbench's ``replay_holdup`` run covers longer
+  restarts (Testbench, Runs).
 
 Read-modify-write model
 -----------------------
@@ -230,11 +240,12 @@ that keeps every check, and the RTL and testbench should do the same:
   image gets no trailer. The channel cluster must discard an image without a
   trailer and take the next header for that die as a new image, because the
   round robin restarts at die 0.
-- A beat held on ``rp_tdata`` across an abort or a core reset is taken as the
-  header of an image. It fails the checks, empties the slots that its copies
-  name, and the stream up to the next ``rp_tlast`` (the start of firmware's
-  restarted replay) belongs to that failing image. Firmware reads
-  REPLAY_FAILED after a replay and sends every failed image again.
+- A beat held on ``rp_tdata`` across an abort or a core reset belongs to the
+  interrupted replay. It is taken once ``rp_tready`` rises again and dropped,
+  without a write, a slot change or a REPLAY_FAILED bit, so that the next beat
+  taken, the first of firmware's restarted replay, is its header. Firmware
+  starts the restarted source only after the acknowledge's reply, or after
+  RING_STATUS shows the core out of a core reset.
 - A release beat acts in the top when it is accepted and takes no FIFO entry
   or SRAM cycle.
 - A STATE read that firmware sends after END_REPLAY's reply must find
@@ -242,8 +253,9 @@ that keeps every check, and the RTL and testbench should do the same:
   read taken while END_REPLAY still waits for the replay pipeline would
   make it acknowledge and replay again after the block has entered the
   normal state. The wait lasts a few core cycles, which is far shorter than
-  the reply and the next request on the ring, and the model takes
-  END_REPLAY's outcome at its delivery.
+  the reply and the next request on the ring. Deciding END_REPLAY's outcome
+  at its delivery is the model's simplification: in the RTL a hold-up that
+  reaches the core during the wait aborts the replay and drops END_REPLAY.
 - The beat count of an open packet stops at 256.
 
 Counterexamples and testbench cases
@@ -293,10 +305,9 @@ above, or with a weaker rule. Each becomes a testbench case:
    and the testbench's channel model drops the unfinished image there.
 #. Stale replay beat. Hold ``rp_tvalid`` high with a payload beat while
    ``pm_holdup`` rises in the replay state, then lower ``pm_holdup``, write
-   CONTROL = 0x0002 and restart the replay from the first image. Expected:
-   every slot is empty after the abort, the held beat and the stream up to
-   the next ``rp_tlast`` form one failing image, REPLAY_FAILED shows it, and
-   the images after it pass.
+   CONTROL = 0x0002 and, after its reply, restart the replay from the first
+   image. Expected: every slot is empty after the abort, the held beat is
+   dropped, every restarted image passes, and REPLAY_FAILED stays 0.
 #. END_REPLAY in flight over an abort. With release 1.2's rule, END_REPLAY
    is taken in the replay state whenever the hold-up is low. Firmware
    replays a fragment image that passes and sends END_REPLAY, a hold-up

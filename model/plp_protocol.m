@@ -122,6 +122,7 @@ var
   crc_count: 0..CRC_QUEUE;
   wire_valid: boolean;
   wire: replay_beat_t;
+  wire_stale: boolean;      -- the beat on the wire was held there across an abort or a core reset
 
   -- FIRMWARE AND DIES
   firmware: firmware_t;     -- replay step, and the ring request in flight
@@ -537,9 +538,11 @@ begin
     undefine die_data[d];
   endfor;
 
-  -- AXI keeps rp_tvalid and its beat through the reset. The ring node answers
-  -- an open request with status 1, and firmware restarts. A hold-up still high
-  -- opens the abort again at the first edge after reset.
+  -- AXI keeps rp_tvalid and its beat through the reset, and the top drops that
+  -- beat when it takes it. The ring node answers an open request with status 1,
+  -- and firmware restarts. A hold-up still high opens the abort again at the
+  -- first edge after reset.
+  wire_stale := wire_valid;
   firmware := FW_IMAGES;
   firmware_next := K_HEADER;
   abort_open := holdup;
@@ -669,11 +672,25 @@ ruleset good: boolean do
 endruleset;
 
 -- TOP: REPLAY ACCEPT AND CHECKS
--- A beat in the header position that is not a header (left on the wire by a
--- reset or an abort) is decoded as a header with any copies.
+-- A beat held on the wire across an abort or a core reset belongs to the
+-- interrupted replay. It is taken and dropped, so the next beat taken is a
+-- header.
+rule "stale replay beat dropped"
+  state = REPLAY & !holdup & wire_valid & wire_stale
+==>
+begin
+  assert position = 0 "stale beat after the header position";
+  cover "stale replay beat dropped" true;
+  wire_valid := false;
+  wire_stale := false;
+  undefine wire;
+end;
+
+-- A beat in the header position that is not a header (firmware's next beat
+-- after an abort that it did not see) is decoded as a header with any copies.
 ruleset g0: copy_t; g1: copy_t do
   rule "replay beat accepted"
-    state = REPLAY & !holdup & wire_valid & replay_count < REPLAY_FIFO
+    state = REPLAY & !holdup & wire_valid & !wire_stale & replay_count < REPLAY_FIFO
     & (position = 0 & wire.kind != K_HEADER & (g1 = g0 | g1 = NO_SLOT) | g0 = 0 & g1 = 0)
   ==>
   var push: replay_push_t;
@@ -749,7 +766,8 @@ ruleset g0: copy_t; g1: copy_t do
 endruleset;
 
 rule "hold-up sampled in replay"
-  state = REPLAY & holdup & (position != 0 | replay_count != 0 | exists s: slot_t do valid[s] endexists)
+  state = REPLAY & holdup
+  & (position != 0 | replay_count != 0 | wire_valid | exists s: slot_t do valid[s] endexists)
 ==>
 begin
   if exists s: slot_t do valid[s] endexists then
@@ -757,6 +775,7 @@ begin
   endif;
   abandon_core();
   aborted := true;
+  wire_stale := wire_valid;
 end;
 
 -- SLICE: REPLAY WRITES
@@ -1046,6 +1065,7 @@ begin
   command_count := 0;
   crc_count := 0;
   wire_valid := false;
+  wire_stale := false;
   firmware := FW_IMAGES;
   firmware_next := K_HEADER;
   for d: die_t do
