@@ -66,6 +66,10 @@ module plp_tb;
   longint clk_low_ps  = 625;
   longint clk_high_ps = 625;
 
+  // A stop holds clk low for whole periods, so the rising edges after it keep their place against ring_clk.
+  bit     clk_stop_request = 0;
+  longint clk_stopped_periods = 0;    // periods left out by stops so far
+
   initial begin
     longint whole_ps;
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -75,6 +79,10 @@ module plp_tb;
     forever begin
       #(clk_low_ps / 1000.0) clk = 1'b1;
       #(clk_high_ps / 1000.0) clk = 1'b0;
+      while (clk_stop_request) begin
+        #(whole_ps / 1000.0);
+        clk_stopped_periods++;
+      end
     end
   end
 
@@ -102,11 +110,13 @@ module plp_tb;
   // The core clock must run at the period passed, not at one that the time precision rounds it to: every
   // rising clk edge comes period_ns after the one before, and the run's mean period over all its edges is
   // period_ns, both in whole picoseconds. The first wrong period fails at once; finish_run checks the mean.
+  // A stop counts as the whole periods that the generator left out, no more and no less.
   longint clock_period_ps   = 0;
   longint clock_first_ps    = -1;
   longint clock_last_ps     = -1;
   longint clock_rises       = 0;
   longint clock_wrong       = 0;
+  longint clock_stops_seen  = 0;     // stopped periods up to the last edge
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -120,14 +130,17 @@ module plp_tb;
   always @(posedge clk) begin
     real    now_ns;
     longint now_ps;
+    longint expected_ps;
     now_ns = $realtime;
     now_ps = longint'(now_ns * 1000.0);
-    if (clock_last_ps >= 0 && now_ps - clock_last_ps != clock_period_ps) begin
+    expected_ps = (1 + clk_stopped_periods - clock_stops_seen) * clock_period_ps;
+    if (clock_last_ps >= 0 && now_ps - clock_last_ps != expected_ps) begin
       if (clock_wrong == 0)
         fail($sformatf("clock: clk rose %0d ps after the edge before, not %0d ps", now_ps - clock_last_ps,
-                       clock_period_ps));
+                       expected_ps));
       clock_wrong++;
     end
+    clock_stops_seen = clk_stopped_periods;
     if (clock_first_ps < 0)
       clock_first_ps = now_ps;
     clock_last_ps = now_ps;
@@ -137,10 +150,11 @@ module plp_tb;
   function automatic void check_clock_period();
     if (clock_rises < 2)
       fail($sformatf("clock: %0d rising clk edges, too few to measure the period", clock_rises));
-    else if (clock_last_ps - clock_first_ps != (clock_rises - 1) * clock_period_ps)
+    else if (clock_last_ps - clock_first_ps != (clock_rises - 1 + clock_stops_seen) * clock_period_ps)
       fail($sformatf("clock: %0d periods took %0d ps, a mean of %0.3f ps, not %0d ps (%0d periods wrong)",
-                     clock_rises - 1, clock_last_ps - clock_first_ps,
-                     real'(clock_last_ps - clock_first_ps) / real'(clock_rises - 1), clock_period_ps, clock_wrong));
+                     clock_rises - 1 + clock_stops_seen, clock_last_ps - clock_first_ps,
+                     real'(clock_last_ps - clock_first_ps) / real'(clock_rises - 1 + clock_stops_seen),
+                     clock_period_ps, clock_wrong));
     else if (clock_wrong != 0)
       fail($sformatf("clock: %0d periods were not %0d ps", clock_wrong, clock_period_ps));
   endfunction
@@ -3124,6 +3138,7 @@ module plp_tb;
       fail("bench plan for the flush after ring reset");
     holdup_fall();
     abort_ring_reset();
+    stopped_clock_resets();
   endtask
 
   // A ring reset leaves an abort that is open in mid-replay open.
@@ -3162,6 +3177,131 @@ module plp_tb;
     end_replay();
     ring_expect(REG_STATE, 16'h0001, "STATE after the acknowledge behind a ring reset");
     ring_expect(REG_SLOT_VALID, 16'h0200, "SLOT_VALID after the acknowledge behind a ring reset");
+  endtask
+
+  // CLOCK STOPPED ACROSS A RESET
+  // The power manager may stop clk once pm_done is high. A ring or core reset that ends in the stop makes the
+  // node raise its cost reload while clk is stopped, and the core's half of the crossing finds that request
+  // high when clk runs again. The synchronizers hold that half in reset for four edges after the restart, and
+  // it takes the reload 64 cycles later. A reply is then due within those edges and two round trips with clk
+  // running, one for the reload and one for the request.
+  localparam int STOP_RESET_EDGES    = 4;
+  localparam int STOP_WAIT_CYCLES    = 64;
+  localparam int STOP_RING_ID_CYCLES = 20;                                // ring cycles in the stop
+  localparam int STOP_SEED           = 66 * 3 + 5 * 2 + 258 * 5 + 100;   // parity 9 dropped at costs 3, 5, 2
+
+  int stop_bound = 0;        // clk edges from a request's send to its status flit
+
+  task automatic clock_stop();
+    sync();
+    clk_stop_request = 1;
+    @(negedge clk);
+  endtask
+
+  task automatic clock_start();
+    clk_stop_request = 0;
+    sync();
+  endtask
+
+  // cycle stands still while clk is stopped, so a request sent in the stop counts from the restart.
+  task automatic stop_collect(input logic [7:0] address, input logic [15:0] expected, input int sent,
+                              input string what);
+    logic [1:0]  status;
+    logic [15:0] data;
+    ring_collect(address, status, data);
+    if (status === 2'd3)
+      fail($sformatf("%s: no reply, %0d cycles after its send or the restart", what, cycle - sent));
+    else if (status !== 2'd0 || data !== expected)
+      fail($sformatf("%s: status %0d data %h, expected status 0 data %h", what, status, data, expected));
+    else if (ring_reply_cycle - sent > stop_bound)
+      fail($sformatf("%s: answered %0d cycles after its send or the restart, bound %0d", what,
+                     ring_reply_cycle - sent, stop_bound));
+  endtask
+
+  task automatic stop_read(input logic [7:0] address, input logic [15:0] expected, input string what);
+    int sent;
+    sent = cycle;
+    ring_run(RING_SEND, 0, address, 16'(random64()));
+    stop_collect(address, expected, sent, what);
+  endtask
+
+  task automatic stop_flush(input logic [15:0] drops, input string what);
+    fill_fragment(0);
+    fill_parity(8);
+    fill_parity(9);
+    host_wait_idle(3000);
+    run_flush(STOP_SEED, 2000);
+    if (dropped_mask !== drops)
+      fail({"bench plan for the flush ", what});
+    holdup_fall();
+  endtask
+
+  // In the done state: clk stops, a reset begins and ends, and clk runs again.
+  task automatic stop_across_reset(input bit core);
+    logic [1:0]  status;
+    logic [15:0] data;
+    int          sent;
+    string       label;
+    label = core ? "a core reset" : "a ring reset";
+
+    // bound from a core-domain round trip
+    sent = cycle;
+    ring_run(RING_SEND, 0, REG_STATE, 16'(random64()));
+    ring_collect(REG_STATE, status, data);
+    stop_bound = STOP_RESET_EDGES + STOP_WAIT_CYCLES + 2 * (ring_reply_cycle - sent);
+
+    clock_stop();
+    stop_read(REG_RING_ID, MAGIC, {"RING_ID with clk stopped, ahead of ", label});
+    if (core) begin
+      @(negedge ring_clk);
+      #1;
+      core_reset_assert();
+      repeat (6) @(negedge ring_clk);
+      #1;
+      core_reset_release();
+    end else begin
+      ring_reset_begin();
+      repeat (6) @(negedge ring_clk);
+      ring_reset_end();
+    end
+    repeat (3) @(negedge ring_clk);
+
+    // After the reset the node reloads the core's cost copies first, so even RING_ID waits for clk
+    // (Boxer-PLP interface, Resets); it is due within the bound once clk runs.
+    sent = cycle;
+    ring_run(RING_SEND, 0, REG_RING_ID, 16'(random64()));
+    repeat (STOP_RING_ID_CYCLES) @(negedge ring_clk);
+
+    clock_start();
+    stop_collect(REG_RING_ID, MAGIC, sent, {"RING_ID read with clk stopped after ", label});
+    if (core) begin
+      stop_read(REG_STATE, 16'h0000, {"STATE after clk ran again, ", label, " in the stop"});
+      stop_read(REG_RING_ID, MAGIC, {"RING_ID after clk ran again, ", label, " in the stop"});
+    end else begin
+      stop_read(REG_RING_ID, MAGIC, {"RING_ID after clk ran again, ", label, " in the stop"});
+      stop_read(REG_STATE, {12'd0, expected_short, 3'd3}, {"STATE after clk ran again, ", label, " in the stop"});
+    end
+  endtask
+
+  // The costs of each flush after a stop are the ring's: its reset values after a ring reset, and the values
+  // written before the stop after a core reset, which the node loads into the core again.
+  task automatic stopped_clock_resets();
+    set_costs(3, 5, 2);
+    stop_flush(16'h0200, "ahead of the first stop");
+
+    stop_across_reset(0);
+    ring_expect(REG_COST_FRAGMENT, 16'd1, "COST_FRAGMENT after a ring reset in the stop");
+    ring_expect(REG_COST_PARITY, 16'd1, "COST_PARITY after a ring reset in the stop");
+    core_reset_pulse();
+    end_replay();
+    ring_expect(REG_STATE, 16'h0001, "STATE after END_REPLAY behind a ring reset in the stop");
+    stop_flush(16'h0000, "after a ring reset in the stop");
+
+    set_costs(3, 5, 2);
+    stop_across_reset(1);
+    end_replay();
+    ring_expect(REG_STATE, 16'h0001, "STATE after END_REPLAY, core reset in the stop");
+    stop_flush(16'h0200, "after a core reset in the stop");
   endtask
 
   // Busy dies at the start, in mid-image, all at once, and at random.
