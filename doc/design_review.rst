@@ -22,7 +22,10 @@ from one review of the plan's section on power recovery for release 2.2,
 read with the first drafts of its changes and their first layouts. Rows 59
 to 65 come from a second review, of the changes made after it (the slice's
 egress and lane CRC gates, the RVT swaps and the slice's fixed outline), read
-with their commits and the first release run's record of release 2.2.
+with their commits and the first release run's record of release 2.2. Rows
+66 to 69 are defects of the top's RTL shown at the ports with legal input
+after release 2.2, and row 70 was found while the interface was written for
+their mends.
 
 .. list-table::
    :header-rows: 1
@@ -637,6 +640,72 @@ with their commits and the first release run's record of release 2.2.
      - The plan states P1's equality for function mode, in which the
        equivalence run holds ``scan_en`` low.
      - ``make equiv-release``
+
+   * - 66
+     - A beat held on the replay stream across a hold-up or a core reset
+       (the source keeps ``rp_tvalid`` high, as AXI4-Stream requires) was
+       taken as a header once ``rp_tready`` rose. Its image failed and ran
+       to the next ``rp_tlast``, which was the restarted replay's first
+       image, so slot 0 was lost without a REPLAY_FAILED bit (SLOT_VALID
+       0x0102 after END_REPLAY, REPLAY_FAILED 0x8000 or random slots).
+     - serious
+     - A beat held from the edge at which the core enters reset, or from an
+       edge of a replay abort, is taken and dropped (Replay stream).
+       Firmware restarts the source after the acknowledge's reply or once
+       RING_STATUS shows the core out of reset.
+     - ``test=replay_holdup`` and ``test=core_reset`` (held beat cases),
+       ``test=counterexamples`` (stale replay beat); ``make model``
+   * - 67
+     - A core-domain write open across a core reset shorter than about a
+       ring period took effect after it: the core's request synchronizer
+       sampled the ring's request again once its reset ended, before the
+       node had dropped it. END_REPLAY answered with status 1 entered the
+       normal state, and a replay source stalled. A request that the node
+       took while it saw the core in reset and decoded after the release was
+       answered with status 0 and took effect.
+     - serious
+     - After either reset the core takes a request only once it has seen
+       the request low, or 64 cycles after the reset. The node answers with
+       status 1 every core-domain request during which it saw the core in
+       reset, and raises no request from the fall of ``rst_n`` until it has
+       seen the reset (Resets).
+     - ``test=core_reset`` (END_REPLAY against a short reset at 62
+       placements, and a reset inside the request); the status rule in
+       every run
+   * - 68
+     - The ring node used the core reset's synchronizer output, which
+       ``rst_n`` clears at any time against ``ring_clk``, as data in its
+       state, request, reply and reload registers through logic of
+       different depth, and the core half did the same with the ring
+       reset's. At an edge that one path saw and another did not, the node
+       could reach its reply state with its request still raised, and the
+       core then took a stale request after its reset.
+     - serious
+     - Each domain acts on the other's reset through a two-flop
+       synchronizer after the reset synchronizer. Only the rise of the
+       node's request reads the unsynchronized view, a single flop whose
+       readers see it a ring cycle later.
+     - sign-off crossings and structure; the argument in the release 2.3
+       record (a simulation without delays cannot show it)
+   * - 69
+     - With no fragment valid and every parity dropped, the scheduler
+       dropped one parity a cycle and started no image in a drop cycle, so
+       the manifest header left 9 + n edges after hold-up for n dropped
+       parities (13 with four), against the target of 10.
+     - target missed
+     - A parity that does not fit drops every open parity at that edge, and
+       the manifest header can start at the same edge (Order and
+       scheduling).
+     - ``test=budget`` (parities dropped at the first pick)
+   * - 70
+     - Found in the mend of row 67: with ``clk`` stopped after ``pm_done``,
+       a ring or core reset that ended before ``clk`` ran again let the node
+       raise its cost reload, and the core, out of its reset with the
+       request already high, waited for it to fall. No ring request was
+       answered again until a core reset with ``clk`` running.
+     - serious
+     - The 64-cycle wait of row 67.
+     - ``test=ring_reset`` (resets with ``clk`` stopped)
 
 Section names in the fix column are those of the interface specification.
 

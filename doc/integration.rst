@@ -14,20 +14,21 @@ Speed grades
 
 Release 2.0 is a 900 MHz speed grade of release 1.4 (commit ``d41641a``), and
 release 2.1 (commit ``0651ef8``) signs off its layouts at both grades. Release
-2.2 (commit ``119a6c2``) lays out the slice and both revisions again for
-power: the slice's FIFOs, egress register and lane CRC register stay still
-between beats, and flops and channel repeaters with setup to spare are RVT.
-Its function, ports, pin positions and outline are release 2.1's. The same
-layouts are signed off at 800 MHz (1.25 ns) and at 900 MHz (Boxer-PLP plan,
-The 900 MHz grade), so the hand-off holds one set of views for both grades. Only
-the constraints of the functional mode come as one file per grade.
+2.2 (commit ``119a6c2``) lays out the slice and both revisions again for lower
+power. Release 2.3 (commit ``f92d4d4``) corrects the top's RTL at the ports
+(Release 2.3 at the ports) and lays out both revisions of the top again on
+release 2.2's slice. The same layouts are signed off at 800 MHz (1.25 ns) and
+at 900 MHz (Boxer-PLP plan, The 900 MHz grade), so the hand-off holds one set
+of views for both grades. Only the constraints of the functional mode come as
+one file per grade.
 
 The part drops in for release 1.4. Each revision keeps release 1.4's outline,
 pin shapes, pin layers and pin order. Sign-off's frozen check holds this at
 ``plp_top``, ``plp_top_900`` and ``plp_top_b_900`` against release 1.4's final
 DEFs, as ``scripts/pins_def.py`` cut them into ``base/release-1.4``. The
-ports behave as in release 1.4 cycle by cycle, because the interface states
-its timing in cycles (Cycle counts, below).
+interface states its timing in cycles, which hold at both grades (Cycle
+counts). At the ports, releases 2.0 to 2.2 behave as release 1.4 cycle by
+cycle, and release 2.3 changes a few cases (Release 2.3 at the ports).
 
 The release run of commit ``119a6c2`` gave
 the figures below (Release 2.2, runs). Setup is the worst at SS and hold the worst at FF. Power is
@@ -89,6 +90,41 @@ with its four slices.
 
 Every verdict is with the release bars. ``signoff/pending`` holds only the
 top's power target, a row of the project's own that sign-off does not judge.
+
+Release 2.3 at the ports
+------------------------
+
+Firmware sees two changes (Boxer-PLP interface, Replay stream, Register ring
+and Resets):
+
+- A beat held on the replay stream across a replay abort or a core reset
+  (``rp_tvalid`` high from an edge of the abort, or from the edge at which
+  the core enters reset, until the beat is taken) is taken and dropped. It is
+  written nowhere, empties no slot and sets no REPLAY_FAILED bit. Firmware
+  therefore restarts the replay source only after the acknowledge's reply, or
+  once RING_STATUS shows the core out of a core reset, so that the restarted
+  replay's first header is never the dropped beat.
+- A core-domain ring request that is open while the ring node sees a core
+  reset is answered with status 1 and has no effect after the reset. The
+  exception is a MAN_COMMAND write that reached the manifest SRAMs before the
+  reset, since they are not reset. Each domain now sees the other's reset
+  through a two-flop synchronizer. The node sees a core reset from the third
+  ``ring_clk`` edge after ``rst_n`` falls to the fourth after it rises, and
+  RING_STATUS bit 0 follows that view, two ring cycles later than in release
+  2.2. After either reset the core takes a ring request only once it has
+  seen the node's request low, or 64 ``clk`` cycles after the reset ends. The
+  reload of the core's cost copies after a reset takes one ring cycle more.
+
+The chip sees one more change (Boxer-PLP interface, Order and scheduling,
+Latency and die busy):
+
+- A parity that does not fit the budget is dropped at one edge together with
+  every valid parity after it, and the manifest header can start at that
+  edge. With no fragment valid and every parity dropped, the first program
+  beat therefore leaves 9 edges after hold-up, as in a full flush, where
+  release 2.2 took 9 + n edges for n dropped parities.
+
+Everything else at the ports behaves as in release 2.2.
 
 Hand-off views
 --------------
@@ -162,7 +198,7 @@ revisions, and ``LEVEL`` below stands for the folder's name.
 The states mean the following:
 
 - Signed off: the view comes from a layout that gave SIGNOFF PASS at
-  800 MHz and at 900 MHz in the release run of commit ``119a6c2``.
+  800 MHz and at 900 MHz in the release run named under Speed grades.
 - Checked: written by the own spare check of the routed layout
   (``scripts/check_spares.py``, as ``make check-spares`` runs it), which
   passed.
@@ -172,7 +208,7 @@ The states mean the following:
   covers the top's inner paths, those of the manifest SRAMs among them, whose
   Liberty is typical only and is derated by 10% either way.
 
-Releases 2.0 to 2.2 carry no metal-only fix, so the views hold no ECO file or
+Releases 2.0 to 2.3 carry no metal-only fix, so the views hold no ECO file or
 change report.
 
 Every timing model is written in a tool session of its own with one corner
@@ -264,8 +300,9 @@ Power manager
   the guarantee must cover at least their cost.
 - ``clk`` may stop once ``pm_done`` is high. While ``clk`` is stopped, the
   ring answers reads of its own registers, and a cost write and core-domain
-  requests wait until ``clk`` runs, also after a reset that ends meanwhile
-  (Boxer-PLP interface, Resets).
+  requests wait until ``clk`` runs. After a reset that ends while ``clk`` is
+  stopped, every request waits until ``clk`` runs (Boxer-PLP interface,
+  Resets).
 - ``pm_short`` reports a seed below the cost of the fragments and the
   manifest, which are written anyway. ``pm_done`` and ``pm_short`` stay high
   until a core reset.
@@ -315,10 +352,9 @@ Every port is timed with a BUFx4 driver and a 10 fF load.
 Cycle counts
 ------------
 
-The RTL is release 1.4's, so the block's own cycle counts do not move with
-the grade, and times that the interface gives in cycles shrink with the core
-period. The ring clock keeps its 10 ns period, so a ring round trip takes
-more core cycles at 900 MHz.
+The block's own cycle counts do not move with the grade, so times that the
+interface gives in cycles shrink with the core period. The ring clock keeps
+its 10 ns period, so a ring round trip takes more core cycles at 900 MHz.
 
 .. list-table::
    :header-rows: 1
@@ -356,32 +392,23 @@ The block takes VDD and VSS on its M7 straps, which run the full height at a
 20 um pitch, with one more pair over the manifest SRAMs. The chip's grid must
 connect to every M7 strap. The block's static drop limit, 2% per rail (0.8%
 in the slice and 1.2% at the top), is counted from the M7 straps, so drop
-above M7 belongs to the chip. The workload power (Speed grades) comes to
-about 265 mA at 800 MHz and 297 mA at 900 MHz at 0.7 V, the same in both
-revisions. The recorded runs read these drops:
-
-.. list-table::
-   :header-rows: 1
-
-   * - level
-     - VDD / VSS at 800 MHz
-     - VDD / VSS at 900 MHz
-   * - slice, fed at its landings
-     - 0.41% / 0.32%
-     - 0.45% / 0.36%
-   * - top, both revisions
-     - 0.51% / 0.52%
-     - 0.57% / 0.59%
+above M7 belongs to the chip. Sign-off's drop analysis holds each level to
+its share at both grades, with the slice fed at its landings. The supply
+current is the workload power of the figure table (Speed grades) at 0.7 V.
 
 Revision B
 ----------
 
 Revision B cedes a full-height strip of 3.726 um at the east edge to the power
-manager (Boxer-PLP plan, Revision B). Its RTL, netlist and slice GDS are those
-of revision A, and it is built from revision A's routed database (``make
-top-b``). Its sign-off at 800 MHz compares it with revision A (logic, pins
-and pin order, the ``pm_`` pins excepted), and at 900 MHz with release 1.4's
-revision B (pins, pin order and outline).
+manager (Boxer-PLP plan, Revision B). Its RTL and slice GDS are those of
+revision A, and it is built from revision A's routed database (``make
+top-b``). A round of threshold-voltage swaps on the narrowed layout's
+extracted wires restores setup on the paths that the strip lengthened, so
+revision B's netlist differs from revision A's in the threshold voltage of
+the swapped cells alone (one cell in the working build), with the same
+instance names. Its sign-off at 800 MHz compares it with revision A (logic,
+pins and pin order, the ``pm_`` pins excepted), and at 900 MHz with release
+1.4's revision B (pins, pin order and outline).
 
 - Every south, west and north pin keeps its position and layer. All south and
   north pins lie west of the strip, the last south pin at about 721.0 um
@@ -413,10 +440,12 @@ while the core leaves reset with hold-up high now sees ``rp_tready`` low
 until the hold-up falls. Release 1.3 took up to two such beats and dropped
 them with the abort (Hold-up across the core reset).
 
-Releases 2.0 to 2.2 change nothing for firmware either, since their ports behave as in release
-1.4's. A ring round trip takes about the same time at both grades, because
-the ring clock keeps its period, and more core cycles at 900 MHz (Cycle
-counts).
+Releases 2.0 to 2.2 change nothing for firmware either. Release 2.3 drops a
+replay beat held across an abort, which sets when firmware may restart the
+replay source, and a request open across a core reset has no effect after
+it (Release 2.3 at the ports). A ring round trip takes about the same time at
+both grades, because the ring clock keeps its period, and more core cycles
+at 900 MHz (Cycle counts).
 
 Metal-only fixes
 ----------------
@@ -426,31 +455,31 @@ Spare cells), so that a logic fix found after the base masks are released can
 be made in metal alone. Such a fix is an ECO on the released routed database
 of the level.
 
-Releases 2.0 to 2.2 carry no such fix. Their layouts are new and come from the
-current RTL, so none of their spares is in use. The slice holds 432 spares in
+Releases 2.0 to 2.3 carry no such fix. Their layouts come from their own RTL,
+so none of their spares is in use. The slice holds 432 spares in
 27 banks and each revision 496 in 31 banks, and revision B holds every spare
 of revision A in place. Release 1.3's and 1.4's fixes belong to the layouts
 of those releases. Release 1.4 and earlier are built from their own commits
 (release 1.4 from ``d41641a``), each with its own ``make signoff``.
 
-A fix of release 2.0's top is made on its routed revisions,
-``build/plp_top/final.odb`` and ``build/plp_top_b/final.odb``. The two
-revisions have the same netlist, so one ECO file serves both. The fix goes
-through four steps:
+A fix of the released top is made on its routed revisions,
+``build/plp_top/final.odb`` and ``build/plp_top_b/final.odb``. Revision B's
+netlist differs from revision A's only in threshold voltages, with the same
+instance names (Revision B), so one ECO file that names instances serves
+both. The fix goes through four steps:
 
 1. The RTL change is committed with its reason, as every change after the
-   RTL freeze must be. The base layouts must still be rebuilt from release
-   2.0's RTL, so the files that the fix changes are kept as they were under
-   ``base/`` and synthesized in place of the changed ones, as release 1.3's
-   and 1.4's fixes did (their commits hold that machinery). The head carries
-   no such copy at present, and a fix adds it back. The changed RTL is
-   synthesized too, and that netlist becomes the reference of the fix's
+   RTL freeze must be. The base layouts must still be rebuilt from the
+   released RTL, so the files that the fix changes are kept as they were
+   under ``base/`` and synthesized in place of the changed ones, as release
+   1.3's and 1.4's fixes did (their commits hold that machinery). The head
+   carries no such copy at present, and a fix adds it back. The changed RTL
+   is synthesized too, and that netlist becomes the reference of the fix's
    equivalence check (``[files] synth`` in its sign-off configuration).
 2. The netlist change is written by hand as an ECO file, from spares of the
-   banks nearest to the logic concerned. Every register and control-unit
-   cell has a spare of every kind within 40 um (31.64 um at worst in the
-   slice and 32.53 um at the top). Only spare inputs that the fix uses lose
-   their tie-off.
+   banks nearest to the logic concerned. The spare check holds every
+   register and control-unit cell within 40 um of a spare of every kind.
+   Only spare inputs that the fix uses lose their tie-off.
 3. The ECO stage (``flow/eco/metal.tcl``) makes the change on each start
    database and routes only the nets that the file touches. Each revision's
    fix is declared in ``flow/eco.mk`` by its LEFs and a call of
@@ -472,11 +501,11 @@ through four steps:
 4. Each revision's fix gets a sign-off configuration at each grade, since
    both grades ship on the same layout. Each includes the grade's locked
    limits and the top's common body, names the fix's build folder as
-   ``layout``, sets the grade's modes and ``max_delay_ns`` as release 2.0's
+   ``layout``, sets the grade's modes and ``max_delay_ns`` as the release's
    configurations do, and has a ``[frozen]`` table with the release's
    ``final.def`` as start, keep ``["base_layers", "pins", "pin_order",
    "outline"]`` and a reason. The start is the DEF because sign-off cannot
-   read the router's database. Release 2.0's pins and outline are release
+   read the router's database. The release's pins and outline are release
    1.4's, so the same check keeps the part a drop-in. A 900 MHz
    configuration is named with the ``_900`` ending, as the others are. A fix
    at the top also needs the
@@ -525,10 +554,8 @@ touched nets.
 What is not delivered yet
 -------------------------
 
-Every level gives SIGNOFF PASS at both grades, and nothing is pending.
-
-The following were not checked, and are listed so that the chip can judge
-them:
+The top's power target is pending (Speed grades). The following were not
+checked, and are listed so that the chip can judge them:
 
 - DRC ran on the sign-off command's sample of windows (about a fifth of
   each die), not on the whole die.

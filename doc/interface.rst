@@ -745,9 +745,10 @@ top's flops and the slices' flops through the same number of register stages.
   reset clears both halves of the crossing.
 - After either reset the core takes a ring request only once it has seen the
   node's request low, or 64 ``clk`` cycles after the reset ends, by which time
-  the node has dropped any request opened before the reset. A reset that ends
-  while ``clk`` is stopped therefore only delays core-domain requests until
-  ``clk`` runs.
+  the node has dropped any request opened before the reset. After a reset
+  that ends while ``clk`` is stopped, the node first reloads the core's cost
+  copies, so every request, reads of ring registers included, waits until
+  ``clk`` runs and is then answered.
 - No port accepts a transfer while the logic behind it is in reset. Flits on
   ``ring_in`` are taken from the third ``ring_clk`` edge after ``ring_rst_n``
   rises. ``rp_tready`` rises at most six cycles after ``rst_n`` rises, and the
