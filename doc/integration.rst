@@ -30,8 +30,8 @@ interface states its timing in cycles, which hold at both grades (Cycle
 counts). At the ports, releases 2.0 to 2.2 behave as release 1.4 cycle by
 cycle, and release 2.3 changes a few cases (Release 2.3 at the ports).
 
-The release run of commit ``119a6c2`` gave
-the figures below (Release 2.2, runs). Setup is the worst at SS and hold the worst at FF. Power is
+The release run of commit ``f92d4d4`` gave
+the figures below (Release 2.3, runs). Setup is the worst at SS and hold the worst at FF. Power is
 taken on the testbench's workload, and the top's figure is the whole block
 with its four slices.
 
@@ -63,30 +63,30 @@ with its four slices.
      - ``plp_top``
      - 800 MHz
      - SIGNOFF PASS
-     - +155.7
-     - +5.0
-     - 181.55
+     - +162.6
+     - +5.4
+     - 181.59
    * - revision A
      - ``plp_top_900``
      - 900 MHz
      - SIGNOFF PASS
-     - +16.7
-     - +5.0
-     - 203.55
+     - +23.6
+     - +5.4
+     - 203.60
    * - revision B
      - ``plp_top_b``
      - 800 MHz
      - SIGNOFF PASS
-     - +153.8
-     - +5.0
-     - 181.55
+     - +164.5
+     - +5.5
+     - 181.60
    * - revision B
      - ``plp_top_b_900``
      - 900 MHz
      - SIGNOFF PASS
-     - +14.8
-     - +5.0
-     - 203.55
+     - +25.5
+     - +5.5
+     - 203.61
 
 Every verdict is with the release bars. ``signoff/pending`` holds only the
 top's power target, a row of the project's own that sign-off does not judge.

@@ -1584,6 +1584,42 @@ each level that it judged.
      - 2,880.9 / 3,095.7
      - SIGNOFF PASS (--release) at all six; 25 of 25 own steps; layouts equal runs/release-2.2.sha256; 7,765 s (machine shared), make handoff 50 s, CI rehearsal 9 passed in 785 s
      - runs/release-2.2.rst
+   * - layouts of the mended top RTL, five in turn
+     - plp_top, plp_top_b
+     - 801a86a to 46fedc8
+     - final, sign-off slack and frozen at 900 MHz, flat
+     - +23.6 / +25.5 (last)
+     - 0
+     - +5.4 / +5.5 (last)
+     - not recorded
+     - not recorded
+     - 3,092.1
+     - frozen failed (column sized by area), then flat port skew 37.3 ps, then flat B −1.9 ps; the last passes
+     - runs/release-2.3.rst
+   * - records of the tops' new layouts
+     - plp_top, plp_top_b at both grades
+     - e4de475 + 46fedc8
+     - sign-off size, placement, routing, power, slack, exceptions with --record
+     - +23.6 / +25.5
+     - 0
+     - +5.4 / +5.5
+     - not recorded
+     - not recorded
+     - 3,092.1
+     - PASS (PARTIAL, by --only); tops' power kept from whole runs
+     - runs/signoff.csv
+   * - release run of 2.3
+     - all
+     - f92d4d4
+     - GDS, sign-off, own checks
+     - +45.0 / +23.6 / +25.5 (900 MHz)
+     - 0
+     - +2.8 / +5.4 / +5.5
+     - not recorded
+     - pass
+     - 2,880.9 / 3,092.1
+     - SIGNOFF PASS (--release) at all six; 25 of 25 own steps; layouts equal runs/release-2.3.sha256; 5,560 s, make handoff 38 s, CI rehearsal 9 passed
+     - runs/release-2.3.rst
 
 Reading the table:
 

@@ -40,7 +40,7 @@ plp_top,exceptions,8
 plp_top,hold_slack_ns,0.005446
 plp_top,max_delays_ns,1.25
 plp_top,period_ns,1.25
-plp_top,power_mw,185.128
+plp_top,power_mw,181.593
 plp_top,setup_slack_ns,0.162596
 plp_top,synth_cells,13160
 plp_top,timed_endpoints,18448
@@ -56,7 +56,7 @@ plp_top_900,exceptions,8
 plp_top_900,hold_slack_ns,0.005446
 plp_top_900,max_delays_ns,1.111
 plp_top_900,period_ns,1.111
-plp_top_900,power_mw,207.556
+plp_top_900,power_mw,203.597
 plp_top_900,setup_slack_ns,0.023595
 plp_top_900,synth_cells,13160
 plp_top_900,timed_endpoints,18448
@@ -72,7 +72,7 @@ plp_top_b,exceptions,8
 plp_top_b,hold_slack_ns,0.005518
 plp_top_b,max_delays_ns,1.25
 plp_top_b,period_ns,1.25
-plp_top_b,power_mw,185.133
+plp_top_b,power_mw,181.601
 plp_top_b,setup_slack_ns,0.164546
 plp_top_b,synth_cells,13160
 plp_top_b,timed_endpoints,18448
@@ -88,7 +88,7 @@ plp_top_b_900,exceptions,8
 plp_top_b_900,hold_slack_ns,0.005518
 plp_top_b_900,max_delays_ns,1.111
 plp_top_b_900,period_ns,1.111
-plp_top_b_900,power_mw,207.562
+plp_top_b_900,power_mw,203.606
 plp_top_b_900,setup_slack_ns,0.025546
 plp_top_b_900,synth_cells,13160
 plp_top_b_900,timed_endpoints,18448

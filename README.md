@@ -13,27 +13,29 @@ adds the scheduler, the budget, the CRC fold, the manifest with its two
 
 ![Revision A floorplan: four slices with the channels between them, the east column with the two manifest SRAMs, the strips, and the M6 and M7 supply grid](doc/plp_top_floorplan.png)
 
-**Status: release 2.2 (commit `119a6c2`), signed off at 800 MHz and at
-900 MHz, with its power target met in the slice and missed at the top.**
-Release 2.2 takes power out of release 2.1's block and keeps its function,
-ports, pin positions, outline, limits and both grades. The slice's
-non-macro power (sign-off's power less its macro part) on the testbench's
-workload falls from 5.013 to 4.053 mW at 900 MHz (19.1%) and from 4.491 to
-3.657 mW at 800 MHz. Each revision's own cells fall from 7.532 and 7.538 mW
-to 7.271 and 7.270 mW at 900 MHz (3.5% and 3.6%), short of the 15% asked,
-which stays open in signoff/pending: four layouts of clock gates inferred at
-the top, which reached up to 15.1%, and one of crossbar isolation broke the
-port-register skew limit or flat timing, so none is used (plan, Power
-recovery). The slice's RTL changes are proved equal to release 2.1's RTL
-(`make equiv-release`), and the held testbench passes unchanged. One `make
-signoff` from a clean clone of `119a6c2` gave SIGNOFF PASS with `--release`
-at all six configurations and passed all 25 own steps, and its layouts
-equal the working build's sums (runs/release-2.2.rst). A first cut of the
-release (`18d9395`, with the layouts of the run on `d31c68c`) failed the
-correlation of the flow's timing with sign-off. The ECO stage now swaps
-cells to RVT ahead of its incremental route and times a last repair round
-on its own wires (runs/eco-correlation.rst). The breakdown that chose the
-changes is in runs/power-2.1.rst, and idle power in runs/idle-power.rst.
+**Status: release 2.3 (commit `f92d4d4`), signed off at 800 MHz and at
+900 MHz, with the top's power target of release 2.2 still missed.**
+Release 2.3 mends four defects of the top's RTL that were shown at the ports
+with legal input (design review rows 66 to 70). A beat held on the replay
+stream across a hold-up or a core reset is now dropped instead of
+swallowing the restarted replay's first image. A core-domain ring write open
+across a short core reset no longer takes effect after it, and each clock
+domain acts on the other's reset only through a two-flop synchronizer. A
+parity that does not fit drops every open parity at once, so the first
+program beat leaves 9 cycles after hold-up in a short-budget flush too (it
+was 9 + n for n dropped parities). Each mend has a testbench case that
+fails on release 2.2's RTL, and the interface, integration notes and
+protocol models describe the mended behaviour. Both revisions of the top are
+laid out again; the slice is release 2.2's, equal by its sums. One `make
+signoff` from a clean clone of `f92d4d4` gave SIGNOFF PASS with `--release`
+at all six configurations and passed all 25 own steps, and its layouts equal
+the working build's sums (runs/release-2.3.rst).
+
+Release 2.2 (commit `119a6c2`, runs/release-2.2.rst) takes power out of
+release 2.1's block: the slice's non-macro power at 900 MHz falls 19.2%,
+each revision's own cells 3.5%, short of the 15% asked, which stays open in
+signoff/pending (plan, Power recovery; runs/power-2.1.rst, runs/idle-power.rst,
+runs/eco-correlation.rst).
 
 Release 2.1 (commit `0651ef8`, runs/release-2.1.rst) signs off release
 2.0's layouts at both grades with a testbench that runs the core clock at
@@ -50,7 +52,7 @@ release 1.4 at 1.111 ns, the path classes and the fixes in hold repair that
 the grade needed are in runs/grade-900.rst, and the plan's section The
 900 MHz grade gives the budgets.
 
-Releases 2.1, 2.0, 1.4 (commit `d41641a`, runs/release-1.4.rst), 1.3 (commit
+Releases 2.2, 2.1, 2.0, 1.4 (commit `d41641a`, runs/release-1.4.rst), 1.3 (commit
 `5d8bb9e`), 1.2 (commit `9e5dea3`), 1.1 (commit `9d20944`) and 1.0 (commit
 `e9c938e`) stay buildable from their commits, each by its own `make
 signoff`. The head no longer rebuilds release 1.2's layouts or the
@@ -65,11 +67,16 @@ failed on release 1.3's RTL. Releases 2.0 and 2.1 change no RTL, since no
 class of paths missed at 1.111 ns once routed (runs/grade-900.rst). Release
 2.2 changes the slice's RTL in two commits for power (`229d95e`, the FIFOs'
 push data, and `169cddd`, the egress and lane CRC registers), each proved
-equal to release 2.1's RTL.
+equal to release 2.1's RTL. Release 2.3 changes the top's RTL in two commits,
+`801a86a` (the held replay beat, the ring crossing across short resets, each
+domain's view of the other's reset, and the drop of every open parity at
+once) and `98af281` (the core half's 64-cycle wait after a reset, with
+`clk` stopped), after four defects were shown at the ports with legal input
+(design review rows 66 to 70).
 
 ## Targets and results
 
-Figures come from the release run of commit `119a6c2` (runs/release-2.2.rst):
+Figures come from the release run of commit `f92d4d4` (runs/release-2.3.rst):
 its six sign-off runs with the release bars and its own checks, on layouts
 equal by their sums to the working build's. runs/signoff.csv holds the
 records of the same layouts, which the release run's record check accepts.
@@ -79,32 +86,34 @@ testbench (twelve runs), "sign-off" the installed `signoff` command.
 | target | specification | measured | run |
 |---|---|---|---|
 | flush of the full state | under 1,700 cycles (at most 1,699) | 1,573 cycles at both grades | sign-off bench, `test=workload` |
-| hold-up to first program beat | at most 10 cycles | 9 cycles at both grades (11.25 and 10.0 ns) | same |
+| hold-up to first program beat | at most 10 cycles | 9 cycles at both grades (11.25 and 10.0 ns), also in a short-budget flush with every parity dropped | same; `test=budget` |
 | empty cycles in a sustained flush | 0 | 0 | same |
 | short budget drops only parity | seeds 0, F+M−1, F+M, F+M+P | as specified | sign-off bench, `test=budget` |
 | an END_REPLAY sent before an abort never ends the replay | interface, Abort acknowledge | at 1.25 ns 248 of 248 phases of the race and 970 of 970 of the grid, at 1.111 ns 279 of 279 and 1,002 of 1,002; release 1.2's RTL fails at 1.111 ns | sign-off bench, `test=replay_holdup`; `tests/race/probe.sh` |
+| a beat held on the replay stream across a hold-up or core reset | interface, Replay stream | dropped: every restarted image valid, REPLAY_FAILED 0, in 4 placements of each form at both grades; release 2.2's RTL lost slot 0 in each | sign-off bench, `test=replay_holdup`, `test=core_reset` |
+| a core-domain write open across a core reset | interface, Resets | no effect after the reset, and status 1 wherever the node saw the reset, at 62 placements of a two-cycle reset (65 at 1.111 ns); 42 failed on release 2.2's RTL | sign-off bench, `test=core_reset`; every run checks the status |
 | throughput at FIFO depth 4 and 12 | unchanged | unchanged, 12 of 12 runs at each, at 1.25 and 1.111 ns | `scripts/check_depths.sh` |
-| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 control | equal at both grades: slice 100% / 100%, 28 of 30, 20 of 20; top 99.3% / 98.7%, 30 of 30, 19 of 20 | sign-off coverage, mutants |
-| non-macro power at 900 MHz | 15% under release 2.1's at each level | slice −19.2% (5.013 to 4.053 mW); A and B −3.5% (7.532 and 7.538 to 7.271 and 7.270 mW), open | sign-off power |
-| non-macro power at 800 MHz | not above release 2.1's | slice 3.657 mW (4.491), A 6.493 (6.725), B 6.493 (6.730) | sign-off power |
-| idle power | recorded | slice 1.602 mW, A 4.099, B 4.096 at 900 MHz (1.892, 4.245, 4.248 in release 2.1) | `make idle-power` |
-| planned cells | at most 20,000 slice, 26,000 top | 10,112 and 13,015 at synthesis | sign-off size |
+| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 control | equal at both grades: slice 100% / 100%, 28 of 30, 20 of 20; top 99.8% / 99.4%, 30 of 30, 18 of 20 | sign-off coverage, mutants |
+| non-macro power at 900 MHz | 15% under release 2.1's at each level | slice −19.2% (5.013 to 4.051 mW); A and B −2.7% (7.532 and 7.538 to 7.329 and 7.338 mW), open | sign-off power |
+| non-macro power at 800 MHz | not above release 2.1's | slice 3.654 mW (4.491), A 6.544 (6.725), B 6.552 (6.730) | sign-off power |
+| idle power | recorded | slice 1.602 mW, A 4.156, B 4.159 at 900 MHz (1.892, 4.245, 4.248 in release 2.1) | `make idle-power` |
+| planned cells | at most 20,000 slice, 26,000 top | 10,112 and 13,160 at synthesis | sign-off size |
 | drop-in for release 1.4 | outline, pin shapes, layers and order of each revision | equal in A and B | sign-off frozen (`plp_top`, `plp_top_900`, `plp_top_b_900`) |
 | die area | at most 19,940, 97,576 (A) and 97,080 (B) um² | 19,939.7, 97,575.2 and 97,077.2 um² | sign-off goals |
 | channels | at most 12 um | 10.15 and 11.84 um | `make check-layout` |
-| SLVT share | at most 32% of cells | 12.9% slice, 9.4% top (A and B) | `make check-layout` |
+| SLVT share | at most 32% of cells | 12.9% slice, 5.6% top (A and B) | `make check-layout` |
 | slice setup at SS, hold at FF | ≥ 0 | +184.0 / +2.8 ps at 800 MHz, +45.0 / +2.8 ps at 900 MHz | sign-off slack |
-| top setup at SS, hold at FF (A, B) | ≥ 0 | +155.7 / +153.8 ps and +5.0 / +5.0 ps at 800 MHz; +16.7 / +14.8 ps and +5.0 / +5.0 ps at 900 MHz | sign-off slack |
-| flat setup at SS, hold at FF (A, B), both modes | ≥ 0 | +148.9 / +147.0 ps at 800 MHz, +9.9 / +8.0 ps at 900 MHz; hold +3.4 ps | `make check-flat` |
-| port registers about their mean | 25 ps at SS and FF | flat 16.2 / 13.9 ps (A), 16.1 / 13.9 ps (B) | `make check-flat` |
-| static drop | 0.8% slice, 1.2% top | 0.45% / 0.51% slice, 0.51% / 0.57% top (800 / 900 MHz) | sign-off ir |
+| top setup at SS, hold at FF (A, B) | ≥ 0 | +162.6 / +164.5 ps and +5.4 / +5.5 ps at 800 MHz; +23.6 / +25.5 ps and +5.4 / +5.5 ps at 900 MHz | sign-off slack |
+| flat setup at SS, hold at FF (A, B), both modes | ≥ 0 | +150.6 / +152.8 ps at 800 MHz, +11.6 / +13.8 ps at 900 MHz; hold +3.4 ps | `make check-flat` |
+| port registers about their mean | 25 ps at SS and FF | flat 19.6 / 12.6 ps (A), 19.4 / 12.7 ps (B) | `make check-flat` |
+| static drop | 0.8% slice, 1.2% top | 0.45% / 0.51% slice, 0.50% / 0.56% top (800 / 900 MHz) | sign-off ir |
 | DRC, LVS | clean | pass at all levels (the deck runs on a sample of windows) | sign-off drc, lvs |
 | revision B strip | a tenth of the column's free area | 3.726 um, die 730.080 to 726.354 um | sign-off frozen (`plp_top_b`), `make check-layout` |
 | scan | 16 chains a slice, 8 at the top, chain 71 ring-only | all 72 shift their patterns in both revisions | `make check-scan` |
 | no unknown control output after reset | none | none, at 1.25 and 1.111 ns | `make check-reset-x` |
-| spare cells | the plan's kinds, about 2% of the cell area, every register and control-unit cell within 40 um of every kind | 432 in the slice and 496 at the top, none in use; worst reach 33.21 and 30.89 um | `make check-spares` |
-| hold cells, whole design | (not a target) | 4,156 (4 × 724 slice + 1,260 top) | `make hold-account` |
-| the flow's timing against sign-off, worst 100 ends | 3 ps, or a named cause | hold within 0.2 ps at both levels; setup within 0.7 ps but the slice's outputs, under their named cause | `make correlate` |
+| spare cells | the plan's kinds, about 2% of the cell area, every register and control-unit cell within 40 um of every kind | 432 in the slice and 496 at the top, none in use; worst reach 33.21 and 32.75 um | `make check-spares` |
+| hold cells, whole design | (not a target) | 4,257 (4 × 724 slice + 1,361 top) | scripts/release_compare.py |
+| the flow's timing against sign-off, worst 100 ends | 3 ps, or a named cause | hold within 0.3 ps at both levels; setup within 0.7 ps but the slice's outputs, under their named cause | `make correlate` |
 
 ## Releases 1.4 and 2.0 compared
 
@@ -122,7 +131,7 @@ release 2.0's records. runs/release-2.0.rst has the whole table.
 | workload power at 1.25 / 1.111 ns (mW) | 42.18 / 47.30 | 42.21 / 47.33 | 184.97 / 207.4 | 185.13 / 207.56 |
 
 The top's synthesis of the same RTL gave 13,492 cells in release 1.4's
-records and 13,015 now. The mapper lands a netlist of this RTL at one of two
+records and 13,015 in release 2.0. The mapper lands a netlist of this RTL at one of two
 sizes, about 13,010 or about 13,500 cells, and which one it picks turns on
 small changes of its input: removing a reset in the ring unit took release
 1.4's RTL from 13,492 to 12,946 cells at 1.25 ns. So the 481 cells that
@@ -144,11 +153,12 @@ Closed:
   (doc/integration.rst).
 - Protocol and read-modify-write models (`make model`, doc/models.rst) and
   the Python reference model (model/plp_ref.py, tests/).
-- RTL of both levels at full size, frozen, with two changes since, the
-  abort acknowledge of release 1.3 and the hold-up synchronizer of release
-  1.4; testbench with twelve runs, passing in Verilator and in the
-  four-state simulator at 1.25 and 1.111 ns, its core clock checked against
-  the period it is given in every run; coverage and mutants in CI, and the
+- RTL of both levels at full size, frozen, with the changes named under
+  RTL freeze above, the last four the mends of release 2.3 (design review
+  rows 66 to 70); testbench with twelve runs, passing in Verilator and in
+  the four-state simulator at 1.25 and 1.111 ns, its core clock checked
+  against the period it is given in every run, with a case for each mend
+  that fails on release 2.2's RTL; coverage and mutants in CI, and the
   testbench at 1.111 ns too.
 - Constraints for both levels, both modes and both grades (`CORE_PERIOD`),
   six sign-off configurations, the layout flow of both levels to GDS aimed
@@ -156,7 +166,7 @@ Closed:
   `make signoff` and `make handoff`.
 - Sign-off: SIGNOFF PASS with `--release` for all six configurations,
   `plp_slice`, `plp_top`, `plp_top_b`, `plp_slice_900`, `plp_top_900` and
-  `plp_top_b_900`, in the release run of commit `119a6c2`, which passed all
+  `plp_top_b_900`, in the release run of commit `f92d4d4`, which passed all
   25 own steps; signoff/pending
   holds only the top's power target, a row of the project's own that
   sign-off does not judge.
@@ -193,33 +203,40 @@ Closed:
 
 Open:
 
-- The top's non-macro power falls 3.4% (A) and 3.5% (B) at 900 MHz, against
-  the 15% asked. The crossbar's channel repeaters carry the host stream's
+- The top's non-macro power at 900 MHz is 2.7% under release 2.1's in
+  each revision (7.329 and 7.338 mW; release 2.2 had 7.271 and 7.270), against
+  the 15% asked. Release 2.3's mends added 145 cells at synthesis and its
+  layout 101 delay cells, and its SLVT share fell from 9.4% to 5.6%. The crossbar's channel repeaters carry the host stream's
   idle data, which the slices' column registers must pass to keep their
   ports cycle for cycle, and the top's held registers could not take clock
   gates within the port-register skew limit and revision B's flat setup
   (plan, Power recovery; signoff/pending).
 - The top's clock balance runs before the flop swap, so the swapped port
   registers' later launch is not balanced for (design review row 62); flat
-  port skew stays at 16.2 ps against 25 ps.
+  port skew is 19.6 ps against 25 ps.
 - DRC runs on the sign-off command's sample of windows, about a fifth of
   each die.
 - The top's timing through the manifest SRAMs and the top's Liberty models
   are estimates, since the SRAMs have typical timing only and the top is
   timed on the slice's models.
-- Three mutants survive the testbench; tb/README.rst (Mutants) gives the
-  argument for each.
+- Three mutants of release 2.2 survive the testbench; tb/README.rst
+  (Mutants) gives the argument for each. Release 2.3's sign-off runs left two
+  more control mutants of the top alive (97 in the ring node's reply data,
+  111 in the replay unit's END_REPLAY wait), 18 of 20 against the 14 asked;
+  tb/README.rst (Mutants) gives what was done about each.
 - `make check-flat` has not been seen to fail on a doctored slice budget
   (runs/slice-budgets.rst). It was seen to fail on other doctored inputs,
   and on release 2.0's first top layout (hold −2.4 ps at the column's
   outputs).
-- Hold is thin: +2.8 ps in the slice, +5.0 ps in the tops, +3.4 ps flat.
-- Setup at 900 MHz is thin in flat timing: +9.9 and +8.0 ps, on
-  `hw_tuser[4]` into `u_budget.uncommitted[22]`, which the top alone reads
-  at +16.7 ps; the gap between the two rose from 0.5 to 6.8 ps with the ECO
-  fix and was not traced (runs/eco-correlation.rst).
-- The whole design holds 4,156 delay cells, against 3,878 in release 1.4,
-  and the SLVT share is 12.9% in the slice and 9.4% at the top.
+- Hold is thin: +2.8 ps in the slice, +5.4 and +5.5 ps in the tops, +3.4 ps
+  flat.
+- Setup at 900 MHz is thin in flat timing: +11.6 and +13.8 ps, on
+  `hw_tuser[5]` into `u_host.open_beats`, which the top alone reads about
+  12 ps better; that gap on the host stream's inputs was not traced.
+  Revision B reaches its figure only after a round of threshold swaps on its
+  narrowed layout (runs/release-2.3.rst).
+- The whole design holds 4,257 delay cells, against 3,878 in release 1.4,
+  and the SLVT share is 12.9% in the slice and 5.6% at the top.
 - The slice's hold budgets move with each layout of the top: 57 of the 336
   lie above the final revisions' least arrivals, by up to 29.6 ps, which the
   top's repair covers through the slice model's hold arcs.
@@ -243,8 +260,17 @@ Open:
 - Firmware written for release 1.2 never acknowledges an abort, so with it
   the block stays in the replay state after its first abort (integration
   notes, Firmware after an abort).
+- The held-beat rule drops any beat on the replay stream at the edge at
+  which the core enters reset, so after a reset of one or two cycles a
+  header raised just after `rst_n` rises is dropped too (its image fails,
+  REPLAY_FAILED 0x8000). Firmware therefore starts a replay source only once
+  RING_STATUS shows the core out of reset (interface, Replay stream).
+- After a ring or core reset that ends while `clk` is stopped, every ring
+  request, ring reads included, waits until `clk` runs, because the node
+  reloads the core's cost copies first (interface, Resets). A first draft of
+  the testbench case expected ring reads answered in the stop.
 
-## Release 2.2
+## Release 2.3
 
 `make signoff` builds the slice and both revisions from synthesis to GDS
 at 1.111 ns, runs the whole sign-off of each at both grades with the release
@@ -252,14 +278,14 @@ bars (the two slice runs side by side, then the four top runs two at a
 time) and every own check, and writes the power breakdown and the idle
 power of the layouts it built. Only SIGNOFF PASS passes there. `make handoff`
 then writes the views, and `make check-layout-sums
-LAYOUT_SUMS=runs/release-2.2.sha256` compares the layouts with the release's
+LAYOUT_SUMS=runs/release-2.3.sha256` compares the layouts with the release's
 sums.
 
 Hand-off: build/handoff/ holds one folder a level (GDS, abstract LEF,
 Liberty at SS, TT and FF written from the 900 MHz constraints, netlist,
 SPEF, the top's SDC for `func` at 800 and 900 MHz and for `shift`, the pin
 order, the spares, and a list of the files with their checksums and the
-commit). The views are release 2.2's. Each revision's pin order equals
+commit). The views are release 2.3's. Each revision's pin order equals
 release 1.4's but for the lines that name the DEFs. The integration notes
 give the state of each view at each grade.
 
