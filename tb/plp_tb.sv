@@ -1227,12 +1227,14 @@ module plp_tb;
   // NODE'S VIEW OF THE CORE RESET
   // The node sees the core in reset from the third ring_clk edge after rst_n falls to the fourth after it
   // rises, however short the reset. A core-domain request is open from the edge after the one that samples
-  // its first flit to the edge that launches its status flit. A change of rst_n at the time of a ring edge
-  // may count at either edge, so replies near one are not judged.
+  // its first flit to the edge that launches its status flit. A read of RING_STATUS returns the view at the
+  // edge before the one that launches its status flit. A change of rst_n at the time of a ring edge may count
+  // at either edge, so replies near one are not judged.
   int      ring_edge = 0;              // rising ring_clk edges so far
   int      node_fall_edges = 1000;     // ring edges since rst_n last fell, the first one after it as 1
   int      node_rise_edges = 1000;
   bit      node_in_reset = 1;          // at the last ring edge
+  bit [1:0] node_in_reset_before = '1; // at the two edges before it, the later one in bit 0
   int      node_unsure_until = -1;
   realtime node_change_time = -1.0;
   realtime ring_rise_time = -1.0;
@@ -1242,6 +1244,9 @@ module plp_tb;
   bit      ring_span_unsure = 0;
   bit      ring_reply_reset = 0;       // the last reply's request saw the core in reset
   bit      ring_reply_unsure = 0;
+  bit [1:0] ring_reply_view = '0;      // node_in_reset_before at the last reply's status flit
+  bit      ring_reply_view_unsure = 0;
+  bit      ring_request_write = 0;     // write bit of the last request sent
   int      ring_reply_cycle = 0;       // clk edges at its status flit
 
   function automatic void node_reset_change(input bit rise);
@@ -1261,6 +1266,7 @@ module plp_tb;
       node_unsure_until = ring_edge + 6;
     node_fall_edges++;
     node_rise_edges++;
+    node_in_reset_before = {node_in_reset_before[0], node_in_reset};
     node_in_reset = node_fall_edges >= 3 && (rst_n !== 1'b1 || node_rise_edges <= 4);
     if (ring_span_open && ring_edge >= ring_span_first) begin
       ring_span_reset |= node_in_reset;
@@ -1284,6 +1290,15 @@ module plp_tb;
     else if (!ring_reply_reset && status === 2'd1)
       fail($sformatf("ring reply for %h: status 1, but the node never saw the core in reset while it was open",
                      address));
+  endfunction
+
+  function automatic void check_ring_status(input logic [7:0] address, input logic [1:0] status,
+                                            input logic [15:0] data);
+    if (address != REG_RING_STATUS || ring_request_write || status !== 2'd0 || ring_reply_view_unsure)
+      return;
+    if (data !== {15'd0, ring_reply_view[0]})
+      fail($sformatf("RING_STATUS reads %h, expected %h, the view at the edge before the status flit", data,
+                     {15'd0, ring_reply_view[0]}));
   endfunction
 
   // REGISTER RING
@@ -1326,6 +1341,7 @@ module plp_tb;
         if ((ring_command_write || ring_result_status != 2'd0) && ring_result_data !== 16'd0)
           fail($sformatf("ring reply to address %h: data %h, expected zero", ring_command_address, ring_result_data));
         check_reset_status(ring_command_address, ring_result_status, ring_result_data);
+        check_ring_status(ring_command_address, ring_result_status, ring_result_data);
       end
     end
     ring_command = 0;
@@ -1363,6 +1379,8 @@ module plp_tb;
         ring_reply_phase = 1;
         ring_reply_reset = ring_span_reset;
         ring_reply_unsure = ring_span_unsure;
+        ring_reply_view = node_in_reset_before;
+        ring_reply_view_unsure = ring_edge - 1 <= node_unsure_until;
         ring_reply_cycle = cycle;
         ring_span_open = 0;
       end
@@ -1386,6 +1404,7 @@ module plp_tb;
               ring_span_reset = 0;
               ring_span_unsure = 0;
               ring_flit0_time = $realtime;
+              ring_request_write = ring_command_write;
             end
             ring_phase = 1;
           end else begin
@@ -1444,6 +1463,7 @@ module plp_tb;
       if (ring_reply_head[7:0] !== address)
         fail($sformatf("ring reply names address %h, request was %h", ring_reply_head[7:0], address));
       check_reset_status(address, status, data);
+      check_ring_status(address, status, data);
     end
   endtask
 
@@ -2762,6 +2782,7 @@ module plp_tb;
     held_beat_cases(1);
     end_replay_reset_sweep();
     header_after_short_reset();
+    ring_status_sweep();
   endtask
 
   // Hold-up high as the core leaves reset, from before rst_n rises or from the first cycle after it. A header
@@ -2960,6 +2981,71 @@ module plp_tb;
                      replay_stale_taken - taken, valid_mask(), replay_failed));
     ring_expect(REG_SLOT_VALID, 16'h0002, "SLOT_VALID after a header raised at the release of a two-cycle reset");
     ring_expect(REG_REPLAY_FAILED, 16'h8000, "REPLAY_FAILED after a header raised at the release of a two-cycle reset");
+  endtask
+
+  // RING_STATUS AGAINST A CORE RESET
+  // The read goes on ring_in one ring cycle after a falling ring_clk edge, and rst_n falls, or rises after 40
+  // cycles of reset, shift ring cycles after that edge. The outcome is the value read, or X for any failure.
+  // telling marks a read whose view changed at the edge before its status flit.
+  task automatic ring_status_reset(input bit rise, input int shift, output byte outcome, output bit telling);
+    logic [1:0]  status;
+    logic [15:0] data;
+    int          failures;
+    failures = fail_count;
+    status = 2'd3;
+    if (rise) begin
+      core_reset_begin();
+      wait_cycles(40);
+    end
+    @(negedge ring_clk);
+    fork
+      begin
+        #1;
+        ring_run(RING_SEND, 0, REG_RING_STATUS, 16'(random64()));
+        ring_collect(REG_RING_STATUS, status, data);
+      end
+      begin
+        repeat (shift) @(negedge ring_clk);
+        if (rise)
+          core_reset_end();
+        else
+          core_reset_begin();
+      end
+    join
+    telling = ring_reply_view[0] != ring_reply_view[1] && !ring_reply_view_unsure;
+    if (!rise) begin
+      wait_cycles(16);
+      core_reset_end();
+    end
+    wait_cycles(8);
+    wait_core_visible();
+    outcome = status != 2'd0 ? "X" : (data[0] ? "1" : "0");
+    if (fail_count > failures)
+      outcome = "X";
+  endtask
+
+  // Six placements of each change, one ring cycle apart, so that the view changes at successive edges across
+  // the request.
+  task automatic ring_status_sweep();
+    byte   outcome;
+    bit    telling;
+    string pattern [2];
+    int    told [2];
+    /*verilator unroll_disable*/
+    for (int rise = 0; rise < 2; rise++) begin
+      pattern[rise] = "";
+      told[rise] = 0;
+      /*verilator unroll_disable*/
+      for (int shift = 0; shift < 6; shift++) begin
+        ring_status_reset(rise == 1, shift, outcome, telling);
+        pattern[rise] = $sformatf("%s%c", pattern[rise], outcome);
+        told[rise] += int'(telling);
+      end
+    end
+    $display("RING_STATUS read against rst_n changing 0 to 5 ring cycles after the send: fall %s, rise %s", pattern[0],
+             pattern[1]);
+    if (told[0] == 0 || told[1] == 0)
+      fail("RING_STATUS against a core reset: no read met a change of the view at the edge before its status flit");
   endtask
 
   // HELD REPLAY BEAT
