@@ -24,8 +24,9 @@ to 65 come from a second review, of the changes made after it (the slice's
 egress and lane CRC gates, the RVT swaps and the slice's fixed outline), read
 with their commits and the first release run's record of release 2.2. Rows
 66 to 69 are defects of the top's RTL shown at the ports with legal input
-after release 2.2, and row 70 was found while the interface was written for
-their mends.
+after release 2.2, row 70 was found while the interface was written for
+their mends, and row 71 while the testbench was extended for release 2.3's
+mutants.
 
 .. list-table::
    :header-rows: 1
@@ -706,6 +707,19 @@ their mends.
      - serious
      - The 64-cycle wait of row 67.
      - ``test=ring_reset`` (resets with ``clk`` stopped)
+   * - 71
+     - Found by the testbench work on release 2.3's mutants: when END_REPLAY
+       waits for the replay pipeline with an image open and the wait ends at
+       hold-up edge 2 or 3, the image is cut short and sets its
+       REPLAY_FAILED bits (0x0100 seen for parity 8), because the cut-short
+       path is not gated by the hold-up or the abort as the trailer path is.
+       Every slot is empty after the abort and firmware sends every image
+       again, so nothing is lost.
+     - minor
+     - Not fixed in release 2.3. The interface states the exception (Replay
+       stream, States).
+     - none: a bench copy beside the RTL showed it at two placements; no
+       case in the testbench
 
 Section names in the fix column are those of the interface specification.
 

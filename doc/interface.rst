@@ -261,7 +261,8 @@ Hold-up in the replay state aborts the replay: the replay FIFOs and the image
 in progress are dropped, every slot becomes empty, and ``rp_tready`` stays low
 while ``pm_holdup`` is high. An image whose trailer is accepted after the third
 ``clk`` edge before hold-up edge 1 (the first edge at which ``pm_holdup`` is
-high) is still in progress, so it is dropped and sets no REPLAY_FAILED bit.
+high) is still in progress, so it is dropped and sets no REPLAY_FAILED bit,
+except when END_REPLAY cuts it short at hold-up edge 2 or 3 (Replay stream).
 The block stays in the replay state and flushes nothing, because the images on
 flash are still the valid copy. Once ``pm_holdup`` falls, firmware restarts
 the replay from the first image, and only the restarted replay's END_REPLAY
@@ -565,7 +566,10 @@ columns have switched to the host words. An image whose trailer has not
 arrived by then fails, so firmware sends END_REPLAY
 with ``rp_tvalid`` low after the last trailer. A hold-up that reaches the core
 while END_REPLAY waits for the replay beats aborts the replay and drops
-END_REPLAY.
+END_REPLAY. If an image is open then and the wait ends at hold-up edge 2 or
+3, the image still fails and sets its REPLAY_FAILED bits, although every slot
+is emptied by the abort; firmware sends every image again after an abort, so
+nothing is lost.
 
 A beat held on the stream across an abort or a core reset belongs to the
 interrupted replay. If ``rp_tvalid`` is high at an edge of a replay abort, or
@@ -724,7 +728,8 @@ top's flops and the slices' flops through the same number of register stages.
   the third ``ring_clk`` edge after ``rst_n`` falls to the fourth after
   ``rst_n`` rises (20 to 30 ns after the fall and 30 to 40 ns after the rise),
   or one edge later when ``rst_n`` changes close to a ``ring_clk`` edge.
-  RING_STATUS bit 0 shows this view. A core-domain request, a read or write of
+  RING_STATUS bit 0 shows this view as it is at the ``ring_clk`` edge before
+  the one that drives the read's status flit. A core-domain request, a read or write of
   any register of the core domain, is open from the ``ring_clk`` edge that
   samples its flit 1 to the edge that drives its status flit. If the node sees
   the core in reset at any edge of that span, the reply has status 1 and data

@@ -161,7 +161,14 @@ Open
 
 - The top's power target of release 2.2 (15% under release 2.1 at 900 MHz)
   stays missed: 2.7% (signoff/pending).
-- Mutants 97 and 111 survived the release run (above).
+- Mutants 97 and 111 survived the release run (above). After it, commit
+  ``c0dabfe`` added a RING_STATUS case that catches 97 in the testbench
+  (a copy of the RTL with the mutant's change fails ``core_reset`` at both
+  periods), and tb/README.rst argues 111 equivalent at the ports.
+  MUTANT_RERUN
+- END_REPLAY cut short by a hold-up at hold-up edge 2 or 3 still sets
+  REPLAY_FAILED bits (design review row 71), found while the mutants were
+  worked; not fixed, stated in the interface.
 - Row 70's testbench case (``ring_reset``, ``clk`` stopped across a ring and
   a core reset) was added after the release commit, on the same RTL. It
   fails on ``801a86a``'s RTL, where no ring request is answered again. Its

@@ -222,8 +222,11 @@ Open:
 - Three mutants of release 2.2 survive the testbench; tb/README.rst
   (Mutants) gives the argument for each. Release 2.3's sign-off runs left two
   more control mutants of the top alive (97 in the ring node's reply data,
-  111 in the replay unit's END_REPLAY wait), 18 of 20 against the 14 asked;
-  tb/README.rst (Mutants) gives what was done about each.
+  111 in the replay unit's END_REPLAY wait), 18 of 20 against the 14 asked.
+  A case added after the release run (commit `c0dabfe`, RING_STATUS against
+  a core reset) catches 97 in the testbench, and 111 is argued equivalent at
+  the ports in tb/README.rst (Mutants); the mutation check's rerun is in
+  runs/release-2.3.rst.
 - `make check-flat` has not been seen to fail on a doctored slice budget
   (runs/slice-budgets.rst). It was seen to fail on other doctored inputs,
   and on release 2.0's first top layout (hold −2.4 ps at the column's
@@ -265,6 +268,11 @@ Open:
   header raised just after `rst_n` rises is dropped too (its image fails,
   REPLAY_FAILED 0x8000). Firmware therefore starts a replay source only once
   RING_STATUS shows the core out of reset (interface, Replay stream).
+- END_REPLAY that waits for the replay pipeline with an image open when a
+  hold-up reaches the core (its wait ending at hold-up edge 2 or 3) still
+  sets that image's REPLAY_FAILED bits, which the interface states as an
+  exception; every slot is empty after the abort, so nothing is lost (design
+  review row 71, not fixed, no testbench case).
 - After a ring or core reset that ends while `clk` is stopped, every ring
   request, ring reads included, waits until `clk` runs, because the node
   reloads the core's cost copies first (interface, Resets). A first draft of
