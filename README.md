@@ -93,7 +93,7 @@ testbench (twelve runs), "sign-off" the installed `signoff` command.
 | a beat held on the replay stream across a hold-up or core reset | interface, Replay stream | dropped: every restarted image valid, REPLAY_FAILED 0, in 4 placements of each form at both grades; release 2.2's RTL lost slot 0 in each | sign-off bench, `test=replay_holdup`, `test=core_reset` |
 | a core-domain write open across a core reset | interface, Resets | no effect after the reset, and status 1 wherever the node saw the reset, at 62 placements of a two-cycle reset (65 at 1.111 ns); 42 failed on release 2.2's RTL | sign-off bench, `test=core_reset`; every run checks the status |
 | throughput at FIFO depth 4 and 12 | unchanged | unchanged, 12 of 12 runs at each, at 1.25 and 1.111 ns | `scripts/check_depths.sh` |
-| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 control | equal at both grades: slice 100% / 100%, 28 of 30, 20 of 20; top 99.8% / 99.4%, 30 of 30, 18 of 20 | sign-off coverage, mutants |
+| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 control | equal at both grades: slice 100% / 100%, 28 of 30, 20 of 20; top 99.8% / 99.4%, 30 of 30, 18 of 20 (19 of 20 with the testbench of `c0dabfe`) | sign-off coverage, mutants |
 | non-macro power at 900 MHz | 15% under release 2.1's at each level | slice −19.2% (5.013 to 4.051 mW); A and B −2.7% (7.532 and 7.538 to 7.329 and 7.338 mW), open | sign-off power |
 | non-macro power at 800 MHz | not above release 2.1's | slice 3.654 mW (4.491), A 6.544 (6.725), B 6.552 (6.730) | sign-off power |
 | idle power | recorded | slice 1.602 mW, A 4.156, B 4.159 at 900 MHz (1.892, 4.245, 4.248 in release 2.1) | `make idle-power` |
@@ -225,8 +225,8 @@ Open:
   111 in the replay unit's END_REPLAY wait), 18 of 20 against the 14 asked.
   A case added after the release run (commit `c0dabfe`, RING_STATUS against
   a core reset) catches 97 in the testbench, and 111 is argued equivalent at
-  the ports in tb/README.rst (Mutants); the mutation check's rerun is in
-  runs/release-2.3.rst.
+  the ports in tb/README.rst (Mutants). The mutation check run again with
+  that testbench caught 19 of 20, only 111 surviving (runs/release-2.3.rst).
 - `make check-flat` has not been seen to fail on a doctored slice budget
   (runs/slice-budgets.rst). It was seen to fail on other doctored inputs,
   and on release 2.0's first top layout (hold −2.4 ps at the column's
