@@ -108,7 +108,8 @@ runs/release-2.3-signoff.txt holds excerpts of the six runs' output.
 build, so the final DEF, netlist and SPEF of every level equal the working
 build's. ``make handoff`` then took 38 s. The CI rehearsal (``.ci/run`` in a
 clean clone of ``f92d4d4`` with an empty HOME, four jobs) passed 9 of 9
-steps, beside the release run.
+steps, beside the release run. A second rehearsal, on ``da822ee`` with the later
+testbench cases, passed 9 of 9 in 628 s.
 
 The record check compared the tops' whole power with release 2.2's figures,
 since a run of the power check alone counts the slices out: 181.59 mW
