@@ -265,9 +265,12 @@ Open:
   notes, Firmware after an abort).
 - The held-beat rule drops any beat on the replay stream at the edge at
   which the core enters reset, so after a reset of one or two cycles a
-  header raised just after `rst_n` rises is dropped too (its image fails,
-  REPLAY_FAILED 0x8000). Firmware therefore starts a replay source only once
-  RING_STATUS shows the core out of reset (interface, Replay stream).
+  header raised just after `rst_n` rises is dropped too. A payload beat is
+  then taken as the header, so that image fails, empties the slots that its
+  lane words name and sets their REPLAY_FAILED bits (bit 15 if none), and
+  the dropped header's slot stays empty without a bit. Firmware therefore
+  starts a replay source only once RING_STATUS shows the core out of reset
+  (interface, Replay stream).
 - END_REPLAY that waits for the replay pipeline with an image open when a
   hold-up reaches the core (its wait ending at hold-up edge 2 or 3) still
   sets that image's REPLAY_FAILED bits, which the interface states as an
@@ -275,8 +278,7 @@ Open:
   review row 71, not fixed, no testbench case).
 - After a ring or core reset that ends while `clk` is stopped, every ring
   request, ring reads included, waits until `clk` runs, because the node
-  reloads the core's cost copies first (interface, Resets). A first draft of
-  the testbench case expected ring reads answered in the stop.
+  reloads the core's cost copies first (interface, Resets).
 
 ## Release 2.3
 
